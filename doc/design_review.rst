@@ -1,0 +1,165 @@
+===========================
+Dahlgren-EC design review
+===========================
+
+Each row is a fault that was shown by working a concrete case through the
+architecture before design work started, with its fix and the check that
+covers it. Rows SR1 to SR4 come from a second review of the number formats and
+the sample path. Sections named in the table are those of Dahlgren-EC
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - The transmit window held only blocks m-1 and m, and the receive area
+       two blocks. The top fixes the frame starts, so block m+1 arrives while
+       frame m runs. At a sample phase of 1,000 cycles, 31 new transmit
+       samples overwrite block m-1 before the transform reads it, and receive
+       block m+2 overwrites block m before the error is formed. Three of the
+       four channels fail at any converter phase.
+     - serious
+     - Transmit and receive rings of three blocks (96 words each). Y, the
+       error block and E use the 64-word transform area. See Sample rings.
+     - Bench run phase_sweep, including its directed case one cycle after a
+       frame start
+   * - DR2
+     - Bin 0 holds DC and Nyquist as its real and imaginary parts, but the MAC
+       and the update used the complex product there. With Xdc = 0,
+       Xny = 1,000, Wdc = 2^20 and Wny = 0 the Nyquist estimate was
+       2^20 x 1,000 instead of 0, and the Nyquist error sign steered Wdc.
+     - serious
+     - At bin 0 the MAC multiplies real by real and imaginary by imaginary,
+       and the update steps each part by its own error sign.
+     - Model test of DC and Nyquist. Bench run workload, with an echo whose
+       DC and Nyquist gains differ.
+   * - DR3
+     - The superframe started at reset, so slot 0 fetched from channel 0 at
+       cycle 0, during its reset and SRAM clear. The fetch was either refused,
+       which stalls the engine, or made a second access to a single-port SRAM
+       and wrote random coefficients back into filter block 0.
+     - serious
+     - The superframe starts 512 cycles after reset, when every channel has
+       cleared its SRAMs, and a channel ignores frame_start until its clear
+       is done.
+     - Bench runs reset_minimum and reset_mid_traffic. Link window assertion
+       in ec_link_port.
+   * - DR4
+     - scan_en, test_mode and the partition's rst_n went straight into flops,
+       which are all scan flops. In shift the registered scan_en loads its
+       neighbour's bit and drops the partition into capture, and the bypassed
+       reset follows a shifting top flop.
+     - serious
+     - scan_en and test_mode reach flops, clock gates and reset selects
+       through buffers only. In test both levels select the rst_n port, and
+       the top drives each partition's rst_n after its own select.
+     - Scan shift simulation through every chain. Constant checks of mode
+       shift.
+   * - DR5
+     - Halving at every stage of every transform divided a constrained block
+       by 128 on each pass through the engine (an impulse of 2^20 came back as
+       2^13). In the channel a bin 8 tone of amplitude 1,024 needed
+       Y = 64 x 1,024, twice the 16-bit range.
+     - serious
+     - The channel's forward transforms halve and its inverse is unscaled.
+       The engine's inverse halves and its forward transform is unscaled.
+       Both round trips have unit gain, and every stage saturates.
+     - Model test of a constrained block. Bench run workload at full scale.
+   * - DR6
+     - Two 596.48 um coefficient SRAMs side by side with 20 um halos need
+       1,253 um, but the partition was 1,230 um wide.
+     - serious
+     - First estimate 1,270 x 810 um for a partition and 3,230 x 1,700 um for
+       the die. The core is derived from the synthesized area at 56%. See
+       Floorplan.
+     - Floorplan check in CI
+   * - DR7
+     - Each transform phase held only the bare transform (478 cycles in 480).
+       The inverse phase also had to read the receive block and write the
+       errors, and the transmit phase could store X only on odd cycles, so the
+       MAC would have read X(m) before it was stored.
+     - serious
+     - A 608-cycle transmit phase with the MAC after it and a separate
+       64-cycle error phase, as in Frame schedule. The fetch starts at offset
+       896 (1,152 at N = 1), and the round trip takes at most 1,008 cycles.
+     - FIGURE block_cycles of run workload. Phase-length assertions.
+   * - DR8
+     - With 4.4 ns budgets on both sides, a chain hop from one partition into
+       the next had 7.35 - 0.22 - 2 x 2.73 = 1.67 ns for 850 um of wire, OCV
+       and a hold delay cell, which does not close.
+     - serious
+     - Every hop passes through a top register. Each crossing then goes from a
+       partition to the spine, with about 4.0 ns for the wire.
+     - Flat timing across the hierarchy
+   * - DR9
+     - The engine's parity bank map puts bins k and 64-k in one bank for 10 of
+       the 31 pairs, so the split and merge steps stall.
+     - minor
+     - Those steps are budgeted at 42 cycles and the job at about 700, well
+       inside the 1,008-cycle round trip.
+     - Assertion on the engine's job length
+   * - DR10
+     - The first frame after reset never has a complete block, and every reset
+       set the sticky underrun flag.
+     - minor
+     - underrun is armed only after the first complete block since reset.
+     - Bench run underrun_overflow
+   * - DR11
+     - A transmit input with 2.9 ns of input delay could change 0.2 ns before
+       the clock of its capturing partition flop under late OCV, and fail hold
+       by about 0.15 ns.
+     - minor
+     - The partition budget gives tx_* and rx_* a -min of -0.4 ns, and the
+       partition holds them itself.
+     - Hold at the fast and slow corners, in the partition run and in flat
+       timing
+   * - DR12
+     - The south-edge output registers seemed to miss setup by 0.1 to 0.3 ns
+       when the output delay was counted from the clock port.
+     - not a fault
+     - Port budgets count from the level's mean clock arrival, so a port
+       register near the mean has about 2.9 ns for its wire. Port registers
+       of both levels stay within 300 ps of that mean.
+     - Sign-off timing check on port registers
+   * - SR1
+     - The error spectrum E = DFT([0, e]) / 128 is so small that its signs are
+       lost while the residual echo is still large. For a white residual of
+       5 LSB rms each part of E is 0.22 LSB rms, most parts round to 0, and a
+       zero read as +1 moves the coefficients even when the error is zero.
+     - serious
+     - The error block is shifted left before its transform until its largest
+       word uses 14 magnitude bits. The signs are ternary, and a zero part
+       makes no update.
+     - Model test of error signs at 1 LSB and of zero error
+   * - SR2
+     - A truncating step shift pushes every coefficient downward, because
+       +40 >> 6 is 0 but -40 >> 6 is -1.
+     - serious
+     - The step is sgn(G) x ((abs(G) << 10) >> step_shift), symmetric about
+       zero, with X aligned 10 bits above the coefficient's LSB.
+     - Model test of symmetric steps
+   * - SR3
+     - A frozen channel's coefficients keep changing, because the constraint
+       engine still rewrites them. With 16-bit twiddles (32767 for unity) the
+       round trip shrinks a block by about 0.01% to 0.03% on every pass.
+     - serious
+     - A frozen channel takes the engine's words and discards them. Its
+       coefficients stay as they are.
+     - Model test of frozen coefficients over many slots. Bench run freeze.
+   * - SR4
+     - The transmit ring drops samples at some legal phases and from then on
+       shifts transmit against receive. The first sample of block m+2 arrives
+       while the first butterfly stage still reads the slot of block m-1,
+       which counted as in use.
+     - serious
+     - A word of that slot is free as soon as the first stage has read it. A
+       sample whose word is not free waits in its FIFO and is dropped only
+       when the FIFO is full.
+     - Directed phase run in bench run phase_sweep. FIFO-wait rule in
+       ec_sample_in.

@@ -1,0 +1,896 @@
+==========================
+Dahlgren-EC specification
+==========================
+
+Dahlgren-EC cancels the near-end echo of a four-pair full-duplex cable
+transceiver. Every pair has a channel that runs a multi-block overlap-save
+adaptive filter in the frequency domain, with 64-sample blocks, 128-point real
+transforms and eight filter blocks, for an echo span of 512 samples. The
+coefficient update is steered by the signs of the error spectrum and needs
+adders only. A constraint engine shared by the four channels keeps the impulse
+response of each filter block to 64 taps.
+
+The design is built in IHP SG13G2 at 136 MHz (7.35 ns) as two levels. The
+channel is hardened once as the partition ``ec_channel`` and placed four times
+around the top ``dahlgren_ec``, whose central spine holds the shared logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 16 32
+
+   * - Level
+     - Module
+     - Instances
+     - Cell estimate
+     - SRAMs
+   * - top
+     - ``dahlgren_ec``
+     - one
+     - 14,000 of its own
+     - four 256x48 engine banks (``u_bank0`` to ``u_bank3``)
+   * - partition
+     - ``ec_channel``
+     - ``u_channel0`` to ``u_channel3``
+     - 16,000 each
+     - two 256x48, one 256x64, one two-port 256x32
+
+A channel takes 12-bit transmit-reference and receive samples and returns
+14-bit cancelled samples. It processes one block every ``BLOCK_CYCLES`` cycles,
+2,048 with the built value of ``COMPLEX_MULTIPLIERS``, which is 4.25 MS/s per
+pair. The ports and registers are described in Dahlgren-EC interface.
+
+
+Channel
+=======
+
+The channel keeps the spectra of the last eight transmit blocks and eight
+filter blocks of coefficients. For each block ``m`` it updates the coefficients
+with the error signs of block ``m-1``, transforms the transmit samples, forms
+the echo estimate bin by bin, returns it to time, subtracts it from the receive
+samples and transforms the new error to get the signs for the next update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Unit
+     - Function
+   * - ``ec_sample_in``
+     - Captures ``tx_*`` and ``rx_*`` samples into two 4-entry FIFOs and writes
+       them into the sample rings of the workspace.
+   * - ``ec_transform``
+     - 128-point real transforms on the workspace, one butterfly, split or
+       merge operation every two cycles.
+   * - ``ec_complex_multiplier``
+     - 24 x 16 complex multiplier. ``u_multiplier0`` serves the transform and
+       MAC lane 0, ``u_multiplier1`` serves MAC lane 1 when
+       ``COMPLEX_MULTIPLIERS`` is 2.
+   * - ``ec_mac``
+     - Echo estimate, ``COMPLEX_MULTIPLIERS`` lanes with 44-bit accumulators.
+   * - ``ec_update``
+     - Sign-steered coefficient update, adders only.
+   * - ``ec_error``
+     - Cancelled samples, error block, normalization shift and the 256 error
+       sign flops.
+   * - ``ec_link_port``
+     - Answers the engine's fetch and write-back on the coefficient SRAMs.
+   * - ``ec_chain_node``
+     - Channel registers, forwards the register chain.
+   * - ``ec_sequencer``
+     - Frame decision, phase schedule and SRAM port arbitration.
+   * - ``ec_reset_pipe``
+     - Two reset registers with the test bypass.
+   * - ``ec_sram_coef``, ``ec_sram_spectrum``, ``ec_sram_work``,
+       ``ec_clock_gate``
+     - Wrappers for the SRAM macros and the clock gate cell.
+
+The parameter ``COMPLEX_MULTIPLIERS`` is 2 in the built design. The value 1 is
+supported and stretches the block period to 3,072 cycles (2.83 MS/s). The top
+derives its frame timing from a parameter of the same name. Because the
+partitions are instantiated without an override, a change of the value must be
+made in both places.
+
+
+Number formats
+==============
+
+All numbers are two's complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Quantity
+     - Width
+     - Scale
+   * - Transmit and receive sample at the ports
+     - 12
+     - integer
+   * - Sample word in the workspace
+     - 16
+     - sample shifted left by 3
+   * - Spectrum and workspace word
+     - 16 + 16
+     - re in [15:0], im in [31:16]
+   * - Coefficient
+     - 24 + 24
+     - 2^20 is unity gain
+   * - MAC accumulator
+     - 44
+     - exact sum
+   * - Error word
+     - 16
+     - same scale as the sample word
+   * - Cancelled sample
+     - 14
+     - receive sample scale
+   * - Twiddle factor
+     - 16 + 16
+     - 32767 is unity
+
+The shift by 3 leaves one guard bit in the 16-bit sample word to keep rotations
+from overflowing. Bin 0 of every 64-bin block holds the DC value in its real
+part and the Nyquist value in its imaginary part. Every unit that touches bin 0
+treats the two parts as separate real values.
+
+Rounding and saturation
+-----------------------
+
+``round_shift(v, s)`` is ``(v + 2^(s-1)) >>> s`` for ``s > 0`` and ``v`` for
+``s = 0``. Halves round up. ``sat(v, b)`` clamps ``v`` to the range of a
+``b``-bit number. ``sgn(v)`` is -1, 0 or +1. Each stage of each transform
+saturates its results to the data width (16 bits in the channel, 24 bits in the
+engine).
+
+Twiddle factors
+---------------
+
+A twiddle ``tw(a)`` is the pair ``floor(32767 cos a + 0.5)``,
+``floor(32767 sin a + 0.5)``. Four tables are used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Table
+     - Index
+     - Entry
+   * - ``FFT_FORWARD``
+     - m = 0 to 31
+     - ``tw(-2 pi m / 64)``
+   * - ``FFT_INVERSE``
+     - m = 0 to 31
+     - ``tw(2 pi m / 64)``
+   * - ``SPLIT``
+     - k = 0 to 63
+     - ``tw(-2 pi k / 128 - pi / 2)``
+   * - ``MERGE``
+     - k = 0 to 63
+     - ``tw(2 pi k / 128 + pi / 2)``
+
+Any ROM of these tables in the RTL is written by a generator script that is
+kept in the repository.
+
+64-point transform
+------------------
+
+The 64-point complex transform is radix-2 decimation in frequency, in place,
+with natural-order input and bit-reversed output, and uses the twiddle table
+``T`` (``FFT_FORWARD`` or ``FFT_INVERSE``). Stage ``s`` (0 to 5) has
+``h = 32 >> s`` and pairs word ``p`` with ``q = p + h`` for each group of
+``2h`` words and each ``j < h``, with ``p = group + j``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Result
+     - Halving transform
+     - Unscaled transform
+   * - ``z[p]``
+     - ``sat(round_shift(z[p] + z[q], 1))``
+     - ``sat(z[p] + z[q])``
+   * - ``z[q]``
+     - ``sat(round_shift(d * T[j << s], 16))``
+     - ``sat(round_shift(d * T[j << s], 15))``
+
+Here ``d = z[p] - z[q]`` and the product is complex, with each part rounded on
+separately. With 24-bit data, ``d`` is saturated to 24 bits before the
+multiplier. With 16-bit data it is kept at 17 bits. After stage 5, bin ``k`` is
+in word ``bitrev6(k)``.
+
+Split and merge
+---------------
+
+The split step turns the 64-point transform ``Z`` of the packed samples
+``z[n] = (x[2n], x[2n+1])`` into the 64 bins of the 128-point real transform.
+The merge step is its inverse. For ``k`` from 1 to 63, with ``A = Z(k)`` and
+``B = conj Z(64-k)`` (or the same with ``X`` for the merge), ``S = A + B`` and
+``D = A - B``. With 24-bit data ``D`` is saturated to 24 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Step
+     - Bin 0
+     - Bin k from 1 to 63
+   * - split, channel
+     - ``(round_shift(Zr + Zi, 1), round_shift(Zr - Zi, 1))``
+     - ``round_shift(32768 S + D * SPLIT[k], 17)``
+   * - split, engine
+     - ``(Zr + Zi, Zr - Zi)``
+     - ``round_shift(32768 S + D * SPLIT[k], 16)``
+   * - merge, channel
+     - ``(DC + Ny, DC - Ny)``
+     - ``S + round_shift(D * MERGE[k], 15)``
+   * - merge, engine
+     - ``(round_shift(DC + Ny, 1), round_shift(DC - Ny, 1))``
+     - ``round_shift(32768 S + D * MERGE[k], 16)``
+
+Every result is saturated to the data width. Note that the unscaled merge
+rounds the product alone before adding ``S``.
+
+Real transforms
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Transform
+     - Steps
+     - Gain
+   * - channel forward
+     - halving 64-point transform with ``FFT_FORWARD``, channel split
+     - ``X = DFT(x) / 128``
+   * - channel inverse
+     - channel merge, unscaled 64-point transform with ``FFT_INVERSE``,
+       unpack ``y[2n] = re``, ``y[2n+1] = im``
+     - unscaled inverse DFT
+   * - engine inverse
+     - engine merge, halving 64-point transform with ``FFT_INVERSE``, unpack
+     - ``IDFT / 128``
+   * - engine forward
+     - unscaled 64-point transform with ``FFT_FORWARD``, engine split
+     - unscaled DFT
+
+A channel round trip has unit gain, and the echo estimate of a full-scale
+transmit signal stays in the 16-bit range. The engine round trip also has unit
+gain apart from the twiddle scale of 32767, which shrinks a block by roughly
+0.01% to 0.03% a pass. This is why a frozen channel discards the engine's
+write-back (see Frame processing).
+
+Echo estimate
+-------------
+
+For each bin ``k`` of block ``m``::
+
+    Y(k) = sat(round_shift(sum over j = 0..7 of W(j,k) X(m-j,k), 20), 16)
+
+The sum is formed without loss in 44 bits, which holds eight full-scale 24 x 16
+complex products. For ``k >= 1`` the product is complex. For ``k = 0`` the real
+part is ``Wr Xr`` and the imaginary part is ``Wi Xi``.
+
+Error and cancelled samples
+---------------------------
+
+With ``y`` the 128 outputs of the channel inverse of ``Y`` and ``r`` the 64
+receive samples of block ``m``, for ``i`` from 0 to 63::
+
+    diff(i)   = (r(i) << 3) - y(64 + i)                  17 bits
+    cancel(i) = sat(round_shift(diff(i), 3), 14)
+    e(i)      = sat(diff(i), 16)
+
+Error normalization and signs
+-----------------------------
+
+The error block is shifted left before its transform so that its largest word
+uses 14 magnitude bits::
+
+    shift = max(0, 14 - bitlength(OR over i of (e(i) xor (e(i) >>> 15))))
+
+The error transform is the channel forward transform of 64 zeros followed by
+``e(i) << shift``. Its 64 bins give 128 ternary signs (-1, 0 or +1), one for
+each real and imaginary part, held in 256 flops. A part that is zero makes no
+update. The shift ranges from 0 to 14, and an all-zero error block gives all
+signs zero. After reset all signs are zero.
+
+Coefficient update
+------------------
+
+In frame ``m``, filter block ``j`` is updated with ``a = sgn Er(k)`` and
+``b = sgn Ei(k)`` from the error spectrum of block ``m-1`` and with
+``X = X(m-1-j, k)``, the transmit bin that it was applied to in that block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Bin
+     - ``Gr``
+     - ``Gi``
+   * - ``k >= 1``
+     - ``a Xr + b Xi``
+     - ``b Xr - a Xi``
+   * - ``k = 0``
+     - ``a Xr``
+     - ``b Xi``
+
+Each part of ``G`` becomes a step and is added with saturation::
+
+    step(G) = sgn(G) * ((|G| << 10) >> step_shift)
+    W       = sat(W + step(G), 24)
+
+The step places ``X`` 10 bits above the coefficient's LSB and rounds toward
+zero. Positive and negative gradients of equal size therefore give steps of
+equal size. ``step_shift`` is 4 bits (0 to 15) and comes from the channel's
+``CONTROL`` register.
+
+Gradient constraint
+-------------------
+
+The engine constrains one filter block ``W(j)`` at a time::
+
+    t = engine_inverse(W(j))
+    W(j) = engine_forward(t(0..63), 64 zeros)
+
+
+SRAMs
+=====
+
+The SRAM macros are ``RM_IHPSG13_1P_256x48_c2_bm_bist``,
+``RM_IHPSG13_1P_256x64_c2_bm_bist`` and ``RM_IHPSG13_2P_256x32_c2_bm_bist``.
+Their wrappers tie the BIST pins off and ``*_DLY`` to 1, and register each read
+data bit in a capture register with no logic between the macro output and that
+register. Read data requested in cycle ``n`` is valid in cycle ``n+2`` and is
+held until the next read of that port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Instance
+     - Macro
+     - Contents and address map
+   * - ``u_coef_even``
+     - 256x48
+     - ``W(j,k)`` for even ``j`` at address ``(j >> 1) * 64 + k``, word
+       ``{im[47:24], re[23:0]}``
+   * - ``u_coef_odd``
+     - 256x48
+     - The same for odd ``j``
+   * - ``u_spectrum``
+     - 256x64
+     - ``X`` of the last eight transmit blocks. Block ``b`` is kept in slot
+       ``b mod 8``. Word ``p * 64 + k`` holds bin ``k`` of slots ``2p`` (bits
+       [31:0]) and ``2p+1`` (bits [63:32]), each ``{im, re}``, and one read
+       feeds an even and an odd filter block. A block is written with the bit
+       mask.
+   * - ``u_work``
+     - 2P 256x32
+     - Words 0 to 95 transmit ring, 96 to 191 receive ring, 192 to 255
+       transform area
+   * - ``u_bank0`` to ``u_bank3``
+     - 256x48
+     - Engine workspace at the top
+
+Each ring has three slots of 32 words. Block ``b`` goes to slot ``b mod 3``.
+Sample ``i`` of a block goes to word ``32 * slot + (i >> 1)`` of its ring, bits
+[15:0] for even ``i`` and [31:16] for odd ``i``, written with the bit mask. The
+transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, then
+the inverse output ``{y[2n+1], y[2n]}`` at ``192 + bitrev6(n)``, and finally
+the error words ``{e[2i+1], e[2i]}`` at ``224 + i``.
+
+The workspace port A only reads and port B only writes. Samples are written
+through port B.
+
+
+Frame processing
+================
+
+The top gives each channel a one-cycle ``frame_start`` every ``BLOCK_CYCLES``
+cycles. Block ``b`` is transmit samples ``64b`` to ``64b+63``, counted from
+reset, and receive samples likewise. At a frame start the channel takes
+``n = min(complete transmit blocks, complete receive blocks)``.
+
+* If ``n`` is 0 or block ``n-1`` has already been processed, the frame is
+  idle and nothing runs. The sticky ``underrun`` flag is set if a block has
+  been processed since reset.
+* Otherwise the frame processes ``m = n-1``. If a complete block was skipped
+  (``m`` is more than one above the last processed block), the sticky
+  ``overflow`` flag is set.
+
+A processing frame has the following effects, in order.
+
+1. Update, unless the frame's ``freeze`` is 1. For ``j`` from 0 to 7,
+   ``W(j)`` is updated with ``X`` from slot ``(m-1-j) mod 8`` and the signs of
+   the last processed block. The slot pair that holds slot ``m mod 8`` is
+   updated first.
+2. Transmit transform. ``X(m)`` is the channel forward transform of blocks
+   ``m-1`` and ``m`` and is stored in slot ``m mod 8``. For ``m = 0`` block
+   ``m-1`` reads as zeros from the cleared ring.
+3. Echo estimate ``Y`` from ``W(j)`` and slot ``(m-j) mod 8``.
+4. Inverse transform, cancelled samples and error words. The 64 cancelled
+   samples leave in sample order, one a cycle.
+5. Error transform. Its signs are held for the next processing frame.
+
+A constraint job on filter block ``j`` of a channel falls between the MAC of
+one frame and the update of the next. It replaces ``W(j)`` by the constrained
+block unless the channel's active ``freeze`` is 1, in which case the returned
+words are discarded and ``W(j)`` is unchanged. Because the engine round trip is
+slightly lossy, this keeps the coefficients of a frozen channel fixed.
+
+The active ``step_shift`` and ``freeze`` are copied from the ``CONTROL``
+register at each frame start, idle or processing. They change only between
+frames.
+
+Frame schedule
+--------------
+
+Every processing frame runs the same phases at fixed offsets from its frame
+start (offset 0 is the cycle in which ``frame_start`` is high at the
+partition's port).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Phase
+     - N = 2
+     - N = 1
+     - SRAMs
+   * - Update
+     - 0 to 543
+     - 0 to 543
+     - coef, spectrum
+   * - Transmit transform, ``X(m)`` stored during the split
+     - 0 to 607
+     - 0 to 607
+     - work, spectrum
+   * - Echo estimate, ``Y`` into the transform area
+     - 608 to 879
+     - 608 to 1,135
+     - coef, spectrum, work
+   * - Constraint fetch, in slot frames
+     - from 896
+     - from 1,152
+     - one coef
+   * - Inverse transform
+     - 880 to 1,359
+     - 1,136 to 1,615
+     - work
+   * - Error and cancelled samples
+     - 1,360 to 1,423
+     - 1,616 to 1,679
+     - work
+   * - Error transform and signs
+     - 1,424 to 1,903
+     - 1,680 to 2,159
+     - work
+   * - Constraint write-back, in slot frames
+     - ends by 1,903
+     - ends by 2,159
+     - one coef
+   * - Spare
+     - 1,904 to 2,047
+     - 2,160 to 3,071
+     -
+
+N is ``COMPLEX_MULTIPLIERS``. The fetch offset ``F`` is 896 at N = 2 and 1,152
+at N = 1. The error transform starts when the last error word has been written,
+because its input shift depends on all 64 errors.
+
+Cycle budget
+------------
+
+A 128-point real transform is 224 operations (192 butterflies and 32 split or
+merge steps) at two cycles each, 448 cycles. Each butterfly and merge step
+writes two workspace words through port B, and one port B cycle in 16 is left
+to the samples while the transform writes. Two samples arrive every 32 cycles
+at N = 2, one transmit and one receive, which matches the sample rate, and the
+4-entry FIFOs absorb the phase between them. The split of the transmit
+transform runs at half rate, because the spectrum SRAM takes its writes on odd
+cycles only while the update reads it on even cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 12 12 12
+
+   * - Phase
+     - Work
+     - Cycles
+     - N = 2
+     - N = 1
+   * - Update
+     - 4 slot pairs x 64 bins, a read and a write of each coef SRAM per bin
+     - 512
+     - 544
+     - 544
+   * - Transmit transform
+     - 384 stage cycles, 410 with sample cycles, then 64 bins at one every
+       2 cycles
+     - 538
+     - 608
+     - 608
+   * - Echo estimate
+     - 512 complex products on N lanes
+     - 512 / N
+     - 272
+     - 528
+   * - Inverse transform
+     - 448 cycles, 478 with sample cycles
+     - 478
+     - 480
+     - 480
+   * - Error
+     - 64 samples, one a cycle
+     - 64
+     - 64
+     - 64
+   * - Error transform
+     - 410 stage cycles, then the split, which writes nothing
+     - 474
+     - 480
+     - 480
+   * - Phases in sequence
+     - transmit, echo estimate, inverse, error, error transform
+     - 1,810 / 2,066
+     - 1,904 of 2,048
+     - 2,160 of 3,072
+
+The difference between the cycle counts and the phase lengths must cover the
+pipeline latency of each step (two cycles of SRAM read, the multiplier's stages
+and the write). The inverse transform has the least margin, 2 cycles. The error
+phase and the error transform together have 6, because the error transform
+waits for the last error word.
+
+Sample rings
+------------
+
+The three slots of a ring keep the blocks that a frame reads apart from the one
+that is filling, at any phase of the samples against the frame. A frame that
+processes block ``m`` reads transmit slots ``m-1`` and ``m`` and receive slot
+``m``. Block ``m+1`` fills its slot, and the first samples of block ``m+2`` go
+to the slot of block ``m-1``.
+
+A transmit word of the slot of block ``m-1`` is in use from the frame start
+until the first butterfly stage of the transmit transform has issued its read,
+and is free from the next cycle on. A transmit sample whose word is not yet
+free waits in its FIFO. At the full sample rate the first sample of block
+``m+2`` arrives no earlier than one sample period after the frame start (32
+cycles at N = 2), and the first stage reads a word about every two cycles, so
+the wait is short or absent. Receive samples do not wait for a word, because
+the slot of block ``m`` is next written by block ``m+3``, after the frame has
+ended. A sample is dropped, and ``overflow`` set, only when its FIFO is full.
+
+
+Top
+===
+
+Superframe and slots
+--------------------
+
+``ec_frame_timer`` starts a 6,144-cycle superframe at T0, 512 cycles after the
+top leaves reset. By then every channel has left reset and cleared its SRAMs
+(see Reset and SRAM clear). It holds four engine slots of 1,536 cycles and
+spans three frames at N = 2 or two at N = 1. Slot ``s`` opens at
+``T0 + 1,536 s`` and serves channel ``s mod 4`` and filter block
+``(s div 4) mod 8``. Each channel therefore has one filter block constrained
+every 6,144 cycles, and all eight every 49,152 cycles.
+
+Channel ``c`` gets ``frame_start`` at
+``T0 + ((1,536 c - F) mod BLOCK_CYCLES) + i * BLOCK_CYCLES`` for ``i >= 0``, so
+that the slot of channel ``c`` opens at offset ``F`` of one of its frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - First frame start after T0
+     - channel 0
+     - channel 1
+     - channel 2
+     - channel 3
+   * - N = 2
+     - 1,152
+     - 640
+     - 128
+     - 1,664
+   * - N = 1
+     - 1,920
+     - 384
+     - 1,920
+     - 384
+
+``frame_start`` and ``link_fetch`` pass through the same number of top
+registers on their way to a partition, and the fetch reaches the partition at
+offset ``F`` of its frame. The one exception is slot 0, which reaches channel 0
+at T0, before its first frame. The channel is idle then, its coefficients are
+the cleared zeros, and the write-back ends before its first frame starts.
+
+Because the fetch follows the MAC and the write-back ends before the frame's
+offset 1,904 (2,160 at N = 1), no update or MAC of a channel touches a filter
+block between its fetch and its write-back. The link therefore needs no
+arbitration.
+
+Constraint engine
+-----------------
+
+At a slot start, if the channel's bit in ``SCHEDULE`` is 1,
+``ec_constraint_engine`` sends ``link_fetch`` and ``link_block = j`` to the
+channel. It takes the 64 words of ``W(j)`` on the up link, runs the constraint,
+returns 64 words on the down link and counts the job in ``JOBS``. It has one 24
+x 16 complex multiplier.
+
+The four banks are used in pairs as ping-pong, with two reads from one pair and
+two writes to the other in each cycle. A word goes to the bank of its pair
+chosen by the parity of its address bits. The two words of a butterfly differ
+in one address bit and so lie in different banks, and a 64-point stage takes 32
+cycles. The split and merge steps pair bin ``k`` with bin ``64-k``, which share
+a bank for 10 of the 31 pairs (``k`` = 2, 6, 8, 10, 14, 18, 22, 24, 26, 30).
+These steps take 42 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step of a job
+     - Cycles
+   * - Receive 64 words
+     - 64
+   * - Merge, 6 inverse stages
+     - 42 + 192
+   * - 6 forward stages (taps 64 to 127 read as zero), split
+     - 192 + 42
+   * - Return 64 words
+     - 64
+   * - Pipeline latency, about 7 cycles for each of 14 steps
+     - about 100
+   * - Job
+     - about 700
+
+The round trip in the partition, from the first coefficient read to the last
+write-back, is at most 1,008 cycles, from offset ``F`` to offset 1,903 (or
+1,152 to 2,159), against the 1,536 cycles allowed. It leaves about 300 cycles
+of margin over the job, and the engine is free well before the next slot.
+
+Configuration and output
+------------------------
+
+``ec_config_decoder`` takes two-word packets on the ``cfg_*`` stream, answers
+each on the ``rsp_*`` stream in order, and carries channel register accesses on
+the register chain. The chain runs from the top into ``u_channel0``, then
+through a top register into ``u_channel1``, ``u_channel2`` and ``u_channel3``
+in turn, and back to the decoder. ``ec_output_stage`` registers the four
+cancelled-sample streams beside the south edge.
+
+Every signal between a partition and anything else (links, chain,
+``frame_start``, cancelled samples) is registered in the top beside that
+partition. No path runs from one partition into another.
+
+
+Reset and SRAM clear
+====================
+
+The design has one clock and one synchronous reset, ``rst_n``. The top
+registers ``rst_n`` twice and drives each partition's ``rst_n`` from that
+register, and each partition registers it twice more. Every flop is reset
+synchronously from its level's reset register. In both levels ``test_mode``
+selects the ``rst_n`` port in place of the register, and the top drives each
+partition's ``rst_n`` after its own select, so in test every reset pin follows
+the ``rst_n`` port and never a shifting flop. Because a register behind a clock
+gate is reset only while its gate is open, every gate in front of reset flops
+is enabled while its reset is asserted.
+
+Counting cycle 0 as the first rising edge at which ``rst_n`` is sampled high,
+the top's flops run from cycle 2 and the partitions' from cycle 4. A partition
+then writes zeros to all addresses of its four SRAMs in 256 cycles, until about
+cycle 260, and ignores ``frame_start``, samples and link traffic until the
+clear is done. The top opens the configuration stream and starts the superframe
+at T0, 512 cycles after it leaves reset, which leaves about 250 cycles of
+margin over the clear.
+
+The minimum reset is 8 cycles. Number the edges from 1 at the first edge at
+which ``rst_n`` is sampled low. A reset of ``L`` cycles holds the top's flops
+in reset from edge 3 to edge ``L + 2`` and the partitions' flops from edge 5 to
+edge ``L + 4``. At edge ``L + 3`` the top's registers beside the partitions
+load the partitions' outputs again, and these must already be at their reset
+values, which they are after edge 5, so ``L`` must be at least 3. Every other
+pipeline and handshake has its valid or state bits reset directly. The 8-cycle
+minimum leaves a margin of five cycles over that bound.
+
+
+Scan
+====
+
+Every flop becomes a scan flop in the layout, and the RTL ties ``scan_out`` to
+0 and leaves ``scan_in`` unread. Each partition has two chains. The top has
+eight chains, each running through a share of the top's flops and then through
+one of the eight partition chains, with a lockup latch where a chain leaves a
+partition.
+
+Mode ``func`` times ``clk`` at 7.35 ns. Mode ``shift`` times the same port at
+40 ns (25 MHz) with ``scan_en`` and ``test_mode`` at 1. ``scan_en`` and
+``test_mode`` reach every flop, clock gate and reset select through buffers
+alone and are not registered. The clock gates are ``sg13g2_slgcp_1`` behind
+``ec_clock_gate``, with ``scan_en`` on the test enable, which opens all gates
+while the chains shift.
+
+
+Floorplan
+=========
+
+The die is a rectangle. ``u_channel0`` (north-west) and ``u_channel1``
+(south-west) lie west of a central north-south spine, ``u_channel3``
+(north-east) and ``u_channel2`` (south-east) east of it, and the chain runs 0,
+1, 2, 3 without crossing. The master ``ec_channel`` has its spine side on the
+west. East partitions are placed R0 and west partitions MY, so that each
+partition's clock tap and link pins face the spine. The channel between the two
+partitions on a side is at most 40 um. Samples of channels 0 and 1 enter on the
+west edge and those of channels 2 and 3 on the east edge. The cancelled
+samples, the configuration streams and the clock port are on the south edge at
+the spine.
+
+Partition
+---------
+
+The partition follows its data flow. ``u_coef_even`` and ``u_coef_odd`` lie
+side by side along the north edge with their pins facing south. ``u_spectrum``
+lies below them, mirrored so its pins face north, and the MAC and update
+datapath fills the band between the three. ``u_work`` lies along the south edge
+with its pins facing north, and the transform fills the band between it and the
+back of ``u_spectrum``. The link port and chain node sit at the spine end of
+the upper band, the sample FIFOs at the outer end, and each SRAM capture
+register in the row beside its macro's pins. Halos are 20 um, wider where pin
+access needs it. The partition routes on Metal1 to TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Width (um)
+     - Height (um)
+     - With halos (um²)
+   * - 256x48 (two, side by side)
+     - 596.48
+     - 118.78
+     - 198,900
+   * - 256x64
+     - 784.48
+     - 118.78
+     - 130,900
+   * - 2P 256x32
+     - 702.83
+     - 136.97
+     - 131,500
+
+The width is set by the coefficient row. Two 596.48 um macros with 20 um at
+each side and between them need 1,252.96 um. The partition is 1,270 um wide.
+The macro rows with their halos are 494.5 um high, which leaves about 315 um
+for the two logic bands in a first estimate of 810 um. The first estimate,
+1,270 x 810 um, holds the macros with their halos (461,300 um²) and about
+318,000 um² of cells at 56% utilization, about 20 um² a cell for 16,000 cells.
+
+The core is sized so that cells take 56% of the area outside the macros and
+their halos::
+
+    height = (461,300 um² + synthesized cell area / 0.56) / 1,270 um
+
+The final outline follows from the synthesized cell area and is recorded with
+the run that produces it. Until then the first estimate stands.
+
+Spine and die
+-------------
+
+The spine holds the four engine banks as two facing pairs around the engine,
+the configuration decoder and output stage at the south end, and the link
+registers beside each partition's link pins. Its width of about 650 um is set
+by a 596.48 um bank with its halos. The first die estimate is 2 x 1,270 + 650
+um plus a 20 um margin at each side, 3,230 um wide, and 2 x 810 + 40 um plus
+the margins, 1,700 um high. The top adds TopMetal2 to the partitions' layers.
+
+
+Clock tree
+==========
+
+The clock is an H-tree of placed buffers and fixed routes. The trunk runs from
+``clk`` on the south edge up the spine centre to the H centre. The bar runs on
+TopMetal2 west and east to the spine edges, and the legs run on TopMetal1 north
+and south to the four taps at the partitions' ``clk`` pins, at mid-height of
+their spine sides. Buffers are equal in size and load at each level, so the
+taps arrive within 60 ps of each other at both corners. Each partition builds a
+gated tree from its tap. The spine's tree starts at the H centre and is delayed
+to the partitions' mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Insertion at the slow corner
+     - ns
+   * - ``clk`` port to the H centre
+     - 0.9
+   * - H centre to a tap
+     - 0.6
+   * - Tap to a partition flop
+     - 1.6
+   * - Total, against the 5.1 ns limit
+     - 3.1
+
+Skew across the domain stays under 0.7 ns. Port registers of both levels stay
+within 300 ps of their level's mean clock arrival, because port budgets count
+from it. Every SRAM clock pin is clocked about 0.3 ns ahead of its capture
+registers, because the read path is the tightest and the address path has time
+to spare.
+
+
+Timing budgets
+==============
+
+SRAM read path
+--------------
+
+An SRAM's clock-to-output at the slow corner is 5.26 to 5.50 ns, about 5.8 ns
+with the 5% derate. The period of 7.35 ns less 0.22 ns of setup uncertainty and
+the capture flop's setup leaves about 1.2 ns for the wire, which is why read
+data goes into its capture register with no logic in between. Clocking the
+macro 0.3 ns early adds that much to the margin.
+
+Logic stages
+------------
+
+Every other stage has about 6.3 ns for logic after clock-to-output, setup,
+uncertainty and derate. The 24 x 16 multipliers with the 44-bit accumulate take
+three pipeline stages.
+
+Port budgets
+------------
+
+Partition ports have 4.4 ns of input and output delay (60% of the period),
+counted from the partition's mean clock arrival. The ``-min`` delay is 0,
+except on ``tx_*`` and ``rx_*``, where it is -0.4 ns. A partition path from a
+pin to a flop or from a flop to a pin has 7.35 - 0.22 - 4.4 = 2.73 ns. On the
+top side, a wire from a partition pin to a spine register has the 4.4 ns less
+the flop's setup and the port register's 0.3 ns offset, about 4.0 ns.
+
+A path from one partition into another would leave 7.35 - 0.22 - 2 x 2.73 =
+1.67 ns for up to 850 um of wire, OCV and hold delay cells, which does not
+close. This is why every crossing goes from a partition to a spine register.
+
+The top's sample ports feed the partitions' outer pins directly, so their top
+budgets and the partition's 4.4 ns leave the wire from the die edge to the
+partition pin 0.4 ns for ``rx*`` (4.0 ns outside) and 1.5 ns for ``tx*`` (2.9
+ns outside). The outer side of each partition lies at the die edge for this
+reason. With the top's minimum input delay of 0, a sample can change up to 0.2
+ns before the clock of its capturing flop when that clock is late under OCV, so
+the partition's -0.4 ns minimum makes it hold these inputs itself.
+
+Hold between partition and spine registers, which take their clocks from
+different points of the tree, is fixed on the receiving side of the top, and
+hold buffers must stay under 10% of the cell area.
+
+
+Power
+=====
+
+Partitions have Metal1 rails and TopMetal1 straps, with Metal5 straps over the
+SRAM strips that join the macros' Metal4 pins to TopMetal1. Their supply pins
+are the TopMetal1 straps. The top adds TopMetal2 straps over the whole die,
+which join the partitions' straps by vias alone and are the top's supply pins.
+TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
+side for more than 50 um, the H-tree included.
+
+Because the static IR drops of the two levels add up, the 3% limit is split
+into 2.0% inside a partition and 1.0% at the top.
+
+
+Sizing
+======
+
+Synthesis counts the cells of ``ec_channel`` at both values of
+``COMPLEX_MULTIPLIERS``. The value that holds the 2,048-cycle block and comes
+nearest 16,000 cells is kept. Only N = 2 holds the 2,048-cycle block. N = 1
+serves as the fallback with a 3,072-cycle block. If the count is still far from
+16,000, the estimate is corrected and the function is left as it is.
