@@ -1,0 +1,146 @@
+// Sample FIFO and ring writer of one stream
+
+module ec_sample_stream #(
+  parameter logic [7:0] RING_BASE = 8'd0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+
+  input  logic        sample_valid,
+  input  logic [11:0] sample,
+  input  logic        accept,
+
+  input  logic [7:0]  free_block,
+  input  logic        partial_free,
+  input  logic [5:0]  words_read,
+
+  output logic        write_ready,
+  output logic [7:0]  write_address,
+  output logic [15:0] write_sample,
+  output logic        write_odd,
+  input  logic        write_taken,
+
+  output logic [7:0]  blocks,
+  output logic [1:0]  slot,
+  output logic        dropped
+);
+
+  logic        in_valid;
+  logic [11:0] in_sample;
+  logic [11:0] entry [4];
+  logic [3:0]  entry_clk;
+  logic [1:0]  write_pointer;
+  logic [1:0]  read_pointer;
+  logic [2:0]  count;
+  logic        push;
+  logic        pop;
+  logic [5:0]  index;
+  logic        position_clk;
+  logic        partial_free_q;
+  logic [5:0]  words_read_q;
+  logic [7:0]  reuse_distance;
+  logic        slot_free;
+  logic        word_free;
+  logic [11:0] head;
+
+  // Capture the sample input
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_sample <= sample;
+  end
+
+  // Push unless the FIFO stays full this cycle
+  assign pop     = write_taken;
+  assign push    = in_valid & accept & ((count != 3'd4) | pop);
+  assign dropped = in_valid & accept & (count == 3'd4) & ~pop;
+
+  // FIFO entries
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic [11:0] value;
+
+    ec_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push & (write_pointer == e)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      value <= in_sample;
+    end
+
+    assign entry[e] = value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 2'd0;
+      read_pointer  <= 2'd0;
+      count         <= 3'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'd0, push} - {2'd0, pop};
+    end
+  end
+
+  // Ring position of the next sample
+  ec_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (pop | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    if (!reset_n) begin
+      index  <= 6'd0;
+      slot   <= 2'd0;
+      blocks <= 8'd0;
+    end else begin
+      index <= index + 6'd1;
+      if (index == 6'd63) begin
+        slot   <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+        blocks <= blocks + 8'd1;
+      end
+    end
+  end
+
+  // Delay the transform read count by one cycle so that a freed word is never
+  // written in the cycle of its last read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      partial_free_q <= 1'b0;
+    end else begin
+      partial_free_q <= partial_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    words_read_q <= words_read;
+  end
+
+  // Check that the block three back in this slot is no longer needed
+  assign reuse_distance = blocks - 8'd3 - free_block;
+  assign slot_free      = reuse_distance[7];
+  assign word_free      = (reuse_distance == 8'd0) & partial_free_q & ({1'b0, index[5:1]} < words_read_q);
+
+  assign head          = entry[read_pointer];
+  assign write_ready   = (count != 3'd0) & (slot_free | word_free);
+  assign write_address = RING_BASE + {1'b0, slot, index[5:1]};
+  assign write_sample  = {head[11], head, 3'b000};
+  assign write_odd     = index[0];
+
+endmodule

@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+"""Channel partition bench: stimulus, expected streams and comparison."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "model"))
+
+import ec_arith  # noqa: E402
+
+RESET_CYCLES = 10
+FIRST_FRAME = 1000
+STEP_SHIFT = 4
+
+# Echo path: gain at each delay in samples, spread over five of the eight filter blocks
+ECHO_TAPS = {3: 0.45, 17: -0.30, 90: 0.20, 200: -0.12, 330: 0.06}
+
+
+def frame_table(multipliers):
+    if multipliers == 1:
+        return {"block_cycles": 3072, "fetch": 1152, "writeback_end": 2160}
+    return {"block_cycles": 2048, "fetch": 896, "writeback_end": 1904}
+
+
+def pack_coefficient(word):
+    return ((word[1] & 0xFFFFFF) << 24) | (word[0] & 0xFFFFFF)
+
+
+def chain_word(write, hop, address, data):
+    return (write << 20) | (hop << 18) | (address << 16) | (data & 0xFFFF)
+
+
+class Channel:
+    """Frame-level model of one channel, in the order of the frame table."""
+
+    def __init__(self):
+        self.weights = [[(0, 0)] * 64 for _ in range(8)]
+        self.spectra = [[(0, 0)] * 64 for _ in range(8)]
+        self.signs = [(0, 0)] * 64
+        self.frames = 0
+
+    def process(self, block, tx_blocks, rx_blocks, step_shift, freeze):
+        if not freeze:
+            for j in range(8):
+                slot = (block - 1 - j) % 8
+                self.weights[j] = ec_arith.update(self.weights[j], self.spectra[slot], self.signs, step_shift)
+        previous = tx_blocks[block - 1] if block > 0 else [0] * 64
+        samples = [ec_arith.sample_word(s) for s in previous + tx_blocks[block]]
+        self.spectra[block % 8] = ec_arith.channel_forward(samples)
+        estimate = ec_arith.echo_estimate(self.weights, [self.spectra[(block - j) % 8] for j in range(8)])
+        echo = ec_arith.channel_inverse(estimate)
+        cancelled, errors = ec_arith.error_block(rx_blocks[block], echo)
+        self.signs, _, _ = ec_arith.error_signs(errors)
+        self.frames = (self.frames + 1) & 0xFFFF
+        return cancelled
+
+
+def make_samples(blocks, seed):
+    generator = random.Random(seed)
+    length = 64 * blocks
+    tx = [generator.randint(-1200, 1200) for _ in range(length)]
+    rx = []
+    for n in range(length):
+        echo = sum(gain * tx[n - delay] for delay, gain in ECHO_TAPS.items() if n >= delay)
+        value = int(round(echo)) + generator.randint(-3, 3)
+        rx.append(max(-2048, min(2047, value)))
+    return tx, rx
+
+
+def generate(args):
+    table = frame_table(args.multipliers)
+    block_cycles = table["block_cycles"]
+    frames = args.frames
+    sample_blocks = frames - 3
+    sample_period = block_cycles // 64
+    sample_start = FIRST_FRAME + block_cycles + args.completion_lag - (63 * sample_period + 7)
+    tx, rx = make_samples(sample_blocks, args.seed)
+    tx_blocks = [tx[64 * b:64 * b + 64] for b in range(sample_blocks)]
+    rx_blocks = [rx[64 * b:64 * b + 64] for b in range(sample_blocks)]
+    total_cycles = FIRST_FRAME + block_cycles * frames + 200
+
+    inputs = {}
+
+    def put(cycle, key, value):
+        inputs.setdefault(cycle, {})[key] = value
+
+    # One sample per stream every block_cycles / 64 cycles, each block completes
+    # completion_lag cycles after a frame start
+    sample_done = []
+    for n in range(64 * sample_blocks):
+        cycle = sample_start + sample_period * n
+        put(cycle, "tx", tx[n])
+        put(cycle + 7, "rx", rx[n])
+        if n % 64 == 63:
+            sample_done.append(cycle + 7)
+
+    frame_cycles = [FIRST_FRAME + block_cycles * f for f in range(frames)]
+    for cycle in frame_cycles:
+        put(cycle, "frame", 1)
+
+    # Chain traffic in the middle of frames: (frame, offset, kind, address, data)
+    chain_events = [(0, 1000, "write", 0, STEP_SHIFT),
+                    (0, 1010, "read", 0, 0),
+                    (1, 1000, "pass", 0, 0x1234)]
+    if args.freeze_from:
+        chain_events += [(args.freeze_from - 1, 1100, "write", 0, 0x10 | STEP_SHIFT),
+                         (args.freeze_from - 1, 1110, "read", 0, 0),
+                         (args.freeze_from + 1, 1100, "write", 0, STEP_SHIFT)]
+    chain_events += [(frames - 6, 1200, "read", 2, 0),
+                     (frames - 6, 1210, "read", 1, 0),
+                     (frames - 1, 1200, "read", 1, 0),
+                     (frames - 1, 1210, "write", 1, 0x0001),
+                     (frames - 1, 1220, "read", 1, 0),
+                     (frames - 1, 1230, "read", 2, 0),
+                     (frames - 1, 1240, "read", 3, 0)]
+    chain_events.sort()
+
+    # Constraint jobs on two frames of three: fetch at offset F, write-back from F + 400
+    jobs = {frame: (frame * 5) % 8 for frame in range(2, frames) if frame % 3 != 1}
+
+    model = Channel()
+    staging = {"step_shift": 8, "freeze": 0}
+    status = {"underrun": 0, "overflow": 0}
+    last_processed = -1
+    armed = False
+    cancel_expect = []
+    up_expect = []
+    chain_expect = []
+    frame_log = []
+    for frame, start in enumerate(frame_cycles):
+        # Apply the staged control and decide the frame
+        active = dict(staging)
+        complete = sum(1 for done in sample_done if done + 40 < start)
+        armed = armed or complete > 0
+        if complete > 0 and complete - 1 != last_processed:
+            block = complete - 1
+            if block > last_processed + 1:
+                status["overflow"] = 1
+            cancelled = model.process(block, tx_blocks, rx_blocks, active["step_shift"], active["freeze"])
+            cancel_expect.extend(cancelled)
+            last_processed = block
+            residual = sum(c * c for c in cancelled) / 64
+            echo = sum(r * r for r in rx_blocks[block]) / 64
+            frame_log.append((frame, block, residual, echo, active["freeze"]))
+        elif armed:
+            status["underrun"] = 1
+
+        # Serve the constraint job of this frame
+        if frame in jobs:
+            block = jobs[frame]
+            fetch_cycle = start + table["fetch"]
+            put(fetch_cycle, "fetch", block)
+            weights = model.weights[block]
+            up_expect.extend(pack_coefficient(w) for w in weights)
+            constrained = ec_arith.constrain(weights)
+            cycle = fetch_cycle + 400
+            for k in range(64):
+                put(cycle, "dn", pack_coefficient(constrained[k]))
+                cycle += 1 + (k % 3 == 1)
+            assert cycle < start + table["writeback_end"]
+            if not active["freeze"]:
+                model.weights[block] = constrained
+
+        # Send this frame's register accesses
+        for event_frame, offset, kind, address, data in chain_events:
+            if event_frame != frame:
+                continue
+            cycle = start + offset
+            if kind == "pass":
+                put(cycle, "chain", chain_word(1, 1, address, data))
+                chain_expect.append(chain_word(1, 0, address, data))
+            elif kind == "write":
+                put(cycle, "chain", chain_word(1, 0, address, data))
+                chain_expect.append(chain_word(1, 3, address, data))
+                if address == 0:
+                    staging = {"step_shift": data & 0xF, "freeze": (data >> 4) & 1}
+                elif address == 1:
+                    status["underrun"] &= ~data & 1
+                    status["overflow"] &= ~(data >> 1) & 1
+            else:
+                put(cycle, "chain", chain_word(0, 0, address, 0))
+                if address == 0:
+                    value = (staging["freeze"] << 4) | staging["step_shift"]
+                elif address == 1:
+                    value = (status["overflow"] << 1) | status["underrun"]
+                elif address == 2:
+                    value = model.frames
+                else:
+                    value = 0
+                chain_expect.append(chain_word(0, 3, address, value))
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "vectors.txt"), "w") as handle:
+        for cycle in range(total_cycles):
+            values = inputs.get(cycle, {})
+            fields = [
+                0 if cycle < RESET_CYCLES else 1,
+                values.get("frame", 0),
+                int("tx" in values), values.get("tx", 0) & 0xFFF,
+                int("rx" in values), values.get("rx", 0) & 0xFFF,
+                int("fetch" in values), values.get("fetch", 0),
+                int("dn" in values), values.get("dn", 0),
+                int("chain" in values), values.get("chain", 0),
+            ]
+            handle.write("%x %x %x %03x %x %03x %x %x %x %012x %x %06x\n" % tuple(fields))
+    with open(os.path.join(args.out, "expected.txt"), "w") as handle:
+        for value in cancel_expect:
+            handle.write("cancel %04x\n" % (value & 0x3FFF))
+        for value in up_expect:
+            handle.write("up %012x\n" % value)
+        for value in chain_expect:
+            handle.write("chain %06x\n" % value)
+    print("model: %d frames, %d processed, %d cancelled samples, %d constraint jobs, %d chain messages"
+          % (frames, len(frame_log), len(cancel_expect), len(jobs), len(chain_expect)))
+    for frame, block, energy, reference, frozen in frame_log:
+        print("model: frame %2d block %2d  residual %10.1f  echo %10.1f%s"
+              % (frame, block, energy, reference, "  frozen" if frozen else ""))
+    first = sum(entry[2] for entry in frame_log[:3]) / sum(entry[3] for entry in frame_log[:3])
+    last = sum(entry[2] for entry in frame_log[-3:]) / sum(entry[3] for entry in frame_log[-3:])
+    print("model: residual over echo power %.2f in the first three frames, %.2f in the last three" % (first, last))
+
+
+def check(args):
+    expected = {"cancel": [], "up": [], "chain": []}
+    with open(os.path.join(args.out, "expected.txt")) as handle:
+        for line in handle:
+            kind, value = line.split()
+            expected[kind].append(int(value, 16))
+    observed = {"cancel": [], "up": [], "chain": []}
+    events = []
+    with open(args.observed) as handle:
+        for line in handle:
+            parts = line.split()
+            if parts[0] in observed:
+                observed[parts[0]].append(int(parts[2], 16))
+            elif parts[0] == "event":
+                events.append((int(parts[1]), parts[2]))
+    # Report phase offsets in cycles after the registered frame_start
+    phases = {}
+    frame_start = None
+    for cycle, name in events:
+        if name == "frame_start":
+            frame_start = cycle
+        elif frame_start is not None:
+            phases.setdefault(name, set()).add(cycle - frame_start)
+    for name in sorted(phases, key=lambda key: min(phases[key])):
+        offsets = sorted(phases[name])
+        span = "%d" % offsets[0] if len(offsets) == 1 else "%d..%d" % (offsets[0], offsets[-1])
+        print("check: %-22s at frame offset %s" % (name, span))
+
+    failures = 0
+    for kind in ("cancel", "up", "chain"):
+        want = expected[kind]
+        got = observed[kind]
+        mismatches = [i for i in range(min(len(want), len(got))) if want[i] != got[i]]
+        if len(want) != len(got) or mismatches:
+            failures += 1
+            print("check: %s FAIL, %d expected, %d observed, %d mismatches"
+                  % (kind, len(want), len(got), len(mismatches)))
+            for i in mismatches[:5]:
+                print("check:   %s[%d] expected %x observed %x" % (kind, i, want[i], got[i]))
+        else:
+            print("check: %s ok, %d words bit-exact" % (kind, len(want)))
+    if failures:
+        print("FAIL")
+        return 1
+    print("PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("command", choices=("generate", "check"))
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--observed")
+    parser.add_argument("--multipliers", type=int, default=2)
+    parser.add_argument("--frames", type=int, default=22)
+    parser.add_argument("--freeze-from", type=int, default=14)
+    parser.add_argument("--completion-lag", type=int, default=-500)
+    parser.add_argument("--seed", type=int, default=7)
+    args = parser.parse_args()
+    if args.command == "generate":
+        generate(args)
+        return 0
+    return check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
