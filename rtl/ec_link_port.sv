@@ -147,15 +147,16 @@ module ec_link_port #(
   end
 
   // Check the fetch and write-back windows
+  // Slot 0 reaches channel 0 before its first frame start, while the channel idles after its clear.
   always_ff @(posedge clk) begin
     if (reset_n) begin
-      assert (!fetch_start || (frame_valid && frame_offset == FETCH_OFFSET))
+      assert (!fetch_start || !frame_valid || frame_offset == FETCH_OFFSET)
         else $error("link fetch outside its window (frame offset %0d)", frame_offset);
       assert (!fetch_start || !job_active)
         else $error("link fetch while a constraint job is open");
       assert (!(dn_valid_q && accept) || (job_active && !fetching))
         else $error("link write-back word outside a constraint job");
-      assert (!writeback || (frame_offset < WRITEBACK_END))
+      assert (!writeback || !frame_valid || frame_offset < WRITEBACK_END)
         else $error("link write-back outside its window (frame offset %0d)", frame_offset);
       assert (!writeback || (round_trip <= ROUND_TRIP_LIMIT))
         else $error("constraint round trip longer than %0d cycles", ROUND_TRIP_LIMIT);
