@@ -1,0 +1,122 @@
+# Dahlgren-EC build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+THREADS := 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_DIR := /opt/signoff
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+export PDK_ROOT FLOW_HOME
+
+# Take a view from the flow platform where it has one, else from the kit, as sign-off does
+kit_view = $(firstword $(wildcard $(KIT_PLATFORM)/$(1)/$(2) $(KIT_REF)/sg13g2_stdcell/$(1)/$(2) $(KIT_REF)/sg13g2_sram/$(1)/$(2)) missing-$(2))
+
+include tools/tools.mk
+
+CHANNEL_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist
+CHANNEL_RTL := $(filter-out rtl/dahlgren_ec.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+COMPLEX_MULTIPLIERS := 2
+
+all: place-dahlgren_ec
+.PHONY: all FORCE
+FORCE:
+
+# Rewrite a stamp only when the content of its inputs changes
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed inputs: $@"; fi
+endef
+
+# Synthesis of the channel
+$(BUILD)/ec_channel/synth.stamp: FORCE $(CHANNEL_RTL) constraints/ec_channel.func.sdc tools/synth.tcl tools/tools.mk
+	$(stamp)
+$(BUILD)/ec_channel/synth.v: $(BUILD)/ec_channel/synth.stamp
+	$(call synthesize,$(BUILD)/ec_channel,ec_channel,$(CHANNEL_RTL),constraints/ec_channel.func.sdc,COMPLEX_MULTIPLIERS=$(COMPLEX_MULTIPLIERS),,$(CHANNEL_SRAMS))
+synth-ec_channel: $(BUILD)/ec_channel/synth.v
+
+# Synthesis of the channel with one complex multiplier, for its cell count only
+$(BUILD)/ec_channel_one_multiplier/synth.stamp: FORCE $(CHANNEL_RTL) constraints/ec_channel.func.sdc tools/synth.tcl tools/tools.mk
+	$(stamp)
+$(BUILD)/ec_channel_one_multiplier/synth.v: $(BUILD)/ec_channel_one_multiplier/synth.stamp
+	$(call synthesize,$(BUILD)/ec_channel_one_multiplier,ec_channel,$(CHANNEL_RTL),constraints/ec_channel.func.sdc,COMPLEX_MULTIPLIERS=1,,$(CHANNEL_SRAMS))
+synth-ec_channel-one-multiplier: $(BUILD)/ec_channel_one_multiplier/synth.v
+
+# Synthesis of the top, with the channel as a black box
+$(BUILD)/dahlgren_ec/synth.stamp: FORCE $(TOP_RTL) constraints/dahlgren_ec.func.sdc tools/synth.tcl tools/tools.mk
+	$(stamp)
+$(BUILD)/dahlgren_ec/synth.v: $(BUILD)/dahlgren_ec/synth.stamp
+	$(call synthesize,$(BUILD)/dahlgren_ec,dahlgren_ec,$(TOP_RTL),constraints/dahlgren_ec.func.sdc,,ec_channel,$(TOP_SRAMS))
+synth-dahlgren_ec: $(BUILD)/dahlgren_ec/synth.v
+
+.PHONY: synth-ec_channel synth-ec_channel-one-multiplier synth-dahlgren_ec
+
+# Layout stage: level, stage, database or netlist it starts from, further inputs
+define stage_rules
+$(BUILD)/$(1)/$(2).stamp: FORCE $(3) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(FLOW_LIB) tools/tools.mk $(4)
+	$$(stamp)
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	$$(call layout,$(1),$(2))
+$(2)-$(1): $(BUILD)/$(1)/$(2).odb
+.PHONY: $(2)-$(1)
+endef
+
+CHANNEL_SDC := constraints/ec_channel.func.sdc
+TOP_SDC := constraints/dahlgren_ec.func.sdc
+CHANNEL_ABSTRACT := $(BUILD)/ec_channel/abstract/ec_channel.lef $(foreach corner,slow typ fast,$(BUILD)/ec_channel/abstract/ec_channel_$(corner).lib)
+
+$(eval $(call stage_rules,ec_channel,floorplan,$(BUILD)/ec_channel/synth.v,$(CHANNEL_SDC) scripts/scan_swap.tcl))
+$(eval $(call stage_rules,ec_channel,pdn,$(BUILD)/ec_channel/floorplan.odb,$(CHANNEL_SDC)))
+$(eval $(call stage_rules,ec_channel,place,$(BUILD)/ec_channel/pdn.odb,$(CHANNEL_SDC) scripts/scan_stitch.tcl))
+
+# Abstract of the placed channel for the top
+$(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/place.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC)
+	$(stamp)
+$(CHANNEL_ABSTRACT) &: $(BUILD)/ec_channel/abstract.stamp
+	$(call layout,ec_channel,abstract,slow)
+	$(call layout,ec_channel,abstract,typ)
+	$(call layout,ec_channel,abstract,fast)
+abstract-ec_channel: $(CHANNEL_ABSTRACT)
+.PHONY: abstract-ec_channel
+
+$(eval $(call stage_rules,dahlgren_ec,floorplan,$(BUILD)/dahlgren_ec/synth.v $(CHANNEL_ABSTRACT),$(TOP_SDC) scripts/scan_swap.tcl))
+$(eval $(call stage_rules,dahlgren_ec,pdn,$(BUILD)/dahlgren_ec/floorplan.odb,$(TOP_SDC)))
+$(eval $(call stage_rules,dahlgren_ec,place,$(BUILD)/dahlgren_ec/pdn.odb,$(TOP_SDC) scripts/scan_stitch.tcl))
+
+# Floorplan and scan targets of a placed level
+check-floorplan-ec_channel: $(BUILD)/ec_channel/place.odb
+	$(call layout_check,ec_channel,scripts/check_floorplan.tcl,$<)
+check-floorplan-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
+	$(call layout_check,dahlgren_ec,scripts/check_floorplan.tcl,$<)
+.PHONY: check-floorplan-ec_channel check-floorplan-dahlgren_ec
+
+# Constraints of each level against sign-off, before routing
+early-ec_channel: $(BUILD)/ec_channel/place.odb
+	signoff run signoff/ec_channel.toml --early $(BUILD)/ec_channel/place.def
+early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
+	signoff run signoff/dahlgren_ec.toml --early $(BUILD)/dahlgren_ec/place.def
+.PHONY: early-ec_channel early-dahlgren_ec
+
+# Continuous integration: the channel through placement, then its targets
+ci-flow: place-ec_channel check-floorplan-ec_channel
+	@python3 scripts/run_figures.py $(BUILD)/ec_channel
+ci-early: early-ec_channel early-dahlgren_ec
+.PHONY: ci-flow ci-early
+
+# Figures of the last runs, as rows for the run table
+figures:
+	@python3 scripts/run_figures.py $(wildcard $(BUILD)/ec_channel $(BUILD)/dahlgren_ec)
+.PHONY: figures
+
+clean:
+	rm -rf $(BUILD)/ec_channel $(BUILD)/ec_channel_one_multiplier $(BUILD)/dahlgren_ec
+.PHONY: clean

@@ -1,0 +1,62 @@
+# Echo canceller top, functional mode
+
+# Clock
+create_clock -name clk -period 7.35 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Test controls
+# Hold scan_en and test_mode at their functional values. The layout flow sets
+# ::test_controls_free to leave them switching, so that shift paths get hold repair.
+if {![info exists ::test_controls_free] || !$::test_controls_free} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Leave the scan outputs untimed while scan_en switches. They carry data
+  # only in shift, where the lockup latch launches on the falling edge.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# Drivers and loads
+set clock_port [get_ports clk]
+set data_inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $clock_port
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $data_inputs
+set_load 0.020 [all_outputs]
+
+# Budgets against the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Receive samples from the converter interface
+set receive [get_ports {rx*_valid rx*_sample[*]}]
+set_input_delay {*}$outside -max 4.0 $receive
+set_input_delay {*}$outside -min 0.0 $receive
+
+# Transmit reference samples
+set transmit [get_ports {tx*_valid tx*_sample[*]}]
+set_input_delay {*}$outside -max 2.9 $transmit
+set_input_delay {*}$outside -min 0.0 $transmit
+
+# Cancelled samples
+set cancelled [get_ports {cancel*_valid cancel*_sample[*]}]
+set_output_delay {*}$outside -max 3.3 $cancelled
+set_output_delay {*}$outside -min 0.0 $cancelled
+
+# Configuration and response streams
+set stream_inputs [get_ports {cfg_valid cfg_data[*] rsp_ready}]
+set_input_delay {*}$outside -max 3.7 $stream_inputs
+set_input_delay {*}$outside -min 0.0 $stream_inputs
+set stream_outputs [get_ports {cfg_ready rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max 3.7 $stream_outputs
+set_output_delay {*}$outside -min 0.0 $stream_outputs
+
+# Reset and test ports
+set control_inputs [get_ports {rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 3.7 $control_inputs
+set_input_delay {*}$outside -min 0.0 $control_inputs
+set_output_delay {*}$outside -max 3.7 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

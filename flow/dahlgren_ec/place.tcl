@@ -1,0 +1,34 @@
+# Echo canceller top placement
+
+source flow/dahlgren_ec/setup.tcl
+load_stage pdn
+
+set_routing_layers -signal Metal2-TopMetal2
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_antennanp}
+
+# Place once without timing to find where the flops lie
+global_placement -density 0.60
+
+# Stitch the chains through the top flops and one partition chain each, then place again
+source scripts/scan_stitch.tcl
+global_placement -density 0.60 -timing_driven
+
+# Buffer long and heavily loaded nets, scan_en among them
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check supplies and constraints
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+check_constraints
+check_macros
+report_stage place
+
+save_stage place

@@ -1,0 +1,34 @@
+# Channel partition placement
+
+source flow/ec_channel/setup.tcl
+load_stage pdn
+
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Place once without timing to find where the flops lie
+global_placement -density 0.70
+
+# Stitch the chains by location, then place again with the chains and timing
+source scripts/scan_stitch.tcl
+global_placement -density 0.70 -timing_driven
+
+# Buffer long and heavily loaded nets, scan_en among them
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.0
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check supplies and constraints
+global_connect
+check_supply_pins
+estimate_parasitics -placement
+check_constraints
+check_macros
+report_stage place
+
+save_stage place

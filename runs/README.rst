@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL named by its hash (the first 12 digits of the
+SHA-256 of ``rtl/*.sv`` read in name order). ``make figures`` prints the row of the last
+build. Times are in ns at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
+setup uncertainty, under ideal clocks. Hold before the clock tree is shown for reference
+only. Overflow is the global placer's last density overflow, and DRC counts wait for
+routing. Cell areas leave out SRAMs and partitions.
+
+===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
+Level        RTL           Stage     WNS     TNS     Hold    Overflow  DRC  Synth cells  Placed cells  Cell area um2  Record
+===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
+ec_channel   fcee04b461a8  place     -1.425  -2.810  -0.567  0.0992    -    29830        33265         -              `scan-output-gate.rst`_
+ec_channel   fcee04b461a8  abstract  0.471   0.000   -0.579  0.0989    -    29830        33094         487491         `channel-placement.rst`_
+dahlgren_ec  fcee04b461a8  place     0.181   0.000   -0.627  0.0996    -    13361        16232         259352         `top-placement.rst`_
+===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
+
+Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
+multipliers), `kit-views.rst`_ (which technology views the flow reads) and
+`floorplan-check-fault.rst`_ (the floorplan check on a damaged layout).
+
+.. _scan-output-gate.rst: scan-output-gate.rst
+.. _channel-placement.rst: channel-placement.rst
+.. _top-placement.rst: top-placement.rst
+.. _channel-multipliers.rst: channel-multipliers.rst
+.. _kit-views.rst: kit-views.rst
+.. _floorplan-check-fault.rst: floorplan-check-fault.rst

@@ -1,0 +1,298 @@
+# Floorplan and scan target check
+
+set level $::env(LEVEL)
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set faults 0
+
+# Report one result and count the faults
+proc verdict {name ok detail} {
+  global faults
+  if {$ok} {
+    puts "check $name: ok ($detail)"
+  } else {
+    puts "check $name: FAIL ($detail)"
+    incr faults
+  }
+}
+
+proc microns {dbu} {
+  ord::dbu_to_microns $dbu
+}
+
+# Return a recorded figure of the floorplan stage
+proc figure {name} {
+  set property [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+  if {$property eq "NULL"} {
+    error "the database lacks the floorplan figure $name"
+  }
+  $property getValue
+}
+
+# Return the die edge that a port's pin lies on
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set pins [$bterm getBPins]
+  if {![llength $pins]} { return none }
+  set box [[lindex $pins 0] getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+
+# Targets of each level
+if {$level eq "ec_channel"} {
+  set min_layer Metal2
+  set max_layer TopMetal1
+  set supply_layer TopMetal1
+  set chains 2
+  set pin_sides {
+    clk west
+    rst_n west frame_start west scan_en west test_mode west scan_in* west scan_out* west
+    link_* west chain_* west cancel_* west
+    tx_* east rx_* east
+  }
+} elseif {$level eq "dahlgren_ec"} {
+  set min_layer Metal2
+  set max_layer TopMetal2
+  set supply_layer TopMetal2
+  set chains 8
+  set pin_sides {
+    rx0_* west rx1_* west tx0_* west tx1_* west
+    rx2_* east rx3_* east tx2_* east tx3_* east
+    clk south rst_n south cancel* south cfg_* south rsp_* south scan_* south test_mode south
+  }
+} else {
+  error "no targets for level $level"
+}
+puts "floorplan check of $level in $::env(DATABASE)"
+
+# Routing layers
+set low [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
+set high [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
+verdict routing_layers [expr {$low eq $min_layer && $high eq $max_layer}] "$low to $high, target $min_layer to $max_layer"
+
+# Utilization of the rows outside macros and halos
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+if {$level eq "ec_channel"} {
+  set planned [figure planned_utilization]
+  set sized [expr {[figure synthesized_cell_area] / $row_area}]
+  verdict utilization [expr {abs($sized - $planned) <= 0.02}] \
+    [format "synthesized cells fill %.1f%% of the free rows, target %.0f%%" [expr {100 * $sized}] [expr {100 * $planned}]]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller]} continue
+  set placed_area [expr {$placed_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "placed cells fill %.1f%% of the free rows" [expr {100 * $placed_area / $row_area}]]
+
+# Keep-outs around macros
+set halo [ord::microns_to_dbu [figure macro_halo]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo && [$box xMin] < [$keepout xMax] + $halo
+        && [$box yMax] > [$keepout yMin] - $halo && [$box yMin] < [$keepout yMax] + $halo} {
+      if {$intruders < 5} { puts "  [$inst getName] lies within the halo of [$macro getName]" }
+      incr intruders
+    }
+  }
+}
+verdict keepouts [expr {$intruders == 0}] "$intruders cells within [figure macro_halo] um of a macro"
+
+# Pin sides
+set misplaced {}
+foreach {pattern side} $pin_sides {
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getSigType] ne "SIGNAL"} continue
+    set found [pin_side $bterm]
+    if {$found ne $side} { lappend misplaced "[$bterm getName] on $found" }
+  }
+}
+verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
+
+# Supply pins
+set wrong 0
+set supply_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      incr supply_pins
+      if {[[$box getTechLayer] getName] ne $supply_layer} { incr wrong }
+    }
+  }
+}
+verdict supply_pins [expr {$supply_pins > 0 && $wrong == 0}] "$supply_pins shapes, $wrong off $supply_layer"
+
+# Macro places and orientations
+set core [$block getCoreArea]
+set die [$block getDieArea]
+if {$level eq "ec_channel"} {
+  set coefficient {}
+  foreach macro $macros {
+    set master [[$macro getMaster] getName]
+    set box [$macro getBBox]
+    set orient [$macro getOrient]
+    if {$master eq "RM_IHPSG13_1P_256x48_c2_bm_bist"} {
+      lappend coefficient $macro
+      verdict "orientation [$macro getName]" [expr {$orient eq "R0"}] "$orient, target R0 with pins facing south"
+      verdict "north edge [$macro getName]" [expr {abs([$core yMax] - $halo - [$box yMax]) <= 1000}] \
+        "[format %.2f [microns [expr {[$core yMax] - [$box yMax]}]]] um below the core edge"
+    } elseif {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+      set spectrum $macro
+      verdict "orientation [$macro getName]" [expr {$orient eq "MX"}] "$orient, target MX with pins facing north"
+    } else {
+      set work $macro
+      verdict "orientation [$macro getName]" [expr {$orient eq "MX"}] "$orient, target MX with pins facing north"
+      verdict "south edge [$macro getName]" [expr {abs([$box yMin] - [$core yMin] - $halo) <= 1000}] \
+        "[format %.2f [microns [expr {[$box yMin] - [$core yMin]}]]] um above the core edge"
+    }
+  }
+  lassign $coefficient first second
+  verdict "coefficient strip" [expr {[[$first getBBox] yMin] == [[$second getBBox] yMin]}] "side by side"
+  verdict "spectrum strip" [expr {[[$spectrum getBBox] yMax] < [[$first getBBox] yMin] && [[$spectrum getBBox] yMin] > [[$work getBBox] yMax]}] \
+    "between the coefficient SRAMs and the workspace"
+} else {
+  set partitions {}
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "ec_channel"} continue
+    lappend partitions $macro
+    set box [$macro getBBox]
+    set west [expr {[$box xMax] <= $middle}]
+    set orient [$macro getOrient]
+    verdict "orientation [$macro getName]" [expr {$orient eq ($west ? "MY" : "R0")}] \
+      "$orient on the [expr {$west ? "west" : "east"}] side"
+  }
+  set expected {u_channel0 {west north} u_channel1 {west south} u_channel2 {east south} u_channel3 {east north}}
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach macro $partitions {
+    set box [$macro getBBox]
+    set found [list [expr {[$box xMax] <= $middle ? "west" : "east"}] [expr {[$box yMin] >= $middle_y ? "north" : "south"}]]
+    set name [lindex [split [$macro getName] .] end]
+    verdict "quadrant $name" [expr {[dict exists $expected $name] && [dict get $expected $name] eq $found}] $found
+  }
+  foreach side {west east} {
+    set boxes {}
+    foreach macro $partitions {
+      set box [$macro getBBox]
+      if {([$box xMax] <= $middle) == ($side eq "west")} { lappend boxes $box }
+    }
+    lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] lower upper
+    set channel [microns [expr {[$upper yMin] - [$lower yMax]}]]
+    verdict "channel $side" [expr {$channel >= 0 && $channel <= 40.0}] "[format %.2f $channel] um between the partitions"
+  }
+}
+
+# Scan chains
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL"} { incr scan_flops; continue }
+  if {[$master findMTerm D] ne "NULL" && [$master findMTerm CLK] ne "NULL"} { incr plain_flops }
+}
+verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain"
+
+# Return the next element of a chain on a net, through the buffers and inverter pairs of repair
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[string match sg13g2_dllrq* $master] && $pin eq "D"} {
+        lappend found [list latch $inst]
+      } elseif {[string match scan_out_gate* [$inst getName]] && $pin eq "A"} {
+        lappend found [list gate $inst]
+      } elseif {[string match scan_in* $pin] && [[$inst getMaster] isBlock]} {
+        lappend found [list partition $iterm]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set visited 0
+set broken {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set net [$bterm getNet]
+  set flops 0
+  set path {}
+  set end ""
+  set through ""
+  for {set step 0} {$step < 200000 && $net ne "NULL"} {incr step} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      set end "[llength $next] successors"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} {
+      set end [$object getName]
+      break
+    }
+    lappend path $kind
+    if {$kind eq "flop"} {
+      incr flops
+      set net [[$object findITerm Q] getNet]
+    } elseif {$kind eq "partition"} {
+      set through [[$object getInst] getName]
+      set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
+      set net [[[$object getInst] findITerm $pin] getNet]
+    } elseif {$kind eq "latch"} {
+      set net [[$object findITerm Q] getNet]
+    } else {
+      set net [[$object findITerm X] getNet]
+    }
+  }
+  incr visited $flops
+  set tail [lrange $path end-1 end]
+  if {$level eq "ec_channel"} {
+    set shape_ok [expr {$tail eq {latch gate}}]
+  } else {
+    set shape_ok [expr {[llength [lsearch -all $path partition]] == 1 && [lindex $path end] eq "gate"
+                        && $through eq "u_channel[expr {$chain / 2}]"}]
+  }
+  set ok [expr {$end eq "scan_out\[$chain\]" && $flops > 0 && $shape_ok}]
+  verdict "chain $chain" $ok "$flops flops, [expr {$through ne "" ? "through $through, " : ""}]ends at $end"
+}
+verdict "chain cover" [expr {$visited == $scan_flops}] "$visited of $scan_flops scan flops on the chains"
+
+if {$faults} {
+  puts "floorplan check: $faults faults"
+  exit 1
+}
+puts "floorplan check: all targets met"
