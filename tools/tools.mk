@@ -39,3 +39,60 @@ define layout_check
 	@echo "check $(2) on $(3)"
 	@BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) LEVEL=$(1) DATABASE=$(3) $(PNR) -exit $(2) $(4) 2>&1 | tee $(BUILD)/$(1)/$(notdir $(basename $(2))).log
 endef
+
+# Simulation and equivalence
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# Simulate in four states: top module, build folder, files
+define simulate
+	@mkdir -p $(2)
+	$(SIMULATOR) sim +notimingchecks --top $(1) --seed 1 --cache $(2)/cache $(3) 2>&1 | tee $(2)/simulation.log
+endef
+
+# Build a two-state simulation from Verilator's options: top module, build folder, files
+define verilate
+	@mkdir -p $(2)
+	@$(SIMULATOR) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
+	  -j $(THREADS) --top-module $(1) --Mdir $(2) $(3) > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+endef
+
+# Synthesize as synthesize does, writing the stages that guide the equivalence proof
+define synthesize_stages
+	$(subst tools/synth.tcl,tools/stages.tcl,$(call synthesize,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))
+endef
+
+# Prove a netlist equal to its RTL: proof folder, top, RTL, netlist, macro masters, stages, inputs held at 0, outputs left out
+# The checker refuses a path through a link and inputs in its own folder, so it runs in
+# the real folder with its inputs one folder below.
+define prove_equal
+	@rm -rf $(1)/inputs && mkdir -p $(1)/inputs
+	@echo "equivalence of $(4) with the RTL of $(2)"
+	@$(SYNTH) ref --top $(2) $(foreach lib,$(call equivalence_libs,$(5)),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
+	  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
+	@cp $(4) $(1)/inputs/netlist.v
+	@cp -r $(6) $(1)/inputs/stages
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: $(2)"; \
+	   echo "verilog_design2_top: $(2)"; \
+	   echo "liberty_files: [$$(printf "'%s', " $(call equivalence_libs,$(5)) | sed 's/, $$//')]"; \
+	   echo "mode: replace"; \
+	   echo "coarse_cells: true"; \
+	   echo "golden_x: dont_care"; \
+	   echo "clock: [clk]"; \
+	   echo "constants: {$$(printf '%s: 0, ' $(7) | sed 's/, $$//')}"; \
+	   echo "hints: [inputs/stages]"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: 900"; \
+	   echo "report_json: inputs/report.json"; \
+	 } > $(1)/job.yaml
+	@cd "$$(realpath $(1))"; status=0; $(EQUIVALENCE) --config job.yaml > proof.log 2>&1 || status=$$?; \
+	  grep -i 'verdict' proof.log | sed 's/.*\[eqcheck\] //'; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status, see $(1)/proof.log)"; exit 1; fi; \
+	  echo "equivalence: PASS"
+endef
+
+# The slow Liberty views of the cells and of the macros, for the proof
+equivalence_libs = $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) $(foreach m,$(1),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib))
