@@ -78,8 +78,8 @@ $(eval $(call stage_rules,ec_channel,floorplan,$(BUILD)/ec_channel/synth.v,$(CHA
 $(eval $(call stage_rules,ec_channel,pdn,$(BUILD)/ec_channel/floorplan.odb,$(CHANNEL_SDC)))
 $(eval $(call stage_rules,ec_channel,place,$(BUILD)/ec_channel/pdn.odb,$(CHANNEL_SDC) scripts/scan_stitch.tcl))
 
-# Abstract of the placed channel for the top
-$(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/place.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC)
+# Abstract of the final routed channel for the top, one corner a session
+$(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/final.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC)
 	$(stamp)
 $(CHANNEL_ABSTRACT) &: $(BUILD)/ec_channel/abstract.stamp
 	$(call layout,ec_channel,abstract,slow)
@@ -120,3 +120,29 @@ figures:
 clean:
 	rm -rf $(BUILD)/ec_channel $(BUILD)/ec_channel_one_multiplier $(BUILD)/dahlgren_ec
 .PHONY: clean
+
+# Back-end stages and the project's own checks of each level
+include $(sort $(wildcard flow/*/backend.mk))
+include $(wildcard checks/checks.mk)
+
+# Reference model and its generated cases
+model-test:
+	python3 -m pytest -p no:cacheprovider -q model/tests
+	python3 model/gen_cases.py --check
+.PHONY: model-test
+
+# Unit testbenches of the transform, the channel and the top units
+unit-test:
+	bash tests/unit/transform/run.sh
+	bash tests/unit/channel/run_channel.sh
+	BUILD_DIR=$(BUILD)/unit/top bash tests/unit/top/run.sh
+.PHONY: unit-test
+
+# Function of the RTL against the sign-off command: bench, coverage and mutants
+signoff-function:
+	signoff run signoff/dahlgren_ec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
+.PHONY: signoff-function
+
+# Continuous integration: function, then the channel through placement with its checks
+ci: model-test signoff-function ci-flow ci-equiv ci-early
+.PHONY: ci

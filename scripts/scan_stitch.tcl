@@ -188,6 +188,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set constant [$port getNet]
   $port disconnect
   $port connect $net
-  if {$constant ne "NULL"} { scan_sweep $constant }
+  # Rename a tie net that still feeds flops, since it carries the port's name
+  if {$constant ne "NULL"} {
+    set loads [lsearch -all -inline -not [lmap iterm [$constant getITerms] { $iterm getIoType }] OUTPUT]
+    if {[llength $loads]} {
+      $constant rename "scan_tie_$chain"
+    } else {
+      scan_sweep $constant
+    }
+  }
   puts "scan stitch: chain $chain, [llength $order] flops, ends at $ending"
 }
