@@ -604,9 +604,18 @@ module ec_constraint_engine (
     end
   end
 
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check bank access, job length and slot overlap
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert ((bank_read & bank_write) == 4'd0)
         else $error("engine bank read and write in one cycle: read %b write %b", bank_read, bank_write);
       assert ((state == STATE_IDLE) || (job_cycles <= 11'(JOB_CYCLES_LIMIT)))

@@ -147,9 +147,18 @@ module ec_link_port #(
   end
 
   // Check the fetch and write-back windows
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Slot 0 reaches channel 0 before its first frame start, while the channel idles after its clear.
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!fetch_start || !frame_valid || frame_offset == FETCH_OFFSET)
         else $error("link fetch outside its window (frame offset %0d)", frame_offset);
       assert (!fetch_start || !job_active)

@@ -599,9 +599,18 @@ module ec_sequencer #(
     end
   end
 
+  // Arm the checks at the first reset, since a random start state means nothing before it
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Check one requester per single-port SRAM and per workspace port
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert ($countones({clearing, link_enable & ~link_odd, update_even_enable, mac_even_read}) <= 1)
         else $error("coefficient SRAM (even) has more than one access in a cycle");
       assert ($countones({clearing, link_enable & link_odd, update_odd_enable, mac_odd_read}) <= 1)
