@@ -14,15 +14,15 @@ module dahlgren_ec_tb;
   localparam int BURST_LENGTH = 64;
   localparam int RESET_CYCLES_MIN = 8;
 
-  // Allowances for pipeline latency that the specification leaves open
+  // Allowances for the pipeline latencies of the design
   localparam int BURST_LATENCY_MAX = 40;
-  localparam int EDGE_WINDOW = 40;
+  localparam int EDGE_WINDOW = 24;
   localparam int CONFIG_WINDOW = 48;
   localparam int RESET_OUTPUT_EDGES = 4;
   localparam int QUIET_CYCLES = SUPERFRAME_START - 8;
   localparam int JOB_DONE_CYCLES = 1100;
 
-  // Scoreboard timing within a frame
+  // Scoring times within a frame
   localparam int EVALUATE_OFFSET = CANCEL_OFFSET + BURST_LATENCY_MAX + BURST_LENGTH + 16;
   localparam int WINDOW_OFFSET = EVALUATE_OFFSET + 80;
   localparam int WINDOW_END = BLOCK_CYCLES - CONFIG_WINDOW - 24;
@@ -354,13 +354,15 @@ module dahlgren_ec_tb;
   endfunction
 
   function automatic void drive_config();
-    // Hold cfg_valid low in reset and drop any packet in flight
+    // Drive random traffic while the design is not judged
     if (chaos) begin
       cfg_valid = (random_below(4) == 0);
       cfg_data = 16'(next_random());
       rsp_ready = next_random() & 1;
       return;
     end
+
+    // Hold cfg_valid low in reset; the packet in flight is dropped
     if (!rst_n) begin
       cfg_valid = 0;
       cfg_data = 16'(next_random());
@@ -569,7 +571,8 @@ module dahlgren_ec_tb;
       cfg_gap_left = cfg_gaps ? random_below(3) : 0;
       cfg_state = (cfg_gap_left > 0) ? CFG_GAP : CFG_DATA;
     end else if (cfg_state == CFG_DATA) begin
-      decode_packet(current_packet.header, current_packet.data, next_cycle, !current_packet.given, word0, word1);
+      if (!(model_reference && current_packet.given))
+        decode_packet(current_packet.header, current_packet.data, next_cycle, !current_packet.given, word0, word1);
       packets_sent++;
       expected.header = current_packet.header;
       expected.packet = packets_sent;
@@ -689,7 +692,10 @@ module dahlgren_ec_tb;
     end else begin
       if (low - 1 >= next_block)
         fail($sformatf("channel %0d: no cancel burst in frame %0d although block %0d was complete", channel, frame, next_block));
-      if (last_block[channel] >= 0) underrun_flag[channel] = 1;
+      if (last_block[channel] >= 0) begin
+        underrun_flag[channel] = 1;
+        $display("channel %0d: frame %0d at cycle %0d finds no new block, underrun", channel, frame, start);
+      end
     end
 
     // Apply the constraint job of a slot that opens in this frame
@@ -707,7 +713,7 @@ module dahlgren_ec_tb;
     int mismatches;
     logic [13:0] reference;
     mismatches = 0;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < bin_count; i++) begin
       if (model_reference) begin
         reference = 14'(case_cancel[4 * reference_index[channel] + channel]);
         if (reference_index[channel] >= case_cancel_count || reference !== model_cancel[i]) begin
@@ -744,7 +750,7 @@ module dahlgren_ec_tb;
     $finish;
   endtask
 
-  // Cycle loop: drive on the falling edge, sample just before the rising edge
+  // Drive on the falling edge and sample just before the rising edge
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     for (int c = 0; c < 4; c++) channel_phase[c] = ((SLOT_CYCLES * c - FETCH_OFFSET) % BLOCK_CYCLES + BLOCK_CYCLES) % BLOCK_CYCLES;
@@ -763,6 +769,7 @@ module dahlgren_ec_tb;
       #(period_ns / 4.0);
       sample_step();
       if (edge_count > watchdog_edges) begin
+        printed = 0;
         fail($sformatf("watchdog: no verdict after %0d cycles", edge_count));
         finish_run();
       end
@@ -782,7 +789,7 @@ module dahlgren_ec_tb;
     if (random_state == 0) random_state = 32'h1;
     $display("run %s, seed %0d", test_name, seed);
     case (test_name)
-      "workload", "phase_sweep", "config", "freeze": run_case(test_name);
+      "workload", "phase_sweep", "config", "freeze", "underrun", "overflow": run_case(test_name);
       "frame_edge": run_frame_edge();
       "reconfigure": run_reconfigure();
       "reset_mid_traffic": run_reset_mid_traffic();

@@ -102,6 +102,7 @@
   task automatic run_case(string name);
     int samples, events, period, when, last_cycle;
     packet_t packet;
+    logic [15:0] word0, word1;
     if (!load_case(name)) return;
     samples = case_setup[2];
     events = case_events[0];
@@ -135,6 +136,9 @@
       packet.mask1 = 16'hffff;
       packet_queue.push_back(packet);
       if (packet.earliest > last_cycle) last_cycle = packet.earliest;
+
+      // Let the model see each write at its nominal cycle, whatever the design does
+      if (model_reference) decode_packet(packet.header, packet.data, packet.earliest + 2, 0, word0, word1);
     end
 
     // Run past the last complete block and one more frame

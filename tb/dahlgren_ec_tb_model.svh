@@ -8,6 +8,12 @@
   localparam int SAMPLE_ALIGN = 3;
   localparam real PI = 3.141592653589793;
 
+  // Hold the loop bounds in variables; constant bounds let the simulator unroll and
+  // inline the model at every call, which makes the build several times slower
+  int bin_count = 64;
+  int filter_blocks = 8;
+  int transform_stages = 6;
+
   // Twiddle tables
   longint forward_re[32], forward_im[32], inverse_re[32], inverse_im[32];
   longint split_re[64], split_im[64], merge_re[64], merge_im[64];
@@ -85,9 +91,9 @@
     int half, p, q, product_shift;
     longint total_re, total_im, diff_re, diff_im, w_re, w_im, product_re, product_im;
     product_shift = halve ? 16 : 15;
-    for (int stage = 0; stage < 6; stage++) begin
+    for (int stage = 0; stage < transform_stages; stage++) begin
       half = 32 >> stage;
-      for (int group = 0; group < 64; group += 2 * half) begin
+      for (int group = 0; group < bin_count; group += 2 * half) begin
         for (int j = 0; j < half; j++) begin
           p = group + j;
           q = p + half;
@@ -115,7 +121,7 @@
         end
       end
     end
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       reorder_re[k] = z_re[bit_reverse6(k)];
       reorder_im[k] = z_im[bit_reverse6(k)];
     end
@@ -124,14 +130,14 @@
   endfunction
 
   function automatic void pack_samples();
-    for (int n = 0; n < 64; n++) begin
+    for (int n = 0; n < bin_count; n++) begin
       z_re[n] = time_samples[2 * n];
       z_im[n] = time_samples[2 * n + 1];
     end
   endfunction
 
   function automatic void unpack_samples();
-    for (int n = 0; n < 64; n++) begin
+    for (int n = 0; n < bin_count; n++) begin
       time_samples[2 * n] = z_re[n];
       time_samples[2 * n + 1] = z_im[n];
     end
@@ -142,7 +148,7 @@
     longint a_re, a_im, b_re, b_im, total_re, total_im, diff_re, diff_im, product_re, product_im;
     bins_re[0] = saturate(round_shift(z_re[0] + z_im[0], zero_shift), bits);
     bins_im[0] = saturate(round_shift(z_re[0] - z_im[0], zero_shift), bits);
-    for (int k = 1; k < 64; k++) begin
+    for (int k = 1; k < bin_count; k++) begin
       a_re = z_re[k];
       a_im = z_im[k];
       b_re = z_re[64 - k];
@@ -169,7 +175,7 @@
     zero_shift = halve ? 1 : 0;
     z_re[0] = saturate(round_shift(bins_re[0] + bins_im[0], zero_shift), bits);
     z_im[0] = saturate(round_shift(bins_re[0] - bins_im[0], zero_shift), bits);
-    for (int k = 1; k < 64; k++) begin
+    for (int k = 1; k < bin_count; k++) begin
       a_re = bins_re[k];
       a_im = bins_im[k];
       b_re = bins_re[64 - k];
@@ -213,7 +219,7 @@
     merge_step(COEF_BITS, 1);
     fft64(1, COEF_BITS, 1);
     unpack_samples();
-    for (int n = 64; n < 128; n++) time_samples[n] = 0;
+    for (int n = bin_count; n < 2 * bin_count; n++) time_samples[n] = 0;
     pack_samples();
     fft64(0, COEF_BITS, 0);
     split_step(COEF_BITS, 16, 0);
@@ -230,15 +236,15 @@
   endfunction
 
   function automatic void model_reset(int channel);
-    for (int j = 0; j < 8; j++) begin
-      for (int k = 0; k < 64; k++) begin
+    for (int j = 0; j < filter_blocks; j++) begin
+      for (int k = 0; k < bin_count; k++) begin
         weight_re[channel][j][k] = 0;
         weight_im[channel][j][k] = 0;
         spectrum_re[channel][j][k] = 0;
         spectrum_im[channel][j][k] = 0;
       end
     end
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       sign_re[channel][k] = 0;
       sign_im[channel][k] = 0;
     end
@@ -254,9 +260,9 @@
   function automatic void update_weights(int channel, int block);
     int slot, a, b;
     longint x_re, x_im, gradient_re, gradient_im;
-    for (int j = 0; j < 8; j++) begin
+    for (int j = 0; j < filter_blocks; j++) begin
       slot = modulo8(block - 1 - j);
-      for (int k = 0; k < 64; k++) begin
+      for (int k = 0; k < bin_count; k++) begin
         a = sign_re[channel][k];
         b = sign_im[channel][k];
         x_re = spectrum_re[channel][slot][k];
@@ -278,10 +284,10 @@
   function automatic void echo_estimate(int channel, int block);
     int slot;
     longint acc_re, acc_im, w_re, w_im, x_re, x_im;
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       acc_re = 0;
       acc_im = 0;
-      for (int j = 0; j < 8; j++) begin
+      for (int j = 0; j < filter_blocks; j++) begin
         slot = modulo8(block - j);
         w_re = weight_re[channel][j][k];
         w_im = weight_im[channel][j][k];
@@ -304,7 +310,7 @@
     longint magnitude;
     int length;
     magnitude = 0;
-    for (int i = 0; i < 64; i++) magnitude |= (model_error[i] < 0) ? ~model_error[i] : model_error[i];
+    for (int i = 0; i < bin_count; i++) magnitude |= (model_error[i] < 0) ? ~model_error[i] : model_error[i];
     length = 0;
     while (magnitude != 0) begin
       length++;
@@ -319,12 +325,12 @@
     if (!active_freeze[channel]) update_weights(channel, block);
 
     // Store the transmit spectrum in its slot
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < bin_count; i++) begin
       time_samples[i] = (block >= 1) ? longint'($signed(tx_value[channel][64 * (block - 1) + i])) <<< SAMPLE_ALIGN : 0;
       time_samples[64 + i] = longint'($signed(tx_value[channel][64 * block + i])) <<< SAMPLE_ALIGN;
     end
     channel_forward();
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       spectrum_re[channel][block % 8][k] = bins_re[k];
       spectrum_im[channel][block % 8][k] = bins_im[k];
     end
@@ -332,7 +338,7 @@
     // Estimate the echo and cancel it
     echo_estimate(channel, block);
     channel_inverse();
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < bin_count; i++) begin
       longint difference;
       difference = (longint'($signed(rx_value[channel][64 * block + i])) <<< SAMPLE_ALIGN) - time_samples[64 + i];
       model_cancel[i] = 14'(saturate(round_shift(difference, SAMPLE_ALIGN), 14));
@@ -341,24 +347,24 @@
 
     // Keep the error signs for the next update
     shift = normalize_shift();
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < bin_count; i++) begin
       time_samples[i] = 0;
       time_samples[64 + i] = model_error[i] <<< shift;
     end
     channel_forward();
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       sign_re[channel][k] = sign_of(bins_re[k]);
       sign_im[channel][k] = sign_of(bins_im[k]);
     end
   endfunction
 
   function automatic void constrain_block(int channel, int block);
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       bins_re[k] = weight_re[channel][block][k];
       bins_im[k] = weight_im[channel][block][k];
     end
     constrain_bins();
-    for (int k = 0; k < 64; k++) begin
+    for (int k = 0; k < bin_count; k++) begin
       weight_re[channel][block][k] = bins_re[k];
       weight_im[channel][block][k] = bins_im[k];
     end

@@ -25,7 +25,7 @@
     return {2'(opcode), 3'(target), 9'd0, 2'(address)};
   endfunction
 
-  // Queue a packet; given expectations are given, others are computed at acceptance
+  // Queue a packet; expectations not given are computed at acceptance
   function automatic void queue_packet(int earliest, logic [15:0] header, logic [15:0] data, bit given = 0,
                                        logic [15:0] expect0 = 0, logic [15:0] expect1 = 0, logic [15:0] mask1 = 16'hffff);
     packet_t packet;
