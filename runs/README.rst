@@ -6,7 +6,9 @@ SHA-256 of ``rtl/*.sv`` read in name order). ``make figures`` prints the row of 
 build. Times are in ns at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
 setup uncertainty, under ideal clocks. Hold before the clock tree is shown for reference
 only. Overflow is the global placer's last density overflow, and DRC counts wait for
-routing. Cell areas leave out SRAMs and partitions.
+routing. Cell areas leave out SRAMs and partitions. Rows of the stage ``final`` give
+sign-off's figures instead: the worst slack over both modes and all corners, with the
+built tree and extracted wires, and the router's markers.
 
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 Level        RTL           Stage     WNS     TNS     Hold    Overflow  DRC  Synth cells  Placed cells  Cell area um2  Record
@@ -14,6 +16,8 @@ Level        RTL           Stage     WNS     TNS     Hold    Overflow  DRC  Synt
 ec_channel   fcee04b461a8  place     -1.425  -2.810  -0.567  0.0992    -    29830        33265         -              `scan-output-gate.rst`_
 ec_channel   fcee04b461a8  abstract  0.471   0.000   -0.579  0.0989    -    29830        33094         487491         `channel-placement.rst`_
 dahlgren_ec  fcee04b461a8  place     0.181   0.000   -0.627  0.0996    -    13361        16232         259352         `top-placement.rst`_
+ec_channel   622b80e8b913  final     0.136   0.000   0.060   0.0989    0    29830        35669         511819         `channel-route.rst`_
+ec_channel   622b80e8b913  final     0.340   0.000   0.063   0.0989    0    29830        34390         507255         `channel-route.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
@@ -23,6 +27,7 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads) and
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
+.. _channel-route.rst: channel-route.rst
 .. _channel-multipliers.rst: channel-multipliers.rst
 .. _kit-views.rst: kit-views.rst
 .. _floorplan-check-fault.rst: floorplan-check-fault.rst

@@ -40,6 +40,11 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch that holds its last bit through the high clock phase, for the next chain on a later tap"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

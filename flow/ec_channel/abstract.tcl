@@ -1,14 +1,33 @@
 # Channel partition abstract
 
+set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
-load_stage place
+read_db $build/final.odb
 
 # Write the outline, pins and blockages for the top
 file mkdir $build/abstract
 write_abstract_lef -bloat_occupied_layers $build/abstract/ec_channel.lef
 
-# Write this corner's timing view from placed wires and an ideal clock
-# Make must run this stage once for each corner, since a session with several
-# corners loaded gives every view the slow clock-to-output.
-estimate_parasitics -placement
+# Copy the constraints without their driving cells
+# A view counts the clock port's driving cell into every arc, and the top drives
+# the pins with its own cells, so a view written with them counts the driver twice.
+set source [open $sdc]
+set lines [split [read $source] \n]
+close $source
+set view_sdc $build/abstract/ec_channel_$kit_role.sdc
+set copy [open $view_sdc w]
+foreach line $lines {
+  if {![string match *set_driving_cell* $line]} {
+    puts $copy $line
+  }
+}
+close $copy
+puts "abstract: constraints without driving cells in $view_sdc"
+
+# Time the routed channel on extracted wires with its built tree
+read_constraints $view_sdc
+source $kit_platform/setRC.tcl
+read_spef $build/final.spef
+report_clock_latency
 write_timing_model -library_name ec_channel_$kit_role $build/abstract/ec_channel_$kit_role.lib
+puts "abstract: wrote the $kit_role view"

@@ -1,0 +1,53 @@
+# Channel partition timing ECO
+
+set ::clock_tree_built 1
+source flow/ec_channel/setup.tcl
+source scripts/timing_scenes.tcl
+load_stage route
+define_timing_scenes
+
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Time the routed layout on extracted wires
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair what extraction shows, keeping the routes of untouched nets
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental
+
+# Route the changed nets
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/eco.drc -droute_end_iter 64 -verbose 1
+
+# Add diodes where the new routes break antenna rules, as in the route stage
+set antenna_count [check_antennas -report_file $build/reports/eco.antenna.rpt]
+for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+  puts "antenna violations before round $round: $antenna_count"
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/reports/eco.drc -droute_end_iter 64 -verbose 1
+  set antenna_count [check_antennas -report_file $build/reports/eco.antenna.rpt]
+}
+puts "antenna violations: $antenna_count"
+
+# Time the result
+check_supply_pins
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+check_constraints
+report_stage eco
+
+save_stage eco

@@ -1,0 +1,68 @@
+# Channel partition routing
+
+set ::clock_tree_built 1
+source flow/ec_channel/setup.tcl
+source scripts/timing_scenes.tcl
+load_stage clock
+define_timing_scenes
+
+set_routing_layers -signal Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# Space the TopMetal1 tracks by width and spacing, 3.28 um
+# At the platform's 2.28 um pitch two wires on neighbouring tracks are 0.64 um
+# apart against the 1.64 um rule, and the router left such a jog over u_spectrum.
+set top_layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbTrackGrid_destroy [[ord::get_db_block] findTrackGrid $top_layer]
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# Leave Metal2 and Metal3 room for pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Route globally
+file mkdir $build/reports
+global_route -guide_file $build/route.guide -congestion_report_file $build/reports/congestion.rpt
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -guide_file $build/route.guide -congestion_report_file $build/reports/congestion.rpt
+
+# Protect long nets against antenna charge before the detailed route
+repair_antennas sg13g2_antennanp -ratio_margin 10
+check_placement -verbose
+global_connect
+
+# Route in detail
+detailed_route -output_drc $build/reports/route.drc -droute_end_iter 64 -verbose 1
+
+# Add diodes where the route left antenna violations, and route again
+# Long nets across the SRAM strips can still break the cumulative ratio after
+# the router's own cure, so give it up to three rounds.
+set antenna_count [check_antennas -report_file $build/reports/route.antenna.rpt]
+for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
+  puts "antenna violations before round $round: $antenna_count"
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  check_placement -verbose
+  global_connect
+  detailed_route -output_drc $build/reports/route.drc -droute_end_iter 64 -verbose 1
+  set antenna_count [check_antennas -report_file $build/reports/route.antenna.rpt]
+}
+puts "antenna violations: $antenna_count"
+
+# Time the routed layout on extracted wires
+check_supply_pins
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+check_constraints
+report_stage route
+
+save_stage route

@@ -1,0 +1,14 @@
+name,figure,value
+ec_channel,bench_block_cycles,2048
+ec_channel,cell_area_um2,507255
+ec_channel,core_area_um2,999591
+ec_channel,die_area_um2,1.25154e+06
+ec_channel,excepted_endpoints,0
+ec_channel,exceptions,2
+ec_channel,hold_slack_ns,0.062618
+ec_channel,period_ns,7.35
+ec_channel,power_mw,25.6833
+ec_channel,setup_slack_ns,0.339585
+ec_channel,synth_cells,29826
+ec_channel,timed_endpoints,14192
+ec_channel,wire_length_um,1.61714e+06
