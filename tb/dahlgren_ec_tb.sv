@@ -162,6 +162,7 @@ module dahlgren_ec_tb;
   bit rsp_was_held = 1'b0;
   logic [15:0] rsp_held_data = '0;
   int rsp_valid_edges = 0;
+  logic [15:0] last_response = '0;
 
   // Register shadows and their write times
   logic [4:0] control_staging[4];
@@ -188,6 +189,13 @@ module dahlgren_ec_tb;
   int case_cancel_index[4] = '{default: 0};
   int reference_index[4] = '{default: 0};
   int channel_phase[4];
+
+  // Differential record of the cancel bursts, by channel and frame
+  localparam int DIFFERENTIAL_FRAMES = 16;
+  bit differential = 1'b0;
+  int differential_next_frame = 0;
+  bit differential_seen[4][DIFFERENTIAL_FRAMES];
+  logic [13:0] differential_burst[4][DIFFERENTIAL_FRAMES][BURST_LENGTH];
 
   `include "dahlgren_ec_tb_model.svh"
   `include "dahlgren_ec_tb_cases.svh"
@@ -527,6 +535,11 @@ module dahlgren_ec_tb;
         model_next_frame[c]++;
       end
     end
+    while (differential && differential_next_frame < DIFFERENTIAL_FRAMES
+           && next_cycle == latest_frame_start(differential_next_frame) + EVALUATE_OFFSET) begin
+      compare_channels(differential_next_frame);
+      differential_next_frame++;
+    end
   endfunction
 
   function automatic void check_quiet();
@@ -552,6 +565,7 @@ module dahlgren_ec_tb;
         if (expected.last) begin
           cfg_busy = 0;
           packets_done++;
+          last_response = rsp_data;
           last_response_cycle = next_cycle;
         end
       end
@@ -636,7 +650,10 @@ module dahlgren_ec_tb;
         if (in_burst[c]) begin
           if (burst_length[c] < BURST_LENGTH)
             fail($sformatf("cancel burst of channel %0d lasted %0d cycles, expected %0d", c, burst_length[c], BURST_LENGTH));
-          else completed_burst_frame[c] = burst_frame[c];
+          else begin
+            completed_burst_frame[c] = burst_frame[c];
+            if (differential) keep_burst(c);
+          end
           in_burst[c] = 0;
         end
       end

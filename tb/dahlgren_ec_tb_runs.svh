@@ -431,6 +431,205 @@
     read_channel(2);
     read_channel(3);
     if (frame_count[3] != 0) fail("bench: model processed a frame on channel 3");
+
+    run_stream_stress();
+  endtask
+
+  // Stress of both sample streams, the same in every channel's own frames
+
+  localparam int STRESS_FIRST_FRAME = 1;
+  localparam int STRESS_BLOCKS = 8;
+  localparam int STRESS_SAMPLES = 48;
+  localparam int STRESS_LAST_FRAME = STRESS_FIRST_FRAME + STRESS_BLOCKS + 2;
+
+  // Frames, offsets and spacings of the two stress windows: transmit and inverse transforms
+  localparam int STRESS_FRAME[2] = '{3, 5};
+  localparam int STRESS_OFFSET[2] = '{160, 896};
+  localparam int STRESS_STEP[2] = '{1, 2};
+
+  int planned_block = -1;
+  int frame_order[4];
+
+  // Find the latest start of a frame over the four channels
+  function automatic int latest_frame_start(int frame);
+    int latest;
+    latest = frame_start(0, frame);
+    for (int c = 1; c < 4; c++) if (frame_start(c, frame) > latest) latest = frame_start(c, frame);
+    return latest;
+  endfunction
+
+  // Keep a finished burst by channel and frame
+  function automatic void keep_burst(int channel);
+    int frame;
+    frame = burst_frame[channel];
+    if (frame < 0 || frame >= DIFFERENTIAL_FRAMES) begin
+      fail($sformatf("channel %0d: cancel burst in frame %0d, outside the stress phase", channel, frame));
+      return;
+    end
+    if (differential_seen[channel][frame]) fail($sformatf("channel %0d: two cancel bursts in frame %0d", channel, frame));
+    differential_seen[channel][frame] = 1;
+    differential_burst[channel][frame] = burst_data[channel];
+  endfunction
+
+  // Compare each channel's burst of a frame with channel 0's
+  function automatic void compare_channels(int frame);
+    int mismatches, first;
+    for (int c = 1; c < 4; c++) begin
+      if (differential_seen[c][frame] != differential_seen[0][frame]) begin
+        fail($sformatf("frame %0d: channel %0d %s a cancel burst and channel 0 %s", frame, c,
+                       differential_seen[c][frame] ? "has" : "lacks", differential_seen[0][frame] ? "has" : "lacks"));
+        continue;
+      end
+      if (!differential_seen[0][frame]) continue;
+      mismatches = 0;
+      first = -1;
+      for (int i = 0; i < BURST_LENGTH; i++) begin
+        compared_samples++;
+        if (differential_burst[c][frame][i] !== differential_burst[0][frame][i]) begin
+          if (first < 0) first = i;
+          mismatches++;
+        end
+      end
+      if (mismatches > 0)
+        fail($sformatf("frame %0d: %0d of 64 cancelled samples of channel %0d differ from channel 0, first sample %0d: %04h, channel 0 %04h",
+                       frame, mismatches, c, first, differential_burst[c][frame][first], differential_burst[0][frame][first]));
+    end
+    if (frame <= STRESS_FRAME[0]) check_planned_burst(frame);
+    if (differential_seen[0][frame]) $display("frame %0d: cancel bursts of all four channels compared", frame);
+  endfunction
+
+  // Before the first stress, channel 0 must return each planned receive block unchanged
+  function automatic void check_planned_burst(int frame);
+    int block, mismatches;
+    logic [13:0] expected;
+    block = blocks_done(1, 0, frame_start(0, frame)) - 1;
+    if (block <= planned_block) begin
+      if (differential_seen[0][frame]) fail($sformatf("frame %0d: channel 0 has a cancel burst and no new block", frame));
+      return;
+    end
+    if (!differential_seen[0][frame]) begin
+      fail($sformatf("frame %0d: channel 0 has no cancel burst although block %0d was complete", frame, block));
+      return;
+    end
+    mismatches = 0;
+    for (int i = 0; i < BURST_LENGTH; i++) begin
+      expected = {{2{rx_value[0][64 * block + i][11]}}, rx_value[0][64 * block + i]};
+      if (differential_burst[0][frame][i] !== expected) begin
+        if (mismatches == 0)
+          fail($sformatf("frame %0d: channel 0 block %0d cancelled sample %0d: expected the receive sample %04h, got %04h",
+                         frame, block, i, expected, differential_burst[0][frame][i]));
+        mismatches++;
+      end
+    end
+    planned_block = block;
+  endfunction
+
+  // Read STATUS of every channel at the same offset of one frame; all must agree
+  task automatic compare_status(int frame, logic [1:0] expected, logic [1:0] mask, bit clear);
+    logic [1:0] status[4];
+    string action;
+    foreach (frame_order[i]) begin
+      int c;
+      c = frame_order[i];
+      wait_cycle(frame_start(c, frame) + WINDOW_OFFSET - 1);
+      transact_expect(frame_start(c, frame) + WINDOW_OFFSET, header_of(OP_READ, c, REG_STATUS), 16'h0,
+                      {14'd0, expected}, {14'd0, mask});
+      status[c] = last_response[1:0];
+      if (clear) begin
+        transact_expect(cycle + 1, header_of(OP_WRITE, c, REG_STATUS), 16'h0003, 16'h0000, 16'hffff);
+        transact_expect(cycle + 1, header_of(OP_READ, c, REG_STATUS), 16'h0, 16'h0000, 16'h0003);
+      end
+    end
+    for (int c = 1; c < 4; c++)
+      if (status[c] !== status[0])
+        fail($sformatf("frame %0d: channel %0d STATUS %02b, channel 0 %02b", frame, c, status[c], status[0]));
+    action = clear ? ", then cleared" : "";
+    $display("frame %0d: STATUS of channels 0 to 3 %02b %02b %02b %02b%s", frame,
+             status[0], status[1], status[2], status[3], action);
+  endtask
+
+  // Frozen channels cancel nothing, so each burst shows the receive samples that reached the ring.
+  // The design may drop samples of either stream when a FIFO is full, so the channels are
+  // compared with each other instead of with the model.
+  task automatic run_stream_stress();
+    int relative, first, last, window;
+    logic [11:0] tx, rx;
+    bit taken[logic [11:0]];
+    int shared_time[$];
+    logic [11:0] shared_tx[$], shared_rx[$];
+
+    // Reset with the model off and start the comparison
+    for (int c = 0; c < 4; c++) model_enabled[c] = 0;
+    watchdog_edges = edge_count + 30000;
+    apply_reset(16);
+    planned_block = -1;
+    differential_next_frame = 0;
+    foreach (differential_seen[c, f]) differential_seen[c][f] = 0;
+    differential = 1;
+
+    // Order the channels by their frame starts
+    frame_order = '{0, 1, 2, 3};
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++)
+        if (channel_phase[frame_order[j]] < channel_phase[frame_order[i]]) begin
+          int swap;
+          swap = frame_order[i];
+          frame_order[i] = frame_order[j];
+          frame_order[j] = swap;
+        end
+
+    // Plan samples every 32 cycles, replaced by bursts of distinct samples in the stress windows
+    first = BLOCK_CYCLES * STRESS_FIRST_FRAME + MID_FRAME - BLOCK_SPAN;
+    last = first + 64 * STRESS_BLOCKS * SAMPLE_PERIOD;
+    for (relative = first; relative < last; relative++) begin
+      window = -1;
+      for (int s = 0; s < 2; s++) begin
+        int start;
+        start = BLOCK_CYCLES * STRESS_FRAME[s] + STRESS_OFFSET[s];
+        if (relative >= start && relative < start + STRESS_STEP[s] * STRESS_SAMPLES) window = s;
+      end
+      if (window >= 0) begin
+        int start;
+        start = BLOCK_CYCLES * STRESS_FRAME[window] + STRESS_OFFSET[window];
+        if ((relative - start) % STRESS_STEP[window] != 0) continue;
+        do tx = random_sample(); while (taken.exists(tx));
+        taken[tx] = 1;
+        do rx = random_sample(); while (taken.exists(rx));
+        taken[rx] = 1;
+      end else if ((relative - first) % SAMPLE_PERIOD == 0) begin
+        tx = random_sample();
+        rx = random_sample();
+      end else continue;
+      shared_time.push_back(relative);
+      shared_tx.push_back(tx);
+      shared_rx.push_back(rx);
+    end
+
+    // Give every channel the plan at its own frame starts
+    for (int c = 0; c < 4; c++) begin
+      foreach (shared_time[i]) begin
+        add_tx(c, frame_start(c, 0) + shared_time[i], shared_tx[i]);
+        add_rx(c, frame_start(c, 0) + shared_time[i], shared_rx[i]);
+      end
+    end
+    $display("stream stress: %0d samples for each channel, both streams stressed in frames %0d and %0d",
+             shared_time.size(), STRESS_FRAME[0], STRESS_FRAME[1]);
+
+    // Freeze every channel before its first block
+    foreach (frame_order[i])
+      queue_packet(frame_start(frame_order[i], 0) + WINDOW_OFFSET, header_of(OP_WRITE, frame_order[i], REG_CONTROL), 16'h0018);
+    wait_responses();
+
+    // Check overflow and its W1C after each stress, and STATUS at the end
+    compare_status(STRESS_FRAME[0], 2'b10, 2'b10, 1);
+    compare_status(STRESS_FRAME[1], 2'b10, 2'b10, 1);
+    compare_status(STRESS_LAST_FRAME - 1, 2'b00, 2'b00, 0);
+
+    // Wait for the comparison of the last frame
+    wait_cycle(latest_frame_start(STRESS_LAST_FRAME) + EVALUATE_OFFSET + 1);
+    if (differential_next_frame <= STRESS_LAST_FRAME) fail("bench: stress frames not all compared");
+    if (planned_block < 0) fail("bench: no planned block was checked before the stress");
+    differential = 0;
   endtask
 
   // Random state and inputs before the first reset
