@@ -18,16 +18,22 @@ ec_channel   fcee04b461a8  abstract  0.471   0.000   -0.579  0.0989    -    2983
 dahlgren_ec  fcee04b461a8  place     0.181   0.000   -0.627  0.0996    -    13361        16232         259352         `top-placement.rst`_
 ec_channel   622b80e8b913  final     0.136   0.000   0.060   0.0989    0    29830        35669         511819         `channel-route.rst`_
 ec_channel   622b80e8b913  final     0.340   0.000   0.063   0.0989    0    29830        34390         507255         `channel-route.rst`_
+dahlgren_ec  622b80e8b913  clock     -0.360  -16.04  0.152   0.0996    -    13361        17052         273922         `top-routing.rst`_
+dahlgren_ec  622b80e8b913  final     0.146   0.000   0.046   0.0993    0    13361        18462         286955         `top-clock-tree.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
-multipliers), `kit-views.rst`_ (which technology views the flow reads) and
-`floorplan-check-fault.rst`_ (the floorplan check on a damaged layout).
+multipliers), `kit-views.rst`_ (which technology views the flow reads),
+`floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
+`top-scan-inputs.rst`_ (the partitions' scan inputs in the top's equivalence checks).
 
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
 .. _channel-route.rst: channel-route.rst
+.. _top-routing.rst: top-routing.rst
+.. _top-clock-tree.rst: top-clock-tree.rst
+.. _top-scan-inputs.rst: top-scan-inputs.rst
 .. _channel-multipliers.rst: channel-multipliers.rst
 .. _kit-views.rst: kit-views.rst
 .. _floorplan-check-fault.rst: floorplan-check-fault.rst

@@ -173,6 +173,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {[llength $partitions]} {
     set partition [lindex $partitions [expr {$chain / $per_partition}]]
     set pin [expr {$chain % $per_partition}]
+
+    # Gate the partition's scan input with scan_en, so that it stays 0 in functional mode as in the RTL
+    set entry_gate [scan_output_gate "scan_entry_gate_$chain" $net $scan_enable]
+    set net [scan_output_net $entry_gate X]
     [$partition findITerm "scan_in\[$pin\]"] disconnect
     [$partition findITerm "scan_in\[$pin\]"] connect $net
     set net [scan_output_net $partition "scan_out\[$pin\]"]

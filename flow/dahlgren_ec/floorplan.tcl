@@ -18,13 +18,18 @@ lassign [instance_size [lindex $banks 0]] bank_width bank_height
 
 # Size the die from the partitions and a spine that holds one bank with its halos
 # The spine's edges keep a 10 um halo for the cells at the partitions' pins.
+# Up to 745 nets cross each bank's rows, so a routing gutter of two strap pitches
+# runs beside the banks on both sides. The die edges leave rows for the sample
+# port buffers, at 20 um plus half a strap pitch so that no strap lands beside a
+# partition's clock pin.
 set site_width 0.48
 set row_height 3.78
 set bank_halo 20.0
 set partition_halo 10.0
-set edge 20.0
+set gutter 100.8
+set edge 45.2
 set channel 20.0
-set spine_width [snap_up [expr {$bank_width + 2 * $bank_halo + 2 * $partition_halo}] $site_width]
+set spine_width [snap_up [expr {$bank_width + 2 * $bank_halo + 2 * $gutter + 2 * $partition_halo}] $site_width]
 set die_width [snap_up [expr {2 * ($edge + $partition_width) + $spine_width}] $site_width]
 set die_height [snap_up [expr {2 * ($edge + $partition_height) + $channel}] $row_height]
 puts [format "die %.2f x %.2f um, spine %.2f um" $die_width $die_height $spine_width]

@@ -1,0 +1,90 @@
+# Echo canceller top routed repair
+
+set ::clock_tree_built 1
+source flow/dahlgren_ec/setup.tcl
+source flow/lib/macros.tcl
+source scripts/clock_arrivals.tcl
+load_stage route
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
+
+# Keep the H-tree on its layers as in routing
+source tools/layout_hooks.tcl
+set_routing_layers -signal Metal2-TopMetal2 -clock TopMetal1-TopMetal2
+set partition_cells [get_cells -filter "ref_name == ec_channel" *]
+set legs [lmap partition $partition_cells { get_full_name [get_nets -of_objects [get_pins [get_full_name $partition]/clk]] }]
+hold_net_layers [concat {clock_trunk_0_net clock_trunk_1_net} $legs] TopMetal1
+hold_net_layers {clock_bar_net} TopMetal2
+
+# Time the routed top on extracted wires
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
+puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Take the fill out and open an incremental route
+remove_fillers
+global_route -start_incremental
+
+# Balance the spine against the partitions again on the extracted wires
+# The delay chain was set on placement estimates, which price the H-tree's top
+# metal and the spine's tree differently from extraction.
+set partition_mean 0.0
+set partitions [instances_of ec_channel 4]
+foreach partition $partitions {
+  set slew [get_property [get_pins $partition/clk] slew_max]
+  set latency [partition_latency $partition_views/ec_channel_$kit_role.lib $slew]
+  set partition_mean [expr {$partition_mean + ([clock_arrival $partition/clk] + $latency) / [llength $partitions]}]
+}
+puts [format "eco: partitions' mean %.3f ns, spine's mean %.3f ns" $partition_mean [mean_clock_arrival clk]]
+balance_chain [lsort [lmap cell [get_cells -quiet clock_spine_delay_*] { get_full_name $cell }]] $partition_mean {mean_clock_arrival clk}
+set spine_mean [mean_clock_arrival clk]
+set bank_pin [lindex [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist 4] 0]/A_CLK
+balance_chain [lsort [lmap cell [get_cells -quiet clock_banks_delay_*] { get_full_name $cell }]] [expr {$spine_mean - 0.3}] [list clock_arrival $bank_pin]
+puts [format "eco: spine's mean %.3f ns, banks %.3f ns ahead" $spine_mean [expr {$spine_mean - [clock_arrival $bank_pin]}]]
+
+# Time the fast corner beside the slow one, so that hold is repaired where it binds
+# Each corner names its own libraries, the partition's view among them.
+lassign [dict get $kit_corners fast] fast_cells fast_srams
+read_liberty [kit_view lib sg13g2_stdcell_$fast_cells.lib]
+foreach sram $srams {
+  read_liberty [kit_view lib ${sram}_$fast_srams.lib]
+}
+read_liberty $partition_views/ec_channel_fast.lib
+define_scene slow -liberty [concat sg13g2_stdcell_$cell_corner [lmap sram $srams { string cat ${sram}_$sram_corner }] ec_channel_slow]
+define_scene fast -liberty [concat sg13g2_stdcell_$fast_cells [lmap sram $srams { string cat ${sram}_$fast_srams }] ec_channel_fast]
+read_spef $build/eco_before.spef
+puts [format "eco: slow and fast, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Repair on the routed wires, hold only towards the spine
+# Keep 0.15 ns of setup and 10% of each slew limit in hand, since the flow extracts at
+# nominal wires and sign-off's slow corner at the widest. Each partition holds its own
+# inputs within its budgets.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0.15
+set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
+repair_timing -hold -hold_margin 0.03
+
+# Mend the slew of nets that the timing repair rebuilt
+repair_design -slew_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+
+# Route the changed nets and fill the rows again
+detailed_route -output_drc $build/reports/eco.drc.rpt
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supply_pins
+check_antennas -report_file $build/reports/eco.antenna.rpt
+
+# Report on extracted wires
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_spef $build/eco.spef
+report_stage eco
+
+save_stage eco

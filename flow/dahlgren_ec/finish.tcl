@@ -1,0 +1,19 @@
+# Echo canceller top final views
+
+set ::clock_tree_built 1
+source flow/dahlgren_ec/setup.tcl
+load_stage eco
+
+# Check the layout
+check_placement -verbose
+check_supply_pins
+check_antennas -report_file $build/reports/final.antenna.rpt
+
+# Extract the final wires and report
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_clock_latency
+report_stage final
+
+save_stage final

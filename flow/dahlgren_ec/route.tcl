@@ -1,0 +1,105 @@
+# Echo canceller top routing
+
+set ::clock_tree_built 1
+source flow/dahlgren_ec/setup.tcl
+load_stage clock
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Keep the trunk and the legs on TopMetal1 and the bar on TopMetal2
+# Clock nets that reach no register or block take the clock range, the spine's upper
+# tree among them. The legs reach the partitions' pins, so each net of the H-tree is
+# held to its layer by name.
+source tools/layout_hooks.tcl
+set_routing_layers -signal Metal2-TopMetal2 -clock TopMetal1-TopMetal2
+set partition_cells [get_cells -filter "ref_name == ec_channel" *]
+set legs [lmap partition $partition_cells { get_full_name [get_nets -of_objects [get_pins [get_full_name $partition]/clk]] }]
+hold_net_layers [concat {clock_trunk_0_net clock_trunk_1_net} $legs] TopMetal1
+hold_net_layers {clock_bar_net} TopMetal2
+
+# Put an antenna diode beside each partition input and each gate that a partition drives
+# The partitions' abstracts carry no antenna values, so the checker cannot see their
+# gates or drivers, and nets across their edges need their own protection. Inputs on
+# the outer side have no rows beside them and take only the short wire from their port.
+set diode_master [$db findMaster sg13g2_antennanp]
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ec_channel"} continue
+  set partition_box [$inst getBBox]
+  set west [expr {[$inst getOrient] eq "MY"}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set points {}
+    if {[$iterm getIoType] eq "INPUT"} {
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$west && [$box xMax] > [$partition_box xMax] - 10000} {
+        lappend points [expr {[$partition_box xMax] + 12000}] $y
+      } elseif {!$west && [$box xMin] < [$partition_box xMin] + 10000} {
+        lappend points [expr {[$partition_box xMin] - 16000}] $y
+      }
+    } else {
+      foreach load [$net getITerms] {
+        if {[$load getIoType] ne "INPUT" || [[[$load getInst] getMaster] isBlock]} continue
+        set box [[$load getInst] getBBox]
+        lappend points [$box xMin] [$box yMin]
+      }
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach {x y} $points {
+      set diode [odb::dbInst_create $block $diode_master "antenna_diode_$diodes"]
+      [$diode findITerm A] connect $net
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+    $net setDoNotTouch $kept
+  }
+}
+puts "route: $diodes antenna diodes at the partitions' edges"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# Route globally with room kept on the crowded lower layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+global_route -congestion_report_file $build/reports/route.congestion.rpt
+
+# Repair timing on the global routes, hold only towards the spine
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.15
+set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# Protect long nets from ports and between blocks with diodes where the router's bridges cannot
+repair_antennas sg13g2_antennanp -ratio_margin 10
+detailed_placement
+check_placement -verbose
+
+# Fill the rows with plain filler cells, which keep Metal1 clean where decap cells do not
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Route in detail
+detailed_route -output_drc $build/reports/route.drc.rpt
+check_antennas -report_file $build/reports/route.antenna.rpt
+
+# Check supplies and report on extracted wires
+check_supply_pins
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/route.spef
+read_spef $build/route.spef
+report_stage route
+
+save_stage route
