@@ -144,5 +144,26 @@ signoff-function:
 .PHONY: signoff-function
 
 # Continuous integration: function, then the channel through placement with its checks
-ci: model-test signoff-function ci-flow ci-equiv ci-early
+ci: model-test unit-test signoff-function ci-flow ci-equiv ci-early
 .PHONY: ci
+
+# Sign-off: both levels from synthesis to GDS, the sign-off command on each, then the own checks
+signoff:
+	$(MAKE) gds-ec_channel abstract-ec_channel
+	$(MAKE) signoff-ec_channel
+	$(MAKE) gds-dahlgren_ec
+	$(MAKE) signoff-dahlgren_ec
+	$(MAKE) own-checks
+.PHONY: signoff
+
+# Hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+handoff: gds-ec_channel abstract-ec_channel gds-dahlgren_ec
+	@mkdir -p $(HANDOFF)/ec_channel $(HANDOFF)/dahlgren_ec
+	cp $(BUILD)/ec_channel/final.gds $(BUILD)/ec_channel/final.v $(BUILD)/ec_channel/final.spef $(HANDOFF)/ec_channel/
+	cp $(CHANNEL_ABSTRACT) $(HANDOFF)/ec_channel/
+	cp constraints/ec_channel.func.sdc constraints/ec_channel.shift.sdc $(HANDOFF)/ec_channel/
+	cp $(BUILD)/dahlgren_ec/final.gds $(BUILD)/dahlgren_ec/final.v $(BUILD)/dahlgren_ec/final.spef $(HANDOFF)/dahlgren_ec/
+	cp constraints/dahlgren_ec.func.sdc constraints/dahlgren_ec.shift.sdc $(HANDOFF)/dahlgren_ec/
+	@echo "hand-off views in $(HANDOFF)"
+.PHONY: handoff

@@ -54,7 +54,18 @@
     "seconds": 40,
     "instance": "dut.u_channel0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase_sweep",
+      "+test=frame_edge",
+      "+test=config +seed=1",
+      "+test=freeze",
+      "+test=reconfigure",
+      "+test=reset_mid_traffic",
+      "+test=reset_minimum +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_repeated +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=underrun_overflow",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,17 +21,17 @@ around the top ``dahlgren_ec``, whose central spine holds the shared logic.
    * - Level
      - Module
      - Instances
-     - Cell estimate
+     - Cells
      - SRAMs
    * - top
      - ``dahlgren_ec``
      - one
-     - 14,000 of its own
+     - 14,000 of its own planned, 13,361 synthesized
      - four 256x48 engine banks (``u_bank0`` to ``u_bank3``)
    * - partition
      - ``ec_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 16,000 each
+     - 16,000 each planned, 29,830 synthesized
      - two 256x48, one 256x64, one two-port 256x32
 
 A channel takes 12-bit transmit-reference and receive samples and returns
@@ -778,8 +778,11 @@ their halos::
 
     height = (461,300 um² + synthesized cell area / 0.56) / 1,270 um
 
-The final outline follows from the synthesized cell area and is recorded with
-the run that produces it. Until then the first estimate stands.
+The synthesized channel has 29,830 cells in 414,618 um² (two complex
+multipliers, RTL freeze), so the core is 1,253.28 um wide (2,611 sites) and
+(414,618 / 0.56 + 461,315) / 1,253.28 = 958.8 um high, 254 rows or 960.12 um.
+With the pin margins the partition measures 1,273.44 x 982.80 um
+(1.2515 mm²). The run record *Channel placement* gives the steps.
 
 Spine and die
 -------------
@@ -790,6 +793,20 @@ registers beside each partition's link pins. Its width of about 650 um is set
 by a 596.48 um bank with its halos. The first die estimate is 2 x 1,270 + 650
 um plus a 20 um margin at each side, 3,230 um wide, and 2 x 810 + 40 um plus
 the margins, 1,700 um high. The top adds TopMetal2 to the partitions' layers.
+
+Up to 745 nets cross the rows of each engine bank (bank data, the partitions'
+link registers, the register ring and the scan chains), more than the two
+30 um channels beside a bank and TopMetal1 over it can carry. The spine
+therefore has a routing gutter of 100.8 um (two strap pitches) on each side of
+the banks, and is 596.48 + 2 x 20 + 2 x 100.8 + 2 x 10 = 858.08 um wide, 858.24
+um on sites. The partitions stand 45.2 um from the die edges, so that the
+outer rows hold the buffers of the sample ports. The die is then
+
+* width: 2 x (45.2 + 1,273.44) + 858.24 = 3,495.84 um,
+* height: 2 x (45.2 + 982.80) + 20 = 2,076.0 um, 2,079.00 um on rows,
+
+or 7.268 mm². The run record *Top routing and the spine's width* gives the
+trials that led to these figures.
 
 
 Clock tree
@@ -894,3 +911,10 @@ Synthesis counts the cells of ``ec_channel`` at both values of
 nearest 16,000 cells is kept. Only N = 2 holds the 2,048-cycle block. N = 1
 serves as the fallback with a 3,072-cycle block. If the count is still far from
 16,000, the estimate is corrected and the function is left as it is.
+
+The first synthesis gave 29,830 cells with N = 2 and 21,062 with N = 1 (run
+record *Channel size against the number of multipliers*). Each complex
+multiplier takes about 6,900 cells, four 24 x 16 products with their pipeline.
+N = 2 is kept, since only it holds the 2,048-cycle block, and the estimate is
+corrected to about 30,000 cells a channel, within the planned size of 32,000
+in the specification's limits.
