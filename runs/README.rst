@@ -22,11 +22,16 @@ dahlgren_ec  622b80e8b913  clock     -0.360  -16.04  0.152   0.0996    -    1336
 dahlgren_ec  622b80e8b913  final     0.146   0.000   0.046   0.0993    0    13361        18462         286955         `top-clock-tree.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
+The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
+full pass signed off both levels (`top-signoff.rst`_). A later RTL change needs a reason
+from a report, a review or a failing test.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
 `top-scan-inputs.rst`_ (the partitions' scan inputs in the top's equivalence checks).
 
+.. _top-signoff.rst: top-signoff.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst

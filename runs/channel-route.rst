@@ -121,3 +121,29 @@ The IR drop feeds each rail over its whole TopMetal1 straps. At the top the stra
 only where the TopMetal2 straps cross them, every 60 um, and the top's own drop adds to
 this one. The extraction rules are nominal, and sign-off scales them by 1.12 and 0.88
 for the corners. Density and the extra DRC rules were not run.
+
+Final sign-off at RTL freeze
+----------------------------
+
+The channel was signed off again on commit ``ee98838`` (RTL ``622b80e8b913``), after its
+configuration was given all twelve testbench runs, with ``signoff run
+signoff/ec_channel.toml``. Excerpt of the verdict::
+
+    PASS  gatesim      24 of 24 items passed, 267 s
+    PASS  mutants      2 of 2 items passed, 311 s
+    PASS  ir           2 of 2 items passed, 330 s
+    PASS  lvs          12 of 12 items passed, 339 s
+    PASS  rtl          7 of 7 items passed, 446 s
+    PASS  drc          3 of 3 items passed, 783 s
+    figures: bench_block_cycles=2048 synth_cells=29826 die_area_um2=1.2515e+06
+      cell_area_um2=5.0726e+05 power_mw=25.683 setup_slack_ns=0.33959 hold_slack_ns=0.062618
+    SIGNOFF PASS ec_channel: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The mutant check met both bars with seven survivors left. Three change only when an
+SRAM wrapper's capture register is clocked (``read_pending`` stuck at 1), which no output
+can show. Three change the order in which the transmit and receive FIFOs take a free
+workspace slot; at this level the change reaches every channel alike, so the testbench's
+comparison between channels does not see it. One makes the shadow of ``freeze`` toggle in
+every cycle between frame starts; the engine returns a word every second cycle at a fixed
+phase of the frame, so every write-back word meets the same value of the toggle and the
+result does not change. The survivors are listed as weaknesses in the README.

@@ -1,4 +1,17 @@
 name,figure,value
+dahlgren_ec,bench_block_cycles,2048
+dahlgren_ec,cell_area_um2,286955
+dahlgren_ec,core_area_um2,7.14711e+06
+dahlgren_ec,die_area_um2,7.26785e+06
+dahlgren_ec,excepted_endpoints,0
+dahlgren_ec,exceptions,2
+dahlgren_ec,hold_slack_ns,0.046463
+dahlgren_ec,period_ns,7.35
+dahlgren_ec,power_mw,124.903
+dahlgren_ec,setup_slack_ns,0.145668
+dahlgren_ec,synth_cells,13353
+dahlgren_ec,timed_endpoints,9744
+dahlgren_ec,wire_length_um,1.64965e+06
 ec_channel,bench_block_cycles,2048
 ec_channel,cell_area_um2,507255
 ec_channel,core_area_um2,999591
