@@ -45,3 +45,14 @@ signoff-dahlgren_ec: $(BUILD)/dahlgren_ec/final.gds $(BUILD)/dahlgren_ec/synth.v
 signoff-quick-dahlgren_ec: $(BUILD)/dahlgren_ec/final.def $(BUILD)/dahlgren_ec/synth.v
 	signoff run signoff/dahlgren_ec.toml --only slack,electrical,clocks --out $(BUILD)/signoff-top-quick
 .PHONY: signoff-dahlgren_ec signoff-quick-dahlgren_ec
+
+# Abstract of the routed top for chip integration, one corner a session
+TOP_ABSTRACT := $(BUILD)/dahlgren_ec/abstract/dahlgren_ec.lef $(foreach corner,slow typ fast,$(BUILD)/dahlgren_ec/abstract/dahlgren_ec_$(corner).lib)
+$(BUILD)/dahlgren_ec/abstract.stamp: FORCE $(BUILD)/dahlgren_ec/final.odb $(CHANNEL_ABSTRACT) flow/dahlgren_ec/setup.tcl flow/dahlgren_ec/abstract.tcl $(FLOW_LIB) $(TOP_SDC)
+	$(stamp)
+$(TOP_ABSTRACT) &: $(BUILD)/dahlgren_ec/abstract.stamp
+	$(call layout,dahlgren_ec,abstract,slow)
+	$(call layout,dahlgren_ec,abstract,typ)
+	$(call layout,dahlgren_ec,abstract,fast)
+abstract-dahlgren_ec: $(TOP_ABSTRACT)
+.PHONY: abstract-dahlgren_ec
