@@ -27,8 +27,8 @@ specification.
      - serious
      - Transmit and receive rings of three blocks (96 words each). Y, the
        error block and E use the 64-word transform area. See Sample rings.
-     - Bench run phase_sweep, including its directed case one cycle after a
-       frame start
+     - Bench runs phase_sweep (four sample phases) and frame_edge (block
+       ends swept across the frame start)
    * - DR2
      - Bin 0 holds DC and Nyquist as its real and imaginary parts, but the MAC
        and the update used the complex product there. With Xdc = 0,
@@ -88,7 +88,9 @@ specification.
      - A 608-cycle transmit phase with the MAC after it and a separate
        64-cycle error phase, as in Frame schedule. The fetch starts at offset
        896 (1,152 at N = 1), and the round trip takes at most 1,008 cycles.
-     - FIGURE block_cycles of run workload. Phase-length assertions.
+     - FIGURE block_cycles of run workload. The sequencer's assertion that
+       every frame ends before the next frame start, and the link window
+       assertions in ec_link_port.
    * - DR8
      - With 4.4 ns budgets on both sides, a chain hop from one partition into
        the next had 7.35 - 0.22 - 2 x 2.73 = 1.67 ns for 850 um of wire, OCV
@@ -161,5 +163,6 @@ specification.
      - A word of that slot is free as soon as the first stage has read it. A
        sample whose word is not free waits in its FIFO and is dropped only
        when the FIFO is full.
-     - Directed phase run in bench run phase_sweep. FIFO-wait rule in
-       ec_sample_in.
+     - Bench run frame_edge (block ends from 6 cycles before to 17 cycles
+       after the frame start, no overflow allowed), the model test of the
+       release rule, and the FIFO-wait rule in ec_sample_in.
