@@ -314,7 +314,12 @@ and one in the output stage. The sample bits are meaningful only while valid is
 high. An idle frame sends nothing.
 
 At steady state the bursts of a channel start ``BLOCK_CYCLES`` cycles apart.
-The testbench reports this distance as ``FIGURE block_cycles``.
+The testbench reports this distance as ``FIGURE block_cycles``. In the built
+design the first sample of channel c's burst leaves the top's ports 1,372
+cycles after the channel's nominal frame start, which is cycle 512 + ((1,536 c
+- 896) mod 2,048) + 2,048 i counted from the first rising edge with ``rst_n``
+high. The testbench's frame_edge run measures this latency on all four
+channels.
 
 
 Configuration stream
