@@ -481,6 +481,24 @@ N is ``COMPLEX_MULTIPLIERS``. The fetch offset ``F`` is 896 at N = 2 and 1,152
 at N = 1. The error transform starts when the last error word has been written,
 because its input shift depends on all 64 errors.
 
+The built channel starts each phase one cycle after its offset, or when the
+phase before it ends if that is later, and stays inside every window. The
+partition's unit testbench measured these spans at N = 2 (cycles after the
+registered ``frame_start``):
+
+=============================  ================  ====================================
+Phase                          Measured          Note
+=============================  ================  ====================================
+update                         1 to 518
+transmit transform             1 to 430          two radix-2 stages per pass
+echo estimate                  609 to 873
+constraint fetch               896               link words 900 to 964
+inverse transform              881 to 1,256
+error and cancelled samples    1,361 to 1,430    burst 1,366 to 1,429
+error transform                1,432 to 1,799
+constraint write-back          ends by 1,643     top's engine, 747-cycle round trip
+=============================  ================  ====================================
+
 Cycle budget
 ------------
 
