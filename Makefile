@@ -129,6 +129,12 @@ include $(wildcard checks/checks.mk)
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model/tests
 	python3 model/gen_cases.py --check
+	@mkdir -p $(BUILD)/generated
+	python3 model/gen_twiddle_rom.py --out $(BUILD)/generated/ec_twiddle_rom.sv
+	python3 model/gen_engine_twiddle_rom.py $(BUILD)/generated/ec_engine_twiddle_rom.sv
+	cmp rtl/ec_twiddle_rom.sv $(BUILD)/generated/ec_twiddle_rom.sv
+	cmp rtl/ec_engine_twiddle_rom.sv $(BUILD)/generated/ec_engine_twiddle_rom.sv
+	@echo "generated twiddle ROMs are current"
 .PHONY: model-test
 
 # Unit testbenches of the transform, the channel and the top units
