@@ -85,3 +85,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_block_cycles"
 max = 2048
+
+# die outline at RTL freeze: 3,495.84 x 2,079.00 um, four partitions around the spine
+[[goal]]
+figure = "die_area_um2"
+max = 7267900
