@@ -21,6 +21,30 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+# Put a diode beside every input pin but the clock
+# The top's wire into a pin can reach the gates behind it on a lower metal than
+# its driver, and the abstract carries no antenna values for the top to see them.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set diode_count 0
+foreach term [$block getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getName] eq "clk"} continue
+  set pin [$term getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+  set name [string map {[ _ ] _} pin_diode_[$term getName]]
+  set inst [odb::dbInst_create $block $diode $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$term getNet]
+  incr diode_count
+}
+puts "pin diodes: $diode_count"
+detailed_placement
+check_placement -verbose
+global_connect
+
 # Route globally
 file mkdir $build/reports
 global_route -guide_file $build/route.guide -congestion_report_file $build/reports/congestion.rpt
