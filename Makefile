@@ -7,6 +7,8 @@ SHELL := bash
 
 BUILD := build
 THREADS := 4
+SIGNOFF_THREADS := 8
+SIGNOFF_FLAGS :=
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF_DIR := /opt/signoff

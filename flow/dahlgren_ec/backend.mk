@@ -41,7 +41,7 @@ picture-dahlgren_ec: doc/dahlgren_ec.png
 
 # Sign-off of the top
 signoff-dahlgren_ec: $(BUILD)/dahlgren_ec/final.gds $(BUILD)/dahlgren_ec/synth.v
-	signoff run signoff/dahlgren_ec.toml
+	signoff run signoff/dahlgren_ec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 signoff-quick-dahlgren_ec: $(BUILD)/dahlgren_ec/final.def $(BUILD)/dahlgren_ec/synth.v
 	signoff run signoff/dahlgren_ec.toml --only slack,electrical,clocks --out $(BUILD)/signoff-top-quick
 .PHONY: signoff-dahlgren_ec signoff-quick-dahlgren_ec

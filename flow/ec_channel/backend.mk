@@ -32,7 +32,7 @@ picture-ec_channel: doc/ec_channel.png
 
 # Sign-off of the channel
 signoff-ec_channel: $(BUILD)/ec_channel/final.gds $(BUILD)/ec_channel/synth.v
-	signoff run signoff/ec_channel.toml
+	signoff run signoff/ec_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 signoff-quick-ec_channel: $(BUILD)/ec_channel/final.def $(BUILD)/ec_channel/synth.v
 	signoff run signoff/ec_channel.toml --only slack,electrical --out $(BUILD)/signoff-channel-quick
 .PHONY: signoff-ec_channel signoff-quick-ec_channel
