@@ -5,7 +5,8 @@ Dahlgren-EC design review
 Each row is a fault that was shown by working a concrete case through the
 architecture before design work started, with its fix and the check that
 covers it. Rows SR1 to SR4 come from a second review of the number formats and
-the sample path. Sections named in the table are those of Dahlgren-EC
+the sample path, and rows SR5 to SR7 from a review of the signed-off layout and
+its tests. Sections named in the table are those of Dahlgren-EC
 specification.
 
 .. list-table::
@@ -166,3 +167,19 @@ specification.
      - Bench run frame_edge (block ends from 6 cycles before to 17 cycles
        after the frame start, no overflow allowed), the model test of the
        release rule, and the FIFO-wait rule in ec_sample_in.
+   * - SR5
+     - No test showed that the canceller cancels. A format or rounding fault
+       that stalls adaptation passed every test, because the RTL and the
+       model agree bit for bit.
+     - serious
+     - The specification states the ERLE against block count for a
+       step-shift schedule, as minimums at least 1 dB below the bit-exact
+       model's values, and bounds the bit-exact steady state to 2 dB below
+       a floating-point model of the same algorithm. See Cancellation.
+     - Model tests test_frame_driver_matches_the_system_model,
+       test_bit_exact_erle_meets_the_specification,
+       test_float_model_follows_the_convergence,
+       test_bit_exact_steady_state_is_near_floating_point,
+       test_a_stalled_update_is_detected,
+       test_a_step_four_times_too_small_is_detected and
+       test_a_coarse_echo_estimate_is_detected

@@ -336,6 +336,195 @@ The engine constrains one filter block ``W(j)`` at a time::
     W(j) = engine_forward(t(0..63), 64 zeros)
 
 
+Cancellation
+============
+
+A channel starts from zero coefficients after reset and converges on its echo
+path. The sign-error update moves every coefficient by a full step in every
+frame, whatever the size of the error, so a small ``step_shift`` converges fast
+but leaves a large residual. You should therefore start with a small shift and
+raise it in stages.
+
+Step-shift schedule
+-------------------
+
+The figures in this section hold for the following schedule, written to the
+channel's ``CONTROL`` register. Blocks are counted from reset, as in Frame
+processing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Blocks
+     - ``step_shift``
+   * - 0 to 24
+     - 4
+   * - 25 to 149
+     - 6
+   * - 150 to 299
+     - 8
+   * - 300 on
+     - 10
+
+A write takes effect at the next frame start, so each value must be written
+during the frame before the first block that uses it. The workload test case
+runs the first two stages. Each stage divides the step by four. A shift above
+10 leaves a smaller residual (see Limits), but takes thousands of frames to
+settle and follows a changing echo path more slowly.
+
+Echo return loss enhancement
+----------------------------
+
+The echo return loss enhancement (ERLE) after ``N`` blocks is taken over the
+16 blocks ``N-16`` to ``N-1`` (1,024 samples)::
+
+    ERLE(N) = 10 log10(sum of r(i)^2 / sum of cancel(i)^2) dB
+
+Here ``r`` is the 12-bit receive sample (echo plus near-end noise) and
+``cancel`` the 14-bit cancelled sample of the same instant. The steady-state
+ERLE is the same ratio over blocks 400 to 1,999.
+
+The figures are for the four echo paths of the workload test case, one a
+channel, with white transmit samples, near-end noise of 1 LSB rms (Gaussian,
+rounded to whole LSBs), the nominal sample rate and every constraint slot
+enabled, so that each filter block is constrained once in 24 frames. The last
+column gives the steady-state ERLE of a canceller that subtracts the exact
+echo. It leaves only the near-end noise and the rounding of the echo to whole
+LSBs, 1.17 LSB² in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 24 44
+
+   * - Path
+     - Taps
+     - Transmit (rms)
+     - Exact echo removed (dB)
+   * - 0
+     - 512
+     - 400
+     - 41.9
+   * - 1
+     - 448
+     - 350
+     - 42.3
+   * - 2
+     - 512
+     - 450
+     - 41.9
+   * - 3
+     - 384
+     - 300
+     - 37.9
+
+The bit-exact model, and so the design, must reach the following ERLE. The
+minimums are the measured bit-exact values less 1 dB, rounded down to a whole
+dB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Minimum ERLE (dB)
+     - Path 0
+     - Path 1
+     - Path 2
+     - Path 3
+   * - After 50 blocks
+     - 7
+     - 5
+     - 7
+     - 5
+   * - After 100 blocks
+     - 16
+     - 10
+     - 15
+     - 11
+   * - After 200 blocks
+     - 27
+     - 25
+     - 25
+     - 27
+   * - After 400 blocks
+     - 36
+     - 37
+     - 35
+     - 34
+   * - Steady state
+     - 36
+     - 37
+     - 35
+     - 33
+
+In steady state the bit-exact ERLE must also lie within 2 dB of a
+floating-point model of the same algorithm. That model has the same block
+size, transforms, filter blocks, steps in real units and constraint slots, and
+rounds nothing.
+
+The measured values below (bit-exact / floating point) come from
+``python3 model/cancellation.py``, which runs 2,000 blocks of both models on
+every path in about 10 s. The ERLE over 64 blocks stays within 1 dB of the
+steady state from block 380 on, so steady state takes about 380 frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Measured ERLE (dB)
+     - Path 0
+     - Path 1
+     - Path 2
+     - Path 3
+   * - After 50 blocks
+     - 8.6 / 8.7
+     - 6.5 / 6.3
+     - 8.6 / 8.5
+     - 6.6 / 6.8
+   * - After 100 blocks
+     - 17.5 / 17.4
+     - 11.8 / 11.6
+     - 16.3 / 16.7
+     - 12.5 / 12.3
+   * - After 200 blocks
+     - 29.0 / 28.7
+     - 26.3 / 25.6
+     - 26.1 / 26.4
+     - 28.0 / 28.5
+   * - After 400 blocks
+     - 37.1 / 38.1
+     - 38.2 / 39.6
+     - 36.5 / 37.5
+     - 35.1 / 36.4
+   * - Steady state
+     - 37.2 / 38.3
+     - 38.3 / 39.5
+     - 36.4 / 37.2
+     - 34.6 / 36.0
+
+Limits
+------
+
+The sign-error update sets the steady state. In floating point, step shift 10
+leaves 0.7 to 2.3 LSB² of misadjustment on top of the 1.17 LSB² of the exact
+echo removal, which costs 2.0 to 4.7 dB of ERLE. The misadjustment grows with
+the transmit level, because the step is proportional to ``|X|``.
+
+The fixed-point arithmetic adds a floor of about 0.7 LSB² to the residual. The
+bit-exact model therefore stays 0.8 to 1.3 dB below floating point at step
+shift 10. Most of the floor is the rounding of the echo estimate ``Y`` to the
+16-bit word, whose LSB is 1/8 of a sample. The unscaled inverse transform sums
+the rounding errors of all bins into each output, 63 x 4/12 + 2/12 = 21.2
+word² or 0.33 LSB². The rounding inside the inverse transform, the rounding of
+the cancelled sample (1/12 LSB²) and the transmit transform make up the rest.
+
+With two further stages, shift 12 from block 1,000 and 14 from block 4,000,
+floating point comes within 0.2 dB of the exact echo removal, while the
+bit-exact model reaches 35.8 to 40.0 dB and stays 1.8 to 2.1 dB below floating
+point (blocks 10,000 to 11,999 of ``python3 model/cancellation.py --frames
+12000 --schedule 0:4,25:6,150:8,300:10,1000:12,4000:14 --steady-from 10000``).
+
+
 SRAMs
 =====
 
