@@ -165,14 +165,4 @@ signoff:
 .PHONY: signoff
 
 # Hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-handoff: gds-ec_channel abstract-ec_channel gds-dahlgren_ec abstract-dahlgren_ec
-	@mkdir -p $(HANDOFF)/ec_channel $(HANDOFF)/dahlgren_ec
-	cp $(BUILD)/ec_channel/final.gds $(BUILD)/ec_channel/final.v $(BUILD)/ec_channel/final.spef $(HANDOFF)/ec_channel/
-	cp $(CHANNEL_ABSTRACT) $(HANDOFF)/ec_channel/
-	cp constraints/ec_channel.func.sdc constraints/ec_channel.shift.sdc $(HANDOFF)/ec_channel/
-	cp $(BUILD)/dahlgren_ec/final.gds $(BUILD)/dahlgren_ec/final.v $(BUILD)/dahlgren_ec/final.spef $(HANDOFF)/dahlgren_ec/
-	cp $(TOP_ABSTRACT) $(HANDOFF)/dahlgren_ec/
-	cp constraints/dahlgren_ec.func.sdc constraints/dahlgren_ec.shift.sdc $(HANDOFF)/dahlgren_ec/
-	@echo "hand-off views in $(HANDOFF)"
-.PHONY: handoff
+include flow/handoff.mk
