@@ -14,9 +14,11 @@ source scripts/scan_stitch.tcl
 global_placement -density 0.60 -timing_driven
 
 # Buffer long and heavily loaded nets, scan_en among them
+# Repair setup with 0.3 ns in hand. The engine's multiplier stages lose 0.3 to 0.4 ns
+# to the tree and the routes, and after routing the repair can only resize them.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 
 # Legalize
 detailed_placement
