@@ -21,7 +21,7 @@ TIMED_TOP_NETLIST ?= $(SIGNOFF_OUT)/dahlgren_ec/layout/final.v
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(corner_$(2)).spef
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew ci-equiv
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -82,6 +82,28 @@ own-flat-timing:
 	$(foreach mode,func shift,$(foreach corner,slow fast,$(call flat_run,checks/flat_timing.tcl,$(corner),$(mode),$(CHECKS)/flat,$(mode)_$(corner)))) \
 	exit $$failed
 
+# Five worst setup and hold paths of each level and of the flat design, slow corner
+PATHS := $(CHECKS)/paths
+path_blocks_ec_channel :=
+path_blocks_dahlgren_ec = $(BUILD)/ec_channel/abstract/ec_channel_$(1).lib
+define paths_run
+LEVEL=$(1) MODE=func CORNER=slow REPORT_DIR=$(PATHS) NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v \
+  SPEF=$(call spef,$(1),slow) BLOCK_LIBS="$(call path_blocks_$(1),slow)" THREADS=$(THREADS) \
+  $(PNR) -exit scripts/worst_paths.tcl > $(PATHS)/$(1).log 2>&1 || failed=1; \
+grep '^worst paths' $(PATHS)/$(1).log || tail -5 $(PATHS)/$(1).log;
+endef
+worst-paths:
+	@mkdir -p $(PATHS)
+	@failed=0; \
+	$(call paths_run,ec_channel) \
+	$(call paths_run,dahlgren_ec) \
+	$(call flat_env,slow,func) LEVEL=flat REPORT_DIR=$(PATHS) $(PNR) -exit scripts/worst_paths.tcl > $(PATHS)/flat.log 2>&1 || failed=1; \
+	grep '^worst paths' $(PATHS)/flat.log || tail -5 $(PATHS)/flat.log; \
+	python3 scripts/path_breakdown.py $(foreach level,ec_channel dahlgren_ec flat,$(foreach check,setup hold,$(PATHS)/$(level)_func_slow_$(check).json)) \
+	  | tee $(PATHS)/breakdown.txt || failed=1; \
+	exit $$failed
+.PHONY: worst-paths
+
 # Clock insertion, tap spread and skew, flat, at both corners
 own-clock-targets:
 	@mkdir -p $(CHECKS)/clock
@@ -111,6 +133,57 @@ own-utilization:
 # IR drop of both levels added, from each level's sign-off report
 own-ir-drop:
 	@tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/ec_channel/report.json dahlgren_ec $(SIGNOFF_OUT)/dahlgren_ec/report.json
+
+# IR drop of the top fed from bump arrays, added to the channel's
+# Sign-off feeds every TopMetal2 strap, so each pitch gets a configuration of its own in
+# the build folder that feeds only the strap points under its bumps.
+BUMP_PITCHES := 150 200
+IR_BUMPS := $(BUILD)/ir-bumps
+ir-bumps:
+	@mkdir -p $(IR_BUMPS)
+	@failed=""; \
+	for pitch in $(BUMP_PITCHES); do \
+	  config=$(IR_BUMPS)/dahlgren_ec.bump$$pitch.toml; \
+	  echo "== bump pitch $$pitch um"; \
+	  python3 scripts/bump_sources.py $(TOP_DEF) $$pitch $$config && signoff validate $$config \
+	    || { failed="$$failed $$pitch"; continue; }; \
+	  signoff run $$config --only ir --out $(IR_BUMPS)/out$$pitch -j $(THREADS) -v || failed="$$failed $$pitch"; \
+	  tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/ec_channel/report.json \
+	    dahlgren_ec $(IR_BUMPS)/out$$pitch/report.json || failed="$$failed $$pitch"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ir bumps: FAIL at$$failed um"; exit 1; fi; \
+	echo "ir bumps: PASS at $(BUMP_PITCHES) um"
+.PHONY: ir-bumps
+
+# Antenna ratios of the merged top, counting a diode only from the metal that joins it
+# The kit's deck counts a diode that only a higher metal joins for every layer of the
+# net, and sign-off reads the partitions as abstracts, so the top's wires into a
+# partition pin are judged here. The stricter deck is made from the kit's at run time.
+ANTENNA := $(CHECKS)/antenna
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+$(ANTENNA)/strict.drc: $(KIT_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@
+	@test $$(grep -c 'area(d) > 0.16 ? 0' $@) -eq 1 || { echo "antenna: FAIL, the kit's deck no longer takes the edit"; exit 1; }
+
+# Run a deck on a layout: deck, GDS, top cell, report
+antenna_run = klayout -b -r $(1) -rd input=$(abspath $(2)) -rd topcell=$(3) -rd report=$(abspath $(4)) > $(4:.lyrdb=.log) 2>&1
+
+own-antenna: $(ANTENNA)/strict.drc
+	@test -f $(TOP_GDS) || { echo "antenna: FAIL, missing $(TOP_GDS)"; exit 1; }
+	@echo "antenna: stricter deck on $(TOP_GDS), about a quarter of an hour"
+	@$(call antenna_run,$<,$(TOP_GDS),dahlgren_ec,$(ANTENNA)/dahlgren_ec.lyrdb) || { tail -5 $(ANTENNA)/dahlgren_ec.log; exit 1; }
+	@python3 checks/antenna_markers.py $(ANTENNA)/dahlgren_ec.lyrdb
+
+# Show the kit's deck passing, and the stricter one failing, a diode joined on Metal3
+antenna-probe: $(ANTENNA)/strict.drc checks/antenna_probe.py
+	@$(PYTHON_EXE) checks/antenna_probe.py $(ANTENNA)/probe.gds
+	@$(call antenna_run,$(KIT_DECKS)/antenna.drc,$(ANTENNA)/probe.gds,antenna_probe,$(ANTENNA)/probe_kit.lyrdb)
+	@echo "antenna probe: the kit's deck"; python3 checks/antenna_markers.py $(ANTENNA)/probe_kit.lyrdb || true
+	@$(call antenna_run,$<,$(ANTENNA)/probe.gds,antenna_probe,$(ANTENNA)/probe_strict.lyrdb)
+	@echo "antenna probe: the stricter deck"; python3 checks/antenna_markers.py $(ANTENNA)/probe_strict.lyrdb || true
+.PHONY: own-antenna antenna-probe
 
 # TopMetal2 spacing beside wide lines in the top's GDS
 own-tm2-spacing:
@@ -151,4 +224,4 @@ ci-equiv: $(BUILD)/ec_channel/place.odb $(EQUIV)/synth/synth.v
 	$(call prove_equal,$(EQUIV),ec_channel,$(CHANNEL_RTL),$(EQUIV)/netlist.v,$(CHANNEL_SRAMS),$(EQUIV)/synth/stages,scan_en test_mode,scan_out)
 
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew ci-equiv
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv

@@ -35,8 +35,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by location after placement"
-
-# The top's extra DRC rules take over an hour on its 7.3 mm2; the channel's own
-# sign-off runs them on every partition.
-[decks]
-extra_rules = false

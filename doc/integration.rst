@@ -1,0 +1,499 @@
+=========================
+Dahlgren-EC integration
+=========================
+
+Dahlgren-EC is the four-channel echo canceller of a four-pair full-duplex cable
+transceiver, built in IHP SG13G2 for a single 136 MHz clock (7.35 ns). You place it as
+one hard block, ``dahlgren_ec``, which holds four copies of the partition
+``ec_channel`` around a central spine. Its function is described in *Dahlgren-EC
+specification* and its ports and registers in *Dahlgren-EC interface*.
+
+Unless a table names another run, the figures come from the sign-off of commit
+``ee98838`` (RTL ``622b80e8b913``, frozen), as recorded in *Sign-off of both levels at
+RTL freeze*. A figure marked as an estimate rests on the partition's abstract views or
+on power taken at the typical corner alone.
+
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - Level
+     - Outline (um)
+     - Area
+     - Layers used
+   * - ``dahlgren_ec``
+     - 3,495.84 x 2,079.00
+     - 7.268 mm²
+     - Metal1 to TopMetal2
+   * - ``ec_channel``
+     - 1,273.44 x 982.80
+     - 1.2515 mm²
+     - Metal1 to TopMetal1
+
+The partitions stand 45.2 um from the die edges. The west copies are mirrored, so
+that each partition has its clock and link pins on the spine side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Place
+   * - ``u_channel0``
+     - 45.20, 1,048.00
+     - FN
+     - north-west
+   * - ``u_channel1``
+     - 45.20, 45.20
+     - FN
+     - south-west
+   * - ``u_channel2``
+     - 2,176.88, 45.20
+     - N
+     - south-east
+   * - ``u_channel3``
+     - 2,176.88, 1,048.00
+     - N
+     - north-east
+
+
+Pins
+====
+
+The positions below are pin centres, read from the top's final DEF and its LEF
+abstract, which agree. Signal pins are 0.2 um wide and 0.72 um deep. The ``clk`` pin
+is 1.64 um wide and 3.28 um deep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 20 34
+
+   * - Ports
+     - Side
+     - Layers
+     - Position along the edge (um)
+   * - ``clk``
+     - south
+     - TopMetal1
+     - x = 1,747.94, the spine centre
+   * - ``rst_n``, ``test_mode``, ``scan_en``
+     - south
+     - Metal2
+     - x = 1,975.68, 1,824.96 and 1,870.08
+   * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
+     - south
+     - Metal2, Metal4
+     - x = 1,644.48 to 1,838.40
+   * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
+     - south
+     - Metal2, Metal4
+     - x = 1,843.20 to 1,874.88
+   * - ``cancel0_*``, ``cancel1_*``
+     - south
+     - Metal2, Metal4
+     - x = 1,340.16 to 1,370.88
+   * - ``cancel2_*``, ``cancel3_*``
+     - south
+     - Metal2, Metal4
+     - x = 2,145.60 to 2,166.72
+   * - ``scan_in``
+     - south
+     - Metal2, Metal4
+     - x = 1,328.64 to 1,331.52
+   * - ``scan_out``
+     - south
+     - Metal2
+     - x = 1,704.00 to 1,791.36
+   * - ``rx0_*``, ``tx0_*``
+     - west
+     - Metal3, Metal5
+     - y = 1,237.32 to 1,296.12
+   * - ``rx1_*``, ``tx1_*``
+     - west
+     - Metal3, Metal5
+     - y = 234.36 to 293.16
+   * - ``rx2_*``, ``tx2_*``
+     - east
+     - Metal3, Metal5
+     - y = 234.36 to 293.16
+   * - ``rx3_*``, ``tx3_*``
+     - east
+     - Metal3, Metal5
+     - y = 1,237.32 to 1,296.12
+   * - ``VDD``, ``VSS``
+     - whole die
+     - TopMetal2
+     - straps, see Supplies
+
+
+Supplies
+========
+
+The supply pins are TopMetal2 straps, 4 um wide, which run east to west across the
+die from x = 10.08 um to 3,485.76 um. VDD and VSS alternate every 30 um, so each net
+has a strap every 60 um. Your bumps or redistribution layer must land on these straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Net
+     - Straps
+     - Centre lines (y, um)
+   * - VSS
+     - 35
+     - 21.34 to 2,061.34
+   * - VDD
+     - 34 + 4
+     - 51.34 to 2,031.34, and four shorter pieces at 34.00 and 2,050.00 that
+       stop at x = 1,360.28 and 2,162.68 on either side of the spine centre
+
+Static IR drop
+--------------
+
+Sign-off computes the static drop at the power of its workload run, 124.9 mW at the
+typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
+feeds every TopMetal2 strap along its whole length. To help you place bumps, the
+command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
+um pitch instead. The array is centred on the straps, and VDD and VSS alternate in a
+checkerboard with VDD at the south-west site. Each bump is moved north or south onto
+the nearest strap of its net, by at most 15 um at 150 um pitch and 30 um at 200 um.
+Every site of the array is a supply bump, so sites that you give to signals will raise
+the drop.
+
+The top's drop is added to the partition's own drop (0.028% on VDD and 0.035% on VSS,
+or 0.333 mV and 0.424 mV, fed on its TopMetal1 straps), as the project's IR check does.
+The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
+because the power comes from the typical corner alone, each partition counts as a
+fixed 25.68 mW from its own run, and no bump or package resistance is included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 22 22 20
+
+   * - Feed
+     - Net
+     - Top level
+     - Both levels
+     - Left to you of 3%
+   * - every strap (sign-off)
+     - VDD
+     - 0.032% (0.388 mV)
+     - 0.060% (0.721 mV)
+     - 2.94% (35.3 mV)
+   * -
+     - VSS
+     - 0.040% (0.476 mV)
+     - 0.075% (0.900 mV)
+     - 2.925% (35.1 mV)
+   * - 150 um pitch, 168 bumps a net
+     - VDD
+     - 0.042% (0.500 mV)
+     - 0.069% (0.833 mV)
+     - 2.93% (35.2 mV)
+   * -
+     - VSS
+     - 0.051% (0.611 mV)
+     - 0.086% (1.035 mV)
+     - 2.91% (35.0 mV)
+   * - 200 um pitch, 99 bumps a net
+     - VDD
+     - 0.052% (0.620 mV)
+     - 0.079% (0.953 mV)
+     - 2.92% (35.0 mV)
+   * -
+     - VSS
+     - 0.062% (0.749 mV)
+     - 0.098% (1.173 mV)
+     - 2.90% (34.8 mV)
+
+The bump rows come from ``make ir-bumps`` on the layout of commit ``ee98838``. The
+target writes one sign-off configuration for each pitch with
+``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
+top's configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
+minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
+1.0% for the top, and at 200 um the top uses 0.062% of its 1.0%. The worst points lie
+in the spine.
+
+
+Clock
+=====
+
+``clk`` is the only clock, rising edge, 7.35 ns in mode ``func`` and 40 ns (25 MHz) in
+mode ``shift``. Sign-off drives it with ``sg13g2_buf_4``. An H-tree of placed buffers
+runs from the pin up the spine to the four partition taps, and each partition and the
+spine build their own trees from there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 28 28
+
+   * - Corner
+     - ``clk`` to the taps
+     - Arrival at the flops, earliest to latest
+     - Mean at the top's port registers
+   * - slow, 1.08 V, 125 °C
+     - 0.682 to 0.687 ns
+     - 2.117 to 2.536 ns
+     - 2.092 ns (estimate)
+   * - typical, 1.20 V, 25 °C
+     - not measured
+     - not measured
+     - 1.314 ns (estimate)
+   * - fast, 1.32 V, -40 °C
+     - 0.294 to 0.299 ns
+     - 0.876 to 1.035 ns
+     - 0.870 ns (estimate)
+
+Expect an insertion delay of 2.536 ns at the slow corner and 1.035 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.419 ns
+slow and 0.160 ns fast. The tap and flop figures come from the project's clock targets
+check on the flat netlist of both levels with sign-off's parasitics. SRAM clock pins
+are left out of them, because they are clocked about 0.3 ns early on purpose. The
+means come from sign-off's clocks check on the top with the partitions' abstracts,
+midway between early and late arrival. The top's 212 port registers lie within
+0.098 ns of that mean at the slow corner.
+
+
+Port budgets
+============
+
+Every budget counts from the top's mean clock arrival, given in the table above. An
+input delay is the time that your side may take to bring a signal to the pin after
+the clock edge. An output delay is the time that your side needs from the pin to its
+register, setup included. A minimum of 0 means that an input must hold until the mean
+arrival and that your side needs no hold time at an output. Sign-off drives each input
+with ``sg13g2_buf_4`` and loads each output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 23 23
+
+   * - Ports
+     - Dir
+     - ``func``, max and min
+     - ``shift``, max and min
+   * - ``rx0_*`` to ``rx3_*``
+     - in
+     - 4.0 ns, 0
+     - 10.0 ns, 0
+   * - ``tx0_*`` to ``tx3_*``
+     - in
+     - 2.9 ns, 0
+     - 10.0 ns, 0
+   * - ``cancel0_*`` to ``cancel3_*``
+     - out
+     - 3.3 ns, 0
+     - 10.0 ns, 0
+   * - ``cfg_valid``, ``cfg_data``, ``rsp_ready``
+     - in
+     - 3.7 ns, 0
+     - 10.0 ns, 0
+   * - ``cfg_ready``, ``rsp_valid``, ``rsp_data``
+     - out
+     - 3.7 ns, 0
+     - 10.0 ns, 0
+   * - ``rst_n``, ``scan_in``
+     - in
+     - 3.7 ns, 0
+     - 10.0 ns, 0
+   * - ``scan_out``
+     - out
+     - 3.7 ns, 0
+     - 10.0 ns, 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - held at 0
+     - held at 1
+
+The clock uncertainty is 0.22 ns for setup and 0.05 ns for hold, with derates of 0.95
+early and 1.05 late. If your registers on these paths are clocked earlier or later
+than the block's mean arrival, the difference comes off the budget. The project's SDC
+files find the mean arrival through a procedure of the sign-off command. Use the
+hand-off SDC files instead, which carry the reference already resolved.
+
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, so the clock must run while it is asserted.
+Hold it low for at least 8 cycles. A reset returns every register to its reset value,
+empties the sample FIFOs, restarts the block counts, zeroes the error signs, disarms
+``underrun`` and abandons any constraint job, packet, response or chain message in
+flight. From the third edge at which ``rst_n`` is sampled low, ``cfg_ready``,
+``rsp_valid`` and ``cancel0_valid`` to ``cancel3_valid`` are low.
+
+After reset each partition writes zeros to all four of its SRAMs, which takes 256
+cycles and ends about cycle 260 after the first edge with ``rst_n`` high. The top
+raises ``cfg_ready`` and starts the superframe at T0, 512 cycles after it leaves
+reset. Samples offered during the clear are ignored, and samples offered between the
+end of the clear and T0 count toward block 0, so start your sample streams at or after
+T0. The details are in *Dahlgren-EC specification*, section Reset and SRAM clear, and
+*Dahlgren-EC interface*, section Reset.
+
+
+Scan
+====
+
+The block has eight scan chains. Each runs from ``scan_in[c]`` through a share of the
+top's flops and one partition chain of 1,644 flops, then through a lockup latch to
+``scan_out[c]``. You shift at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Both
+are static. They reach the flops, clock gates and reset selects through buffers
+alone, and sign-off times each mode with them held constant, so give them time to
+settle before the next clock edge, for example by stopping ``clk`` while they change.
+With ``test_mode`` at 1 the ``rst_n`` port resets every flop directly. Note that
+sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en`` at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 22 20 22
+
+   * - Chain
+     - Ports
+     - Partition
+     - Top flops
+     - Length
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``u_channel0``
+     - 179
+     - 1,823
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``u_channel0``
+     - 178
+     - 1,822
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``u_channel1``
+     - 216
+     - 1,860
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``u_channel1``
+     - 215
+     - 1,859
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``u_channel2``
+     - 251
+     - 1,895
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``u_channel2``
+     - 250
+     - 1,894
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``u_channel3``
+     - 388
+     - 2,032
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``u_channel3``
+     - 388
+     - 2,032
+
+The chains hold 15,217 flops in all. The top flops per chain were traced in the final
+DEF of commit ``ee98838``, and the project's scan shift check on the same layouts
+measured lengths of 1,822 to 2,032 cycles. In mode ``shift`` the setup slack on the
+flat design is 6.533 ns at the slow corner.
+
+
+Configuration and response streams
+==================================
+
+The host writes and reads registers with two-word packets on ``cfg_*`` and gets one
+two-word response for each packet on ``rsp_*``. The streams are specified in
+*Dahlgren-EC interface*, sections Configuration stream, Registers and Register chain,
+and their back-pressure in section Requests that meet, Response back-pressure.
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``. The top's
+GDS already contains the partitions. The partition's netlist and parasitics let you
+time the block flat, as the flat timing reports do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 28 36
+
+   * - View
+     - Levels
+     - Corners or modes
+     - Notes
+   * - GDS
+     - both
+     - none
+     - top merged with the partitions' GDS
+   * - LEF abstract
+     - both
+     - none
+     - outline, pins and blockages
+   * - Liberty timing model
+     - both
+     - slow, typical, fast
+     - the top's model rests on the partition's models (estimate)
+   * - netlist
+     - both
+     - none
+     - final, scan chains stitched
+   * - SPEF
+     - both
+     - maximum RC (slow), nominal (typical), minimum RC (fast)
+     -
+   * - SDC
+     - both
+     - ``func`` and ``shift``
+     - mean-arrival reference resolved
+   * - H-tree tap report
+     - top
+     - slow, fast
+     - tap arrivals against the 60 ps spread
+   * - flat timing reports
+     - both, flat
+     - ``func`` and ``shift`` at slow and fast
+     - the project's flat timing check
+   * - scan chain list
+     - top
+     - none
+     - ports, partition and length of each chain
+
+The corners are slow at 1.08 V and 125 °C, typical at 1.20 V and 25 °C, and fast at
+1.32 V and -40 °C. The kit's SRAM views of the fast corner are characterized at
+-55 °C.
+
+
+Known weaknesses
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - DRC of the top
+     - The top's DRC runs without the kit's extra rules, which did not finish in
+       over an hour on the merged layout. Each partition's sign-off runs them.
+   * - Die size
+     - The spine is 201.6 um wider than planned, for routing gutters beside the
+       engine banks, and the die 10.6% larger than its first estimate.
+   * - IR drop with your bumps
+     - The drops above assume ideal bumps in a full checkerboard. The drop of your
+       real bump map and package is not measured yet.
+   * - Mutant survivors
+     - The mutant check meets both bars at both levels. The mutants that survive
+       change nothing that a port shows.
+   * - Parasitics of the views
+     - At commit ``ee98838`` the hand-off parasitics and the Liberty models come from
+       the layout flow's own extraction at nominal RC. Sign-off extracts its own at
+       each corner.

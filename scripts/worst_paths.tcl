@@ -1,0 +1,46 @@
+# Worst paths of one level or of the flat design
+
+source flow/lib/kit.tcl
+
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# Load the flat design, or one level's final netlist with its parasitics
+if {$level eq "flat"} {
+  source checks/flat_design.tcl
+  if {[llength $faults]} {
+    puts "worst paths: FAIL, [join $faults {, }]"
+    exit 1
+  }
+} else {
+  foreach file [list $::env(NETLIST) $::env(SPEF) {*}$::env(BLOCK_LIBS)] {
+    if {![file exists $file]} {
+      puts "worst paths: FAIL, missing $file"
+      exit 1
+    }
+  }
+  set_thread_count $::env(THREADS)
+  read_kit_liberty $srams $::env(BLOCK_LIBS)
+  read_verilog $::env(NETLIST)
+  link_design $level
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/$level.$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+
+# Write the five worst endpoints of setup and of hold, with every pin
+foreach {check delay} {setup max hold min} {
+  set file $report_dir/${level}_${mode}_${corner}_$check.json
+  with_output_to_variable text {
+    report_checks -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -fields {input_pins} -format json
+  }
+  set out [open $file w]
+  puts $out $text
+  close $out
+  puts "worst paths: $level $mode $corner $check in $file"
+}
