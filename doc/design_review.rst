@@ -183,3 +183,25 @@ specification.
        test_a_stalled_update_is_detected,
        test_a_step_four_times_too_small_is_detected and
        test_a_coarse_echo_estimate_is_detected
+   * - SR6
+     - The channel's abstract has no antenna values, so the top's checks see no
+       gate behind a partition input, and the kit's deck counts a diode that
+       only a higher metal joins. A ``link_dn_data`` net of 500 um on Metal2
+       to Metal4 into ``u_channelN`` could break the ratio with the router,
+       ``check_antennas`` and sign-off all passing.
+     - serious
+     - A diode inside the channel beside every input pin but ``clk``, joined
+       on the pin's layer or below, and a stricter copy of the antenna deck on
+       the merged top.
+     - make own-antenna on the merged top (0 markers), make antenna-probe
+       (a diode joined on Metal3 is caught), run record *Antennas across the
+       partition boundary*
+   * - SR7
+     - The top's DRC ran without the kit's extra rules, so a marker of those
+       rules in the spine, the H-tree or the joins to the partitions would not
+       be seen.
+     - minor
+     - The whole deck runs in the top's sign-off (about 12 minutes, the
+       partitions read as black boxes after their own sign-off).
+     - Run records *Top DRC with the kit's extra rules* and *Clean-checkout
+       sign-off*

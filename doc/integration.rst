@@ -9,8 +9,8 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of commit
-``ee98838`` (RTL ``622b80e8b913``, frozen), as recorded in *Sign-off of both levels at
-RTL freeze*. A figure marked as an estimate rests on the partition's abstract views or
+``adf9bc8``, release 1.0 (RTL ``622b80e8b913``, frozen), as recorded in *Clean-checkout
+sign-off and release 1.0*. A figure marked as an estimate rests on the partition's abstract views or
 on power taken at the typical corner alone.
 
 
@@ -157,7 +157,7 @@ has a strap every 60 um. Your bumps or redistribution layer must land on these s
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 124.9 mW at the
+Sign-off computes the static drop at the power of its workload run, 125.2 mW at the
 typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
 feeds every TopMetal2 strap along its whole length. To help you place bumps, the
 command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
@@ -167,11 +167,11 @@ the nearest strap of its net, by at most 15 um at 150 um pitch and 30 um at 200 
 Every site of the array is a supply bump, so sites that you give to signals will raise
 the drop.
 
-The top's drop is added to the partition's own drop (0.028% on VDD and 0.035% on VSS,
-or 0.333 mV and 0.424 mV, fed on its TopMetal1 straps), as the project's IR check does.
+The top's drop is added to the partition's own drop (0.028% on VDD and 0.034% on VSS,
+or 0.333 mV and 0.413 mV, fed on its TopMetal1 straps), as the project's IR check does.
 The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
 because the power comes from the typical corner alone, each partition counts as a
-fixed 25.68 mW from its own run, and no bump or package resistance is included.
+fixed 25.73 mW from its own run, and no bump or package resistance is included.
 
 .. list-table::
    :header-rows: 1
@@ -184,41 +184,41 @@ fixed 25.68 mW from its own run, and no bump or package resistance is included.
      - Left to you of 3%
    * - every strap (sign-off)
      - VDD
-     - 0.032% (0.388 mV)
-     - 0.060% (0.721 mV)
-     - 2.94% (35.3 mV)
+     - 0.055% (0.660 mV)
+     - 0.083% (0.993 mV)
+     - 2.917% (35.0 mV)
    * -
      - VSS
-     - 0.040% (0.476 mV)
-     - 0.075% (0.900 mV)
-     - 2.925% (35.1 mV)
+     - 0.051% (0.607 mV)
+     - 0.085% (1.020 mV)
+     - 2.915% (35.0 mV)
    * - 150 um pitch, 168 bumps a net
      - VDD
-     - 0.042% (0.500 mV)
-     - 0.069% (0.833 mV)
-     - 2.93% (35.2 mV)
+     - 0.065% (0.785 mV)
+     - 0.093% (1.118 mV)
+     - 2.907% (34.9 mV)
    * -
      - VSS
-     - 0.051% (0.611 mV)
-     - 0.086% (1.035 mV)
-     - 2.91% (35.0 mV)
+     - 0.061% (0.734 mV)
+     - 0.096% (1.147 mV)
+     - 2.904% (34.9 mV)
    * - 200 um pitch, 99 bumps a net
      - VDD
-     - 0.052% (0.620 mV)
-     - 0.079% (0.953 mV)
-     - 2.92% (35.0 mV)
+     - 0.073% (0.878 mV)
+     - 0.101% (1.211 mV)
+     - 2.899% (34.8 mV)
    * -
      - VSS
-     - 0.062% (0.749 mV)
-     - 0.098% (1.173 mV)
-     - 2.90% (34.8 mV)
+     - 0.067% (0.801 mV)
+     - 0.101% (1.214 mV)
+     - 2.899% (34.8 mV)
 
-The bump rows come from ``make ir-bumps`` on the layout of commit ``ee98838``. The
+The bump rows come from ``make ir-bumps`` on the layout of commit ``adf9bc8``. The
 target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 top's configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses 0.062% of its 1.0%. The worst points lie
+1.0% for the top, and at 200 um the top uses 0.073% of its 1.0%. The worst points lie
 in the spine.
 
 
@@ -239,26 +239,26 @@ spine build their own trees from there.
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C
-     - 0.682 to 0.687 ns
-     - 2.117 to 2.536 ns
-     - 2.092 ns (estimate)
+     - 0.720 to 0.725 ns
+     - 2.165 to 2.551 ns
+     - 2.162 ns (estimate)
    * - typical, 1.20 V, 25 °C
      - not measured
      - not measured
-     - 1.314 ns (estimate)
+     - 1.372 ns (estimate)
    * - fast, 1.32 V, -40 °C
-     - 0.294 to 0.299 ns
-     - 0.876 to 1.035 ns
-     - 0.870 ns (estimate)
+     - 0.321 to 0.323 ns
+     - 0.905 to 1.050 ns
+     - 0.917 ns (estimate)
 
-Expect an insertion delay of 2.536 ns at the slow corner and 1.035 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.419 ns
-slow and 0.160 ns fast. The tap and flop figures come from the project's clock targets
+Expect an insertion delay of 2.551 ns at the slow corner and 1.050 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.386 ns
+slow and 0.145 ns fast. The tap and flop figures come from the project's clock targets
 check on the flat netlist of both levels with sign-off's parasitics. SRAM clock pins
 are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' abstracts,
 midway between early and late arrival. The top's 212 port registers lie within
-0.098 ns of that mean at the slow corner.
+0.093 ns of that mean at the slow corner.
 
 
 Port budgets
@@ -401,9 +401,9 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
      - 2,032
 
 The chains hold 15,217 flops in all. The top flops per chain were traced in the final
-DEF of commit ``ee98838``, and the project's scan shift check on the same layouts
+DEF of commit ``adf9bc8``, and the project's scan shift check on the same layouts
 measured lengths of 1,822 to 2,032 cycles. In mode ``shift`` the setup slack on the
-flat design is 6.533 ns at the slow corner.
+flat design is 6.755 ns at the slow corner.
 
 
 Configuration and response streams
@@ -482,8 +482,9 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The top's DRC runs without the kit's extra rules, which did not finish in
-       over an hour on the merged layout. Each partition's sign-off runs them.
+     - The top's sign-off runs the kit's whole deck, extra rules included, with
+       each partition read as a black box after its own sign-off. Density is
+       not checked at the top, and the top carries no metal fill of its own.
    * - Die size
      - The spine is 201.6 um wider than planned, for routing gutters beside the
        engine banks, and the die 10.6% larger than its first estimate.
@@ -494,6 +495,7 @@ Known weaknesses
      - The mutant check meets both bars at both levels. The mutants that survive
        change nothing that a port shows.
    * - Parasitics of the views
-     - At commit ``ee98838`` the hand-off parasitics and the Liberty models come from
-       the layout flow's own extraction at nominal RC. Sign-off extracts its own at
-       each corner.
+     - The hand-off SPEF files are sign-off's own extraction at each corner. The
+       Liberty views of both levels are written on the layout flow's own
+       extraction at nominal RC, so the partition's view at the slow and fast
+       corners is an estimate.

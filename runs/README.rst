@@ -20,16 +20,25 @@ ec_channel   622b80e8b913  final     0.136   0.000   0.060   0.0989    0    2983
 ec_channel   622b80e8b913  final     0.340   0.000   0.063   0.0989    0    29830        34390         507255         `channel-route.rst`_
 dahlgren_ec  622b80e8b913  clock     -0.360  -16.04  0.152   0.0996    -    13361        17052         273922         `top-routing.rst`_
 dahlgren_ec  622b80e8b913  final     0.146   0.000   0.046   0.0993    0    13361        18462         286955         `top-clock-tree.rst`_
+dahlgren_ec  622b80e8b913  final     0.069   0.000   0.076   0.0998    0    13361        18045         278561         `clean-signoff.rst`_
+ec_channel   622b80e8b913  final     0.290   0.000   0.061   0.0989    0    29830        34511         508008         `clean-signoff.rst`_
+dahlgren_ec  622b80e8b913  final     0.163   0.000   0.073   0.0998    0    13361        18253         287572         `clean-signoff.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
 full pass signed off both levels (`top-signoff.rst`_). A later RTL change needs a reason
 from a report, a review or a failing test.
 
+Release 1.0 is commit ``adf9bc8``: a clean checkout signed off both levels, passed the
+own checks and ``signoff run --release`` (`clean-signoff.rst`_). The top's row before it
+is the first clean-checkout run (commit ``86dbe4a``), which failed on its record.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
-`top-scan-inputs.rst`_ (the partitions' scan inputs in the top's equivalence checks).
+`top-scan-inputs.rst`_ (the partitions' scan inputs in the top's equivalence checks),
+`boundary-antennas.rst`_ (pin diodes and the stricter antenna deck) and
+`top-full-deck.rst`_ (the top's DRC with the kit's extra rules).
 
 .. _top-signoff.rst: top-signoff.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
@@ -42,3 +51,6 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 .. _channel-multipliers.rst: channel-multipliers.rst
 .. _kit-views.rst: kit-views.rst
 .. _floorplan-check-fault.rst: floorplan-check-fault.rst
+.. _clean-signoff.rst: clean-signoff.rst
+.. _boundary-antennas.rst: boundary-antennas.rst
+.. _top-full-deck.rst: top-full-deck.rst
