@@ -73,8 +73,37 @@ IR drop, both levels  VDD 0.060%      VDD 0.083%
 
 The figures of both levels in ``runs/signoff.csv`` were then renewed from the release
 build with ``signoff run ... --only design,size,placement,bench,power,slack,constrained,exceptions,routing --record``.
-Rebuilding the release build's stages later from the working tree, for the layout
-pictures, gave byte-identical DEF and GDS files to those that the release runs judged.
+Rebuilding the release build's layout stages later from the working tree, for the
+layout pictures, gave DEF files byte-identical to those that the release runs judged.
+The streamed GDS is not byte-identical between two merges (its header carries the time),
+and the hand-off step refuses a GDS that sign-off did not judge.
+
+Hand-off
+--------
+
+``make handoff`` wrote both folders under ``build/handoff/`` and loaded each hand-off SDC
+alone, with only the netlist, the corner's Liberty views and sign-off's SPEF of that
+corner. Every load passed, within 1 ps of sign-off in mode ``func``:
+
+=====  ======  ==============================  ==============================
+Mode   Corner  ``ec_channel`` setup, hold ns   ``dahlgren_ec`` setup, hold ns
+=====  ======  ==============================  ==============================
+func   slow    0.290, 0.220                    0.163, 0.256
+func   typ     1.452, 0.136                    1.376, 0.152
+func   fast    1.895, 0.061                    2.055, 0.073
+shift  slow    8.574, 0.220                    6.771, 0.256
+shift  typ     9.040, 0.136                    7.947, 0.152
+shift  fast    9.311, 0.061                    8.632, 0.073
+=====  ======  ==============================  ==============================
+
+In mode ``shift`` the loaded setup figures are up to 0.19 ns below sign-off's, on
+paths to ports: the layout tool's timer takes the reference pin's early arrival there,
+and sign-off's its late one. ``make handoff-load-check-fault`` shows the load step
+failing on a damaged input::
+
+    handoff load ec_channel func slow: read_sdc: get_ports rst_nx matches nothing
+    handoff load ec_channel func slow: FAIL, 1 faults while loading
+    handoff load ec_channel func slow: FAIL, missing build/handoff-work/fault/missing.spef
 
 Own checks
 ----------
