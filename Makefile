@@ -92,7 +92,7 @@ abstract-ec_channel: $(CHANNEL_ABSTRACT)
 
 $(eval $(call stage_rules,dahlgren_ec,floorplan,$(BUILD)/dahlgren_ec/synth.v $(CHANNEL_ABSTRACT),$(TOP_SDC) scripts/scan_swap.tcl))
 $(eval $(call stage_rules,dahlgren_ec,pdn,$(BUILD)/dahlgren_ec/floorplan.odb,$(TOP_SDC)))
-$(eval $(call stage_rules,dahlgren_ec,place,$(BUILD)/dahlgren_ec/pdn.odb,$(TOP_SDC) scripts/scan_stitch.tcl))
+$(eval $(call stage_rules,dahlgren_ec,place,$(BUILD)/dahlgren_ec/pdn.odb,$(TOP_SDC) scripts/scan_stitch.tcl scripts/spine_reports.tcl))
 
 # Floorplan and scan targets of a placed level
 check-floorplan-ec_channel: $(BUILD)/ec_channel/place.odb
@@ -109,7 +109,7 @@ early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 .PHONY: early-ec_channel early-dahlgren_ec
 
 # Continuous integration: the channel through placement, then its targets
-ci-flow: place-ec_channel check-floorplan-ec_channel
+ci-flow: place-ec_channel check-floorplan-ec_channel check-floorplan-dahlgren_ec
 	@python3 scripts/run_figures.py $(BUILD)/ec_channel
 ci-early: early-ec_channel early-dahlgren_ec
 .PHONY: ci-flow ci-early

@@ -172,17 +172,38 @@ if {$level eq "ec_channel"} {
 } else {
   set partitions {}
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set partition_orientations {u_channel0 R180 u_channel1 MY u_channel2 R0 u_channel3 MX}
   foreach macro $macros {
     if {[[$macro getMaster] getName] ne "ec_channel"} continue
     lappend partitions $macro
-    set box [$macro getBBox]
-    set west [expr {[$box xMax] <= $middle}]
     set orient [$macro getOrient]
-    verdict "orientation [$macro getName]" [expr {$orient eq ($west ? "MY" : "R0")}] \
-      "$orient on the [expr {$west ? "west" : "east"}] side"
+    set name [$macro getName]
+    set target [expr {[dict exists $partition_orientations $name] ? [dict get $partition_orientations $name] : "none"}]
+    verdict "orientation $name" [expr {$orient eq $target}] "$orient, target $target with the spine side and link pins towards the waist"
   }
+
+  # Banks at the spine's ends, pins towards the waist, north pair against the core's edge
+  set north_banks {}
+  set south_banks {}
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue
+    set box [$macro getBBox]
+    set orient [$macro getOrient]
+    if {[$box yMin] > $middle_y} {
+      lappend north_banks $macro
+      verdict "orientation [$macro getName]" [expr {$orient eq "R0"}] "$orient, target R0 with pins facing the waist"
+    } else {
+      lappend south_banks $macro
+      verdict "orientation [$macro getName]" [expr {$orient eq "MX"}] "$orient, target MX with pins facing the waist"
+    }
+  }
+  verdict "bank pairs" [expr {[llength $north_banks] == 2 && [llength $south_banks] == 2}] \
+    "[llength $north_banks] north, [llength $south_banks] south"
+  set top_edge [tcl::mathfunc::max {*}[lmap macro $north_banks { [$macro getBBox] yMax }]]
+  verdict "north edge banks" [expr {[$core yMax] - $top_edge <= 4000}] \
+    "[format %.2f [microns [expr {[$core yMax] - $top_edge}]]] um below the core edge"
   set expected {u_channel0 {west north} u_channel1 {west south} u_channel2 {east south} u_channel3 {east north}}
-  set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
   foreach macro $partitions {
     set box [$macro getBBox]
     set found [list [expr {[$box xMax] <= $middle ? "west" : "east"}] [expr {[$box yMin] >= $middle_y ? "north" : "south"}]]
@@ -232,6 +253,8 @@ proc chain_next {net} {
         lappend found [list latch $inst]
       } elseif {[string match scan_out_gate* [$inst getName]] && $pin eq "A"} {
         lappend found [list gate $inst]
+      } elseif {[string match scan_entry_gate* [$inst getName]] && $pin eq "A"} {
+        lappend found [list entry $inst]
       } elseif {[string match scan_in* $pin] && [[$inst getMaster] isBlock]} {
         lappend found [list partition $iterm]
       } elseif {[string match sg13g2_buf_* $master]} {
@@ -283,7 +306,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   if {$level eq "ec_channel"} {
     set shape_ok [expr {$tail eq {latch gate}}]
   } else {
+    set entry [lsearch $path entry]
     set shape_ok [expr {[llength [lsearch -all $path partition]] == 1 && [lindex $path end] eq "gate"
+                        && $entry >= 0 && [lindex $path [expr {$entry + 1}]] eq "partition"
                         && $through eq "u_channel[expr {$chain / 2}]"}]
   }
   set ok [expr {$end eq "scan_out\[$chain\]" && $flops > 0 && $shape_ok}]

@@ -14,24 +14,32 @@ set_routing_layers -signal Metal2-TopMetal2 -clock TopMetal1-TopMetal2
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Place a cell in the row that holds y, on the nearest site to x, and fix it
+# Place a cell on the row nearest to y that spans x, on the nearest site to x, and fix it
 proc place_on_row {inst x y {status FIRM}} {
   set block [ord::get_db_block]
   set x_dbu [ord::microns_to_dbu $x]
   set y_dbu [ord::microns_to_dbu $y]
   set width [[$inst getMaster] getWidth]
+  set best ""
+  set best_distance inf
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {$y_dbu < [$box yMin] || $y_dbu >= [$box yMax]} continue
     if {$x_dbu < [$box xMin] || $x_dbu + $width > [$box xMax]} continue
-    set site [[$row getSite] getWidth]
-    set x_site [expr {[$box xMin] + round(double($x_dbu - [$box xMin]) / $site) * $site}]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x_site [$box yMin]
-    $inst setPlacementStatus $status
-    return
+    set distance [expr {$y_dbu < [$box yMin] ? [$box yMin] - $y_dbu : max(0, $y_dbu - [$box yMax] + 1)}]
+    if {$distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
   }
-  error "no row at $x $y for [$inst getName]"
+  if {$best eq ""} {
+    error "no row at $x $y for [$inst getName]"
+  }
+  set box [$best getBBox]
+  set site [[$best getSite] getWidth]
+  set x_site [expr {[$box xMin] + round(double($x_dbu - [$box xMin]) / $site) * $site}]
+  $inst setOrient [$best getOrient]
+  $inst setLocation $x_site [$box yMin]
+  $inst setPlacementStatus $status
 }
 
 # Make a buffer that drives a new net named after it
@@ -72,11 +80,24 @@ proc delay_ahead {inst stem target measure} {
     place_on_row $delay [expr {$x + 2.0}] [expr {$y + 3.78 * (1 + [llength $chain])}] PLACED
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect [$block findNet ${name}_net]
-    lappend chain $name
     estimate_parasitics -placement
     set before $arrival
     set arrival [uplevel #0 $measure]
     dict set delay_step $chosen [expr {$arrival - $before}]
+
+    # Take the cell out again where it overshoots, and try the next smaller one
+    if {$arrival > $target + 0.04} {
+      set source [[$delay findITerm A] getNet]
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $source
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy [$block findNet ${name}_net]
+      estimate_parasitics -placement
+      puts [format "clock: %s ahead of %s overshoots to %.3f ns, taken out" $chosen [$inst getName] $arrival]
+      set arrival $before
+      continue
+    }
+    lappend chain $name
     puts [format "clock: %s ahead of %s, arrival %.3f ns against %.3f" $chosen [$inst getName] $arrival $target]
   }
   return $chain
@@ -247,27 +268,23 @@ set spine_mean [mean_clock_arrival clk]
 puts [format "clock: %d delay cells, spine mean %.3f against %.3f ns" [llength $chain] $spine_mean $partition_mean]
 
 # Clock the engine banks about 0.3 ns ahead of the spine's registers
-# A bank root at the H centre drives a buffer in each pair's band. It is fed from the
-# latest point of the delay chain that is early enough, and delayed from there.
+# A bank root at the H centre drives a buffer in each bank's capture rows, one row
+# clear of the halo. The root is fed from the latest point of the delay chain that
+# is early enough, and delayed from there.
 set bank_advance 0.3
 set bank_root [make_clock_buffer clock_banks sg13g2_buf_8 [$block findNet clock_trunk_1_net]]
 place_on_row $bank_root [expr {$spine_x - $tree_width / 2}] [expr {$centre_y - $row_height}]
-set pair_buffers {}
-foreach {upper lower} $banks {
-  set pins {}
-  foreach iterm $bank_pins {
-    if {[[$iterm getInst] getName] in [list $upper $lower]} { lappend pins $iterm }
-  }
-  set pair_y 0.0
-  foreach iterm $pins {
-    set box [$iterm getBBox]
-    set pair_y [expr {$pair_y + [ord::dbu_to_microns [expr {[$box yMin] + [$box yMax]}]] / 4}]
-  }
-  set name clock_bank_[llength $pair_buffers]
-  set pair [make_clock_buffer $name sg13g2_buf_8 [$block findNet clock_banks_net]]
-  place_on_row $pair [expr {$spine_x - 3.0}] $pair_y
-  foreach iterm $pins { $iterm connect [$block findNet ${name}_net] }
-  lappend pair_buffers $name
+set bank_buffers {}
+foreach iterm $bank_pins {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set pin_x [ord::dbu_to_microns [$box xMin]]
+  set pin_y [expr {[$inst getOrient] eq "R0" ? [ord::dbu_to_microns [$box yMin]] - 25.0 : [ord::dbu_to_microns [$box yMax]] + 25.0}]
+  set name clock_bank_[llength $bank_buffers]
+  set buffer [make_clock_buffer $name sg13g2_buf_8 [$block findNet clock_banks_net]]
+  place_on_row $buffer $pin_x $pin_y
+  $iterm connect [$block findNet ${name}_net]
+  lappend bank_buffers $name
 }
 estimate_parasitics -placement
 set bank_pin [lindex $bank_pins 0]
@@ -289,14 +306,16 @@ foreach iterm $bank_pins {
 
 # Keep the H-tree, the delay chain and the bank branch as built
 set tree_cells [concat {clock_trunk_0 clock_trunk_1 clock_bar clock_spine clock_leg_0 clock_leg_1 clock_leg_2 clock_leg_3} \
-  $chain clock_banks $bank_chain $pair_buffers]
+  $chain clock_banks $bank_chain $bank_buffers]
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets [concat clk [lmap name $tree_cells { string cat $name _net }]]]
 
 # Repair setup and hold on the built tree
 # Repair hold only towards the spine. Each partition holds its own inputs within its
 # port budgets, and a hold cell for them would stand in the spine, far from the pin.
+hold_test_controls
 repair_timing -setup -setup_margin 0.15
+free_test_controls
 set_false_path -hold -to [get_pins -of_objects [get_cells $partitions] -filter "direction == input"]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -307,6 +326,7 @@ global_connect
 check_supply_pins
 estimate_parasitics -placement
 report_clock_latency
+hold_test_controls
 report_stage clock
 
 save_stage clock

@@ -61,7 +61,9 @@ puts [format "eco: slow and fast, setup %.3f ns, hold %.3f ns" [worst_slack -max
 # nominal wires and sign-off's slow corner at the widest. Each partition holds its own
 # inputs within its budgets.
 repair_design -slew_margin 10
+hold_test_controls
 repair_timing -setup -setup_margin 0.15
+free_test_controls
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
 repair_timing -hold -hold_margin 0.03
 
@@ -85,6 +87,7 @@ check_antennas -report_file $build/reports/eco.antenna.rpt
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+hold_test_controls
 report_stage eco
 
 save_stage eco

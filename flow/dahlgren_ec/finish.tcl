@@ -14,6 +14,7 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
 report_clock_latency
+hold_test_controls
 report_stage final
 
 save_stage final

@@ -1,6 +1,7 @@
 # Echo canceller top placement
 
 source flow/dahlgren_ec/setup.tcl
+source scripts/spine_reports.tcl
 load_stage pdn
 
 set_routing_layers -signal Metal2-TopMetal2
@@ -18,7 +19,9 @@ global_placement -density 0.60 -timing_driven
 # to the tree and the routes, and after routing the repair can only resize them.
 estimate_parasitics -placement
 repair_design
+hold_test_controls
 repair_timing -setup -setup_margin 0.3
+free_test_controls
 
 # Legalize
 detailed_placement
@@ -31,6 +34,8 @@ check_supply_pins
 estimate_parasitics -placement
 check_constraints
 check_macros
+hold_test_controls
 report_stage place
+report_spine_bands $build/reports/place.spine_bands.rpt 10.0
 
 save_stage place

@@ -13,6 +13,7 @@ set db [ord::get_db]
 # tree among them. The legs reach the partitions' pins, so each net of the H-tree is
 # held to its layer by name.
 source tools/layout_hooks.tcl
+source scripts/spine_reports.tcl
 set_routing_layers -signal Metal2-TopMetal2 -clock TopMetal1-TopMetal2
 set partition_cells [get_cells -filter "ref_name == ec_channel" *]
 set legs [lmap partition $partition_cells { get_full_name [get_nets -of_objects [get_pins [get_full_name $partition]/clk]] }]
@@ -28,7 +29,7 @@ set diodes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ec_channel"} continue
   set partition_box [$inst getBBox]
-  set west [expr {[$inst getOrient] eq "MY"}]
+  set west [expr {[$partition_box xMax] < [[$block getDieArea] xMax] / 2}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -65,15 +66,22 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Route globally with room kept on the crowded lower layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal2 0.15
+# Route globally with some room kept on the lower layers
+# The nets between the south pins and the engine pass the south pair of banks in
+# the 30 um channels beside them and on TopMetal1 over them. With 0.65 held back
+# on Metal2 and 0.5 on Metal3 those channels overflowed by up to 1,517 tracks.
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.1
 global_route -congestion_report_file $build/reports/route.congestion.rpt
+write_guides $build/route.guides
+report_bank_crossings $build/route.guides $build/reports/route.bank_crossings.rpt
 
 # Repair timing on the global routes, hold only towards the spine
 estimate_parasitics -global_routing
+hold_test_controls
 repair_timing -setup -setup_margin 0.15
+free_test_controls
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
 repair_timing -hold -hold_margin 0.05
 detailed_placement
@@ -100,6 +108,7 @@ check_supply_pins
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/route.spef
 read_spef $build/route.spef
+hold_test_controls
 report_stage route
 
 save_stage route

@@ -9,10 +9,42 @@ set partition_views [file dirname $build]/ec_channel/abstract
 # Leave the test controls switching in the flow
 set ::test_controls_free 1
 
+# Hold the test controls at their functional values while setup is repaired or reported
+# Sign-off's mode func holds them so, and they switch only in scan shift at 40 ns.
+# Switching, they put paths from test_mode through the reset select into every
+# partition's rst_n that exist in neither mode. Design and hold repair see them free,
+# so that scan_en is buffered and shift paths get their hold cells.
+proc hold_test_controls {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+proc free_test_controls {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 
 set_thread_count $::env(THREADS)
-read_kit_liberty $srams $partition_views/ec_channel_$kit_role.lib
+read_kit_liberty {} $partition_views/ec_channel_$kit_role.lib
+
+# Read the banks' timing from a copy that gives the read-data capacitance limit in pF
+# The kit's view gives A_DOUT a limit of 6.4e-14 pF, a slip of units for 0.064 pF.
+# Read as written, every wire breaks it, and repair puts an sg13g2_buf_1 beside each
+# read-data pin in the bank's access path.
+file mkdir $build/views
+foreach sram $srams {
+  set source [open [kit_view lib ${sram}_$sram_corner.lib]]
+  set text [read $source]
+  close $source
+  if {[regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text] != 1} {
+    error "expected one read-data capacitance limit of 6.4e-14 in the view of $sram"
+  }
+  set copy $build/views/${sram}_$sram_corner.lib
+  set output [open $copy.[pid] w]
+  puts -nonewline $output $text
+  close $output
+  file rename -force $copy.[pid] $copy
+  read_liberty $copy
+}
