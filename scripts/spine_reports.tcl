@@ -48,6 +48,7 @@ proc report_spine_bands {file_name halo} {
   set names [lreplace $names 6 6 "south capture rows"]
 
   # Sum row area and cell area in each band of the spine
+  file mkdir [file dirname $file_name]
   set output [open $file_name w]
   puts $output [format "%-22s %9s %9s %11s %11s %6s" band "y low" "y high" "rows um2" "cells um2" util]
   set total 0.0
@@ -115,6 +116,7 @@ proc report_bank_crossings {guide_file file_name} {
   }
   close $input
 
+  file mkdir [file dirname $file_name]
   set output [open $file_name w]
   puts $output [format "%-26s %-8s %-10s %6s %7s" bank span layer nets tracks]
   foreach box [bank_boxes] {

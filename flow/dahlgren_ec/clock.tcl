@@ -119,6 +119,13 @@ foreach port [$block getBTerms] {
     }
   }
 }
+
+# Give the reset port a strong buffer
+# rst_n starts the top's longest port path, through the reset select and 2.2 mm
+# of wire to the north partitions' rst_n pins, and a kept buf_2 cannot be sized.
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
 set_dont_touch [get_cells $port_cells]
 puts "clock: [llength $port_cells] port buffers kept"
 detailed_placement

@@ -57,12 +57,13 @@ read_spef $build/eco_before.spef
 puts [format "eco: slow and fast, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the routed wires, hold only towards the spine
-# Keep 0.15 ns of setup and 10% of each slew limit in hand, since the flow extracts at
-# nominal wires and sign-off's slow corner at the widest. Each partition holds its own
-# inputs within its budgets.
+# Keep 0.3 ns of setup and 10% of each slew limit in hand, since the flow extracts at
+# nominal wires and sign-off's slow corner at the widest. The top's reset port paths
+# read 0.09 ns worse in sign-off, and with 0.15 ns in hand the repair was taken
+# back with 0.134 ns. Each partition holds its own inputs within its budgets.
 repair_design -slew_margin 10
 hold_test_controls
-repair_timing -setup -setup_margin 0.15
+repair_timing -setup -setup_margin 0.3
 free_test_controls
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
 repair_timing -hold -hold_margin 0.03

@@ -48,3 +48,4 @@ foreach sram $srams {
   file rename -force $copy.[pid] $copy
   read_liberty $copy
 }
+
