@@ -205,3 +205,106 @@ specification.
        partitions read as black boxes after their own sign-off).
      - Run records *Top DRC with the kit's extra rules* and *Clean-checkout
        sign-off*
+
+
+Release 1.1 floorplan
+=====================
+
+The floorplan of release 1.1 narrows the spine to one bank's width (see Spine
+and die in the specification). It was reviewed twice in the same way. Rows DR13
+to DR15 come from the review of the plan, and rows FR1 to FR6 from a review of
+the specification's floorplan, clock tree and power sections as built, by a
+reviewer with only those sections and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR13
+     - The engine and link registers were to fill only the link band at the
+       waist, y = 625 to 1,451 um and 636 um wide (0.526 mm²). The spine's
+       287,572 um² of cells would fill it to about 49% before the capture
+       rows and hold buffers, and to over 70% on a worse reading.
+     - serious
+     - The north pair stands against the core's north edge and the south pair
+       above a 150 um band, so the engine band runs from y = 501.66 to
+       1,745.26 um (0.792 mm²). The band is sized from the placed cell area.
+     - Band report at placement (``place.spine_bands.rpt``): 30.9% in the
+       engine band. Run record *Spine at the bank's width*.
+   * - DR14
+     - Each outer bank faces the back of its inner bank, so its 111 nets pass
+       the inner bank with the north partitions' nets and the scan segments,
+       160 to 200 nets against 248 Metal2 and Metal4 tracks beside the bank
+       and the TopMetal1 tracks over it.
+     - minor
+     - TopMetal1 over the banks is left free of signal blockages for the
+       outer bank's bus.
+     - Crossing report at global route (``route.bank_crossings.rpt``) and the
+       global route's overflow. Run record *Spine at the bank's width*.
+   * - DR15
+     - The outer bank's captured read data runs 1.0 to 1.3 mm to the engine,
+       0.2 to 0.45 ns more in the engine's first stage, which the frozen RTL
+       cannot pipeline further.
+     - minor
+     - Judged at the first placement. The capture registers stand in the rows
+       beside the bank's pins.
+     - Paths from the capture registers at placement (4.8 ns of slack) and
+       ``make worst-paths`` after sign-off
+   * - FR1
+     - The die-port budgets were read as counted from the ``clk`` port. With
+       3.1 ns of insertion the response stream's output register would leave
+       -0.37 ns, and the sample inputs would fail hold by 2.6 ns.
+     - not a fault
+     - Port budgets count from the level's mean clock arrival, as in DR12.
+       The constraints set every port delay against that reference, and
+       sign-off times the ports so.
+     - Sign-off timing and port checks of the top, and flat timing at both
+       corners
+   * - FR2
+     - The specification did not state the spine's power grid. Metal1 rails
+       and TopMetal2 straps both run east to west and never cross, so rows
+       would have no supply path, and the TopMetal1 tracks over a bank could
+       not be derived.
+     - minor
+     - The Power section now gives the spine's TopMetal1 straps and the banks'
+       Metal5 straps. The TopMetal1 tracks over a bank are counted on the
+       2.28 um grid, less the straps.
+     - The power grid stage's checks, sign-off's grid and IR checks, and the
+       crossing report
+   * - FR3
+     - The kit's own view of the 256x48 macro gives the read-data pins
+       0.064 pF. Only the flow platform's copy has 6.4e-14 pF. Read from that
+       copy, every read-data pin would break its limit.
+     - minor
+     - The specification names the platform's copy as the source of the
+       slip. The top's run-time copy gives 0.064 pF, the figure of the kit's
+       own view.
+     - Sign-off's electrical check of the top
+   * - FR4
+     - The partition origins (x = 45.20 and 1,975.28, y = 45.20 and
+       1,048.00) put the partitions' pins 0.08 to 0.26 um off the top's
+       Metal2 to Metal4 tracks.
+     - not a fault
+     - The router reaches pins off its tracks. Release 1.0 used the same
+       origins and routed clean, and no failing case was shown.
+     - Detailed routing violations of the top and sign-off's DRC
+   * - FR5
+     - The text gave the banks of a pair as 58.9 um apart, but the origins put
+       them 62.66 um apart.
+     - minor
+     - The text now gives at least two halos and five rows, 62.66 um on the
+       row grid.
+     - The floorplan check of the top
+   * - FR6
+     - Read literally, a bank root at the H centre clocks the banks at about
+       1.3 ns, 1.5 ns ahead of the engine's registers, which breaks the
+       0.7 ns skew limit.
+     - minor
+     - The root is fed from the spine's delay chain and delayed to 0.3 ns
+       ahead of the spine's mean arrival. The text now says so.
+     - Clock stage report (banks 0.33 ns ahead) and sign-off's skew check

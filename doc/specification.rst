@@ -932,12 +932,54 @@ The die is a rectangle. ``u_channel0`` (north-west) and ``u_channel1``
 (south-west) lie west of a central north-south spine, ``u_channel3``
 (north-east) and ``u_channel2`` (south-east) east of it, and the chain runs 0,
 1, 2, 3 without crossing. The master ``ec_channel`` has its spine side on the
-west. East partitions are placed R0 and west partitions MY, so that each
-partition's clock tap and link pins face the spine. The channel between the two
-partitions on a side is at most 40 um. Samples of channels 0 and 1 enter on the
-west edge and those of channels 2 and 3 on the east edge. The cancelled
-samples, the configuration streams and the clock port are on the south edge at
-the spine.
+west. The south partitions are placed MY (west) and R0 (east), and the north
+partitions are turned over in y as well, R180 (west) and MX (east), so that
+each partition's clock tap and link pins face the spine and the link pins of
+all four meet at the die's waist. The channel between the two partitions on a
+side is at most 40 um. Samples of channels 0 and 1 enter on the west edge and
+those of channels 2 and 3 on the east edge. The cancelled samples, the
+configuration streams and the clock port are on the south edge at the spine.
+
+.. list-table:: Placement of the macros (release 1.1)
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Instance
+     - Origin x, y (um)
+     - Orientation
+     - Pins face
+   * - ``u_channel0``
+     - 45.20, 1,048.00
+     - R180
+     - spine (east)
+   * - ``u_channel1``
+     - 45.20, 45.20
+     - MY
+     - spine (east)
+   * - ``u_channel2``
+     - 1,975.28, 45.20
+     - R0
+     - spine (west)
+   * - ``u_channel3``
+     - 1,975.28, 1,048.00
+     - MX
+     - spine (west)
+   * - ``u_engine.u_bank0.u_macro``
+     - 1,348.80, 1,946.70
+     - R0
+     - south
+   * - ``u_engine.u_bank1.u_macro``
+     - 1,348.80, 1,765.26
+     - R0
+     - south
+   * - ``u_engine.u_bank2.u_macro``
+     - 1,348.80, 362.88
+     - MX
+     - north
+   * - ``u_engine.u_bank3.u_macro``
+     - 1,348.80, 181.44
+     - MX
+     - north
 
 Partition
 ---------
@@ -994,27 +1036,79 @@ With the pin margins the partition measures 1,273.44 x 982.80 um
 Spine and die
 -------------
 
-The spine holds the four engine banks as two facing pairs around the engine,
-the configuration decoder and output stage at the south end, and the link
-registers beside each partition's link pins. Its width of about 650 um is set
-by a 596.48 um bank with its halos. The first die estimate is 2 x 1,270 + 650
-um plus a 20 um margin at each side, 3,230 um wide, and 2 x 810 + 40 um plus
-the margins, 1,700 um high. The top adds TopMetal2 to the partitions' layers.
+The spine holds the engine, its four banks, the configuration decoder, the
+output stage and the link registers. It is laid out from the data flow, and
+its first rule is that no bank stands between the partitions' link pins and
+the engine.
 
-Up to 745 nets cross the rows of each engine bank (bank data, the partitions'
-link registers, the register ring and the scan chains), more than the two
-30 um channels beside a bank and TopMetal1 over it can carry. The spine
-therefore has a routing gutter of 100.8 um (two strap pitches) on each side of
-the banks, and is 596.48 + 2 x 20 + 2 x 100.8 + 2 x 10 = 858.08 um wide, 858.24
-um on sites. The partitions stand 45.2 um from the die edges, so that the
-outer rows hold the buffers of the sample ports. The die is then
+The master's link and chain pins lie at y = 580 to 806 um of its 982.80 um
+height, and its ``cancel_*``, ``rst_n``, ``frame_start`` and test pins at y =
+189 to 353 um. With the north partitions turned over, the link and chain pins
+of all four enter the spine between y = 625 and 1,451 um, at the die's waist.
+The banks stand in pairs at the spine's ends, outside that band, with their
+pins facing the waist:
 
-* width: 2 x (45.2 + 1,273.44) + 858.24 = 3,495.84 um,
+* ``u_bank0`` and ``u_bank1`` at the north end, R0, ``u_bank0`` against the
+  core's north edge,
+* ``u_bank2`` and ``u_bank3`` at the south end, MX, ``u_bank3`` directly above
+  a band of 150 um at the core's south edge, which holds the configuration
+  decoder, the output stage, the south pins' buffers and the trunk's first
+  buffer.
+
+Each bank's read data goes into capture registers in the three rows beside its
+pins, held there by a placement region of the bank's width, together with the
+bank's read-pending register and capture clock gate. The bank's access and the
+wire to the engine then fall in different cycles. The two banks of a pair stand
+at least two halos and five rows apart, 62.66 um on the row grid, so the outer
+bank's capture rows lie between them. Legalization keeps every other cell out
+of a region, and the further rows of the gap hold the diodes and buffers of the
+outer bank's pins. Without those rows they were moved below the bank, and 132
+of its nets crossed it twice. The engine and the link registers take the band
+between the inner banks' halos, y = 501.66 to 1,745.26 um, 636.64 um wide, or
+0.792 mm².
+
+The band is sized from the spine's cell area, not from the banks' positions.
+Release 1.0 placed and routed 287,572 um² of spine cells, hold buffers
+included. In the band they would take 36%, with the south band and the capture
+rows left over for the decoder and output stage. At placement the band holds
+243,897 um² of the spine's 259,207 um², 30.9% of its free rows, as the run
+record *Spine at the bank's width* gives.
+
+A bank with 20 um halos and the partitions' 10 um halos sets the spine's width,
+596.48 + 2 x 20 + 2 x 10 = 656.48 um, 656.64 um on sites. That leaves a 30 um
+routing channel without rows on each side of every bank. Each outer bank faces
+the back of its inner bank, so its address, write data, control, captured read
+data, clock and scan nets (about 111) pass the inner bank, with the north
+partitions' ``cancel_*``, ``rst_n`` and test nets (about 25 a partition) and
+the top's scan segments beside them. That is 160 to 200 nets against 248
+Metal2 and Metal4 tracks in the two channels and 261 TopMetal1 tracks over the
+bank on its 2.28 um grid, of which the power straps take about a third. Nothing else
+blocks TopMetal1 over the banks, so it stays free for the outer bank's bus.
+The global route of each run reports the nets that cross each bank on every
+layer, beside and over it (``route.bank_crossings.rpt``).
+
+The partitions stand 45.2 um from the die edges, so that the outer rows hold
+the buffers of the sample ports. The die is then
+
+* width: 2 x (45.2 + 1,273.44) + 656.64 = 3,294.24 um,
 * height: 2 x (45.2 + 982.80) + 20 = 2,076.0 um, 2,079.00 um on rows,
 
-or 7.268 mm². The run record *Top routing and the spine's width* gives the
-trials that led to these figures.
+or 6,848,725 um² (6.849 mm²), within the 6,850,000 um² that release 1.1
+allows and 5.8% smaller than release 1.0.
 
+Release 1.0 placed the banks as two facing pairs at 0.36 and 0.70 of the die's
+height with every partition unmirrored in y. The engine then drew 465 to 745
+nets across each bank's rows, and the spine needed a 100.8 um routing gutter on
+each side of the banks, 858.24 um in all, for a die of 3,495.84 x 2,079.00 um
+(7.268 mm²). The run record *Top routing and the spine's width* gives those
+trials.
+
+The flow platform's timing view of the 256x48 macro gives the read-data pins
+a capacitance limit of 6.4e-14 pF, a slip of units for the 0.064 pF of the
+kit's own view. The top's layout reads a copy of the platform's view with the
+limit written as 0.064 pF, which the flow makes at run time, so that repair no
+longer puts an ``sg13g2_buf_1`` beside each read-data pin. The channel keeps
+its released layout, which was built on the platform's view.
 
 Clock tree
 ==========
@@ -1048,6 +1142,16 @@ within 300 ps of their level's mean clock arrival, because port budgets count
 from it. Every SRAM clock pin is clocked about 0.3 ns ahead of its capture
 registers, because the read path is the tightest and the address path has time
 to spare.
+
+The trunk runs on TopMetal1 over the south pair of banks. Its first buffer
+stands in the south band and its second halfway to the H centre, in the engine
+band above ``u_bank2``. Turning the north partitions over moves their taps by
+less than 4 um, since the ``clk`` pin lies at mid-height, so the legs keep
+their lengths. A bank root beside the H centre drives one buffer for each bank,
+placed in that bank's free rows beside its clock pin. The root is fed from the
+spine's delay chain at the latest point that is early enough and delayed from
+there, so the banks are clocked about 0.3 ns ahead of the spine's mean
+arrival.
 
 
 Timing budgets
@@ -1103,6 +1207,12 @@ Partitions have Metal1 rails and TopMetal1 straps, with Metal5 straps over the
 SRAM strips that join the macros' Metal4 pins to TopMetal1. Their supply pins
 are the TopMetal1 straps. The top adds TopMetal2 straps over the whole die,
 which join the partitions' straps by vias alone and are the top's supply pins.
+The spine has Metal1 rails and north-south TopMetal1 straps, 4 um wide with a
+VDD and a VSS strap every 50.4 um, over its whole height, the banks included.
+Over each bank, Metal5 straps of 2 um every 10 um join the bank's Metal4 supply
+pins to TopMetal1. The TopMetal2 straps are 4 um wide and run east to west, a
+VDD and a VSS strap every 60 um. Because the Metal1 rails run east to west as
+well, the spine's rows reach TopMetal2 only through the TopMetal1 straps.
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um, the H-tree included.
 
