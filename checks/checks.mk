@@ -100,6 +100,7 @@ worst-paths:
 	$(call flat_env,slow,func) LEVEL=flat REPORT_DIR=$(PATHS) $(PNR) -exit scripts/worst_paths.tcl > $(PATHS)/flat.log 2>&1 || failed=1; \
 	grep '^worst paths' $(PATHS)/flat.log || tail -5 $(PATHS)/flat.log; \
 	python3 scripts/path_breakdown.py $(foreach level,ec_channel dahlgren_ec flat,$(foreach check,setup hold,$(PATHS)/$(level)_func_slow_$(check).json)) \
+	  $(foreach bank,0 1 2 3,$(PATHS)/dahlgren_ec_func_slow_bank$(bank)_setup.json) \
 	  | tee $(PATHS)/breakdown.txt || failed=1; \
 	exit $$failed
 .PHONY: worst-paths

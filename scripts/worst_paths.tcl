@@ -44,3 +44,18 @@ foreach {check delay} {setup max hold min} {
   close $out
   puts "worst paths: $level $mode $corner $check in $file"
 }
+
+# Write the worst setup path from each engine bank's capture registers
+# The outer banks' captured data runs about 1 mm to the engine in the next cycle.
+foreach bank {0 1 2 3} {
+  set captures [get_cells -quiet "u_engine.u_bank$bank.read_data*"]
+  if {![llength $captures]} continue
+  set file $report_dir/${level}_${mode}_${corner}_bank${bank}_setup.json
+  with_output_to_variable text {
+    report_checks -path_delay max -from $captures -group_path_count 1 -endpoint_path_count 1 -fields {input_pins} -format json
+  }
+  set out [open $file w]
+  puts $out $text
+  close $out
+  puts "worst paths: $level $mode $corner from the captures of u_bank$bank in $file"
+}
