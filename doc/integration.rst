@@ -9,8 +9,9 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of commit
-``adf9bc8``, release 1.0 (RTL ``622b80e8b913``, frozen), as recorded in *Clean-checkout
-sign-off and release 1.0*. A figure marked as an estimate rests on the partition's abstract views or
+``9b40bf6``, release 1.1 (RTL ``622b80e8b913``, frozen), as recorded in *Clean-checkout
+sign-off and release 1.1*. Release 1.1 keeps the partition of release 1.0 and narrows
+the top's spine from 858.24 um to 656.64 um. A figure marked as an estimate rests on the partition's abstract views or
 on power taken at the typical corner alone.
 
 
@@ -26,16 +27,19 @@ Outline
      - Area
      - Layers used
    * - ``dahlgren_ec``
-     - 3,495.84 x 2,079.00
-     - 7.268 mm²
+     - 3,294.24 x 2,079.00
+     - 6.849 mm²
      - Metal1 to TopMetal2
    * - ``ec_channel``
      - 1,273.44 x 982.80
      - 1.2515 mm²
      - Metal1 to TopMetal1
 
-The partitions stand 45.2 um from the die edges. The west copies are mirrored, so
-that each partition has its clock and link pins on the spine side.
+The partitions stand 45.2 um from the die edges. The west copies are mirrored in x, so
+that each partition has its clock and link pins on the spine side, and the north copies
+are turned over in y as well, so that the link pins of all four meet at the die's waist.
+The engine banks stand at the spine's ends, a pair against the north edge of the core
+and a pair above a 150 um band at the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -47,20 +51,36 @@ that each partition has its clock and link pins on the spine side.
      - Place
    * - ``u_channel0``
      - 45.20, 1,048.00
-     - FN
+     - S (R180)
      - north-west
    * - ``u_channel1``
      - 45.20, 45.20
-     - FN
+     - FN (MY)
      - south-west
    * - ``u_channel2``
-     - 2,176.88, 45.20
-     - N
+     - 1,975.28, 45.20
+     - N (R0)
      - south-east
    * - ``u_channel3``
-     - 2,176.88, 1,048.00
-     - N
+     - 1,975.28, 1,048.00
+     - FS (MX)
      - north-east
+   * - ``u_engine.u_bank0.u_macro``
+     - 1,348.80, 1,946.70
+     - N (R0)
+     - spine, north end
+   * - ``u_engine.u_bank1.u_macro``
+     - 1,348.80, 1,765.26
+     - N (R0)
+     - spine, north
+   * - ``u_engine.u_bank2.u_macro``
+     - 1,348.80, 362.88
+     - FS (MX)
+     - spine, south
+   * - ``u_engine.u_bank3.u_macro``
+     - 1,348.80, 181.44
+     - FS (MX)
+     - spine, south end
 
 
 Pins
@@ -81,27 +101,27 @@ is 1.64 um wide and 3.28 um deep.
    * - ``clk``
      - south
      - TopMetal1
-     - x = 1,747.94, the spine centre
+     - x = 1,647.62, the spine centre
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x = 1,975.68, 1,824.96 and 1,870.08
+     - x = 1,582.08, 1,626.24 and 1,598.40
    * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
      - south
      - Metal2, Metal4
-     - x = 1,644.48 to 1,838.40
+     - x = 1,418.88 to 1,536.96
    * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
      - south
      - Metal2, Metal4
-     - x = 1,843.20 to 1,874.88
+     - x = 1,521.60 to 1,544.64
    * - ``cancel0_*``, ``cancel1_*``
      - south
      - Metal2, Metal4
-     - x = 1,340.16 to 1,370.88
+     - x = 1,341.12 to 1,368.00
    * - ``cancel2_*``, ``cancel3_*``
      - south
      - Metal2, Metal4
-     - x = 2,145.60 to 2,166.72
+     - x = 1,948.80 to 1,965.12
    * - ``scan_in``
      - south
      - Metal2, Metal4
@@ -109,11 +129,11 @@ is 1.64 um wide and 3.28 um deep.
    * - ``scan_out``
      - south
      - Metal2
-     - x = 1,704.00 to 1,791.36
+     - x = 1,595.52 to 1,689.60
    * - ``rx0_*``, ``tx0_*``
      - west
      - Metal3, Metal5
-     - y = 1,237.32 to 1,296.12
+     - y = 1,783.32 to 1,842.12
    * - ``rx1_*``, ``tx1_*``
      - west
      - Metal3, Metal5
@@ -125,7 +145,7 @@ is 1.64 um wide and 3.28 um deep.
    * - ``rx3_*``, ``tx3_*``
      - east
      - Metal3, Metal5
-     - y = 1,237.32 to 1,296.12
+     - y = 1,783.32 to 1,842.12
    * - ``VDD``, ``VSS``
      - whole die
      - TopMetal2
@@ -136,7 +156,7 @@ Supplies
 ========
 
 The supply pins are TopMetal2 straps, 4 um wide, which run east to west across the
-die from x = 10.08 um to 3,485.76 um. VDD and VSS alternate every 30 um, so each net
+die from x = 10.08 um to 3,284.16 um. VDD and VSS alternate every 30 um, so each net
 has a strap every 60 um. Your bumps or redistribution layer must land on these straps.
 
 .. list-table::
@@ -152,12 +172,12 @@ has a strap every 60 um. Your bumps or redistribution layer must land on these s
    * - VDD
      - 34 + 4
      - 51.34 to 2,031.34, and four shorter pieces at 34.00 and 2,050.00 that
-       stop at x = 1,360.28 and 2,162.68 on either side of the spine centre
+       stop at x = 1,360.28 and 1,961.08 on either side of the spine centre
 
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 125.2 mW at the
+Sign-off computes the static drop at the power of its workload run, 124.8 mW at the
 typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
 feeds every TopMetal2 strap along its whole length. To help you place bumps, the
 command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
@@ -184,42 +204,42 @@ fixed 25.73 mW from its own run, and no bump or package resistance is included.
      - Left to you of 3%
    * - every strap (sign-off)
      - VDD
-     - 0.055% (0.660 mV)
-     - 0.083% (0.993 mV)
-     - 2.917% (35.0 mV)
+     - 0.053% (0.639 mV)
+     - 0.081% (0.972 mV)
+     - 2.919% (35.0 mV)
    * -
      - VSS
-     - 0.051% (0.607 mV)
-     - 0.085% (1.020 mV)
-     - 2.915% (35.0 mV)
-   * - 150 um pitch, 168 bumps a net
+     - 0.037% (0.445 mV)
+     - 0.072% (0.858 mV)
+     - 2.928% (35.1 mV)
+   * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.065% (0.785 mV)
-     - 0.093% (1.118 mV)
+     - 0.065% (0.779 mV)
+     - 0.093% (1.112 mV)
      - 2.907% (34.9 mV)
    * -
      - VSS
-     - 0.061% (0.734 mV)
-     - 0.096% (1.147 mV)
-     - 2.904% (34.9 mV)
-   * - 200 um pitch, 99 bumps a net
+     - 0.048% (0.573 mV)
+     - 0.082% (0.986 mV)
+     - 2.918% (35.0 mV)
+   * - 200 um pitch, 94 VDD and 93 VSS bumps
      - VDD
-     - 0.073% (0.878 mV)
-     - 0.101% (1.211 mV)
-     - 2.899% (34.8 mV)
+     - 0.075% (0.894 mV)
+     - 0.102% (1.227 mV)
+     - 2.898% (34.8 mV)
    * -
      - VSS
-     - 0.067% (0.801 mV)
-     - 0.101% (1.214 mV)
-     - 2.899% (34.8 mV)
+     - 0.056% (0.667 mV)
+     - 0.090% (1.080 mV)
+     - 2.910% (34.9 mV)
 
-The bump rows come from ``make ir-bumps`` on the layout of commit ``adf9bc8``. The
+The bump rows come from ``make ir-bumps`` on the layout of commit ``9b40bf6``. The
 target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 top's configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses 0.073% of its 1.0%. The worst points lie
-in the spine.
+1.0% for the top, and at 200 um the top uses 0.075% of its 1.0%. The worst points lie
+in the spine, at the H centre on VDD and beside the east leg's driver on VSS.
 
 
 Clock
@@ -239,26 +259,26 @@ spine build their own trees from there.
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C
-     - 0.720 to 0.725 ns
-     - 2.165 to 2.551 ns
-     - 2.162 ns (estimate)
+     - 0.656 to 0.659 ns
+     - 2.140 to 2.484 ns
+     - 2.099 ns (estimate)
    * - typical, 1.20 V, 25 °C
      - not measured
      - not measured
-     - 1.372 ns (estimate)
+     - 1.311 ns (estimate)
    * - fast, 1.32 V, -40 °C
-     - 0.321 to 0.323 ns
-     - 0.905 to 1.050 ns
-     - 0.917 ns (estimate)
+     - 0.281 to 0.282 ns
+     - 0.888 to 1.008 ns
+     - 0.869 ns (estimate)
 
-Expect an insertion delay of 2.551 ns at the slow corner and 1.050 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.386 ns
-slow and 0.145 ns fast. The tap and flop figures come from the project's clock targets
+Expect an insertion delay of 2.484 ns at the slow corner and 1.008 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.344 ns
+slow and 0.120 ns fast. The tap and flop figures come from the project's clock targets
 check on the flat netlist of both levels with sign-off's parasitics. SRAM clock pins
 are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' abstracts,
-midway between early and late arrival. The top's 212 port registers lie within
-0.093 ns of that mean at the slow corner.
+midway between early and late arrival. The top's port registers lie within
+0.059 ns of that mean at the slow corner.
 
 
 Port budgets
@@ -362,48 +382,48 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``u_channel0``
-     - 179
-     - 1,823
+     - 234
+     - 1,878
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``u_channel0``
-     - 178
-     - 1,822
+     - 233
+     - 1,877
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``u_channel1``
-     - 216
-     - 1,860
+     - 336
+     - 1,980
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``u_channel1``
-     - 215
-     - 1,859
+     - 336
+     - 1,980
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``u_channel2``
-     - 251
-     - 1,895
+     - 256
+     - 1,900
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``u_channel2``
-     - 250
-     - 1,894
+     - 256
+     - 1,900
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``u_channel3``
-     - 388
-     - 2,032
+     - 207
+     - 1,851
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``u_channel3``
-     - 388
-     - 2,032
+     - 207
+     - 1,851
 
-The chains hold 15,217 flops in all. The top flops per chain were traced in the final
-DEF of commit ``adf9bc8``, and the project's scan shift check on the same layouts
-measured lengths of 1,822 to 2,032 cycles. In mode ``shift`` the setup slack on the
-flat design is 6.755 ns at the slow corner.
+The chains hold 15,217 flops in all. The top flops per chain were traced in the placed
+top of commit ``9b40bf6`` by the floorplan check, and the project's scan shift check on the same layouts
+measured lengths of 1,851 to 1,980 cycles. In mode ``shift`` the setup slack on the
+flat design is 6.442 ns at the slow corner.
 
 
 Configuration and response streams
@@ -485,9 +505,11 @@ Known weaknesses
      - The top's sign-off runs the kit's whole deck, extra rules included, with
        each partition read as a black box after its own sign-off. Density is
        not checked at the top, and the top carries no metal fill of its own.
-   * - Die size
-     - The spine is 201.6 um wider than planned, for routing gutters beside the
-       engine banks, and the die 10.6% larger than its first estimate.
+   * - Reset port timing
+     - The top's setup slack, 0.100 ns, is on the path from ``rst_n`` into the
+       north partitions' ``rst_n`` pins, 2.2 mm from the south edge. The reset
+       select is synthesized with a consensus term, so the path stays timed with
+       ``test_mode`` at 0. Keep the 3.7 ns input budget of ``rst_n``.
    * - IR drop with your bumps
      - The drops above assume ideal bumps in a full checkerboard. The drop of your
        real bump map and package is not measured yet.

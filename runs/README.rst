@@ -23,6 +23,9 @@ dahlgren_ec  622b80e8b913  final     0.146   0.000   0.046   0.0993    0    1336
 dahlgren_ec  622b80e8b913  final     0.069   0.000   0.076   0.0998    0    13361        18045         278561         `clean-signoff.rst`_
 ec_channel   622b80e8b913  final     0.290   0.000   0.061   0.0989    0    29830        34511         508008         `clean-signoff.rst`_
 dahlgren_ec  622b80e8b913  final     0.163   0.000   0.073   0.0998    0    13361        18253         287572         `clean-signoff.rst`_
+dahlgren_ec  622b80e8b913  route     -       -       -       0.1030    550  13361        -             -              `spine-at-bank-width.rst`_
+dahlgren_ec  622b80e8b913  final     -0.009  -0.009  -       0.1039    0    13361        17541         276750         `spine-at-bank-width.rst`_
+dahlgren_ec  622b80e8b913  final     0.100   0.000   0.068   0.1039    0    13361        17526         273234         `spine-at-bank-width.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -32,6 +35,13 @@ from a report, a review or a failing test.
 Release 1.0 is commit ``adf9bc8``: a clean checkout signed off both levels, passed the
 own checks and ``signoff run --release`` (`clean-signoff.rst`_). The top's row before it
 is the first clean-checkout run (commit ``86dbe4a``), which failed on its record.
+
+The last three top rows are the spine at one bank's width (`spine-at-bank-width.rst`_):
+the first layout, whose detailed route stopped with 550 violations, the layout with
+three-row capture regions, whose reset port path missed setup at sign-off, and the
+layout of release 1.1. Release 1.1 is commit ``9b40bf6``: a clean checkout signed off
+both levels, passed the own checks and ``signoff run --release`` (`release-1-1.rst`_).
+Release 1.0 still builds from commit ``adf9bc8``.
 
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
@@ -54,3 +64,5 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 .. _clean-signoff.rst: clean-signoff.rst
 .. _boundary-antennas.rst: boundary-antennas.rst
 .. _top-full-deck.rst: top-full-deck.rst
+.. _spine-at-bank-width.rst: spine-at-bank-width.rst
+.. _release-1-1.rst: release-1-1.rst

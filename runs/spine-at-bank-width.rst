@@ -130,10 +130,10 @@ global route overflow        316 tracks      1,517 tracks       1 track         
 detailed route violations    0               550                0               0
 flow setup, final            0.189 ns        not routed         0.098 ns        0.217 ns
 flow hold, final             0.214 ns        not routed         0.200 ns        0.207 ns
-sign-off setup               0.163 ns        -                  -0.009 ns       SETUP
-sign-off hold                0.073 ns        -                  -               HOLD
+sign-off setup               0.163 ns        -                  -0.009 ns       0.100 ns
+sign-off hold                0.073 ns        -                  -               0.068 ns
 top cell area                287,572 um²     -                  276,750 um²     273,234 um²
-hold buffer area             1.84%           -                  -               HOLDBUF
+hold buffer area             1.84%           -                  -               0.53%
 ===========================  ==============  =================  ==============  ==============
 
 Checks
@@ -150,7 +150,10 @@ The same run showed that the check had failed every top chain since the partitio
 scan inputs were gated (``ends at 0 successors``), because it did not know the entry
 gates. It walks through them now, and CI runs it on the top as well.
 
-What was not run here: the whole sign-off of this layout found the channel's GDS
-re-streamed since its own sign-off, so ``lvs`` stopped on ``inside/ec_channel``. The
-clean-checkout release runs sign the channel off first (*Clean-checkout sign-off and
+What was not run here: the whole sign-off of this layout in the working build found the
+channel's GDS re-streamed since its own sign-off, so ``lvs`` stopped on
+``inside/ec_channel``, and its DRC, reading the partitions in full, was stopped after 40
+minutes. The figures in ``runs/signoff.csv`` were recorded from ``--only`` runs after the
+channel was signed off again in that build. The clean-checkout release signs the channel
+off first, and there both levels passed every check (*Clean-checkout sign-off and
 release 1.1*).
