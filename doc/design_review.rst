@@ -213,8 +213,8 @@ Release 1.1 floorplan
 The floorplan of release 1.1 narrows the spine to one bank's width (see Spine
 and die in the specification). It was reviewed twice in the same way. Rows DR13
 to DR15 come from the review of the plan, and rows FR1 to FR6 from a review of
-the specification's floorplan, clock tree and power sections as built, by a
-reviewer with only those sections and the requirements.
+the specification's floorplan, clock tree and power sections as built, made with
+only those sections, the requirements and the kit's views.
 
 .. list-table::
    :header-rows: 1
