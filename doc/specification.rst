@@ -1085,7 +1085,9 @@ Metal2 and Metal4 tracks in the two channels and 261 TopMetal1 tracks over the
 bank on its 2.28 um grid, of which the power straps take about a third. Nothing else
 blocks TopMetal1 over the banks, so it stays free for the outer bank's bus.
 The global route of each run reports the nets that cross each bank on every
-layer, beside and over it (``route.bank_crossings.rpt``).
+layer, beside and over it (``route.bank_crossings.rpt``). In release 1.1, 123
+nets pass the inner north bank and 211 the inner south bank, which also carries
+the south ports' nets. TopMetal1 over a bank carries at most 63 of them.
 
 The partitions stand 45.2 um from the die edges, so that the outer rows hold
 the buffers of the sample ports. The die is then
