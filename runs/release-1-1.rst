@@ -40,8 +40,7 @@ figures in ``runs/signoff.csv`` had been recorded.
     PASS  record       15 of 15 items passed, 0 s
     SIGNOFF PASS dahlgren_ec: 31 passed; not applicable: frozen, rebuilt, faults
 
-The release runs took 9 and 10 minutes.
-The top's ``drc`` ran the kit's whole deck with its extra rules, the partitions read as
+The release runs took 9 and 10 minutes. In ``make signoff`` the top's ``drc`` ran the kit's whole deck with its extra rules, the partitions read as
 black boxes after their own sign-off, and found no marker. The goals are the block
 period, the outline of the limits (at most 7,267,900 um²) and the die of release 1.1
 (at most 6,850,000 um²).
@@ -164,12 +163,12 @@ Every path is dominated by cells. The channel's rows equal those of release 1.0.
 
 The top's setup slack is now set by the ``rst_n`` port paths into the north
 partitions' ``rst_n`` pins (0.103 ns here, 0.100 ns in sign-off). Their 4.6 ns of cell
-delay holds the 3.7 ns input budget, the port buffer, the reset select's three gates and
-three ``buf_16`` repeaters over 2.2 mm, and the partitions' taps are 1.6 ns earlier than
-the spine's mean arrival, from which the input budget counts. The partition's timing
-view carries its own latency in its setup at the pin. In release 1.0 the same paths
-had 0.182 ns. The bank read paths, which set release 1.0's
-slack at 0.163 ns, are no longer among the worst five: the capture registers stand
-beside the pins and the read data has no buffer. The paths out of the capture
-registers, the outer banks' included, have 4.58 to 5.16 ns, so the 1 mm to the engine
-costs nothing that matters.
+delay holds the 3.7 ns input budget, the port buffer, the reset select's gate with the
+three inverters behind it, and three ``buf_16`` repeaters over 2.2 mm. The skew is -1.6
+ns because the input budget counts from the spine's mean arrival and the partitions are
+clocked at their taps. The partition's timing view carries its own latency in its setup
+at the pin. In release 1.0 the same paths had 0.182 ns. The bank read paths, which set
+release 1.0's slack at 0.163 ns, are no longer among the worst five: the capture
+registers stand beside the pins and the read data has no buffer. The paths out of the
+capture registers, the outer banks' included, have 4.58 to 5.16 ns, so the 1 mm to the
+engine costs nothing that matters.
