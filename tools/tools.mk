@@ -62,14 +62,15 @@ define synthesize_stages
 	$(subst tools/synth.tcl,tools/stages.tcl,$(call synthesize,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))
 endef
 
-# Prove a netlist equal to its RTL: proof folder, top, RTL, netlist, macro masters, stages, inputs held at 0, outputs left out
+# Prove a netlist equal to its RTL: proof folder, top, RTL, netlist, macro masters, stages, inputs held at 0,
+# outputs left out, black boxes, wall budget in seconds
 # The checker refuses a path through a link and inputs in its own folder, so it runs in
 # the real folder with its inputs one folder below.
 define prove_equal
 	@rm -rf $(1)/inputs && mkdir -p $(1)/inputs
 	@echo "equivalence of $(4) with the RTL of $(2)"
 	@$(SYNTH) ref --top $(2) $(foreach lib,$(call equivalence_libs,$(5)),--lib $(lib)) $(foreach port,$(8),--remove-port $(port)) \
-	  --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
+	  $(foreach box,$(9),--blackbox $(box)) --findings $(1)/inputs/findings.txt -o $(1)/inputs/reference.v $(3) > $(1)/reference.log 2>&1 || { cat $(1)/reference.log; exit 1; }
 	@cp $(4) $(1)/inputs/netlist.v
 	@cp -r $(6) $(1)/inputs/stages
 	@{ echo "input_paths:"; \
@@ -85,14 +86,29 @@ define prove_equal
 	   echo "constants: {$$(printf '%s: 0, ' $(7) | sed 's/, $$//')}"; \
 	   echo "hints: [inputs/stages]"; \
 	   echo "threads: $(THREADS)"; \
-	   echo "budget_wall_s: 900"; \
+	   echo "budget_wall_s: $(10)"; \
 	   echo "report_json: inputs/report.json"; \
 	 } > $(1)/job.yaml
-	@cd "$$(realpath $(1))"; status=0; $(EQUIVALENCE) --config job.yaml > proof.log 2>&1 || status=$$?; \
-	  grep -i 'verdict' proof.log | sed 's/.*\[eqcheck\] //'; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status, see $(1)/proof.log)"; exit 1; fi; \
-	  echo "equivalence: PASS"
+	@cd "$$(realpath $(1))"; status=0; start=$$(date +%s); \
+	  $(EQUIVALENCE) --config job.yaml > proof.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  grep -i 'verdict' proof.log | sed 's/.*\[eqcheck\] //' || tail -5 proof.log; \
+	  if [ $$status -ne 0 ]; then \
+	    echo "equivalence: FAIL after $$seconds s, $(call equivalence_exit,$$status) (exit $$status, see $(1)/proof.log)" | tee -a proof.log; \
+	    exit 1; \
+	  fi; \
+	  echo "equivalence: PASS after $$seconds s of a budget of $(10) s" | tee -a proof.log
 endef
+
+# Name the checker's exit status: status
+# Only 0 passes; 2 is also the end of a proof that ran out of its budget.
+equivalence_exit = $$(case $(1) in \
+  1) echo "the netlist differs from the RTL";; \
+  2) echo "no answer, the proof is undecided or ran out of its budget";; \
+  3) echo "the netlist was refused";; \
+  4) echo "the job, a library or the reference was refused";; \
+  5) echo "the checker could not run";; \
+  *) echo "the checker did not finish";; esac)
 
 # The slow Liberty views of the cells and of the macros, for the proof
 equivalence_libs = $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) $(foreach m,$(1),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib))
