@@ -16,8 +16,9 @@ KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 export PDK_ROOT FLOW_HOME
 
-# Take a view from the flow platform where it has one, else from the kit, as sign-off does
-kit_view = $(firstword $(wildcard $(KIT_PLATFORM)/$(1)/$(2) $(KIT_REF)/sg13g2_stdcell/$(1)/$(2) $(KIT_REF)/sg13g2_sram/$(1)/$(2)) missing-$(2))
+# Take a cell view from the flow platform where it has one, else from the kit, and an
+# SRAM view from the kit's SRAM library, as sign-off does
+kit_view = $(firstword $(wildcard $(if $(filter RM_IHPSG13_%,$(2)),,$(KIT_PLATFORM)/$(1)/$(2) $(KIT_REF)/sg13g2_stdcell/$(1)/$(2)) $(KIT_REF)/sg13g2_sram/$(1)/$(2)) missing-$(2))
 
 include tools/tools.mk
 

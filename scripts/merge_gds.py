@@ -86,8 +86,10 @@ def main():
         sys.exit(f"merge gds: no layout for {len(empty)} masters: {', '.join(empty[:10])}")
 
     # Write the top's own tree, without unused library cells
+    # The GDS header keeps no time, so that one database always streams the same file.
     saving = db.SaveLayoutOptions()
     saving.select_cell(top.cell_index())
+    saving.gds2_write_timestamps = False
     layout.write(args.out, saving)
     print(f"merge gds: wrote {args.out}, top cell {top.name}, {len(masters)} masters")
 

@@ -24,10 +24,14 @@ foreach line $lines {
 close $copy
 puts "abstract: constraints without driving cells in $view_sdc"
 
-# Time the routed top on extracted wires with its built tree
+# Time the routed top on wires extracted at the corner's RC with its built tree
 read_constraints $view_sdc
+# Hold test_mode at 0, as in mode func, and leave scan_en free for the scan ports
+# Free, test_mode adds the reset bypass from rst_n into every register's reset logic, which made
+# the rst_n arc 1.3 ns longer than any path of mode func.
+set_case_analysis 0 [get_ports test_mode]
 source $kit_platform/setRC.tcl
-read_spef $build/final.spef
+read_corner_spef $build/final.spef $build/abstract/dahlgren_ec_$kit_role.spef
 report_clock_latency
 write_timing_model -library_name dahlgren_ec_$kit_role $build/abstract/dahlgren_ec_$kit_role.lib
 puts "abstract: wrote the $kit_role view"

@@ -27,25 +27,4 @@ source flow/lib/checks.tcl
 source flow/lib/reports.tcl
 
 set_thread_count $::env(THREADS)
-read_kit_liberty {} $partition_views/ec_channel_$kit_role.lib
-
-# Read the banks' timing from a copy that gives the read-data capacitance limit in pF
-# The kit's view gives A_DOUT a limit of 6.4e-14 pF, a slip of units for 0.064 pF.
-# Read as written, every wire breaks it, and repair puts an sg13g2_buf_1 beside each
-# read-data pin in the bank's access path.
-file mkdir $build/views
-foreach sram $srams {
-  set source [open [kit_view lib ${sram}_$sram_corner.lib]]
-  set text [read $source]
-  close $source
-  if {[regsub -all {max_capacitance\s*:\s*"6\.4e-14"} $text {max_capacitance : 0.064} text] != 1} {
-    error "expected one read-data capacitance limit of 6.4e-14 in the view of $sram"
-  }
-  set copy $build/views/${sram}_$sram_corner.lib
-  set output [open $copy.[pid] w]
-  puts -nonewline $output $text
-  close $output
-  file rename -force $copy.[pid] $copy
-  read_liberty $copy
-}
-
+read_kit_liberty $srams $partition_views/ec_channel_$kit_role.lib

@@ -1,7 +1,7 @@
 # IHP SG13G2 views
 
-# Take each view from the flow platform where it has one, else from the kit itself,
-# as sign-off does, so that the layout and its checks read the same technology.
+# Take the cells' views from the flow platform where it has one, else from the kit,
+# and every SRAM view from the kit's SRAM library, as sign-off reads them.
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -18,7 +18,11 @@ lassign [dict get $kit_corners $kit_role] cell_corner sram_corner
 # Return the path of a view: kind lef or lib, a file name within it
 proc kit_view {kind name} {
   global kit_ref kit_platform
-  foreach folder [list $kit_platform/$kind $kit_ref/sg13g2_stdcell/$kind $kit_ref/sg13g2_sram/$kind] {
+  set folders [list $kit_platform/$kind $kit_ref/sg13g2_stdcell/$kind $kit_ref/sg13g2_sram/$kind]
+  if {[string match RM_IHPSG13_* $name]} {
+    set folders [list $kit_ref/sg13g2_sram/$kind]
+  }
+  foreach folder $folders {
     if {[file exists $folder/$name]} {
       return $folder/$name
     }
@@ -48,4 +52,25 @@ proc read_kit_lef {srams {blocks {}}} {
   foreach block $blocks {
     read_lef $block
   }
+}
+
+# Read a nominal extraction at the wire capacitance of the corner in use
+# Sign-off extracts once with the kit's rules and scales the capacitance unit of
+# the file, by 1.12 for max RC at slow and 0.88 for min RC at fast. A copy of the
+# file with that unit stands for the corner, so each view sees sign-off's wires.
+proc read_corner_spef {nominal copy} {
+  global kit_role
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $kit_role]
+  set source [open $nominal]
+  set text [read $source]
+  close $source
+  if {[regsub -line {^\*C_UNIT\s+1\s+PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "expected one capacitance unit of 1 PF in $nominal"
+  }
+  set output [open $copy.[pid] w]
+  puts -nonewline $output $text
+  close $output
+  file rename -force $copy.[pid] $copy
+  read_spef $copy
+  puts "parasitics: $nominal at $kit_role RC, capacitance times $scale"
 }
