@@ -49,6 +49,7 @@ if {$level eq "ec_channel"} {
   set max_layer TopMetal1
   set supply_layer TopMetal1
   set chains 2
+  set spare_regions {}
   set pin_sides {
     clk west
     rst_n west frame_start west scan_en west test_mode west scan_in* west scan_out* west
@@ -60,6 +61,7 @@ if {$level eq "ec_channel"} {
   set max_layer TopMetal2
   set supply_layer TopMetal2
   set chains 8
+  set spare_regions {capture_u_engine_u_bank0 capture_u_engine_u_bank3}
   set pin_sides {
     rx0_* west rx1_* west tx0_* west tx1_* west
     rx2_* east rx3_* east tx2_* east tx3_* east
@@ -315,6 +317,141 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   verdict "chain $chain" $ok "$flops flops, [expr {$through ne "" ? "through $through, " : ""}]ends at $end"
 }
 verdict "chain cover" [expr {$visited == $scan_flops}] "$visited of $scan_flops scan flops on the chains"
+
+# Spare cells
+source scripts/spare_cells.tcl
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} { dict lappend spare_groups $group $inst }
+}
+set group_count [dict size $spare_groups]
+verdict spare_groups [expr {$group_count > 0}] "$group_count groups named $spare_prefix*"
+
+# Return the net that a pin reaches backwards through buffers
+proc through_buffers {net} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# Hold each group to its contents, ties, open outputs, flop pins and placement
+set wanted {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
+set content_faults {}
+set tie_faults {}
+set output_faults {}
+set flop_faults {}
+set hold_faults {}
+set reset_roots {}
+set clock_root [[$block findBTerm clk] getNet]
+set scan_root [[$block findBTerm scan_en] getNet]
+dict for {group members} $spare_groups {
+  set count [dict create]
+  set ties {}
+  set inputs 0
+  foreach inst $members {
+    set master [[$inst getMaster] getName]
+    dict incr count $master
+    if {$master eq "sg13g2_tielo"} { lappend ties $inst; continue }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend hold_faults "[$inst getName] [$inst getPlacementStatus]" }
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend hold_faults "[$inst getName] free" }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        if {$pin eq "Q"} continue
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend output_faults [$inst getName]/$pin }
+        continue
+      }
+      if {[[$inst getMaster] isSequential] && $pin ne "D"} {
+        switch $pin {
+          CLK { if {[through_buffers $net] ne $clock_root} { lappend flop_faults "[$inst getName]/CLK off the clock root" } }
+          SCE { if {[through_buffers $net] ne $scan_root} { lappend flop_faults "[$inst getName]/SCE off scan_en" } }
+          RESET_B { lappend reset_roots [through_buffers $net] }
+          SCD { if {$net eq "NULL"} { lappend flop_faults "[$inst getName]/SCD open" } }
+        }
+        continue
+      }
+      incr inputs
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+        }
+      }
+      if {$driver eq "" || $driver ni $members || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+        lappend tie_faults [$inst getName]/$pin
+      }
+    }
+  }
+  foreach tie $ties {
+    set loads [expr {[llength [[[$tie findITerm L_LO] getNet] getITerms]] - 1}]
+    if {$loads > 8} { lappend tie_faults "[$tie getName] drives $loads" }
+  }
+  foreach {master number} $wanted {
+    if {![dict exists $count $master] || [dict get $count $master] != $number} { lappend content_faults "$group $master" }
+  }
+  if {[llength $ties] != int(ceil($inputs / 8.0))} { lappend content_faults "$group [llength $ties] ties for $inputs inputs" }
+}
+verdict spare_contents [expr {$group_count > 0 && ![llength $content_faults]}] "[llength $content_faults] groups off their contents [lrange $content_faults 0 3]"
+verdict spare_ties [expr {$group_count > 0 && ![llength $tie_faults]}] "[llength $tie_faults] inputs or ties off a tie of their group within 8 loads [lrange $tie_faults 0 3]"
+verdict spare_outputs [expr {$group_count > 0 && ![llength $output_faults]}] "[llength $output_faults] logic outputs joined [lrange $output_faults 0 3]"
+verdict spare_held [expr {$group_count > 0 && ![llength $hold_faults]}] "[llength $hold_faults] cells movable or free for repair [lrange $hold_faults 0 3]"
+
+# Hold the flops to the clock root, scan_en and the one reset net of the level
+set reset_roots [lsort -unique $reset_roots]
+set reset_ok [expr {[llength $reset_roots] == 1}]
+if {$reset_ok} {
+  foreach iterm [[lindex $reset_roots 0] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set reset_ok 0 }
+  }
+}
+if {!$reset_ok} { lappend flop_faults "reset pins on [llength $reset_roots] nets or a tie" }
+verdict spare_flops [expr {$group_count > 0 && ![llength $flop_faults]}] \
+  "[llength $flop_faults] faults [lrange $flop_faults 0 3], reset on [lmap net $reset_roots { $net getName }]"
+
+# Put one group in each named region and no other spare in any region
+set region_faults {}
+foreach inst [concat {*}[dict values $spare_groups]] {
+  set region [$inst getGroup]
+  if {$region ne "NULL" && [$region getName] ni $spare_regions} { lappend region_faults "[$inst getName] in [$region getName]" }
+}
+foreach name $spare_regions {
+  set members {}
+  foreach inst [[$block findGroup $name] getInsts] {
+    if {[regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} { lappend members $group }
+  }
+  set members [lsort -unique $members]
+  if {[llength $members] != 1} { lappend region_faults "$name holds [llength $members] groups" }
+  foreach group $members {
+    foreach inst [dict get $spare_groups $group] {
+      if {[$inst getGroup] eq "NULL"} { lappend region_faults "[$inst getName] outside $name" }
+    }
+  }
+}
+verdict spare_regions [expr {$group_count > 0 && ![llength $region_faults]}] \
+  "[llength $region_faults] faults [lrange $region_faults 0 3], one group in each of [llength $spare_regions] regions"
+
+# Measure the reach over the logic rows and the share of the cell area
+if {$group_count > 0} {
+  set spare_dir [file dirname $::env(DATABASE)]/check_spares
+  file mkdir $spare_dir
+  report_spares $spare_dir/spares.rpt $spare_dir
+  set source [open $spare_dir/spare_reach.txt]
+  lassign [read $source] measured to_cell
+  close $source
+  set source [open $spare_dir/spares.rpt]
+  regexp {area ([0-9.]+) um2, ([0-9.]+)% of} [read $source] -> spare_area share
+  close $source
+  verdict spare_reach [expr {$to_cell <= 120.0}] [format "farthest logic row point %.1f um from a group, limit 120" $to_cell]
+  verdict spare_area [expr {$share >= 1.0 && $share <= 3.0}] [format "%.0f um2, %.2f%% of the cell area, target 1%% to 3%%" $spare_area $share]
+}
 
 if {$faults} {
   puts "floorplan check: $faults faults"

@@ -2,13 +2,13 @@
 
 TOP_HOOKS := tools/layout_hooks.tcl
 
-$(eval $(call stage_rules,dahlgren_ec,clock,$(BUILD)/dahlgren_ec/place.odb,$(TOP_SDC) scripts/clock_arrivals.tcl))
+$(eval $(call stage_rules,dahlgren_ec,clock,$(BUILD)/dahlgren_ec/place.odb,$(TOP_SDC) scripts/clock_arrivals.tcl scripts/spare_cells.tcl))
 $(eval $(call stage_rules,dahlgren_ec,route,$(BUILD)/dahlgren_ec/clock.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/spine_reports.tcl))
 $(eval $(call stage_rules,dahlgren_ec,eco,$(BUILD)/dahlgren_ec/route.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/clock_arrivals.tcl))
 
 # Final database, netlist and parasitics
 TOP_FINAL := $(foreach kind,odb def v spef,$(BUILD)/dahlgren_ec/final.$(kind))
-$(BUILD)/dahlgren_ec/finish.stamp: FORCE $(BUILD)/dahlgren_ec/eco.odb flow/dahlgren_ec/setup.tcl flow/dahlgren_ec/finish.tcl $(FLOW_LIB) tools/tools.mk $(TOP_SDC)
+$(BUILD)/dahlgren_ec/finish.stamp: FORCE $(BUILD)/dahlgren_ec/eco.odb flow/dahlgren_ec/setup.tcl flow/dahlgren_ec/finish.tcl $(FLOW_LIB) tools/tools.mk $(TOP_SDC) $(SPARE_SCRIPTS)
 	$(stamp)
 $(TOP_FINAL) &: $(BUILD)/dahlgren_ec/finish.stamp
 	$(call layout,dahlgren_ec,finish)
@@ -56,3 +56,9 @@ $(TOP_ABSTRACT) &: $(BUILD)/dahlgren_ec/abstract.stamp
 	$(call layout,dahlgren_ec,abstract,fast)
 abstract-dahlgren_ec: $(TOP_ABSTRACT)
 .PHONY: abstract-dahlgren_ec
+
+# Picture of the spare groups from the final DEF
+doc/dahlgren_ec_spares.png: $(BUILD)/dahlgren_ec/final.def scripts/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=3.5 LEFS="$(TOP_LEFS)" DEF=$< PICTURE=$@ openroad -no_init -gui scripts/spare_picture.tcl
+picture-spares-dahlgren_ec: doc/dahlgren_ec_spares.png
+.PHONY: picture-spares-dahlgren_ec

@@ -3,6 +3,7 @@
 source flow/dahlgren_ec/setup.tcl
 source flow/lib/macros.tcl
 source scripts/clock_arrivals.tcl
+source scripts/spare_cells.tcl
 load_stage place
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
@@ -128,7 +129,7 @@ foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
 }
 set_dont_touch [get_cells $port_cells]
 puts "clock: [llength $port_cells] port buffers kept"
-detailed_placement
+legalize_around_spares
 check_placement -verbose
 
 # Find the clock port, the partitions and the engine banks
@@ -226,6 +227,9 @@ clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
   -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
 report_cts
 
+# Keep the spare flops from repair now that the tree holds them
+spare_dont_touch 1
+
 # Split the root's loads where the tree builder left more than the fanout limit
 # Every load of the root gets one more buffer, in groups by place, so the tree stays even.
 set root_net [[$spine findITerm X] getNet]
@@ -247,7 +251,7 @@ if {[llength $root_loads] > $fanout_limit} {
     insert_buffer -load_pins [lmap member $members { lindex $member 0 }] -buffer_cell $tree_cell \
       -buffer_name clock_spine_split -net_name clock_spine_split_net -location [list $x $y]
   }
-  detailed_placement
+  legalize_around_spares
   puts "clock: root loads split into $groups groups"
 }
 
@@ -325,7 +329,7 @@ repair_timing -setup -setup_margin 0.15
 free_test_controls
 set_false_path -hold -to [get_pins -of_objects [get_cells $partitions] -filter "direction == input"]
 repair_timing -hold -hold_margin 0.05
-detailed_placement
+legalize_around_spares
 check_placement -verbose
 
 # Check supplies and report

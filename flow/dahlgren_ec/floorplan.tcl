@@ -84,9 +84,54 @@ foreach bank $banks {
     [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
 }
 
-# Report the engine band, between the inner banks' halos, against the spine's cell area
+# Keep rows only in the spine and beside each partition's sample pins
+# The ring of rows around the partitions holds nothing but the sample ports'
+# buffers and diodes, and spare cells must reach every row that remains.
 set spine_low [expr {$west_x + $partition_width + $partition_halo}]
 set spine_high [expr {$east_x - $partition_halo}]
+set sample_reach 30.0
+set sample_bands {}
+foreach instance $partitions {
+  lassign [pin_span $instance {tx_* rx_*}] low high
+  lappend sample_bands [expr {$low - $sample_reach}] [expr {$high + $sample_reach}]
+}
+set block [ord::get_db_block]
+set kept_rows 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x_low [ord::dbu_to_microns [$box xMin]]
+  set x_high [ord::dbu_to_microns [$box xMax]]
+  set y_low [ord::dbu_to_microns [$box yMin]]
+  set y_high [ord::dbu_to_microns [$box yMax]]
+  set keep {}
+  if {$x_low < $spine_high && $x_high > $spine_low} {
+    lappend keep [expr {max($x_low, $spine_low)}] [expr {min($x_high, $spine_high)}]
+  }
+  if {$x_high <= $west_x || $x_low >= $east_x + $partition_width} {
+    foreach {band_low band_high} $sample_bands {
+      if {$y_low >= $band_low && $y_high <= $band_high} {
+        set keep [list $x_low $x_high]
+      }
+    }
+  }
+  if {[llength $keep] && $keep eq [list $x_low $x_high]} {
+    incr kept_rows
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin_y [$box yMin]
+  odb::dbRow_destroy $row
+  foreach {low high} $keep {
+    set sites [expr {int(round(($high - $low) / $site_width))}]
+    odb::dbRow_create $block $name $site [ord::microns_to_dbu $low] $origin_y $orient HORIZONTAL $sites [$site getWidth]
+    incr kept_rows
+  }
+}
+puts "floorplan: $kept_rows rows kept in the spine and the sample bands"
+
+# Report the engine band, between the inner banks' halos, against the spine's cell area
 set engine_low [expr {$bank2_y + $bank_height + $bank_halo}]
 set engine_high [expr {$bank1_y - $bank_halo}]
 set engine_area [expr {($spine_high - $spine_low) * ($engine_high - $engine_low)}]

@@ -10,6 +10,13 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ante
 # Place once without timing to find where the flops lie
 global_placement -density 0.60
 
+# Add the spare groups on a grid that keeps every logic row within 120 um of one
+# The grid holds each row point within 126 um of a group centre. The legalizer
+# spreads a group's cells over about 20 um, which brings its nearest cell within 120.
+source scripts/spare_cells.tcl
+set outer_regions {capture_u_engine_u_bank0 capture_u_engine_u_bank3}
+insert_spare_cells $build 126.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_}
+
 # Stitch the chains through the top flops and one partition chain each, then place again
 source scripts/scan_stitch.tcl
 global_placement -density 0.60 -timing_driven
@@ -36,6 +43,7 @@ check_constraints
 check_macros
 hold_test_controls
 report_stage place
+report_spares $build/reports/place.spares.rpt $build
 report_spine_bands $build/reports/place.spine_bands.rpt 10.0
 
 save_stage place

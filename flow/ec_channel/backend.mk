@@ -2,13 +2,13 @@
 
 CHANNEL_SCENES := scripts/timing_scenes.tcl
 
-$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/place.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES)))
+$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/place.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES) scripts/spare_cells.tcl))
 $(eval $(call stage_rules,ec_channel,route,$(BUILD)/ec_channel/clock.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES)))
 $(eval $(call stage_rules,ec_channel,eco,$(BUILD)/ec_channel/route.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES)))
 
 # Fill and the final database, netlist and parasitics
 CHANNEL_FINAL := $(foreach kind,odb def v spef,$(BUILD)/ec_channel/final.$(kind))
-$(BUILD)/ec_channel/finish.stamp: FORCE $(BUILD)/ec_channel/eco.odb flow/ec_channel/setup.tcl flow/ec_channel/finish.tcl $(FLOW_LIB) tools/tools.mk $(CHANNEL_SDC) $(CHANNEL_SCENES)
+$(BUILD)/ec_channel/finish.stamp: FORCE $(BUILD)/ec_channel/eco.odb flow/ec_channel/setup.tcl flow/ec_channel/finish.tcl $(FLOW_LIB) tools/tools.mk $(CHANNEL_SDC) $(CHANNEL_SCENES) $(SPARE_SCRIPTS)
 	$(stamp)
 $(CHANNEL_FINAL) &: $(BUILD)/ec_channel/finish.stamp
 	$(call layout,ec_channel,finish)
@@ -36,3 +36,9 @@ signoff-ec_channel: $(BUILD)/ec_channel/final.gds $(BUILD)/ec_channel/synth.v
 signoff-quick-ec_channel: $(BUILD)/ec_channel/final.def $(BUILD)/ec_channel/synth.v
 	signoff run signoff/ec_channel.toml --only slack,electrical --out $(BUILD)/signoff-channel-quick
 .PHONY: signoff-ec_channel signoff-quick-ec_channel
+
+# Picture of the spare groups from the final DEF
+doc/ec_channel_spares.png: $(BUILD)/ec_channel/final.def scripts/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=1.5 LEFS="$(CHANNEL_LEFS)" DEF=$< PICTURE=$@ openroad -no_init -gui scripts/spare_picture.tcl
+picture-spares-ec_channel: doc/ec_channel_spares.png
+.PHONY: picture-spares-ec_channel

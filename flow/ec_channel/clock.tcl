@@ -2,6 +2,7 @@
 
 source flow/ec_channel/setup.tcl
 source scripts/timing_scenes.tcl
+source scripts/spare_cells.tcl
 load_stage place
 define_timing_scenes
 
@@ -31,6 +32,9 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held back"
 # Build the tree with at most eight loads a buffer, the library's fanout limit
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.12 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Keep the spare flops from repair now that the tree holds them
+spare_dont_touch 1
 
 # Time against the built tree from here on
 set ::clock_tree_built 1
@@ -117,7 +121,7 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 
 # Legalize
-detailed_placement
+legalize_around_spares
 optimize_mirroring
 check_placement -verbose
 

@@ -9,6 +9,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrb
 # Place once without timing to find where the flops lie
 global_placement -density 0.70
 
+# Add the spare groups on a grid that keeps every logic row within 120 um of one
+# The grid holds each row point within 126 um of a group centre. The legalizer
+# spreads a group's cells over about 20 um, which brings its nearest cell within 120.
+source scripts/spare_cells.tcl
+insert_spare_cells $build 126.0 {} {u_reset_pipe.stage[1]$_DFF_P_}
+
 # Stitch the chains by location, then place again with the chains and timing
 source scripts/scan_stitch.tcl
 global_placement -density 0.70 -timing_driven
@@ -30,5 +36,6 @@ estimate_parasitics -placement
 check_constraints
 check_macros
 report_stage place
+report_spares $build/reports/place.spares.rpt $build
 
 save_stage place

@@ -1,0 +1,358 @@
+# Spare cell groups
+
+# Cells of one group: name, master, count
+set spare_contents {
+  inv  sg13g2_inv_1     2
+  nand sg13g2_nand2_1   2
+  nor  sg13g2_nor2_1    2
+  mux  sg13g2_mux2_1    1
+  aoi  sg13g2_a21oi_1   1
+  buf  sg13g2_buf_4     1
+  flop sg13g2_sdfrbpq_1 1
+}
+set spare_prefix spare_
+set spare_tie_fanout 8
+
+# Return the level's logic rows as boxes in microns, less the hard placement blockages
+proc spare_logic_rows {} {
+  set block [ord::get_db_block]
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach blockage $blockages {
+      lassign $blockage x_low y_low x_high y_high
+      if {$y_low >= [$box yMax] || $y_high <= [$box yMin]} continue
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece low high
+        if {$x_high <= $low || $x_low >= $high} {
+          lappend cut $piece
+          continue
+        }
+        if {$x_low > $low} { lappend cut [list $low $x_low] }
+        if {$x_high < $high} { lappend cut [list $x_high $high] }
+      }
+      set pieces $cut
+    }
+    foreach piece $pieces {
+      lassign $piece low high
+      lappend rows [list [ord::dbu_to_microns $low] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns $high] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+  return $rows
+}
+
+# Return the net that equals the reset select's output, test_mode ? rst_n : the reset register
+# Synthesis merges the select into the gates after it, so the net is found by its
+# function: every net near the register is simulated for the eight input values.
+# Of the nets that match, the one nearest the register is taken, so that the spare
+# flops' reset load stays off the later copies that drive the partitions' rst_n.
+proc spare_reset_net {register} {
+  set block [ord::get_db_block]
+  set candidates {}
+  set depths [dict create]
+  set frontier [list [[[$block findInst $register] findITerm Q] getNet]]
+  for {set depth 1} {$depth <= 4} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+        foreach output [$inst getITerms] {
+          set driven [$output getNet]
+          if {[$output getIoType] ne "OUTPUT" || $driven eq "NULL" || $driven in $candidates} continue
+          lappend candidates $driven
+          dict set depths $driven $depth
+          lappend next $driven
+        }
+      }
+    }
+    set frontier $next
+  }
+  set register_sta [get_pins $register/Q]
+  set matches $candidates
+  foreach values {{0 0 0} {0 0 1} {0 1 0} {0 1 1} {1 0 0} {1 0 1} {1 1 0} {1 1 1}} {
+    lassign $values test reset stage
+    set_case_analysis $test [get_ports test_mode]
+    set_case_analysis $reset [get_ports rst_n]
+    set_case_analysis $stage $register_sta
+    set wanted [expr {$test ? $reset : $stage}]
+    set kept {}
+    foreach net $matches {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[sta::pin_sim_logic_value $pin] eq $wanted} { lappend kept $net }
+      }
+    }
+    set matches $kept
+    unset_case_analysis [get_ports {test_mode rst_n}]
+    unset_case_analysis $register_sta
+  }
+  if {![llength $matches]} {
+    error "spare cells: no net equals the reset select behind $register"
+  }
+  set nearest [tcl::mathfunc::min {*}[lmap net $matches { dict get $depths $net }]]
+  set matches [lmap net $matches { expr {[dict get $depths $net] == $nearest ? $net : [continue]} }]
+  set matches [lsort -integer -decreasing -command {apply {{a b} {
+    expr {[llength [$a getITerms]] - [llength [$b getITerms]]}
+  }}} $matches]
+  return [lindex $matches 0]
+}
+
+# Write the level's logic rows and regions for the grid
+proc spare_write_plan {plan_file reach member_regions} {
+  set block [ord::get_db_block]
+  set plan [open $plan_file w]
+  puts $plan "reach $reach"
+  foreach row [spare_logic_rows] {
+    puts $plan "row $row"
+  }
+  foreach region [$block getRegions] {
+    set kind [expr {[$region getName] in $member_regions ? "member" : "closed"}]
+    foreach box [$region getBoundaries] {
+      puts $plan [format "region %s %.3f %.3f %.3f %.3f %s" [$region getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]] $kind]
+    }
+  }
+  close $plan
+}
+
+# Plan the groups on the level's rows and add them before the chains and the tree
+# Regions named in member_regions get one group as a member, and no other group
+# stands in any region. Each flop's clock joins the ungated clock root and its reset
+# the reset select's output, so the tree balances it and reset clears it like any flop.
+proc insert_spare_cells {plan_dir reach member_regions reset_register} {
+  global spare_contents spare_prefix spare_tie_fanout
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  # Plan the group centres on the rows
+  set plan_file $plan_dir/spare_plan.txt
+  set groups_file $plan_dir/spare_groups.txt
+  spare_write_plan $plan_file $reach $member_regions
+  puts [exec python3 scripts/spare_grid.py $plan_file $groups_file]
+
+  # Find the nets that every group joins
+  set clock_net [[$block findBTerm clk] getNet]
+  set scan_enable [$block findNet scan_en]
+  set reset_net [spare_reset_net $reset_register]
+  puts "spare cells: clock [$clock_net getName], scan enable [$scan_enable getName], reset [$reset_net getName]"
+
+  # Build each group at its centre, its inputs tied low
+  set source [open $groups_file]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  set spares {}
+  foreach line $lines {
+    lassign $line index x y region
+    set stem $spare_prefix$index
+    set inputs {}
+    set cells {}
+    foreach {kind master count} $spare_contents {
+      for {set n 0} {$n < $count} {incr n} {
+        set name [expr {$count > 1 ? "${stem}_$kind$n" : "${stem}_$kind"}]
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        lappend cells $inst
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] ne "INPUT"} continue
+          set pin [[$iterm getMTerm] getName]
+          if {$kind eq "flop"} {
+            switch $pin {
+              D { lappend inputs $iterm }
+              CLK { $iterm connect $clock_net }
+              SCE { $iterm connect $scan_enable }
+              RESET_B { $iterm connect $reset_net }
+            }
+          } else {
+            lappend inputs $iterm
+          }
+        }
+      }
+    }
+    set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
+    set share [expr {int(ceil([llength $inputs] / double($ties)))}]
+    for {set t 0} {$t < $ties} {incr t} {
+      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${stem}_tie$t]
+      set low [odb::dbNet_create $block ${stem}_low$t]
+      [$tie findITerm L_LO] connect $low
+      foreach iterm [lrange $inputs [expr {$t * $share}] [expr {($t + 1) * $share - 1}]] {
+        $iterm connect $low
+      }
+      lappend cells $tie
+    }
+
+    # Stack the group at its centre for the legalizer to spread
+    foreach inst $cells {
+      set width [[$inst getMaster] getWidth]
+      $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu [expr {$y - 1.89}]]
+      $inst setPlacementStatus PLACED
+      if {$region ne "-"} {
+        [$block findGroup $region] addInst $inst
+      }
+      lappend spares $inst
+    }
+  }
+
+  # Legalize, then hold the groups where they stand
+  detailed_placement
+  foreach inst $spares {
+    $inst setPlacementStatus FIRM
+  }
+  spare_dont_touch 0
+  set area 0.0
+  foreach inst $spares {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  puts [format "spare cells: %d groups, %d cells, %.0f um2" [llength $lines] [llength $spares] $area]
+}
+
+# Keep the spare cells from repair, sizing and buffer removal
+# The flops stay free until the tree is built, since the tree builder stops at a
+# dont-touch sink.
+proc spare_dont_touch {with_flops} {
+  global spare_prefix
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} continue
+    if {!$with_flops && [[$inst getMaster] isSequential]} continue
+    lappend names $name
+  }
+  set_dont_touch [get_cells $names]
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[string match $spare_prefix* [$net getName]]} { lappend nets [$net getName] }
+  }
+  if {[llength $nets]} {
+    set_dont_touch [get_nets $nets]
+  }
+  puts "spare cells: [llength $names] cells and [llength $nets] tie nets kept as placed"
+}
+
+# Return the clock root that a flop's clock pin reaches through buffers, or the gate that stops it
+proc spare_clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    if {$net eq "NULL"} { return "open" }
+    if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "undriven net [$net getName]" }
+    set cell [$driver getInst]
+    set inputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1} { return "gate [$cell getName] ([[$cell getMaster] getName])" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return "no root within 40 cells"
+}
+
+# Report every group, its cells' reach over the logic rows and its share of the cell area
+proc report_spares {report_file plan_dir} {
+  global spare_prefix
+  set block [ord::get_db_block]
+  set plan_file $plan_dir/spare_reach_plan.txt
+  set cells_file $plan_dir/spare_cells.txt
+  set reach_file $plan_dir/spare_reach.txt
+  spare_write_plan $plan_file 120.0 {}
+
+  # Sum the areas and list the cells by group
+  set cell_area 0.0
+  set spare_area 0.0
+  set groups [dict create]
+  set cells [open $cells_file w]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} continue
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $group $inst
+    set box [$inst getBBox]
+    puts $cells [format "%s %.3f %.3f %.3f %.3f" $group [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+  }
+  close $cells
+  puts [exec python3 scripts/spare_grid.py $plan_file $reach_file --measure $cells_file]
+  set source [open $reach_file]
+  lassign [read $source] group_count to_cell point_x point_y to_centre
+  close $source
+
+  # Write the summary and one line a group
+  set report [open $report_file w]
+  puts $report [format "spare groups %d, cells %d, area %.0f um2, %.2f%% of %.0f um2 of cells" \
+    [dict size $groups] [llength [concat {*}[dict values $groups]]] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+  puts $report [format "farthest logic row point %.1f um from the nearest cell of a group, at %.1f %.1f um; %.1f um from the nearest group centre" \
+    $to_cell $point_x $point_y $to_centre]
+  puts $report ""
+  puts $report [format "%-10s %5s %9s %9s %-26s %-24s %-20s %s" group cells x y region flop_clock flop_reset flop_scan_in]
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    set members [dict get $groups $group]
+    set x_low inf
+    set y_low inf
+    set x_high -inf
+    set y_high -inf
+    set region "-"
+    set flop ""
+    foreach inst $members {
+      set box [$inst getBBox]
+      set x_low [expr {min($x_low, [$box xMin])}]
+      set y_low [expr {min($y_low, [$box yMin])}]
+      set x_high [expr {max($x_high, [$box xMax])}]
+      set y_high [expr {max($y_high, [$box yMax])}]
+      if {[$inst getGroup] ne "NULL"} { set region [[$inst getGroup] getName] }
+      if {[[$inst getMaster] isSequential]} { set flop $inst }
+    }
+    set clock "-"
+    set reset "-"
+    set scan "-"
+    if {$flop ne ""} {
+      set clock [string map {" " :} [spare_clock_source $flop]]
+      set reset [[[$flop findITerm RESET_B] getNet] getName]
+      set scan_net [[$flop findITerm SCD] getNet]
+      set scan [expr {$scan_net eq "NULL" ? "open" : [$scan_net getName]}]
+    }
+    puts $report [format "%-10s %5d %9.2f %9.2f %-26s %-24s %-20s %s" $group [llength $members] \
+      [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]] [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]] \
+      $region $clock $reset $scan]
+  }
+  close $report
+  puts "spare cells: report in $report_file"
+}
+
+# Set the placement status of every spare cell
+proc spare_status {status} {
+  global spare_prefix
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+      $inst setPlacementStatus $status
+      incr count
+    }
+  }
+  puts "spare cells: $count cells $status"
+}
+
+# Legalize with the spare groups free to move aside, then hold them again
+# The tree's own buffers are placed and held on fixed spots, which a group may cover.
+proc legalize_around_spares {} {
+  spare_status PLACED
+  detailed_placement
+  spare_status FIRM
+}

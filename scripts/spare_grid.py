@@ -1,0 +1,236 @@
+#!/usr/bin/env python3
+"""Spare group grid"""
+
+import argparse
+import sys
+
+import numpy as np
+
+ROW_HEIGHT = 3.78
+
+
+def read_plan(path):
+    reach = None
+    rows = []
+    regions = []
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "reach" and len(words) == 2:
+            reach = float(words[1])
+        elif words[0] == "row" and len(words) == 5:
+            rows.append(tuple(float(word) for word in words[1:]))
+        elif words[0] == "region" and len(words) == 7 and words[6] in ("member", "closed"):
+            regions.append((words[1], *(float(word) for word in words[2:6]), words[6]))
+        else:
+            sys.exit(f"spare grid: line {number} of {path} not understood: {line.strip()}")
+    if reach is None or not rows:
+        sys.exit(f"spare grid: {path} gives no reach or no rows")
+    return reach, rows, regions
+
+
+def sample(rows, step):
+    """Points along the centre line of every logic row, one each step."""
+    points = []
+    for x_low, y_low, x_high, y_high in rows:
+        y = (y_low + y_high) / 2
+        for x in np.arange(x_low + step / 2, x_high, step):
+            points.append((x, y))
+    return np.array(points)
+
+
+def inside(points, regions):
+    mask = np.zeros(len(points), dtype=bool)
+    for _, x_low, y_low, x_high, y_high, _ in regions:
+        mask |= (points[:, 0] >= x_low) & (points[:, 0] <= x_high) & (points[:, 1] >= y_low) & (points[:, 1] <= y_high)
+    return mask
+
+
+def distances(points, groups):
+    groups = np.asarray(groups)
+    return np.abs(points[:, None, 0] - groups[None, :, 0]) + np.abs(points[:, None, 1] - groups[None, :, 1])
+
+
+def plan(points, candidates, forced, reach, pitch, offset_x, offset_y):
+    """Groups on a staggered grid snapped to the rows, then filled where a point is out of reach and thinned."""
+    groups = list(forced)
+    x_low, y_low = points.min(axis=0)
+    x_high, y_high = points.max(axis=0)
+    lattice = []
+    row = 0
+    y = y_low - pitch + offset_y * pitch
+    while y <= y_high + pitch:
+        x = x_low - 2 * pitch + offset_x * 2 * pitch + (pitch if row % 2 else 0)
+        while x <= x_high + 2 * pitch:
+            lattice.append((x, y))
+            x += 2 * pitch
+        y += pitch
+        row += 1
+    lattice = np.array(lattice)
+    snapped = np.argmin(distances(lattice, candidates), axis=1)
+    groups += [tuple(candidates[k]) for k in sorted(set(snapped.tolist()))]
+
+    groups = fill(points, candidates, groups, reach)
+    return thin(points, groups, len(forced), reach)
+
+
+def bands(rows):
+    """Rectangles of rows that share their ends and follow one another."""
+    rows = sorted(rows, key=lambda row: (row[0], row[2], row[1]))
+    rectangles = []
+    for x_low, y_low, x_high, y_high in rows:
+        last = rectangles[-1] if rectangles else None
+        if last and last[0] == x_low and last[2] == x_high and abs(last[3] - y_low) < 0.01:
+            rectangles[-1] = (x_low, last[1], x_high, y_high)
+        else:
+            rectangles.append((x_low, y_low, x_high, y_high))
+    return rectangles
+
+
+def fitted(rectangle, reach):
+    """The fewest groups in rows across one rectangle, with every row point in reach."""
+    x_low, y_low, x_high, y_high = rectangle
+    points = sample([(x_low, y, x_high, y + ROW_HEIGHT) for y in np.arange(y_low, y_high - 0.01, ROW_HEIGHT)], 8.0)
+    if not len(points):
+        return []
+    width = x_high - x_low
+    height = y_high - y_low
+    best = None
+    for rows in range(1, int(height / (reach / 2)) + 3):
+        for inset in (0.0, 0.5):
+            if rows == 1:
+                ys = [(y_low + y_high) / 2]
+            else:
+                step = height / (rows - 1 + 2 * inset)
+                ys = [y_low + (inset + j) * step for j in range(rows)]
+            for stagger in (False, True):
+                for count in range(1, int(width / (reach / 2)) + 3):
+                    if best is not None and rows * count >= len(best) + rows:
+                        break
+                    groups = []
+                    for j, y in enumerate(ys):
+                        if stagger and j % 2:
+                            xs = [x_low + i * width / count for i in range(count + 1)]
+                        else:
+                            xs = [x_low + (i + 0.5) * width / count for i in range(count)]
+                        groups += [(x, y) for x in xs]
+                    if best is not None and len(groups) >= len(best):
+                        continue
+                    if distances(points, groups).min(axis=1).max() <= reach:
+                        best = groups
+                        break
+    return best
+
+
+def thin(points, groups, fixed, reach):
+    """Drop, one at a time, the group that alone covers the fewest points."""
+    covered = distances(points, groups) <= reach
+    count = covered.sum(axis=1)
+    keep = np.ones(len(groups), dtype=bool)
+    while True:
+        sole = np.array([(covered[:, k] & (count == 1)).sum() if keep[k] and k >= fixed else -1 for k in range(len(groups))])
+        free = np.where(sole == 0)[0]
+        if not len(free):
+            break
+        drop = free[np.argmin(covered[:, free].sum(axis=0))]
+        keep[drop] = False
+        count -= covered[:, drop]
+    return [groups[k] for k in range(len(groups)) if keep[k]]
+
+
+def fill(points, candidates, groups, reach):
+    """Add a group where it covers most of the points still out of reach."""
+    while True:
+        nearest = distances(points, groups).min(axis=1)
+        worst = int(np.argmax(nearest))
+        if nearest[worst] <= reach:
+            return groups
+        uncovered = points[nearest > reach]
+        near = candidates[np.abs(candidates[:, 0] - points[worst, 0]) + np.abs(candidates[:, 1] - points[worst, 1]) <= reach]
+        gain = (distances(uncovered, near) <= reach).sum(axis=0)
+        groups.append(tuple(near[int(np.argmax(gain))]))
+
+
+def measure(rows, boxes):
+    """Farthest row point from the nearest cell of any group, and from any group's centre."""
+    points = sample(rows, 2.0)
+    cells = np.array([box for _, box in boxes])
+    to_cell = np.empty(len(points))
+    for start in range(0, len(points), 5000):
+        chunk = points[start:start + 5000]
+        gap_x = np.maximum(0.0, np.maximum(cells[None, :, 0] - chunk[:, None, 0], chunk[:, None, 0] - cells[None, :, 2]))
+        gap_y = np.maximum(0.0, np.maximum(cells[None, :, 1] - chunk[:, None, 1], chunk[:, None, 1] - cells[None, :, 3]))
+        to_cell[start:start + 5000] = (gap_x + gap_y).min(axis=1)
+    names = sorted(set(name for name, _ in boxes))
+    centres = []
+    for name in names:
+        members = np.array([box for group, box in boxes if group == name])
+        centres.append(((members[:, 0].min() + members[:, 2].max()) / 2, (members[:, 1].min() + members[:, 3].max()) / 2))
+    to_centre = distances(points, centres).min(axis=1)
+    worst = int(np.argmax(to_cell))
+    return len(names), to_cell[worst], points[worst], to_centre.max()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Place spare groups within reach of every point of the logic rows, or measure their reach.")
+    parser.add_argument("plan", help="reach, logic rows and regions, in um")
+    parser.add_argument("groups", help="group centres to write")
+    parser.add_argument("--measure", metavar="CELLS", help="measure the groups whose cells this file lists (group x_low y_low x_high y_high)")
+    args = parser.parse_args()
+
+    reach, rows, regions = read_plan(args.plan)
+    if args.measure:
+        boxes = []
+        for line in open(args.measure):
+            words = line.split()
+            if len(words) != 5:
+                sys.exit(f"spare grid: line not understood in {args.measure}: {line.strip()}")
+            boxes.append((words[0], tuple(float(word) for word in words[1:])))
+        if not boxes:
+            sys.exit(f"spare grid: no spare cells in {args.measure}")
+        count, to_cell, point, to_centre = measure(rows, boxes)
+        print(f"spare reach: {count} groups, farthest row point {to_cell:.1f} um from the nearest cell of a group, "
+              f"at {point[0]:.1f} {point[1]:.1f}, and {to_centre:.1f} um from the nearest group centre")
+        with open(args.groups, "w") as output:
+            output.write(f"{count} {to_cell:.3f} {point[0]:.3f} {point[1]:.3f} {to_centre:.3f}\n")
+        return
+
+    points = sample(rows, 4.0)
+    candidates = points[~inside(points, regions)]
+    forced = [((x_low + x_high) / 2, (y_low + y_high) / 2) for _, x_low, y_low, x_high, y_high, kind in regions if kind == "member"]
+    print(f"spare grid: {len(rows)} row segments, {len(points)} points, {len(regions)} regions, {len(forced)} groups in regions, reach {reach} um")
+
+    # Try the grid at several pitches and offsets and keep the plan with the fewest groups
+    best = None
+    for pitch in (0.9 * reach, reach, 1.1 * reach):
+        for offset_x in (0.0, 0.25, 0.5, 0.75):
+            for offset_y in (0.0, 0.5):
+                groups = plan(points, candidates, forced, reach, pitch, offset_x, offset_y)
+                if best is None or len(groups) < len(best):
+                    best = groups
+
+    # Fit groups to each rectangle of rows, moved out of regions, and keep that plan if it needs fewer
+    groups = list(forced)
+    for rectangle in bands(rows):
+        for x, y in fitted(rectangle, reach) or []:
+            gap = np.abs(candidates[:, 0] - x) + np.abs(candidates[:, 1] - y)
+            groups.append(tuple(candidates[int(np.argmin(gap))]))
+    groups = thin(points, fill(points, candidates, groups, reach), len(forced), reach)
+    print(f"spare grid: {len(best)} groups on the grid, {len(groups)} fitted to the row rectangles")
+    if len(groups) < len(best):
+        best = groups
+    worst = distances(sample(rows, 2.0), best).min(axis=1).max()
+    print(f"spare grid: {len(best)} groups, farthest row point {worst:.1f} um from a group centre")
+
+    with open(args.groups, "w") as output:
+        for index, (x, y) in enumerate(best):
+            region = "-"
+            for name, x_low, y_low, x_high, y_high, kind in regions:
+                if x_low <= x <= x_high and y_low <= y <= y_high:
+                    region = name
+            output.write(f"{index} {x:.3f} {y:.3f} {region}\n")
+
+
+if __name__ == "__main__":
+    main()
