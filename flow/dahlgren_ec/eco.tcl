@@ -53,7 +53,7 @@ foreach sram $srams {
 read_liberty $partition_views/ec_channel_fast.lib
 define_scene slow -liberty [concat sg13g2_stdcell_$cell_corner [lmap sram $srams { string cat ${sram}_$sram_corner }] ec_channel_slow]
 define_scene fast -liberty [concat sg13g2_stdcell_$fast_cells [lmap sram $srams { string cat ${sram}_$fast_srams }] ec_channel_fast]
-read_spef $build/eco_before.spef
+read_scene_spefs $build/eco_before.spef $build/eco_before
 puts [format "eco: slow and fast, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 
 # Repair on the routed wires, hold only towards the spine
@@ -84,10 +84,10 @@ check_placement -verbose
 check_supply_pins
 check_antennas -report_file $build/reports/eco.antenna.rpt
 
-# Report on extracted wires
+# Report on extracted wires at each corner's RC
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_scene_spefs $build/eco.spef $build/eco
 hold_test_controls
 report_stage eco
 

@@ -9,10 +9,10 @@ define_timing_scenes
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Time the routed layout on extracted wires
+# Time the routed layout on extracted wires at each corner's RC
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_scene_spefs $build/eco.spef $build/eco
 report_worst_slack -max
 report_worst_slack -min
 
@@ -46,7 +46,7 @@ puts "antenna violations: $antenna_count"
 check_supply_pins
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_spef $build/eco.spef
+read_scene_spefs $build/eco.spef $build/eco
 check_constraints
 report_stage eco
 

@@ -22,9 +22,13 @@ puts "final: $antenna_count antenna violations"
 # Write the hand-off database before extraction, which drops the router's patches
 save_stage final
 
-# Time the final layout on extracted wires
+# Time the final layout on extracted wires at each corner's RC
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_scene_spefs $build/final.spef $build/final
 check_constraints
 report_stage final
+
+# List the spare groups with their places and reach
+source scripts/spare_cells.tcl
+report_spares $build/reports/final.spares.rpt $build

@@ -54,13 +54,15 @@ proc read_kit_lef {srams {blocks {}}} {
   }
 }
 
-# Read a nominal extraction at the wire capacitance of the corner in use
-# Sign-off extracts once with the kit's rules and scales the capacitance unit of
-# the file, by 1.12 for max RC at slow and 0.88 for min RC at fast. A copy of the
-# file with that unit stands for the corner, so each view sees sign-off's wires.
-proc read_corner_spef {nominal copy} {
-  global kit_role
-  set scale [dict get {slow 1.12 typ 1 fast 0.88} $kit_role]
+# Wire capacitance of each corner against the nominal extraction
+# Sign-off extracts once with the kit's rules and scales the capacitance unit of the
+# file, by 1.12 for max RC at slow and 0.88 for min RC at fast.
+set corner_capacitance {slow 1.12 typ 1 fast 0.88}
+
+# Copy a nominal extraction with the capacitance unit of a corner
+proc write_corner_spef {nominal copy role} {
+  global corner_capacitance
+  set scale [dict get $corner_capacitance $role]
   set source [open $nominal]
   set text [read $source]
   close $source
@@ -71,6 +73,20 @@ proc read_corner_spef {nominal copy} {
   puts -nonewline $output $text
   close $output
   file rename -force $copy.[pid] $copy
+  puts "parasitics: $copy is $nominal at $role RC, capacitance times $scale"
+}
+
+# Read a nominal extraction at the corner in use
+proc read_corner_spef {nominal copy} {
+  global kit_role
+  write_corner_spef $nominal $copy $kit_role
   read_spef $copy
-  puts "parasitics: $nominal at $kit_role RC, capacitance times $scale"
+}
+
+# Read a nominal extraction into the slow and the fast scene, each at its own RC
+proc read_scene_spefs {nominal stem} {
+  foreach role {slow fast} {
+    write_corner_spef $nominal ${stem}_$role.spef $role
+    read_spef -corner $role ${stem}_$role.spef
+  }
 }
