@@ -21,7 +21,7 @@ TIMED_TOP_NETLIST ?= $(SIGNOFF_OUT)/dahlgren_ec/layout/final.v
 spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(corner_$(2)).spef
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top view-compare
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -104,6 +104,28 @@ worst-paths:
 	  | tee $(PATHS)/breakdown.txt || failed=1; \
 	exit $$failed
 .PHONY: worst-paths
+
+# Top timing on the channel's views against flat timing, pin by pin, mode func, both corners
+# A difference over 10 ps is listed for the record; only a missing input or an untimed session fails.
+VIEWS := $(CHECKS)/views
+view_env_views = NETLIST=$(TIMED_TOP_NETLIST) SPEF=$(call spef,dahlgren_ec,$(1)) \
+  BLOCK_LIBS=$(BUILD)/ec_channel/abstract/ec_channel_$(1).lib CORNER=$(1) MODE=func THREADS=$(THREADS)
+view_env_flat = $(call flat_env,$(1),func)
+
+# Run one session: kind views or flat, corner
+define view_run
+$(call view_env_$(1),$(2)) SESSION=$(1) REPORT_DIR=$(VIEWS) $(PNR) -exit checks/view_timing.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 || failed=1; \
+grep -E '^(view timing|flat design|Error)' $(VIEWS)/$(1)_$(2).log || tail -5 $(VIEWS)/$(1)_$(2).log;
+endef
+
+view-compare:
+	@mkdir -p $(VIEWS)
+	@rm -f $(VIEWS)/*.pins $(VIEWS)/compare_*.txt
+	@failed=0; \
+	$(foreach corner,slow fast,$(call view_run,views,$(corner)) $(call view_run,flat,$(corner)) \
+	  SESSION=compare CORNER=$(corner) MODE=func REPORT_DIR=$(VIEWS) tclsh checks/view_timing.tcl || failed=1;) \
+	exit $$failed
+.PHONY: view-compare
 
 # Clock insertion, tap spread and skew, flat, at both corners
 own-clock-targets:
@@ -222,7 +244,46 @@ $(EQUIV)/synth/synth.v: $(BUILD)/ec_channel/synth.stamp
 ci-equiv: $(BUILD)/ec_channel/place.odb $(EQUIV)/synth/synth.v
 	@cmp -s $(EQUIV)/synth/synth.v $(BUILD)/ec_channel/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the placed one's"
 	@tclsh checks/remove_ports.tcl $(BUILD)/ec_channel/place.v $(EQUIV)/netlist.v scan_out
-	$(call prove_equal,$(EQUIV),ec_channel,$(CHANNEL_RTL),$(EQUIV)/netlist.v,$(CHANNEL_SRAMS),$(EQUIV)/synth/stages,scan_en test_mode,scan_out)
+	$(call prove_equal,$(EQUIV),ec_channel,$(CHANNEL_RTL),$(EQUIV)/netlist.v,$(CHANNEL_SRAMS),$(EQUIV)/synth/stages,scan_en test_mode,scan_out,,900)
+
+# Equivalence of the top's final netlist with its RTL, the partitions as black boxes
+# Spare flops pass, as they reach no output while scan_en is 0, but a lockup latch
+# leaves the proof without an answer; the top has none, since its chains end in the
+# partitions. The proof folder is a setting of its own, so that the fault probe below
+# proves damaged copies against the same stages.
+TOP_EQUIV := $(BUILD)/equiv/dahlgren_ec
+TOP_PROOF := $(TOP_EQUIV)
+$(TOP_EQUIV)/synth/synth.v: $(BUILD)/dahlgren_ec/synth.stamp
+	$(call synthesize_stages,$(TOP_EQUIV)/synth,dahlgren_ec,$(TOP_RTL),constraints/dahlgren_ec.func.sdc,,ec_channel,$(TOP_SRAMS))
+own-equiv-top: $(TOP_EQUIV)/synth/synth.v
+	@test -f $(TOP_NETLIST) || { echo "equivalence: FAIL, missing $(TOP_NETLIST)"; exit 1; }
+	@cmp -s $(TOP_EQUIV)/synth/synth.v $(BUILD)/dahlgren_ec/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the laid out one's"
+	@mkdir -p $(TOP_PROOF)
+	@tclsh checks/remove_ports.tcl $(TOP_NETLIST) $(TOP_PROOF)/netlist.v scan_out
+	$(call prove_equal,$(TOP_PROOF),dahlgren_ec,$(TOP_RTL),$(TOP_PROOF)/netlist.v,$(TOP_SRAMS),$(TOP_EQUIV)/synth/stages,scan_en test_mode,scan_out,ec_channel,300)
+
+# Show the top's proof failing on a gate of another function and on an inverted output
+# Each damaged netlist must fail the proof, so this target fails only if one passes.
+TOP_FAULT := $(TOP_EQUIV)/fault
+own-equiv-top-fault: $(TOP_EQUIV)/synth/synth.v
+	@test -f $(TOP_NETLIST) || { echo "equivalence fault: FAIL, missing $(TOP_NETLIST)"; exit 1; }
+	@mkdir -p $(TOP_FAULT)
+	@sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(TOP_NETLIST) > $(TOP_FAULT)/gate.v
+	@sed '/^ sg13g2_buf_[0-9]* /{N;s/^ sg13g2_buf_\([0-9]*\) \(.*\)\.X(rsp_valid)/ sg13g2_inv_\1 \2.Y(rsp_valid)/}' $(TOP_NETLIST) > $(TOP_FAULT)/output.v
+	@for fault in gate output; do \
+	  ! cmp -s $(TOP_NETLIST) $(TOP_FAULT)/$$fault.v || { echo "equivalence fault: no place for the $$fault fault in $(TOP_NETLIST)"; exit 1; }; \
+	done
+	@passed=0; \
+	for fault in gate output; do \
+	  echo "equivalence fault: $$fault, netlist $(TOP_FAULT)/$$fault.v"; \
+	  diff $(TOP_NETLIST) $(TOP_FAULT)/$$fault.v | grep '^>' || true; \
+	  if $(MAKE) --no-print-directory own-equiv-top TOP_NETLIST=$(TOP_FAULT)/$$fault.v TOP_PROOF=$(TOP_FAULT)/$$fault; then \
+	    echo "equivalence fault: the $$fault netlist passed the proof"; passed=1; \
+	  else \
+	    echo "equivalence fault: the $$fault netlist failed the proof, as it must"; \
+	  fi; \
+	done; \
+	exit $$passed
 
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top view-compare
