@@ -327,17 +327,29 @@ foreach inst [$block getInsts] {
 set group_count [dict size $spare_groups]
 verdict spare_groups [expr {$group_count > 0}] "$group_count groups named $spare_prefix*"
 
-# Return the net that a pin reaches backwards through buffers
+# Return the nets that a pin reaches backwards through buffers and inverter pairs
+# Nets behind an odd number of inverters are left out.
 proc through_buffers {net} {
+  set inverted 0
+  set found {}
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    if {!$inverted} { lappend found $net }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
-    set net [[$driver findITerm A] getNet]
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $master]} {
+      set net [[$driver findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
   }
-  return $net
+  return $found
 }
 
 # Hold each group to its contents, ties, open outputs, flop pins and placement
@@ -347,7 +359,7 @@ set tie_faults {}
 set output_faults {}
 set flop_faults {}
 set hold_faults {}
-set reset_roots {}
+set reset_paths {}
 set clock_root [[$block findBTerm clk] getNet]
 set scan_root [[$block findBTerm scan_en] getNet]
 dict for {group members} $spare_groups {
@@ -371,9 +383,9 @@ dict for {group members} $spare_groups {
       }
       if {[[$inst getMaster] isSequential] && $pin ne "D"} {
         switch $pin {
-          CLK { if {[through_buffers $net] ne $clock_root} { lappend flop_faults "[$inst getName]/CLK off the clock root" } }
-          SCE { if {[through_buffers $net] ne $scan_root} { lappend flop_faults "[$inst getName]/SCE off scan_en" } }
-          RESET_B { lappend reset_roots [through_buffers $net] }
+          CLK { if {$clock_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/CLK off the clock root" } }
+          SCE { if {$scan_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/SCE off scan_en" } }
+          RESET_B { lappend reset_paths [through_buffers $net] }
           SCD { if {$net eq "NULL"} { lappend flop_faults "[$inst getName]/SCD open" } }
         }
         continue
@@ -404,15 +416,23 @@ verdict spare_ties [expr {$group_count > 0 && ![llength $tie_faults]}] "[llength
 verdict spare_outputs [expr {$group_count > 0 && ![llength $output_faults]}] "[llength $output_faults] logic outputs joined [lrange $output_faults 0 3]"
 verdict spare_held [expr {$group_count > 0 && ![llength $hold_faults]}] "[llength $hold_faults] cells movable or free for repair [lrange $hold_faults 0 3]"
 
-# Hold the flops to the clock root, scan_en and the one reset net of the level
-set reset_roots [lsort -unique $reset_roots]
+# Hold the flops to the clock root, scan_en and one reset net of the level
+# The reset net is the furthest net that every spare flop's reset pin reaches, and never a tie.
+set reset_roots {}
+if {[llength $reset_paths]} {
+  set reset_roots [lindex $reset_paths 0]
+  foreach path [lrange $reset_paths 1 end] {
+    set reset_roots [lmap net $reset_roots { expr {$net in $path ? $net : [continue]} }]
+  }
+  set reset_roots [lrange $reset_roots end end]
+}
 set reset_ok [expr {[llength $reset_roots] == 1}]
 if {$reset_ok} {
   foreach iterm [[lindex $reset_roots 0] getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set reset_ok 0 }
   }
 }
-if {!$reset_ok} { lappend flop_faults "reset pins on [llength $reset_roots] nets or a tie" }
+if {!$reset_ok} { lappend flop_faults "reset pins share no net, or share a tie" }
 verdict spare_flops [expr {$group_count > 0 && ![llength $flop_faults]}] \
   "[llength $flop_faults] faults [lrange $flop_faults 0 3], reset on [lmap net $reset_roots { $net getName }]"
 

@@ -10,6 +10,7 @@ set spare_contents {
   buf  sg13g2_buf_4     1
   flop sg13g2_sdfrbpq_1 1
 }
+set spare_tie sg13g2_tielo
 set spare_prefix spare_
 set spare_tie_fanout 8
 
@@ -108,11 +109,14 @@ proc spare_reset_net {register} {
   return [lindex $matches 0]
 }
 
-# Write the level's logic rows and regions for the grid
-proc spare_write_plan {plan_file reach member_regions} {
+# Write the level's logic rows and regions for the grid, and the width of a group
+proc spare_write_plan {plan_file reach member_regions {width 0}} {
   set block [ord::get_db_block]
   set plan [open $plan_file w]
   puts $plan "reach $reach"
+  if {$width > 0} {
+    puts $plan "width $width"
+  }
   foreach row [spare_logic_rows] {
     puts $plan "row $row"
   }
@@ -127,19 +131,45 @@ proc spare_write_plan {plan_file reach member_regions} {
   close $plan
 }
 
+# Return the row under a point in microns
+proc spare_row_at {x y} {
+  set x_dbu [ord::microns_to_dbu $x]
+  set y_dbu [ord::microns_to_dbu $y]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {$x_dbu >= [$box xMin] && $x_dbu < [$box xMax] && $y_dbu >= [$box yMin] && $y_dbu < [$box yMax]} {
+      return $row
+    }
+  }
+  error "spare cells: no row at $x $y"
+}
+
 # Plan the groups on the level's rows and add them before the chains and the tree
 # Regions named in member_regions get one group as a member, and no other group
 # stands in any region. Each flop's clock joins the ungated clock root and its reset
 # the reset select's output, so the tree balances it and reset clears it like any flop.
 proc insert_spare_cells {plan_dir reach member_regions reset_register} {
-  global spare_contents spare_prefix spare_tie_fanout
+  global spare_contents spare_prefix spare_tie spare_tie_fanout
   set block [ord::get_db_block]
   set db [ord::get_db]
 
-  # Plan the group centres on the rows
+  # Plan the group centres on the rows, each group one row of cells
+  set inputs 0
+  set width 0
+  foreach {kind master count} $spare_contents {
+    set cell [$db findMaster $master]
+    set width [expr {$width + $count * [ord::dbu_to_microns [$cell getWidth]]}]
+    foreach mterm [$cell getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
+        if {$kind ne "flop" || [$mterm getName] eq "D"} { incr inputs $count }
+      }
+    }
+  }
+  set ties [expr {int(ceil($inputs / double($spare_tie_fanout)))}]
+  set width [expr {$width + $ties * [ord::dbu_to_microns [[$db findMaster $spare_tie] getWidth]]}]
   set plan_file $plan_dir/spare_plan.txt
   set groups_file $plan_dir/spare_groups.txt
-  spare_write_plan $plan_file $reach $member_regions
+  spare_write_plan $plan_file $reach $member_regions $width
   puts [exec python3 scripts/spare_grid.py $plan_file $groups_file]
 
   # Find the nets that every group joins
@@ -154,7 +184,7 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register} {
   close $source
   set spares {}
   foreach line $lines {
-    lassign $line index x y region
+    lassign $line index x y rows region
     set stem $spare_prefix$index
     set inputs {}
     set cells {}
@@ -182,7 +212,7 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register} {
     set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
     set share [expr {int(ceil([llength $inputs] / double($ties)))}]
     for {set t 0} {$t < $ties} {incr t} {
-      set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] ${stem}_tie$t]
+      set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${stem}_tie$t]
       set low [odb::dbNet_create $block ${stem}_low$t]
       [$tie findITerm L_LO] connect $low
       foreach iterm [lrange $inputs [expr {$t * $share}] [expr {($t + 1) * $share - 1}]] {
@@ -191,23 +221,54 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register} {
       lappend cells $tie
     }
 
-    # Stack the group at its centre for the legalizer to spread
-    foreach inst $cells {
-      set width [[$inst getMaster] getWidth]
-      $inst setLocation [expr {[ord::microns_to_dbu $x] - $width / 2}] [ord::microns_to_dbu [expr {$y - 1.89}]]
-      $inst setPlacementStatus PLACED
-      if {$region ne "-"} {
-        [$block findGroup $region] addInst $inst
+    # Lay the group out in a row, centred on its point, each tie beside its loads
+    set order {}
+    set per_tie [expr {int(ceil([llength $cells] / double($ties + 1)))}]
+    set logic [lsearch -all -inline -not -glob [lmap inst $cells { $inst getName }] *_tie*]
+    for {set t 0} {$t < $ties} {incr t} {
+      lappend order ${stem}_tie$t {*}[lrange $logic [expr {$t * $per_tie}] [expr {($t + 1) * $per_tie - 1}]]
+    }
+    lappend order {*}[lrange $logic [expr {$ties * $per_tie}] end]
+
+    # Give a group that its row is too short for two rows of half its cells
+    set lines_of_cells [list $order]
+    if {$rows == 2} {
+      set half [expr {$width / 2}]
+      set first {}
+      set taken 0.0
+      foreach name $order {
+        if {$taken < $half} { lappend first $name }
+        set taken [expr {$taken + [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]}]
       }
-      lappend spares $inst
+      set lines_of_cells [list $first [lrange $order [llength $first] end]]
+    }
+    set row_y $y
+    foreach names $lines_of_cells {
+      set row [spare_row_at $x $row_y]
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set span [expr {[ord::dbu_to_microns [tcl::mathop::+ {*}[lmap name $names { [[$block findInst $name] getMaster] getWidth }]]]}]
+      set cursor [expr {[$row_box xMin] + round(([ord::microns_to_dbu [expr {$x - $span / 2}]] - [$row_box xMin]) / double($site)) * $site}]
+      set cursor [expr {max($cursor, [$row_box xMin])}]
+      foreach name $names {
+        set inst [$block findInst $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $cursor [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+        if {$region ne "-"} {
+          [$block findGroup $region] addInst $inst
+        }
+        lappend spares $inst
+      }
+      if {$cursor > [$row_box xMax]} {
+        error "spare cells: group $stem runs past its row"
+      }
+      set row_y [expr {[catch {spare_row_at $x [expr {$y + 3.78}]}] ? $y - 3.78 : $y + 3.78}]
     }
   }
 
-  # Legalize, then hold the groups where they stand
-  detailed_placement
-  foreach inst $spares {
-    $inst setPlacementStatus FIRM
-  }
+  # Hold the groups where they stand and keep them from repair
   spare_dont_touch 0
   set area 0.0
   foreach inst $spares {

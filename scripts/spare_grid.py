@@ -7,9 +7,11 @@ import sys
 import numpy as np
 
 ROW_HEIGHT = 3.78
+HALF_WIDTH = 0.0
 
 
 def read_plan(path):
+    global HALF_WIDTH
     reach = None
     rows = []
     regions = []
@@ -19,6 +21,8 @@ def read_plan(path):
             continue
         if words[0] == "reach" and len(words) == 2:
             reach = float(words[1])
+        elif words[0] == "width" and len(words) == 2:
+            HALF_WIDTH = float(words[1]) / 2
         elif words[0] == "row" and len(words) == 5:
             rows.append(tuple(float(word) for word in words[1:]))
         elif words[0] == "region" and len(words) == 7 and words[6] in ("member", "closed"):
@@ -30,14 +34,15 @@ def read_plan(path):
     return reach, rows, regions
 
 
-def sample(rows, step):
-    """Points along the centre line of every logic row, one each step."""
+def sample(rows, step, room=0.0):
+    """Points along the centre line of every logic row, one each step, at least room from its ends."""
     points = []
     for x_low, y_low, x_high, y_high in rows:
         y = (y_low + y_high) / 2
         for x in np.arange(x_low + step / 2, x_high, step):
-            points.append((x, y))
-    return np.array(points)
+            if x - room >= x_low and x + room <= x_high:
+                points.append((x, y))
+    return np.array(points).reshape(-1, 2)
 
 
 def inside(points, regions):
@@ -48,8 +53,31 @@ def inside(points, regions):
 
 
 def distances(points, groups):
-    groups = np.asarray(groups)
-    return np.abs(points[:, None, 0] - groups[None, :, 0]) + np.abs(points[:, None, 1] - groups[None, :, 1])
+    """Distance from each point to each group, cells centred on the group's point and a half width across."""
+    groups = np.asarray(groups, dtype=float).reshape(len(groups), -1)
+    half = groups[:, 2] if groups.shape[1] > 2 else np.zeros(len(groups))
+    across = np.maximum(0.0, np.abs(points[:, None, 0] - groups[None, :, 0]) - half[None, :])
+    return across + np.abs(points[:, None, 1] - groups[None, :, 1])
+
+
+def places(rows, regions):
+    """Points where a group fits: one row where the row is long enough, else two rows of half the width."""
+    found = []
+    for x_low, y_low, x_high, y_high in rows:
+        y = (y_low + y_high) / 2
+        length = x_high - x_low
+        if length >= 2 * HALF_WIDTH + 2.0:
+            half = HALF_WIDTH
+        elif length >= HALF_WIDTH + 2.0:
+            half = HALF_WIDTH / 2
+        else:
+            continue
+        for x in np.arange(x_low + half + 1.0, x_high - half - 1.0 + 0.01, 4.0):
+            found.append((x, y, half))
+        if not len(found) or found[-1][1] != y:
+            found.append(((x_low + x_high) / 2, y, half))
+    found = np.array(found).reshape(-1, 3)
+    return found[~inside(found, regions)]
 
 
 def plan(points, candidates, forced, reach, pitch, offset_x, offset_y):
@@ -114,7 +142,7 @@ def fitted(rectangle, reach):
                             xs = [x_low + i * width / count for i in range(count + 1)]
                         else:
                             xs = [x_low + (i + 0.5) * width / count for i in range(count)]
-                        groups += [(x, y) for x in xs]
+                        groups += [(x, y, HALF_WIDTH) for x in xs]
                     if best is not None and len(groups) >= len(best):
                         continue
                     if distances(points, groups).min(axis=1).max() <= reach:
@@ -197,8 +225,8 @@ def main():
         return
 
     points = sample(rows, 4.0)
-    candidates = points[~inside(points, regions)]
-    forced = [((x_low + x_high) / 2, (y_low + y_high) / 2) for _, x_low, y_low, x_high, y_high, kind in regions if kind == "member"]
+    candidates = places(rows, regions)
+    forced = [((x_low + x_high) / 2, (y_low + y_high) / 2, HALF_WIDTH) for _, x_low, y_low, x_high, y_high, kind in regions if kind == "member"]
     print(f"spare grid: {len(rows)} row segments, {len(points)} points, {len(regions)} regions, {len(forced)} groups in regions, reach {reach} um")
 
     # Try the grid at several pitches and offsets and keep the plan with the fewest groups
@@ -213,7 +241,7 @@ def main():
     # Fit groups to each rectangle of rows, moved out of regions, and keep that plan if it needs fewer
     groups = list(forced)
     for rectangle in bands(rows):
-        for x, y in fitted(rectangle, reach) or []:
+        for x, y, _ in fitted(rectangle, reach) or []:
             gap = np.abs(candidates[:, 0] - x) + np.abs(candidates[:, 1] - y)
             groups.append(tuple(candidates[int(np.argmin(gap))]))
     groups = thin(points, fill(points, candidates, groups, reach), len(forced), reach)
@@ -221,15 +249,16 @@ def main():
     if len(groups) < len(best):
         best = groups
     worst = distances(sample(rows, 2.0), best).min(axis=1).max()
-    print(f"spare grid: {len(best)} groups, farthest row point {worst:.1f} um from a group centre")
+    print(f"spare grid: {len(best)} groups, farthest row point {worst:.1f} um from the cells of a group")
 
     with open(args.groups, "w") as output:
-        for index, (x, y) in enumerate(best):
+        for index, (x, y, half) in enumerate(best):
             region = "-"
             for name, x_low, y_low, x_high, y_high, kind in regions:
                 if x_low <= x <= x_high and y_low <= y <= y_high:
                     region = name
-            output.write(f"{index} {x:.3f} {y:.3f} {region}\n")
+            rows_used = 1 if half >= HALF_WIDTH else 2
+            output.write(f"{index} {x:.3f} {y:.3f} {rows_used} {region}\n")
 
 
 if __name__ == "__main__":

@@ -11,11 +11,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ante
 global_placement -density 0.60
 
 # Add the spare groups on a grid that keeps every logic row within 120 um of one
-# The grid holds each row point within 126 um of a group centre. The legalizer
-# spreads a group's cells over about 20 um, which brings its nearest cell within 120.
+# Each group is one row of cells, and the grid aims 2 um inside the limit.
 source scripts/spare_cells.tcl
 set outer_regions {capture_u_engine_u_bank0 capture_u_engine_u_bank3}
-insert_spare_cells $build 126.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_}
+insert_spare_cells $build 118.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_}
 
 # Stitch the chains through the top flops and one partition chain each, then place again
 source scripts/scan_stitch.tcl

@@ -10,10 +10,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrb
 global_placement -density 0.70
 
 # Add the spare groups on a grid that keeps every logic row within 120 um of one
-# The grid holds each row point within 126 um of a group centre. The legalizer
-# spreads a group's cells over about 20 um, which brings its nearest cell within 120.
+# Each group is one row of cells, and the grid aims 2 um inside the limit.
 source scripts/spare_cells.tcl
-insert_spare_cells $build 126.0 {} {u_reset_pipe.stage[1]$_DFF_P_}
+insert_spare_cells $build 118.0 {} {u_reset_pipe.stage[1]$_DFF_P_}
 
 # Stitch the chains by location, then place again with the chains and timing
 source scripts/scan_stitch.tcl
