@@ -105,6 +105,21 @@ worst-paths:
 	exit $$failed
 .PHONY: worst-paths
 
+# Each SRAM's worst read path and the cells at its read pins, at placement and at sign-off
+SRAM_PATHS := $(CHECKS)/sram
+define sram_run
+LEVEL=$(1) THREADS=$(THREADS) BLOCK_LIBS="$(call path_blocks_$(1),slow)" $(2) \
+  $(PNR) -exit scripts/sram_read_paths.tcl > $(SRAM_PATHS)/$(1)_$(3).log 2>&1 || failed=1; \
+grep '^sram read' $(SRAM_PATHS)/$(1)_$(3).log || tail -5 $(SRAM_PATHS)/$(1)_$(3).log;
+endef
+sram-read-paths:
+	@mkdir -p $(SRAM_PATHS)
+	@failed=0; \
+	$(foreach level,ec_channel dahlgren_ec,$(call sram_run,$(level),DATABASE=$(BUILD)/$(level)/place.odb,place) \
+	  $(call sram_run,$(level),NETLIST=$(SIGNOFF_OUT)/$(level)/layout/final.v SPEF=$(call spef,$(level),slow),signoff)) \
+	exit $$failed
+.PHONY: sram-read-paths
+
 # Top timing on the channel's views against flat timing, pin by pin, mode func, both corners
 # A difference over 10 ps is listed for the record; only a missing input or an untimed session fails.
 VIEWS := $(CHECKS)/views
