@@ -252,19 +252,19 @@ own-clock-slew:
 
 # Equivalence of the last netlist of the CI flow with the RTL
 # The placed channel is proved with the test controls held at 0 and the scan
-# outputs taken off, since the RTL only ties them to 0.
+# outputs taken off, since the RTL only ties them to 0, and without its spare cells.
 EQUIV := $(BUILD)/equiv/ec_channel
 $(EQUIV)/synth/synth.v: $(BUILD)/ec_channel/synth.stamp
 	$(call synthesize_stages,$(EQUIV)/synth,ec_channel,$(CHANNEL_RTL),constraints/ec_channel.func.sdc,COMPLEX_MULTIPLIERS=$(COMPLEX_MULTIPLIERS),,$(CHANNEL_SRAMS))
 ci-equiv: $(BUILD)/ec_channel/place.odb $(EQUIV)/synth/synth.v
 	@cmp -s $(EQUIV)/synth/synth.v $(BUILD)/ec_channel/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the placed one's"
 	@tclsh checks/remove_ports.tcl $(BUILD)/ec_channel/place.v $(EQUIV)/netlist.v scan_out
+	@tclsh checks/remove_spares.tcl $(EQUIV)/netlist.v $(EQUIV)/netlist.v
 	$(call prove_equal,$(EQUIV),ec_channel,$(CHANNEL_RTL),$(EQUIV)/netlist.v,$(CHANNEL_SRAMS),$(EQUIV)/synth/stages,scan_en test_mode,scan_out,,900)
 
 # Equivalence of the top's final netlist with its RTL, the partitions as black boxes
-# Spare flops pass, as they reach no output while scan_en is 0, but a lockup latch
-# leaves the proof without an answer; the top has none, since its chains end in the
-# partitions. The proof folder is a setting of its own, so that the fault probe below
+# The spare cells are taken out as for the channel. A lockup latch would leave the
+# proof without an answer; the top has none, since its chains end in the partitions. The proof folder is a setting of its own, so that the fault probe below
 # proves damaged copies against the same stages.
 TOP_EQUIV := $(BUILD)/equiv/dahlgren_ec
 TOP_PROOF := $(TOP_EQUIV)
@@ -275,6 +275,7 @@ own-equiv-top: $(TOP_EQUIV)/synth/synth.v
 	@cmp -s $(TOP_EQUIV)/synth/synth.v $(BUILD)/dahlgren_ec/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the laid out one's"
 	@mkdir -p $(TOP_PROOF)
 	@tclsh checks/remove_ports.tcl $(TOP_NETLIST) $(TOP_PROOF)/netlist.v scan_out
+	@tclsh checks/remove_spares.tcl $(TOP_PROOF)/netlist.v $(TOP_PROOF)/netlist.v
 	$(call prove_equal,$(TOP_PROOF),dahlgren_ec,$(TOP_RTL),$(TOP_PROOF)/netlist.v,$(TOP_SRAMS),$(TOP_EQUIV)/synth/stages,scan_en test_mode,scan_out,ec_channel,300)
 
 # Show the top's proof failing on a gate of another function and on an inverted output
