@@ -84,9 +84,11 @@ foreach bank $banks {
     [expr {[$box xMax] + $extra}] [expr {[$box yMax] + $extra}]
 }
 
-# Keep rows only in the spine and beside each partition's sample pins
+# Keep logic to the spine and beside each partition's sample pins
 # The ring of rows around the partitions holds nothing but the sample ports'
-# buffers and diodes, and spare cells must reach every row that remains.
+# buffers and diodes, and spare cells must reach every row that takes logic, so
+# hard blockages cover the rest of the ring. The rows stay, since sign-off's
+# placement check needs a row at every height of the core.
 set spine_low [expr {$west_x + $partition_width + $partition_halo}]
 set spine_high [expr {$east_x - $partition_halo}]
 set sample_reach 30.0
@@ -96,40 +98,43 @@ foreach instance $partitions {
   lappend sample_bands [expr {$low - $sample_reach}] [expr {$high + $sample_reach}]
 }
 set block [ord::get_db_block]
-set kept_rows 0
+set closed {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   set x_low [ord::dbu_to_microns [$box xMin]]
   set x_high [ord::dbu_to_microns [$box xMax]]
   set y_low [ord::dbu_to_microns [$box yMin]]
   set y_high [ord::dbu_to_microns [$box yMax]]
-  set keep {}
-  if {$x_low < $spine_high && $x_high > $spine_low} {
-    lappend keep [expr {max($x_low, $spine_low)}] [expr {min($x_high, $spine_high)}]
+  set in_band 0
+  foreach {band_low band_high} $sample_bands {
+    if {$y_low >= $band_low && $y_high <= $band_high} { set in_band 1 }
   }
   if {$x_high <= $west_x || $x_low >= $east_x + $partition_width} {
-    foreach {band_low band_high} $sample_bands {
-      if {$y_low >= $band_low && $y_high <= $band_high} {
-        set keep [list $x_low $x_high]
-      }
-    }
-  }
-  if {[llength $keep] && $keep eq [list $x_low $x_high]} {
-    incr kept_rows
+    if {!$in_band} { lappend closed [list $x_low $y_low $x_high $y_high] }
     continue
   }
-  set name [$row getName]
-  set site [$row getSite]
-  set orient [$row getOrient]
-  set origin_y [$box yMin]
-  odb::dbRow_destroy $row
-  foreach {low high} $keep {
-    set sites [expr {int(round(($high - $low) / $site_width))}]
-    odb::dbRow_create $block $name $site [ord::microns_to_dbu $low] $origin_y $orient HORIZONTAL $sites [$site getWidth]
-    incr kept_rows
+  if {$x_low < $spine_low} { lappend closed [list $x_low $y_low [expr {min($x_high, $spine_low)}] $y_high] }
+  if {$x_high > $spine_high} { lappend closed [list [expr {max($x_low, $spine_high)}] $y_low $x_high $y_high] }
+}
+
+# Merge the closed pieces of neighbouring rows, then block them
+set merged {}
+foreach piece [lsort -command {apply {{a b} {
+  foreach i {0 2 1} { if {[lindex $a $i] != [lindex $b $i]} { return [expr {[lindex $a $i] < [lindex $b $i] ? -1 : 1}] } }
+  return 0
+}}} $closed] {
+  lassign $piece x_low y_low x_high y_high
+  lassign [lindex $merged end] last_x_low last_y_low last_x_high last_y_high
+  if {[llength $merged] && $last_x_low == $x_low && $last_x_high == $x_high && abs($last_y_high - $y_low) < 0.01} {
+    lset merged end 3 $y_high
+  } else {
+    lappend merged $piece
   }
 }
-puts "floorplan: $kept_rows rows kept in the spine and the sample bands"
+foreach box $merged {
+  odb::dbBlockage_create $block {*}[lmap value $box { ord::microns_to_dbu $value }]
+}
+puts "floorplan: [llength $merged] blockages close the ring outside the sample bands"
 
 # Report the engine band, between the inner banks' halos, against the spine's cell area
 set engine_low [expr {$bank2_y + $bank_height + $bank_halo}]
