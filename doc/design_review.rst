@@ -308,3 +308,62 @@ only those sections, the requirements and the kit's views.
      - The root is fed from the spine's delay chain and delayed to 0.3 ns
        ahead of the spine's mean arrival. The text now says so.
      - Clock stage report (banks 0.33 ns ahead) and sign-off's skew check
+
+
+Release 1.2 spare cells and views
+=================================
+
+Release 1.2 adds spare cells at both levels, reads the SRAM views from the kit
+and writes the timing views at each corner's RC (see Spare cells in the
+specification). The plan was reviewed with only the requirements and the plan,
+working the spare cells through scan shift, reset, the clock tree, a later
+metal-only change and their area at each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR16
+     - Every IHP flop has an active-low reset pin. With every spare input tied
+       low, each spare flop is held in reset with Q at 0, so every chain that
+       runs through one shifts zeros from its first spare on. Tied high, the
+       flop is never reset, and a control register made from it by a
+       metal-only change is unknown after reset.
+     - serious
+     - Each spare flop's reset pin joins the level's reset select output, the
+       net that equals ``test_mode ? rst_n : reset register`` and lies nearest
+       the register. In shift it follows ``rst_n``, which stays high. The
+       other flops reset through their data inputs and keep the pin tied
+       high. The top's spares hang on the select's first output, off the
+       copies that drive the partitions' ``rst_n``.
+     - Scan shift simulation through every chain and the four-state run on
+       both final netlists (``make own-checks``). The top's ``rst_n`` paths in
+       ``make worst-paths``. Sign-off's recovery and removal checks.
+   * - DR17
+     - A spare flop clocked from its nearest leaf breaks a leaf's fanout of 8
+       if joined after the tree, sits on a gated branch (clocked only in part
+       of the frame) if joined before it, or on an SRAM branch 0.3 ns early.
+     - serious
+     - Each spare flop's clock pin joins the level's ungated clock root
+       before the tree is built, so the tree clusters and balances it as an
+       ordinary sink.
+     - The clock targets check (insertion, tap spread, skew), sign-off's
+       clocks and fanout checks, and the clock column of the spare report,
+       which traces each flop back through buffers alone to ``clk``.
+   * - DR18
+     - At the top, 2% of about 280,000 um² allows 35 groups, but a staggered
+       grid at 120 um over the engine band, the south band and the sample-port
+       sides needs about 52. The rows between the banks of a pair hold only
+       the outer capture region, which admits no other cell, so those rows
+       would be 159 to 170 um from any group.
+     - minor
+     - The 120 um rule sets the number of groups, within 1% to 3% of each
+       level's cell area. One group is a member of each outer bank's capture
+       region.
+     - The spare report's reach and area, and the spare rules of the
+       floorplan check in CI.

@@ -9,10 +9,10 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of commit
-``9b40bf6``, release 1.1 (RTL ``622b80e8b913``, frozen), as recorded in *Clean-checkout
-sign-off and release 1.1*. Release 1.1 keeps the partition of release 1.0 and narrows
-the top's spine from 858.24 um to 656.64 um. A figure marked as an estimate rests on the partition's abstract views or
-on power taken at the typical corner alone.
+``9eb72b6``, release 1.2 (RTL ``622b80e8b913``, frozen), as recorded in *Release 1.2*.
+Release 1.2 keeps the outlines of release 1.1 and adds spare cells at both levels for
+metal-only changes. A figure marked as an estimate rests on the partition's abstract
+views or on power taken at the typical corner alone.
 
 
 Outline
@@ -259,26 +259,26 @@ spine build their own trees from there.
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C
-     - 0.656 to 0.659 ns
-     - 2.140 to 2.484 ns
-     - 2.099 ns (estimate)
+     - 0.650 ns
+     - 1.984 to 2.316 ns
+     - 1.983 ns (estimate)
    * - typical, 1.20 V, 25 °C
      - not measured
      - not measured
-     - 1.311 ns (estimate)
+     - 1.243 ns (estimate)
    * - fast, 1.32 V, -40 °C
-     - 0.281 to 0.282 ns
-     - 0.888 to 1.008 ns
-     - 0.869 ns (estimate)
+     - 0.277 to 0.278 ns
+     - 0.833 to 0.967 ns
+     - 0.827 ns (estimate)
 
-Expect an insertion delay of 2.484 ns at the slow corner and 1.008 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.344 ns
-slow and 0.120 ns fast. The tap and flop figures come from the project's clock targets
+Expect an insertion delay of 2.316 ns at the slow corner and 0.967 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.332 ns
+slow and 0.134 ns fast. The tap and flop figures come from the project's clock targets
 check on the flat netlist of both levels with sign-off's parasitics. SRAM clock pins
 are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' abstracts,
 midway between early and late arrival. The top's port registers lie within
-0.059 ns of that mean at the slow corner.
+0.057 ns of that mean at the slow corner. The figures are those of release 1.2.
 
 
 Port budgets
@@ -362,7 +362,7 @@ Scan
 ====
 
 The block has eight scan chains. Each runs from ``scan_in[c]`` through a share of the
-top's flops and one partition chain of 1,644 flops, then through a lockup latch to
+top's flops and one partition chain of 1,661 flops, then through a lockup latch to
 ``scan_out[c]``. You shift at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Both
 are static. They reach the flops, clock gates and reset selects through buffers
 alone, and sign-off times each mode with them held constant, so give them time to
@@ -382,48 +382,50 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``u_channel0``
-     - 234
-     - 1,878
+     - 223
+     - 1,884
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``u_channel0``
-     - 233
-     - 1,877
+     - 223
+     - 1,884
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``u_channel1``
-     - 336
-     - 1,980
+     - 368
+     - 2,029
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``u_channel1``
-     - 336
-     - 1,980
+     - 367
+     - 2,028
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``u_channel2``
-     - 256
-     - 1,900
+     - 267
+     - 1,928
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``u_channel2``
-     - 256
-     - 1,900
+     - 266
+     - 1,927
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``u_channel3``
-     - 207
-     - 1,851
+     - 200
+     - 1,861
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``u_channel3``
-     - 207
-     - 1,851
+     - 199
+     - 1,860
 
-The chains hold 15,217 flops in all. The top flops per chain were traced in the placed
-top of commit ``9b40bf6`` by the floorplan check, and the project's scan shift check on the same layouts
-measured lengths of 1,851 to 1,980 cycles. In mode ``shift`` the setup slack on the
-flat design is 6.442 ns at the slow corner.
+The chains hold 15,401 flops in all, the spare flops of both levels among them. The
+top flops per chain were traced in the placed top of release 1.2 by the floorplan
+check, and the project's scan shift check on the final layouts measured lengths of
+1,860 to 2,029 cycles. In mode ``shift`` the setup slack on the flat design is
+6.416 ns at the slow corner. Hold ``rst_n`` high while you shift: in test it drives
+the reset pins of the spare flops, which are links of the chains.
 
 
 Configuration and response streams
@@ -461,7 +463,8 @@ time the block flat, as the flat timing reports do.
    * - Liberty timing model
      - both
      - slow, typical, fast
-     - the top's model rests on the partition's models (estimate)
+     - mode ``func``, wires at the corner's RC; the top's model rests on the
+       partition's models (estimate)
    * - netlist
      - both
      - none
@@ -490,6 +493,75 @@ time the block flat, as the flat timing reports do.
 The corners are slow at 1.08 V and 125 °C, typical at 1.20 V and 25 °C, and fast at
 1.32 V and -40 °C. The kit's SRAM views of the fast corner are characterized at
 -55 °C.
+
+Each Liberty model is written in a session of its own corner, on the final
+extraction with the wire capacitance that sign-off uses at that corner, 1.12
+times nominal at slow (maximum RC), nominal at typical and 0.88 times nominal at
+fast (minimum RC). ``test_mode`` is held at 0, as in mode ``func``, while
+``scan_en`` stays free so that the scan ports keep their arcs. The reset bypass
+of test is therefore not in the models: time ``rst_n`` in mode ``shift`` flat,
+as the flat timing reports do. The SRAM views are the kit's, from its SRAM
+library.
+
+The run record *Release 1.2* compares the top timed on the channel's models with
+flat timing, pin by pin at the partitions' ports, at both corners.
+
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells for a metal-only change. Every spare
+cell's name begins with ``spare_`` and its group's number, for example
+``spare_12_nand1`` or ``spare_12_flop``, so ``get_cells spare_*`` or a search of
+the netlist finds them. ``reports/final.spares.rpt`` of each level lists every
+group with the centre of its cells, its capture region if any, and its flop's
+clock source, reset net and scan input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Cells of a group
+     - Inputs
+     - Output
+   * - ``inv0``, ``inv1`` (``sg13g2_inv_1``)
+     - tied low
+     - open
+   * - ``nand0``, ``nand1`` (``sg13g2_nand2_1``)
+     - tied low
+     - open
+   * - ``nor0``, ``nor1`` (``sg13g2_nor2_1``)
+     - tied low
+     - open
+   * - ``mux`` (``sg13g2_mux2_1``)
+     - tied low
+     - open
+   * - ``aoi`` (``sg13g2_a21oi_1``)
+     - tied low
+     - open
+   * - ``buf`` (``sg13g2_buf_4``)
+     - tied low
+     - open
+   * - ``flop`` (``sg13g2_sdfrbpq_1``)
+     - D tied low, ``SCE`` on ``scan_en``, ``SCD`` in a chain, ``CLK`` on the
+       clock tree, ``RESET_B`` on the reset select
+     - ``Q`` to the next scan input of its chain
+   * - ``tie0`` to ``tie2`` (``sg13g2_tielo``)
+     -
+     - nets ``spare_N_low0`` to ``spare_N_low2``
+
+To use a gate, take its inputs off the ``spare_N_low`` net and join them to the
+nets that the change needs, and join its output to the new load. To use the
+flop as a register, join ``D`` to its next value and ``Q`` to its loads beside
+the chain, which stays as stitched. The flop is clocked on the ungated tree in
+every cycle, so a register that must hold needs an enable: build it on ``D``
+with the group's mux, ``Q`` fed back on one input. Its reset pin follows the
+level's reset, so it is 0 after reset. Keep the other cells' outputs open and
+their inputs tied.
+
+Every point of the logic rows lies within 120 um (x plus y) of a group's
+nearest cell. The cells are held in place and kept from repair, and they are
+left out of the hold-buffer figure.
 
 
 Known weaknesses

@@ -924,6 +924,10 @@ alone and are not registered. The clock gates are ``sg13g2_slgcp_1`` behind
 ``ec_clock_gate``, with ``scan_en`` on the test enable, which opens all gates
 while the chains shift.
 
+The spare flops (see Spare cells) are scan flops of the same kind, stitched
+into the nearest chain with their data inputs tied low. Their reset pins
+follow ``rst_n`` in test, so ``rst_n`` must stay high while the chains shift.
+
 
 Floorplan
 =========
@@ -940,7 +944,7 @@ side is at most 40 um. Samples of channels 0 and 1 enter on the west edge and
 those of channels 2 and 3 on the east edge. The cancelled samples, the
 configuration streams and the clock port are on the south edge at the spine.
 
-.. list-table:: Placement of the macros (release 1.1)
+.. list-table:: Placement of the macros (releases 1.1 and 1.2)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -1105,12 +1109,84 @@ each side of the banks, 858.24 um in all, for a die of 3,495.84 x 2,079.00 um
 (7.268 mm²). The run record *Top routing and the spine's width* gives those
 trials.
 
-The flow platform's timing view of the 256x48 macro gives the read-data pins
-a capacitance limit of 6.4e-14 pF, a slip of units for the 0.064 pF of the
-kit's own view. The top's layout reads a copy of the platform's view with the
-limit written as 0.064 pF, which the flow makes at run time, so that repair no
-longer puts an ``sg13g2_buf_1`` beside each read-data pin. The channel keeps
-its released layout, which was built on the platform's view.
+Both levels read every SRAM view from the kit's SRAM library, as sign-off
+does. The flow platform's copies of the 256x48 and 256x64 timing views give
+the read-data pins a capacitance limit of 6.4e-14 pF, a slip of units for the
+0.064 pF of the kit's views, and releases 1.0 and 1.1 built the channel on
+them, with an ``sg13g2_buf_1`` beside each of its 160 read-data pins.
+
+Logic stands only in the spine and beside the sample pins. At the top the
+logic rows are the spine's rows between the partitions' halos, less the banks
+and their halos, and the rows at the outer edge beside each partition's sample
+pins, from 30 um below to 30 um above them, where the sample ports' buffers and
+diodes stand. Hard placement blockages close the rest of the ring around the
+partitions, whose rows hold only fill.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. A group holds
+
+* two ``sg13g2_inv_1``, two ``sg13g2_nand2_1`` and two ``sg13g2_nor2_1``,
+* one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_buf_4``,
+* one ``sg13g2_sdfrbpq_1``, the scan flop that the design uses,
+* three ``sg13g2_tielo``, which tie the 18 logic inputs low at a fanout of at
+  most 8.
+
+The cells of a group stand side by side in one row, 44.16 um long and
+166.9 um², each tie beside its loads. Where a row is shorter, as in the
+sample-port bands at the top, the group takes two rows of half that length.
+Logic outputs are left open.
+
+The groups are placed after the first global placement, before the scan chains
+are stitched and before the clock tree is built. A grid fitted to the level's
+rows keeps every point of the logic rows within 120 um (x plus y) of the
+nearest cell of a group. It is planned on the rows' centre lines, 2 um inside
+the limit, and each rectangle of rows gets the staggered pattern with the
+fewest groups, which is then thinned where groups overlap. At the top one
+group is a member of each outer bank's capture region, ``u_bank0`` and
+``u_bank3``, and no other group stands in a region.
+
+Each spare flop is a full member of the level:
+
+* its data input is tied low, and it is stitched into the nearest chain,
+* its clock pin joins the level's ungated clock root, ``clk``, before the tree
+  is built, so that the tree clusters and balances it as any other sink,
+* its reset pin joins the output of the reset select, the net that equals
+  ``test_mode ? rst_n : reset register``. The other flops reset through their
+  data inputs and keep the pin tied high. In shift the pin follows ``rst_n``,
+  which stays high, so the chains shift through the spare flops.
+
+Of the nets that equal the select, the one nearest the reset register is
+taken, so that at the top the spares' load stays off the copies that drive the
+partitions' ``rst_n``. Every spare cell's name begins with ``spare_``, followed
+by the group's number. The groups are held in place and are kept from buffer
+removal, repair and sizing, the flops once the tree is built. They are left out
+of the hold-buffer figure. Each level lists its groups with their places,
+region, flop clock source, reset net and scan input, and the reach over the
+logic rows, in ``reports/final.spares.rpt``.
+
+.. list-table:: Spare groups (release 1.2)
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level
+     - Groups
+     - Area
+     - Farthest row point from a group's cells
+   * - ``ec_channel``
+     - 34
+     - 5,675 um², 1.11% of the cells
+     - 115.5 um (139.5 um from a group centre)
+   * - ``dahlgren_ec``
+     - 48
+     - 8,012 um², 2.78% of the cells
+     - 116.6 um (140.6 um from a group centre)
+
+The figures are those of the final layouts of release 1.2. At placement, before
+the tree and the repairs add their cells, the top's groups take 2.97% of its
+cell area and the channel's 1.15%, which the floorplan check judges against the
+range of 1% to 3%.
 
 Clock tree
 ==========
@@ -1154,6 +1230,12 @@ placed in that bank's free rows beside its clock pin. The root is fed from the
 spine's delay chain at the latest point that is early enough and delayed from
 there, so the banks are clocked about 0.3 ns ahead of the spine's mean
 arrival.
+
+Every spare flop's clock pin joins its level's ``clk`` net before the tree is
+built, so the tree builder clusters and balances it with the level's other
+ungated sinks. At the top this takes the spine's tree out to the four spare
+flops beside the sample ports, 1.3 mm from the spine, which arrive within
+40 ps of the spine's mean at the slow corner.
 
 
 Timing budgets

@@ -39,6 +39,6 @@ signoff-quick-ec_channel: $(BUILD)/ec_channel/final.def $(BUILD)/ec_channel/synt
 
 # Picture of the spare groups from the final DEF
 doc/ec_channel_spares.png: $(BUILD)/ec_channel/final.def scripts/spare_picture.tcl
-	QT_QPA_PLATFORM=offscreen RESOLUTION=1.5 LEFS="$(CHANNEL_LEFS)" DEF=$< PICTURE=$@ openroad -no_init -gui scripts/spare_picture.tcl
+	QT_QPA_PLATFORM=offscreen RESOLUTION=2.2 LEFS="$(CHANNEL_LEFS)" DEF=$< PICTURE=$@ openroad -no_init -gui scripts/spare_picture.tcl
 picture-spares-ec_channel: doc/ec_channel_spares.png
 .PHONY: picture-spares-ec_channel
