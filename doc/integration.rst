@@ -177,7 +177,7 @@ has a strap every 60 um. Your bumps or redistribution layer must land on these s
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 124.8 mW at the
+Sign-off computes the static drop at the power of its workload run, 127.3 mW at the
 typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
 feeds every TopMetal2 strap along its whole length. To help you place bumps, the
 command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
@@ -187,11 +187,11 @@ the nearest strap of its net, by at most 15 um at 150 um pitch and 30 um at 200 
 Every site of the array is a supply bump, so sites that you give to signals will raise
 the drop.
 
-The top's drop is added to the partition's own drop (0.028% on VDD and 0.034% on VSS,
-or 0.333 mV and 0.413 mV, fed on its TopMetal1 straps), as the project's IR check does.
+The top's drop is added to the partition's own drop (0.052% on VDD and 0.022% on VSS,
+or 0.63 mV and 0.26 mV, fed on its TopMetal1 straps), as the project's IR check does.
 The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
 because the power comes from the typical corner alone, each partition counts as a
-fixed 25.73 mW from its own run, and no bump or package resistance is included.
+fixed 26.17 mW from its own run, and no bump or package resistance is included.
 
 .. list-table::
    :header-rows: 1
@@ -204,42 +204,41 @@ fixed 25.73 mW from its own run, and no bump or package resistance is included.
      - Left to you of 3%
    * - every strap (sign-off)
      - VDD
-     - 0.053% (0.639 mV)
-     - 0.081% (0.972 mV)
-     - 2.919% (35.0 mV)
+     - 0.058% (0.696 mV)
+     - 0.110% (1.320 mV)
+     - 2.890% (34.7 mV)
    * -
      - VSS
-     - 0.037% (0.445 mV)
-     - 0.072% (0.858 mV)
-     - 2.928% (35.1 mV)
+     - 0.053% (0.636 mV)
+     - 0.075% (0.900 mV)
+     - 2.925% (35.1 mV)
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.065% (0.779 mV)
-     - 0.093% (1.112 mV)
-     - 2.907% (34.9 mV)
+     - 0.069% (0.828 mV)
+     - 0.121% (1.452 mV)
+     - 2.879% (34.5 mV)
    * -
      - VSS
-     - 0.048% (0.573 mV)
-     - 0.082% (0.986 mV)
-     - 2.918% (35.0 mV)
+     - 0.066% (0.792 mV)
+     - 0.088% (1.056 mV)
+     - 2.912% (34.9 mV)
    * - 200 um pitch, 94 VDD and 93 VSS bumps
      - VDD
-     - 0.075% (0.894 mV)
-     - 0.102% (1.227 mV)
-     - 2.898% (34.8 mV)
+     - 0.079% (0.948 mV)
+     - 0.131% (1.572 mV)
+     - 2.869% (34.4 mV)
    * -
      - VSS
-     - 0.056% (0.667 mV)
-     - 0.090% (1.080 mV)
-     - 2.910% (34.9 mV)
+     - 0.074% (0.888 mV)
+     - 0.096% (1.152 mV)
+     - 2.904% (34.8 mV)
 
-The bump rows come from ``make ir-bumps`` on the layout of commit ``9b40bf6``. The
+The bump rows come from ``make ir-bumps`` on the layout of release 1.2, commit ``9eb72b6``. The
 target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 top's configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses 0.075% of its 1.0%. The worst points lie
-in the spine, at the H centre on VDD and beside the east leg's driver on VSS.
+1.0% for the top, and at 200 um the top uses 0.079% of its 1.0%.
 
 
 Clock
@@ -578,18 +577,23 @@ Known weaknesses
        each partition read as a black box after its own sign-off. Density is
        not checked at the top, and the top carries no metal fill of its own.
    * - Reset port timing
-     - The top's setup slack, 0.100 ns, is on the path from ``rst_n`` into the
-       north partitions' ``rst_n`` pins, 2.2 mm from the south edge. The reset
-       select is synthesized with a consensus term, so the path stays timed with
-       ``test_mode`` at 0. Keep the 3.7 ns input budget of ``rst_n``.
+     - The top's setup slack, 0.347 ns, is on the path from ``rst_n`` into the
+       configuration decoder's state. The reset select is synthesized with a
+       consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
+       Keep the 3.7 ns input budget of ``rst_n``.
    * - IR drop with your bumps
      - The drops above assume ideal bumps in a full checkerboard. The drop of your
        real bump map and package is not measured yet.
    * - Mutant survivors
      - The mutant check meets both bars at both levels. The mutants that survive
        change nothing that a port shows.
-   * - Parasitics of the views
-     - The hand-off SPEF files are sign-off's own extraction at each corner. The
-       Liberty views of both levels are written on the layout flow's own
-       extraction at nominal RC, so the partition's view at the slow and fast
-       corners is an estimate.
+   * - Partition views against flat timing
+     - The Liberty views are written on wires at each corner's RC in mode
+       ``func``. At the partitions' spine-side pins they stand for the inside
+       clock 35 to 50 ps off flat timing at the fast corner, so timing on the
+       views is optimistic for hold there by up to 49 ps. Close hold flat, as
+       the flat timing reports do (0.038 ns at the fast corner).
+   * - Spare cells
+     - Every logic row point is within 120 um of a group's nearest cell, but up
+       to 141 um from a group's centre. The spare flops' reset pins take an
+       asynchronous reset from the synchronous reset register.

@@ -26,6 +26,9 @@ dahlgren_ec  622b80e8b913  final     0.163   0.000   0.073   0.0998    0    1336
 dahlgren_ec  622b80e8b913  route     -       -       -       0.1030    550  13361        -             -              `spine-at-bank-width.rst`_
 dahlgren_ec  622b80e8b913  final     -0.009  -0.009  -       0.1039    0    13361        17541         276750         `spine-at-bank-width.rst`_
 dahlgren_ec  622b80e8b913  final     0.100   0.000   0.068   0.1039    0    13361        17526         273234         `spine-at-bank-width.rst`_
+ec_channel   622b80e8b913  final     0.225   0.000   0.066   0.0991    0    29830        35061         512851         `release-1-2.rst`_
+dahlgren_ec  622b80e8b913  final     0.654   0.000   0.087   -         0    13361        18169         285276         `release-1-2.rst`_
+dahlgren_ec  622b80e8b913  final     0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-2.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -43,6 +46,11 @@ layout of release 1.1. Release 1.1 is commit ``9b40bf6``: a clean checkout signe
 both levels, passed the own checks and ``signoff run --release`` (`release-1-1.rst`_).
 Release 1.0 still builds from commit ``adf9bc8``.
 
+The last three rows are release 1.2 (`release-1-2.rst`_): the channel with spare cells
+and the kit's SRAM views, the top whose ring rows were taken out, on which sign-off's
+placement check stopped without a verdict, and the top of the release, with the ring
+closed by blockages. Release 1.2 is commit ``9eb72b6``.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
@@ -51,6 +59,7 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `top-full-deck.rst`_ (the top's DRC with the kit's extra rules).
 
 .. _top-signoff.rst: top-signoff.rst
+.. _release-1-2.rst: release-1-2.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
