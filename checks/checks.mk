@@ -8,17 +8,34 @@ ALL_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_
 corner_slow := slow_1p08V_125C
 corner_fast := fast_1p32V_m40C
 
+# Sign-off output folder of each level
+CHANNEL_RUN ?= ec_channel
+TOP_RUN ?= dahlgren_ec
+run_ec_channel = $(CHANNEL_RUN)
+run_dahlgren_ec = $(TOP_RUN)
+
 # Layouts of each level, from the flow and from sign-off's extraction
 CHANNEL_NETLIST ?= $(BUILD)/ec_channel/final.v
 TOP_NETLIST ?= $(BUILD)/dahlgren_ec/final.v
 CHANNEL_DEF ?= $(BUILD)/ec_channel/final.def
 TOP_DEF ?= $(BUILD)/dahlgren_ec/final.def
 TOP_GDS ?= $(BUILD)/dahlgren_ec/final.gds
-CHANNEL_LEF ?= $(BUILD)/ec_channel/abstract/ec_channel.lef
+CHANNEL_VIEWS ?= $(BUILD)/ec_channel/abstract
+CHANNEL_LEF ?= $(CHANNEL_VIEWS)/ec_channel.lef
 CHANNEL_SYNTH ?= $(BUILD)/ec_channel/synth.v
-TIMED_CHANNEL_NETLIST ?= $(SIGNOFF_OUT)/ec_channel/layout/final.v
-TIMED_TOP_NETLIST ?= $(SIGNOFF_OUT)/dahlgren_ec/layout/final.v
-spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(corner_$(2)).spef
+TIMED_CHANNEL_NETLIST ?= $(SIGNOFF_OUT)/$(CHANNEL_RUN)/layout/final.v
+TIMED_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_RUN)/layout/final.v
+spef = $(SIGNOFF_OUT)/$(run_$(1))/parasitics/$(corner_$(2)).spef
+timed_netlist = $(SIGNOFF_OUT)/$(run_$(1))/layout/final.v
+channel_lib = $(CHANNEL_VIEWS)/ec_channel_$(1).lib
+
+# RTL of the four-state run and of the top's proof
+XSTATE_RTL ?= $(TOP_RTL)
+TOP_PROOF_RTL ?= $(TOP_RTL)
+
+# Spare cells that a metal-only change has put to use, one list per level
+USED_SPARES ?=
+TOP_USED_SPARES ?=
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
   own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top view-compare
@@ -59,8 +76,8 @@ XSTATE_MODELS := -v $(KIT_MODELS)/sg13g2_stdcell.v -v $(KIT_MODELS)/sg13g2_udp.v
   $(foreach m,$(ALL_SRAMS),$(SRAM_MODELS)/$(m).v) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 own-xstate:
-	@echo "four-state run of the RTL"
-	$(call simulate,xstate_tb,$(CHECKS)/xstate/rtl,$(TOP_RTL) $(XSTATE_MODELS) checks/xstate_tb.sv)
+	@echo "four-state run of the RTL in $(dir $(firstword $(XSTATE_RTL)))"
+	$(call simulate,xstate_tb,$(CHECKS)/xstate/rtl,$(XSTATE_RTL) $(XSTATE_MODELS) checks/xstate_tb.sv)
 	@for netlist in $(CHANNEL_NETLIST) $(TOP_NETLIST); do \
 	  test -f $$netlist || { echo "xstate: FAIL, missing $$netlist"; exit 1; }; done
 	@echo "four-state run of the netlists"
@@ -85,9 +102,9 @@ own-flat-timing:
 # Five worst setup and hold paths of each level and of the flat design, slow corner
 PATHS := $(CHECKS)/paths
 path_blocks_ec_channel :=
-path_blocks_dahlgren_ec = $(BUILD)/ec_channel/abstract/ec_channel_$(1).lib
+path_blocks_dahlgren_ec = $(call channel_lib,$(1))
 define paths_run
-LEVEL=$(1) MODE=func CORNER=slow REPORT_DIR=$(PATHS) NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v \
+LEVEL=$(1) MODE=func CORNER=slow REPORT_DIR=$(PATHS) NETLIST=$(call timed_netlist,$(1)) \
   SPEF=$(call spef,$(1),slow) BLOCK_LIBS="$(call path_blocks_$(1),slow)" THREADS=$(THREADS) \
   $(PNR) -exit scripts/worst_paths.tcl > $(PATHS)/$(1).log 2>&1 || failed=1; \
 grep '^worst paths' $(PATHS)/$(1).log || tail -5 $(PATHS)/$(1).log;
@@ -116,7 +133,7 @@ sram-read-paths:
 	@mkdir -p $(SRAM_PATHS)
 	@failed=0; \
 	$(foreach level,ec_channel dahlgren_ec,$(call sram_run,$(level),DATABASE=$(BUILD)/$(level)/place.odb,place) \
-	  $(call sram_run,$(level),NETLIST=$(SIGNOFF_OUT)/$(level)/layout/final.v SPEF=$(call spef,$(level),slow),signoff)) \
+	  $(call sram_run,$(level),NETLIST=$(call timed_netlist,$(level)) SPEF=$(call spef,$(level),slow),signoff)) \
 	exit $$failed
 .PHONY: sram-read-paths
 
@@ -124,7 +141,7 @@ sram-read-paths:
 # A difference over 10 ps is listed for the record; only a missing input or an untimed session fails.
 VIEWS := $(CHECKS)/views
 view_env_views = NETLIST=$(TIMED_TOP_NETLIST) SPEF=$(call spef,dahlgren_ec,$(1)) \
-  BLOCK_LIBS=$(BUILD)/ec_channel/abstract/ec_channel_$(1).lib CORNER=$(1) MODE=func THREADS=$(THREADS)
+  BLOCK_LIBS=$(call channel_lib,$(1)) CORNER=$(1) MODE=func THREADS=$(THREADS)
 view_env_flat = $(call flat_env,$(1),func)
 
 # Run one session: kind views or flat, corner
@@ -153,9 +170,9 @@ own-clock-targets:
 own-hold-buffers:
 	@mkdir -p $(CHECKS)/hold
 	@failed=0; \
-	DEF=$(CHANNEL_DEF) BLOCK_LEFS="" $(PNR) -exit checks/hold_buffers.tcl > $(CHECKS)/hold/ec_channel.log 2>&1 || failed=1; \
+	DEF=$(CHANNEL_DEF) BLOCK_LEFS="" USED_SPARES=$(USED_SPARES) $(PNR) -exit checks/hold_buffers.tcl > $(CHECKS)/hold/ec_channel.log 2>&1 || failed=1; \
 	grep '^hold buffers' $(CHECKS)/hold/ec_channel.log || tail -5 $(CHECKS)/hold/ec_channel.log; \
-	DEF=$(TOP_DEF) BLOCK_LEFS=$(CHANNEL_LEF) $(PNR) -exit checks/hold_buffers.tcl > $(CHECKS)/hold/dahlgren_ec.log 2>&1 || failed=1; \
+	DEF=$(TOP_DEF) BLOCK_LEFS=$(CHANNEL_LEF) USED_SPARES=$(TOP_USED_SPARES) $(PNR) -exit checks/hold_buffers.tcl > $(CHECKS)/hold/dahlgren_ec.log 2>&1 || failed=1; \
 	grep '^hold buffers' $(CHECKS)/hold/dahlgren_ec.log || tail -5 $(CHECKS)/hold/dahlgren_ec.log; \
 	exit $$failed
 
@@ -170,7 +187,7 @@ own-utilization:
 
 # IR drop of both levels added, from each level's sign-off report
 own-ir-drop:
-	@tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/ec_channel/report.json dahlgren_ec $(SIGNOFF_OUT)/dahlgren_ec/report.json
+	@tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/$(CHANNEL_RUN)/report.json dahlgren_ec $(SIGNOFF_OUT)/$(TOP_RUN)/report.json
 
 # IR drop of the top fed from bump arrays, added to the channel's
 # Sign-off feeds every TopMetal2 strap, so each pitch gets a configuration of its own in
@@ -186,7 +203,7 @@ ir-bumps:
 	  python3 scripts/bump_sources.py $(TOP_DEF) $$pitch $$config && signoff validate $$config \
 	    || { failed="$$failed $$pitch"; continue; }; \
 	  signoff run $$config --only ir --out $(IR_BUMPS)/out$$pitch -j $(THREADS) -v || failed="$$failed $$pitch"; \
-	  tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/ec_channel/report.json \
+	  tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/$(CHANNEL_RUN)/report.json \
 	    dahlgren_ec $(IR_BUMPS)/out$$pitch/report.json || failed="$$failed $$pitch"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ir bumps: FAIL at$$failed um"; exit 1; fi; \
@@ -230,12 +247,12 @@ own-tm2-spacing:
 # Clock slew at every tree pin, where an SDC limits it
 CLOCK_SLEW_LIMIT = $(shell tclsh checks/clock_slew_limit.tcl constraints/*.sdc)
 slew_blocks_ec_channel :=
-slew_blocks_dahlgren_ec = $(BUILD)/ec_channel/abstract/ec_channel_$(1).lib
+slew_blocks_dahlgren_ec = $(call channel_lib,$(1))
 
 # Run one level's slew session: level, mode, corner
 define slew_run
 LEVEL=$(1) MODE=$(2) CORNER=$(3) SDC=constraints/$(1).$(2).sdc CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
-  NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v SPEF=$(call spef,$(1),$(3)) BLOCK_LIBS="$(call slew_blocks_$(1),$(3))" \
+  NETLIST=$(call timed_netlist,$(1)) SPEF=$(call spef,$(1),$(3)) BLOCK_LIBS="$(call slew_blocks_$(1),$(3))" \
   THREADS=$(THREADS) $(PNR) -exit checks/clock_slew.tcl > $(CHECKS)/slew/$(1)_$(2)_$(3).log 2>&1 || failed=1; \
 grep '^clock slew' $(CHECKS)/slew/$(1)_$(2)_$(3).log || tail -5 $(CHECKS)/slew/$(1)_$(2)_$(3).log;
 endef
@@ -259,7 +276,7 @@ $(EQUIV)/synth/synth.v: $(BUILD)/ec_channel/synth.stamp
 ci-equiv: $(BUILD)/ec_channel/place.odb $(EQUIV)/synth/synth.v
 	@cmp -s $(EQUIV)/synth/synth.v $(BUILD)/ec_channel/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the placed one's"
 	@tclsh checks/remove_ports.tcl $(BUILD)/ec_channel/place.v $(EQUIV)/netlist.v scan_out
-	@tclsh checks/remove_spares.tcl $(EQUIV)/netlist.v $(EQUIV)/netlist.v
+	@USED_SPARES=$(USED_SPARES) tclsh checks/remove_spares.tcl $(EQUIV)/netlist.v $(EQUIV)/netlist.v
 	$(call prove_equal,$(EQUIV),ec_channel,$(CHANNEL_RTL),$(EQUIV)/netlist.v,$(CHANNEL_SRAMS),$(EQUIV)/synth/stages,scan_en test_mode,scan_out,,900)
 
 # Equivalence of the top's final netlist with its RTL, the partitions as black boxes
@@ -267,7 +284,7 @@ ci-equiv: $(BUILD)/ec_channel/place.odb $(EQUIV)/synth/synth.v
 # proof without an answer; the top has none, since its chains end in the partitions. The proof folder is a setting of its own, so that the fault probe below
 # proves damaged copies against the same stages.
 TOP_EQUIV := $(BUILD)/equiv/dahlgren_ec
-TOP_PROOF := $(TOP_EQUIV)
+TOP_PROOF ?= $(TOP_EQUIV)
 $(TOP_EQUIV)/synth/synth.v: $(BUILD)/dahlgren_ec/synth.stamp
 	$(call synthesize_stages,$(TOP_EQUIV)/synth,dahlgren_ec,$(TOP_RTL),constraints/dahlgren_ec.func.sdc,,ec_channel,$(TOP_SRAMS))
 own-equiv-top: $(TOP_EQUIV)/synth/synth.v
@@ -275,8 +292,8 @@ own-equiv-top: $(TOP_EQUIV)/synth/synth.v
 	@cmp -s $(TOP_EQUIV)/synth/synth.v $(BUILD)/dahlgren_ec/synth.v || echo "equivalence: note, the stages come from a netlist that differs from the laid out one's"
 	@mkdir -p $(TOP_PROOF)
 	@tclsh checks/remove_ports.tcl $(TOP_NETLIST) $(TOP_PROOF)/netlist.v scan_out
-	@tclsh checks/remove_spares.tcl $(TOP_PROOF)/netlist.v $(TOP_PROOF)/netlist.v
-	$(call prove_equal,$(TOP_PROOF),dahlgren_ec,$(TOP_RTL),$(TOP_PROOF)/netlist.v,$(TOP_SRAMS),$(TOP_EQUIV)/synth/stages,scan_en test_mode,scan_out,ec_channel,300)
+	@USED_SPARES=$(TOP_USED_SPARES) tclsh checks/remove_spares.tcl $(TOP_PROOF)/netlist.v $(TOP_PROOF)/netlist.v
+	$(call prove_equal,$(TOP_PROOF),dahlgren_ec,$(TOP_PROOF_RTL),$(TOP_PROOF)/netlist.v,$(TOP_SRAMS),$(TOP_EQUIV)/synth/stages,scan_en test_mode,scan_out,ec_channel,300)
 
 # Show the top's proof failing on a gate of another function and on an inverted output
 # Each damaged netlist must fail the proof, so this target fails only if one passes.

@@ -76,22 +76,68 @@ module xstate_tb;
     if (sample_valid) sample <= sample + 12'd37;
   end
 
-  // Send one word on the configuration stream
+  // Send one word on the configuration stream, from a falling edge
+  // Driving the word and sampling cfg_ready at the falling edge keeps the bench half a
+  // cycle away from the netlist's zero-delay flops.
   task automatic send_word(input logic [15:0] word);
-    cfg_data <= word;
-    cfg_valid <= 1'b1;
-    do @(posedge clk); while (cfg_ready !== 1'b1);
-    cfg_valid <= 1'b0;
+    cfg_data = word;
+    cfg_valid = 1'b1;
+    while (cfg_ready !== 1'b1) @(negedge clk);
+    @(negedge clk);
+    cfg_valid = 1'b0;
   endtask
 
-  // Read a channel register and a top register once the stream opens
+  // Read one register and check both response words
+  localparam int RESPONSE_CYCLES = 200;
+  localparam int READS = 6;
+  int reads_done = 0;
+  int read_faults = 0;
+
+  task automatic read_register(input logic [2:0] target, input logic [1:0] address, input string name);
+    logic [15:0] header;
+    logic [15:0] response[2];
+    int waited;
+    header = {2'b01, target, 9'd0, address};
+    send_word(header);
+    send_word(16'h0000);
+
+    // Take each word at the falling edge before the rising edge that accepts it
+    for (int word = 0; word < 2; word++) begin
+      waited = 0;
+      while (rsp_valid !== 1'b1 && waited < RESPONSE_CYCLES) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (rsp_valid !== 1'b1) begin
+        $display("xstate: %s, response word %0d did not come within %0d cycles (rsp_valid=%b)",
+                 name, word, RESPONSE_CYCLES, rsp_valid);
+        return;
+      end
+      response[word] = rsp_data;
+      @(negedge clk);
+    end
+
+    $display("xstate: %s = %h (response %h %h)", name, response[1], response[0], response[1]);
+    if ($isunknown(response[0]) || $isunknown(response[1])) begin
+      $display("xstate: %s, unknown response bits in %b %b", name, response[0], response[1]);
+      read_faults++;
+    end else if (response[0] !== {2'b00, header[13:0]}) begin
+      $display("xstate: %s, response word 0 is %h, expected %h", name, response[0], {2'b00, header[13:0]});
+      read_faults++;
+    end
+    reads_done++;
+  endtask
+
+  // Read CONTROL of channel 0, STATUS of every channel and JOBS once the stream opens
   initial begin
     wait (rst_n);
-    send_word(16'h4000);
-    send_word(16'h0000);
-    send_word(16'h6001);
-    send_word(16'h0000);
-    $display("xstate: two register reads sent");
+    @(negedge clk);
+    read_register(3'd0, 2'd0, "CONTROL of channel 0");
+    for (int channel = 0; channel < 4; channel++) begin
+      read_register(3'(channel), 2'd1, $sformatf("STATUS of channel %0d", channel));
+    end
+    read_register(3'd4, 2'd1, "JOBS");
+    $display("xstate: %0d register reads answered", reads_done);
   end
 
   // Gather the control outputs
@@ -131,8 +177,12 @@ module xstate_tb;
     $display("xstate: %0d response cycles, %0d cancelled samples of channel 0", response_words, cancel_words);
     $display("xstate: %0d of %0d cycles with an unknown control output (cfg_ready rsp_valid cancel3..0 = %b)",
              unknown_cycles, RUN_CYCLES, unknown_bits);
+    $display("xstate: %0d of %0d register reads answered, %0d of them with an unknown or wrong response",
+             reads_done, READS, read_faults);
     if (unknown_cycles != 0) begin
       $error("xstate: FAIL, first unknown at cycle %0d after reset", first_unknown);
+    end else if (reads_done != READS || read_faults != 0) begin
+      $error("xstate: FAIL, %0d register reads unanswered, %0d answered with a fault", READS - reads_done, read_faults);
     end else begin
       $display("xstate: PASS");
     end

@@ -319,13 +319,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 verdict "chain cover" [expr {$visited == $scan_flops}] "$visited of $scan_flops scan flops on the chains"
 
 # Spare cells
-source scripts/spare_cells.tcl
+source scripts/used_spares.tcl
 set spare_groups [dict create]
 foreach inst [$block getInsts] {
   if {[regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} { dict lappend spare_groups $group $inst }
 }
 set group_count [dict size $spare_groups]
 verdict spare_groups [expr {$group_count > 0}] "$group_count groups named $spare_prefix*"
+
+# Spares that a change has put to work
+# They are logic now, so the tie, output and flop pin rules pass over them, while
+# the contents, the placement and the hold still apply.
+set used_path [used_spares_path]
+if {[catch {read_used_spares $used_path} used_spares]} {
+  verdict spare_used 0 $used_spares
+  puts "floorplan check: $faults faults"
+  exit 1
+}
+set unknown {}
+dict for {name entry} $used_spares {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend unknown "$name missing"
+  } elseif {[[$inst getMaster] getName] ne [lindex $entry 0]} {
+    lappend unknown "$name is a [[$inst getMaster] getName]"
+  }
+}
+if {$used_path ne ""} {
+  verdict spare_used [expr {![llength $unknown]}] \
+    "[dict size $used_spares] cells in $used_path, [llength $unknown] unknown or of another master [lrange $unknown 0 3]"
+}
 
 # Return the nets that a pin reaches backwards through buffers and inverter pairs
 # Nets behind an odd number of inverters are left out.
@@ -368,6 +391,7 @@ dict for {group members} $spare_groups {
   set inputs 0
   foreach inst $members {
     set master [[$inst getMaster] getName]
+    set used [dict exists $used_spares [$inst getName]]
     dict incr count $master
     if {$master eq "sg13g2_tielo"} { lappend ties $inst; continue }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} { lappend hold_faults "[$inst getName] [$inst getPlacementStatus]" }
@@ -377,11 +401,12 @@ dict for {group members} $spare_groups {
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
       if {[$iterm getIoType] eq "OUTPUT"} {
-        if {$pin eq "Q"} continue
+        if {$pin eq "Q" || $used} continue
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend output_faults [$inst getName]/$pin }
         continue
       }
       if {[[$inst getMaster] isSequential] && $pin ne "D"} {
+        if {$used} continue
         switch $pin {
           CLK { if {$clock_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/CLK off the clock root" } }
           SCE { if {$scan_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/SCE off scan_en" } }
@@ -391,6 +416,7 @@ dict for {group members} $spare_groups {
         continue
       }
       incr inputs
+      if {$used} continue
       set driver ""
       if {$net ne "NULL"} {
         foreach other [$net getITerms] {
@@ -459,10 +485,12 @@ verdict spare_regions [expr {$group_count > 0 && ![llength $region_faults]}] \
   "[llength $region_faults] faults [lrange $region_faults 0 3], one group in each of [llength $spare_regions] regions"
 
 # Measure the reach over the logic rows and the share of the cell area
-if {$group_count > 0} {
+if {$group_count > 0 && [llength $unknown]} {
+  puts "spare reach and area: not measured, since the list of used spares does not match the design"
+} elseif {$group_count > 0} {
   set spare_dir [file dirname $::env(DATABASE)]/check_spares
   file mkdir $spare_dir
-  report_spares $spare_dir/spares.rpt $spare_dir
+  report_spares $spare_dir/spares.rpt $spare_dir $used_path
   set source [open $spare_dir/spare_reach.txt]
   lassign [read $source] measured to_cell
   close $source
