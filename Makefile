@@ -153,8 +153,14 @@ signoff-function:
 	signoff run signoff/dahlgren_ec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 .PHONY: signoff-function
 
+# Function of the changed RTL, from the patched copy of the sources
+signoff-function-overrange: $(OVERRANGE_SRC)/.stamp
+	cd $(OVERRANGE_SRC) && python3 -m pytest -p no:cacheprovider -q model/tests && python3 model/gen_cases.py --check
+	signoff run signoff/ec_channel-overrange.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function-overrange -j $(THREADS)
+.PHONY: signoff-function-overrange
+
 # Continuous integration: function, then the channel through placement with its checks
-ci: model-test unit-test signoff-function ci-flow ci-equiv ci-early
+ci: model-test unit-test signoff-function overrange-unit-test signoff-function-overrange ci-flow ci-equiv ci-early
 .PHONY: ci
 
 # Sign-off: both levels from synthesis to GDS, the sign-off command on each, then the own checks
@@ -164,7 +170,11 @@ signoff:
 	$(MAKE) gds-dahlgren_ec
 	$(MAKE) signoff-dahlgren_ec
 	$(MAKE) own-checks
+	$(MAKE) signoff-overrange
 .PHONY: signoff
 
 # Hand-off views of both levels
 include flow/handoff.mk
+
+# Metal-only changes on the released databases
+include $(sort $(wildcard eco/*/eco.mk))

@@ -8,10 +8,15 @@ signoff_corner_slow := slow_1p08V_125C
 signoff_corner_typ := typ_1p20V_25C
 signoff_corner_fast := fast_1p32V_m40C
 
-# Layouts and abstracts to hand off
-# A saved copy of a signed-off build, in the same folders, can stand in for the build
-# while the build is being changed: make handoff HANDOFF_FROM=COPY SIGNOFF_OUT=COPY/signoff
-HANDOFF_FROM ?= $(BUILD)
+# Layouts and abstracts to hand off, and the sign-off runs that judged them
+# Release 1.3 is the overrange change, whose layouts stand in a folder of their own with a
+# folder a level. A saved copy of a signed-off build, in the same folders, can stand in for
+# the build while the build is being changed: make handoff HANDOFF_FROM=COPY HANDOFF_JUDGED=...
+# SIGNOFF_OUT=COPY/signoff
+HANDOFF_FROM ?= $(BUILD)/overrange/layout
+HANDOFF_JUDGED ?= $(HANDOFF_FROM)
+HANDOFF_CHANNEL_RUN ?= ec_channel-overrange
+HANDOFF_TOP_RUN ?= dahlgren_ec-overrange
 
 handoff_about_ec_channel := the channel partition that the top places four times
 handoff_about_dahlgren_ec := the echo canceller top with its four channel partitions
@@ -62,9 +67,9 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_FROM)/$(1)/abstract/$(1)_%.lib
 	$$(handoff_copy)
 
 # Check that sign-off judged this layout, since its parasitics are of that layout
-$(HANDOFF_WORK)/$(1).signoff.json: $(SIGNOFF_OUT)/$(1)/report.json $(addprefix $(HANDOFF_FROM)/,$(handoff_judged_$(1))) scripts/handoff_signoff.py
+$(HANDOFF_WORK)/$(1).signoff.json: $(SIGNOFF_OUT)/$(run_$(1))/report.json $(addprefix $(HANDOFF_FROM)/,$(handoff_judged_$(1))) scripts/handoff_signoff.py
 	@mkdir -p $$(@D)
-	python3 scripts/handoff_signoff.py $$< $$@.new $(foreach file,$(handoff_judged_$(1)),$(BUILD)/$(file)=$(HANDOFF_FROM)/$(file)) 2>&1 || { rm -f $$@.new; exit 1; }
+	python3 scripts/handoff_signoff.py $$< $$@.new $(foreach file,$(handoff_judged_$(1)),$(HANDOFF_JUDGED)/$(file)=$(HANDOFF_FROM)/$(file)) 2>&1 || { rm -f $$@.new; exit 1; }
 	@mv $$@.new $$@
 
 $(HANDOFF)/$(1)/README.rst: $$(handoff_files_$(1)) $$(handoff_reports_$(1)) $$(handoff_loads_$(1)) \
@@ -77,7 +82,7 @@ endef
 
 # Sign-off's parasitics at one corner: level, corner
 define handoff_parasitics
-$(HANDOFF)/$(1)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(signoff_corner_$(2)).spef $(HANDOFF_WORK)/$(1).signoff.json
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(SIGNOFF_OUT)/$(run_$(1))/parasitics/$(signoff_corner_$(2)).spef $(HANDOFF_WORK)/$(1).signoff.json
 	$$(handoff_copy)
 endef
 
@@ -160,9 +165,12 @@ $(HANDOFF)/dahlgren_ec/reports/scan_chains.txt: $(HANDOFF_FROM)/dahlgren_ec/fina
   $(HANDOFF)/ec_channel/reports/scan_chains.txt scripts/handoff_scan.tcl flow/lib/kit.tcl
 	$(call handoff_scan,dahlgren_ec,$<,BLOCK_LEFS=$(HANDOFF)/ec_channel/ec_channel.lef BLOCK_CHAINS="ec_channel $(HANDOFF)/ec_channel/reports/scan_chains.txt")
 
-handoff: $(HANDOFF)/ec_channel/README.rst $(HANDOFF)/dahlgren_ec/README.rst
+# The views read the sign-off runs of the release's configurations
+handoff:
+	$(MAKE) --no-print-directory handoff-views CHANNEL_RUN=$(HANDOFF_CHANNEL_RUN) TOP_RUN=$(HANDOFF_TOP_RUN)
+handoff-views: $(HANDOFF)/ec_channel/README.rst $(HANDOFF)/dahlgren_ec/README.rst
 	@echo "hand-off views in $(HANDOFF)"
-.PHONY: handoff
+.PHONY: handoff handoff-views
 
 # Show that the load check fails on a misspelled port and on a missing SPEF
 # Each damaged input must fail the check, so this target fails only if one passes.
