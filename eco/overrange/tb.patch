@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-25 16:00:22.945345701 +0000
-+++ b/tb/README.rst	2026-12-25 16:06:01.402491669 +0000
+--- a/tb/README.rst	2026-12-25 17:12:56.530184458 +0000
++++ b/tb/README.rst	2026-12-25 17:13:03.202056579 +0000
 @@ -31,8 +31,8 @@
    transmit transform, echo estimate, error, signs, constraint jobs, STATUS,
    FRAMES, JOBS). Each frame is scored 1,480 cycles after its nominal start,
@@ -27,7 +27,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  ``random_start``       37,000    Random power-up state and random inputs before the first
                                   reset, then twelve blocks scored.
  ``overflow``           56,000    Case ``overflow``: blocks faster than frames, so each
-@@ -144,6 +144,40 @@
+@@ -144,6 +144,43 @@
  start. You can rely on the comparison there, because every channel sees each
  block end at the same offset.
  
@@ -46,6 +46,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +  ``overrange``. A W1C of bit 2 then clears it.
 +* A W1C that reaches the register one cycle after the set clears the flag.
 +* A W1C that reaches the register in the cycle of the set leaves it set.
++* Channel 3 gets three blocks fewer than the others, so an idle frame sets its
++  ``underrun``. A W1C of bit 2 alone then clears ``overrange`` and leaves
++  ``underrun`` set.
 +* A reset alone, while samples still arrive, clears it. The first packet
 +  accepted after the reset reads STATUS of channel 0.
 +
@@ -69,8 +72,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  -------------------
  
 diff -ruN a/tb/dahlgren_ec_tb.sv b/tb/dahlgren_ec_tb.sv
---- a/tb/dahlgren_ec_tb.sv	2026-12-25 16:00:22.946012379 +0000
-+++ b/tb/dahlgren_ec_tb.sv	2026-12-25 16:04:12.450208306 +0000
+--- a/tb/dahlgren_ec_tb.sv	2026-12-25 17:12:56.530625213 +0000
++++ b/tb/dahlgren_ec_tb.sv	2026-12-25 17:13:03.202141117 +0000
 @@ -22,6 +22,13 @@
    localparam int QUIET_CYCLES = SUPERFRAME_START - 8;
    localparam int JOB_DONE_CYCLES = 1100;
@@ -183,8 +186,8 @@ diff -ruN a/tb/dahlgren_ec_tb.sv b/tb/dahlgren_ec_tb.sv
          last_block[channel] = block;
          frame_count[channel]++;
 diff -ruN a/tb/dahlgren_ec_tb_model.svh b/tb/dahlgren_ec_tb_model.svh
---- a/tb/dahlgren_ec_tb_model.svh	2026-12-25 16:00:22.946225469 +0000
-+++ b/tb/dahlgren_ec_tb_model.svh	2026-12-25 16:02:28.119056706 +0000
+--- a/tb/dahlgren_ec_tb_model.svh	2026-12-25 17:12:56.530729328 +0000
++++ b/tb/dahlgren_ec_tb_model.svh	2026-12-25 17:13:03.202273305 +0000
 @@ -28,12 +28,14 @@
    longint spectrum_re[4][8][64], spectrum_im[4][8][64];
    int sign_re[4][64], sign_im[4][64];
@@ -234,8 +237,8 @@ diff -ruN a/tb/dahlgren_ec_tb_model.svh b/tb/dahlgren_ec_tb_model.svh
      for (int i = 0; i < bin_count; i++) begin
        time_samples[i] = 0;
 diff -ruN a/tb/dahlgren_ec_tb_runs.svh b/tb/dahlgren_ec_tb_runs.svh
---- a/tb/dahlgren_ec_tb_runs.svh	2026-12-25 16:00:22.946324825 +0000
-+++ b/tb/dahlgren_ec_tb_runs.svh	2026-12-25 16:08:12.775992927 +0000
+--- a/tb/dahlgren_ec_tb_runs.svh	2026-12-25 17:12:56.530781706 +0000
++++ b/tb/dahlgren_ec_tb_runs.svh	2026-12-25 17:13:03.202397397 +0000
 @@ -86,8 +86,8 @@
      when = next_window(channel);
      transact_at(when, header_of(OP_READ, channel, REG_STATUS), 16'h0);
@@ -316,7 +319,7 @@ diff -ruN a/tb/dahlgren_ec_tb_runs.svh b/tb/dahlgren_ec_tb_runs.svh
  
      // Wait for the comparison of the last frame
      wait_cycle(latest_frame_start(STRESS_LAST_FRAME) + EVALUATE_OFFSET + 1);
-@@ -632,6 +633,114 @@
+@@ -632,6 +633,123 @@
      differential = 0;
    endtask
  
@@ -324,7 +327,8 @@ diff -ruN a/tb/dahlgren_ec_tb_runs.svh b/tb/dahlgren_ec_tb_runs.svh
 +
 +  localparam int TURN_STEP_SHIFT = 3;
 +  localparam int TURN_ADAPT_BLOCKS = 10;
-+  localparam int TURN_BLOCKS = 16;
++  localparam int TURN_BLOCKS = 18;
++  localparam int TURN_SHORT_BLOCKS = 15;
 +  localparam int TURN_FRAME = TURN_ADAPT_BLOCKS + 2;
 +
 +  // Strong echo, 7/8 of the transmit sample two samples back, with noise
@@ -361,12 +365,12 @@ diff -ruN a/tb/dahlgren_ec_tb_runs.svh b/tb/dahlgren_ec_tb_runs.svh
 +  task automatic run_echo_turn();
 +    int start, index, frame;
 +    bit turned;
-+    watchdog_edges = edge_count + 40000;
++    watchdog_edges = edge_count + 50000;
 +    apply_reset(16);
 +    for (int c = 0; c < 4; c++) begin
 +      model_enabled[c] = 1;
 +      start = aligned_start(c, MID_FRAME, frame_start(c, 0) + 64);
-+      for (int i = 0; i < 64 * TURN_BLOCKS; i++) begin
++      for (int i = 0; i < 64 * (c == 3 ? TURN_SHORT_BLOCKS : TURN_BLOCKS); i++) begin
 +        index = tx_count[c];
 +        turned = (i >= 64 * TURN_ADAPT_BLOCKS);
 +        add_tx(c, start + SAMPLE_PERIOD * i, turned ? 12'(random_below(4095) - 2047) : random_sample());
@@ -419,6 +423,14 @@ diff -ruN a/tb/dahlgren_ec_tb_runs.svh b/tb/dahlgren_ec_tb_runs.svh
 +      read_channel(c);
 +      expect_overrange(c, frame, 1);
 +    end
++
++    // Channel 3 runs out of blocks first; clearing overrange alone keeps its underrun
++    for (frame = TURN_FRAME + 3; frame < TURN_FRAME + 8 && !underrun_flag[3]; frame++)
++      wait_cycle(frame_start(3, frame) + 64);
++    if (!underrun_flag[3]) fail("bench: model sets no underrun on channel 3 after its last block");
++    transact(header_of(OP_WRITE, 3, REG_STATUS), 16'h0004);
++    read_channel(3);
++    if (status_at(3, cycle + 1) != 3'b001) fail("bench: model STATUS of channel 3 is not underrun alone after clearing overrange");
 +
 +    // Reset alone in mid-traffic; the first read after it finds the flag clear
 +    $display("cycle %0d: reset with overrange set in every channel and samples still arriving", cycle);
