@@ -153,12 +153,6 @@ signoff-function:
 	signoff run signoff/dahlgren_ec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 .PHONY: signoff-function
 
-# Function of the changed RTL, from the patched copy of the sources
-signoff-function-overrange: $(OVERRANGE_SRC)/.stamp
-	cd $(OVERRANGE_SRC) && python3 -m pytest -p no:cacheprovider -q model/tests && python3 model/gen_cases.py --check
-	signoff run signoff/ec_channel-overrange.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function-overrange -j $(THREADS)
-.PHONY: signoff-function-overrange
-
 # Continuous integration: function, then the channel through placement with its checks
 ci: model-test unit-test signoff-function overrange-unit-test signoff-function-overrange ci-flow ci-equiv ci-early
 .PHONY: ci

@@ -150,6 +150,12 @@ own-equiv-channel-overrange-fault: $(OVERRANGE_EQUIV)/synth/synth.v
 	fi
 .PHONY: own-equiv-channel-overrange own-equiv-channel-overrange-fault
 
+# Function of the changed RTL, from the patched copy of the sources
+signoff-function-overrange: $(OVERRANGE_SRC)/.stamp
+	cd $(OVERRANGE_SRC) && python3 -m pytest -p no:cacheprovider -q model/tests && python3 model/gen_cases.py --check
+	signoff run signoff/ec_channel-overrange.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-function-overrange -j $(THREADS)
+.PHONY: signoff-function-overrange
+
 # Error unit against the model at the overrange boundaries; OVERRANGE_ERROR_RTL takes another
 # ec_error for a run that must fail
 OVERRANGE_UNIT ?= $(OVERRANGE)/unit/error
@@ -259,7 +265,7 @@ signoff-overrange:
 	$(MAKE) change-overrange gds-overrange synth-overrange abstract-overrange check-floorplan-overrange
 	$(MAKE) signoff-ec_channel-overrange
 	$(MAKE) signoff-dahlgren_ec-overrange
-	$(MAKE) overrange-unit-test overrange-digest-fault overrange-wires-fault own-equiv-channel-overrange-fault
+	$(MAKE) new-paths-overrange overrange-top-unchanged overrange-unit-test overrange-digest-fault overrange-wires-fault own-equiv-channel-overrange-fault
 	$(MAKE) own-checks-overrange
 .PHONY: signoff-overrange
 
@@ -293,3 +299,23 @@ overrange-wires-fault: $(OVERRANGE_FINAL)
 	if [ $$status -eq 1 ]; then echo "wires fault: PASS, the comparison failed on u_chain_node.in_valid"; \
 	else echo "wires fault: FAIL, the comparison exited $$status"; exit 1; fi
 .PHONY: overrange-wires-fault
+
+# The top's own layout is release 1.2's: its DEF byte for byte, and the placement and base
+# layers of its merged stream, with the changed channel inside, as recorded for release 1.2
+overrange-top-unchanged: $(OVERRANGE_TOP)/final.def $(OVERRANGE_TOP)/final.gds
+	@cmp $(OVERRANGE_TOP)/final.def $(BUILD)/dahlgren_ec/final.def \
+	  && echo "top unchanged: the DEF equals release 1.2's" \
+	  || { echo "top unchanged: FAIL, the DEF differs from release 1.2's"; exit 1; }
+	$(PYTHON_EXE) $(OVERRANGE_DIGEST_SCRIPT) check --record $(OVERRANGE_DIGEST) \
+	  --level dahlgren_ec $(OVERRANGE_TOP)/final.def $(OVERRANGE_TOP)/final.gds --log $(OVERRANGE)/digest/top.log
+.PHONY: overrange-top-unchanged
+
+# New paths of the change at the slow and fast corners, on sign-off's extraction, mode func
+overrange_paths = CORNER=$(1) NETLIST=$(SIGNOFF_OUT)/ec_channel-overrange/layout/final.v \
+  SPEF=$(SIGNOFF_OUT)/ec_channel-overrange/parasitics/$(corner_$(1)).spef REPORT=$(OVERRANGE_CHANNEL)/reports/new_paths_$(1).rpt \
+  THREADS=$(THREADS) $(PNR) -exit eco/overrange/new_paths.tcl > $(OVERRANGE_CHANNEL)/new_paths_$(1).log 2>&1 || failed=1; \
+  grep '^new paths' $(OVERRANGE_CHANNEL)/new_paths_$(1).log || tail -3 $(OVERRANGE_CHANNEL)/new_paths_$(1).log;
+new-paths-overrange:
+	@mkdir -p $(OVERRANGE_CHANNEL)/reports
+	@failed=0; $(call overrange_paths,slow) $(call overrange_paths,fast) exit $$failed
+.PHONY: new-paths-overrange
