@@ -367,3 +367,94 @@ metal-only change and their area at each level.
        region.
      - The spare report's reach and area, and the spare rules of the
        floorplan check in CI.
+
+
+Release 1.3 overrange flag
+==========================
+
+Release 1.3 adds the ``overrange`` flag to every channel as a metal-only change
+on the routed channel of release 1.2 (see Overrange flag in the
+specification). Rows DR19 to DR23 come from the review of the change's plan.
+Row DR24 is a case that was checked and needs no fix.
+
+.. list-table:: Review of the release 1.3 change
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR19
+     - The own proofs, the spare report, the hold-buffer figure and the
+       floorplan check took every cell named ``spare_*`` as unused, and the
+       proof netlists dropped them. The own proof of the changed channel
+       would either fail on a missing register or, run against the unpatched
+       RTL, pass without seeing the change. The hold-buffer figure would leave
+       the flag's cells out.
+     - serious
+     - The change writes the list of the spares that it used
+       (``used_spares.txt``), and every script that treats spares as unused
+       reads it. The own proofs keep the used spares. See Spare cells in
+       Dahlgren-EC integration.
+     - Sign-off's equiv and rtl checks of ec_channel-overrange. make
+       own-equiv-channel-overrange, and make
+       own-equiv-channel-overrange-fault, whose proof must fail on a copy
+       with the flag's set input moved to bit 13 of the magnitude OR.
+   * - DR20
+     - Sign-off's frozen table and the goals that nothing moved compare the
+       change with a rebuild of release 1.2. If a tool update or another
+       thread count moved one cell in the rebuild, every comparison would
+       still pass, and the new metal would be fitted to base layers other
+       than the released ones.
+     - serious
+     - Release 1.2's placement (instance, master, location and orientation)
+       and the base layers of its GDS are recorded once as a digest
+       (``eco/overrange/release-1-2.digest``, written by
+       ``eco/overrange/release_digest.py``). The change stops when the
+       rebuilt start gives another digest.
+     - make overrange-digest-check, the first step of the change, and make
+       overrange-digest-fault, which moves one cell by one site and must
+       fail.
+   * - DR21
+     - The plan gave the threshold as a magnitude of 16,384 or more. That is
+       wrong for e = -16,384, whose magnitude word is 16,383 with bit 14
+       clear, so the flag stays 0.
+     - serious
+     - The rule is stated exactly, e >= 16,384 or e <= -16,385, with both
+       boundaries in Dahlgren-EC interface, section Registers.
+     - make overrange-unit-test (the error unit against the model at
+       e = 16,383, 16,384, -16,384 and -16,385) and the echo turn of bench
+       run underrun_overflow
+   * - DR22
+     - The four-state reset run checked control outputs only, so a flag left
+       unknown after reset would pass.
+     - minor
+     - The run reads ``STATUS`` of every channel after reset.
+     - own-xstate on the changed netlists (make own-checks-overrange)
+   * - DR23
+     - An incremental route may use TopMetal1 and move neighbouring wires,
+       clock wires among them, so that more masks change than the flag
+       needs.
+     - minor
+     - The changed nets are routed on Metal2 to Metal5 with every other net
+       held as fixed shapes. The run record lists every net whose wires
+       changed and each mask touched.
+     - Sign-off's frozen check of ec_channel-overrange (base layers,
+       placement, clock tree, pins, outline, TopMetal1 and TopVia1). The
+       wire comparison of the change (``eco/overrange/wire_diff.py``,
+       ``reports/wires.rpt``), which must find no changed net outside the
+       change's own list. Run record *Release 1.3*.
+   * - DR24
+     - Bit 14 of the magnitude OR could be out of reach if the error word were
+       limited like the cancelled sample, and a clear that meets a set could
+       need a second flop to keep the set.
+     - not a fault
+     - The error word is saturated to 16 bits and only the cancelled sample
+       to 14, so e reaches -32,768 and 32,767. A ``STATUS`` clear acts at
+       once on the flag's next value, and a set in the same cycle wins, so
+       one flop holds the flag.
+     - Model tests test_overrange_needs_bit_14_of_the_magnitude and
+       test_overrange_set_wins_over_a_clear_in_its_cycle. The echo turn of
+       bench run underrun_overflow.

@@ -11,8 +11,9 @@ specification* and its ports and registers in *Dahlgren-EC interface*.
 Unless a table names another run, the figures come from the sign-off of commit
 ``9eb72b6``, release 1.2 (RTL ``622b80e8b913``, frozen), as recorded in *Release 1.2*.
 Release 1.2 keeps the outlines of release 1.1 and adds spare cells at both levels for
-metal-only changes. A figure marked as an estimate rests on the partition's abstract
-views or on power taken at the typical corner alone.
+metal-only changes. Release 1.3 changes only the channel's wiring, and section
+Release 1.3 gives what it changes. A figure marked as an estimate rests on the
+partition's abstract views or on power taken at the typical corner alone.
 
 
 Outline
@@ -562,6 +563,151 @@ Every point of the logic rows lies within 120 um (x plus y) of a group's
 nearest cell. The cells are held in place and kept from repair, and they are
 left out of the hold-buffer figure.
 
+A change that puts spares to work lists them in a text file, one cell a line,
+with the instance name, its master and what it does now, separated by spaces.
+Lines that begin with ``#`` are comments, for example::
+
+    # spare cells used by the change
+    spare_21_nand0 sg13g2_nand2_1 decodes a local STATUS message, low active
+    spare_21_flop  sg13g2_sdfrbpq_1 holds the new flag
+
+Give the file's path in ``USED_SPARES`` (or as the last argument of
+``checks/remove_spares.tcl`` and of ``report_spares``), and the spare checks
+treat the listed cells as logic. An empty or unset ``USED_SPARES`` means that
+no spare is used, and the results are those of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Reader
+     - Listed cells
+   * - Equivalence netlist copy (``checks/remove_spares.tcl``)
+     - kept, with any tie that one of their inputs still reads, while the other
+       spares are taken out. An unlisted spare whose output is joined fails.
+   * - Hold-buffer figure (``checks/hold_buffers.tcl``)
+     - counted in the cell area, and their number is printed
+   * - Spare report (``reports/final.spares.rpt``)
+     - listed with master, centre and use, and counted as logic. The spare
+       area is what remains. The reach still counts every group's cells.
+   * - Floorplan check (``scripts/check_floorplan.tcl``)
+     - free of the tie, open-output and flop pin rules, but held to the group
+       contents, placement and dont-touch rules
+
+Every reader fails if the list names a cell that the design lacks, gives a
+master other than the design's, or has a line without a use.
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the sticky ``overrange`` flag to every channel, bit 2 of
+``STATUS`` (*Dahlgren-EC interface*, section Registers). It is a metal-only
+change on the routed channel database of release 1.2, made of spare cells and
+new wires inside the channel. The channel's ports, the chain's message format
+and the top do not change, so your connections, budgets and pin positions stay
+as given above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Cells
+     - 18 spare gates of groups 11, 17, 21 and 26 and the spare flop of group
+       21 are put to work. No cell is added, removed, moved or resized.
+   * - Nets
+     - 38 nets are rewired, 18 new nets and 20 existing nets whose pins
+       changed. Only these nets' wires change, which the change checks net by
+       net against release 1.2.
+   * - Routing
+     - The rewired nets are routed on Metal2 to Metal5 in a session in which
+       every other net is held as fixed shapes, and their wires are then
+       spliced into the released database.
+   * - Masks
+     - Metal1 to Metal5 and Via1 to Via4, in the four channel copies. The base
+       layers, TopVia1, TopMetal1 and every shape of the top's own stay as
+       they are.
+   * - Antennas
+     - 0 violations, with no new diode
+   * - Outline, pins, clock tree, supplies
+     - unchanged at both levels
+   * - Scan chains
+     - stitched as in release 1.2, the flag's flop included
+   * - Top database
+     - release 1.2's placement, netlist and wires
+
+The flag register is the spare flop of group 21. Its reset pin is held high by
+a spare inverter whose input is tied low, and the flag resets through its data
+input like every other register. One functional pin moves. The data input of
+the register behind ``chain_out_data[2]`` now comes from a spare NAND that ORs
+the flag into a ``STATUS`` read. The port still comes straight from that
+register. The change lists the 19 cells that it uses in
+``build/ec_channel-overrange/used_spares.txt``, in the format given in Spare
+cells, and the checks of the change (``make own-checks-overrange``) read it.
+
+The change adds two paths. Their slacks below come from the flow's extraction
+in mode ``func`` at the slow corner. Sign-off's figures of both levels are
+given in the run record *Release 1.3*, and until it gives them the other
+figures of this document are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path end
+     - Setup slack
+     - Hold slack
+   * - Flag register (``spare_21_flop``)
+     - 1.800 ns
+     - 0.423 ns
+   * - Register behind ``chain_out_data[2]``
+     - 2.597 ns
+     - 0.511 ns
+
+Release 1.2's RTL, scripts and constraints are kept as they are. The change
+lives under ``eco/overrange/``: the patches of the RTL, the model and the
+testbench, which make applies to a copy in ``build/overrange/src/``, the
+scripts of the change, and a digest of release 1.2's placement and base layers.
+Before it edits anything, the change checks the rebuilt start against that
+digest and stops if they differ, so the new wires always meet the released
+base layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - View
+     - ``ec_channel``
+     - ``dahlgren_ec``
+   * - GDS
+     - written again with the new wires
+     - merged again with the changed channel, the top's own shapes those of
+       release 1.2
+   * - LEF abstract
+     - written again, outline and pins unchanged
+     - release 1.2's
+   * - Liberty timing model
+     - written again at slow, typical and fast
+     - not yet written on the changed channel's models
+   * - netlist and DEF
+     - written again
+     - release 1.2's
+   * - SPEF
+     - written again from the flow's extraction
+     - release 1.2's
+   * - SDC
+     - release 1.2's
+     - release 1.2's
+
+``make change-overrange`` writes the changed channel's database, netlist and
+parasitics to ``build/ec_channel-overrange/``, and ``make gds-overrange`` adds
+its views and GDS there and writes the top's merged GDS to
+``build/dahlgren_ec-overrange/``. ``make signoff-ec_channel-overrange`` and
+``make signoff-dahlgren_ec-overrange`` sign the change off. ``make handoff``
+still reads release 1.2's layouts, so release 1.3 has no hand-off folder yet.
+
 
 Known weaknesses
 ================
@@ -597,3 +743,7 @@ Known weaknesses
      - Every logic row point is within 120 um of a group's nearest cell, but up
        to 141 um from a group's centre. The spare flops' reset pins take an
        asynchronous reset from the synchronous reset register.
+   * - Release 1.3 views
+     - The hand-off target reads release 1.2's layouts, and the top's timing
+       model has not been written on the changed channel's models. Take the
+       views of release 1.3 from the build folders named in Release 1.3.

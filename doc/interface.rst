@@ -430,7 +430,7 @@ Registers
      - 1
      - ``STATUS``
      - R, W1C
-     - [0] ``underrun``, [1] ``overflow``
+     - [0] ``underrun``, [1] ``overflow``, [2] ``overrange``
      - 0x0000
      - Sticky. Writing 1 clears a flag at once
    * - channel
@@ -465,6 +465,45 @@ set at the start of an idle frame once a block has been processed since reset.
 ``overflow`` is set at the start of a processing frame that skips a complete
 block, and in the cycle in which a sample is dropped. ``JOBS`` also counts the
 jobs of a frozen channel.
+
+``overrange`` was added in release 1.3 as a metal-only change on release 1.2.
+The channel's ports and the chain message do not change. The flag is set by an
+error step in which some error word ``e`` (Dahlgren-EC specification, section
+Error and cancelled samples) has ``e >= 16,384`` or ``e <= -16,385``, which is
+bit 14 of the magnitude OR that forms the normalization shift. The four words
+at the boundaries behave as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - ``e``
+     - ``e xor (e >>> 15)``
+     - Sets ``overrange``
+   * - 16,383
+     - 16,383 (bit 14 clear)
+     - no
+   * - 16,384
+     - 16,384 (bit 14 set)
+     - yes
+   * - -16,384
+     - 16,383 (bit 14 clear)
+     - no
+   * - -16,385
+     - 16,384 (bit 14 set)
+     - yes
+
+The set falls in the last cycle of the error step, the cycle that loads the
+normalization shift. That is cycle 67 of the step, counted from 0 in the cycle
+after the step starts. A ``STATUS`` read that reaches the channel's register
+in the next cycle or later returns 1 in bit 2. Writing 1 to bit 2 clears it
+at once, and a write of 0 to bit 2 leaves it as it is, as for the other two
+flags. A set and a clear in the same cycle leave the flag set (see STATUS set
+and clear).
+
+A set tells you that the echo estimate is wrong by more than the receive
+signal itself (Dahlgren-EC specification, section Overrange flag), which you
+can expect after the filter has diverged or the echo path has changed.
 
 
 Register chain
@@ -667,7 +706,21 @@ STATUS set and clear
 --------------------
 
 If a flag is set and cleared by a ``STATUS`` write in the same cycle, the flag
-stays set.
+stays set. ``overrange`` is set in the last cycle of the error step, and in a
+frame whose block sets it the flag ends as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - A write of 1 to bit 2 reaches the channel's register
+     - ``overrange`` after the set
+   * - before the cycle of the set
+     - 1, set again by the error step
+   * - in the cycle of the set
+     - 1, the set wins
+   * - in the cycle after the set
+     - 0
 
 Response back-pressure
 ----------------------

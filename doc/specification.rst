@@ -296,6 +296,28 @@ each real and imaginary part, held in 256 flops. A part that is zero makes no
 update. The shift ranges from 0 to 14, and an all-zero error block gives all
 signs zero. After reset all signs are zero.
 
+Overrange flag
+--------------
+
+The sticky ``overrange`` flag, bit 2 of the channel's ``STATUS`` register, was
+added in release 1.3 as a metal-only change on release 1.2. It takes the OR
+that the error normalization already forms and is set by every error step
+whose OR has bit 14 set::
+
+    overrange = overrange or bit 14 of (OR over i of (e(i) xor (e(i) >>> 15)))
+
+Bit 14 is set exactly when some word of the block has ``e(i) >= 16,384`` or
+``e(i) <= -16,385``. Note that ``e = -16,384`` gives 16,383 and leaves the flag
+clear. Without an echo estimate, ``e = r << 3`` lies between -16,384 and 16,376
+and never sets it. A set therefore means that the echo estimate is wrong by
+more than the receive signal itself, as with a diverged filter or an echo path
+that has changed. The flag is 0 after reset. Its timing and its clear are
+given in Dahlgren-EC interface, section Registers.
+
+In the layout the flag register is the spare flop of group 21 (see Spare
+cells). Its reset pin is held high, and it resets through its data input like
+every other register.
+
 Coefficient update
 ------------------
 
@@ -601,7 +623,8 @@ A processing frame has the following effects, in order.
    ``m-1`` reads as zeros from the cleared ring.
 3. Echo estimate ``Y`` from ``W(j)`` and slot ``(m-j) mod 8``.
 4. Inverse transform, cancelled samples and error words. The 64 cancelled
-   samples leave in sample order, one a cycle.
+   samples leave in sample order, one a cycle. The last cycle of the error
+   step sets ``overrange`` if the block is out of range (see Overrange flag).
 5. Error transform. Its signs are held for the next processing frame.
 
 A constraint job on filter block ``j`` of a channel falls between the MAC of
