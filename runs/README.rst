@@ -29,6 +29,8 @@ dahlgren_ec  622b80e8b913  final     0.100   0.000   0.068   0.1039    0    1336
 ec_channel   622b80e8b913  final     0.225   0.000   0.066   0.0991    0    29830        35061         512851         `release-1-2.rst`_
 dahlgren_ec  622b80e8b913  final     0.654   0.000   0.087   -         0    13361        18169         285276         `release-1-2.rst`_
 dahlgren_ec  622b80e8b913  final     0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-2.rst`_
+ec_channel   e55f2ffa8673  change    0.224   0.000   0.066   0.0991    0    29887        35061         512851         `release-1-3.rst`_
+dahlgren_ec  e55f2ffa8673  change    0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-3.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -51,6 +53,12 @@ and the kit's SRAM views, the top whose ring rows were taken out, on which sign-
 placement check stopped without a verdict, and the top of the release, with the ring
 closed by blockages. Release 1.2 is commit ``9eb72b6``.
 
+The last two rows are release 1.3 (`release-1-3.rst`_), the overrange flag made on
+release 1.2's routed channel from spare cells and new wires, with the top's database
+unchanged. Their RTL is the patched copy of release 1.2's, and the stage ``change``
+gives sign-off's figures of the configurations ``ec_channel-overrange`` and
+``dahlgren_ec-overrange``. Release 1.3 is commit ``b9c3ce9``.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
@@ -60,6 +68,7 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
+.. _release-1-3.rst: release-1-3.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
