@@ -644,7 +644,7 @@ input like every other register. One functional pin moves. The data input of
 the register behind ``chain_out_data[2]`` now comes from a spare NAND that ORs
 the flag into a ``STATUS`` read. The port still comes straight from that
 register. The change lists the 19 cells that it uses in
-``build/ec_channel-overrange/used_spares.txt``, in the format given in Spare
+``build/overrange/layout/ec_channel/used_spares.txt``, in the format given in Spare
 cells, and the checks of the change (``make own-checks-overrange``) read it.
 
 The change adds two paths. Their slacks below come from the flow's extraction
@@ -702,11 +702,13 @@ base layers.
      - release 1.2's
 
 ``make change-overrange`` writes the changed channel's database, netlist and
-parasitics to ``build/ec_channel-overrange/``, and ``make gds-overrange`` adds
-its views and GDS there and writes the top's merged GDS to
-``build/dahlgren_ec-overrange/``. ``make signoff-ec_channel-overrange`` and
-``make signoff-dahlgren_ec-overrange`` sign the change off. ``make handoff``
-still reads release 1.2's layouts, so release 1.3 has no hand-off folder yet.
+parasitics to ``build/overrange/layout/ec_channel/``, and ``make gds-overrange``
+adds its views and GDS there and writes the top's merged GDS to
+``build/overrange/layout/dahlgren_ec/``, where ``make abstract-overrange``
+writes the top's views on the changed channel's models. ``make
+signoff-ec_channel-overrange`` and ``make signoff-dahlgren_ec-overrange`` sign
+the change off, and ``make handoff`` hands off release 1.3 from these folders
+and their sign-off runs.
 
 
 Known weaknesses
@@ -743,7 +745,9 @@ Known weaknesses
      - Every logic row point is within 120 um of a group's nearest cell, but up
        to 141 um from a group's centre. The spare flops' reset pins take an
        asynchronous reset from the synchronous reset register.
-   * - Release 1.3 views
-     - The hand-off target reads release 1.2's layouts, and the top's timing
-       model has not been written on the changed channel's models. Take the
-       views of release 1.3 from the build folders named in Release 1.3.
+   * - Top's frozen check in release 1.3
+     - Sign-off's frozen check refuses a start equal to the final layout, and
+       the top's DEF is release 1.2's byte for byte, so the top's frozen table
+       compares only ports, netlist, logic and clock tree with release 1.2's
+       top netlist. ``make overrange-top-unchanged`` compares the DEF and the
+       merged top's placement and base layers.
