@@ -129,6 +129,9 @@ clean:
 include $(sort $(wildcard flow/*/backend.mk))
 include $(wildcard checks/checks.mk)
 
+# Timing views written after sign-off
+include flow/views.mk
+
 # Reference model and its generated cases
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model/tests
@@ -157,12 +160,15 @@ signoff-function:
 ci: model-test unit-test signoff-function overrange-unit-test signoff-function-overrange ci-flow ci-equiv ci-early
 .PHONY: ci
 
-# Sign-off: both levels from synthesis to GDS, the sign-off command on each, then the own checks
+# Sign-off: both levels from synthesis to GDS, the sign-off command on each with the timing
+# views written after it, then the own checks
 signoff:
 	$(MAKE) gds-ec_channel abstract-ec_channel
 	$(MAKE) signoff-ec_channel
+	$(MAKE) views-ec_channel
 	$(MAKE) gds-dahlgren_ec
 	$(MAKE) signoff-dahlgren_ec
+	$(MAKE) views-dahlgren_ec
 	$(MAKE) own-checks
 	$(MAKE) signoff-overrange
 .PHONY: signoff

@@ -28,7 +28,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "ec_channel"
 lef = "build/overrange/layout/ec_channel/abstract/ec_channel.lef"
 gds = "build/overrange/layout/ec_channel/final.gds"
-lib = { slow = "build/overrange/layout/ec_channel/abstract/ec_channel_slow.lib", typical = "build/overrange/layout/ec_channel/abstract/ec_channel_typ.lib", fast = "build/overrange/layout/ec_channel/abstract/ec_channel_fast.lib" }
+lib = { slow = "build/overrange/layout/ec_channel/views/ec_channel_func_slow.lib", typical = "build/overrange/layout/ec_channel/views/ec_channel_func_typ.lib", fast = "build/overrange/layout/ec_channel/views/ec_channel_func_fast.lib" }
 report = "build/signoff/ec_channel-overrange/report.json"
 
 [[inserted]]

@@ -84,6 +84,8 @@ own-checks-overrange: $(OVERRANGE_SRC)/.stamp
 	  CHANNEL_DEF=$(OVERRANGE_CHANNEL)/final.def \
 	  CHANNEL_SYNTH=$(OVERRANGE_CHANNEL)/synth.v \
 	  CHANNEL_VIEWS=$(OVERRANGE_CHANNEL)/abstract \
+	  VIEW_CHANNEL_DIR=$(OVERRANGE_CHANNEL)/views \
+	  VIEW_TOP_DIR=$(OVERRANGE_TOP)/views \
 	  CHANNEL_RUN=ec_channel-overrange \
 	  TOP_NETLIST=$(BUILD)/dahlgren_ec/final.v \
 	  TOP_DEF=$(BUILD)/dahlgren_ec/final.def \
@@ -252,10 +254,22 @@ $(OVERRANGE_TOP)/final.gds: $(OVERRANGE_TOP)/final.def $(OVERRANGE_CHANNEL)/fina
 gds-overrange: $(OVERRANGE_CHANNEL)/final.gds $(OVERRANGE_VIEWS) $(OVERRANGE_TOP)/final.gds
 .PHONY: gds-overrange
 
+# Sign-off and hand-off timing views of the changed design, as release 1.2's in flow/views.mk
+$(eval $(call view_rules,ec_channel,$(OVERRANGE_CHANNEL),ec_channel-overrange,dahlgren_ec-overrange))
+$(eval $(call view_rules,dahlgren_ec,$(OVERRANGE_TOP),ec_channel-overrange,dahlgren_ec-overrange,\
+  $(SIGNOFF_OUT)/dahlgren_ec-overrange/layout/final.v $(foreach corner,$(VIEW_CORNERS),$(call view_extraction,dahlgren_ec-overrange,$(corner)))))
+OVERRANGE_CHANNEL_TIMING_VIEWS := $(call view_files,ec_channel,$(OVERRANGE_CHANNEL))
+OVERRANGE_TOP_TIMING_VIEWS := $(call view_files,dahlgren_ec,$(OVERRANGE_TOP))
+views-overrange-channel:
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(OVERRANGE_CHANNEL_TIMING_VIEWS)
+views-overrange-top:
+	@$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(OVERRANGE_TOP_TIMING_VIEWS)
+.PHONY: views-overrange-channel views-overrange-top
+
 # Sign-off of the change at both levels
 signoff-ec_channel-overrange: $(OVERRANGE_CHANNEL)/final.gds $(OVERRANGE_CHANNEL)/synth.v
 	signoff run signoff/ec_channel-overrange.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
-signoff-dahlgren_ec-overrange: $(OVERRANGE_TOP)/final.gds $(OVERRANGE_TOP)/synth.v
+signoff-dahlgren_ec-overrange: $(OVERRANGE_TOP)/final.gds $(OVERRANGE_TOP)/synth.v $(OVERRANGE_CHANNEL_TIMING_VIEWS)
 	signoff run signoff/dahlgren_ec-overrange.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 .PHONY: signoff-ec_channel-overrange signoff-dahlgren_ec-overrange
 
@@ -264,7 +278,9 @@ signoff-dahlgren_ec-overrange: $(OVERRANGE_TOP)/final.gds $(OVERRANGE_TOP)/synth
 signoff-overrange:
 	$(MAKE) change-overrange gds-overrange synth-overrange abstract-overrange check-floorplan-overrange
 	$(MAKE) signoff-ec_channel-overrange
+	$(MAKE) views-overrange-channel
 	$(MAKE) signoff-dahlgren_ec-overrange
+	$(MAKE) views-overrange-top
 	$(MAKE) new-paths-overrange overrange-top-unchanged overrange-unit-test overrange-digest-fault overrange-wires-fault own-equiv-channel-overrange-fault
 	$(MAKE) own-checks-overrange
 .PHONY: signoff-overrange
