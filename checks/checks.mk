@@ -38,7 +38,7 @@ USED_SPARES ?=
 TOP_USED_SPARES ?=
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top view-compare
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -137,27 +137,125 @@ sram-read-paths:
 	exit $$failed
 .PHONY: sram-read-paths
 
-# Top timing on the channel's views against flat timing, pin by pin, mode func, both corners
-# A difference over 10 ps is listed for the record; only a missing input or an untimed session fails.
+# Timing views against flat timing, at every partition pin and top port
+# The channel half times the top on the channel's views, the top half a wrapper that
+# holds only the top's view, with the top's hand-off constraints; both against flat
+# timing, in both modes at both corners. A pin that breaks the rule fails the check.
 VIEWS := $(CHECKS)/views
+VIEW_CHANNEL_DIR ?= $(BUILD)/ec_channel/views
+VIEW_TOP_DIR ?= $(BUILD)/dahlgren_ec/views
+VIEW_EXCEPTIONS := checks/view_exceptions.txt
+view_channel_lib = $(VIEW_CHANNEL_DIR)/ec_channel_$(2)_$(1).lib
+view_top_lib = $(VIEW_TOP_DIR)/dahlgren_ec_$(2)_$(1).lib
+view_env_flat_channel = $(call flat_env,$(1),$(2)) HALF=channel
+view_env_flat_top = $(call flat_env,$(1),$(2)) HALF=top
 view_env_views = NETLIST=$(TIMED_TOP_NETLIST) SPEF=$(call spef,dahlgren_ec,$(1)) \
-  BLOCK_LIBS=$(call channel_lib,$(1)) CORNER=$(1) MODE=func THREADS=$(THREADS)
-view_env_flat = $(call flat_env,$(1),func)
+  BLOCK_LIB=$(call view_channel_lib,$(1),$(2)) CORNER=$(1) MODE=$(2) THREADS=$(THREADS)
+view_env_wrapper = NETLIST=$(TIMED_TOP_NETLIST) TOP_LIB=$(call view_top_lib,$(1),$(2)) \
+  HANDOFF_SDC=$(VIEWS)/handoff/dahlgren_ec.$(2).sdc CORNER=$(1) MODE=$(2) THREADS=$(THREADS)
 
-# Run one session: kind views or flat, corner
+# Run one session: kind flat, views or wrapper, corner, mode, report folder, other settings
 define view_run
-$(call view_env_$(1),$(2)) SESSION=$(1) REPORT_DIR=$(VIEWS) $(PNR) -exit checks/view_timing.tcl > $(VIEWS)/$(1)_$(2).log 2>&1 || failed=1; \
-grep -E '^(view timing|flat design|Error)' $(VIEWS)/$(1)_$(2).log || tail -5 $(VIEWS)/$(1)_$(2).log;
+$(call view_env_$(1),$(2),$(3)) $(5) SESSION=$(firstword $(subst _, ,$(1))) REPORT_DIR=$(4) $(PNR) -exit checks/view_timing.tcl > $(4)/$(1)_$(3)_$(2).log 2>&1 || failed=1; \
+grep -E '^(view timing|flat design|Error)' $(4)/$(1)_$(3)_$(2).log || tail -5 $(4)/$(1)_$(3)_$(2).log;
 endef
 
-view-compare:
+# Compare one half: half, corner, mode, report folder
+define view_compare
+SESSION=compare HALF=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(4) EXCEPTIONS=$(VIEW_EXCEPTIONS) tclsh checks/view_timing.tcl || failed=1;
+endef
+
+# Hand-off constraints of the top in one mode, written as make handoff writes them
+define view_handoff_sdc
+mkdir -p $(VIEWS)/handoff; \
+LEVEL=dahlgren_ec MODE=$(1) SDC=constraints/dahlgren_ec.$(1).sdc SDC_BUDGETS=$(SIGNOFF_DIR)/sdc.tcl \
+  NETLIST=$(TIMED_TOP_NETLIST) SRAMS="$(TOP_SRAMS)" THREADS=$(THREADS) \
+  SPEFS="$(foreach corner,slow fast,$(corner) $(call spef,dahlgren_ec,$(corner)))" \
+  BLOCK_VIEWS="$(foreach corner,slow fast,$(corner) $(call view_channel_lib,$(corner),func))" \
+  REFERENCE=$(VIEWS)/handoff/dahlgren_ec.$(1).reference OUTPUT=$(VIEWS)/handoff/dahlgren_ec.$(1).sdc \
+  $(PNR) -exit scripts/handoff_sdc.tcl > $(VIEWS)/handoff/dahlgren_ec.$(1).log 2>&1 || failed=1; \
+grep '^handoff sdc' $(VIEWS)/handoff/dahlgren_ec.$(1).log || tail -5 $(VIEWS)/handoff/dahlgren_ec.$(1).log;
+endef
+
+own-views: $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_channel_lib,$(corner),$(mode)) $(call view_top_lib,$(corner),$(mode))))
 	@mkdir -p $(VIEWS)
 	@rm -f $(VIEWS)/*.pins $(VIEWS)/compare_*.txt
 	@failed=0; \
-	$(foreach corner,slow fast,$(call view_run,views,$(corner)) $(call view_run,flat,$(corner)) \
-	  SESSION=compare CORNER=$(corner) MODE=func REPORT_DIR=$(VIEWS) tclsh checks/view_timing.tcl || failed=1;) \
+	$(foreach mode,func shift,$(call view_handoff_sdc,$(mode))) \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call view_run,views,$(corner),$(mode),$(VIEWS)) $(call view_run,flat_channel,$(corner),$(mode),$(VIEWS)) \
+	  $(call view_run,wrapper,$(corner),$(mode),$(VIEWS)) $(call view_run,flat_top,$(corner),$(mode),$(VIEWS)) \
+	  $(call view_compare,channel,$(corner),$(mode),$(VIEWS)) $(call view_compare,top,$(corner),$(mode),$(VIEWS)))) \
 	exit $$failed
-.PHONY: view-compare
+.PHONY: own-views
+
+# Terms between the channel's views and flat timing, for the run record
+# The top is timed on five channel views at u_channel0's pins: release 1.3's, the same on
+# sign-off's extraction, that without derates, that with the driving cells kept, and
+# release 1.4's. This is a measurement, not a check.
+VIEW_TERMS := $(VIEWS)/terms
+VIEW_TERM_PINS := chain_in_valid frame_start link_fetch link_block[0] link_dn_valid link_dn_data[0] \
+  link_up_valid link_up_data[0] chain_in_data[0] chain_out_valid chain_out_data[0] cancel_valid cancel_sample[0] \
+  rx_valid rx_sample[0] tx_valid tx_sample[0] rst_n
+view_term_lib_release13 = $(CHANNEL_VIEWS)/ec_channel_$(1).lib
+view_term_lib_on = $(VIEW_CHANNEL_DIR)/sessions/ec_channel_func_$(1)_on.lib
+view_term_lib_off = $(VIEW_CHANNEL_DIR)/sessions/ec_channel_func_$(1)_off.lib
+view_term_lib_drivers = $(VIEW_TERMS)/ec_channel_func_$(1)_drivers.lib
+view_term_lib_new = $(call view_channel_lib,$(1),func)
+
+view-terms: $(foreach corner,slow fast,$(call view_channel_lib,$(corner),func) $(call view_term_lib_on,$(corner)))
+	@mkdir -p $(VIEW_TERMS)
+	@failed=0; \
+	$(foreach corner,slow fast,\
+	  LEVEL=ec_channel MODE=func CORNER=$(corner) DERATES=on DRIVING_CELLS=keep THREADS=$(THREADS) \
+	    OUTPUT=$(call view_term_lib_drivers,$(corner)) CHANNEL_NETLIST=$(TIMED_CHANNEL_NETLIST) \
+	    CHANNEL_SPEF=$(call spef,ec_channel,$(corner)) $(PNR) -exit scripts/timing_view.tcl > $(VIEW_TERMS)/drivers_$(corner).log 2>&1 || failed=1; \
+	  $(foreach variant,release13 on off drivers new,mkdir -p $(VIEW_TERMS)/$(variant); \
+	    $(call view_run,views,$(corner),func,$(VIEW_TERMS)/$(variant),BLOCK_LIB=$(call view_term_lib_$(variant),$(corner)))) \
+	  $(call view_run,flat_channel,$(corner),func,$(VIEW_TERMS)/new)) \
+	test $$failed = 0; \
+	python3 scripts/view_terms.py --folder $(VIEW_TERMS) --view $(VIEW_CHANNEL_DIR)/ec_channel_func_CORNER.lib \
+	  --pins $(VIEW_TERM_PINS) --output $(VIEW_TERMS)/terms.txt
+.PHONY: view-terms
+
+# Show that the view check fails on views that do not bound flat timing
+# Release 1.3's channel views in mode func, and shift views of each level written without
+# derates. Each must break the rule, so this target fails only if one passes.
+VIEW_FAULT := $(VIEWS)/fault
+view_fault_func_channel = $(CHANNEL_VIEWS)/ec_channel_$(1).lib
+view_fault_shift_channel = $(VIEW_CHANNEL_DIR)/sessions/ec_channel_shift_$(1)_off.lib
+view_fault_shift_top = $(VIEW_TOP_DIR)/sessions/dahlgren_ec_shift_$(1)_off.lib
+view_fault_session_channel = views
+view_fault_session_top = wrapper
+view_fault_lib_channel = BLOCK_LIB
+view_fault_lib_top = TOP_LIB
+
+# Run one fault: mode, half, corner
+define view_fault
+mkdir -p $(VIEW_FAULT)/$(1)_$(2); \
+echo "view fault: $(1) $(2) half, $(3) corner"; \
+failed=0; \
+$(call view_run,$(view_fault_session_$(2)),$(3),$(1),$(VIEW_FAULT)/$(1)_$(2),\
+  $(view_fault_lib_$(2))=$(call view_fault_$(1)_$(2),$(3)) HANDOFF_SDC=$(VIEWS)/handoff/dahlgren_ec.$(1).sdc) \
+$(call view_run,flat_$(2),$(3),$(1),$(VIEW_FAULT)/$(1)_$(2)) \
+SESSION=compare HALF=$(2) CORNER=$(3) MODE=$(1) REPORT_DIR=$(VIEW_FAULT)/$(1)_$(2) EXCEPTIONS=$(VIEW_EXCEPTIONS) \
+  tclsh checks/view_timing.tcl > $(VIEW_FAULT)/$(1)_$(2)/compare_$(3).log 2>&1 || true; \
+grep -E 'FAIL|PASS' $(VIEW_FAULT)/$(1)_$(2)/compare_$(3).log | tail -1; \
+if grep -q 'pin checks break the rule' $(VIEW_FAULT)/$(1)_$(2)/compare_$(3).log && [ $$failed = 0 ]; then \
+  echo "view fault: $(1) $(2) at $(3) broke the rule, as it must"; \
+else \
+  echo "view fault: $(1) $(2) at $(3) did not break the rule"; passed=1; \
+fi;
+endef
+
+own-views-fault: $(foreach corner,slow fast,$(call view_fault_shift_channel,$(corner)) $(call view_fault_shift_top,$(corner)))
+	@rm -rf $(VIEW_FAULT)
+	@passed=0; failed=0; \
+	$(call view_handoff_sdc,shift) \
+	$(foreach corner,slow fast,$(call view_fault,func,channel,$(corner)) $(call view_fault,shift,channel,$(corner)) \
+	  $(call view_fault,shift,top,$(corner))) \
+	exit $$passed
+.PHONY: own-views-fault
 
 # Clock insertion, tap spread and skew, flat, at both corners
 own-clock-targets:
@@ -319,4 +417,4 @@ own-equiv-top-fault: $(TOP_EQUIV)/synth/synth.v
 	exit $$passed
 
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top view-compare
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault

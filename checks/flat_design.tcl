@@ -45,6 +45,8 @@ if {[file exists $::env(TOP_SPEF)]} {
 
 # Read the top's constraints of the mode with the tree built
 set ::clock_tree_built 1
-read_sdc constraints/dahlgren_ec.$mode.sdc
+# A check may give a copy of them with another reference for the port budgets
+set flat_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/dahlgren_ec.$mode.sdc"}]
+read_sdc $flat_sdc
 set_propagated_clock [all_clocks]
 puts "flat design: [llength [get_cells -hierarchical *]] instances, mode $mode, corner $corner"
