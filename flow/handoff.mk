@@ -23,12 +23,12 @@ handoff_about_dahlgren_ec := the echo canceller top with its four channel partit
 handoff_srams_ec_channel := $(CHANNEL_SRAMS)
 handoff_srams_dahlgren_ec := $(TOP_SRAMS)
 handoff_blocks_ec_channel =
-handoff_blocks_dahlgren_ec = $(HANDOFF)/ec_channel/ec_channel_$(1).lib
+handoff_blocks_dahlgren_ec = $(HANDOFF)/ec_channel/ec_channel_func_$(1).lib
 
 # Files of the layout that sign-off judged, as its report names them
 handoff_judged_ec_channel := ec_channel/final.def ec_channel/final.gds
 handoff_judged_dahlgren_ec := dahlgren_ec/final.def dahlgren_ec/final.gds ec_channel/final.gds \
-  ec_channel/abstract/ec_channel.lef $(foreach corner,$(HANDOFF_CORNERS),ec_channel/abstract/ec_channel_$(corner).lib)
+  ec_channel/abstract/ec_channel.lef $(foreach corner,$(HANDOFF_CORNERS),ec_channel/views/ec_channel_func_$(corner).lib)
 
 # Copy a view into the hand-off
 define handoff_copy
@@ -53,7 +53,7 @@ endef
 # Copies, sign-off's parasitics and the README of a level
 define handoff_level
 handoff_files_$(1) := $(foreach kind,gds lef v,$(HANDOFF)/$(1)/$(1).$(kind)) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).lib)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1).$(mode).sdc) $(HANDOFF)/$(1)/reports/scan_chains.txt
 handoff_loads_$(1) := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/load/$(1).$(mode).$(corner).result))
 
@@ -63,7 +63,7 @@ $(HANDOFF)/$(1)/$(1).v: $(HANDOFF_FROM)/$(1)/final.v
 	$$(handoff_copy)
 $(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_FROM)/$(1)/abstract/$(1).lef
 	$$(handoff_copy)
-$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_FROM)/$(1)/abstract/$(1)_%.lib
+$(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF_FROM)/$(1)/views/$(1)_%.lib
 	$$(handoff_copy)
 
 # Check that sign-off judged this layout, since its parasitics are of that layout

@@ -99,7 +99,7 @@ for name in sorted(names):
     elif name.endswith(".lef"):
         what = "abstract: outline, pins and blockages"
     elif name.endswith(".lib"):
-        what = "timing view (Liberty)"
+        what = "timing view (Liberty) of the mode"
     elif name.endswith(".v"):
         fill = re.search(r"^\s*sg13g2_fill", (folder / name).read_text(), re.M)
         what = "final netlist, fill cells included" if fill else "final netlist"
@@ -123,7 +123,7 @@ file_table = table(["File", "Contents", "Corner or mode"], rows)
 # Describe the corners
 corner_rows = []
 for role, corner in corners.items():
-    conditions = liberty_conditions(folder / f"{level}_{role}.lib")
+    conditions = liberty_conditions(folder / f"{level}_func_{role}.lib")
     scale, unit = capacitance_scale(folder / f"{level}_{role}.spef")
     wires = "nominal" if scale == 1 else f"capacitance times {scale:g}"
     corner_rows.append([role, corner, f"{conditions.get('voltage', 0):.2f} V", f"{conditions.get('temperature', 0):g} C",
@@ -172,8 +172,15 @@ sections = [
     "Files\n-----",
     file_table,
     "Corners\n-------",
-    paragraph("""Each timing view was written in a session of its own, with only its corner's
-        libraries loaded, on the layout flow's own extraction at nominal wire values. The SPEF
+    paragraph("""Each timing view was written from sign-off's netlist and extraction of its corner,
+        in sessions with only that corner's libraries loaded. Its check arcs carry the 5% derates
+        of the constraints and its delay arcs do not, since a timer derates a view's delay arcs
+        but not its checks. The views of mode func hold ``test_mode`` at 0 and leave ``scan_en``
+        free; those of mode shift hold both at 1."""
+        + (""" The arcs of each input and of the clock are moved for the constraints' driver,
+        by the difference between its delay into the view's lumped pin and into the port's
+        extracted wire.""" if level == "dahlgren_ec" else "")
+        + """ *Dahlgren-EC integration* says what each arc holds and how to derate around it. The SPEF
         files are sign-off's extraction, scaled for the corner in their ``*C_UNIT`` line, so read
         them with a timer that honours that unit."""),
     corner_table,
