@@ -458,3 +458,79 @@ Row DR24 is a case that was checked and needs no fix.
      - Model tests test_overrange_needs_bit_14_of_the_magnitude and
        test_overrange_set_wins_over_a_clear_in_its_cycle. The echo turn of
        bench run underrun_overflow.
+
+
+Release 1.4 timing views
+========================
+
+Release 1.4 writes new Liberty views of both levels so that they bound flat
+timing (see Timing views in the specification), with no change to any layout,
+RTL, constraint or testbench. Rows DR25 to DR28 come from the review of that
+plan.
+
+.. list-table:: Review of the release 1.4 views
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR25
+     - The plan named the ``clk`` slew and the derates. At slow the derate
+       alone is 58 to 95 ps of an inside clock of 1.2 to 1.6 ns, yet the worst
+       slow hold optimism on record was 31 ps, so a third term of at least
+       27 ps had to work the other way: the data pin's slew. With the derates
+       added and nothing else, slow hold would end 27 to 64 ps pessimistic.
+     - serious
+     - The terms were measured first. The writer's check arcs are tables in
+       the ``clk`` slew and the data pin's slew and already held the derates,
+       so neither slew nor derate was missing. All but 1 ps of the
+       difference, up to 50 ps at fast, came from the layout flow's
+       extraction, on which release 1.3's views were written. The views are
+       now written on sign-off's extraction, and each copy is looked up at its
+       own slews.
+     - The term table of run record *Release 1.4* (``make view-terms``) on
+       ``u_channel0/chain_in_valid`` and one pin of every port group at slow
+       and fast. make own-views.
+   * - DR26
+     - The slowest tap slew is pessimistic for input hold and output setup but
+       optimistic for input setup and output hold, and one clock-to-output
+       arc serves both checks, so a copy with a faster tap can show more hold
+       slack on the views than flat.
+     - minor
+     - The clock-to-output and check arcs are tables in the ``clk`` slew, so
+       each copy is timed at its own tap slew. The copies' taps differ by
+       0.6 ps of arc at slow and 0.4 ps at fast.
+     - make own-views at the output pins of all four copies, and the term
+       table's spread over the copies.
+   * - DR27
+     - In mode ``shift`` the top's sign-off reads the ``func`` views, which
+       have no arcs for the reset bypass of test, so ``rst_n`` through the
+       test-mode select inside a partition is not timed at the top on views.
+       With no shift views in release 1.3 the shift half of a comparison could
+       not be shown to fail, and a check that skips a pin without an arc
+       passes silently.
+     - serious
+     - Both levels get views of mode ``shift`` at each corner. A pin with a
+       flat path and no arc fails the check unless it is listed with its
+       reason (``checks/view_exceptions.txt``). The documents say that the
+       top's sign-off leaves the reset bypass out in mode ``shift``, and flat
+       timing in mode ``shift`` covers it.
+     - make own-views in mode ``shift``; make own-views-fault, whose shift
+       views written without derates must fail at both levels; flat timing
+       in mode ``shift``.
+   * - DR28
+     - The comparison covered partition pins only, so the top's views, on
+       which a chip is integrated, were never compared with flat timing.
+     - serious
+     - The top's views are written from the flat design by the same rules,
+       with the ``clk`` slew that they assume in Dahlgren-EC integration. The
+       check times a wrapper that holds only the top's view, with its hand-off
+       constraints, against flat timing at every top port. The wrapper showed
+       the top's ``scan_in`` ports up to 26 ps optimistic for hold, because a
+       view pin is one lumped capacitance; the arcs of each input and of
+       ``clk`` are moved for the hand-off driver. ``scan_in[7]`` keeps 3.1 ps
+       at slow and is listed open.
+     - make own-views, top half; ``signoff/pending``.

@@ -12,8 +12,10 @@ Unless a table names another run, the figures come from the sign-off of commit
 ``9eb72b6``, release 1.2 (RTL ``622b80e8b913``, frozen), as recorded in *Release 1.2*.
 Release 1.2 keeps the outlines of release 1.1 and adds spare cells at both levels for
 metal-only changes. Release 1.3 changes only the channel's wiring, and section
-Release 1.3 gives what it changes. A figure marked as an estimate rests on the
-partition's abstract views or on power taken at the typical corner alone.
+Release 1.3 gives what it changes. Release 1.4 (commit ``1746094``) changes no layout
+and writes the timing views anew, as section Timing views gives. A figure marked as
+an estimate rests on the partition's abstract views or on power taken at the typical
+corner alone.
 
 
 Outline
@@ -462,9 +464,8 @@ time the block flat, as the flat timing reports do.
      - outline, pins and blockages
    * - Liberty timing model
      - both
-     - slow, typical, fast
-     - mode ``func``, wires at the corner's RC; the top's model rests on the
-       partition's models (estimate)
+     - ``func`` and ``shift`` at slow, typical and fast
+     - ``LEVEL_MODE_CORNER.lib``, written after sign-off (section Timing views)
    * - netlist
      - both
      - none
@@ -494,17 +495,121 @@ The corners are slow at 1.08 V and 125 °C, typical at 1.20 V and 25 °C, and fa
 1.32 V and -40 °C. The kit's SRAM views of the fast corner are characterized at
 -55 °C.
 
-Each Liberty model is written in a session of its own corner, on the final
-extraction with the wire capacitance that sign-off uses at that corner, 1.12
-times nominal at slow (maximum RC), nominal at typical and 0.88 times nominal at
-fast (minimum RC). ``test_mode`` is held at 0, as in mode ``func``, while
-``scan_en`` stays free so that the scan ports keep their arcs. The reset bypass
-of test is therefore not in the models: time ``rst_n`` in mode ``shift`` flat,
-as the flat timing reports do. The SRAM views are the kit's, from its SRAM
-library.
+The SRAM views are the kit's, from its SRAM library.
 
-The run record *Release 1.2* compares the top timed on the channel's models with
-flat timing, pin by pin at the partitions' ports, at both corners.
+
+Timing views
+============
+
+Two sets of Liberty views exist for each level. The layout flow writes its own
+from the final database on its own extraction (``build/LEVEL/abstract/``), and
+the top's layout reads the channel's while it places, builds the tree and
+repairs, so these stay as release 1.2's scripts write them. After sign-off,
+``make views-ec_channel`` and ``make views-dahlgren_ec`` write the views that
+are signed off and handed off (``build/LEVEL/views/``) from sign-off's netlist
+and extraction. The top's sign-off configurations read the channel's ``func``
+views, and ``make handoff`` hands off both modes of both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 50
+
+   * - Level
+     - Mode
+     - Corners
+     - File
+   * - ``ec_channel``
+     - ``func``, ``shift``
+     - slow, typical, fast
+     - ``ec_channel_MODE_CORNER.lib``
+   * - ``dahlgren_ec``
+     - ``func``, ``shift``
+     - slow, typical, fast
+     - ``dahlgren_ec_MODE_CORNER.lib``, written from the flat design: the top's
+       netlist with the four partitions' netlists and parasitics
+
+Each view is merged by ``scripts/merge_views.py`` from two sessions with one
+corner loaded, one with the constraints' derates for the check arcs and one
+without for the delay arcs. In mode ``func`` a view holds ``test_mode`` at 0
+and leaves ``scan_en`` free, so the scan ports keep their arcs. In mode
+``shift`` it holds both at 1, which gives ``rst_n`` the arcs of the reset
+bypass of test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Arc
+     - Contents
+     - Slews and loads
+   * - setup, hold, recovery and removal at an input
+     - inside clock from ``clk`` to the capturing register, late for hold and
+       early for setup, the register's check, and the data from the pin, each
+       with the 5% derate
+     - table in the ``clk`` slew and the data pin's slew, 0 to 2.5 ns
+   * - clock to output
+     - inside clock and data to the pin, without derates; the early arc stands
+       in the group with an ``sdf_cond``
+     - table in the ``clk`` slew and the output load
+   * - ``clk`` pulse width and period
+     - with the derates
+     - table in the ``clk`` slew
+   * - ``clk`` insertion (clock tree path)
+     - early and late, without derates
+     - table in the ``clk`` slew
+
+Your timer must derate cell and net delays, the views' delay arcs among them,
+as the constraints do (``set_timing_derate -early 0.95`` and ``-late 1.05``),
+and must not derate timing checks, since the check arcs already hold the inside
+derates. That way nothing is counted twice. The views hold no driving cell:
+the clock port's driving cell of the constraints was left out of the sessions,
+and a view written with it gives the same arcs.
+
+A view pin is one lumped capacitance. The top's ``scan_in`` ports run on wires
+of up to 0.13 pF before their first buffer, and a driver sees such a wire as
+less load than its whole capacitance. The arcs of each top input are therefore
+moved by the difference between the hand-off driver's delay into the view's
+pin and into the extracted wire (up to 29 ps at ``scan_in[7]`` at the slow
+corner, under 1 ps at most ports), and every arc by that difference at
+``clk`` (0.5 to 0.7 ps) and along the ``clk`` slew from the view pin's to the
+wire's. The top's views thus assume ``clk`` and the inputs driven by
+``sg13g2_buf_4``, which gives a ``clk`` slew at the pin of 54.2 ps at slow, 35.2
+ps at typical and 24.1 ps at fast. A stronger driver of a ``scan_in`` port
+makes the views pessimistic there, a weaker one optimistic.
+
+``make own-views`` times the top on the channel's views, and a wrapper that
+holds only the top's view with the top's hand-off constraints, against flat
+timing at every partition pin and top port, in both modes at both corners. The
+band measured on release 1.4, as slack on the view less flat slack, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Views
+     - Slow, most optimistic
+     - Slow, most pessimistic
+     - Fast, most optimistic
+     - Fast, most pessimistic
+   * - ``ec_channel``, both modes
+     - +1.3 ps
+     - -1.7 ps
+     - +0.8 ps
+     - -0.8 ps
+   * - ``dahlgren_ec``, both modes
+     - +3.1 ps (``scan_in[7]`` hold), +0.6 ps elsewhere
+     - -4.3 ps
+     - +2.0 ps
+     - -2.3 ps
+
+The top's hold at ``scan_in[7]`` at the slow corner is 1.1 ps over the 2 ps
+bound and stands open (see Known weaknesses). In mode ``func`` the views keep
+the scan arcs, which case analysis on ``scan_en`` cannot switch off in a view,
+so set ``scan_in`` and ``scan_out`` false in your mode ``func``.
+
+Sign-off takes one view a corner, so the top's sign-off reads the channel's
+``func`` views in mode ``shift`` too and leaves out the reset bypass of test
+inside the partitions. The flat timing reports of mode ``shift`` cover it.
 
 
 Spare cells
@@ -690,7 +795,8 @@ base layers.
      - release 1.2's
    * - Liberty timing model
      - written again at slow, typical and fast
-     - not yet written on the changed channel's models
+     - written on the changed channel's models; release 1.4 writes both
+       levels' views again after sign-off (section Timing views)
    * - netlist and DEF
      - written again
      - release 1.2's
@@ -735,12 +841,12 @@ Known weaknesses
    * - Mutant survivors
      - The mutant check meets both bars at both levels. The mutants that survive
        change nothing that a port shows.
-   * - Partition views against flat timing
-     - The Liberty views are written on wires at each corner's RC in mode
-       ``func``. At the partitions' spine-side pins they stand for the inside
-       clock 35 to 50 ps off flat timing at the fast corner, so timing on the
-       views is optimistic for hold there by up to 49 ps. Close hold flat, as
-       the flat timing reports do (0.038 ns at the fast corner).
+   * - Timing views against flat timing
+     - The views of both levels bound flat timing within 2 ps of optimism and
+       20 ps of pessimism at every pin, but for hold at the top's
+       ``scan_in[7]`` at the slow corner, where they are 3.1 ps optimistic. Its
+       0.13 pF wire gives the driver a delay that a lumped pin cannot hold, and
+       the moved arcs leave that much. It is listed in ``signoff/pending``.
    * - Spare cells
      - Every logic row point is within 120 um of a group's nearest cell, but up
        to 141 um from a group's centre. The spare flops' reset pins take an

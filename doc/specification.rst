@@ -1306,6 +1306,31 @@ Hold between partition and spine registers, which take their clocks from
 different points of the tree, is fixed on the receiving side of the top, and
 hold buffers must stay under 10% of the cell area.
 
+Timing views
+------------
+
+A chip is integrated on the top's Liberty views, and the top is signed off on
+the channel's. A view must therefore bound flat timing: at every partition pin
+of all four copies and at every top port, in modes ``func`` and ``shift`` at the
+slow and fast corners, the level above timed on the view gives a setup and hold
+slack no larger than flat timing gives, within 2 ps for table interpolation,
+and no more than 20 ps smaller. Where the port budgets of the two timings count
+from different registers, the difference is taken out first.
+
+Views are written after sign-off, from its netlist and extraction, in sessions
+with one corner loaded. Check arcs carry the 5% derates on the inside clock and
+data, and delay arcs carry none, because the level above derates a view's delay
+arcs but not its checks. Both kinds are tables in the slew at ``clk`` and at the
+data pin or load, so each copy is looked up at its own slews. A view pin is one
+lumped capacitance, which gives the driver of a long port wire more delay than
+the wire does, so the top's input and clock arcs are moved by that difference
+for the hand-off driver, ``sg13g2_buf_4``.
+
+The views of mode ``func`` hold ``test_mode`` at 0 and leave ``scan_en`` free;
+those of mode ``shift`` hold both at 1, so that the reset bypass of test has
+arcs. The flow's own views, written by the layout's scripts from the final
+database, stay as they are, because the top's layout reads them.
+
 
 Power
 =====
