@@ -59,6 +59,10 @@ unchanged. Their RTL is the patched copy of release 1.2's, and the stage ``chang
 gives sign-off's figures of the configurations ``ec_channel-overrange`` and
 ``dahlgren_ec-overrange``. Release 1.3 is commit ``b9c3ce9``.
 
+Release 1.4 (`release-1-4.rst`_) adds no row: it changes no layout and writes the
+Liberty views of both levels anew after sign-off, so that they bound flat timing.
+Release 1.4 is commit ``1746094``.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
@@ -69,6 +73,7 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
 .. _release-1-3.rst: release-1-3.rst
+.. _release-1-4.rst: release-1-4.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
