@@ -18,7 +18,8 @@ Before any change, the top was timed on five views of the channel at
 release 1.3's view, the same view written on sign-off's extraction, that view
 without derates, that view with the constraints' driving cells, and release 1.4's
 view. ``make view-terms`` writes the table (``build/checks/views/terms/terms.txt``,
-by ``scripts/view_terms.py``); a few rows, slack on the view less flat slack in ps:
+by ``scripts/view_terms.py``); a few rows, slack on the view less flat slack in ps
+(the whole table is in section Tables):
 
 .. code-block:: text
 
@@ -50,6 +51,9 @@ plan expected three terms, and the table shows none of them open:
   session's are (``twice`` is 0: the two sessions' delay arcs are equal), and the
   top's timer derates them.
 * The clock port's driving cell: a view written with it is equal too (``driver``).
+
+``left`` is under 1 ps at the output pins as at the inputs, so the top's timer derates
+the views' delay arcs just as flat timing derates the cells behind them.
 
 What is left is the extraction. Release 1.3's views were written from the final
 database on the layout flow's own extraction at the corner's RC, while flat timing
@@ -106,7 +110,8 @@ corner on the views and flat and fails when a pin is more than 2 ps optimistic o
 ps pessimistic, or has a flat path and no arc unless listed. ``make own-views-fault``
 shows it failing in each half, and ``scripts/view_groups.py`` set release 1.3's views
 (the channel's in both modes, since release 1.3 had no shift views, and the top's
-views of release 1.3) beside release 1.4's, largest optimism/pessimism in ps:
+views of release 1.3) beside release 1.4's, largest optimism/pessimism in ps (every
+port group is in section Tables):
 
 .. code-block:: text
 
@@ -178,3 +183,178 @@ What failed or went unchecked
 * The ``func`` views keep the scan arcs, which are timed on the views in mode
   ``func`` where flat timing holds ``scan_en`` at 0; the check marks those pins as
   timed on the view only.
+
+Tables
+------
+
+The term table, as ``make view-terms`` wrote it in the release build:
+
+.. code-block:: text
+
+   # slack on a view less flat slack at u_channel0, in ps; a term is the part of the
+   # release 1.3 difference that one change of the view takes out
+   # release13 = extraction + twice + left
+   #   extraction: release 1.3's view less the same view on sign-off's extraction
+   #   twice: delay arcs derated in the view and again by the top's timer
+   #   left: release 1.4's view less flat timing
+   #   in_checks: what the writing session's derates put into the check arcs
+   #   driver: a view written with the clock port's driving cell less one without
+   #   clk_slew, data_slew: change of the arc between an ideal edge and the slew at the pin,
+   #   carried by the view's tables; clk_slew for copy 0 and the spread over the four copies
+
+   pin                corner check  release13 extraction   twice    left in_checks  driver  clk_slew  spread data_slew
+   chain_in_valid     slow   setup       -9.0       -9.4    +0.0    +0.4     -93.9    +0.0     +36.2     0.6    -131.1
+   chain_in_valid     slow   hold        +8.6       +9.0    +0.0    -0.4     -91.5    +0.0     -40.0     0.7    +118.5
+   frame_start        slow   setup       -3.5       -3.9    +0.0    +0.4    -110.1    +0.0     +36.2     0.6    -118.4
+   frame_start        slow   hold        +3.9       +4.3    +0.0    -0.4    -106.2    +0.0     -40.0     0.7    +107.1
+   link_fetch         slow   setup       -4.6       -4.9    +0.0    +0.3    -117.2    +0.0     +36.2     0.6    -135.7
+   link_fetch         slow   hold        +9.3       +9.7    +0.0    -0.3    -111.9    +0.0     -40.0     0.7    +122.8
+   link_block[0]      slow   setup      +13.1      +12.8    +0.0    +0.3    -114.5    +0.0     +36.2     0.6     -68.6
+   link_block[0]      slow   hold       -13.3      -13.0    +0.0    -0.3    -109.8    +0.0     -40.0     0.7     +62.1
+   link_dn_valid      slow   setup       +8.5       +8.1    +0.0    +0.4    -118.3    +0.0     +36.2     0.6    -128.1
+   link_dn_valid      slow   hold        -2.3       -1.9    +0.0    -0.4    -113.1    +0.0     -40.0     0.7    +115.8
+   link_dn_data[0]    slow   setup       -2.9       -3.1    +0.0    +0.3     -89.0    +0.0     +36.2     0.6    -105.7
+   link_dn_data[0]    slow   hold        +1.0       +1.3    +0.0    -0.3     -88.1    +0.0     -40.0     0.7     +95.7
+   link_up_valid      slow   setup       -2.5       -3.3    +0.0    +0.8      +0.0    +0.0     -38.1     0.6         -
+   link_up_valid      slow   hold        +2.4       +2.6    +0.0    -0.2      +0.0    +0.0     +38.1     0.6         -
+   link_up_data[0]    slow   setup      -28.3      -28.9    +0.0    +0.6      +0.0    +0.0     -38.1     0.6         -
+   link_up_data[0]    slow   hold       +26.0      +25.9    +0.0    +0.1      +0.0    +0.0     +38.1     0.6         -
+   chain_in_data[0]   slow   setup       +4.7       +4.4    +0.0    +0.4     -96.7    +0.0     +36.2     0.6    -144.3
+   chain_in_data[0]   slow   hold        -5.2       -4.7    +0.0    -0.4     -95.1    +0.0     -40.0     0.7    +130.6
+   chain_out_valid    slow   setup       -1.9       -2.4    +0.0    +0.5      +0.0    +0.0     -38.1     0.6         -
+   chain_out_valid    slow   hold        +1.2       +1.5    +0.0    -0.3      +0.0    +0.0     +38.1     0.6         -
+   chain_out_data[0]  slow   setup       -2.7       -3.3    +0.0    +0.7      +0.0    +0.0     -38.1     0.6         -
+   chain_out_data[0]  slow   hold        +2.5       +2.8    +0.0    -0.3      +0.0    +0.0     +38.1     0.6         -
+   cancel_valid       slow   setup      -17.7      -18.4    +0.0    +0.7      +0.0    +0.0     -38.1     0.6         -
+   cancel_valid       slow   hold       +15.9      +16.4    +0.0    -0.6      +0.0    +0.0     +38.1     0.6         -
+   cancel_sample[0]   slow   setup      -21.5      -22.0    +0.0    +0.5      +0.0    +0.0     -38.1     0.6         -
+   cancel_sample[0]   slow   hold       +18.9      +19.7    +0.0    -0.8      +0.0    +0.0     +38.1     0.6         -
+   rx_valid           slow   setup       -5.1       -5.4    +0.0    +0.3    -132.9    +0.0     +36.2     0.6     -24.7
+   rx_valid           slow   hold        +5.9       +6.3    +0.0    -0.3    -132.9    +0.0     -40.0     0.7     +22.4
+   rx_sample[0]       slow   setup       -7.2       -7.3    +0.0    +0.1    -144.0    +0.0     +36.2     0.6     -32.9
+   rx_sample[0]       slow   hold        +8.0       +8.2    +0.0    -0.2    -142.0    +0.0     -40.0     0.7     +29.8
+   tx_valid           slow   setup      -22.2      -22.5    +0.0    +0.3    -130.9    +0.0     +36.2     0.6     -26.0
+   tx_valid           slow   hold       +19.4      +19.8    +0.0    -0.3    -129.8    +0.0     -40.0     0.7     +23.5
+   tx_sample[0]       slow   setup       -8.1       -8.4    +0.0    +0.3    -140.8    +0.0     +36.2     0.6     -32.2
+   tx_sample[0]       slow   hold        +9.0       +9.4    +0.0    -0.3    -138.5    +0.0     -40.0     0.7     +29.2
+   rst_n              slow   setup       -2.1       -2.1    +0.0    +0.0     -86.6    +0.0     +36.2     0.6     -68.3
+   rst_n              slow   hold        +4.2       +4.2    +0.0    +0.0     -86.2    +0.0     -40.0     0.7     +61.8
+   chain_in_valid     fast   setup      -44.8      -45.1    +0.0    +0.2     -38.2    +0.0     +10.7     0.4     -35.5
+   chain_in_valid     fast   hold       +49.3      +49.5    +0.0    -0.2     -37.4    +0.0     -11.8     0.4     +32.1
+   frame_start        fast   setup      -33.5      -33.7    +0.0    +0.2     -43.5    +0.0     +10.7     0.4     -35.4
+   frame_start        fast   hold       +37.5      +37.7    +0.0    -0.2     -42.0    +0.0     -11.9     0.4     +32.1
+   link_fetch         fast   setup      -38.1      -38.3    +0.0    +0.2     -46.4    +0.0     +10.7     0.4     -39.6
+   link_fetch         fast   hold       +43.4      +43.6    +0.0    -0.2     -44.5    +0.0     -11.9     0.4     +35.8
+   link_block[0]      fast   setup      -30.3      -30.5    +0.0    +0.1     -44.8    +0.0     +10.7     0.4     -18.1
+   link_block[0]      fast   hold       +35.8      +35.9    +0.0    -0.2     -43.2    +0.0     -11.8     0.4     +16.4
+   link_dn_valid      fast   setup      -25.1      -25.3    +0.0    +0.2     -47.3    +0.0     +10.7     0.4     -40.5
+   link_dn_valid      fast   hold       +30.1      +30.4    +0.0    -0.3     -45.5    +0.0     -11.9     0.4     +36.6
+   link_dn_data[0]    fast   setup      -37.9      -38.1    +0.0    +0.2     -36.3    +0.0     +10.7     0.4     -28.9
+   link_dn_data[0]    fast   hold       +41.4      +41.6    +0.0    -0.2     -36.0    +0.0     -11.9     0.4     +26.2
+   link_up_valid      fast   setup      +44.9      +44.7    +0.0    +0.2      +0.0    +0.0     -11.2     0.4         -
+   link_up_valid      fast   hold       -40.8      -40.4    +0.0    -0.4      +0.0    +0.0     +11.2     0.4         -
+   link_up_data[0]    fast   setup      +26.9      +26.9    +0.0    +0.1      +0.0    +0.0     -11.2     0.4         -
+   link_up_data[0]    fast   hold       -24.7      -24.3    +0.0    -0.4      +0.0    +0.0     +11.2     0.4         -
+   chain_in_data[0]   fast   setup      -35.9      -36.1    +0.0    +0.2     -40.0    +0.0     +10.7     0.4     -46.1
+   chain_in_data[0]   fast   hold       +39.6      +39.9    +0.0    -0.2     -39.3    +0.0     -11.8     0.4     +41.7
+   chain_out_valid    fast   setup      +47.4      +47.3    +0.0    +0.1      +0.0    +0.0     -11.2     0.4         -
+   chain_out_valid    fast   hold       -43.4      -43.0    +0.0    -0.3      +0.0    +0.0     +11.2     0.4         -
+   chain_out_data[0]  fast   setup      +44.8      +44.8    +0.0    -0.0      +0.0    +0.0     -11.2     0.4         -
+   chain_out_data[0]  fast   hold       -40.9      -40.5    +0.0    -0.3      +0.0    +0.0     +11.2     0.4         -
+   cancel_valid       fast   setup      +36.0      +36.0    +0.0    +0.0      +0.0    +0.0     -11.2     0.4         -
+   cancel_valid       fast   hold       -33.2      -32.5    +0.0    -0.7      +0.0    +0.0     +11.2     0.4         -
+   cancel_sample[0]   fast   setup      +35.0      +34.9    +0.0    +0.1      +0.0    +0.0     -11.2     0.4         -
+   cancel_sample[0]   fast   hold       -32.2      -31.7    +0.0    -0.6      +0.0    +0.0     +11.2     0.4         -
+   rx_valid           fast   setup      -36.4      -36.6    +0.0    +0.2     -54.1    +0.0     +10.7     0.4      -6.3
+   rx_valid           fast   hold       +40.6      +40.8    +0.0    -0.2     -54.1    +0.0     -11.8     0.4      +5.7
+   rx_sample[0]       fast   setup      -37.4      -37.4    +0.0    +0.1     -59.3    +0.0     +10.7     0.4      -7.9
+   rx_sample[0]       fast   hold       +41.4      +41.5    +0.0    -0.1     -59.3    +0.0     -11.8     0.4      +7.2
+   tx_valid           fast   setup      -42.7      -42.9    +0.0    +0.2     -53.6    +0.0     +10.7     0.4      -6.5
+   tx_valid           fast   hold       +45.9      +46.1    +0.0    -0.2     -53.0    +0.0     -11.8     0.4      +5.9
+   tx_sample[0]       fast   setup      -37.9      -38.1    +0.0    +0.2     -58.3    +0.0     +10.7     0.4      -7.7
+   tx_sample[0]       fast   hold       +41.8      +42.0    +0.0    -0.2     -58.1    +0.0     -11.8     0.4      +7.0
+   rst_n              fast   setup      -32.5      -33.1    +0.0    +0.7     -36.7    +0.0     +10.7     0.4     -27.2
+   rst_n              fast   hold       +37.6      +38.2    +0.0    -0.6     -36.5    +0.0     -11.8     0.4     +24.6
+
+Largest optimism and pessimism of each port group, release 1.3's views against release
+1.4's, as ``scripts/view_groups.py`` printed them from the release build:
+
+.. code-block:: text
+
+   channel half
+   # largest optimism / pessimism in ps, before -> after
+   group            check                func slow               func fast              shift slow              shift fast
+   cancel_sample    hold       19.7/5.6 -> 0.0/1.0     0.0/45.9 -> 0.0/0.8     19.7/5.6 -> 0.0/1.0     0.0/45.9 -> 0.0/0.8
+   cancel_sample    setup      6.8/22.3 -> 1.3/0.0     50.9/0.0 -> 0.4/0.3     6.7/22.2 -> 1.3/0.0     50.8/0.0 -> 0.4/0.3
+   cancel_valid     hold       16.7/0.0 -> 0.0/0.6     0.0/33.2 -> 0.0/0.7     16.8/0.0 -> 0.0/0.5     0.0/33.2 -> 0.0/0.7
+   cancel_valid     setup      0.0/19.1 -> 0.7/0.2     36.1/0.0 -> 0.0/0.5     0.0/19.0 -> 0.8/0.1     36.0/0.0 -> 0.0/0.5
+   chain_in_data    hold        0.0/9.4 -> 0.0/0.5     40.2/0.0 -> 0.0/0.3      0.0/9.4 -> 0.0/0.5     40.2/0.0 -> 0.0/0.3
+   chain_in_data    setup       8.6/0.0 -> 0.4/0.0     0.0/36.4 -> 0.2/0.0      8.6/0.0 -> 0.4/0.0     0.0/36.4 -> 0.2/0.0
+   chain_in_valid   hold        8.6/0.0 -> 0.0/0.5     49.3/0.0 -> 0.0/0.3      8.6/0.0 -> 0.0/0.5     49.3/0.0 -> 0.0/0.3
+   chain_in_valid   setup       0.0/9.0 -> 0.4/0.0     0.0/44.8 -> 0.2/0.0      0.0/9.0 -> 0.4/0.0     0.0/44.8 -> 0.2/0.0
+   chain_out_data   hold       11.9/3.7 -> 0.8/1.3     0.0/45.3 -> 0.2/0.5     11.9/3.9 -> 0.8/1.3     0.0/45.3 -> 0.2/0.5
+   chain_out_data   setup      4.9/14.4 -> 0.9/1.7     49.9/0.0 -> 0.2/0.5     4.9/14.4 -> 0.9/1.7     50.0/0.0 -> 0.3/0.5
+   chain_out_valid  hold        1.9/0.0 -> 0.0/0.3     0.0/43.4 -> 0.0/0.4      1.7/0.0 -> 0.0/0.3     0.0/43.4 -> 0.0/0.4
+   chain_out_valid  setup       0.0/3.3 -> 0.5/0.3     47.4/0.0 -> 0.1/0.3      0.0/3.3 -> 0.5/0.3     47.4/0.0 -> 0.1/0.2
+   frame_start      hold        4.2/0.0 -> 0.0/0.5     37.5/0.0 -> 0.0/0.3      4.2/0.0 -> 0.0/0.5     37.5/0.0 -> 0.0/0.3
+   frame_start      setup       0.0/3.8 -> 0.4/0.0     0.0/33.5 -> 0.2/0.0      0.0/3.8 -> 0.4/0.0     0.0/33.6 -> 0.2/0.0
+   link_block       hold       0.0/13.8 -> 0.0/0.4     40.1/0.0 -> 0.0/0.2     0.0/13.8 -> 0.0/0.4     40.1/0.0 -> 0.0/0.2
+   link_block       setup      13.5/0.0 -> 0.4/0.0     0.0/35.1 -> 0.2/0.0     13.5/0.0 -> 0.4/0.0     0.0/35.1 -> 0.2/0.0
+   link_dn_data     hold       5.7/18.2 -> 0.0/0.4     45.9/0.0 -> 0.1/0.2     5.7/18.2 -> 0.0/0.4     45.9/0.0 -> 0.1/0.2
+   link_dn_data     setup      16.8/7.3 -> 0.4/0.0     0.0/42.0 -> 0.2/0.1     16.8/7.3 -> 0.4/0.0     0.0/42.0 -> 0.2/0.1
+   link_dn_valid    hold        0.0/2.4 -> 0.0/0.5     30.2/0.0 -> 0.0/0.3      0.0/2.4 -> 0.0/0.5     30.2/0.0 -> 0.0/0.3
+   link_dn_valid    setup       8.6/0.0 -> 0.4/0.0     0.0/25.2 -> 0.2/0.0      8.6/0.0 -> 0.4/0.0     0.0/25.2 -> 0.2/0.0
+   link_fetch       hold        9.4/0.0 -> 0.0/0.4     43.4/0.0 -> 0.0/0.2      9.4/0.0 -> 0.0/0.4     43.4/0.0 -> 0.0/0.2
+   link_fetch       setup       0.0/4.6 -> 0.4/0.0     0.0/38.2 -> 0.2/0.0      0.0/4.6 -> 0.4/0.0     0.0/38.2 -> 0.2/0.0
+   link_up_data     hold       31.0/0.0 -> 0.4/0.9     0.0/28.4 -> 0.0/0.6     31.0/0.0 -> 0.4/0.9     0.0/28.4 -> 0.0/0.6
+   link_up_data     setup      0.0/36.5 -> 0.9/1.7     31.6/0.0 -> 0.2/0.5     0.0/36.6 -> 0.9/1.7     31.6/0.0 -> 0.2/0.5
+   link_up_valid    hold        2.9/0.0 -> 0.1/0.3     0.0/40.8 -> 0.0/0.4      2.9/0.0 -> 0.2/0.2     0.0/40.7 -> 0.0/0.4
+   link_up_valid    setup       0.0/4.2 -> 0.8/0.2     44.9/0.0 -> 0.2/0.4      0.0/4.2 -> 0.8/0.2     44.9/0.0 -> 0.2/0.4
+   rst_n            hold        4.5/0.0 -> 0.4/0.1     37.8/0.0 -> 0.0/0.7      4.5/0.0 -> 0.4/0.1     37.8/0.0 -> 0.0/0.7
+   rst_n            setup       0.0/2.4 -> 0.2/0.5     0.0/32.7 -> 0.8/0.0   1488.3/0.0 -> 0.2/0.5    556.0/0.0 -> 0.8/0.0
+   rx_sample        hold       15.8/0.0 -> 0.0/0.4     43.6/0.0 -> 0.0/0.2     15.8/0.0 -> 0.0/0.4     43.6/0.0 -> 0.0/0.2
+   rx_sample        setup      0.0/15.0 -> 0.4/0.0     0.0/39.8 -> 0.2/0.0     0.0/15.0 -> 0.4/0.0     0.0/39.8 -> 0.2/0.0
+   rx_valid         hold        5.9/0.0 -> 0.0/0.4     40.6/0.0 -> 0.0/0.2      5.9/0.0 -> 0.0/0.4     40.6/0.0 -> 0.0/0.2
+   rx_valid         setup       0.0/5.1 -> 0.3/0.0     0.0/36.4 -> 0.2/0.0      0.0/5.1 -> 0.3/0.0     0.0/36.4 -> 0.2/0.0
+   scan_in          hold                    - -> -                  - -> -     0.0/18.1 -> 0.0/0.4     38.6/0.0 -> 0.0/0.2
+   scan_in          setup                   - -> -                  - -> -     20.3/0.0 -> 0.4/0.0     0.0/34.3 -> 0.2/0.0
+   scan_out         hold                    - -> -                  - -> -     0.0/22.3 -> 0.0/0.9     0.0/50.6 -> 0.0/0.6
+   scan_out         setup                   - -> -                  - -> -     28.2/0.0 -> 1.1/1.6     56.9/0.0 -> 0.3/0.1
+   tx_sample        hold       26.1/0.0 -> 0.0/0.4     49.0/0.0 -> 0.0/0.2     26.1/0.0 -> 0.0/0.4     49.0/0.0 -> 0.0/0.2
+   tx_sample        setup      0.0/25.1 -> 0.4/0.0     0.0/45.0 -> 0.2/0.0     0.0/25.1 -> 0.4/0.0     0.0/45.0 -> 0.2/0.0
+   tx_valid         hold       19.4/0.0 -> 0.0/0.4     45.9/0.0 -> 0.0/0.2     19.4/0.0 -> 0.0/0.4     45.9/0.0 -> 0.0/0.2
+   tx_valid         setup      0.0/22.2 -> 0.3/0.0     0.0/42.8 -> 0.2/0.0     0.0/22.2 -> 0.3/0.0     0.0/42.8 -> 0.2/0.0
+
+   top half
+   # largest optimism / pessimism in ps, before -> after
+   group            check                func slow               func fast              shift slow              shift fast
+   cancel_sample    hold      19.3/34.2 -> 0.5/0.0     0.0/60.8 -> 0.2/0.0    19.2/34.2 -> 0.6/0.0     0.0/60.8 -> 0.2/0.0
+   cancel_sample    setup     37.4/26.9 -> 0.0/1.6     66.6/0.0 -> 0.0/1.0    37.5/27.0 -> 0.0/1.5     66.6/0.0 -> 0.0/1.0
+   cancel_valid     hold      22.8/14.4 -> 0.4/0.0     0.0/47.5 -> 0.2/0.0    22.7/14.2 -> 0.5/0.0     0.0/47.6 -> 0.2/0.0
+   cancel_valid     setup     14.8/28.6 -> 0.0/1.5     52.0/0.0 -> 0.0/0.9    15.0/28.7 -> 0.0/1.3     52.0/0.0 -> 0.0/0.9
+   cfg_data         hold      20.7/35.8 -> 0.0/0.7     31.4/0.0 -> 0.0/0.3    20.7/35.8 -> 0.0/0.7     31.4/0.0 -> 0.0/0.3
+   cfg_data         setup     29.8/41.9 -> 0.6/0.0     0.0/34.7 -> 0.3/0.0    29.8/41.9 -> 0.6/0.0     0.0/34.7 -> 0.3/0.0
+   cfg_ready        hold       21.9/0.0 -> 0.4/0.0     0.0/39.4 -> 0.2/0.0     22.1/0.0 -> 0.5/0.0     0.0/39.4 -> 0.2/0.0
+   cfg_ready        setup      0.0/32.7 -> 0.0/1.5     40.0/0.0 -> 0.0/0.7     0.0/32.5 -> 0.0/1.3     40.1/0.0 -> 0.0/0.7
+   cfg_valid        hold       37.0/0.0 -> 0.0/0.7     35.6/0.0 -> 0.0/0.3     37.0/0.0 -> 0.0/0.7     35.6/0.0 -> 0.0/0.3
+   cfg_valid        setup      0.0/60.8 -> 0.4/0.0     0.0/36.7 -> 0.0/0.0     0.0/60.8 -> 0.4/0.0     0.0/36.7 -> 0.0/0.0
+   rsp_data         hold      23.5/33.9 -> 0.5/0.0     0.0/57.8 -> 0.2/0.0    23.7/33.9 -> 0.5/0.0     0.0/57.8 -> 0.2/0.0
+   rsp_data         setup     38.9/35.9 -> 0.0/1.4     62.0/0.0 -> 0.0/0.8    38.8/35.6 -> 0.0/1.4     62.0/0.0 -> 0.0/0.8
+   rsp_ready        hold       30.1/0.0 -> 0.0/0.7     34.9/0.0 -> 0.0/0.3     30.1/0.0 -> 0.0/0.7     34.9/0.0 -> 0.0/0.3
+   rsp_ready        setup      0.0/55.3 -> 0.5/0.0     0.0/36.4 -> 0.1/0.0     0.0/55.2 -> 0.5/0.0     0.0/36.4 -> 0.1/0.0
+   rsp_valid        hold       0.0/19.6 -> 0.3/0.0     0.0/44.9 -> 0.0/0.1     0.0/19.6 -> 0.3/0.0     0.0/44.8 -> 0.0/0.1
+   rsp_valid        setup      21.4/0.0 -> 0.0/1.4     47.3/0.0 -> 0.0/0.8     21.4/0.0 -> 0.0/1.4     47.4/0.0 -> 0.0/0.7
+   rst_n            hold       10.2/0.0 -> 0.2/0.0     42.4/0.0 -> 0.0/0.0     10.2/0.0 -> 0.2/0.0     42.4/0.0 -> 0.0/0.0
+   rst_n            setup       6.3/0.0 -> 0.0/1.0      9.6/0.0 -> 0.0/0.1   1051.0/0.0 -> 0.0/0.4    456.9/0.0 -> 0.0/0.1
+   rx_sample        hold       21.0/0.0 -> 0.0/0.6     62.9/0.0 -> 0.0/0.3     21.0/0.0 -> 0.0/0.6     62.9/0.0 -> 0.0/0.3
+   rx_sample        setup      0.0/19.6 -> 0.6/0.0     0.0/57.2 -> 0.3/0.0     0.0/19.6 -> 0.6/0.0     0.0/57.2 -> 0.3/0.0
+   rx_valid         hold       10.0/0.0 -> 0.0/0.7     59.8/0.0 -> 0.0/0.3     10.0/0.0 -> 0.0/0.7     59.8/0.0 -> 0.0/0.3
+   rx_valid         setup       0.0/8.9 -> 0.6/0.0     0.0/53.9 -> 0.3/0.0      0.0/8.9 -> 0.6/0.0     0.0/53.9 -> 0.3/0.0
+   scan_in          hold       35.0/0.0 -> 3.1/0.6     54.0/0.0 -> 0.0/2.3     35.0/0.0 -> 3.1/0.6     54.0/0.0 -> 0.0/2.3
+   scan_in          setup      0.0/39.4 -> 0.5/3.6     0.0/48.9 -> 2.0/0.0     0.0/39.4 -> 0.5/3.6     0.0/48.9 -> 2.0/0.0
+   scan_out         hold                    - -> -                  - -> -     0.0/52.5 -> 0.0/0.9    0.0/110.5 -> 0.1/0.0
+   scan_out         setup                   - -> -                  - -> -     56.4/5.4 -> 0.0/4.3    115.6/0.0 -> 0.0/0.7
+   tx_sample        hold       31.4/0.0 -> 0.0/0.6     68.5/0.0 -> 0.0/0.3     31.4/0.0 -> 0.0/0.6     68.5/0.0 -> 0.0/0.3
+   tx_sample        setup      0.0/29.9 -> 0.6/0.0     0.0/62.7 -> 0.3/0.0     0.0/29.9 -> 0.6/0.0     0.0/62.7 -> 0.3/0.0
+   tx_valid         hold       23.2/0.0 -> 0.0/0.7     65.0/0.0 -> 0.0/0.3     23.2/0.0 -> 0.0/0.7     65.0/0.0 -> 0.0/0.3
+   tx_valid         setup      0.0/25.8 -> 0.6/0.0     0.0/60.1 -> 0.3/0.0     0.0/25.8 -> 0.6/0.0     0.0/60.1 -> 0.3/0.0
