@@ -190,11 +190,20 @@ def error_block(receive, echo):
     return cancelled, errors
 
 
-def normalize_shift(errors):
+def error_magnitude(errors):
     magnitude = 0
     for value in errors:
         magnitude |= value ^ (value >> 15)
-    return max(0, 14 - magnitude.bit_length())
+    return magnitude
+
+
+def normalize_shift(errors):
+    return max(0, 14 - error_magnitude(errors).bit_length())
+
+
+def error_overrange(errors):
+    """True when an error word needs all 15 magnitude bits (e >= 16384 or e <= -16385)."""
+    return bool(error_magnitude(errors) >> 14 & 1)
 
 
 def error_signs(errors):

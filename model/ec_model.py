@@ -4,7 +4,7 @@ from collections import deque
 from dataclasses import dataclass
 
 from ec_arith import (channel_forward, channel_inverse, constrain, echo_estimate,
-                      error_block, error_signs, sample_word, update)
+                      error_block, error_overrange, error_signs, sample_word, update)
 
 CHANNELS = 4
 BLOCK_SAMPLES = 64
@@ -68,6 +68,10 @@ class FrameTable:
         return (0, 608)
 
     @property
+    def error_end(self):
+        return self.error_transform[0]
+
+    @property
     def job_cycles(self):
         return self.write_back_end - self.fetch_offset
 
@@ -118,6 +122,7 @@ class FrameRecord:
     step_shift: int = 0
     freeze: bool = False
     error_shift: int = 0
+    overrange: bool = False
     receive_power: float = 0.0
     residual_power: float = 0.0
 
@@ -136,6 +141,8 @@ class Channel:
         self.active = Control()
         self.underrun = False
         self.overflow = False
+        self.overrange = False
+        self.overrange_due = None
         self.frames = 0
         self.last_processed = -1
         self.transmit_fifo = deque()
@@ -265,11 +272,16 @@ class Channel:
         cancelled, errors = error_block(receive, echo)
         self.signs, shift, _ = error_signs(errors)
 
+        # the flag sets when the error step ends, not at the frame start
+        overrange = error_overrange(errors)
+        if overrange:
+            self.overrange_due = cycle + table.error_end
+
         self.cancelled.extend(cancelled)
         self.last_processed = block
         self.frames = (self.frames + 1) & 0xFFFF
         self.records.append(FrameRecord(
-            cycle, block, True, self.active.step_shift, self.active.freeze, shift,
+            cycle, block, True, self.active.step_shift, self.active.freeze, shift, overrange,
             sum(r * r for r in receive) / BLOCK_SAMPLES,
             sum(c * c for c in cancelled) / BLOCK_SAMPLES))
 
@@ -286,7 +298,7 @@ class Channel:
         if address == CONTROL:
             return self.staging.word()
         if address == STATUS:
-            return int(self.underrun) | int(self.overflow) << 1
+            return int(self.underrun) | int(self.overflow) << 1 | int(self.overrange) << 2
         return self.frames
 
     def write(self, address, data):
@@ -297,6 +309,12 @@ class Channel:
                 self.underrun = False
             if data & 2:
                 self.overflow = False
+            if data & 4:
+                self.overrange = False
+
+    def end_error_step(self, cycle):
+        if self.overrange_due == cycle:
+            self.overrange = True
 
 
 @dataclass
@@ -378,6 +396,15 @@ class System:
                 if start - self.margin < cycle < start + self.table.job_cycles + self.margin:
                     raise ScenarioError(f"packet at cycle {cycle} inside the slot from {start}")
 
+    def check_status_timing(self, event):
+        # overrange sets at a nominal offset, so a STATUS access near a set can't be predicted
+        target = event.header >> 11 & 7
+        if target < CHANNELS and event.header & 3 == STATUS:
+            due = self.channels[target].overrange_due
+            if due is not None and abs(due - event.cycle) < self.margin:
+                raise ScenarioError(f"STATUS packet at cycle {event.cycle} within {self.margin} "
+                                    f"cycles of an overrange set of channel {target}")
+
     # stimulus and run
 
     def run(self, transmit, receive, first, offsets, period, events, end):
@@ -415,7 +442,11 @@ class System:
                 self.channels[c].arrive(cycle, transmit[c][i], receive[c][i])
             if cycle in event_at:
                 event = event_at[cycle]
+                self.check_status_timing(event)
                 self.responses.append(self.decode(event.header, event.data))
+            # set after the packet, so that a set wins over a clear in the same cycle
+            for channel in self.channels:
+                channel.end_error_step(cycle)
             while self.pending_jobs and self.pending_jobs[0] <= cycle:
                 self.pending_jobs.pop(0)
                 self.jobs = (self.jobs + 1) & 0xFFFF

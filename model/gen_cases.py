@@ -445,8 +445,8 @@ def summary(result):
         lines.append(f"  channel {channel.index}: gain DC {dc:+.2f} Nyquist {nyquist:+.2f}, "
                      f"ERLE {erle(channel, 0, 8):.1f} to {erle(channel, -8, None):.1f} dB, "
                      f"{channel.frames} frames, underrun {int(channel.underrun)}, "
-                     f"overflow {int(channel.overflow)}, FIFO depth {channel.deepest}, "
-                     f"wait {channel.longest_wait}")
+                     f"overflow {int(channel.overflow)}, overrange {int(channel.overrange)}, "
+                     f"FIFO depth {channel.deepest}, wait {channel.longest_wait}")
     return "\n".join(lines)
 
 

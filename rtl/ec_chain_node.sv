@@ -12,6 +12,7 @@ module ec_chain_node (
 
   input  logic        underrun_set,
   input  logic        overflow_set,
+  input  logic        overrange_set,
   input  logic        frame_processed,
 
   output logic [3:0]  step_shift_staging,
@@ -31,8 +32,8 @@ module ec_chain_node (
   logic        local_message;
   logic        control_write;
   logic        status_write;
-  logic [1:0]  status;
-  logic [1:0]  status_next;
+  logic [2:0]  status;
+  logic [2:0]  status_next;
   logic [15:0] frames;
   logic        frames_clk;
   logic [15:0] read_value;
@@ -75,14 +76,14 @@ module ec_chain_node (
   always_comb begin
     status_next = status;
     if (status_write) begin
-      status_next = status & ~message_data[1:0];
+      status_next = status & ~message_data[2:0];
     end
-    status_next = status_next | {overflow_set, underrun_set};
+    status_next = status_next | {overrange_set, overflow_set, underrun_set};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      status <= 2'b00;
+      status <= 3'b000;
     end else begin
       status <= status_next;
     end
@@ -108,7 +109,7 @@ module ec_chain_node (
   always_comb begin
     case (message_address)
       CONTROL_ADDRESS: read_value = {11'd0, freeze_staging, step_shift_staging};
-      STATUS_ADDRESS:  read_value = {14'd0, status};
+      STATUS_ADDRESS:  read_value = {13'd0, status};
       FRAMES_ADDRESS:  read_value = frames;
       default:         read_value = 16'd0;
     endcase

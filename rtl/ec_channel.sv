@@ -44,6 +44,7 @@ module ec_channel #(
   logic         underrun_set;
   logic         frame_overflow_set;
   logic         sample_overflow_set;
+  logic         overrange_set;
   logic         frame_processed;
 
   logic         accept;
@@ -189,6 +190,7 @@ module ec_channel #(
     .chain_out_data     (chain_out_data),
     .underrun_set       (underrun_set),
     .overflow_set       (frame_overflow_set | sample_overflow_set),
+    .overrange_set      (overrange_set),
     .frame_processed    (frame_processed),
     .step_shift_staging (step_shift_staging),
     .freeze_staging     (freeze_staging)
@@ -403,6 +405,7 @@ module ec_channel #(
     .cancel_valid  (cancel_valid),
     .cancel_sample (cancel_sample),
     .error_shift   (error_shift),
+    .overrange_set (overrange_set),
     .sign_capture  (sign_capture),
     .result_valid  (result_valid),
     .result_bin    (result_bin),

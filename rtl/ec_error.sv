@@ -19,6 +19,7 @@ module ec_error (
   output logic         cancel_valid,
   output logic [13:0]  cancel_sample,
   output logic [3:0]   error_shift,
+  output logic         overrange_set,
 
   input  logic         sign_capture,
   input  logic         result_valid,
@@ -219,6 +220,9 @@ module ec_error (
       error_shift <= normalize(magnitude);
     end
   end
+
+  // Flag a block with an error word beyond 14 magnitude bits
+  assign overrange_set = active & (cycle == LAST_CYCLE) & magnitude[14];
 
   // Hold the deferred odd error words
   always_comb begin

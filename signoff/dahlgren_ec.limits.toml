@@ -86,7 +86,7 @@ load_ff = 20
 figure = "bench_block_cycles"
 max = 2048
 
-# die outline at RTL freeze: 3,495.84 x 2,079.00 um, four partitions around the spine
+# die outline of the spine at the bank's width: 3,294.24 x 2,079.00 um, four partitions around the spine
 [[goal]]
 figure = "die_area_um2"
-max = 7267900
+max = 6850000

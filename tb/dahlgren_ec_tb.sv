@@ -22,6 +22,13 @@ module dahlgren_ec_tb;
   localparam int QUIET_CYCLES = SUPERFRAME_START - 8;
   localparam int JOB_DONE_CYCLES = 1100;
 
+  // Latencies of the design that only the same-cycle STATUS test relies on: from the
+  // acceptance of a data word to the write of channel 0's register, per further channel,
+  // and from the overrange set to the last cancelled sample of its burst at the port
+  localparam int CHAIN_DELAY = 4;
+  localparam int CHAIN_HOP = 3;
+  localparam int OVERRANGE_LEAD = 2;
+
   // Scoring times within a frame
   localparam int EVALUATE_OFFSET = CANCEL_OFFSET + BURST_LATENCY_MAX + BURST_LENGTH + 16;
   localparam int WINDOW_OFFSET = EVALUATE_OFFSET + 80;
@@ -168,10 +175,10 @@ module dahlgren_ec_tb;
   logic [4:0] control_staging[4];
   int control_time[4][MAX_EVENTS], w1c_time[4][MAX_EVENTS], schedule_time[MAX_EVENTS];
   logic [4:0] control_value[4][MAX_EVENTS];
-  logic [1:0] w1c_bits[4][MAX_EVENTS];
+  logic [2:0] w1c_bits[4][MAX_EVENTS];
   logic [3:0] schedule_value[MAX_EVENTS];
   int control_count[4] = '{default: 0}, control_applied[4] = '{default: 0};
-  int w1c_count[4] = '{default: 0}, w1c_applied[4] = '{default: 0};
+  int w1c_count[4] = '{default: 0}, w1c_applied[4] = '{default: 0}, overrange_applied[4] = '{default: 0};
   int schedule_count = 0;
   logic [3:0] schedule_mask = 4'hf;
 
@@ -292,6 +299,7 @@ module dahlgren_ec_tb;
       control_applied[c] = 0;
       w1c_count[c] = 0;
       w1c_applied[c] = 0;
+      overrange_applied[c] = 0;
       model_reset(c);
     end
     junk_count = 0;
@@ -445,7 +453,7 @@ module dahlgren_ec_tb;
       end else if (target < 3'd4 && address == 2'd1) begin
         if (w1c_count[target] < MAX_EVENTS) begin
           w1c_time[target][w1c_count[target]] = when;
-          w1c_bits[target][w1c_count[target]] = data[1:0];
+          w1c_bits[target][w1c_count[target]] = data[2:0];
           w1c_count[target]++;
         end
       end else if (target == 3'd4 && address == 2'd0) begin
@@ -462,7 +470,7 @@ module dahlgren_ec_tb;
     if (target < 3'd4 && address == 2'd0) word1 = {11'd0, control_staging[target]};
     else if (target < 3'd4) begin
       if (computed) check_read_window(target, when);
-      if (address == 2'd1) word1 = {14'd0, status_at(target, when)};
+      if (address == 2'd1) word1 = {13'd0, status_at(target, when)};
       else word1 = 16'(frame_count[target]);
     end else if (address == 2'd0) word1 = {12'd0, schedule_mask};
     else word1 = 16'(jobs_at(when, computed));
@@ -477,12 +485,35 @@ module dahlgren_ec_tb;
       fail($sformatf("bench: read of channel %0d at frame offset %0d, outside its window", channel, offset));
   endfunction
 
-  function automatic logic [1:0] status_at(int channel, int when);
-    logic [1:0] flags;
-    flags = {overflow_flag[channel], underrun_flag[channel]};
+  function automatic logic [2:0] status_at(int channel, int when);
+    logic [2:0] flags;
+    flags = {overrange_flag[channel], overflow_flag[channel], underrun_flag[channel]};
     for (int e = w1c_applied[channel]; e < w1c_count[channel]; e++)
-      if (w1c_time[channel][e] < when) flags &= ~w1c_bits[channel][e];
+      if (w1c_time[channel][e] < when) flags[1:0] &= ~w1c_bits[channel][e][1:0];
+    for (int e = overrange_applied[channel]; e < w1c_count[channel]; e++)
+      if (w1c_time[channel][e] < when) flags[2] &= ~w1c_bits[channel][e][2];
     return flags;
+  endfunction
+
+  // Cycle in which the error step of a frame sets overrange, from the channel's burst offset
+  function automatic int overrange_set_cycle(int channel, int frame);
+    return frame_start(channel, frame) + CANCEL_OFFSET + burst_latency[channel] + BURST_LENGTH - 1 - OVERRANGE_LEAD;
+  endfunction
+
+  // Apply the overrange clears that reach the channel's register by a cycle
+  function automatic void clear_overrange(int channel, int last);
+    while (overrange_applied[channel] < w1c_count[channel]
+           && w1c_time[channel][overrange_applied[channel]] + CHAIN_DELAY + CHAIN_HOP * channel <= last) begin
+      if (w1c_bits[channel][overrange_applied[channel]][2]) overrange_flag[channel] = 0;
+      overrange_applied[channel]++;
+    end
+  endfunction
+
+  // Set overrange after the clears up to its own cycle, so a set wins over a clear
+  function automatic void set_overrange(int channel, int frame);
+    clear_overrange(channel, overrange_set_cycle(channel, frame));
+    overrange_flag[channel] = 1;
+    overrange_frame[channel] = frame;
   endfunction
 
   function automatic logic [3:0] schedule_at(int when);
@@ -672,6 +703,7 @@ module dahlgren_ec_tb;
       if (w1c_bits[channel][w1c_applied[channel]][1]) overflow_flag[channel] = 0;
       w1c_applied[channel]++;
     end
+    clear_overrange(channel, start - 1);
     for (int e = 0; e < control_count[channel]; e++)
       if (control_time[channel][e] > start - CONFIG_WINDOW && control_time[channel][e] < start + CONFIG_WINDOW)
         fail($sformatf("bench: CONTROL write of channel %0d at cycle %0d too close to its frame start", channel, control_time[channel][e]));
@@ -702,6 +734,7 @@ module dahlgren_ec_tb;
         block = (low - 1 > next_block) ? low - 1 : next_block;
         if (block > next_block) overflow_flag[channel] = 1;
         process_block(channel, block);
+        if (model_overrange) set_overrange(channel, frame);
         compare_block(channel, block);
         last_block[channel] = block;
         frame_count[channel]++;

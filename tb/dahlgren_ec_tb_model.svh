@@ -28,12 +28,14 @@
   longint spectrum_re[4][8][64], spectrum_im[4][8][64];
   int sign_re[4][64], sign_im[4][64];
   int last_block[4];
-  bit underrun_flag[4], overflow_flag[4];
+  bit underrun_flag[4], overflow_flag[4], overrange_flag[4];
+  int overrange_frame[4];
   int frame_count[4];
   int active_step[4];
   bit active_freeze[4];
   logic [13:0] model_cancel[64];
   longint model_error[64];
+  bit model_overrange;
 
   function automatic longint saturate(longint value, int bits);
     longint top;
@@ -251,6 +253,8 @@
     last_block[channel] = -1;
     underrun_flag[channel] = 0;
     overflow_flag[channel] = 0;
+    overrange_flag[channel] = 0;
+    overrange_frame[channel] = -1;
     frame_count[channel] = 0;
     active_step[channel] = 8;
     active_freeze[channel] = 0;
@@ -319,6 +323,14 @@
     return (length > 14) ? 0 : 14 - length;
   endfunction
 
+  // Find an error word that needs bit 14 of the magnitude
+  function automatic bit error_overrange();
+    longint magnitude;
+    magnitude = 0;
+    for (int i = 0; i < bin_count; i++) magnitude |= (model_error[i] < 0) ? ~model_error[i] : model_error[i];
+    return magnitude[14];
+  endfunction
+
   // Process block m; transmit and receive samples come from the stimulus plan
   function automatic void process_block(int channel, int block);
     int shift;
@@ -346,6 +358,7 @@
     end
 
     // Keep the error signs for the next update
+    model_overrange = error_overrange();
     shift = normalize_shift();
     for (int i = 0; i < bin_count; i++) begin
       time_samples[i] = 0;

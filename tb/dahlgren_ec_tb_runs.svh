@@ -86,8 +86,8 @@
     when = next_window(channel);
     transact_at(when, header_of(OP_READ, channel, REG_STATUS), 16'h0);
     transact(header_of(OP_READ, channel, REG_FRAMES), 16'h0);
-    $display("cycle %0d: channel %0d STATUS %0b FRAMES %0d (model)", cycle, channel,
-             {overflow_flag[channel], underrun_flag[channel]}, frame_count[channel]);
+    $display("cycle %0d: channel %0d STATUS %03b FRAMES %0d (model)", cycle, channel,
+             status_at(channel, cycle + 1), frame_count[channel]);
   endtask
 
   task automatic write_channel(int channel, int address, logic [15:0] data);
@@ -409,11 +409,11 @@
 
     // Channel 1 after its fast blocks
     wait_cycle(fast_end + BLOCK_CYCLES);
-    transact_expect(next_window(1), header_of(OP_READ, 1, REG_STATUS), 16'h0, 16'h0002, 16'h0002);
+    transact_expect(next_window(1), header_of(OP_READ, 1, REG_STATUS), 16'h0, 16'h0002, 16'h0006);
     wait_cycle(fast_end + 3 * BLOCK_CYCLES);
     write_channel(1, REG_STATUS, 16'h0003);
     wait_cycle(cycle + BLOCK_CYCLES);
-    transact_expect(next_window(1), header_of(OP_READ, 1, REG_STATUS), 16'h0, 16'h0000, 16'h0003);
+    transact_expect(next_window(1), header_of(OP_READ, 1, REG_STATUS), 16'h0, 16'h0000, 16'h0007);
 
     // Channel 0 after its pause; W1C clears only the bits written as 1
     wait_cycle(frame_start(0, 9));
@@ -433,6 +433,7 @@
     if (frame_count[3] != 0) fail("bench: model processed a frame on channel 3");
 
     run_stream_stress();
+    run_echo_turn();
   endtask
 
   // Stress of both sample streams, the same in every channel's own frames
@@ -525,26 +526,26 @@
   endfunction
 
   // Read STATUS of every channel at the same offset of one frame; all must agree
-  task automatic compare_status(int frame, logic [1:0] expected, logic [1:0] mask, bit clear);
-    logic [1:0] status[4];
+  task automatic compare_status(int frame, logic [2:0] expected, logic [2:0] mask, bit clear);
+    logic [2:0] status[4];
     string action;
     foreach (frame_order[i]) begin
       int c;
       c = frame_order[i];
       wait_cycle(frame_start(c, frame) + WINDOW_OFFSET - 1);
       transact_expect(frame_start(c, frame) + WINDOW_OFFSET, header_of(OP_READ, c, REG_STATUS), 16'h0,
-                      {14'd0, expected}, {14'd0, mask});
-      status[c] = last_response[1:0];
+                      {13'd0, expected}, {13'd0, mask});
+      status[c] = last_response[2:0];
       if (clear) begin
         transact_expect(cycle + 1, header_of(OP_WRITE, c, REG_STATUS), 16'h0003, 16'h0000, 16'hffff);
-        transact_expect(cycle + 1, header_of(OP_READ, c, REG_STATUS), 16'h0, 16'h0000, 16'h0003);
+        transact_expect(cycle + 1, header_of(OP_READ, c, REG_STATUS), 16'h0, 16'h0000, 16'h0007);
       end
     end
     for (int c = 1; c < 4; c++)
       if (status[c] !== status[0])
-        fail($sformatf("frame %0d: channel %0d STATUS %02b, channel 0 %02b", frame, c, status[c], status[0]));
+        fail($sformatf("frame %0d: channel %0d STATUS %03b, channel 0 %03b", frame, c, status[c], status[0]));
     action = clear ? ", then cleared" : "";
-    $display("frame %0d: STATUS of channels 0 to 3 %02b %02b %02b %02b%s", frame,
+    $display("frame %0d: STATUS of channels 0 to 3 %03b %03b %03b %03b%s", frame,
              status[0], status[1], status[2], status[3], action);
   endtask
 
@@ -621,15 +622,132 @@
     wait_responses();
 
     // Check overflow and its W1C after each stress, and STATUS at the end
-    compare_status(STRESS_FRAME[0], 2'b10, 2'b10, 1);
-    compare_status(STRESS_FRAME[1], 2'b10, 2'b10, 1);
-    compare_status(STRESS_LAST_FRAME - 1, 2'b00, 2'b00, 0);
+    compare_status(STRESS_FRAME[0], 3'b010, 3'b110, 1);
+    compare_status(STRESS_FRAME[1], 3'b010, 3'b110, 1);
+    compare_status(STRESS_LAST_FRAME - 1, 3'b000, 3'b100, 0);
 
     // Wait for the comparison of the last frame
     wait_cycle(latest_frame_start(STRESS_LAST_FRAME) + EVALUATE_OFFSET + 1);
     if (differential_next_frame <= STRESS_LAST_FRAME) fail("bench: stress frames not all compared");
     if (planned_block < 0) fail("bench: no planned block was checked before the stress");
     differential = 0;
+  endtask
+
+  // Echo path that turns its sign: overrange, its clears and a reset
+
+  localparam int TURN_STEP_SHIFT = 3;
+  localparam int TURN_ADAPT_BLOCKS = 10;
+  localparam int TURN_BLOCKS = 18;
+  localparam int TURN_SHORT_BLOCKS = 15;
+  localparam int TURN_FRAME = TURN_ADAPT_BLOCKS + 2;
+
+  // Strong echo, 7/8 of the transmit sample two samples back, with noise
+  function automatic logic [11:0] strong_echo_of(int channel, int index, bit turned);
+    longint value;
+    value = 0;
+    if (index >= 2) value = (7 * longint'($signed(tx_value[channel][index - 2]))) >>> 3;
+    if (turned) value = -value;
+    value += random_below(31) - 15;
+    return 12'(saturate(value, 12));
+  endfunction
+
+  // Send a STATUS write of overrange that reaches the channel's register in a given cycle
+  task automatic clear_overrange_at(int channel, int arrival);
+    int accept;
+    accept = arrival - CHAIN_DELAY - CHAIN_HOP * channel;
+    if (accept - 1 <= cycle + 1) fail($sformatf("bench: clear of channel %0d planned too late", channel));
+    queue_packet(accept - 1, header_of(OP_WRITE, channel, REG_STATUS), 16'h0004);
+    wait_responses();
+    if (w1c_count[channel] == 0 || w1c_time[channel][w1c_count[channel] - 1] != accept)
+      fail($sformatf("bench: clear of channel %0d not accepted in cycle %0d", channel, accept));
+  endtask
+
+  function automatic void expect_overrange(int channel, int frame, bit flag);
+    if (overrange_frame[channel] != frame)
+      fail($sformatf("bench: model sets no overrange on channel %0d in frame %0d", channel, frame));
+    if (status_at(channel, cycle + 1)[2] != flag)
+      fail($sformatf("bench: model overrange of channel %0d is %0b after frame %0d", channel, !flag, frame));
+  endfunction
+
+  // The filter adapts to a strong echo whose sign then turns, so the error leaves the
+  // receive range for some frames. Clears in those frames come before, in and after the
+  // set; then a reset alone must clear the flag.
+  task automatic run_echo_turn();
+    int start, index, frame;
+    bit turned;
+    watchdog_edges = edge_count + 50000;
+    apply_reset(16);
+    for (int c = 0; c < 4; c++) begin
+      model_enabled[c] = 1;
+      start = aligned_start(c, MID_FRAME, frame_start(c, 0) + 64);
+      for (int i = 0; i < 64 * (c == 3 ? TURN_SHORT_BLOCKS : TURN_BLOCKS); i++) begin
+        index = tx_count[c];
+        turned = (i >= 64 * TURN_ADAPT_BLOCKS);
+        add_tx(c, start + SAMPLE_PERIOD * i, turned ? 12'(random_below(4095) - 2047) : random_sample());
+        add_rx(c, start + SAMPLE_PERIOD * i, strong_echo_of(c, index, turned));
+      end
+    end
+    foreach (frame_order[i])
+      queue_packet(frame_start(frame_order[i], 0) + WINDOW_OFFSET, header_of(OP_WRITE, frame_order[i], REG_CONTROL),
+                   16'(TURN_STEP_SHIFT));
+    wait_responses();
+    $display("echo turn: step shift %0d, the echo turns its sign in the block of frame %0d",
+             TURN_STEP_SHIFT, TURN_FRAME);
+
+    // Before the turn the flag stays clear
+    foreach (frame_order[i]) begin
+      int c;
+      c = frame_order[i];
+      wait_cycle(frame_start(c, TURN_FRAME - 1));
+      read_channel(c);
+      if (overrange_flag[c]) fail($sformatf("bench: model sets overrange on channel %0d before the turn", c));
+    end
+
+    // Set by the turned block, then cleared by a write
+    foreach (frame_order[i]) begin
+      int c;
+      c = frame_order[i];
+      wait_cycle(frame_start(c, TURN_FRAME));
+      read_channel(c);
+      expect_overrange(c, TURN_FRAME, 1);
+      transact(header_of(OP_WRITE, c, REG_STATUS), 16'h0004);
+      transact(header_of(OP_READ, c, REG_STATUS), 16'h0);
+    end
+
+    // A clear one cycle after the set clears it
+    frame = TURN_FRAME + 1;
+    foreach (frame_order[i]) begin
+      int c;
+      c = frame_order[i];
+      clear_overrange_at(c, overrange_set_cycle(c, frame) + 1);
+      read_channel(c);
+      expect_overrange(c, frame, 0);
+    end
+
+    // A set wins over a clear in the same cycle
+    frame = TURN_FRAME + 2;
+    foreach (frame_order[i]) begin
+      int c;
+      c = frame_order[i];
+      clear_overrange_at(c, overrange_set_cycle(c, frame));
+      read_channel(c);
+      expect_overrange(c, frame, 1);
+    end
+
+    // Channel 3 runs out of blocks first; clearing overrange alone keeps its underrun
+    for (frame = TURN_FRAME + 3; frame < TURN_FRAME + 8 && !underrun_flag[3]; frame++)
+      wait_cycle(frame_start(3, frame) + 64);
+    if (!underrun_flag[3]) fail("bench: model sets no underrun on channel 3 after its last block");
+    transact(header_of(OP_WRITE, 3, REG_STATUS), 16'h0004);
+    read_channel(3);
+    if (status_at(3, cycle + 1) != 3'b001) fail("bench: model STATUS of channel 3 is not underrun alone after clearing overrange");
+
+    // Reset alone in mid-traffic; the first read after it finds the flag clear
+    $display("cycle %0d: reset with overrange set in every channel and samples still arriving", cycle);
+    apply_reset(RESET_CYCLES_MIN);
+    transact_at(0, header_of(OP_READ, 0, REG_STATUS), 16'h0);
+    $display("cycle %0d: STATUS of channel 0 read in cycle %0d, the first after the reset", cycle, header_cycle);
+    for (int c = 1; c < 4; c++) transact(header_of(OP_READ, c, REG_STATUS), 16'h0);
   endtask
 
   // Random state and inputs before the first reset

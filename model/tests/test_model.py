@@ -7,8 +7,8 @@ import pytest
 
 import ec_model as model
 import gen_cases
-from ec_arith import (STEP_ALIGN, channel_forward, error_signs, normalize_shift, sign, step,
-                      update)
+from ec_arith import (STEP_ALIGN, channel_forward, error_block, error_overrange, error_signs,
+                      normalize_shift, sign, step, update)
 from ec_model import CONTROL, OPCODE_READ, OPCODE_WRITE, STATUS, TARGET_TOP, Event, header
 
 TABLE = model.FrameTable.for_multipliers(2)
@@ -266,6 +266,50 @@ def test_packet_near_a_frame_start_is_refused():
     with pytest.raises(model.ScenarioError):
         system.check_event(Event(start - 10, header(OPCODE_WRITE, 2, CONTROL), 1))
     system.check_event(Event(start - 64, header(OPCODE_WRITE, 2, CONTROL), 1))
+
+
+# overrange
+
+@pytest.mark.parametrize("error, flag", [(16383, False), (16384, True), (-16384, False),
+                                         (-16385, True), (32767, True), (-32768, True)])
+def test_overrange_needs_bit_14_of_the_magnitude(error, flag):
+    assert error_overrange([5, -7] * 31 + [error, 0]) == flag
+
+
+def test_no_estimate_never_sets_overrange():
+    _, errors = error_block([-2048, 2047] * 32, [0] * 128)
+    assert min(errors) == -16384
+    assert not error_overrange(errors)
+
+
+def overrange_after_clear(offset, margin=0):
+    system = model.System(margin=margin)
+    channel = system.channels[0]
+    due = TABLE.frame_base(0) + TABLE.error_end
+    channel.overrange_due = due
+    events = [Event(due + offset, header(OPCODE_WRITE, 0, STATUS), 0x4)]
+    empty = [[] for _ in range(4)]
+    system.run(empty, empty, model.SUPERFRAME_START, [0] * 4, 32, events, due + max(offset, 0) + 10)
+    return system.decode(header(OPCODE_READ, 0, STATUS), 0)[1]
+
+
+@pytest.mark.parametrize("offset, value", [(-1, 0x4), (0, 0x4), (1, 0x0)])
+def test_overrange_set_wins_over_a_clear_in_its_cycle(offset, value):
+    assert overrange_after_clear(offset) == value
+
+
+def test_status_packet_near_an_overrange_set_is_refused():
+    with pytest.raises(model.ScenarioError):
+        overrange_after_clear(10, margin=model.MARGIN)
+    assert overrange_after_clear(model.MARGIN, margin=model.MARGIN) == 0x0
+
+
+def test_status_write_of_low_bits_keeps_overrange():
+    system = model.System()
+    channel = system.channels[3]
+    channel.overrange = True
+    system.decode(header(OPCODE_WRITE, 3, STATUS), 0x3)
+    assert system.decode(header(OPCODE_READ, 3, STATUS), 0)[1] == 0x4
 
 
 # frame timer

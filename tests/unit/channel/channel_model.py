@@ -20,8 +20,8 @@ ECHO_TAPS = {3: 0.45, 17: -0.30, 90: 0.20, 200: -0.12, 330: 0.06}
 
 def frame_table(multipliers):
     if multipliers == 1:
-        return {"block_cycles": 3072, "fetch": 1152, "writeback_end": 2160}
-    return {"block_cycles": 2048, "fetch": 896, "writeback_end": 1904}
+        return {"block_cycles": 3072, "fetch": 1152, "cancel": 1616, "writeback_end": 2160}
+    return {"block_cycles": 2048, "fetch": 896, "cancel": 1360, "writeback_end": 1904}
 
 
 def pack_coefficient(word):
@@ -40,6 +40,7 @@ class Channel:
         self.spectra = [[(0, 0)] * 64 for _ in range(8)]
         self.signs = [(0, 0)] * 64
         self.frames = 0
+        self.overrange = False
 
     def process(self, block, tx_blocks, rx_blocks, step_shift, freeze):
         if not freeze:
@@ -53,6 +54,7 @@ class Channel:
         echo = ec_arith.channel_inverse(estimate)
         cancelled, errors = ec_arith.error_block(rx_blocks[block], echo)
         self.signs, _, _ = ec_arith.error_signs(errors)
+        self.overrange = ec_arith.error_overrange(errors)
         self.frames = (self.frames + 1) & 0xFFFF
         return cancelled
 
@@ -122,7 +124,8 @@ def generate(args):
 
     model = Channel()
     staging = {"step_shift": 8, "freeze": 0}
-    status = {"underrun": 0, "overflow": 0}
+    status = {"underrun": 0, "overflow": 0, "overrange": 0}
+    overrange_due = False
     last_processed = -1
     armed = False
     cancel_expect = []
@@ -130,6 +133,11 @@ def generate(args):
     chain_expect = []
     frame_log = []
     for frame, start in enumerate(frame_cycles):
+        # Set overrange of the last frame; its error step ended after that frame's accesses
+        if overrange_due:
+            status["overrange"] = 1
+            overrange_due = False
+
         # Apply the staged control and decide the frame
         active = dict(staging)
         complete = sum(1 for done in sample_done if done + 40 < start)
@@ -140,6 +148,7 @@ def generate(args):
                 status["overflow"] = 1
             cancelled = model.process(block, tx_blocks, rx_blocks, active["step_shift"], active["freeze"])
             cancel_expect.extend(cancelled)
+            overrange_due = model.overrange
             last_processed = block
             residual = sum(c * c for c in cancelled) / 64
             echo = sum(r * r for r in rx_blocks[block]) / 64
@@ -168,6 +177,7 @@ def generate(args):
             if event_frame != frame:
                 continue
             cycle = start + offset
+            assert offset < table["cancel"]
             if kind == "pass":
                 put(cycle, "chain", chain_word(1, 1, address, data))
                 chain_expect.append(chain_word(1, 0, address, data))
@@ -179,12 +189,13 @@ def generate(args):
                 elif address == 1:
                     status["underrun"] &= ~data & 1
                     status["overflow"] &= ~(data >> 1) & 1
+                    status["overrange"] &= ~(data >> 2) & 1
             else:
                 put(cycle, "chain", chain_word(0, 0, address, 0))
                 if address == 0:
                     value = (staging["freeze"] << 4) | staging["step_shift"]
                 elif address == 1:
-                    value = (status["overflow"] << 1) | status["underrun"]
+                    value = (status["overrange"] << 2) | (status["overflow"] << 1) | status["underrun"]
                 elif address == 2:
                     value = model.frames
                 else:
