@@ -144,12 +144,15 @@ model-test:
 	@echo "generated twiddle ROMs are current"
 .PHONY: model-test
 
-# Unit testbenches of the transform, the channel and the top units
-unit-test:
+# Unit testbenches of the transform, the channel, the error unit and the top units
+unit-test: unit-test-error
 	bash tests/unit/transform/run.sh
 	bash tests/unit/channel/run_channel.sh
 	BUILD_DIR=$(BUILD)/unit/top bash tests/unit/top/run.sh
 .PHONY: unit-test
+
+# Unit tests with make rules of their own
+include $(sort $(wildcard tests/unit/*/unit.mk))
 
 # Function of the RTL against the sign-off command: bench, coverage and mutants
 signoff-function:
@@ -157,7 +160,7 @@ signoff-function:
 .PHONY: signoff-function
 
 # Continuous integration: function, then the channel through placement with its checks
-ci: model-test unit-test signoff-function overrange-unit-test signoff-function-overrange ci-flow ci-equiv ci-early
+ci: model-test unit-test signoff-function ci-flow ci-equiv ci-early
 .PHONY: ci
 
 # Sign-off: both levels from synthesis to GDS, the sign-off command on each with the timing
@@ -170,11 +173,10 @@ signoff:
 	$(MAKE) signoff-dahlgren_ec
 	$(MAKE) views-dahlgren_ec
 	$(MAKE) own-checks
-	$(MAKE) signoff-overrange
 .PHONY: signoff
 
 # Hand-off views of both levels
 include flow/handoff.mk
 
-# Metal-only changes on the released databases
-include $(sort $(wildcard eco/*/eco.mk))
+# Digest of the released layouts, for the next metal-only change
+include eco/digest.mk

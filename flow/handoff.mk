@@ -9,14 +9,13 @@ signoff_corner_typ := typ_1p20V_25C
 signoff_corner_fast := fast_1p32V_m40C
 
 # Layouts and abstracts to hand off, and the sign-off runs that judged them
-# Release 1.3 is the overrange change, whose layouts stand in a folder of their own with a
-# folder a level. A saved copy of a signed-off build, in the same folders, can stand in for
-# the build while the build is being changed: make handoff HANDOFF_FROM=COPY HANDOFF_JUDGED=...
+# A saved copy of a signed-off build, in the same folders, can stand in for the build
+# while the build is being changed: make handoff HANDOFF_FROM=COPY HANDOFF_JUDGED=...
 # SIGNOFF_OUT=COPY/signoff
-HANDOFF_FROM ?= $(BUILD)/overrange/layout
+HANDOFF_FROM ?= $(BUILD)
 HANDOFF_JUDGED ?= $(HANDOFF_FROM)
-HANDOFF_CHANNEL_RUN ?= ec_channel-overrange
-HANDOFF_TOP_RUN ?= dahlgren_ec-overrange
+HANDOFF_CHANNEL_RUN ?= ec_channel
+HANDOFF_TOP_RUN ?= dahlgren_ec
 
 handoff_about_ec_channel := the channel partition that the top places four times
 handoff_about_dahlgren_ec := the echo canceller top with its four channel partitions
