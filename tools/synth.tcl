@@ -28,6 +28,17 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every module for the area report
+# A kept border changes the netlist, so a run with HIERARCHY=keep writes the
+# figures of each module and no netlist that the layout could take.
+set hierarchy [expr {[info exists ::env(HIERARCHY)] ? $::env(HIERARCHY) : "flat"}]
+if {$hierarchy ni {flat keep}} {
+  error "HIERARCHY must be flat or keep, not $hierarchy"
+}
+if {$hierarchy eq "keep"} {
+  set_keep_hierarchy -all
+}
+
 # Read the design
 set rtl_options [list -top $::env(TOP)]
 foreach parameter $::env(PARAMETERS) {
@@ -45,7 +56,33 @@ report_results
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
 report_checks -path_count 5 -group_path_count 5 > $out/timing.rpt
-write_netlist -flat $out/synth.v
+if {$hierarchy eq "flat"} {
+  write_netlist -flat $out/synth.v
+} else {
+  report_cell_usage > $out/modules.rpt
+  write_json $out/hierarchy.json
+
+  # List every cell by path, with its class and area
+  set register_names [dict create]
+  foreach cell [all_registers] {
+    dict set register_names [get_full_name $cell] 1
+  }
+  set listing [open $out/cell_list.rpt w]
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if {[get_property $cell is_macro]} {
+      set class macro
+    } elseif {[dict exists $register_names $name]} {
+      set class register
+    } else {
+      set class logic
+    }
+    # A black box has no area of its own
+    set area [get_property $cell area]
+    puts $listing "$name [get_property $cell ref_name] $class [expr {$area eq {} ? 0 : $area}]"
+  }
+  close $listing
+}
 
 # Write the figures for the run table
 file mkdir $out/reports

@@ -112,3 +112,10 @@ equivalence_exit = $$(case $(1) in \
 
 # The slow Liberty views of the cells and of the macros, for the proof
 equivalence_libs = $(call kit_view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) $(foreach m,$(1),$(call kit_view,lib,$(m)_slow_1p08V_125C.lib))
+
+# Area report
+# Synthesize as synthesize does with every module kept, for the per-module figures only:
+# output folder, top, RTL, SDC, parameters, black boxes, macro masters
+define synthesize_hierarchy
+	$(subst @LEVEL=,@HIERARCHY=keep LEVEL=,$(call synthesize,$(1),$(2),$(3),$(4),$(5),$(6),$(7)))
+endef
