@@ -132,6 +132,9 @@ include $(wildcard checks/checks.mk)
 # Timing views written after sign-off
 include flow/views.mk
 
+# Area of every unit, from synthesis with each module kept
+include flow/area.mk
+
 # Reference model and its generated cases
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model/tests
