@@ -148,14 +148,16 @@ model-test:
 .PHONY: model-test
 
 # Unit testbenches of the transform, the channel, the error unit and the top units
-unit-test: unit-test-error
+unit-test: unit-test-error unit-test-multiplier
 	bash tests/unit/transform/run.sh
 	bash tests/unit/channel/run_channel.sh
 	BUILD_DIR=$(BUILD)/unit/top bash tests/unit/top/run.sh
 .PHONY: unit-test
 
-# Unit tests with make rules of their own
+# Unit tests with make rules of their own, and their runs on faulty copies that must fail
 include $(sort $(wildcard tests/unit/*/unit.mk))
+unit-test-faults: unit-test-error-fault unit-test-multiplier-fault
+.PHONY: unit-test-faults
 
 # Function of the RTL against the sign-off command: bench, coverage and mutants
 signoff-function:
@@ -163,7 +165,7 @@ signoff-function:
 .PHONY: signoff-function
 
 # Continuous integration: function, then the channel through placement with its checks
-ci: model-test unit-test signoff-function ci-flow ci-equiv ci-early
+ci: model-test unit-test unit-test-faults signoff-function ci-flow ci-equiv ci-early
 .PHONY: ci
 
 # Sign-off: both levels from synthesis to GDS, the sign-off command on each with the timing

@@ -16,25 +16,16 @@ module ec_complex_multiplier #(
   output logic signed [40:0] p_im
 );
 
-  // Split each product on the byte boundary of b so that a stage holds a 24 x 8 multiply
-  function automatic logic signed [31:0] product_low(input logic signed [23:0] a,
-                                                     input logic signed [15:0] b);
-    logic signed [8:0]  b_low;
-    logic signed [32:0] product;
-    b_low = $signed({1'b0, b[7:0]});
-    product = a * b_low;
-    return product[31:0];
+  // Take the low byte of b as an unsigned factor
+  function automatic logic signed [8:0] low_byte(input logic [7:0] b);
+    return $signed({1'b0, b});
   endfunction
 
-  function automatic logic signed [31:0] product_high(input logic signed [23:0] a,
-                                                      input logic signed [15:0] b);
-    logic signed [7:0] b_high;
-    b_high = b[15:8];
-    return a * b_high;
-  endfunction
-
-  function automatic logic signed [40:0] join_halves(input logic signed [31:0] low,
-                                                     input logic signed [31:0] high);
+  // Join a product split on the byte boundary of b
+  // Every sum wraps at 41 bits, which the final results fit, so the upper bits
+  // that a 25 x 17 product carries beyond 41 bits can be dropped.
+  function automatic logic signed [40:0] join_halves(input logic signed [32:0] low,
+                                                     input logic signed [32:0] high);
     logic signed [40:0] wide_low;
     logic signed [40:0] wide_high;
     wide_low = low;
@@ -42,13 +33,22 @@ module ec_complex_multiplier #(
     return (wide_high <<< 8) + wide_low;
   endfunction
 
+  // Add the operand pairs
+  logic signed [24:0] a_sum;
+  logic signed [16:0] b_sum;
+
+  assign a_sum = a_re + a_im;
+  assign b_sum = b_re + b_im;
+
   logic               operand_separate;
   logic signed [23:0] operand_a_re;
   logic signed [23:0] operand_a_im;
   logic signed [15:0] operand_b_re;
   logic signed [15:0] operand_b_im;
+  logic signed [24:0] operand_a_sum;
+  logic signed [16:0] operand_b_sum;
 
-  // Register operands for the three-stage variant
+  // Register operands and their sums for the three-stage variant
   if (LATENCY == 3) begin : g_operand_stage
     logic operand_clk;
 
@@ -65,6 +65,8 @@ module ec_complex_multiplier #(
       operand_a_im <= a_im;
       operand_b_re <= b_re;
       operand_b_im <= b_im;
+      operand_a_sum <= a_sum;
+      operand_b_sum <= b_sum;
     end
   end else begin : g_operand_direct
     assign operand_separate = separate;
@@ -72,19 +74,20 @@ module ec_complex_multiplier #(
     assign operand_a_im = a_im;
     assign operand_b_re = b_re;
     assign operand_b_im = b_im;
+    assign operand_a_sum = a_sum;
+    assign operand_b_sum = b_sum;
   end
 
-  // Partial products
+  // Partial products of a_re b_re, a_im b_im and the sums
+  // Each product is split on the byte boundary of b, so that a stage holds at most a 25 x 9 multiply.
   logic               partial_clk;
   logic               partial_separate;
   logic signed [31:0] re_re_low;
   logic signed [31:0] re_re_high;
   logic signed [31:0] im_im_low;
   logic signed [31:0] im_im_high;
-  logic signed [31:0] re_im_low;
-  logic signed [31:0] re_im_high;
-  logic signed [31:0] im_re_low;
-  logic signed [31:0] im_re_high;
+  logic signed [32:0] sum_sum_low;
+  logic signed [32:0] sum_sum_high;
 
   ec_clock_gate u_partial_gate (
     .clk         (clk),
@@ -95,27 +98,23 @@ module ec_complex_multiplier #(
 
   always_ff @(posedge partial_clk) begin
     partial_separate <= operand_separate;
-    re_re_low <= product_low(operand_a_re, operand_b_re);
-    re_re_high <= product_high(operand_a_re, operand_b_re);
-    im_im_low <= product_low(operand_a_im, operand_b_im);
-    im_im_high <= product_high(operand_a_im, operand_b_im);
-    re_im_low <= product_low(operand_a_re, operand_b_im);
-    re_im_high <= product_high(operand_a_re, operand_b_im);
-    im_re_low <= product_low(operand_a_im, operand_b_re);
-    im_re_high <= product_high(operand_a_im, operand_b_re);
+    re_re_low <= operand_a_re * low_byte(operand_b_re[7:0]);
+    re_re_high <= operand_a_re * $signed(operand_b_re[15:8]);
+    im_im_low <= operand_a_im * low_byte(operand_b_im[7:0]);
+    im_im_high <= operand_a_im * $signed(operand_b_im[15:8]);
+    sum_sum_low <= operand_a_sum * low_byte(operand_b_sum[7:0]);
+    sum_sum_high <= operand_a_sum * $signed(operand_b_sum[16:8]);
   end
 
   // Sum the halves into the complex product
   logic               product_clk;
   logic signed [40:0] re_re;
   logic signed [40:0] im_im;
-  logic signed [40:0] re_im;
-  logic signed [40:0] im_re;
+  logic signed [40:0] sum_sum;
 
   assign re_re = join_halves(re_re_low, re_re_high);
   assign im_im = join_halves(im_im_low, im_im_high);
-  assign re_im = join_halves(re_im_low, re_im_high);
-  assign im_re = join_halves(im_re_low, im_re_high);
+  assign sum_sum = join_halves(sum_sum_low, sum_sum_high);
 
   ec_clock_gate u_product_gate (
     .clk         (clk),
@@ -130,7 +129,7 @@ module ec_complex_multiplier #(
       p_im <= im_im;
     end else begin
       p_re <= re_re - im_im;
-      p_im <= re_im + im_re;
+      p_im <= sum_sum - re_re - im_im;
     end
   end
 
