@@ -416,5 +416,26 @@ own-equiv-top-fault: $(TOP_EQUIV)/synth/synth.v
 	done; \
 	exit $$passed
 
+# Show the floorplan check failing on a port buffer moved away from its pin
+# The buffer of one input port is moved 80 um into the die in a copy of the placed
+# top. The check must fail on that port, so this target fails if it does not.
+FLOORPLAN_FAULT := $(CHECKS)/floorplan_fault
+FAULT_PORT ?= scan_in[7]
+check-floorplan-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb checks/move_port_buffer.tcl scripts/check_floorplan.tcl
+	@mkdir -p $(FLOORPLAN_FAULT)
+	@DATABASE=$< OUTPUT=$(FLOORPLAN_FAULT)/place.odb PORT='$(FAULT_PORT)' DISTANCE=80 THREADS=$(THREADS) \
+	  $(PNR) -exit checks/move_port_buffer.tcl > $(FLOORPLAN_FAULT)/move.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT)/move.log; exit 1; }
+	@grep '^move port buffer' $(FLOORPLAN_FAULT)/move.log
+	@status=0; \
+	BUILD_DIR=$(BUILD)/dahlgren_ec THREADS=$(THREADS) LEVEL=dahlgren_ec DATABASE=$(FLOORPLAN_FAULT)/place.odb \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(FLOORPLAN_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E '^check port_buffers|^floorplan check' $(FLOORPLAN_FAULT)/check.log || tail -5 $(FLOORPLAN_FAULT)/check.log; \
+	if [ $$status -ne 0 ] && grep '^check port_buffers: FAIL' $(FLOORPLAN_FAULT)/check.log | grep -qF '$(FAULT_PORT) '; then \
+	  echo "floorplan fault: the check failed on $(FAULT_PORT), as it must"; \
+	else \
+	  echo "floorplan fault: the check did not fail on $(FAULT_PORT) (exit $$status)"; exit 1; \
+	fi
+.PHONY: check-floorplan-fault-dahlgren_ec
+
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
   own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault

@@ -129,6 +129,55 @@ foreach {pattern side} $pin_sides {
 }
 verdict pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] misplaced [lrange $misplaced 0 4]"
 
+# Input port buffers of the top
+# Every input but the clock must drive exactly one buffer, whose input pin lies
+# within 50 um (x plus y) of the port's pin. A longer port wire gives the hand-off
+# driver a delay that the top's timing views cannot hold.
+if {$level eq "dahlgren_ec"} {
+  set port_reach 50.0
+  set port_faults {}
+  set distances {}
+  set inputs 0
+  set worst_port none
+  set worst_distance 0.0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name eq "clk"} continue
+    incr inputs
+    set net [$bterm getNet]
+    set loads [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} {
+      lappend port_faults "$name [llength $loads] loads"
+      continue
+    }
+    set load [lindex $loads 0]
+    set inst [$load getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [[$load getMTerm] getName] ne "A"} {
+      lappend port_faults "$name into [$inst getName]/[[$load getMTerm] getName]"
+      continue
+    }
+    if {![$inst isPlaced] || ![llength [$bterm getBPins]]} {
+      lappend port_faults "$name unplaced"
+      continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set box [$load getBBox]
+    set distance [microns [expr {abs([$pin xMin] + [$pin xMax] - [$box xMin] - [$box xMax]) / 2
+                                 + abs([$pin yMin] + [$pin yMax] - [$box yMin] - [$box yMax]) / 2}]]
+    lappend distances $distance
+    if {$distance > $worst_distance} {
+      set worst_port $name
+      set worst_distance $distance
+    }
+    if {$distance > $port_reach} { lappend port_faults [format "%s at %.1f um" $name $distance] }
+  }
+  set median [expr {[llength $distances] ? [lindex [lsort -real $distances] [expr {[llength $distances] / 2}]] : 0.0}]
+  set listed [expr {[llength $port_faults] ? " ([join [lrange $port_faults 0 3] {, }])" : ""}]
+  verdict port_buffers [expr {$inputs > 0 && ![llength $port_faults]}] \
+    [format "%d inputs, %d off the rule%s, worst %s at %.1f um, median %.1f um, limit %.0f um" \
+      $inputs [llength $port_faults] $listed $worst_port $worst_distance $median $port_reach]
+}
+
 # Supply pins
 set wrong 0
 set supply_pins 0

@@ -104,11 +104,11 @@ proc delay_ahead {inst stem target measure} {
   return $chain
 }
 
-# Put a buffer on every port but the clock, and keep it through later repairs
+# Put a buffer on every output port, and keep it through later repairs
 # Sign-off wants a buffer at each switching port, also where a port meets a partition.
-# A port that placement repair had buffered already gets no new one, so its buffer
-# is kept by hand.
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+# The input ports have had their own buffers since placement. An output that
+# placement repair had buffered already gets no new one, so its buffer is kept by hand.
+buffer_ports -outputs -buffer_cell sg13g2_buf_2
 set port_cells {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -119,13 +119,6 @@ foreach port [$block getBTerms] {
       lappend port_cells [[$iterm getInst] getName]
     }
   }
-}
-
-# Give the reset port a strong buffer
-# rst_n starts the top's longest port path, through the reset select and 2.2 mm
-# of wire to the north partitions' rst_n pins, and a kept buf_2 cannot be sized.
-foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
-  [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
 }
 set_dont_touch [get_cells $port_cells]
 puts "clock: [llength $port_cells] port buffers kept"
