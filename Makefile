@@ -103,6 +103,27 @@ check-floorplan-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 	$(call layout_check,dahlgren_ec,scripts/check_floorplan.tcl,$<)
 .PHONY: check-floorplan-ec_channel check-floorplan-dahlgren_ec
 
+# Floorplan check on a copy of the placed level whose first spare group has the other
+# contents, which the check must refuse on the contents and on nothing else
+define spare_fault
+	@mkdir -p $(BUILD)/$(1)/spare_fault
+	@LEVEL=$(1) DATABASE=$(BUILD)/$(1)/place.odb FAULT_DATABASE=$(BUILD)/$(1)/spare_fault/place.odb \
+	  $(PNR) -exit checks/spare_fault.tcl 2>&1 | tee $(BUILD)/$(1)/spare_fault/fault.log | grep '^spare fault'
+	@LEVEL=$(1) DATABASE=$(BUILD)/$(1)/spare_fault/place.odb THREADS=$(THREADS) \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/spare_fault/check_floorplan.log 2>&1 || true
+	@log=$(BUILD)/$(1)/spare_fault/check_floorplan.log; grep -E ': FAIL|^floorplan check' $$log || true; \
+	if [ "$$(grep -c ': FAIL' $$log)" = 1 ] && grep -q '^check spare_contents: FAIL' $$log; then \
+	  echo "spare fault: the check refused the wrong group of $(1), as it must"; \
+	else \
+	  echo "spare fault: FAIL, the check of $(1) did not refuse the wrong group alone (see $$log)"; exit 1; \
+	fi
+endef
+check-spares-fault-ec_channel: $(BUILD)/ec_channel/place.odb
+	$(call spare_fault,ec_channel)
+check-spares-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
+	$(call spare_fault,dahlgren_ec)
+.PHONY: check-spares-fault-ec_channel check-spares-fault-dahlgren_ec
+
 # Constraints of each level against sign-off, before routing
 early-ec_channel: $(BUILD)/ec_channel/place.odb
 	signoff run signoff/ec_channel.toml --early $(BUILD)/ec_channel/place.def
@@ -111,7 +132,8 @@ early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 .PHONY: early-ec_channel early-dahlgren_ec
 
 # Continuous integration: the channel through placement, then its targets
-ci-flow: place-ec_channel check-floorplan-ec_channel check-floorplan-dahlgren_ec
+ci-flow: place-ec_channel check-floorplan-ec_channel check-floorplan-dahlgren_ec \
+  check-spares-fault-ec_channel check-spares-fault-dahlgren_ec check-port-buffers-fault
 	@python3 scripts/run_figures.py $(BUILD)/ec_channel
 ci-early: early-ec_channel early-dahlgren_ec
 .PHONY: ci-flow ci-early

@@ -421,7 +421,7 @@ own-equiv-top-fault: $(TOP_EQUIV)/synth/synth.v
 # top. The check must fail on that port, so this target fails if it does not.
 FLOORPLAN_FAULT := $(CHECKS)/floorplan_fault
 FAULT_PORT ?= scan_in[7]
-check-floorplan-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb checks/move_port_buffer.tcl scripts/check_floorplan.tcl
+check-port-buffers-fault: $(BUILD)/dahlgren_ec/place.odb checks/move_port_buffer.tcl scripts/check_floorplan.tcl
 	@mkdir -p $(FLOORPLAN_FAULT)
 	@DATABASE=$< OUTPUT=$(FLOORPLAN_FAULT)/place.odb PORT='$(FAULT_PORT)' DISTANCE=80 THREADS=$(THREADS) \
 	  $(PNR) -exit checks/move_port_buffer.tcl > $(FLOORPLAN_FAULT)/move.log 2>&1 || { tail -5 $(FLOORPLAN_FAULT)/move.log; exit 1; }
@@ -435,7 +435,7 @@ check-floorplan-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb checks/move_po
 	else \
 	  echo "floorplan fault: the check did not fail on $(FAULT_PORT) (exit $$status)"; exit 1; \
 	fi
-.PHONY: check-floorplan-fault-dahlgren_ec
+.PHONY: check-port-buffers-fault
 
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
   own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault

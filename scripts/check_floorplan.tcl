@@ -424,8 +424,47 @@ proc through_buffers {net} {
   return $found
 }
 
+# Return the nets that a pin reaches backwards through buffers and inverters, each with
+# the parity of the inverters on the way
+proc through_inverters {net} {
+  set inverted 0
+  set found {}
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    lappend found [list $net $inverted]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} break
+    if {[string match sg13g2_inv_* $master]} { set inverted [expr {!$inverted}] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
+}
+
+# Hold the recorded contents to their definition and to the choice by share
+# Insertion records the contents it chose, and every group must hold exactly those.
+set spare_kind [spare_recorded spare_group_contents]
+set wanted [spare_recorded spare_group_masters]
+if {$spare_kind ni [dict keys $spare_contents] || $wanted eq ""} {
+  verdict spare_choice 0 "the database records no known group contents ([expr {$spare_kind eq "" ? "none" : $spare_kind}])"
+  set wanted {}
+} else {
+  set full_share [spare_recorded spare_full_share]
+  set share_target [spare_recorded spare_share_target]
+  set expected [expr {$full_share <= $share_target ? "full" : "reduced"}]
+  set defined [spare_masters $spare_kind]
+  set same [expr {[dict size $wanted] == [dict size $defined]}]
+  dict for {master number} $defined {
+    if {![dict exists $wanted $master] || [dict get $wanted $master] != $number} { set same 0 }
+  }
+  verdict spare_choice [expr {$spare_kind eq $expected && $same}] [format "%s contents%s, full groups %.2f%% of the cell area on the planned grid against a %.2f%% target" \
+    $spare_kind [expr {$same ? "" : " recorded off their definition"}] $full_share $share_target]
+}
+
 # Hold each group to its contents, ties, open outputs, flop pins and placement
-set wanted {sg13g2_inv_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_mux2_1 1 sg13g2_a21oi_1 1 sg13g2_buf_4 1 sg13g2_sdfrbpq_1 1}
 set content_faults {}
 set tie_faults {}
 set output_faults {}
@@ -459,7 +498,7 @@ dict for {group members} $spare_groups {
         switch $pin {
           CLK { if {$clock_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/CLK off the clock root" } }
           SCE { if {$scan_root ni [through_buffers $net]} { lappend flop_faults "[$inst getName]/SCE off scan_en" } }
-          RESET_B { lappend reset_paths [through_buffers $net] }
+          RESET_B { lappend reset_paths [through_inverters $net] }
           SCD { if {$net eq "NULL"} { lappend flop_faults "[$inst getName]/SCD open" } }
         }
         continue
@@ -479,37 +518,44 @@ dict for {group members} $spare_groups {
   }
   foreach tie $ties {
     set loads [expr {[llength [[[$tie findITerm L_LO] getNet] getITerms]] - 1}]
-    if {$loads > 8} { lappend tie_faults "[$tie getName] drives $loads" }
+    if {$loads > $spare_tie_fanout} { lappend tie_faults "[$tie getName] drives $loads" }
   }
   foreach {master number} $wanted {
-    if {![dict exists $count $master] || [dict get $count $master] != $number} { lappend content_faults "$group $master" }
+    if {![dict exists $count $master] || [dict get $count $master] != $number} { lappend content_faults "$group [expr {[dict exists $count $master] ? [dict get $count $master] : 0}] $master" }
   }
-  if {[llength $ties] != int(ceil($inputs / 8.0))} { lappend content_faults "$group [llength $ties] ties for $inputs inputs" }
+  dict for {master number} $count {
+    if {![dict exists $wanted $master]} { lappend content_faults "$group $number $master" }
+  }
+  if {[llength $ties] != int(ceil($inputs / double($spare_tie_fanout)))} { lappend content_faults "$group [llength $ties] ties for $inputs inputs" }
 }
-verdict spare_contents [expr {$group_count > 0 && ![llength $content_faults]}] "[llength $content_faults] groups off their contents [lrange $content_faults 0 3]"
-verdict spare_ties [expr {$group_count > 0 && ![llength $tie_faults]}] "[llength $tie_faults] inputs or ties off a tie of their group within 8 loads [lrange $tie_faults 0 3]"
+verdict spare_contents [expr {$group_count > 0 && [llength $wanted] && ![llength $content_faults]}] \
+  "[llength $content_faults] faults [lrange $content_faults 0 3], [expr {$spare_kind eq "" ? "no" : $spare_kind}] contents $wanted"
+verdict spare_ties [expr {$group_count > 0 && ![llength $tie_faults]}] "[llength $tie_faults] inputs or ties off a tie of their group within $spare_tie_fanout loads [lrange $tie_faults 0 3]"
 verdict spare_outputs [expr {$group_count > 0 && ![llength $output_faults]}] "[llength $output_faults] logic outputs joined [lrange $output_faults 0 3]"
 verdict spare_held [expr {$group_count > 0 && ![llength $hold_faults]}] "[llength $hold_faults] cells movable or free for repair [lrange $hold_faults 0 3]"
 
 # Hold the flops to the clock root, scan_en and one reset net of the level
-# The reset net is the furthest net that every spare flop's reset pin reaches, and never a tie.
+# The reset net is the furthest net that every spare flop's reset pin reaches through
+# the same number of inverters, odd or even, and never a tie. Repair can hang the flops
+# on separate inverters of one net, which is the same reset.
 set reset_roots {}
 if {[llength $reset_paths]} {
   set reset_roots [lindex $reset_paths 0]
   foreach path [lrange $reset_paths 1 end] {
-    set reset_roots [lmap net $reset_roots { expr {$net in $path ? $net : [continue]} }]
+    set reset_roots [lmap step $reset_roots { expr {$step in $path ? $step : [continue]} }]
   }
   set reset_roots [lrange $reset_roots end end]
 }
 set reset_ok [expr {[llength $reset_roots] == 1}]
 if {$reset_ok} {
-  foreach iterm [[lindex $reset_roots 0] getITerms] {
+  foreach iterm [[lindex $reset_roots 0 0] getITerms] {
     if {[$iterm getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set reset_ok 0 }
   }
 }
 if {!$reset_ok} { lappend flop_faults "reset pins share no net, or share a tie" }
+set reset_name [join [lmap step $reset_roots { expr {[lindex $step 1] ? "[[lindex $step 0] getName] inverted" : [[lindex $step 0] getName]} }] {, }]
 verdict spare_flops [expr {$group_count > 0 && ![llength $flop_faults]}] \
-  "[llength $flop_faults] faults [lrange $flop_faults 0 3], reset on [lmap net $reset_roots { $net getName }]"
+  "[llength $flop_faults] faults [lrange $flop_faults 0 3], reset on $reset_name"
 
 # Put one group in each named region and no other spare in any region
 set region_faults {}
@@ -534,20 +580,17 @@ verdict spare_regions [expr {$group_count > 0 && ![llength $region_faults]}] \
   "[llength $region_faults] faults [lrange $region_faults 0 3], one group in each of [llength $spare_regions] regions"
 
 # Measure the reach over the logic rows and the share of the cell area
+# The reach is judged to a group's nearest cell. The distance to a centre is shown only.
 if {$group_count > 0 && [llength $unknown]} {
-  puts "spare reach and area: not measured, since the list of used spares does not match the design"
+  verdict spare_reach 0 "not measured, since the list of used spares does not match the design"
 } elseif {$group_count > 0} {
   set spare_dir [file dirname $::env(DATABASE)]/check_spares
   file mkdir $spare_dir
-  report_spares $spare_dir/spares.rpt $spare_dir $used_path
-  set source [open $spare_dir/spare_reach.txt]
-  lassign [read $source] measured to_cell
-  close $source
-  set source [open $spare_dir/spares.rpt]
-  regexp {area ([0-9.]+) um2, ([0-9.]+)% of} [read $source] -> spare_area share
-  close $source
-  verdict spare_reach [expr {$to_cell <= 120.0}] [format "farthest logic row point %.1f um from a group, limit 120" $to_cell]
-  verdict spare_area [expr {$share >= 1.0 && $share <= 3.0}] [format "%.0f um2, %.2f%% of the cell area, target 1%% to 3%%" $spare_area $share]
+  set measured [report_spares $spare_dir/spares.rpt $spare_dir $used_path]
+  verdict spare_reach [expr {[dict get $measured to_cell] <= 120.0}] [format "farthest logic row point %.1f um from a group's cells, limit 120, and %.1f um from a group centre" \
+    [dict get $measured to_cell] [dict get $measured to_centre]]
+  set share [dict get $measured share]
+  verdict spare_area [expr {$share >= 1.0 && $share <= 3.0}] [format "%.0f um2, %.2f%% of the cell area, target 1%% to 3%%" [dict get $measured spare_area] $share]
 }
 
 if {$faults} {

@@ -1,18 +1,101 @@
 # Spare cell groups
 
-# Cells of one group: name, master, count
+# Cells of a group for each contents: name, master, count
+# The reduced group drops the second inverter, NAND and NOR, and with them a tie. It
+# keeps one cell of every function and the flop, so a metal-only change still finds
+# every gate, only fewer of each.
 set spare_contents {
-  inv  sg13g2_inv_1     2
-  nand sg13g2_nand2_1   2
-  nor  sg13g2_nor2_1    2
-  mux  sg13g2_mux2_1    1
-  aoi  sg13g2_a21oi_1   1
-  buf  sg13g2_buf_4     1
-  flop sg13g2_sdfrbpq_1 1
+  full {
+    inv  sg13g2_inv_1     2
+    nand sg13g2_nand2_1   2
+    nor  sg13g2_nor2_1    2
+    mux  sg13g2_mux2_1    1
+    aoi  sg13g2_a21oi_1   1
+    buf  sg13g2_buf_4     1
+    flop sg13g2_sdfrbpq_1 1
+  }
+  reduced {
+    inv  sg13g2_inv_1     1
+    nand sg13g2_nand2_1   1
+    nor  sg13g2_nor2_1    1
+    mux  sg13g2_mux2_1    1
+    aoi  sg13g2_a21oi_1   1
+    buf  sg13g2_buf_4     1
+    flop sg13g2_sdfrbpq_1 1
+  }
 }
 set spare_tie sg13g2_tielo
 set spare_prefix spare_
 set spare_tie_fanout 8
+
+# Return the area of a master in um2
+proc spare_master_area {master} {
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
+# Return the area of the level's cells, without macros, partitions, fill and decap
+proc spare_cell_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
+    set area [expr {$area + [spare_master_area $master]}]
+  }
+  return $area
+}
+
+# Return the pins of a spare master that a tie holds low: every logic input, or a flop's data input
+proc spare_tied_pins {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$master isSequential] && [$mterm getName] ne "D"} continue
+    lappend pins [$mterm getName]
+  }
+  return $pins
+}
+
+# Return the width and area in microns, tied inputs and ties of one group of the given contents
+proc spare_group_size {kind} {
+  global spare_contents spare_tie spare_tie_fanout
+  set db [ord::get_db]
+  set width 0.0
+  set area 0.0
+  set inputs 0
+  foreach {name master count} [dict get $spare_contents $kind] {
+    set cell [$db findMaster $master]
+    set width [expr {$width + $count * [ord::dbu_to_microns [$cell getWidth]]}]
+    set area [expr {$area + $count * [spare_master_area $cell]}]
+    incr inputs [expr {$count * [llength [spare_tied_pins $cell]]}]
+  }
+  set ties [expr {int(ceil($inputs / double($spare_tie_fanout)))}]
+  set tie [$db findMaster $spare_tie]
+  set width [expr {$width + $ties * [ord::dbu_to_microns [$tie getWidth]]}]
+  set area [expr {$area + $ties * [spare_master_area $tie]}]
+  dict create width $width area $area inputs $inputs ties $ties
+}
+
+# Return the masters of one group of the given contents with their counts, ties included
+proc spare_masters {kind} {
+  global spare_contents spare_tie
+  set masters [dict create]
+  foreach {name master count} [dict get $spare_contents $kind] {
+    dict incr masters $master $count
+  }
+  dict set masters $spare_tie [dict get [spare_group_size $kind] ties]
+  return $masters
+}
+
+# Return a figure that insertion recorded in the database, or an empty string
+proc spare_recorded {name} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block $name]
+  if {$property eq "NULL"} {
+    set property [odb::dbDoubleProperty_find $block $name]
+  }
+  if {$property eq "NULL"} { return "" }
+  $property getValue
+}
 
 # Return the level's logic rows as boxes in microns, less the hard placement blockages
 proc spare_logic_rows {} {
@@ -144,33 +227,79 @@ proc spare_row_at {x y} {
   error "spare cells: no row at $x $y"
 }
 
+# Plan the groups of one contents on the level's rows and return their centres
+proc spare_plan {plan_dir reach member_regions kind} {
+  set plan_file $plan_dir/spare_plan_$kind.txt
+  set groups_file $plan_dir/spare_groups_$kind.txt
+  spare_write_plan $plan_file $reach $member_regions [dict get [spare_group_size $kind] width]
+  puts [exec python3 scripts/spare_grid.py $plan_file $groups_file]
+  set source [open $groups_file]
+  set lines [split [string trim [read $source]] \n]
+  close $source
+  return $lines
+}
+
+# Tie a group's inputs low, at most spare_tie_fanout on a tie, and return the ties
+proc spare_tie_low {stem inputs} {
+  global spare_tie spare_tie_fanout
+  set block [ord::get_db_block]
+  set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
+  set share [expr {int(ceil([llength $inputs] / double($ties)))}]
+  set cells {}
+  for {set t 0} {$t < $ties} {incr t} {
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_tie] ${stem}_tie$t]
+    set low [odb::dbNet_create $block ${stem}_low$t]
+    [$tie findITerm L_LO] connect $low
+    foreach iterm [lrange $inputs [expr {$t * $share}] [expr {($t + 1) * $share - 1}]] {
+      $iterm connect $low
+    }
+    lappend cells $tie
+  }
+  return $cells
+}
+
 # Plan the groups on the level's rows and add them before the chains and the tree
 # Regions named in member_regions get one group as a member, and no other group
 # stands in any region. Each flop's clock joins the ungated clock root and its reset
 # the reset select's output, so the tree balances it and reset clears it like any flop.
-proc insert_spare_cells {plan_dir reach member_regions reset_register} {
-  global spare_contents spare_prefix spare_tie spare_tie_fanout
+# The groups are full while they take at most share_target percent of the cell area on
+# the planned grid, else reduced. The share is taken before placement repair adds its
+# buffers, so it only falls by the time the floorplan check judges it against 3%.
+# SPARE_SHARE_TARGET overrides share_target, to try the other contents on a level.
+proc insert_spare_cells {plan_dir reach member_regions reset_register share_target} {
+  global spare_contents spare_prefix
   set block [ord::get_db_block]
   set db [ord::get_db]
-
-  # Plan the group centres on the rows, each group one row of cells
-  set inputs 0
-  set width 0
-  foreach {kind master count} $spare_contents {
-    set cell [$db findMaster $master]
-    set width [expr {$width + $count * [ord::dbu_to_microns [$cell getWidth]]}]
-    foreach mterm [$cell getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
-        if {$kind ne "flop" || [$mterm getName] eq "D"} { incr inputs $count }
-      }
-    }
+  if {[info exists ::env(SPARE_SHARE_TARGET)]} {
+    set share_target $::env(SPARE_SHARE_TARGET)
   }
-  set ties [expr {int(ceil($inputs / double($spare_tie_fanout)))}]
-  set width [expr {$width + $ties * [ord::dbu_to_microns [[$db findMaster $spare_tie] getWidth]]}]
-  set plan_file $plan_dir/spare_plan.txt
-  set groups_file $plan_dir/spare_groups.txt
-  spare_write_plan $plan_file $reach $member_regions $width
-  puts [exec python3 scripts/spare_grid.py $plan_file $groups_file]
+
+  # Plan full groups, and reduced ones if the full ones take more than the target share
+  set cell_area [spare_cell_area]
+  set lines [spare_plan $plan_dir $reach $member_regions full]
+  set spare_area [expr {[llength $lines] * [dict get [spare_group_size full] area]}]
+  set full_share [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
+  if {$full_share <= $share_target} {
+    set kind full
+    puts [format "spare cells: full groups, %d of them take %.2f%% of the cell area on the planned grid, within the %.2f%% target" \
+      [llength $lines] $full_share $share_target]
+  } else {
+    set kind reduced
+    puts [format "spare cells: %d full groups would take %.2f%% of the cell area on the planned grid, over the %.2f%% target" \
+      [llength $lines] $full_share $share_target]
+    set lines [spare_plan $plan_dir $reach $member_regions reduced]
+    set spare_area [expr {[llength $lines] * [dict get [spare_group_size reduced] area]}]
+    puts [format "spare cells: reduced groups, %d of them take %.2f%% of the cell area on the planned grid" \
+      [llength $lines] [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]]
+  }
+  set contents [dict get $spare_contents $kind]
+  set width [dict get [spare_group_size $kind] width]
+
+  # Record the choice for the floorplan check and the reports
+  odb::dbStringProperty_create $block spare_group_contents $kind
+  odb::dbStringProperty_create $block spare_group_masters [spare_masters $kind]
+  odb::dbDoubleProperty_create $block spare_full_share $full_share
+  odb::dbDoubleProperty_create $block spare_share_target $share_target
 
   # Find the nets that every group joins
   set clock_net [[$block findBTerm clk] getNet]
@@ -179,47 +308,35 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register} {
   puts "spare cells: clock [$clock_net getName], scan enable [$scan_enable getName], reset [$reset_net getName]"
 
   # Build each group at its centre, its inputs tied low
-  set source [open $groups_file]
-  set lines [split [string trim [read $source]] \n]
-  close $source
   set spares {}
   foreach line $lines {
     lassign $line index x y rows region
     set stem $spare_prefix$index
     set inputs {}
     set cells {}
-    foreach {kind master count} $spare_contents {
+    foreach {name master count} $contents {
+      set cell [$db findMaster $master]
+      set tied [spare_tied_pins $cell]
       for {set n 0} {$n < $count} {incr n} {
-        set name [expr {$count > 1 ? "${stem}_$kind$n" : "${stem}_$kind"}]
-        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        set inst [odb::dbInst_create $block $cell [expr {$count > 1 ? "${stem}_$name$n" : "${stem}_$name"}]]
         lappend cells $inst
         foreach iterm [$inst getITerms] {
-          if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] ne "INPUT"} continue
           set pin [[$iterm getMTerm] getName]
-          if {$kind eq "flop"} {
-            switch $pin {
-              D { lappend inputs $iterm }
-              CLK { $iterm connect $clock_net }
-              SCE { $iterm connect $scan_enable }
-              RESET_B { $iterm connect $reset_net }
-            }
-          } else {
+          if {$pin in $tied} {
             lappend inputs $iterm
+            continue
+          }
+          switch $pin {
+            CLK { $iterm connect $clock_net }
+            SCE { $iterm connect $scan_enable }
+            RESET_B { $iterm connect $reset_net }
           }
         }
       }
     }
-    set ties [expr {int(ceil([llength $inputs] / double($spare_tie_fanout)))}]
-    set share [expr {int(ceil([llength $inputs] / double($ties)))}]
-    for {set t 0} {$t < $ties} {incr t} {
-      set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${stem}_tie$t]
-      set low [odb::dbNet_create $block ${stem}_low$t]
-      [$tie findITerm L_LO] connect $low
-      foreach iterm [lrange $inputs [expr {$t * $share}] [expr {($t + 1) * $share - 1}]] {
-        $iterm connect $low
-      }
-      lappend cells $tie
-    }
+    set ties [spare_tie_low $stem $inputs]
+    lappend cells {*}$ties
+    set ties [llength $ties]
 
     # Lay the group out in a row, centred on its point, each tie beside its loads
     set order {}
@@ -270,12 +387,8 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register} {
 
   # Hold the groups where they stand and keep them from repair
   spare_dont_touch 0
-  set area 0.0
-  foreach inst $spares {
-    set master [$inst getMaster]
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  }
-  puts [format "spare cells: %d groups, %d cells, %.0f um2" [llength $lines] [llength $spares] $area]
+  set area [tcl::mathop::+ {*}[lmap inst $spares { spare_master_area [$inst getMaster] }]]
+  puts [format "spare cells: %d %s groups, %d cells, %.0f um2" [llength $lines] $kind [llength $spares] $area]
 }
 
 # Keep the spare cells from repair, sizing and buffer removal
@@ -323,8 +436,21 @@ proc spare_clock_source {inst} {
   return "no root within 40 cells"
 }
 
-# Report every group, its cells' reach over the logic rows and its share of the cell area
-proc report_spares {report_file plan_dir} {
+# Return the figures of a spare reach file as a dict of lists
+proc spare_read_reach {path} {
+  set figures [dict create]
+  set source [open $path]
+  foreach line [split [string trim [read $source]] \n] {
+    dict set figures [lindex $line 0] [lrange $line 1 end]
+  }
+  close $source
+  return $figures
+}
+
+# Write the spare report and return its main figures
+# Spares in the used dict (name to master and use) count as logic and are listed with
+# their use. The reach still counts them, as the groups stand where they were placed.
+proc spare_report {report_file plan_dir used} {
   global spare_prefix
   set block [ord::get_db_block]
   set plan_file $plan_dir/spare_reach_plan.txt
@@ -335,32 +461,72 @@ proc report_spares {report_file plan_dir} {
   # Sum the areas and list the cells by group
   set cell_area 0.0
   set spare_area 0.0
+  set used_area 0.0
   set groups [dict create]
+  set used_groups {}
   set cells [open $cells_file w]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [string match *decap* [$master getName]]} continue
-    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [spare_master_area $master]
     set cell_area [expr {$cell_area + $area}]
     if {![regexp "^(${spare_prefix}\\d+)_" [$inst getName] -> group]} continue
-    set spare_area [expr {$spare_area + $area}]
-    dict lappend groups $group $inst
     set box [$inst getBBox]
     puts $cells [format "%s %.3f %.3f %.3f %.3f" $group [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    if {[dict exists $used [$inst getName]]} {
+      set used_area [expr {$used_area + $area}]
+      lappend used_groups $group
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $group $inst
   }
   close $cells
   puts [exec python3 scripts/spare_grid.py $plan_file $reach_file --measure $cells_file]
-  set source [open $reach_file]
-  lassign [read $source] group_count to_cell point_x point_y to_centre
-  close $source
+  set reach [spare_read_reach $reach_file]
+  lassign [dict get $reach cell] to_cell cell_x cell_y
+  lassign [dict get $reach centre] to_centre centre_x centre_y
+  set share [expr {100.0 * $spare_area / $cell_area}]
 
-  # Write the summary and one line a group
+  # Write the summary: area, contents, the reach to a cell and to a centre
   set report [open $report_file w]
-  puts $report [format "spare groups %d, cells %d, area %.0f um2, %.2f%% of %.0f um2 of cells" \
-    [dict size $groups] [llength [concat {*}[dict values $groups]]] $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
-  puts $report [format "farthest logic row point %.1f um from the nearest cell of a group, at %.1f %.1f um; %.1f um from the nearest group centre" \
-    $to_cell $point_x $point_y $to_centre]
+  set kind [spare_recorded spare_group_contents]
+  puts $report [format "spare groups %d, %s, cells %d, area %.0f um2, %.2f%% of %.0f um2 of cells" \
+    [dict size $groups] [expr {$kind eq "" ? "contents not recorded" : "$kind contents"}] \
+    [llength [concat {*}[dict values $groups]]] $spare_area $share $cell_area]
+  if {$kind ne ""} {
+    puts $report "group contents: [join [lmap {master count} [spare_recorded spare_group_masters] { expr {"$count $master"} }] {, }]"
+    set full_share [spare_recorded spare_full_share]
+    set target [spare_recorded spare_share_target]
+    puts $report [format "chosen at insertion: full groups %.2f%% of the cell area on the planned grid, %s the %.2f%% target" \
+      $full_share [expr {$full_share <= $target ? "within" : "over"}] $target]
+  }
+  if {[dict size $used]} {
+    puts $report [format "used spares %d, area %.0f um2, counted as logic cells" [dict size $used] $used_area]
+  }
+  puts $report [format "farthest logic row point from the nearest cell of a group:  %6.1f um, at %.1f %.1f um (limit 120 um)" \
+    $to_cell $cell_x $cell_y]
+  puts $report [format "farthest logic row point from the nearest group centre:     %6.1f um, at %.1f %.1f um" \
+    $to_centre $centre_x $centre_y]
+  puts $report "logic row points by distance to the nearest group centre:\
+    [join [lmap {percent distance} [dict get $reach percentiles] { format "%d%% within %.1f um" $percent $distance }] {, }]"
+  if {[dict size $used]} {
+    puts $report "reach counted over all [lindex [dict get $reach groups] 0] groups and their used spares, which lie in [lsort -dictionary -unique $used_groups]"
+  }
+
+  # Write the histogram of the distance to the nearest group centre
+  set bins [lassign [dict get $reach histogram] bin]
+  set points [tcl::mathop::+ {*}$bins]
+  puts $report ""
+  puts $report [format "%-22s %8s %7s" "centre distance (um)" points share]
+  set low 0.0
+  foreach count $bins {
+    puts $report [format "%6.0f to %6.0f      %8d %6.1f%%" $low [expr {$low + $bin}] $count [expr {100.0 * $count / $points}]]
+    set low [expr {$low + $bin}]
+  }
+
+  # Write one line a group
   puts $report ""
   puts $report [format "%-10s %5s %9s %9s %-26s %-24s %-20s %s" group cells x y region flop_clock flop_reset flop_scan_in]
   foreach group [lsort -dictionary [dict keys $groups]] {
@@ -393,8 +559,28 @@ proc report_spares {report_file plan_dir} {
       [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]] [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]] \
       $region $clock $reset $scan]
   }
+
+  # List the used spares with their places and uses
+  if {[dict size $used]} {
+    puts $report ""
+    puts $report [format "%-20s %-18s %9s %9s %s" used_spare master x y use]
+    foreach name [lsort -dictionary [dict keys $used]] {
+      set box [[$block findInst $name] getBBox]
+      lassign [dict get $used $name] master use
+      puts $report [format "%-20s %-18s %9.2f %9.2f %s" $name $master \
+        [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] $use]
+    }
+  }
   close $report
-  puts "spare cells: report in $report_file"
+  puts [format "spare cells: %.2f%% of the cell area, %.1f um from a cell and %.1f um from a centre at most, report in %s" \
+    $share $to_cell $to_centre $report_file]
+  dict create groups [dict size $groups] spare_area $spare_area cell_area $cell_area share $share \
+    to_cell $to_cell to_centre $to_centre kind $kind
+}
+
+# Report every group, its cells' reach over the logic rows and its share of the cell area
+proc report_spares {report_file plan_dir} {
+  spare_report $report_file $plan_dir {}
 }
 
 # Set the placement status of every spare cell

@@ -8,6 +8,8 @@ import numpy as np
 
 ROW_HEIGHT = 3.78
 HALF_WIDTH = 0.0
+BIN = 20.0
+PERCENTILES = (50, 90, 99, 100)
 
 
 def read_plan(path):
@@ -116,8 +118,15 @@ def bands(rows):
     return rectangles
 
 
-def fitted(rectangle, reach):
-    """The fewest groups in rows across one rectangle, with every row point in reach."""
+def snap(groups, candidates):
+    """Each group moved to the nearest place where it fits."""
+    groups = np.asarray(groups, dtype=float).reshape(-1, 3)
+    gap = np.abs(groups[:, None, 0] - candidates[None, :, 0]) + np.abs(groups[:, None, 1] - candidates[None, :, 1])
+    return [tuple(candidates[k]) for k in np.argmin(gap, axis=1)]
+
+
+def fitted(rectangle, reach, candidates=None):
+    """The fewest groups in rows across one rectangle, with every row point in reach, judged where they land if places are given."""
     x_low, y_low, x_high, y_high = rectangle
     points = sample([(x_low, y, x_high, y + ROW_HEIGHT) for y in np.arange(y_low, y_high - 0.01, ROW_HEIGHT)], 8.0)
     if not len(points):
@@ -145,6 +154,8 @@ def fitted(rectangle, reach):
                         groups += [(x, y, HALF_WIDTH) for x in xs]
                     if best is not None and len(groups) >= len(best):
                         continue
+                    if candidates is not None:
+                        groups = snap(groups, candidates)
                     if distances(points, groups).min(axis=1).max() <= reach:
                         best = groups
                         break
@@ -156,9 +167,10 @@ def thin(points, groups, fixed, reach):
     covered = distances(points, groups) <= reach
     count = covered.sum(axis=1)
     keep = np.ones(len(groups), dtype=bool)
+    movable = np.arange(len(groups)) >= fixed
     while True:
-        sole = np.array([(covered[:, k] & (count == 1)).sum() if keep[k] and k >= fixed else -1 for k in range(len(groups))])
-        free = np.where(sole == 0)[0]
+        sole = (covered & (count == 1)[:, None]).sum(axis=0)
+        free = np.where((sole == 0) & keep & movable)[0]
         if not len(free):
             break
         drop = free[np.argmin(covered[:, free].sum(axis=0))]
@@ -181,7 +193,7 @@ def fill(points, candidates, groups, reach):
 
 
 def measure(rows, boxes):
-    """Farthest row point from the nearest cell of any group, and from any group's centre."""
+    """Distance of every row point to the nearest cell of any group and to the nearest group centre."""
     points = sample(rows, 2.0)
     cells = np.array([box for _, box in boxes])
     to_cell = np.empty(len(points))
@@ -196,8 +208,7 @@ def measure(rows, boxes):
         members = np.array([box for group, box in boxes if group == name])
         centres.append(((members[:, 0].min() + members[:, 2].max()) / 2, (members[:, 1].min() + members[:, 3].max()) / 2))
     to_centre = distances(points, centres).min(axis=1)
-    worst = int(np.argmax(to_cell))
-    return len(names), to_cell[worst], points[worst], to_centre.max()
+    return len(names), points, to_cell, to_centre
 
 
 def main():
@@ -217,11 +228,21 @@ def main():
             boxes.append((words[0], tuple(float(word) for word in words[1:])))
         if not boxes:
             sys.exit(f"spare grid: no spare cells in {args.measure}")
-        count, to_cell, point, to_centre = measure(rows, boxes)
-        print(f"spare reach: {count} groups, farthest row point {to_cell:.1f} um from the nearest cell of a group, "
-              f"at {point[0]:.1f} {point[1]:.1f}, and {to_centre:.1f} um from the nearest group centre")
+        count, points, to_cell, to_centre = measure(rows, boxes)
+        to_cell = np.round(to_cell, 3)
+        to_centre = np.round(to_centre, 3)
+        cell_worst = int(np.argmax(to_cell))
+        centre_worst = int(np.argmax(to_centre))
+        print(f"spare reach: {count} groups, farthest row point {to_cell[cell_worst]:.1f} um from the nearest cell of a group, "
+              f"and {to_centre[centre_worst]:.1f} um from the nearest group centre")
+        bins = np.arange(0.0, to_centre.max() + BIN, BIN)
+        histogram, _ = np.histogram(to_centre, bins)
         with open(args.groups, "w") as output:
-            output.write(f"{count} {to_cell:.3f} {point[0]:.3f} {point[1]:.3f} {to_centre:.3f}\n")
+            output.write(f"groups {count}\n")
+            output.write(f"cell {to_cell[cell_worst]:.3f} {points[cell_worst, 0]:.3f} {points[cell_worst, 1]:.3f}\n")
+            output.write(f"centre {to_centre[centre_worst]:.3f} {points[centre_worst, 0]:.3f} {points[centre_worst, 1]:.3f}\n")
+            output.write("percentiles " + " ".join(f"{p} {np.percentile(to_centre, p):.3f}" for p in PERCENTILES) + "\n")
+            output.write(f"histogram {BIN} " + " ".join(str(n) for n in histogram) + "\n")
         return
 
     points = sample(rows, 4.0)
@@ -238,16 +259,19 @@ def main():
                 if best is None or len(groups) < len(best):
                     best = groups
 
-    # Fit groups to each rectangle of rows, moved out of regions, and keep that plan if it needs fewer
-    groups = list(forced)
-    for rectangle in bands(rows):
-        for x, y, _ in fitted(rectangle, reach) or []:
-            gap = np.abs(candidates[:, 0] - x) + np.abs(candidates[:, 1] - y)
-            groups.append(tuple(candidates[int(np.argmin(gap))]))
-    groups = thin(points, fill(points, candidates, groups, reach), len(forced), reach)
-    print(f"spare grid: {len(best)} groups on the grid, {len(groups)} fitted to the row rectangles")
-    if len(groups) < len(best):
-        best = groups
+    # Fit groups to each rectangle of rows, judged once at their ideal points and once where
+    # they land in a row, and keep the plan with the fewest groups
+    # A short group loses reach when it is moved into a row, and the fill then adds groups
+    # that the second fit avoids. Neither fit needs the fewest groups on every level.
+    print(f"spare grid: {len(best)} groups on the grid")
+    for judged, label in ((None, "fitted to the row rectangles"), (candidates, "fitted where they land")):
+        groups = list(forced)
+        for rectangle in bands(rows):
+            groups += snap(fitted(rectangle, reach, judged) or [], candidates)
+        groups = thin(points, fill(points, candidates, groups, reach), len(forced), reach)
+        print(f"spare grid: {len(groups)} groups {label}")
+        if len(groups) < len(best):
+            best = groups
     worst = distances(sample(rows, 2.0), best).min(axis=1).max()
     print(f"spare grid: {len(best)} groups, farthest row point {worst:.1f} um from the cells of a group")
 

@@ -125,10 +125,11 @@ puts [format "place: %d input ports buffered, the farthest %.2f um from its pin 
 global_placement -density 0.60
 
 # Add the spare groups on a grid that keeps every logic row within 120 um of one
-# Each group is one row of cells, and the grid aims 2 um inside the limit.
+# Each group is one row of cells, and the grid aims 2 um inside the limit. The groups
+# are reduced where full ones would take more than 2.8% of the cell area.
 source scripts/spare_cells.tcl
 set outer_regions {capture_u_engine_u_bank0 capture_u_engine_u_bank3}
-insert_spare_cells $build 118.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_}
+insert_spare_cells $build 118.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_} 2.8
 
 # Stitch the chains through the top flops and one partition chain each, then place again
 source scripts/scan_stitch.tcl

@@ -10,9 +10,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_dfrb
 global_placement -density 0.70
 
 # Add the spare groups on a grid that keeps every logic row within 120 um of one
-# Each group is one row of cells, and the grid aims 2 um inside the limit.
+# Each group is one row of cells, and the grid aims 2 um inside the limit. The groups
+# are reduced where full ones would take more than 2.8% of the cell area.
 source scripts/spare_cells.tcl
-insert_spare_cells $build 118.0 {} {u_reset_pipe.stage[1]$_DFF_P_}
+insert_spare_cells $build 118.0 {} {u_reset_pipe.stage[1]$_DFF_P_} 2.8
 
 # Stitch the chains by location, then place again with the chains and timing
 source scripts/scan_stitch.tcl
