@@ -170,7 +170,7 @@ model-test:
 .PHONY: model-test
 
 # Unit testbenches of the transform, the channel, the error unit and the top units
-unit-test: unit-test-error unit-test-multiplier
+unit-test: unit-test-error unit-test-multiplier unit-test-engine
 	bash tests/unit/transform/run.sh
 	bash tests/unit/channel/run_channel.sh
 	BUILD_DIR=$(BUILD)/unit/top bash tests/unit/top/run.sh
@@ -178,7 +178,7 @@ unit-test: unit-test-error unit-test-multiplier
 
 # Unit tests with make rules of their own, and their runs on faulty copies that must fail
 include $(sort $(wildcard tests/unit/*/unit.mk))
-unit-test-faults: unit-test-error-fault unit-test-multiplier-fault
+unit-test-faults: unit-test-error-fault unit-test-multiplier-fault unit-test-engine-fault
 .PHONY: unit-test-faults
 
 # Function of the RTL against the sign-off command: bench, coverage and mutants

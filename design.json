@@ -20,6 +20,7 @@
     "rtl/ec_chain_node.sv",
     "rtl/ec_channel.sv",
     "rtl/ec_engine_twiddle_rom.sv",
+    "rtl/ec_engine_multiplier.sv",
     "rtl/ec_engine_datapath.sv",
     "rtl/ec_constraint_engine.sv",
     "rtl/ec_frame_timer.sv",

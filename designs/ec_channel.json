@@ -37,6 +37,7 @@
     "top": "dahlgren_ec_tb",
     "files": [
       "rtl/ec_engine_twiddle_rom.sv",
+      "rtl/ec_engine_multiplier.sv",
       "rtl/ec_engine_datapath.sv",
       "rtl/ec_constraint_engine.sv",
       "rtl/ec_frame_timer.sv",

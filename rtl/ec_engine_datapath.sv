@@ -118,16 +118,24 @@ module ec_engine_datapath (
     endcase
   end
 
-  // Sum, saturated difference and twiddle
+  // Sum, saturated difference and twiddle, with the multiplier's pre-adders
+  // Add the differences after their saturation. The multiplier's third product
+  // yields the cross terms only when it sees the same operands as the other two.
   logic               operand_clk;
   logic signed [15:0] twiddle_re;
   logic signed [15:0] twiddle_im;
+  logic signed [23:0] diff_re;
+  logic signed [23:0] diff_im;
+  logic signed [24:0] diff_sum;
+  logic signed [16:0] twiddle_sum;
   logic signed [25:0] total_re_a;
   logic signed [25:0] total_im_a;
   logic signed [23:0] diff_re_a;
   logic signed [23:0] diff_im_a;
+  logic signed [24:0] diff_sum_a;
   logic signed [15:0] twiddle_re_a;
   logic signed [15:0] twiddle_im_a;
+  logic signed [16:0] twiddle_sum_a;
   logic               pair_a;
   logic               halve_a;
   logic               shift16_a;
@@ -139,6 +147,11 @@ module ec_engine_datapath (
     .twiddle_im (twiddle_im)
   );
 
+  assign diff_re = saturate24(44'(a_re - b_re));
+  assign diff_im = saturate24(44'(a_im - b_im));
+  assign diff_sum = diff_re + diff_im;
+  assign twiddle_sum = twiddle_re + twiddle_im;
+
   ec_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_enable),
@@ -149,21 +162,19 @@ module ec_engine_datapath (
   always_ff @(posedge operand_clk) begin
     total_re_a <= a_re + b_re;
     total_im_a <= a_im + b_im;
-    diff_re_a <= saturate24(44'(a_re - b_re));
-    diff_im_a <= saturate24(44'(a_im - b_im));
+    diff_re_a <= diff_re;
+    diff_im_a <= diff_im;
+    diff_sum_a <= diff_sum;
     twiddle_re_a <= twiddle_re;
     twiddle_im_a <= twiddle_im;
+    twiddle_sum_a <= twiddle_sum;
     pair_a <= (operand_select == OPERANDS_PAIR_X0) | (operand_select == OPERANDS_PAIR_X2) | (operand_select == OPERANDS_PAIR_X1);
     halve_a <= halve;
     shift16_a <= product_shift16;
   end
 
-  // Real products
+  // Sum and controls beside the products
   logic               product_clk;
-  logic signed [39:0] product_rr;
-  logic signed [39:0] product_ii;
-  logic signed [39:0] product_ri;
-  logic signed [39:0] product_ir;
   logic signed [25:0] total_re_b;
   logic signed [25:0] total_im_b;
   logic               pair_b;
@@ -179,10 +190,6 @@ module ec_engine_datapath (
   );
 
   always_ff @(posedge product_clk) begin
-    product_rr <= diff_re_a * twiddle_re_a;
-    product_ii <= diff_im_a * twiddle_im_a;
-    product_ri <= diff_re_a * twiddle_im_a;
-    product_ir <= diff_im_a * twiddle_re_a;
     total_re_b <= total_re_a;
     total_im_b <= total_im_a;
     pair_b <= pair_a;
@@ -190,10 +197,8 @@ module ec_engine_datapath (
     shift16_b <= shift16_a;
   end
 
-  // Complex product
+  // Hold them to the complex product
   logic               sum_clk;
-  logic signed [40:0] product_re_c;
-  logic signed [40:0] product_im_c;
   logic signed [25:0] total_re_c;
   logic signed [25:0] total_im_c;
   logic               pair_c;
@@ -209,14 +214,31 @@ module ec_engine_datapath (
   );
 
   always_ff @(posedge sum_clk) begin
-    product_re_c <= 41'(product_rr) - 41'(product_ii);
-    product_im_c <= 41'(product_ri) + 41'(product_ir);
     total_re_c <= total_re_b;
     total_im_c <= total_im_b;
     pair_c <= pair_b;
     halve_c <= halve_b;
     shift16_c <= shift16_b;
   end
+
+  // Difference times twiddle, two stages
+  logic signed [40:0] product_re_c;
+  logic signed [40:0] product_im_c;
+
+  ec_engine_multiplier u_multiplier (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .product_enable (valid_a),
+    .sum_enable     (valid_b),
+    .data_re        (diff_re_a),
+    .data_im        (diff_im_a),
+    .data_sum       (diff_sum_a),
+    .twiddle_re     (twiddle_re_a),
+    .twiddle_im     (twiddle_im_a),
+    .twiddle_sum    (twiddle_sum_a),
+    .product_re     (product_re_c),
+    .product_im     (product_im_c)
+  );
 
   // Stage valids
   always_ff @(posedge clk) begin

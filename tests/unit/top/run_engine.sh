@@ -20,7 +20,7 @@ echo "== building the testbench"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module tb_constraint_engine -Mdir "$build/obj" \
   "$here/tb_constraint_engine.sv" \
-  "$root/rtl/ec_constraint_engine.sv" "$root/rtl/ec_engine_datapath.sv" \
+  "$root/rtl/ec_constraint_engine.sv" "$root/rtl/ec_engine_datapath.sv" "$root/rtl/ec_engine_multiplier.sv" \
   "$root/rtl/ec_engine_twiddle_rom.sv" "$root/rtl/ec_sram_coef.sv" \
   "$root/rtl/ec_clock_gate.sv" "$root/tb/cells/sg13g2_slgcp_1.sv" \
   "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
