@@ -38,10 +38,30 @@ proc place_on_row {inst x y {status FIRM}} {
   set box [$best getBBox]
   set site [[$best getSite] getWidth]
   set x_site [expr {[$box xMin] + round(double($x_dbu - [$box xMin]) / $site) * $site}]
+
+  # Step aside from a tree cell placed before on the same row
+  # The outline moves the H centre and the banks, so two tree cells can fall on one site.
+  set step 0
+  while {1} {
+    set x_try [expr {$x_site + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+    set clear [expr {$x_try >= [$box xMin] && $x_try + $width <= [$box xMax]}]
+    foreach placed $::clock_tree_boxes {
+      lassign $placed x_low y_low x_high
+      if {$y_low == [$box yMin] && $x_try < $x_high && $x_try + $width > $x_low} { set clear 0 }
+    }
+    if {$clear} break
+    incr step
+  }
+  if {$step} {
+    puts [format "clock: %s moved %.2f um along its row, clear of another tree cell" [$inst getName] \
+      [ord::dbu_to_microns [expr {abs($x_try - $x_site)}]]]
+  }
+  lappend ::clock_tree_boxes [list $x_try [$box yMin] [expr {$x_try + $width}]]
   $inst setOrient [$best getOrient]
-  $inst setLocation $x_site [$box yMin]
+  $inst setLocation $x_try [$box yMin]
   $inst setPlacementStatus $status
 }
+set clock_tree_boxes {}
 
 # Make a buffer that drives a new net named after it
 # The net's name differs from the cell's, since a Verilog netlist can't hold both.
