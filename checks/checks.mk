@@ -122,10 +122,12 @@ worst-paths:
 	exit $$failed
 .PHONY: worst-paths
 
-# Each SRAM's worst read path and the cells at its read pins, at placement and at sign-off
+# Each SRAM's read pins, the cells at them and the reason for each buffer, at placement and at sign-off
 SRAM_PATHS := $(CHECKS)/sram
+sram_lefs_ec_channel :=
+sram_lefs_dahlgren_ec = $(CHANNEL_LEF)
 define sram_run
-LEVEL=$(1) THREADS=$(THREADS) BLOCK_LIBS="$(call path_blocks_$(1),slow)" $(2) \
+LEVEL=$(1) THREADS=$(THREADS) BUILD_DIR=$(BUILD)/$(1) BLOCK_LIBS="$(call path_blocks_$(1),slow)" BLOCK_LEFS="$(sram_lefs_$(1))" $(2) \
   $(PNR) -exit scripts/sram_read_paths.tcl > $(SRAM_PATHS)/$(1)_$(3).log 2>&1 || failed=1; \
 grep '^sram read' $(SRAM_PATHS)/$(1)_$(3).log || tail -5 $(SRAM_PATHS)/$(1)_$(3).log;
 endef
@@ -133,9 +135,24 @@ sram-read-paths:
 	@mkdir -p $(SRAM_PATHS)
 	@failed=0; \
 	$(foreach level,ec_channel dahlgren_ec,$(call sram_run,$(level),DATABASE=$(BUILD)/$(level)/place.odb,place) \
-	  $(call sram_run,$(level),NETLIST=$(call timed_netlist,$(level)) SPEF=$(call spef,$(level),slow),signoff)) \
+	  $(call sram_run,$(level),DEF=$(dir $(call timed_netlist,$(level)))final.def SPEF=$(call spef,$(level),slow),signoff)) \
 	exit $$failed
 .PHONY: sram-read-paths
+
+# The same report on the placed channel with a needless buffer at one read pin, which must fail
+SRAM_FAULT := $(SRAM_PATHS)/fault
+sram-read-paths-fault: $(BUILD)/ec_channel/place.odb
+	@mkdir -p $(SRAM_FAULT)
+	@LEVEL=ec_channel THREADS=$(THREADS) DATABASE=$< OUTPUT=$(SRAM_FAULT)/place.odb \
+	  $(PNR) -exit checks/sram_buffer_fault.tcl > $(SRAM_FAULT)/insert.log 2>&1 || { tail -5 $(SRAM_FAULT)/insert.log; exit 1; }
+	@grep '^sram fault' $(SRAM_FAULT)/insert.log
+	@failed=0; $(call sram_run,ec_channel,DATABASE=$(SRAM_FAULT)/place.odb,fault) \
+	if [ $$failed = 1 ] && grep -q 'sram_fault_buffer[0-9]* at .* has no reason' $(SRAM_PATHS)/ec_channel_fault.log; then \
+	  echo "sram read paths fault: the needless buffer failed the report, as it must"; \
+	else \
+	  echo "sram read paths fault: FAIL, the report did not fault the needless buffer"; exit 1; \
+	fi
+.PHONY: sram-read-paths-fault
 
 # Timing views against flat timing, at every partition pin and top port
 # The channel half times the top on the channel's views, the top half a wrapper that

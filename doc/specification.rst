@@ -1018,8 +1018,10 @@ datapath fills the band between the three. ``u_work`` lies along the south edge
 with its pins facing north, and the transform fills the band between it and the
 back of ``u_spectrum``. The link port and chain node sit at the spine end of
 the upper band, the sample FIFOs at the outer end, and each SRAM capture
-register in the row beside its macro's pins. Halos are 20 um, wider where pin
-access needs it. The partition routes on Metal1 to TopMetal1.
+register in one of the two rows beside its read pin. The flow fixes the capture
+registers there through global placement and design repair, so that no read net
+needs a buffer (run record *Buffers at SRAM read pins*). Halos are 20 um, wider
+where pin access needs it. The partition routes on Metal1 to TopMetal1.
 
 .. list-table::
    :header-rows: 1
@@ -1084,8 +1086,9 @@ pins facing the waist:
 
 Each bank's read data goes into capture registers in the three rows beside its
 pins, held there by a placement region of the bank's width, together with the
-bank's read-pending register and capture clock gate. The bank's access and the
-wire to the engine then fall in different cycles. The two banks of a pair stand
+bank's read-pending register and capture clock gate. Within the region each
+capture register stands at its read pin, as in the partition. The bank's access
+and the wire to the engine then fall in different cycles. The two banks of a pair stand
 at least two halos and five rows apart, 62.66 um on the row grid, so the outer
 bank's capture rows lie between them. Legalization keeps every other cell out
 of a region, and the further rows of the gap hold the diodes and buffers of the

@@ -131,6 +131,13 @@ source scripts/spare_cells.tcl
 set outer_regions {capture_u_engine_u_bank0 capture_u_engine_u_bank3}
 insert_spare_cells $build 118.0 $outer_regions {u_reset_pipe.stage[1]$_DFF_P_} 2.8
 
+# Fix each bank capture register beside its read pin until design repair is done
+# Timing-driven placement had spread u_bank0's registers along its capture region, up to
+# 550 um from their pins, and buffered 25 of its read nets. Setup repair and legalization
+# get the registers free, since they may size and move them.
+source flow/lib/macros.tcl
+set capture_registers [fix_capture_registers]
+
 # Stitch the chains through the top flops and one partition chain each, then place again
 source scripts/scan_stitch.tcl
 
@@ -159,6 +166,7 @@ global_placement -density 0.60 -timing_driven
 # to the tree and the routes, and after routing the repair can only resize them.
 estimate_parasitics -placement
 repair_design
+foreach register $capture_registers { $register setPlacementStatus PLACED }
 hold_test_controls
 repair_timing -setup -setup_margin 0.3
 free_test_controls

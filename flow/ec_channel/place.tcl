@@ -15,6 +15,13 @@ global_placement -density 0.70
 source scripts/spare_cells.tcl
 insert_spare_cells $build 118.0 {} {u_reset_pipe.stage[1]$_DFF_P_} 2.8
 
+# Fix each SRAM capture register beside its read pin until design repair is done
+# Placed freely, the spectrum and workspace registers were drawn up to 400 um towards
+# their loads, and repair buffered 31 read nets. Setup repair and legalization get the
+# registers free, since they may size and move them.
+source flow/lib/macros.tcl
+set capture_registers [fix_capture_registers]
+
 # Stitch the chains by location, then place again with the chains and timing
 source scripts/scan_stitch.tcl
 global_placement -density 0.70 -timing_driven
@@ -22,6 +29,7 @@ global_placement -density 0.70 -timing_driven
 # Buffer long and heavily loaded nets, scan_en among them
 estimate_parasitics -placement
 repair_design
+foreach register $capture_registers { $register setPlacementStatus PLACED }
 repair_timing -setup -setup_margin 0.0
 
 # Legalize
