@@ -52,7 +52,7 @@ module ec_constraint_engine (
   localparam logic [1:0] TABLE_MERGE   = 2'd2;
   localparam logic [1:0] TABLE_SPLIT   = 2'd3;
 
-  localparam int TAG_BITS = 34;
+  localparam int TAG_BITS = 28;
   localparam int TAG_STAGES = 7;
 
   function automatic logic [5:0] bit_reverse6(input logic [5:0] index);
@@ -184,7 +184,6 @@ module ec_constraint_engine (
   logic       tag_link;
   logic       tag_single_from_p;
   logic [5:0] tag_index_p;
-  logic [5:0] tag_index_q;
 
   logic [2:0] stage;
   logic       inverse;
@@ -233,7 +232,6 @@ module ec_constraint_engine (
     tag_link = 1'b0;
     tag_single_from_p = 1'b0;
     tag_index_p = 6'd0;
-    tag_index_q = 6'd0;
 
     if ((state == STATE_RUN) && (operation < phase_operations)) begin
       issue_valid = 1'b1;
@@ -298,7 +296,6 @@ module ec_constraint_engine (
         tag_shift16 = 1'b0;
         tag_write_both = 1'b1;
         tag_index_p = butterfly_p;
-        tag_index_q = butterfly_q;
 
       // Butterflies, source pair alternating from pair B at stage 0
       end else begin
@@ -315,7 +312,6 @@ module ec_constraint_engine (
         tag_shift16 = inverse;
         tag_write_both = 1'b1;
         tag_index_p = butterfly_p;
-        tag_index_q = butterfly_q;
       end
 
       if (!tag_load_pair) begin
@@ -324,7 +320,7 @@ module ec_constraint_engine (
       end
     end
 
-    issue_tag = {~tag_source_pair, tag_index_q, tag_index_p, tag_single_from_p, tag_link,
+    issue_tag = {~tag_source_pair, tag_index_p, tag_single_from_p, tag_link,
                  tag_write_single, tag_write_both, tag_shift16, tag_halve, tag_twiddle_address,
                  tag_operand_select, tag_zero_odd, tag_swap, tag_load_pair, tag_source_pair};
   end
@@ -394,8 +390,12 @@ module ec_constraint_engine (
   assign result_link = tag[6][19];
   assign result_single_from_p = tag[6][20];
   assign result_index_p = tag[6][26:21];
-  assign result_index_q = tag[6][32:27];
-  assign result_pair = tag[6][33];
+  assign result_pair = tag[6][27];
+
+  // Rebuild the q index of a butterfly from the current phase.
+  // The phase is still current when the last result of a phase reaches this
+  // stage, which holds only while DRAIN_CYCLES is at least TAG_STAGES - 1.
+  assign result_index_q = result_index_p | half;
 
   // Banks, two pairs of even and odd parity
   logic        write_even_valid;

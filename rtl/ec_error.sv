@@ -45,7 +45,6 @@ module ec_error (
   logic [31:0]        estimate_word;
   logic               pair_issued;
   logic               pair_ready;
-  logic [4:0]         pair_delay [2];
   logic [4:0]         compute_pair;
   logic signed [16:0] difference [2];
   logic [13:0]        cancel_value [2];
@@ -143,13 +142,9 @@ module ec_error (
     end
   end
 
-  always_ff @(posedge clk) begin
-    pair_delay[0] <= read_pair;
-    pair_delay[1] <= pair_delay[0];
-  end
-
-  // Form d - y for both samples of the pair
-  assign compute_pair  = pair_delay[1];
+  // Form d - y for both samples of the pair. The cycle count has moved on by
+  // one pair since the pair's receive word was read.
+  assign compute_pair  = read_pair - 5'd1;
   assign difference[0] = 17'($signed(read_data[15:0])) - 17'($signed(estimate_word[15:0]));
   assign difference[1] = 17'($signed(read_data[31:16])) - 17'($signed(estimate_word[31:16]));
 

@@ -40,7 +40,7 @@ module ec_mac #(
 
   localparam int STEPS        = 512 / COMPLEX_MULTIPLIERS;
   localparam int PRODUCT_TAIL = 2 + MULTIPLIER_LATENCY;
-  localparam int FLAG_WIDTH   = 10;
+  localparam int FLAG_WIDTH   = 5;
 
   logic               issuing;
   logic [8:0]         step;
@@ -57,12 +57,10 @@ module ec_mac #(
   logic               product_valid;
   logic               product_first;
   logic               product_last;
-  logic [5:0]         product_bin;
   logic               bin_complete;
-  logic [5:0]         complete_bin;
   logic               total_valid;
   logic               total_clk;
-  logic [5:0]         total_bin;
+  logic [5:0]         estimate_bin;
   logic signed [43:0] total_re;
   logic signed [43:0] total_im;
   logic signed [43:0] sum_re;
@@ -133,19 +131,18 @@ module ec_mac #(
         flags[d] <= '0;
       end
     end else begin
-      flags[0] <= {issuing, first, last, odd_side, bin};
+      flags[0] <= {issuing, first, last, odd_side, bin == 6'd0};
       for (int d = 1; d < PRODUCT_TAIL; d++) begin
         flags[d] <= flags[d - 1];
       end
     end
   end
 
-  assign operand_odd_side = flags[1][6];
-  assign operand_bin_zero = flags[1][5:0] == 6'd0;
-  assign product_valid    = flags[PRODUCT_TAIL - 1][9];
-  assign product_first    = flags[PRODUCT_TAIL - 1][8];
-  assign product_last     = flags[PRODUCT_TAIL - 1][7];
-  assign product_bin      = flags[PRODUCT_TAIL - 1][5:0];
+  assign operand_odd_side = flags[1][1];
+  assign operand_bin_zero = flags[1][0];
+  assign product_valid    = flags[PRODUCT_TAIL - 1][4];
+  assign product_first    = flags[PRODUCT_TAIL - 1][3];
+  assign product_last     = flags[PRODUCT_TAIL - 1][2];
 
   // Present operands straight from the capture registers
   assign mul_enable   = busy;
@@ -216,10 +213,6 @@ module ec_mac #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    complete_bin <= product_bin;
-  end
-
   ec_clock_gate u_total_gate (
     .clk         (clk),
     .enable      (bin_complete),
@@ -228,23 +221,33 @@ module ec_mac #(
   );
 
   always_ff @(posedge total_clk) begin
-    total_bin <= complete_bin;
-    total_re  <= sum_re;
-    total_im  <= sum_im;
+    total_re <= sum_re;
+    total_im <= sum_im;
   end
 
   // Round, saturate and write the estimate to the transform area
   ec_clock_gate u_estimate_gate (
     .clk         (clk),
-    .enable      (total_valid),
+    .enable      (total_valid | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (estimate_clk)
   );
 
   always_ff @(posedge estimate_clk) begin
-    y_data    <= {round_estimate(total_im), round_estimate(total_re)};
-    y_address <= {2'b11, total_bin};
+    y_data <= {round_estimate(total_im), round_estimate(total_re)};
   end
+
+  // Count the writes for the address, since the bins complete in order. Reset
+  // leaves bin 63, so that every run of 64 writes starts at bin 0.
+  always_ff @(posedge estimate_clk) begin
+    if (!reset_n) begin
+      estimate_bin <= 6'd63;
+    end else begin
+      estimate_bin <= estimate_bin + 6'd1;
+    end
+  end
+
+  assign y_address = {2'b11, estimate_bin};
 
   // Finish after the last estimate is written
   always_ff @(posedge clk) begin

@@ -166,7 +166,6 @@ module ec_sequencer #(
   logic [7:0]  complete_blocks;
   logic [1:0]  complete_slot;
   logic [7:0]  block_next;
-  logic [7:0]  block;
   logic [7:0]  last_processed;
   logic [7:0]  block_advance;
   logic        armed;
@@ -278,34 +277,32 @@ module ec_sequencer #(
   always_ff @(posedge block_clk) begin
     if (!reset_n) begin
       last_processed <= 8'hFF;
-      block          <= 8'd0;
-      block_position <= 3'd0;
-      rx_block_slot  <= 2'd0;
       tx_slot_old    <= 2'd0;
       tx_slot_new    <= 2'd0;
     end else begin
       last_processed <= block_next;
-      block          <= block_next;
-      block_position <= block_next[2:0];
       case (complete_slot)
         2'd0: begin
-          rx_block_slot <= 2'd2;
-          tx_slot_new   <= 2'd2;
-          tx_slot_old   <= 2'd1;
+          tx_slot_new <= 2'd2;
+          tx_slot_old <= 2'd1;
         end
         2'd1: begin
-          rx_block_slot <= 2'd0;
-          tx_slot_new   <= 2'd0;
-          tx_slot_old   <= 2'd2;
+          tx_slot_new <= 2'd0;
+          tx_slot_old <= 2'd2;
         end
         default: begin
-          rx_block_slot <= 2'd1;
-          tx_slot_new   <= 2'd1;
-          tx_slot_old   <= 2'd0;
+          tx_slot_new <= 2'd1;
+          tx_slot_old <= 2'd0;
         end
       endcase
     end
   end
+
+  // Take the processed block and its receive slot from the registers above.
+  // block_position reads 7 after reset, and no unit acts on it before the
+  // first processing frame loads it.
+  assign block_position = last_processed[2:0];
+  assign rx_block_slot  = tx_slot_new;
 
   // Release ring blocks as the frame consumes them. The transmit release starts
   // at block -1 so that the first transform reads its old half as zeros.
@@ -325,7 +322,7 @@ module ec_sequencer #(
     end else if (process_frame) begin
       tx_free_block <= block_next - 8'd1;
     end else begin
-      tx_free_block <= block;
+      tx_free_block <= last_processed;
     end
   end
 
@@ -342,7 +339,7 @@ module ec_sequencer #(
     end else if (process_frame) begin
       rx_free_block <= block_next;
     end else begin
-      rx_free_block <= block + 8'd1;
+      rx_free_block <= last_processed + 8'd1;
     end
   end
 

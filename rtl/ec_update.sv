@@ -38,12 +38,10 @@ module ec_update (
   logic [2:0]         block_first;
   logic [2:0]         block_second;
   logic [2:0]         block_even;
-  logic [2:0]         block_odd;
   logic               issue;
   logic [4:0]         issue_delay;
   logic [7:0]         even_address_delay [5];
-  logic [7:0]         odd_address_delay [5];
-  logic [5:0]         bin_delay [2];
+  logic [5:0]         operand_bin;
   logic               even_high;
   logic [3:0]         bin_sign;
   logic signed [15:0] even_re;
@@ -120,7 +118,6 @@ module ec_update (
   assign block_first    = previous_block - {pair, 1'b0};
   assign block_second   = block_first - 3'd1;
   assign block_even     = previous_block[0] ? block_second : block_first;
-  assign block_odd      = previous_block[0] ? block_first : block_second;
   assign even_high      = previous_block[0];
 
   // Delay addresses to the read and write cycles
@@ -134,25 +131,22 @@ module ec_update (
 
   always_ff @(posedge clk) begin
     even_address_delay[0] <= {block_even[2:1], bin};
-    odd_address_delay[0]  <= {block_odd[2:1], bin};
-    bin_delay[0]          <= bin;
-    bin_delay[1]          <= bin_delay[0];
     for (int d = 1; d < 5; d++) begin
       even_address_delay[d] <= even_address_delay[d - 1];
-      odd_address_delay[d]  <= odd_address_delay[d - 1];
     end
   end
 
   // Form the sign-steered gradient of both lanes
-  assign bin_sign = signs[bin_delay[1] * 4 +: 4];
-  assign even_re  = even_high ? spectrum_data[47:32] : spectrum_data[15:0];
-  assign even_im  = even_high ? spectrum_data[63:48] : spectrum_data[31:16];
-  assign odd_re   = even_high ? spectrum_data[15:0] : spectrum_data[47:32];
-  assign odd_im   = even_high ? spectrum_data[31:16] : spectrum_data[63:48];
+  assign operand_bin = even_address_delay[1][5:0];
+  assign bin_sign    = signs[operand_bin * 4 +: 4];
+  assign even_re     = even_high ? spectrum_data[47:32] : spectrum_data[15:0];
+  assign even_im     = even_high ? spectrum_data[63:48] : spectrum_data[31:16];
+  assign odd_re      = even_high ? spectrum_data[15:0] : spectrum_data[47:32];
+  assign odd_im      = even_high ? spectrum_data[31:16] : spectrum_data[63:48];
 
   // Bin 0 keeps DC and Nyquist apart
   always_comb begin
-    if (bin_delay[1] == 6'd0) begin
+    if (operand_bin == 6'd0) begin
       gradient[0] = 18'(steer(bin_sign[1:0], even_re));
       gradient[1] = 18'(steer(bin_sign[3:2], even_im));
       gradient[2] = 18'(steer(bin_sign[1:0], odd_re));
@@ -192,7 +186,11 @@ module ec_update (
   assign even_data    = {weight_q[1], weight_q[0]};
   assign odd_enable   = even_enable;
   assign odd_write    = even_write;
-  assign odd_address  = issue_delay[4] ? odd_address_delay[4] : odd_address_delay[1];
   assign odd_data     = {weight_q[3], weight_q[2]};
+
+  // Derive the odd address from the even one. The odd block's group is one
+  // lower when the previous block is even. This reads block_position at the
+  // access, not at the issue, which is safe because it holds for the whole frame.
+  assign odd_address  = {even_address[7:6] - {1'b0, ~previous_block[0]}, even_address[5:0]};
 
 endmodule

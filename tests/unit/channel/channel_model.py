@@ -14,6 +14,12 @@ RESET_CYCLES = 10
 FIRST_FRAME = 1000
 STEP_SHIFT = 4
 
+# Runs cut short by a reset end this many cycles into RESET_FRAME, in its echo
+# estimate. Each run completes a frame with a nonzero estimate before that, so
+# an estimate that a reset leaves misplaced shows in the next run.
+RESET_FRAME = 3
+RESET_OFFSET = 700
+
 # Echo path: gain at each delay in samples, spread over five of the eight filter blocks
 ECHO_TAPS = {3: 0.45, 17: -0.30, 90: 0.20, 200: -0.12, 330: 0.06}
 
@@ -71,7 +77,8 @@ def make_samples(blocks, seed):
     return tx, rx
 
 
-def generate(args):
+def build(args, stop_offset=None):
+    """Inputs and expected streams of one run, cut short at RESET_FRAME if stop_offset is given."""
     table = frame_table(args.multipliers)
     block_cycles = table["block_cycles"]
     frames = args.frames
@@ -82,6 +89,10 @@ def generate(args):
     tx_blocks = [tx[64 * b:64 * b + 64] for b in range(sample_blocks)]
     rx_blocks = [rx[64 * b:64 * b + 64] for b in range(sample_blocks)]
     total_cycles = FIRST_FRAME + block_cycles * frames + 200
+    stop_frame = None
+    if stop_offset is not None:
+        stop_frame = RESET_FRAME
+        total_cycles = FIRST_FRAME + block_cycles * stop_frame + stop_offset
 
     inputs = {}
 
@@ -143,6 +154,10 @@ def generate(args):
         complete = sum(1 for done in sample_done if done + 40 < start)
         armed = armed or complete > 0
         if complete > 0 and complete - 1 != last_processed:
+            # The reset ends this frame before it returns anything
+            if frame == stop_frame:
+                assert stop_offset < min([table["fetch"]] + [event[1] for event in chain_events])
+                break
             block = complete - 1
             if block > last_processed + 1:
                 status["overflow"] = 1
@@ -155,6 +170,7 @@ def generate(args):
             frame_log.append((frame, block, residual, echo, active["freeze"]))
         elif armed:
             status["underrun"] = 1
+        assert frame != stop_frame, "frame %d processes no block" % frame
 
         # Serve the constraint job of this frame
         if frame in jobs:
@@ -202,29 +218,52 @@ def generate(args):
                     value = 0
                 chain_expect.append(chain_word(0, 3, address, value))
 
+    lines = []
+    for cycle in range(total_cycles):
+        values = inputs.get(cycle, {})
+        fields = [
+            0 if cycle < RESET_CYCLES else 1,
+            values.get("frame", 0),
+            int("tx" in values), values.get("tx", 0) & 0xFFF,
+            int("rx" in values), values.get("rx", 0) & 0xFFF,
+            int("fetch" in values), values.get("fetch", 0),
+            int("dn" in values), values.get("dn", 0),
+            int("chain" in values), values.get("chain", 0),
+        ]
+        lines.append("%x %x %x %03x %x %03x %x %x %x %012x %x %06x\n" % tuple(fields))
+    expected = {"cancel": cancel_expect, "up": up_expect, "chain": chain_expect}
+    return lines, expected, frame_log
+
+
+def generate(args):
+    # Put the cut runs first, each ending in a reset that starts the next
+    lines = []
+    expected = {"cancel": [], "up": [], "chain": []}
+    for index in range(args.resets):
+        offset = RESET_OFFSET + index
+        part, part_expected, part_log = build(args, offset)
+        print("model: run %d reset at offset %d of frame %d, after %d processed frames and %d cycles"
+              % (index, offset, RESET_FRAME, len(part_log), len(part)))
+        lines += part
+        for kind in expected:
+            expected[kind] += part_expected[kind]
+    part, part_expected, frame_log = build(args)
+    lines += part
+    for kind in expected:
+        expected[kind] += part_expected[kind]
+
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "vectors.txt"), "w") as handle:
-        for cycle in range(total_cycles):
-            values = inputs.get(cycle, {})
-            fields = [
-                0 if cycle < RESET_CYCLES else 1,
-                values.get("frame", 0),
-                int("tx" in values), values.get("tx", 0) & 0xFFF,
-                int("rx" in values), values.get("rx", 0) & 0xFFF,
-                int("fetch" in values), values.get("fetch", 0),
-                int("dn" in values), values.get("dn", 0),
-                int("chain" in values), values.get("chain", 0),
-            ]
-            handle.write("%x %x %x %03x %x %03x %x %x %x %012x %x %06x\n" % tuple(fields))
+        handle.writelines(lines)
     with open(os.path.join(args.out, "expected.txt"), "w") as handle:
-        for value in cancel_expect:
+        for value in expected["cancel"]:
             handle.write("cancel %04x\n" % (value & 0x3FFF))
-        for value in up_expect:
+        for value in expected["up"]:
             handle.write("up %012x\n" % value)
-        for value in chain_expect:
+        for value in expected["chain"]:
             handle.write("chain %06x\n" % value)
     print("model: %d frames, %d processed, %d cancelled samples, %d constraint jobs, %d chain messages"
-          % (frames, len(frame_log), len(cancel_expect), len(jobs), len(chain_expect)))
+          % (args.frames, len(frame_log), len(expected["cancel"]), len(expected["up"]) // 64, len(expected["chain"])))
     for frame, block, energy, reference, frozen in frame_log:
         print("model: frame %2d block %2d  residual %10.1f  echo %10.1f%s"
               % (frame, block, energy, reference, "  frozen" if frozen else ""))
@@ -291,6 +330,8 @@ def main():
     parser.add_argument("--freeze-from", type=int, default=14)
     parser.add_argument("--completion-lag", type=int, default=-500)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--resets", type=int, default=0,
+                        help="runs cut short by a reset in the echo estimate, one cycle later each, ahead of the full run")
     args = parser.parse_args()
     if args.command == "generate":
         generate(args)
