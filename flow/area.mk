@@ -27,7 +27,7 @@ $(eval $(call area_rules,dahlgren_ec,$(AREA_TOP_RTL),$(TOP_SDC),,ec_channel,$(TO
 
 # Table of both levels
 $(AREA)/area_table.rst: $(AREA)/ec_channel/modules.rpt $(AREA)/dahlgren_ec/modules.rpt scripts/area_table.py
-	python3 scripts/area_table.py --out $@ --sources $(AREA_RTL_DIR) $(AREA)/ec_channel $(AREA)/dahlgren_ec
+	python3 scripts/area_table.py --out $@ --sources '``$(AREA_RTL_DIR)``' $(AREA)/ec_channel $(AREA)/dahlgren_ec
 area-report: $(AREA)/area_table.rst
 .PHONY: area-report
 
@@ -46,3 +46,17 @@ area-report-bad-input: $(AREA)/ec_channel/modules.rpt
 	done
 	@echo "area table: both bad inputs refused"
 .PHONY: area-report-bad-input
+
+# Tables of the run record: release 1.4 with the overrange flag, as the revision started
+# from it, and the working tree
+AREA_BEFORE_COMMIT := c816aea
+area-records:
+	@rm -rf $(BUILD)/area-before && mkdir -p $(BUILD)/area-before/src
+	git archive $(AREA_BEFORE_COMMIT) rtl | tar -x -C $(BUILD)/area-before/src
+	$(MAKE) --no-print-directory area-report AREA=$(BUILD)/area-before AREA_RTL_DIR=$(BUILD)/area-before/src/rtl
+	$(MAKE) --no-print-directory area-report
+	python3 scripts/area_table.py --out runs/area-release-1-4.rst --title "Area by unit, release 1.4 with the overrange flag" \
+	  --sources 'commit $(AREA_BEFORE_COMMIT)' $(BUILD)/area-before/ec_channel $(BUILD)/area-before/dahlgren_ec
+	python3 scripts/area_table.py --out runs/area-release-2-0.rst --title "Area by unit, release 2.0" \
+	  --sources 'the release 2.0 RTL' $(AREA)/ec_channel $(AREA)/dahlgren_ec
+.PHONY: area-records
