@@ -456,3 +456,12 @@ check-port-buffers-fault: $(BUILD)/dahlgren_ec/place.odb checks/move_port_buffer
 
 .PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
   own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault
+
+# Worst paths of the placed top from and to each bank and each partition's link, on
+# estimated wires, as the first placement of a new outline is judged
+spine-paths: $(BUILD)/dahlgren_ec/place.odb
+	@mkdir -p $(CHECKS)
+	@DATABASE=$< BLOCK_LIBS="$(call channel_lib,slow)" THREADS=$(THREADS) \
+	  $(PNR) -exit scripts/spine_paths.tcl > $(CHECKS)/spine_paths.log 2>&1 || { grep 'spine paths' $(CHECKS)/spine_paths.log; tail -5 $(CHECKS)/spine_paths.log; exit 1; }
+	@grep '^spine paths' $(CHECKS)/spine_paths.log
+.PHONY: spine-paths
