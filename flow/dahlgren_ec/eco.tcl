@@ -66,6 +66,12 @@ hold_test_controls
 repair_timing -setup -setup_margin 0.3
 free_test_controls
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
+
+# Hold the outputs 0.1 ns beyond their budget while hold is repaired
+# Flat timing takes the budgets' reference from the mean arrival of every partition
+# register, which at the fast corner stands up to 0.06 ns later than the top's own
+# mean on the views, and the output stage's registers are clocked early there.
+set_output_delay {*}[at_mean_arrival clk] -min -0.1 [all_outputs]
 repair_timing -hold -hold_margin 0.03
 
 # Mend the slew of nets that the timing repair rebuilt
