@@ -534,3 +534,90 @@ plan.
        ``clk`` are moved for the hand-off driver. ``scan_in[7]`` keeps 3.1 ps
        at slow and is listed open.
      - make own-views, top half; ``signoff/pending``.
+
+
+Release 2.0 area recovery
+=========================
+
+Release 2.0 is a full-layer revision that recovers area: the three-product
+complex multipliers, further register recoveries from the area table, a new
+partition outline and die, and three layout weaknesses fixed at their cause.
+Rows DR29 to DR34 come from the review of that plan.
+
+.. list-table:: Review of the release 2.0 plan
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR29
+     - A twiddle ROM that holds ``b_re + b_im`` is right only for the merge
+       and the forward transform, because the transform derives its inverse
+       and split twiddles from the merge table by swapping and negating
+       parts. Split ``k = 1`` with ``d = (1,000, 0)`` would give
+       ``im = +32,728,000`` for -32,728,000. The channel's multipliers also
+       take spectrum words for the MAC, so they need a pre-adder anyway.
+     - serious
+     - The channel forms ``b_re + b_im`` with an adder ahead of the first
+       product stage and keeps its ROM. The engine forms the twiddle sum
+       with an adder in its operand stage, so no sum word is stored.
+     - The locked testbench. make unit-test-multiplier (625 corner
+       combinations in both modes, a million random operands at latencies 2
+       and 3). make unit-test-engine.
+   * - DR30
+     - The engine's product sat inline in ``ec_engine_datapath``, outside a
+       unit test or proof, and the locked testbench keeps coefficients near
+       unity. A 24-bit pre-adder wraps ``d = (5,000,000, 5,000,000)`` with
+       forward twiddle 1 to a saturated ``im`` of -8,388,608, and a pre-adder
+       fed before the saturation makes 16,777,215 of ``x0 = 8,388,607``,
+       ``x1 = -8,388,608``.
+     - serious
+     - ``ec_engine_multiplier`` is a module of its own. The 25-bit pre-adder
+       takes the differences after their saturation, in the operand stage.
+     - make unit-test-engine (the module at the corner operands and a
+       million random ones; the datapath against the model on butterflies,
+       merges and splits of saturating and full-scale blocks). make
+       unit-test-engine-fault (24-bit pre-adder, pre-adder ahead of the
+       saturation, 16-bit twiddle sum, 40-bit ``P3``). make equiv-engine and
+       equiv-engine-multiplier end undecided and are not proved.
+   * - DR31
+     - A recovery of "a register that only delays a value" could take one off
+       the cancel path. The locked testbench holds ``CHAIN_DELAY``,
+       ``CHAIN_HOP`` and ``OVERRANGE_LEAD`` as constants, so the burst would
+       move a cycle and the overrange clear would land in the cycle of its
+       set.
+     - serious
+     - No register goes on a path whose latency Dahlgren-EC interface states
+       or the locked testbench holds, nor any boundary or SRAM capture
+       register. The area table marks these rows fixed.
+     - The locked testbench at both levels. The area table of run record
+       *Release 2.0* (make area-report).
+   * - DR32
+     - A reach measured to a group's centre would need about 62 groups at the
+       top instead of 48, about 4% of a cell area that the recovery also
+       shrinks, and the floorplan check would fail.
+     - serious
+     - The reach stays measured to a group's nearest cell. The spare report
+       adds each point's distance to the nearest group centre. Where the
+       full group would put the share over 2.8%, the level takes a reduced
+       group of nine cells, so the groups are smaller, not fewer.
+     - The spare report and the floorplan check at both levels (in CI).
+       make check-spares-fault-LEVEL.
+   * - DR33
+     - The plan gave the MAC accumulators as 43 bits. Eight products of
+       ``im = 2^39`` sum to ``2^42``, so a 43-bit accumulator would read
+       -32,768 for +32,767.
+     - minor
+     - The accumulators stay at 44 bits, as the specification and RTL have,
+       and the area table marks them fixed.
+     - The locked testbench. The area table.
+   * - DR34
+     - The plan named the sequencer for a change of multiplier latency. The
+       latency is built into ``ec_transform``'s schedule and ``ec_mac``'s
+       ``MULTIPLIER_LATENCY``.
+     - minor
+     - Both multipliers keep latency 2, so no schedule changes.
+     - The locked testbench's workload (block period 2,048 cycles).

@@ -62,7 +62,7 @@ samples and transforms the new error to get the signs for the next update.
      - 128-point real transforms on the workspace, one butterfly, split or
        merge operation every two cycles.
    * - ``ec_complex_multiplier``
-     - 24 x 16 complex multiplier. ``u_multiplier0`` serves the transform and
+     - 24 x 16 complex multiplier of three real products. ``u_multiplier0`` serves the transform and
        MAC lane 0, ``u_multiplier1`` serves MAC lane 1 when
        ``COMPLEX_MULTIPLIERS`` is 2.
    * - ``ec_mac``
@@ -260,6 +260,48 @@ transmit signal stays in the 16-bit range. The engine round trip also has unit
 gain apart from the twiddle scale of 32767, which shrinks a block by roughly
 0.01% to 0.03% a pass. This is why a frozen channel discards the engine's
 write-back (see Frame processing).
+
+Complex products
+----------------
+
+Every complex product of the design is formed from three real products. For
+operands ``a`` (24 bits a part) and ``b`` (16 bits a part)::
+
+    P1 = a_re * b_re
+    P2 = a_im * b_im
+    P3 = (a_re + a_im) * (b_re + b_im)
+    re = P1 - P2
+    im = P3 - P1 - P2
+
+The pre-adders are 25 and 17 bits wide, so ``P3`` is a 25 x 17 product. Both
+results are formed in two's complement at 41 bits. Each true result fits in 41
+bits, so the arithmetic wraps back to it exactly and every output equals the
+four-product form bit for bit. In the separate mode of the channel's multiplier
+(bin 0 of the echo estimate) ``p_re`` is ``P1`` and ``p_im`` is ``P2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Module
+     - Latency
+     - Structure
+   * - ``ec_complex_multiplier``
+     - 2
+     - The pre-adders sit ahead of the first product stage. Each product is
+       split on the byte boundary of ``b``, so a stage holds at most a 25 x 9
+       multiply. The twiddle ROM is unchanged and the ``b`` sum is formed by
+       an adder, because the transform derives its forward, inverse and split
+       twiddles from one table by swapping and negating parts.
+   * - ``ec_engine_multiplier``
+     - 2
+     - Instantiated by ``ec_engine_datapath``. The datapath registers the sum
+       of the two differences after their saturation to 24 bits and the sum
+       of the twiddle parts in its operand stage, beside the operands.
+
+The release 1.4 design formed each product from four real products. The change
+saves about 11,000 um² in each channel multiplier and 7,000 um² in the engine's
+datapath (see Sizing).
 
 Echo estimate
 -------------
@@ -851,7 +893,7 @@ At a slot start, if the channel's bit in ``SCHEDULE`` is 1,
 ``ec_constraint_engine`` sends ``link_fetch`` and ``link_block = j`` to the
 channel. It takes the 64 words of ``W(j)`` on the up link, runs the constraint,
 returns 64 words on the down link and counts the job in ``JOBS``. It has one 24
-x 16 complex multiplier.
+x 16 complex multiplier, ``ec_engine_multiplier``.
 
 The four banks are used in pairs as ping-pong, with two reads from one pair and
 two writes to the other in each cycle. A word goes to the bank of its pair
@@ -967,7 +1009,7 @@ side is at most 40 um. Samples of channels 0 and 1 enter on the west edge and
 those of channels 2 and 3 on the east edge. The cancelled samples, the
 configuration streams and the clock port are on the south edge at the spine.
 
-.. list-table:: Placement of the macros (releases 1.1 and 1.2)
+.. list-table:: Placement of the macros (release 2.0)
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -976,7 +1018,7 @@ configuration streams and the clock port are on the south edge at the spine.
      - Orientation
      - Pins face
    * - ``u_channel0``
-     - 45.20, 1,048.00
+     - 45.20, 1,010.20
      - R180
      - spine (east)
    * - ``u_channel1``
@@ -988,15 +1030,15 @@ configuration streams and the clock port are on the south edge at the spine.
      - R0
      - spine (west)
    * - ``u_channel3``
-     - 1,975.28, 1,048.00
+     - 1,975.28, 1,010.20
      - MX
      - spine (west)
    * - ``u_engine.u_bank0.u_macro``
-     - 1,348.80, 1,946.70
+     - 1,348.80, 1,871.10
      - R0
      - south
    * - ``u_engine.u_bank1.u_macro``
-     - 1,348.80, 1,765.26
+     - 1,348.80, 1,689.66
      - R0
      - south
    * - ``u_engine.u_bank2.u_macro``
@@ -1056,11 +1098,15 @@ their halos::
 
     height = (461,300 um² + synthesized cell area / 0.56) / 1,270 um
 
-The synthesized channel has 29,830 cells in 414,618 um² (two complex
-multipliers, RTL freeze), so the core is 1,253.28 um wide (2,611 sites) and
-(414,618 / 0.56 + 461,315) / 1,253.28 = 958.8 um high, 254 rows or 960.12 um.
-With the pin margins the partition measures 1,273.44 x 982.80 um
-(1.2515 mm²). The run record *Channel placement* gives the steps.
+The synthesized channel of release 2.0 has 27,901 cells in 387,354 um² (two
+three-product complex multipliers, RTL freeze of release 2.0), so the core is
+1,253.28 um wide (2,611 sites) and (387,354 / 0.56 + 461,315) / 1,253.28 =
+920.0 um high, 244 rows or 922.32 um. With the pin margins the partition
+measures 1,273.44 x 945.00 um (1.2034 mm²). Release 1.0 to 1.4 had 29,830
+cells in 414,618 um², 254 rows and 1,273.44 x 982.80 um (1.2515 mm²), so the
+partition is 37.80 um lower and 3.8% smaller. The floorplan script takes the
+height from this formula and the synthesized netlist, and the run record
+*Channel placement* gives the steps.
 
 Spine and die
 -------------
@@ -1070,10 +1116,10 @@ output stage and the link registers. It is laid out from the data flow, and
 its first rule is that no bank stands between the partitions' link pins and
 the engine.
 
-The master's link and chain pins lie at y = 580 to 806 um of its 982.80 um
+The master's link and chain pins lie at y = 561 to 768 um of its 945.00 um
 height, and its ``cancel_*``, ``rst_n``, ``frame_start`` and test pins at y =
-189 to 353 um. With the north partitions turned over, the link and chain pins
-of all four enter the spine between y = 625 and 1,451 um, at the die's waist.
+189 to 329 um. With the north partitions turned over, the link and chain pins
+of all four enter the spine between y = 606 and 1,394 um, at the die's waist.
 The banks stand in pairs at the spine's ends, outside that band, with their
 pins facing the waist:
 
@@ -1094,15 +1140,18 @@ bank's capture rows lie between them. Legalization keeps every other cell out
 of a region, and the further rows of the gap hold the diodes and buffers of the
 outer bank's pins. Without those rows they were moved below the bank, and 132
 of its nets crossed it twice. The engine and the link registers take the band
-between the inner banks' halos, y = 501.66 to 1,745.26 um, 636.64 um wide, or
-0.792 mm².
+between the inner banks' halos, y = 501.66 to 1,669.66 um, 636.64 um wide, or
+0.744 mm² (0.792 mm² up to release 1.4).
 
 The band is sized from the spine's cell area, not from the banks' positions.
 Release 1.0 placed and routed 287,572 um² of spine cells, hold buffers
 included. In the band they would take 36%, with the south band and the capture
 rows left over for the decoder and output stage. At placement the band holds
 243,897 um² of the spine's 259,207 um², 30.9% of its free rows, as the run
-record *Spine at the bank's width* gives.
+record *Spine at the bank's width* gives. In release 2.0 the band is 76 um
+shorter, twice the partition's loss, and at the first placement it holds
+239,091 um² of the spine's 256,870 um², 32.3% of its rows (31.8% in
+release 1.4).
 
 A bank with 20 um halos and the partitions' 10 um halos sets the spine's width,
 596.48 + 2 x 20 + 2 x 10 = 656.48 um, 656.64 um on sites. That leaves a 30 um
@@ -1123,10 +1172,11 @@ The partitions stand 45.2 um from the die edges, so that the outer rows hold
 the buffers of the sample ports. The die is then
 
 * width: 2 x (45.2 + 1,273.44) + 656.64 = 3,294.24 um,
-* height: 2 x (45.2 + 982.80) + 20 = 2,076.0 um, 2,079.00 um on rows,
+* height: 2 x (45.2 + 945.00) + 20 = 2,000.4 um, 2,003.40 um on rows,
 
-or 6,848,725 um² (6.849 mm²), within the 6,850,000 um² that release 1.1
-allows and 5.8% smaller than release 1.0.
+or 6,599,680 um² (6.600 mm²), 3.6% smaller than the 6,848,725 um² of releases
+1.1 to 1.4 (2 x (45.2 + 982.80) + 20 = 2,076.0 um, 2,079.00 um on rows) and
+9.2% smaller than release 1.0.
 
 Release 1.0 placed the banks as two facing pairs at 0.36 and 0.70 of the die's
 height with every partition unmirrored in y. The engine then drew 465 to 745
@@ -1151,7 +1201,7 @@ partitions, whose rows hold only fill.
 Spare cells
 -----------
 
-Both levels carry spare cells for metal-only changes. A group holds
+Both levels carry spare cells for metal-only changes. A full group holds
 
 * two ``sg13g2_inv_1``, two ``sg13g2_nand2_1`` and two ``sg13g2_nor2_1``,
 * one ``sg13g2_mux2_1``, one ``sg13g2_a21oi_1`` and one ``sg13g2_buf_4``,
@@ -1163,6 +1213,16 @@ The cells of a group stand side by side in one row, 44.16 um long and
 166.9 um², each tie beside its loads. Where a row is shorter, as in the
 sample-port bands at the top, the group takes two rows of half that length.
 Logic outputs are left open.
+
+A reduced group leaves out the second inverter, NAND and NOR and one tie: nine
+cells, 36.96 um and 139.7 um², with one gate of every type and the flop. At
+insertion the flow plans the full grid and works out the spares' share of the
+level's cell area. A level whose full groups would take more than 2.8% takes
+reduced groups on a grid planned for them, so that a smaller cell area is met
+with smaller groups, not fewer. The choice is recorded in the database, and the
+floorplan check accepts only the recorded contents. In release 2.0 the channel
+keeps full groups (1.31% planned) and the top takes reduced ones (3.41%
+planned with full groups).
 
 The groups are placed after the first global placement, before the scan chains
 are stitched and before the clock tree is built. A grid fitted to the level's
@@ -1192,27 +1252,30 @@ of the hold-buffer figure. Each level lists its groups with their places,
 region, flop clock source, reset net and scan input, and the reach over the
 logic rows, in ``reports/final.spares.rpt``.
 
-.. list-table:: Spare groups (release 1.2)
+.. list-table:: Spare groups (release 2.0)
    :header-rows: 1
-   :widths: 28 18 18 36
+   :widths: 22 14 28 36
 
    * - Level
      - Groups
      - Area
      - Farthest row point from a group's cells
    * - ``ec_channel``
-     - 34
-     - 5,675 um², 1.11% of the cells
-     - 115.5 um (139.5 um from a group centre)
+     - 34 full
+     - 5,675 um², 1.23% of the cells at placement, 1.19% final
+     - 113.9 um (137.8 um from a group centre)
    * - ``dahlgren_ec``
-     - 48
-     - 8,012 um², 2.78% of the cells
-     - 116.6 um (140.6 um from a group centre)
+     - 48 reduced
+     - 6,706 um², 2.59% of the cells at placement, 2.42% final
+     - 118.1 um (138.3 um from a group centre)
 
-The figures are those of the final layouts of release 1.2. At placement, before
-the tree and the repairs add their cells, the top's groups take 2.97% of its
-cell area and the channel's 1.15%, which the floorplan check judges against the
-range of 1% to 3%.
+The floorplan check judges the share at placement, before the tree and the
+repairs add their cells, against the range of 1% to 3%. The spare report also
+gives the distance of every logic row point to the nearest group centre as
+percentiles and a histogram (at the top, 90% of the points lie within 117.3 um
+of a centre). The reach rule stays measured to a group's nearest cell, because
+a rule on the centres would need about 1.4 times as many groups. In release 1.2
+to 1.4 the top had 48 full groups, 2.97% of its cells at placement.
 
 Clock tree
 ==========
@@ -1309,6 +1372,15 @@ Hold between partition and spine registers, which take their clocks from
 different points of the tree, is fixed on the receiving side of the top, and
 hold buffers must stay under 10% of the cell area.
 
+Every input port of the top but ``clk`` drives exactly one buffer, placed on
+the free site nearest its pin before the first placement and held there
+(``sg13g2_buf_8`` for ``rst_n``, ``sg13g2_buf_2`` for the others). No port then
+carries more than a few rows of wire, which a timing view's lumped pin can
+stand for. Up to release 1.4 placement repair buffered some ports far inside
+the die, and ``scan_in[0]``, ``[1]``, ``[6]`` and ``[7]`` carried 0.07 to
+0.10 pF of wire, up to 820 um, to their first buffer. The floorplan check
+requires every input's buffer within 50 um of its pin.
+
 Timing views
 ------------
 
@@ -1370,3 +1442,30 @@ multiplier takes about 6,900 cells, four 24 x 16 products with their pipeline.
 N = 2 is kept, since only it holds the 2,048-cycle block, and the estimate is
 corrected to about 30,000 cells a channel, within the planned size of 32,000
 in the specification's limits.
+
+Release 2.0 recovered area by forming every complex product from three real
+products (see Complex products) and by taking out registers that only repeat a
+value that the schedule already holds. The run record *Release 2.0* gives the
+area table by unit before and after, with the rows that no change may touch.
+The RTL of release 2.0 is frozen at these figures of synthesis, standard cells
+without the SRAMs:
+
+.. list-table:: RTL freeze of release 2.0
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Release 1.4 with the overrange flag
+     - Release 2.0
+     - Change
+   * - ``ec_channel``
+     - 29,887 cells, 413,773 um²
+     - 27,901 cells, 387,255 um²
+     - -1,986 cells, -26,518 um² (-6.4%)
+   * - ``dahlgren_ec``
+     - 13,361 cells, 207,430 um²
+     - 12,585 cells, 198,532 um²
+     - -776 cells, -8,898 um² (-4.3%)
+
+The size estimate is therefore about 28,000 cells a channel, and about 124,000
+cells for the block as synthesized (four channels and the top).
