@@ -31,6 +31,8 @@ dahlgren_ec  622b80e8b913  final     0.654   0.000   0.087   -         0    1336
 dahlgren_ec  622b80e8b913  final     0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-2.rst`_
 ec_channel   e55f2ffa8673  change    0.224   0.000   0.066   0.0991    0    29887        35061         512851         `release-1-3.rst`_
 dahlgren_ec  e55f2ffa8673  change    0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-3.rst`_
+ec_channel   46218c4c9089  final     0.213   0.000   0.076   0.0989    0    27901        32977         478784         `release-2-0.rst`_
+dahlgren_ec  46218c4c9089  final     0.694   0.000   0.072   0.1006    0    12585        17323         277355         `release-2-0.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -63,17 +65,30 @@ Release 1.4 (`release-1-4.rst`_) adds no row: it changes no layout and writes th
 Liberty views of both levels anew after sign-off, so that they bound flat timing.
 Release 1.4 is commit ``1746094``.
 
+The last two rows are release 2.0 (`release-2-0.rst`_), a full-layer revision that
+recovers area: three-product complex multipliers, registers that only repeated a value
+taken out, the overrange flag in the sources, and a partition and die sized again by
+the 56% rule. The RTL is frozen again at ``46218c4c9089`` (commit ``3e7ac6d``).
+Release 2.0 is commit ``f3c52e3``. Releases 1.3 and 1.4 build from commit
+``1746094``.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
 `top-scan-inputs.rst`_ (the partitions' scan inputs in the top's equivalence checks),
 `boundary-antennas.rst`_ (pin diodes and the stricter antenna deck) and
-`top-full-deck.rst`_ (the top's DRC with the kit's extra rules).
+`top-full-deck.rst`_ (the top's DRC with the kit's extra rules), `sram-read-buffers.rst`_
+(buffers at SRAM read pins and their cause) and the area tables `area-release-1-4.rst`_
+and `area-release-2-0.rst`_ (written by ``make area-records``).
 
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
 .. _release-1-3.rst: release-1-3.rst
 .. _release-1-4.rst: release-1-4.rst
+.. _release-2-0.rst: release-2-0.rst
+.. _sram-read-buffers.rst: sram-read-buffers.rst
+.. _area-release-1-4.rst: area-release-1-4.rst
+.. _area-release-2-0.rst: area-release-2-0.rst
 .. _scan-output-gate.rst: scan-output-gate.rst
 .. _channel-placement.rst: channel-placement.rst
 .. _top-placement.rst: top-placement.rst
