@@ -26,12 +26,12 @@ around the top ``dahlgren_ec``, whose central spine holds the shared logic.
    * - top
      - ``dahlgren_ec``
      - one
-     - 14,000 of its own planned, 13,361 synthesized
+     - 14,000 of its own planned, 12,585 synthesized (release 2.0)
      - four 256x48 engine banks (``u_bank0`` to ``u_bank3``)
    * - partition
      - ``ec_channel``
      - ``u_channel0`` to ``u_channel3``
-     - 16,000 each planned, 29,830 synthesized
+     - 16,000 each planned, 27,901 synthesized (release 2.0)
      - two 256x48, one 256x64, one two-port 256x32
 
 A channel takes 12-bit transmit-reference and receive samples and returns
@@ -342,7 +342,8 @@ Overrange flag
 --------------
 
 The sticky ``overrange`` flag, bit 2 of the channel's ``STATUS`` register, was
-added in release 1.3 as a metal-only change on release 1.2. It takes the OR
+added in release 1.3 as a metal-only change on release 1.2, and release 2.0
+builds it from the sources. It takes the OR
 that the error normalization already forms and is set by every error step
 whose OR has bit 14 set::
 
