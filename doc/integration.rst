@@ -8,14 +8,16 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 ``ec_channel`` around a central spine. Its function is described in *Dahlgren-EC
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
-Unless a table names another run, the figures come from the sign-off of commit
-``9eb72b6``, release 1.2 (RTL ``622b80e8b913``, frozen), as recorded in *Release 1.2*.
-Release 1.2 keeps the outlines of release 1.1 and adds spare cells at both levels for
-metal-only changes. Release 1.3 changes only the channel's wiring, and section
-Release 1.3 gives what it changes. Release 1.4 (commit ``1746094``) changes no layout
-and writes the timing views anew, as section Timing views gives. A figure marked as
-an estimate rests on the partition's abstract views or on power taken at the typical
-corner alone.
+Unless a table names another run, the figures come from the sign-off of release 2.0,
+commit ``f3c52e3``, built from a clean clone. Release 2.0 rebuilds both levels
+from their RTL on every layer. It forms each complex product from three real products
+and drops registers that only repeated a value, so the partition is 37.80 um lower and
+the die 75.60 um lower than in release 1.4. It also buffers every input port of the
+top beside its pin, sizes the spare groups by level and holds the SRAM capture
+registers beside their read pins. The overrange flag of release 1.3 is part of its
+RTL. Releases 1.3 and 1.4 build from commit ``1746094`` and release 1.2 from
+``9eb72b6``. A figure marked as an estimate rests on the partition's timing views or
+on power taken at the typical corner alone.
 
 
 Outline
@@ -30,19 +32,21 @@ Outline
      - Area
      - Layers used
    * - ``dahlgren_ec``
-     - 3,294.24 x 2,079.00
-     - 6.849 mm²
+     - 3,294.24 x 2,003.40
+     - 6.600 mm²
      - Metal1 to TopMetal2
    * - ``ec_channel``
-     - 1,273.44 x 982.80
-     - 1.2515 mm²
+     - 1,273.44 x 945.00
+     - 1.2034 mm²
      - Metal1 to TopMetal1
 
-The partitions stand 45.2 um from the die edges. The west copies are mirrored in x, so
-that each partition has its clock and link pins on the spine side, and the north copies
-are turned over in y as well, so that the link pins of all four meet at the die's waist.
-The engine banks stand at the spine's ends, a pair against the north edge of the core
-and a pair above a 150 um band at the south edge.
+The partitions stand 45.2 um from the west, east and south edges of the die and
+48.2 um from its north edge, with 20 um between the two partitions of a side. The
+west copies are mirrored in x, so that each partition has its clock and link pins on
+the spine side, and the north copies are turned over in y as well, so that the link
+pins of all four meet at the die's waist. The engine banks stand at the spine's ends,
+a pair against the north edge of the core and a pair above a 150 um band at the
+south edge.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +57,7 @@ and a pair above a 150 um band at the south edge.
      - Orientation
      - Place
    * - ``u_channel0``
-     - 45.20, 1,048.00
+     - 45.20, 1,010.20
      - S (R180)
      - north-west
    * - ``u_channel1``
@@ -65,15 +69,15 @@ and a pair above a 150 um band at the south edge.
      - N (R0)
      - south-east
    * - ``u_channel3``
-     - 1,975.28, 1,048.00
+     - 1,975.28, 1,010.20
      - FS (MX)
      - north-east
    * - ``u_engine.u_bank0.u_macro``
-     - 1,348.80, 1,946.70
+     - 1,348.80, 1,871.10
      - N (R0)
      - spine, north end
    * - ``u_engine.u_bank1.u_macro``
-     - 1,348.80, 1,765.26
+     - 1,348.80, 1,689.66
      - N (R0)
      - spine, north
    * - ``u_engine.u_bank2.u_macro``
@@ -108,23 +112,23 @@ is 1.64 um wide and 3.28 um deep.
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x = 1,582.08, 1,626.24 and 1,598.40
+     - x = 1,598.40, 1,632.00 and 1,599.36
    * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
      - south
      - Metal2, Metal4
-     - x = 1,418.88 to 1,536.96
+     - x = 1,437.12 to 1,531.20
    * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
      - south
      - Metal2, Metal4
-     - x = 1,521.60 to 1,544.64
+     - x = 1,533.12 to 1,561.92
    * - ``cancel0_*``, ``cancel1_*``
      - south
      - Metal2, Metal4
-     - x = 1,341.12 to 1,368.00
+     - x = 1,342.08 to 1,368.96
    * - ``cancel2_*``, ``cancel3_*``
      - south
      - Metal2, Metal4
-     - x = 1,948.80 to 1,965.12
+     - x = 1,946.88 to 1,965.12
    * - ``scan_in``
      - south
      - Metal2, Metal4
@@ -132,23 +136,23 @@ is 1.64 um wide and 3.28 um deep.
    * - ``scan_out``
      - south
      - Metal2
-     - x = 1,595.52 to 1,689.60
+     - x = 1,580.16 to 1,689.60
    * - ``rx0_*``, ``tx0_*``
      - west
      - Metal3, Metal5
-     - y = 1,783.32 to 1,842.12
+     - y = 1,728.72 to 1,766.52
    * - ``rx1_*``, ``tx1_*``
      - west
      - Metal3, Metal5
-     - y = 234.36 to 293.16
+     - y = 234.36 to 272.16
    * - ``rx2_*``, ``tx2_*``
      - east
      - Metal3, Metal5
-     - y = 234.36 to 293.16
+     - y = 234.36 to 272.16
    * - ``rx3_*``, ``tx3_*``
      - east
      - Metal3, Metal5
-     - y = 1,783.32 to 1,842.12
+     - y = 1,728.72 to 1,766.52
    * - ``VDD``, ``VSS``
      - whole die
      - TopMetal2
@@ -158,9 +162,10 @@ is 1.64 um wide and 3.28 um deep.
 Supplies
 ========
 
-The supply pins are TopMetal2 straps, 4 um wide, which run east to west across the
-die from x = 10.08 um to 3,284.16 um. VDD and VSS alternate every 30 um, so each net
-has a strap every 60 um. Your bumps or redistribution layer must land on these straps.
+The supply pins are TopMetal2 straps, 4 um wide, which run east to west. The full
+straps span the die from x = 10.08 um to 3,284.16 um. VDD and VSS alternate every
+30 um, so each net has a strap every 60 um. Your bumps or redistribution layer must
+land on these straps.
 
 .. list-table::
    :header-rows: 1
@@ -170,31 +175,32 @@ has a strap every 60 um. Your bumps or redistribution layer must land on these s
      - Straps
      - Centre lines (y, um)
    * - VSS
-     - 35
-     - 21.34 to 2,061.34
+     - 33 + 2
+     - 21.34 to 1,941.34, and two shorter pieces at 1,962.00, from x = 20.68 to
+       1,335.08 and from 1,935.88 to 3,284.16
    * - VDD
-     - 34 + 4
-     - 51.34 to 2,031.34, and four shorter pieces at 34.00 and 2,050.00 that
-       stop at x = 1,360.28 and 1,961.08 on either side of the spine centre
+     - 33 + 2
+     - 51.34 to 1,971.34, and two shorter pieces at 34.00, from x = 10.08 to
+       1,360.28 and from 1,961.08 to 3,275.48
 
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 127.3 mW at the
+Sign-off computes the static drop at the power of its workload run, 121.3 mW at the
 typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
 feeds every TopMetal2 strap along its whole length. To help you place bumps, the
 command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
 um pitch instead. The array is centred on the straps, and VDD and VSS alternate in a
 checkerboard with VDD at the south-west site. Each bump is moved north or south onto
-the nearest strap of its net, by at most 15 um at 150 um pitch and 30 um at 200 um.
+the nearest strap of its net, by at most 30 um at 150 um pitch and 25 um at 200 um.
 Every site of the array is a supply bump, so sites that you give to signals will raise
 the drop.
 
-The top's drop is added to the partition's own drop (0.052% on VDD and 0.022% on VSS,
-or 0.63 mV and 0.26 mV, fed on its TopMetal1 straps), as the project's IR check does.
+The top's drop is added to the partition's own drop (0.041% on VDD and 0.028% on VSS,
+or 0.488 mV and 0.340 mV, fed on its TopMetal1 straps), as the project's IR check does.
 The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
 because the power comes from the typical corner alone, each partition counts as a
-fixed 26.17 mW from its own run, and no bump or package resistance is included.
+fixed 24.79 mW from its own run, and no bump or package resistance is included.
 
 .. list-table::
    :header-rows: 1
@@ -207,41 +213,41 @@ fixed 26.17 mW from its own run, and no bump or package resistance is included.
      - Left to you of 3%
    * - every strap (sign-off)
      - VDD
-     - 0.058% (0.696 mV)
-     - 0.110% (1.320 mV)
-     - 2.890% (34.7 mV)
+     - 0.038% (0.460 mV)
+     - 0.079% (0.948 mV)
+     - 2.921% (35.1 mV)
    * -
      - VSS
-     - 0.053% (0.636 mV)
-     - 0.075% (0.900 mV)
-     - 2.925% (35.1 mV)
+     - 0.039% (0.469 mV)
+     - 0.067% (0.809 mV)
+     - 2.933% (35.2 mV)
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.069% (0.828 mV)
-     - 0.121% (1.452 mV)
-     - 2.879% (34.5 mV)
-   * -
-     - VSS
-     - 0.066% (0.792 mV)
-     - 0.088% (1.056 mV)
+     - 0.048% (0.574 mV)
+     - 0.088% (1.062 mV)
      - 2.912% (34.9 mV)
-   * - 200 um pitch, 94 VDD and 93 VSS bumps
-     - VDD
-     - 0.079% (0.948 mV)
-     - 0.131% (1.572 mV)
-     - 2.869% (34.4 mV)
    * -
      - VSS
-     - 0.074% (0.888 mV)
-     - 0.096% (1.152 mV)
+     - 0.052% (0.627 mV)
+     - 0.081% (0.967 mV)
+     - 2.919% (35.0 mV)
+   * - 200 um pitch, 85 bumps a net
+     - VDD
+     - 0.055% (0.663 mV)
+     - 0.096% (1.151 mV)
      - 2.904% (34.8 mV)
+   * -
+     - VSS
+     - 0.059% (0.713 mV)
+     - 0.088% (1.053 mV)
+     - 2.912% (34.9 mV)
 
-The bump rows come from ``make ir-bumps`` on the layout of release 1.2, commit ``9eb72b6``. The
-target writes one sign-off configuration for each pitch with
-``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
-top's configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
-minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses 0.079% of its 1.0%.
+The bump rows come from ``make ir-bumps`` on the layout of release 2.0. The target
+writes one sign-off configuration for each pitch with ``scripts/bump_sources.py``,
+which adds the bump points as ``power.sources`` to the top's configuration, and runs
+``signoff run CONFIG --only ir`` on it, about two minutes a pitch. Inside the block the
+limit is split into 2.0% for the partition and 1.0% for the top, and at 200 um the top
+uses at most 0.059% of its 1.0%.
 
 
 Clock
@@ -261,26 +267,28 @@ spine build their own trees from there.
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C
-     - 0.650 ns
-     - 1.984 to 2.316 ns
-     - 1.983 ns (estimate)
+     - 0.647 to 0.649 ns
+     - 1.810 to 2.287 ns
+     - 1.776 ns (estimate)
    * - typical, 1.20 V, 25 °C
      - not measured
      - not measured
-     - 1.243 ns (estimate)
+     - 1.118 ns (estimate)
    * - fast, 1.32 V, -40 °C
-     - 0.277 to 0.278 ns
-     - 0.833 to 0.967 ns
-     - 0.827 ns (estimate)
+     - 0.276 to 0.277 ns
+     - 0.752 to 0.989 ns
+     - 0.741 ns (estimate)
 
-Expect an insertion delay of 2.316 ns at the slow corner and 0.967 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.332 ns
-slow and 0.134 ns fast. The tap and flop figures come from the project's clock targets
-check on the flat netlist of both levels with sign-off's parasitics. SRAM clock pins
-are left out of them, because they are clocked about 0.3 ns early on purpose. The
-means come from sign-off's clocks check on the top with the partitions' abstracts,
-midway between early and late arrival. The top's port registers lie within
-0.057 ns of that mean at the slow corner. The figures are those of release 1.2.
+Expect an insertion delay of 2.287 ns at the slow corner and 0.989 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.477 ns
+slow and 0.237 ns fast, against 0.7 ns. The four taps arrive within 2.1 ps of each
+other at slow and 1.1 ps at fast, against 60 ps, and the H-tree tap report of the
+hand-off gives 1.0 ps and 0.6 ps for the late arrivals. The tap and flop figures come
+from the project's clock targets check on the flat netlist of both levels with
+sign-off's parasitics. SRAM clock pins are left out of them, because they are clocked
+about 0.3 ns early on purpose. The means come from sign-off's clocks check on the
+top with the partitions' timing views, midway between early and late arrival. The
+top's port registers lie within 0.065 ns of that mean at the slow corner.
 
 
 Port budgets
@@ -340,6 +348,26 @@ than the block's mean arrival, the difference comes off the budget. The project'
 files find the mean arrival through a procedure of the sign-off command. Use the
 hand-off SDC files instead, which carry the reference already resolved.
 
+Every input port but ``clk`` drives exactly one buffer, placed on the free site
+nearest its pin before the first placement and held there through repair. Your
+driver therefore sees the buffer's input and a few rows of wire. ``clk`` drives the
+first buffer of the H-tree. The floorplan check requires every port buffer's input
+within 50 um (x plus y) of its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 24 32
+
+   * - Ports
+     - Buffer
+     - Buffer input from the pin
+   * - ``rst_n``
+     - ``sg13g2_buf_8``
+     - 14.5 um
+   * - every other input but ``clk`` (132 ports)
+     - ``sg13g2_buf_2``
+     - 24.3 um at most (``tx1_sample[9]``), 16.5 um at the median
+
 
 Reset
 =====
@@ -364,7 +392,7 @@ Scan
 ====
 
 The block has eight scan chains. Each runs from ``scan_in[c]`` through a share of the
-top's flops and one partition chain of 1,661 flops, then through a lockup latch to
+top's flops and one partition chain of 1,544 flops, then through a lockup latch to
 ``scan_out[c]``. You shift at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Both
 are static. They reach the flops, clock gates and reset selects through buffers
 alone, and sign-off times each mode with them held constant, so give them time to
@@ -384,50 +412,50 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``u_channel0``
-     - 223
-     - 1,884
+     - 256
+     - 1,800
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``u_channel0``
-     - 223
-     - 1,884
+     - 255
+     - 1,799
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``u_channel1``
-     - 368
-     - 2,029
+     - 325
+     - 1,869
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``u_channel1``
-     - 367
-     - 2,028
+     - 324
+     - 1,868
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``u_channel2``
-     - 267
-     - 1,928
+     - 241
+     - 1,785
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``u_channel2``
-     - 266
-     - 1,927
+     - 241
+     - 1,785
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``u_channel3``
-     - 200
-     - 1,861
+     - 216
+     - 1,760
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``u_channel3``
-     - 199
-     - 1,860
+     - 216
+     - 1,760
 
-The chains hold 15,401 flops in all, the spare flops of both levels among them. The
-top flops per chain were traced in the placed top of release 1.2 by the floorplan
-check, and the project's scan shift check on the final layouts measured lengths of
-1,860 to 2,029 cycles. In mode ``shift`` the setup slack on the flat design is
-6.416 ns at the slow corner. Hold ``rst_n`` high while you shift: in test it drives
-the reset pins of the spare flops, which are links of the chains.
+The chains hold 14,426 flops in all, the spare flops of both levels among them. The
+lengths and top flops come from the hand-off's scan chain list, traced in the final
+DEF, and the project's scan shift check on the final netlists measured the same
+lengths. In mode ``shift`` the setup slack on the flat design is 6.481 ns at the slow
+corner. Hold ``rst_n`` high while you shift, because in test it drives the reset pins
+of the spare flops, which are links of the chains.
 
 
 Configuration and response streams
@@ -487,9 +515,14 @@ time the block flat, as the flat timing reports do.
      - ``func`` and ``shift`` at slow and fast
      - the project's flat timing check
    * - scan chain list
-     - top
+     - both
      - none
-     - ports, partition and length of each chain
+     - ports, length and lockup latches of each chain, and at the top its
+       flops and partition chain
+   * - README
+     - both
+     - none
+     - the files, the corners and sign-off's verdict on the layout
 
 The corners are slow at 1.08 V and 125 °C, typical at 1.20 V and 25 °C, and fast at
 1.32 V and -40 °C. The kit's SRAM views of the fast corner are characterized at
@@ -504,7 +537,7 @@ Timing views
 Two sets of Liberty views exist for each level. The layout flow writes its own
 from the final database on its own extraction (``build/LEVEL/abstract/``), and
 the top's layout reads the channel's while it places, builds the tree and
-repairs, so these stay as release 1.2's scripts write them. After sign-off,
+repairs, so these stay as the layout's scripts write them. After sign-off,
 ``make views-ec_channel`` and ``make views-dahlgren_ec`` write the views that
 are signed off and handed off (``build/LEVEL/views/``) from sign-off's netlist
 and extraction. The top's sign-off configurations read the channel's ``func``
@@ -565,22 +598,22 @@ derates. That way nothing is counted twice. The views hold no driving cell:
 the clock port's driving cell of the constraints was left out of the sessions,
 and a view written with it gives the same arcs.
 
-A view pin is one lumped capacitance. The top's ``scan_in`` ports run on wires
-of up to 0.13 pF before their first buffer, and a driver sees such a wire as
-less load than its whole capacitance. The arcs of each top input are therefore
-moved by the difference between the hand-off driver's delay into the view's
-pin and into the extracted wire (up to 29 ps at ``scan_in[7]`` at the slow
-corner, under 1 ps at most ports), and every arc by that difference at
-``clk`` (0.5 to 0.7 ps) and along the ``clk`` slew from the view pin's to the
-wire's. The top's views thus assume ``clk`` and the inputs driven by
-``sg13g2_buf_4``, which gives a ``clk`` slew at the pin of 54.2 ps at slow, 35.2
-ps at typical and 24.1 ps at fast. A stronger driver of a ``scan_in`` port
-makes the views pessimistic there, a weaker one optimistic.
+A view pin is one lumped capacitance, which gives the driver of a long port
+wire more delay than the wire does. Every input of the top drives its buffer
+within a few rows of its pin (section Port budgets), so no top port carries
+more than 0.006 pF of wire at the slow corner's RC (``tx0_sample[5]``), where
+the ``scan_in`` ports of release 1.4 carried up to 0.13 pF. The arcs of each
+top input are still moved by the difference between the hand-off driver's delay
+into the view's pin and into the extracted wire, which is at most 0.1 ps, and
+every arc by that difference at ``clk`` (0.5 to 0.7 ps) and along the ``clk``
+slew from the view pin's to the wire's. The top's views thus assume ``clk`` and
+the inputs driven by ``sg13g2_buf_4``, which gives a ``clk`` slew at the pin of
+54.4 ps at slow, 35.2 ps at typical and 24.1 ps at fast.
 
 ``make own-views`` times the top on the channel's views, and a wrapper that
 holds only the top's view with the top's hand-off constraints, against flat
 timing at every partition pin and top port, in both modes at both corners. The
-band measured on release 1.4, as slack on the view less flat slack, is:
+band measured on release 2.0, as slack on the view less flat slack, is:
 
 .. list-table::
    :header-rows: 1
@@ -592,20 +625,20 @@ band measured on release 1.4, as slack on the view less flat slack, is:
      - Fast, most optimistic
      - Fast, most pessimistic
    * - ``ec_channel``, both modes
-     - +1.3 ps
-     - -1.7 ps
-     - +0.8 ps
-     - -0.8 ps
+     - +1.7 ps
+     - -1.2 ps
+     - +0.7 ps
+     - -0.9 ps
    * - ``dahlgren_ec``, both modes
-     - +3.1 ps (``scan_in[7]`` hold), +0.6 ps elsewhere
+     - +0.6 ps
      - -4.3 ps
-     - +2.0 ps
-     - -2.3 ps
+     - +0.3 ps
+     - -1.0 ps
 
-The top's hold at ``scan_in[7]`` at the slow corner is 1.1 ps over the 2 ps
-bound and stands open (see Known weaknesses). In mode ``func`` the views keep
-the scan arcs, which case analysis on ``scan_en`` cannot switch off in a view,
-so set ``scan_in`` and ``scan_out`` false in your mode ``func``.
+Every pin check of both halves lies within the bounds of 2 ps optimism and 20 ps
+pessimism, and the check passes with no listed exception. In mode ``func`` the
+views keep the scan arcs, which case analysis on ``scan_en`` cannot switch off
+in a view, so set ``scan_in`` and ``scan_out`` false in your mode ``func``.
 
 Sign-off takes one view a corner, so the top's sign-off reads the channel's
 ``func`` views in mode ``shift`` too and leaves out the reset bypass of test
@@ -615,45 +648,86 @@ inside the partitions. The flat timing reports of mode ``shift`` cover it.
 Spare cells
 ===========
 
-Both levels carry groups of spare cells for a metal-only change. Every spare
-cell's name begins with ``spare_`` and its group's number, for example
-``spare_12_nand1`` or ``spare_12_flop``, so ``get_cells spare_*`` or a search of
-the netlist finds them. ``reports/final.spares.rpt`` of each level lists every
-group with the centre of its cells, its capture region if any, and its flop's
-clock source, reset net and scan input.
+Both levels carry groups of spare cells for a metal-only change. The channel
+takes full groups. The top takes reduced groups of nine cells, one gate of every
+type and the flop, because full groups would have taken 3.41% of its cell area
+against a target of 2.8%. Every spare cell's name begins with ``spare_`` and its
+group's number, for example ``spare_12_nand1`` in the channel, ``spare_12_nand``
+at the top or ``spare_12_flop`` at either level, so ``get_cells spare_*`` or a
+search of the netlist finds them. ``reports/final.spares.rpt`` of each level
+gives the group contents and lists every group with the centre of its cells, its
+capture region if any, and its flop's clock source, reset net and scan input.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 20 18 22 20
 
-   * - Cells of a group
+   * - Master
+     - Full group (``ec_channel``)
+     - Reduced group (``dahlgren_ec``)
      - Inputs
      - Output
-   * - ``inv0``, ``inv1`` (``sg13g2_inv_1``)
+   * - ``sg13g2_inv_1``
+     - ``inv0``, ``inv1``
+     - ``inv``
      - tied low
      - open
-   * - ``nand0``, ``nand1`` (``sg13g2_nand2_1``)
+   * - ``sg13g2_nand2_1``
+     - ``nand0``, ``nand1``
+     - ``nand``
      - tied low
      - open
-   * - ``nor0``, ``nor1`` (``sg13g2_nor2_1``)
+   * - ``sg13g2_nor2_1``
+     - ``nor0``, ``nor1``
+     - ``nor``
      - tied low
      - open
-   * - ``mux`` (``sg13g2_mux2_1``)
+   * - ``sg13g2_mux2_1``
+     - ``mux``
+     - ``mux``
      - tied low
      - open
-   * - ``aoi`` (``sg13g2_a21oi_1``)
+   * - ``sg13g2_a21oi_1``
+     - ``aoi``
+     - ``aoi``
      - tied low
      - open
-   * - ``buf`` (``sg13g2_buf_4``)
+   * - ``sg13g2_buf_4``
+     - ``buf``
+     - ``buf``
      - tied low
      - open
-   * - ``flop`` (``sg13g2_sdfrbpq_1``)
+   * - ``sg13g2_sdfrbpq_1``
+     - ``flop``
+     - ``flop``
      - D tied low, ``SCE`` on ``scan_en``, ``SCD`` in a chain, ``CLK`` on the
        clock tree, ``RESET_B`` on the reset select
      - ``Q`` to the next scan input of its chain
-   * - ``tie0`` to ``tie2`` (``sg13g2_tielo``)
+   * - ``sg13g2_tielo``
+     - ``tie0`` to ``tie2``
+     - ``tie0``, ``tie1``
      -
-     - nets ``spare_N_low0`` to ``spare_N_low2``
+     - nets ``spare_N_low0`` and up, one a tie
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 24 22 24
+
+   * - Level
+     - Groups
+     - Cells and area
+     - Share of the cell area
+     - Farthest logic row point
+   * - ``ec_channel``
+     - 34 full
+     - 442 cells, 5,675 um²
+     - 1.23% at placement, 1.19% final
+     - 113.9 um from a group's nearest cell, 137.8 um from a group centre
+   * - ``dahlgren_ec``
+     - 48 reduced
+     - 432 cells, 6,706 um²
+     - 2.59% at placement, 2.42% final
+     - 118.1 um from a group's nearest cell, 138.3 um from a group centre
 
 To use a gate, take its inputs off the ``spare_N_low`` net and join them to the
 nets that the change needs, and join its output to the new load. To use the
@@ -665,8 +739,10 @@ level's reset, so it is 0 after reset. Keep the other cells' outputs open and
 their inputs tied.
 
 Every point of the logic rows lies within 120 um (x plus y) of a group's
-nearest cell. The cells are held in place and kept from repair, and they are
-left out of the hold-buffer figure.
+nearest cell. At the top, one group stands in the capture region of each outer
+bank, ``u_bank0`` and ``u_bank3``. The cells are held in place and kept from
+repair, and they are left out of the hold-buffer figure. No spare cell is in use
+in release 2.0.
 
 A change that puts spares to work lists them in a text file, one cell a line,
 with the instance name, its master and what it does now, separated by spaces.
@@ -706,115 +782,12 @@ master other than the design's, or has a line without a use.
 Release 1.3
 ===========
 
-Release 1.3 adds the sticky ``overrange`` flag to every channel, bit 2 of
-``STATUS`` (*Dahlgren-EC interface*, section Registers). It is a metal-only
-change on the routed channel database of release 1.2, made of spare cells and
-new wires inside the channel. The channel's ports, the chain's message format
-and the top do not change, so your connections, budgets and pin positions stay
-as given above.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
-
-   * - Item
-     - Release 1.3 against release 1.2
-   * - Cells
-     - 18 spare gates of groups 11, 17, 21 and 26 and the spare flop of group
-       21 are put to work. No cell is added, removed, moved or resized.
-   * - Nets
-     - 38 nets are rewired, 18 new nets and 20 existing nets whose pins
-       changed. Only these nets' wires change, which the change checks net by
-       net against release 1.2.
-   * - Routing
-     - The rewired nets are routed on Metal2 to Metal5 in a session in which
-       every other net is held as fixed shapes, and their wires are then
-       spliced into the released database.
-   * - Masks
-     - Metal1 to Metal5 and Via1 to Via4, in the four channel copies. The base
-       layers, TopVia1, TopMetal1 and every shape of the top's own stay as
-       they are.
-   * - Antennas
-     - 0 violations, with no new diode
-   * - Outline, pins, clock tree, supplies
-     - unchanged at both levels
-   * - Scan chains
-     - stitched as in release 1.2, the flag's flop included
-   * - Top database
-     - release 1.2's placement, netlist and wires
-
-The flag register is the spare flop of group 21. Its reset pin is held high by
-a spare inverter whose input is tied low, and the flag resets through its data
-input like every other register. One functional pin moves. The data input of
-the register behind ``chain_out_data[2]`` now comes from a spare NAND that ORs
-the flag into a ``STATUS`` read. The port still comes straight from that
-register. The change lists the 19 cells that it uses in
-``build/overrange/layout/ec_channel/used_spares.txt``, in the format given in Spare
-cells, and the checks of the change (``make own-checks-overrange``) read it.
-
-The change adds two paths. Their slacks below come from the flow's extraction
-in mode ``func`` at the slow corner. Sign-off's figures of both levels are
-given in the run record *Release 1.3*, and until it gives them the other
-figures of this document are those of release 1.2.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Path end
-     - Setup slack
-     - Hold slack
-   * - Flag register (``spare_21_flop``)
-     - 1.800 ns
-     - 0.423 ns
-   * - Register behind ``chain_out_data[2]``
-     - 2.597 ns
-     - 0.511 ns
-
-Release 1.2's RTL, scripts and constraints are kept as they are. The change
-lives under ``eco/overrange/``: the patches of the RTL, the model and the
-testbench, which make applies to a copy in ``build/overrange/src/``, the
-scripts of the change, and a digest of release 1.2's placement and base layers.
-Before it edits anything, the change checks the rebuilt start against that
-digest and stops if they differ, so the new wires always meet the released
-base layers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
-
-   * - View
-     - ``ec_channel``
-     - ``dahlgren_ec``
-   * - GDS
-     - written again with the new wires
-     - merged again with the changed channel, the top's own shapes those of
-       release 1.2
-   * - LEF abstract
-     - written again, outline and pins unchanged
-     - release 1.2's
-   * - Liberty timing model
-     - written again at slow, typical and fast
-     - written on the changed channel's models; release 1.4 writes both
-       levels' views again after sign-off (section Timing views)
-   * - netlist and DEF
-     - written again
-     - release 1.2's
-   * - SPEF
-     - written again from the flow's extraction
-     - release 1.2's
-   * - SDC
-     - release 1.2's
-     - release 1.2's
-
-``make change-overrange`` writes the changed channel's database, netlist and
-parasitics to ``build/overrange/layout/ec_channel/``, and ``make gds-overrange``
-adds its views and GDS there and writes the top's merged GDS to
-``build/overrange/layout/dahlgren_ec/``, where ``make abstract-overrange``
-writes the top's views on the changed channel's models. ``make
-signoff-ec_channel-overrange`` and ``make signoff-dahlgren_ec-overrange`` sign
-the change off, and ``make handoff`` hands off release 1.3 from these folders
-and their sign-off runs.
+Release 1.3 added the sticky ``overrange`` flag, bit 2 of every channel's
+``STATUS`` (*Dahlgren-EC interface*, section Registers), as a metal-only change
+of spare cells and new wires on the routed channel of release 1.2. Release 1.4
+kept those layouts and wrote the timing views anew. Both build from commit
+``1746094``. Release 2.0 takes the flag into its RTL and places and routes it
+with the rest of the channel, so no spare cell of the delivered block is in use.
 
 
 Known weaknesses
@@ -827,33 +800,28 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The top's sign-off runs the kit's whole deck, extra rules included, with
-       each partition read as a black box after its own sign-off. Density is
-       not checked at the top, and the top carries no metal fill of its own.
+     - The sign-off of release 2.0 ran as a release of over 10,000 cells at
+       both levels, which leaves out the kit's extra DRC rules, so those rules
+       have not been run on the released layouts. The top's sign-off reads each
+       partition as a black box after its own sign-off. Density is not checked
+       at the top, and the top carries no metal fill of its own.
    * - Reset port timing
-     - The top's setup slack, 0.347 ns, is on the path from ``rst_n`` into the
-       configuration decoder's state. The reset select is synthesized with a
-       consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
+     - ``rst_n`` starts the top's worst setup path at the typical and fast
+       corners. At the slow corner its setup slack, 0.729 ns into the engine's
+       job register, is 0.035 ns above the top's worst path, which lies inside
+       the engine's multiplier (0.694 ns). The reset select is synthesized with
+       a consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
        Keep the 3.7 ns input budget of ``rst_n``.
    * - IR drop with your bumps
      - The drops above assume ideal bumps in a full checkerboard. The drop of your
        real bump map and package is not measured yet.
    * - Mutant survivors
-     - The mutant check meets both bars at both levels. The mutants that survive
-       change nothing that a port shows.
-   * - Timing views against flat timing
-     - The views of both levels bound flat timing within 2 ps of optimism and
-       20 ps of pessimism at every pin, but for hold at the top's
-       ``scan_in[7]`` at the slow corner, where they are 3.1 ps optimistic. Its
-       0.13 pF wire gives the driver a delay that a lumped pin cannot hold, and
-       the moved arcs leave that much. It is listed in ``signoff/pending``.
+     - The mutant check meets both bars at both levels (channel 90% of all
+       mutants and 80% of control mutants caught, top 86.7% and 85%, against
+       85% and 70%). Sign-off's report lists each survivor.
    * - Spare cells
-     - Every logic row point is within 120 um of a group's nearest cell, but up
-       to 141 um from a group's centre. The spare flops' reset pins take an
-       asynchronous reset from the synchronous reset register.
-   * - Top's frozen check in release 1.3
-     - Sign-off's frozen check refuses a start equal to the final layout, and
-       the top's DEF is release 1.2's byte for byte, so the top's frozen table
-       compares only ports, netlist, logic and clock tree with release 1.2's
-       top netlist. ``make overrange-top-unchanged`` compares the DEF and the
-       merged top's placement and base layers.
+     - Every logic row point is within 120 um of a group's nearest cell, but
+       up to 138.3 um from a group's centre. The spare flops' reset pins take
+       an asynchronous reset from the synchronous reset register. Sign-off
+       times it as recovery and removal, with at least 0.316 ns of slack in the
+       channel and 0.406 ns at the top.

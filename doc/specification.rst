@@ -1468,5 +1468,8 @@ without the SRAMs:
      - 12,585 cells, 198,532 um²
      - -776 cells, -8,898 um² (-4.3%)
 
-The size estimate is therefore about 28,000 cells a channel, and about 124,000
+The area is that of the synthesis report. The floorplan's own sum over the same
+netlist's cells gives 387,354 um² for the channel and 198,584 um² for the top, about
+0.03% more, and the outline is sized from that sum (see Partition). The size
+estimate is therefore about 28,000 cells a channel, and about 124,000
 cells for the block as synthesized (four channels and the top).

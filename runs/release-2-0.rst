@@ -326,7 +326,7 @@ site nearest its pin before the first placement, held FIRM and dont_touch, and t
 loads that the spare cells and the scan stitch put on a port net move behind it.
 ``scan_in[0]``, ``[1]``, ``[6]`` and ``[7]`` had carried 0.07 to 0.10 pF of wire, up
 to 820 um, to a buffer that placement repair had set. The floorplan check now
-measures every input (133 ports, worst 24.7 um, median 18.6 um, limit 50 um), and
+measures every input (133 ports, worst 24.3 um, median 16.5 um, limit 50 um), and
 ``make check-port-buffers-fault`` moves one buffer 80 um away and sees the check
 fail. The top's views now bound flat timing at every port, ``scan_in[7]`` included.
 
