@@ -800,9 +800,10 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 2.0 ran as a release of over 10,000 cells at
-       both levels, which leaves out the kit's extra DRC rules, so those rules
-       have not been run on the released layouts. The top's sign-off reads each
+     - The sign-off of release 2.0 ran as a release, which leaves out the
+       kit's extra DRC rules. The whole deck (862 rules) was run separately on
+       the released top's GDS and on the channel's GDS, which is byte-equal to
+       the released one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.
    * - Reset port timing

@@ -29,7 +29,10 @@ figures below come from that run unless a row names another.
    own checks: all passed
    real    31m28.218s
 
-``make handoff`` passed in 26 s, with the H-tree report and flat timing in both
+A release run leaves out the kit's extra DRC rules. The whole deck, 862 rules, passed
+with no marker on the released top (``signoff run ... --only drc``, 494 s) and on the
+channel in the working build's sign-off, whose channel GDS and DEF are byte-equal to
+the release's. ``make handoff`` passed in 26 s, with the H-tree report and flat timing in both
 modes at both corners. ``make release-digest-check`` matches the recorded digest,
 and ``make release-digest-fault`` fails on a channel cell moved by one site, as it
 must.
