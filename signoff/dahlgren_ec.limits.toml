@@ -86,7 +86,7 @@ load_ff = 20
 figure = "bench_block_cycles"
 max = 2048
 
-# die outline of the spine at the bank's width: 3,294.24 x 2,079.00 um, four partitions around the spine
+# die outline of release 2.0: 3,294.24 x 2,003.40 um, four partitions around a spine at the bank's width
 [[goal]]
 figure = "die_area_um2"
-max = 6850000
+max = 6600000

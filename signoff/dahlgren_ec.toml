@@ -36,7 +36,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched by location after placement"
 
-# die of release 1.1, with the spine at one bank's width: 3,294.24 x 2,079.00 um
-[[goal]]
-figure = "die_area_um2"
-max = 6850000

@@ -21,7 +21,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
 
-# partition outline at RTL freeze: 1,273.44 x 982.80 um, cells at 56% of the area outside the macros
+# partition outline at the release 2.0 freeze: 1,273.44 x 945.00 um, cells at 56% of the area outside the macros
 [[goal]]
 figure = "die_area_um2"
-max = 1251600
+max = 1203500
