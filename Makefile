@@ -157,6 +157,9 @@ include flow/views.mk
 # Area of every unit, from synthesis with each module kept
 include flow/area.mk
 
+# Power of every unit, from a sign-off build and a monitored workload run
+include flow/power.mk
+
 # Reference model and its generated cases
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model/tests
