@@ -38,7 +38,8 @@ USED_SPARES ?=
 TOP_USED_SPARES ?=
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault
+  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault \
+  own-power own-power-fault
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -354,6 +355,27 @@ antenna-probe: $(ANTENNA)/strict.drc checks/antenna_probe.py
 	@$(call antenna_run,$<,$(ANTENNA)/probe.gds,antenna_probe,$(ANTENNA)/probe_strict.lyrdb)
 	@echo "antenna probe: the stricter deck"; python3 checks/antenna_markers.py $(ANTENNA)/probe_strict.lyrdb || true
 .PHONY: own-antenna antenna-probe
+
+# Workload power over both levels, from the top's run, which counts each channel
+# with its own run's power
+POWER_LIMIT_MW := 109.2
+own-power:
+	@python3 checks/power_total.py --channel $(SIGNOFF_OUT)/$(CHANNEL_RUN)/report.json \
+	  --top $(SIGNOFF_OUT)/$(TOP_RUN)/report.json --max-mw $(POWER_LIMIT_MW)
+
+# Show the power check failing on release 2.0's figures and on a report without them
+own-power-fault:
+	@mkdir -p $(CHECKS)/power-fault
+	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 24.785, "clock_power_mw": 4.014, "sequential_power_mw": 8.638, "combinational_power_mw": 4.356, "macro_power_mw": 7.777, "leakage_power_mw": 0.007}}' > $(CHECKS)/power-fault/channel.json
+	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 121.336, "clock_power_mw": 4.401, "sequential_power_mw": 8.405, "combinational_power_mw": 2.969, "macro_power_mw": 105.561, "leakage_power_mw": 0.004}}' > $(CHECKS)/power-fault/top.json
+	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 121.336}}' > $(CHECKS)/power-fault/top-short.json
+	@if python3 checks/power_total.py --channel $(CHECKS)/power-fault/channel.json --top $(CHECKS)/power-fault/top.json --max-mw $(POWER_LIMIT_MW); then \
+	  echo "power fault: FAIL, release 2.0's figures passed"; exit 1; fi
+	@if python3 checks/power_total.py --channel $(CHECKS)/power-fault/channel.json --top $(CHECKS)/power-fault/top-short.json --max-mw $(POWER_LIMIT_MW); then \
+	  echo "power fault: FAIL, a report without its groups passed"; exit 1; fi
+	@echo "power fault: pass, the check fails on both"
+
+.PHONY: own-power own-power-fault
 
 # TopMetal2 spacing beside wide lines in the top's GDS
 own-tm2-spacing:
