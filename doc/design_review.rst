@@ -621,3 +621,58 @@ Rows DR29 to DR34 come from the review of that plan.
      - minor
      - Both multipliers keep latency 2, so no schedule changes.
      - The locked testbench's workload (block period 2,048 cycles).
+   * - DR35
+     - The plan said the unit tests' enable assertions kill the mutants of
+       new power-only enables. Sign-off's mutant check counts only the
+       locked testbench at a release, which cannot see inside the design,
+       and replaces such a mutant only when its proof decides within its
+       budget. The top stands at its bar (26 of 30) and its draw includes
+       the channel's RTL, so one new undecided mutant in an enable gives
+       25 of 30 and the release fails.
+     - serious
+     - Only the locked testbench counts. Every new enable is kept local,
+       so that the values it holds feed only logic whose result is
+       discarded. The mutant check runs at both levels once the enables
+       are in and before the RTL freeze. The unit tests' assertions stay as
+       the tests' own check.
+     - ``signoff run ... --only mutants`` at both levels before the
+       freeze, and the release run.
+   * - DR36
+     - The plan asked that operand registers load only when the product is
+       used. The channel's MAC lanes have none. Their operands come
+       straight from the coefficient and spectrum capture registers, which
+       the update reads 256 times each in cycles 0 to 543 and the link
+       fetch reloads while the MAC is idle. An operand stage for two
+       multipliers costs about 12,000 um², against about 1,600 um² of room
+       in 244 rows, and gives 248 rows and a partition of 1,222,655 um²,
+       over the outline goal of 1,203,500 um².
+     - serious
+     - The MAC lanes' inputs are isolated with the MAC's busy flag (an AND
+       on the ``a`` side, which also zeroes its pre-adder sum). The
+       assertion is written at the multiplier's inputs: no input change in
+       a cycle whose product is unused.
+     - The channel unit test's assertion and its failing copy. The area
+       table. Sign-off's power check.
+   * - DR37
+     - The plan kept the outline fixed, but the floorplan rounds the height
+       up to whole rows from the synthesized area, and 244 rows hold only
+       for 386,329 to 388,982 um². Gating one 64-bit group behind a new
+       clock gate in place of its hold multiplexers saves about 1,130 um²,
+       which gives 243 rows and a partition of 1,273.44 x 941.22 um.
+     - minor
+     - The outline follows the size formula as before and may only shrink.
+       The window of 244 rows is given with both bounds.
+     - The floorplan's size report. The outline goals.
+   * - DR38
+     - The plan put the rise of the skew from 0.33 to 0.48 ns on the spine
+       arriving early at fast. The 0.48 ns is the slow figure, where the
+       spine's chain is built onto the partitions' mean. The fast skew is
+       0.24 ns (0.13 ns in release 1.2). A tree that tracks across corners
+       lowers the fast figure and leaves the slow rise without a cause.
+     - minor
+     - The cause at each corner is named from the earliest and latest
+       clock pins of the clock target report before a fix is chosen. A
+       sample-band spare flop clocked from the spine across a partition is
+       one candidate.
+     - The clock target report at slow and fast in the run record of
+       release 2.1.
