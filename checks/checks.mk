@@ -6,6 +6,7 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ALL_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 corner_slow := slow_1p08V_125C
+corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
 # Sign-off output folder of each level
@@ -158,8 +159,10 @@ sram-read-paths-fault: $(BUILD)/ec_channel/place.odb
 # Timing views against flat timing, at every partition pin and top port
 # The channel half times the top on the channel's views, the top half a wrapper that
 # holds only the top's view, with the top's hand-off constraints; both against flat
-# timing, in both modes at both corners. A pin that breaks the rule fails the check.
+# timing, in both modes at every corner of the views. A pin that breaks the rule fails
+# the check.
 VIEWS := $(CHECKS)/views
+VIEW_CHECK_CORNERS := slow typ fast
 VIEW_CHANNEL_DIR ?= $(BUILD)/ec_channel/views
 VIEW_TOP_DIR ?= $(BUILD)/dahlgren_ec/views
 VIEW_EXCEPTIONS := checks/view_exceptions.txt
@@ -184,6 +187,8 @@ SESSION=compare HALF=$(1) CORNER=$(2) MODE=$(3) REPORT_DIR=$(4) EXCEPTIONS=$(VIE
 endef
 
 # Hand-off constraints of the top in one mode, written as make handoff writes them
+# They resolve the budget reference at slow and fast only. The wrapper takes the reference
+# pins out, so the typical comparison reads the same copy.
 define view_handoff_sdc
 mkdir -p $(VIEWS)/handoff; \
 LEVEL=dahlgren_ec MODE=$(1) SDC=constraints/dahlgren_ec.$(1).sdc SDC_BUDGETS=$(SIGNOFF_DIR)/sdc.tcl \
@@ -195,12 +200,12 @@ LEVEL=dahlgren_ec MODE=$(1) SDC=constraints/dahlgren_ec.$(1).sdc SDC_BUDGETS=$(S
 grep '^handoff sdc' $(VIEWS)/handoff/dahlgren_ec.$(1).log || tail -5 $(VIEWS)/handoff/dahlgren_ec.$(1).log;
 endef
 
-own-views: $(foreach mode,func shift,$(foreach corner,slow fast,$(call view_channel_lib,$(corner),$(mode)) $(call view_top_lib,$(corner),$(mode))))
+own-views: $(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_channel_lib,$(corner),$(mode)) $(call view_top_lib,$(corner),$(mode))))
 	@mkdir -p $(VIEWS)
 	@rm -f $(VIEWS)/*.pins $(VIEWS)/compare_*.txt
 	@failed=0; \
 	$(foreach mode,func shift,$(call view_handoff_sdc,$(mode))) \
-	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	$(foreach mode,func shift,$(foreach corner,$(VIEW_CHECK_CORNERS),\
 	  $(call view_run,views,$(corner),$(mode),$(VIEWS)) $(call view_run,flat_channel,$(corner),$(mode),$(VIEWS)) \
 	  $(call view_run,wrapper,$(corner),$(mode),$(VIEWS)) $(call view_run,flat_top,$(corner),$(mode),$(VIEWS)) \
 	  $(call view_compare,channel,$(corner),$(mode),$(VIEWS)) $(call view_compare,top,$(corner),$(mode),$(VIEWS)))) \
@@ -238,7 +243,8 @@ view-terms: $(foreach corner,slow fast,$(call view_channel_lib,$(corner),func) $
 
 # Show that the view check fails on views that do not bound flat timing
 # Release 1.3's channel views in mode func, and shift views of each level written without
-# derates. Each must break the rule, so this target fails only if one passes.
+# derates, at every corner of the check. Each must break the rule, so this target fails
+# only if one passes.
 VIEW_FAULT := $(VIEWS)/fault
 view_fault_func_channel = $(CHANNEL_VIEWS)/ec_channel_$(1).lib
 view_fault_shift_channel = $(VIEW_CHANNEL_DIR)/sessions/ec_channel_shift_$(1)_off.lib
@@ -266,11 +272,11 @@ else \
 fi;
 endef
 
-own-views-fault: $(foreach corner,slow fast,$(call view_fault_shift_channel,$(corner)) $(call view_fault_shift_top,$(corner)))
+own-views-fault: $(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_fault_shift_channel,$(corner)) $(call view_fault_shift_top,$(corner)))
 	@rm -rf $(VIEW_FAULT)
 	@passed=0; failed=0; \
 	$(call view_handoff_sdc,shift) \
-	$(foreach corner,slow fast,$(call view_fault,func,channel,$(corner)) $(call view_fault,shift,channel,$(corner)) \
+	$(foreach corner,$(VIEW_CHECK_CORNERS),$(call view_fault,func,channel,$(corner)) $(call view_fault,shift,channel,$(corner)) \
 	  $(call view_fault,shift,top,$(corner))) \
 	exit $$passed
 .PHONY: own-views-fault

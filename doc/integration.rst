@@ -612,26 +612,41 @@ the inputs driven by ``sg13g2_buf_4``, which gives a ``clk`` slew at the pin of
 
 ``make own-views`` times the top on the channel's views, and a wrapper that
 holds only the top's view with the top's hand-off constraints, against flat
-timing at every partition pin and top port, in both modes at both corners. The
-band measured on release 2.0, as slack on the view less flat slack, is:
+timing at every partition pin and top port, in both modes at the slow, typical
+and fast corners. At typical, flat timing reads sign-off's nominal extraction
+(``typ_1p20V_25C.spef``) with the constraints' 5% derates, as sign-off does.
+The band measured on release 2.0, as slack on the view less flat slack, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 18 18 18 18
+   :widths: 28 24 24 24
 
-   * - Views
-     - Slow, most optimistic
-     - Slow, most pessimistic
-     - Fast, most optimistic
-     - Fast, most pessimistic
-   * - ``ec_channel``, both modes
+   * - Views, both modes
+     - Corner
+     - Most optimistic
+     - Most pessimistic
+   * - ``ec_channel``
+     - slow
      - +1.7 ps
      - -1.2 ps
+   * - ``ec_channel``
+     - typical
+     - +0.8 ps
+     - -0.9 ps
+   * - ``ec_channel``
+     - fast
      - +0.7 ps
      - -0.9 ps
-   * - ``dahlgren_ec``, both modes
+   * - ``dahlgren_ec``
+     - slow
      - +0.6 ps
      - -4.3 ps
+   * - ``dahlgren_ec``
+     - typical
+     - +0.5 ps
+     - -1.9 ps
+   * - ``dahlgren_ec``
+     - fast
      - +0.3 ps
      - -1.0 ps
 
