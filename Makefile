@@ -76,14 +76,15 @@ endef
 CHANNEL_SDC := constraints/ec_channel.func.sdc
 TOP_SDC := constraints/dahlgren_ec.func.sdc
 SPARE_SCRIPTS := scripts/spare_cells.tcl scripts/spare_grid.py
-CHANNEL_ABSTRACT := $(BUILD)/ec_channel/abstract/ec_channel.lef $(foreach corner,slow typ fast,$(BUILD)/ec_channel/abstract/ec_channel_$(corner).lib)
+CHANNEL_ABSTRACT := $(BUILD)/ec_channel/abstract/ec_channel.lef \
+  $(foreach corner,slow typ fast,$(BUILD)/ec_channel/abstract/ec_channel_$(corner).lib $(BUILD)/ec_channel/abstract/ec_channel_$(corner).clock)
 
 $(eval $(call stage_rules,ec_channel,floorplan,$(BUILD)/ec_channel/synth.v,$(CHANNEL_SDC) scripts/scan_swap.tcl))
 $(eval $(call stage_rules,ec_channel,pdn,$(BUILD)/ec_channel/floorplan.odb,$(CHANNEL_SDC)))
 $(eval $(call stage_rules,ec_channel,place,$(BUILD)/ec_channel/pdn.odb,$(CHANNEL_SDC) scripts/scan_stitch.tcl $(SPARE_SCRIPTS)))
 
 # Abstract of the final routed channel for the top, one corner a session
-$(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/final.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC)
+$(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/final.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC) scripts/clock_arrivals.tcl
 	$(stamp)
 $(CHANNEL_ABSTRACT) &: $(BUILD)/ec_channel/abstract.stamp
 	$(call layout,ec_channel,abstract,slow)
@@ -124,6 +125,24 @@ check-spares-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 	$(call spare_fault,dahlgren_ec)
 .PHONY: check-spares-fault-ec_channel check-spares-fault-dahlgren_ec
 
+# Floorplan check on a copy of the placed top whose first group in a port band has a flop,
+# which the check must refuse on the band's flop and on nothing else
+SPARE_BAND_FAULT := $(BUILD)/dahlgren_ec/spare_band_fault
+check-spare-band-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb checks/spare_band_fault.tcl scripts/check_floorplan.tcl
+	@mkdir -p $(SPARE_BAND_FAULT)
+	@LEVEL=dahlgren_ec DATABASE=$< FAULT_DATABASE=$(SPARE_BAND_FAULT)/place.odb \
+	  $(PNR) -exit checks/spare_band_fault.tcl 2>&1 | tee $(SPARE_BAND_FAULT)/fault.log | grep '^spare band fault'
+	@test -f $(SPARE_BAND_FAULT)/place.odb
+	@LEVEL=dahlgren_ec DATABASE=$(SPARE_BAND_FAULT)/place.odb BUILD_DIR=$(BUILD)/dahlgren_ec THREADS=$(THREADS) \
+	  $(PNR) -exit scripts/check_floorplan.tcl > $(SPARE_BAND_FAULT)/check_floorplan.log 2>&1 || true
+	@log=$(SPARE_BAND_FAULT)/check_floorplan.log; grep -E ': FAIL|^floorplan check' $$log || true; \
+	if [ "$$(grep -c ': FAIL' $$log)" = 1 ] && grep -q '^check spare_bands: FAIL' $$log; then \
+	  echo "spare band fault: the check refused the flop in the port band, as it must"; \
+	else \
+	  echo "spare band fault: FAIL, the check did not refuse the band's flop alone (see $$log)"; exit 1; \
+	fi
+.PHONY: check-spare-band-fault-dahlgren_ec
+
 # Constraints of each level against sign-off, before routing
 early-ec_channel: $(BUILD)/ec_channel/place.odb
 	signoff run signoff/ec_channel.toml --early $(BUILD)/ec_channel/place.def
@@ -133,7 +152,7 @@ early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 
 # Continuous integration: the channel through placement, then its targets
 ci-flow: place-ec_channel check-floorplan-ec_channel check-floorplan-dahlgren_ec \
-  check-spares-fault-ec_channel check-spares-fault-dahlgren_ec check-port-buffers-fault
+  check-spares-fault-ec_channel check-spares-fault-dahlgren_ec check-spare-band-fault-dahlgren_ec check-port-buffers-fault
 	@python3 scripts/run_figures.py $(BUILD)/ec_channel
 ci-early: early-ec_channel early-dahlgren_ec
 .PHONY: ci-flow ci-early

@@ -1215,6 +1215,16 @@ The cells of a group stand side by side in one row, 44.16 um long and
 sample-port bands at the top, the group takes two rows of half that length.
 Logic outputs are left open.
 
+The floorplan records the level's port bands, the rows where only port buffers
+and diodes stand. At the top these are the four sample bands between the die
+edge and each partition (``samples_u_channelN``). The channel has none, because
+its sample pins face the rows of the sample streams, which hold logic like any
+other row. A group whose centre lies in a port band holds no flop, since its
+clock, reset and scan nets would come from the spine across a partition. A
+band keeps the flop only where a reason is written for it in the spare
+script's list of band flops, which is empty in release 2.1. The remaining
+cells, the ties and the reach rule stay as for every other group.
+
 A reduced group leaves out the second inverter, NAND and NOR and one tie: nine
 cells, 36.96 um and 139.7 um², with one gate of every type and the flop. At
 insertion the flow plans the full grid and works out the spares' share of the
@@ -1234,7 +1244,7 @@ fewest groups, which is then thinned where groups overlap. At the top one
 group is a member of each outer bank's capture region, ``u_bank0`` and
 ``u_bank3``, and no other group stands in a region.
 
-Each spare flop is a full member of the level:
+Every other spare flop is a full member of the level:
 
 * its data input is tied low, and it is stitched into the nearest chain,
 * its clock pin joins the level's ungated clock root, ``clk``, before the tree
@@ -1250,10 +1260,13 @@ partitions' ``rst_n``. Every spare cell's name begins with ``spare_``, followed
 by the group's number. The groups are held in place and are kept from buffer
 removal, repair and sizing, the flops once the tree is built. They are left out
 of the hold-buffer figure. Each level lists its groups with their places,
-region, flop clock source, reset net and scan input, and the reach over the
-logic rows, in ``reports/final.spares.rpt``.
+region, band, contents, flop clock source, reset net and scan input, and the
+reach over the logic rows, in ``reports/final.spares.rpt``. The floorplan check
+fails on a flop in a port band's group without a written reason, and on a
+database that records no port bands (``make check-spare-band-fault-dahlgren_ec``
+shows it failing).
 
-.. list-table:: Spare groups (release 2.0)
+.. list-table:: Spare groups (release 2.1)
    :header-rows: 1
    :widths: 22 14 28 36
 
@@ -1266,9 +1279,9 @@ logic rows, in ``reports/final.spares.rpt``.
      - 5,675 um², 1.23% of the cells at placement, 1.19% final
      - 113.9 um (137.8 um from a group centre)
    * - ``dahlgren_ec``
-     - 48 reduced
-     - 6,706 um², 2.59% of the cells at placement, 2.42% final
-     - 118.1 um (138.3 um from a group centre)
+     - 48 reduced, 4 of them in sample bands without a flop
+     - 6,452 um², 2.50% of the cells at placement, 2.37% final
+     - 118.8 um (139.2 um from a group centre)
 
 The floorplan check judges the share at placement, before the tree and the
 repairs add their cells, against the range of 1% to 3%. The spare report also
@@ -1288,7 +1301,7 @@ and south to the four taps at the partitions' ``clk`` pins, at mid-height of
 their spine sides. Buffers are equal in size and load at each level, so the
 taps arrive within 60 ps of each other at both corners. Each partition builds a
 gated tree from its tap. The spine's tree starts at the H centre and is delayed
-to the partitions' mean arrival.
+to the partitions' mean register arrival at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -1323,9 +1336,21 @@ arrival.
 
 Every spare flop's clock pin joins its level's ``clk`` net before the tree is
 built, so the tree builder clusters and balances it with the level's other
-ungated sinks. At the top this takes the spine's tree out to the four spare
-flops beside the sample ports, 1.3 mm from the spine, which arrive within
-40 ps of the spine's mean at the slow corner.
+ungated sinks. Up to release 2.0 this took the spine's tree out to a spare flop
+in each sample band, 1.3 to 1.9 mm from the spine on TopMetal2. Since release
+2.1 those groups hold no flop, and the spine's tree stays in the spine.
+
+The spine's tree is delayed to the partitions' mean register arrival at both
+the slow and the fast corner. That mean is the tap's arrival plus the
+partition's own latency, which is the midpoint of its view's clock paths at the
+tap's slew plus the registers' offset from that midpoint. The abstract stage
+records the offset for each corner beside the view (``ec_channel_CORNER.clock``),
+because the view's earliest clock path ends at an SRAM clock pin, 0.3 ns ahead
+of the registers. The clock stage builds a chain ahead of the spine's root one
+cell at a time. Each step takes the clock buffer or delay cell that most
+reduces the larger of the two corners' misses, each as a share of that
+corner's target, and the chain ends when no cell reduces it. The ECO stage
+swaps the chain's cells on extracted wires by the same measure.
 
 
 Timing budgets

@@ -464,7 +464,31 @@ if {$spare_kind ni [dict keys $spare_contents] || $wanted eq ""} {
     $spare_kind [expr {$same ? "" : " recorded off their definition"}] $full_share $share_target]
 }
 
+# Find the port band of each group from its centre
+# A check that cannot find the bands fails, since it cannot judge the groups there.
+set group_bands [dict create]
+set bands_known [expr {![catch {spare_port_bands} port_bands]}]
+if {!$bands_known} {
+  verdict spare_bands 0 $port_bands
+  set port_bands {}
+}
+dict for {group members} $spare_groups {
+  set x_low inf
+  set y_low inf
+  set x_high -inf
+  set y_high -inf
+  foreach inst $members {
+    set box [$inst getBBox]
+    set x_low [expr {min($x_low, [$box xMin])}]
+    set y_low [expr {min($y_low, [$box yMin])}]
+    set x_high [expr {max($x_high, [$box xMax])}]
+    set y_high [expr {max($y_high, [$box yMax])}]
+  }
+  dict set group_bands $group [spare_band_at [microns [expr {($x_low + $x_high) / 2}]] [microns [expr {($y_low + $y_high) / 2}]]]
+}
+
 # Hold each group to its contents, ties, open outputs, flop pins and placement
+# A group in a port band is judged on its other cells here, and on its flop below.
 set content_faults {}
 set tie_faults {}
 set output_faults {}
@@ -520,10 +544,16 @@ dict for {group members} $spare_groups {
     set loads [expr {[llength [[[$tie findITerm L_LO] getNet] getITerms]] - 1}]
     if {$loads > $spare_tie_fanout} { lappend tie_faults "[$tie getName] drives $loads" }
   }
+  set judged {}
+  if {[dict get $group_bands $group] ne "-"} {
+    set judged [list $spare_tie {*}[lmap {master number} $wanted { expr {[[[ord::get_db] findMaster $master] isSequential] ? $master : [continue]} }]]
+  }
   foreach {master number} $wanted {
+    if {$master in $judged} continue
     if {![dict exists $count $master] || [dict get $count $master] != $number} { lappend content_faults "$group [expr {[dict exists $count $master] ? [dict get $count $master] : 0}] $master" }
   }
   dict for {master number} $count {
+    if {$master in $judged} continue
     if {![dict exists $wanted $master]} { lappend content_faults "$group $number $master" }
   }
   if {[llength $ties] != int(ceil($inputs / double($spare_tie_fanout)))} { lappend content_faults "$group [llength $ties] ties for $inputs inputs" }
@@ -533,6 +563,21 @@ verdict spare_contents [expr {$group_count > 0 && [llength $wanted] && ![llength
 verdict spare_ties [expr {$group_count > 0 && ![llength $tie_faults]}] "[llength $tie_faults] inputs or ties off a tie of their group within $spare_tie_fanout loads [lrange $tie_faults 0 3]"
 verdict spare_outputs [expr {$group_count > 0 && ![llength $output_faults]}] "[llength $output_faults] logic outputs joined [lrange $output_faults 0 3]"
 verdict spare_held [expr {$group_count > 0 && ![llength $hold_faults]}] "[llength $hold_faults] cells movable or free for repair [lrange $hold_faults 0 3]"
+
+# Keep flops out of the groups in port bands, unless the band's reason is written
+set band_groups {}
+set band_flops {}
+dict for {group band} $group_bands {
+  if {$band eq "-"} continue
+  lappend band_groups $group
+  foreach inst [dict get $spare_groups $group] {
+    if {[[$inst getMaster] isSequential] && ![spare_band_keeps_flop $band]} { lappend band_flops "[$inst getName] in $band" }
+  }
+}
+if {$bands_known} {
+  verdict spare_bands [expr {![llength $band_flops]}] \
+    "[expr {[llength $port_bands] / 2}] port bands, [llength $band_groups] groups in them [lsort -dictionary $band_groups], [llength $band_flops] flops without a written reason [lrange $band_flops 0 3]"
+}
 
 # Hold the flops to the clock root, scan_en and one reset net of the level
 # The reset net is the furthest net that every spare flop's reset pin reaches through

@@ -1,8 +1,10 @@
 # Clock arrival queries
 
-# Return the early and the late rising clock arrival at a pin
-proc clock_window {pin} {
-  with_output_to_variable text { report_arrival -digits 6 $pin }
+# Return the early and the late rising clock arrival at a pin, in a scene if one is named
+proc clock_window {pin {scene ""}} {
+  set command [list report_arrival -digits 6 $pin]
+  if {$scene ne ""} { set command [linsert $command 1 -scene $scene] }
+  with_output_to_variable text $command
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     error "no clock arrival at $pin"
   }
@@ -10,9 +12,47 @@ proc clock_window {pin} {
 }
 
 # Return the rising clock arrival at a pin, midway between early and late
-proc clock_arrival {pin} {
-  lassign [clock_window $pin] early late
+proc clock_arrival {pin {scene ""}} {
+  lassign [clock_window $pin $scene] early late
   expr {($early + $late) / 2}
+}
+
+# Return the greatest rising slew at a pin in a scene
+proc scene_slew {pin scene} {
+  with_output_to_variable text { report_slews -scenes $scene -digits 6 $pin }
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+)} $text -> slew]} {
+    error "no slew at $pin in scene $scene"
+  }
+  return $slew
+}
+
+# Return the partition registers' mean latency against the midpoint of the view's clock paths
+# The view's earliest clock path ends at an SRAM clock pin, which the partition clocks
+# about 0.3 ns ahead of its registers, so the midpoint alone stands early. The
+# abstract stage records the difference at each corner beside the view.
+proc partition_register_offset {record} {
+  set file [open $record]
+  set text [read $file]
+  close $file
+  if {![regexp {register_offset\s+([-0-9.]+)} $text -> offset]} {
+    error "$record: no register_offset"
+  }
+  return $offset
+}
+
+# Return the partitions' mean register arrival in a scene, from the taps and their views
+# The views and records are named after the scene's corner.
+proc partitions_mean {partitions views scene} {
+  set offset [partition_register_offset $views/ec_channel_$scene.clock]
+  set mean 0.0
+  foreach partition $partitions {
+    set tap [clock_arrival $partition/clk $scene]
+    set slew [scene_slew $partition/clk $scene]
+    set latency [expr {[partition_latency $views/ec_channel_$scene.lib $slew] + $offset}]
+    puts [format "clock: %s tap %s at %.3f ns, slew %.3f ns, register latency %.3f ns" $scene $partition $tap $slew $latency]
+    set mean [expr {$mean + ($tap + $latency) / [llength $partitions]}]
+  }
+  return $mean
 }
 
 # Return the partition's own mean clock latency from its timing view at a clock slew
@@ -50,23 +90,35 @@ proc partition_latency {liberty slew} {
   return $total
 }
 
-# Swap the delay cells of a chain for the set whose measured arrival comes nearest the target
-# Each cell in turn tries every delay cell and a small buffer and keeps the best, and the
-# wires of a swapped cell are taken off for the router.
-proc balance_chain {cells target measure} {
+# Return the larger of the spine's misses at both corners, each as a share of its target
+# The root's output stands for the spine's mean, since the chain moves every register alike.
+proc spine_miss {} {
+  global scenes partition_mean spine_start root_start
+  set miss 0.0
+  foreach scene $scenes {
+    set mean [expr {[dict get $spine_start $scene] + [clock_arrival clock_spine/X $scene] - [dict get $root_start $scene]}]
+    set target [dict get $partition_mean $scene]
+    set miss [expr {max($miss, abs($mean - $target) / $target)}]
+  }
+  return $miss
+}
+
+# Swap the cells of a chain for the set whose measured miss is least
+# Each cell in turn tries every option and keeps the best. The measure returns the
+# miss to minimize, and the wires of a swapped cell are taken off for the router.
+proc balance_chain {cells options measure} {
   set block [ord::get_db_block]
-  set options {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
   foreach name $cells {
     set inst [$block findInst $name]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0
     set original [[$inst getMaster] getName]
     set best $original
-    set best_miss [expr {abs([uplevel #0 $measure] - $target)}]
+    set best_miss [uplevel #0 $measure]
     foreach option $options {
       if {$option eq $original} continue
       $inst swapMaster [[ord::get_db] findMaster $option]
-      set miss [expr {abs([uplevel #0 $measure] - $target)}]
+      set miss [uplevel #0 $measure]
       if {$miss < $best_miss} {
         set best $option
         set best_miss $miss
@@ -82,6 +134,6 @@ proc balance_chain {cells target measure} {
         }
       }
     }
-    puts [format "balance: %s from %s to %s, %.3f ns off the target" $name $original $best $best_miss]
+    puts [format "balance: %s from %s to %s, miss %.3f" $name $original $best $best_miss]
   }
 }

@@ -60,10 +60,11 @@ if {[llength $rows] == [llength $partitions]} {
 }
 
 # Report the partitions' and the spine's mean arrivals and the banks for reference
+set offset [partition_register_offset $partition_views/ec_channel_$kit_role.clock]
 set partition_mean 0.0
 foreach partition $partitions {
   set slew [get_property [get_pins $partition/clk] slew_max]
-  set latency [partition_latency $partition_views/ec_channel_$kit_role.lib $slew]
+  set latency [expr {[partition_latency $partition_views/ec_channel_$kit_role.lib $slew] + $offset}]
   set partition_mean [expr {$partition_mean + ([clock_arrival $partition/clk] + $latency) / [llength $partitions]}]
 }
 set spine_mean [mean_clock_arrival clk]

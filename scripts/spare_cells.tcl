@@ -28,6 +28,12 @@ set spare_tie sg13g2_tielo
 set spare_prefix spare_
 set spare_tie_fanout 8
 
+# Port bands whose groups keep their flop, each with the reason
+# A port band holds only the port buffers and diodes, so a flop there would draw the
+# clock, reset and scan nets of the spine across a partition, and its groups leave the
+# flop out. A band named here keeps it.
+set spare_band_flops {}
+
 # Return the area of a master in um2
 proc spare_master_area {master} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
@@ -192,6 +198,30 @@ proc spare_reset_net {register} {
   return [lindex $matches 0]
 }
 
+# Return the port bands that the floorplan recorded, as a list of name and box in um
+proc spare_port_bands {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] port_bands]
+  if {$property eq "NULL"} {
+    error "spare cells: the database records no port bands"
+  }
+  $property getValue
+}
+
+# Return the port band that holds a point in um, or - for the logic rows
+proc spare_band_at {x y} {
+  foreach {name box} [spare_port_bands] {
+    lassign $box x_low y_low x_high y_high
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} { return $name }
+  }
+  return -
+}
+
+# Return whether a group in a band holds a flop
+proc spare_band_keeps_flop {band} {
+  global spare_band_flops
+  expr {$band eq "-" || [dict exists $spare_band_flops $band]}
+}
+
 # Write the level's logic rows and regions for the grid, and the width of a group
 proc spare_write_plan {plan_file reach member_regions {width 0}} {
   set block [ord::get_db_block]
@@ -307,15 +337,23 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register share_targ
   set reset_net [spare_reset_net $reset_register]
   puts "spare cells: clock [$clock_net getName], scan enable [$scan_enable getName], reset [$reset_net getName]"
 
-  # Build each group at its centre, its inputs tied low
+  # Build each group at its centre, its inputs tied low, without a flop in a port band
   set spares {}
+  set band_groups 0
   foreach line $lines {
     lassign $line index x y rows region
     set stem $spare_prefix$index
     set inputs {}
     set cells {}
+    set band [spare_band_at $x $y]
+    set keep_flop [spare_band_keeps_flop $band]
+    if {$band ne "-"} {
+      incr band_groups
+      puts "spare cells: $stem in port band $band [expr {$keep_flop ? "keeps its flop" : "without a flop"}]"
+    }
     foreach {name master count} $contents {
       set cell [$db findMaster $master]
+      if {[$cell isSequential] && !$keep_flop} continue
       set tied [spare_tied_pins $cell]
       for {set n 0} {$n < $count} {incr n} {
         set inst [odb::dbInst_create $block $cell [expr {$count > 1 ? "${stem}_$name$n" : "${stem}_$name"}]]
@@ -388,7 +426,8 @@ proc insert_spare_cells {plan_dir reach member_regions reset_register share_targ
   # Hold the groups where they stand and keep them from repair
   spare_dont_touch 0
   set area [tcl::mathop::+ {*}[lmap inst $spares { spare_master_area [$inst getMaster] }]]
-  puts [format "spare cells: %d %s groups, %d cells, %.0f um2" [llength $lines] $kind [llength $spares] $area]
+  puts [format "spare cells: %d %s groups, %d of them in port bands, %d cells, %.0f um2" \
+    [llength $lines] $kind $band_groups [llength $spares] $area]
 }
 
 # Keep the spare cells from repair, sizing and buffer removal
@@ -528,7 +567,7 @@ proc spare_report {report_file plan_dir used} {
 
   # Write one line a group
   puts $report ""
-  puts $report [format "%-10s %5s %9s %9s %-26s %-24s %-20s %s" group cells x y region flop_clock flop_reset flop_scan_in]
+  puts $report [format "%-10s %5s %9s %9s %-26s %-20s %-10s %-24s %-20s %s" group cells x y region band contents flop_clock flop_reset flop_scan_in]
   foreach group [lsort -dictionary [dict keys $groups]] {
     set members [dict get $groups $group]
     set x_low inf
@@ -555,9 +594,17 @@ proc spare_report {report_file plan_dir used} {
       set scan_net [[$flop findITerm SCD] getNet]
       set scan [expr {$scan_net eq "NULL" ? "open" : [$scan_net getName]}]
     }
-    puts $report [format "%-10s %5d %9.2f %9.2f %-26s %-24s %-20s %s" $group [llength $members] \
-      [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]] [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]] \
-      $region $clock $reset $scan]
+    set x [ord::dbu_to_microns [expr {($x_low + $x_high) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y_low + $y_high) / 2}]]
+    set band [spare_band_at $x $y]
+    set contents [expr {$kind eq "" ? "-" : $kind}]
+    if {$flop eq ""} {
+      append contents ",no-flop"
+    } elseif {$band ne "-"} {
+      append contents ",flop"
+    }
+    puts $report [format "%-10s %5d %9.2f %9.2f %-26s %-20s %-10s %-24s %-20s %s" $group [llength $members] \
+      $x $y $region $band $contents $clock $reset $scan]
   }
 
   # List the used spares with their places and uses

@@ -273,29 +273,76 @@ set ::clock_tree_built 1
 read_constraints $sdc
 estimate_parasitics -placement
 
-# Find the partitions' mean arrival from the taps and their own latency
-set partition_mean 0.0
-foreach partition $partitions {
-  set tap [clock_arrival $partition/clk]
-  set slew [get_property [get_pins $partition/clk] slew_max]
-  set latency [partition_latency $partition_views/ec_channel_$kit_role.lib $slew]
-  puts [format "clock: tap %s at %.3f ns, slew %.3f ns, own latency %.3f ns" $partition $tap $slew $latency]
-  set partition_mean [expr {$partition_mean + ($tap + $latency) / [llength $partitions]}]
+# Time the slow and the fast corner from here on
+set partition_libs [dict create slow $partition_views/ec_channel_slow.lib fast $partition_views/ec_channel_fast.lib]
+define_kit_scenes $srams $partition_libs
+estimate_parasitics -placement
+
+# Find the partitions' and the spine's mean register arrival at each corner
+set scenes {slow fast}
+foreach scene $scenes {
+  dict set partition_mean $scene [partitions_mean $partitions $partition_views $scene]
+  dict set spine_start $scene [mean_clock_arrival clk $scene]
+  dict set root_start $scene [clock_arrival clock_spine/X $scene]
+  puts [format "clock: %s, partitions' mean %.3f ns, spine's mean %.3f ns" $scene \
+    [dict get $partition_mean $scene] [dict get $spine_start $scene]]
 }
-set spine_mean [mean_clock_arrival clk]
-puts [format "clock: partitions' mean %.3f ns, spine's mean %.3f ns" $partition_mean $spine_mean]
 
-# Delay the spine's tree towards the partitions' mean by cells ahead of its root
-set delay_step {}
-set chain [delay_ahead $spine clock_spine_delay $partition_mean {mean_clock_arrival clk}]
-set spine_mean [mean_clock_arrival clk]
-puts [format "clock: %d delay cells, spine mean %.3f against %.3f ns" [llength $chain] $spine_mean $partition_mean]
+# Delay the spine's tree by a chain of clock buffers ahead of its root
+# The partitions' trees are buffers and clock gates, and a chain of the same cells
+# speeds up with them at the fast corner, where a chain of delay cells fell behind.
+# Each step adds the cell that brings the larger relative miss of the two corners
+# down the most, and the chain ends when no cell brings it down.
+set chain_options {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+set chain {}
+set box [$spine getBBox]
+set chain_x [ord::dbu_to_microns [$box xMax]]
+set chain_y [ord::dbu_to_microns [$box yMin]]
+set miss [spine_miss]
+while {[llength $chain] < 16} {
+  set name clock_spine_delay_[llength $chain]
+  set cell [make_clock_buffer $name [lindex $chain_options 0] [[$spine findITerm A] getNet]]
+  place_on_row $cell [expr {$chain_x + 2.0}] [expr {$chain_y + $row_height * (1 + [llength $chain])}] PLACED
+  [$spine findITerm A] disconnect
+  [$spine findITerm A] connect [$block findNet ${name}_net]
+  estimate_parasitics -placement
+  set best ""
+  set best_miss $miss
+  foreach option $chain_options {
+    $cell swapMaster [$db findMaster $option]
+    set option_miss [spine_miss]
+    if {$option_miss < $best_miss} {
+      set best $option
+      set best_miss $option_miss
+    }
+  }
+  if {$best eq ""} {
+    set source [[$cell findITerm A] getNet]
+    [$spine findITerm A] disconnect
+    [$spine findITerm A] connect $source
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy [$block findNet ${name}_net]
+    estimate_parasitics -placement
+    break
+  }
+  $cell swapMaster [$db findMaster $best]
+  set miss $best_miss
+  lappend chain $name
+  puts [format "clock: %s ahead of clock_spine, larger miss %.1f%%" $best [expr {100 * $miss}]]
+}
+foreach scene $scenes {
+  dict set spine_mean $scene [mean_clock_arrival clk $scene]
+  puts [format "clock: %s, %d chain cells, spine's mean %.3f ns against the partitions' %.3f ns" $scene [llength $chain] \
+    [dict get $spine_mean $scene] [dict get $partition_mean $scene]]
+}
+set spine_mean [dict get $spine_mean slow]
 
-# Clock the engine banks about 0.3 ns ahead of the spine's registers
+# Clock the engine banks about 0.3 ns ahead of the spine's registers at the slow corner
 # A bank root at the H centre drives a buffer in each bank's capture rows, one row
 # clear of the halo. The root is fed from the latest point of the delay chain that
 # is early enough, and delayed from there.
 set bank_advance 0.3
+set delay_step {}
 set bank_root [make_clock_buffer clock_banks sg13g2_buf_8 [$block findNet clock_trunk_1_net]]
 place_on_row $bank_root [expr {$spine_x - $tree_width / 2}] [expr {$centre_y - $row_height}]
 set bank_buffers {}
@@ -313,19 +360,19 @@ foreach iterm $bank_pins {
 estimate_parasitics -placement
 set bank_pin [lindex $bank_pins 0]
 set bank_pin_name "[[$bank_pin getInst] getName]/[[$bank_pin getMTerm] getName]"
-set branch [expr {[clock_arrival $bank_pin_name] - [clock_arrival clock_trunk_1/X]}]
+set branch [expr {[clock_arrival $bank_pin_name slow] - [clock_arrival clock_trunk_1/X slow]}]
 set target [expr {$spine_mean - $bank_advance}]
 set feed clock_trunk_1
 foreach driver $chain {
-  if {[clock_arrival $driver/X] + $branch <= $target} { set feed $driver }
+  if {[clock_arrival $driver/X slow] + $branch <= $target} { set feed $driver }
 }
 [$bank_root findITerm A] disconnect
 [$bank_root findITerm A] connect [$block findNet ${feed}_net]
 estimate_parasitics -placement
-set bank_chain [delay_ahead $bank_root clock_banks_delay $target [list clock_arrival $bank_pin_name]]
+set bank_chain [delay_ahead $bank_root clock_banks_delay $target [list clock_arrival $bank_pin_name slow]]
 foreach iterm $bank_pins {
   set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  puts [format "clock: bank %s at %.3f ns, %.3f ahead of the spine mean" $pin [clock_arrival $pin] [expr {$spine_mean - [clock_arrival $pin]}]]
+  puts [format "clock: bank %s at %.3f ns, %.3f ahead of the spine mean" $pin [clock_arrival $pin slow] [expr {$spine_mean - [clock_arrival $pin slow]}]]
 }
 
 # Keep the H-tree, the delay chain and the bank branch as built

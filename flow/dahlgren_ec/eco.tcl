@@ -26,35 +26,38 @@ puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" [worst_slack -max
 remove_fillers
 global_route -start_incremental
 
-# Balance the spine against the partitions again on the extracted wires
-# The delay chain was set on placement estimates, which price the H-tree's top
-# metal and the spine's tree differently from extraction.
-set partition_mean 0.0
-set partitions [instances_of ec_channel 4]
-foreach partition $partitions {
-  set slew [get_property [get_pins $partition/clk] slew_max]
-  set latency [partition_latency $partition_views/ec_channel_$kit_role.lib $slew]
-  set partition_mean [expr {$partition_mean + ([clock_arrival $partition/clk] + $latency) / [llength $partitions]}]
-}
-puts [format "eco: partitions' mean %.3f ns, spine's mean %.3f ns" $partition_mean [mean_clock_arrival clk]]
-balance_chain [lsort [lmap cell [get_cells -quiet clock_spine_delay_*] { get_full_name $cell }]] $partition_mean {mean_clock_arrival clk}
-set spine_mean [mean_clock_arrival clk]
-set bank_pin [lindex [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist 4] 0]/A_CLK
-balance_chain [lsort [lmap cell [get_cells -quiet clock_banks_delay_*] { get_full_name $cell }]] [expr {$spine_mean - 0.3}] [list clock_arrival $bank_pin]
-puts [format "eco: spine's mean %.3f ns, banks %.3f ns ahead" $spine_mean [expr {$spine_mean - [clock_arrival $bank_pin]}]]
-
 # Time the fast corner beside the slow one, so that hold is repaired where it binds
-# Each corner names its own libraries, the partition's view among them.
-lassign [dict get $kit_corners fast] fast_cells fast_srams
-read_liberty [kit_view lib sg13g2_stdcell_$fast_cells.lib]
-foreach sram $srams {
-  read_liberty [kit_view lib ${sram}_$fast_srams.lib]
-}
-read_liberty $partition_views/ec_channel_fast.lib
-define_scene slow -liberty [concat sg13g2_stdcell_$cell_corner [lmap sram $srams { string cat ${sram}_$sram_corner }] ec_channel_slow]
-define_scene fast -liberty [concat sg13g2_stdcell_$fast_cells [lmap sram $srams { string cat ${sram}_$fast_srams }] ec_channel_fast]
+define_kit_scenes $srams [dict create slow $partition_views/ec_channel_slow.lib fast $partition_views/ec_channel_fast.lib]
 read_scene_spefs $build/eco_before.spef $build/eco_before
 puts [format "eco: slow and fast, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+
+# Balance the spine against the partitions again on the extracted wires, at both corners
+# The chain was set on placement estimates, which price the H-tree's top metal and
+# the spine's tree differently from extraction.
+set partitions [instances_of ec_channel 4]
+set scenes {slow fast}
+foreach scene $scenes {
+  dict set partition_mean $scene [partitions_mean $partitions $partition_views $scene]
+  dict set spine_start $scene [mean_clock_arrival clk $scene]
+  dict set root_start $scene [clock_arrival clock_spine/X $scene]
+  puts [format "eco: %s, partitions' mean %.3f ns, spine's mean %.3f ns" $scene \
+    [dict get $partition_mean $scene] [dict get $spine_start $scene]]
+}
+set chain_options {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+balance_chain [lsort -dictionary [lmap cell [get_cells -quiet clock_spine_delay_*] { get_full_name $cell }]] $chain_options spine_miss
+foreach scene $scenes {
+  dict set spine_mean $scene [mean_clock_arrival clk $scene]
+  puts [format "eco: %s, spine's mean %.3f ns against the partitions' %.3f ns" $scene \
+    [dict get $spine_mean $scene] [dict get $partition_mean $scene]]
+}
+
+# Keep the banks about 0.3 ns ahead of the spine at the slow corner
+set spine_slow [dict get $spine_mean slow]
+set bank_pin [lindex [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist 4] 0]/A_CLK
+balance_chain [lsort -dictionary [lmap cell [get_cells -quiet clock_banks_delay_*] { get_full_name $cell }]] \
+  {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} \
+  [list apply {{pin target} { expr {abs([clock_arrival $pin slow] - $target)} }} $bank_pin [expr {$spine_slow - 0.3}]]
+puts [format "eco: banks %.3f ns ahead of the spine at slow" [expr {$spine_slow - [clock_arrival $bank_pin slow]}]]
 
 # Repair on the routed wires, hold only towards the spine
 # Keep 0.3 ns of setup and 10% of each slew limit in hand, since the flow extracts at
@@ -67,11 +70,6 @@ repair_timing -setup -setup_margin 0.3
 free_test_controls
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
 
-# Hold the outputs 0.1 ns beyond their budget while hold is repaired
-# Flat timing takes the budgets' reference from the mean arrival of every partition
-# register, which at the fast corner stands up to 0.06 ns later than the top's own
-# mean on the views, and the output stage's registers are clocked early there.
-set_output_delay {*}[at_mean_arrival clk] -min -0.1 [all_outputs]
 repair_timing -hold -hold_margin 0.03
 
 # Mend the slew of nets that the timing repair rebuilt

@@ -136,6 +136,23 @@ foreach box $merged {
 }
 puts "floorplan: [llength $merged] blockages close the ring outside the sample bands"
 
+# Record the sample bands as port bands, from the core edge to each partition
+set core_box [$block getCoreArea]
+set port_bands {}
+foreach instance $partitions {band_low band_high} $sample_bands {
+  set box [[$block findInst $instance] getBBox]
+  if {[ord::dbu_to_microns [$box xMax]] <= $spine_low} {
+    set x_low [ord::dbu_to_microns [$core_box xMin]]
+    set x_high [ord::dbu_to_microns [$box xMin]]
+  } else {
+    set x_low [ord::dbu_to_microns [$box xMax]]
+    set x_high [ord::dbu_to_microns [$core_box xMax]]
+  }
+  lappend port_bands samples_$instance [list $x_low $band_low $x_high $band_high]
+}
+odb::dbStringProperty_create $block port_bands $port_bands
+puts "floorplan: port bands $port_bands"
+
 # Report the engine band, between the inner banks' halos, against the spine's cell area
 set engine_low [expr {$bank2_y + $bank_height + $bank_halo}]
 set engine_high [expr {$bank1_y - $bank_halo}]

@@ -35,3 +35,19 @@ read_corner_spef $build/final.spef $build/abstract/ec_channel_$kit_role.spef
 report_clock_latency
 write_timing_model -library_name ec_channel_$kit_role $build/abstract/ec_channel_$kit_role.lib
 puts "abstract: wrote the $kit_role view"
+
+# Record the registers' mean latency against the midpoint of the view's clock paths
+# The top balances its own registers against the partitions' with it, since the
+# view's earliest clock path ends at an SRAM clock pin.
+source scripts/clock_arrivals.tcl
+set port_slew [get_property [get_ports clk] slew_max]
+set register_mean [mean_clock_arrival clk]
+set midpoint [partition_latency $build/abstract/ec_channel_$kit_role.lib $port_slew]
+set record [open $build/abstract/ec_channel_$kit_role.clock w]
+puts $record [format "register_mean %.4f" $register_mean]
+puts $record [format "view_midpoint %.4f" $midpoint]
+puts $record [format "port_slew %.4f" $port_slew]
+puts $record [format "register_offset %.4f" [expr {$register_mean - $midpoint}]]
+close $record
+puts [format "abstract: registers' mean latency %.3f ns, view midpoint %.3f ns at a slew of %.3f ns" \
+  $register_mean $midpoint $port_slew]

@@ -73,6 +73,10 @@ odb::dbDoubleProperty_create $block synthesized_cell_area $cell_area
 odb::dbDoubleProperty_create $block planned_utilization $utilization
 odb::dbDoubleProperty_create $block macro_halo $halo
 
+# Record that no band holds port buffers alone
+# The sample pins face the rows of the sample streams, which are logic rows like any other.
+odb::dbStringProperty_create $block port_bands {}
+
 # Place the clock pin on TopMetal1 at mid-height of the spine side
 # Draw it by hand, because the pin placer moves a pin on an upright layer to
 # the north or south edge.
