@@ -1449,6 +1449,82 @@ well, the spine's rows reach TopMetal2 only through the TopMetal1 straps.
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um, the H-tree included.
 
+Clock gating and isolation
+--------------------------
+
+A register whose clock runs free costs about five times the power of one behind
+a closed gate, even when its data is still. The channel therefore clocks its
+wide pipeline groups only in the cycles that load a value that is used. Every
+gate is an ``ec_clock_gate`` with ``scan_en`` on its test enable. A gated group
+keeps its latency and reset, and it holds the same value as a free-running
+copy in every cycle in which it is read. Each enable is local, so that holding
+it open changes no output of the partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_update.u_sequence_gate``
+     - ``cycle``, ``issue_delay``, ``even_address_delay``
+     - ``start | active | ~reset_n``
+   * - ``u_update.u_gradient_gate``
+     - ``gradient_q``
+     - ``issue_delay[1]``
+   * - ``u_update.u_step_gate``
+     - ``step_q``
+     - ``issue_delay[2]``
+   * - ``u_update.u_weight_gate``
+     - ``weight_q``
+     - ``issue_delay[3]``
+   * - ``u_transform.u_token_gate``
+     - ``token_valid``, ``token_index``
+     - ``busy | ~reset_n``
+   * - ``u_error.u_estimate_gate``
+     - ``estimate_word``
+     - ``pair_issued``
+
+The MAC reads its operands straight from the coefficient and spectrum capture
+registers, which the update and the link port reload while the MAC is idle.
+The operands are isolated with the MAC's ``operand_valid`` (``flags[1][4]``),
+which is high in the cycles whose product a lane accumulates two cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Multiplier
+     - Inputs
+     - Outside the MAC's operand cycles
+   * - ``u_multiplier0``
+     - ``a``, ``b`` and ``separate``, selected by ``operand_valid``
+     - the transform's operand register, which loads only for a product
+   * - ``g_multiplier1.u_multiplier1``
+     - ``a``, ``b`` and ``separate``, forced to zero
+     - zero
+
+Both sides are held, because the ``b`` pre-adder and the recoding of the
+product array toggle with ``b`` even when ``a`` is zero. Each multiplier's
+inputs then change once more than their products need, in the cycle after the
+MAC's last operand. The transform loads its operand register for bin 0 of a
+split or merge pass although that product is replaced by the DC and Nyquist
+terms, because the partner bin's operand is formed from the register.
+
+The chain node's ``in_data`` and ``chain_out_data``, the sample streams'
+``in_sample`` and the link port's ``dn_data_q`` still run free. The chain
+output follows ``in_data`` in every cycle, so a gate there would not be local,
+and the other two would take their enables from partition inputs.
+
+The channel's unit testbench checks the schedule with the power checks of its
+bench. Every SRAM enable must belong to a write or to a read whose data a unit
+takes, every multiplier input value must reach a used product, and every
+gated group must match its free-running copy where it is read while its gate
+stays closed where its load is not used. ``make unit-test-channel-enable-fault``
+runs the checks on copies with each enable held open or closed and with the
+isolation removed, and expects each check to fail.
+
 Because the static IR drops of the two levels add up, the 3% limit is split
 into 2.0% inside a partition and 1.0% at the top.
 

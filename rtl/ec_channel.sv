@@ -70,6 +70,7 @@ module ec_channel #(
   logic         update_done;
   logic         mac_start;
   logic         mac_busy;
+  logic         mac_operand_valid;
   logic         mac_done;
   logic         error_start;
   logic         error_done;
@@ -334,6 +335,7 @@ module ec_channel #(
   ec_update u_update (
     .clk              (clk),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .start            (update_start),
     .block_position   (block_position),
     .step_shift       (step_shift),
@@ -365,6 +367,7 @@ module ec_channel #(
     .start            (mac_start),
     .block_position   (block_position),
     .busy             (mac_busy),
+    .operand_valid    (mac_operand_valid),
     .done             (mac_done),
     .spectrum_read    (mac_spectrum_read),
     .spectrum_address (mac_spectrum_address),
@@ -475,17 +478,21 @@ module ec_channel #(
   );
 
   // Multiplier 0, shared by the transform and MAC lane 0
+  // Select the MAC's operands only while they are valid. The transform's
+  // operand register holds between its loads, so the multiplier's inputs stay
+  // still while the coefficient and spectrum capture registers reload for the
+  // update and the link.
   ec_complex_multiplier #(
     .LATENCY (MULTIPLIER_LATENCY)
   ) u_multiplier0 (
     .clk      (clk),
     .scan_en  (scan_en),
     .enable   (mac_busy ? mac_mul_enable : transform_mul_enable),
-    .separate (mac_busy ? mac_mul_separate : transform_mul_separate),
-    .a_re     (mac_busy ? mac_mul_a_re[0] : transform_mul_a_re),
-    .a_im     (mac_busy ? mac_mul_a_im[0] : transform_mul_a_im),
-    .b_re     (mac_busy ? mac_mul_b_re[0] : transform_mul_b_re),
-    .b_im     (mac_busy ? mac_mul_b_im[0] : transform_mul_b_im),
+    .separate (mac_operand_valid ? mac_mul_separate : transform_mul_separate),
+    .a_re     (mac_operand_valid ? mac_mul_a_re[0] : transform_mul_a_re),
+    .a_im     (mac_operand_valid ? mac_mul_a_im[0] : transform_mul_a_im),
+    .b_re     (mac_operand_valid ? mac_mul_b_re[0] : transform_mul_b_re),
+    .b_im     (mac_operand_valid ? mac_mul_b_im[0] : transform_mul_b_im),
     .p_re     (mul_p_re[0]),
     .p_im     (mul_p_im[0])
   );

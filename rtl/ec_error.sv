@@ -43,6 +43,7 @@ module ec_error (
   logic [4:0]         read_pair;
   logic [4:0]         read_pair_reversed;
   logic [31:0]        estimate_word;
+  logic               estimate_clk;
   logic               pair_issued;
   logic               pair_ready;
   logic [4:0]         compute_pair;
@@ -128,7 +129,16 @@ module ec_error (
                                        : {2'b11, read_pair_reversed, 1'b1};
 
   // Keep the estimate word while the receive word is read
-  always_ff @(posedge clk) begin
+  // The estimate word reaches the capture register in the cycle in which the
+  // pair's receive read is marked issued, whatever the arbiter's delay.
+  ec_clock_gate u_estimate_gate (
+    .clk         (clk),
+    .enable      (pair_issued),
+    .test_enable (scan_en),
+    .gated_clk   (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
     estimate_word <= read_data;
   end
 

@@ -11,6 +11,7 @@ module ec_mac #(
   input  logic        start,
   input  logic [2:0]  block_position,
   output logic        busy,
+  output logic        operand_valid,
   output logic        done,
 
   output logic        spectrum_read,
@@ -138,6 +139,7 @@ module ec_mac #(
     end
   end
 
+  assign operand_valid    = flags[1][4];
   assign operand_odd_side = flags[1][1];
   assign operand_bin_zero = flags[1][0];
   assign product_valid    = flags[PRODUCT_TAIL - 1][4];
@@ -146,7 +148,7 @@ module ec_mac #(
 
   // Present operands straight from the capture registers
   assign mul_enable   = busy;
-  assign mul_separate = operand_bin_zero;
+  assign mul_separate = operand_valid & operand_bin_zero;
 
   if (COMPLEX_MULTIPLIERS == 1) begin : g_one_operand
     always_comb begin
@@ -167,10 +169,15 @@ module ec_mac #(
     assign mul_a_im[0] = even_read_data[47:24];
     assign mul_b_re[0] = block_position[0] ? spectrum_data[47:32] : spectrum_data[15:0];
     assign mul_b_im[0] = block_position[0] ? spectrum_data[63:48] : spectrum_data[31:16];
-    assign mul_a_re[1] = odd_read_data[23:0];
-    assign mul_a_im[1] = odd_read_data[47:24];
-    assign mul_b_re[1] = block_position[0] ? spectrum_data[15:0] : spectrum_data[47:32];
-    assign mul_b_im[1] = block_position[0] ? spectrum_data[31:16] : spectrum_data[63:48];
+    // Hold lane 1 at zero outside the operand cycles, since the update and the
+    // link reload the capture registers while the MAC idles. The channel
+    // selects lane 0 against the transform's operands with operand_valid.
+    assign mul_a_re[1] = operand_valid ? odd_read_data[23:0] : 24'd0;
+    assign mul_a_im[1] = operand_valid ? odd_read_data[47:24] : 24'd0;
+    assign mul_b_re[1] = !operand_valid ? 16'd0
+                       : block_position[0] ? spectrum_data[15:0] : spectrum_data[47:32];
+    assign mul_b_im[1] = !operand_valid ? 16'd0
+                       : block_position[0] ? spectrum_data[31:16] : spectrum_data[63:48];
   end
 
   // Accumulate each lane exactly

@@ -292,16 +292,37 @@ module ec_transform (
     if (!reset_n) begin
       work_read_enable <= 1'b0;
       read_old_word <= 1'b0;
-      token_valid <= '0;
     end else begin
       work_read_enable <= issue_read;
       read_old_word <= issue_read && issue_old_word;
-      token_valid <= {token_valid[DEPTH-2:0], issue && (role == 2'd0)};
     end
   end
 
   always_ff @(posedge clk) begin
     work_read_address <= issue_address;
+  end
+
+  // Clock the tokens only while a transform runs
+  // Busy falls only with the pipeline empty, so the tokens hold zeros while
+  // the gate is closed.
+  logic token_clk;
+
+  ec_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (busy | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    if (!reset_n) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[DEPTH-2:0], issue && (role == 2'd0)};
+    end
+  end
+
+  always_ff @(posedge token_clk) begin
     token_index[0] <= unit;
     for (int k = 1; k < DEPTH; k++) begin
       token_index[k] <= token_index[k-1];

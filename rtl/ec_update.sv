@@ -3,6 +3,7 @@
 module ec_update (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic [2:0]   block_position,
@@ -54,6 +55,10 @@ module ec_update (
   logic signed [27:0] step_q [4];
   logic signed [23:0] weight [4];
   logic signed [23:0] weight_q [4];
+  logic               sequence_clk;
+  logic               gradient_clk;
+  logic               step_clk;
+  logic               weight_clk;
 
   function automatic logic signed [16:0] steer(input logic [1:0] sign_code, input logic signed [15:0] value);
     if (!sign_code[0]) begin
@@ -89,19 +94,32 @@ module ec_update (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      cycle  <= 10'd0;
       done   <= 1'b0;
     end else begin
       done <= active & (cycle == LAST_CYCLE);
       if (start) begin
         active <= 1'b1;
-        cycle  <= 10'd0;
-      end else if (active) begin
-        cycle <= cycle + 10'd1;
-        if (cycle == LAST_CYCLE) begin
-          active <= 1'b0;
-        end
+      end else if (active && cycle == LAST_CYCLE) begin
+        active <= 1'b0;
       end
+    end
+  end
+
+  // Clock the cycle count and the address delays only while the update runs
+  ec_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (start | active | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (!reset_n) begin
+      cycle <= 10'd0;
+    end else if (start) begin
+      cycle <= 10'd0;
+    end else begin
+      cycle <= cycle + 10'd1;
     end
   end
 
@@ -121,7 +139,9 @@ module ec_update (
   assign even_high      = previous_block[0];
 
   // Delay addresses to the read and write cycles
-  always_ff @(posedge clk) begin
+  // The last issue leaves the delay line in the last active cycle, so the line
+  // holds zeros while the gate is closed.
+  always_ff @(posedge sequence_clk) begin
     if (!reset_n) begin
       issue_delay <= 5'd0;
     end else begin
@@ -129,7 +149,7 @@ module ec_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     even_address_delay[0] <= {block_even[2:1], bin};
     for (int d = 1; d < 5; d++) begin
       even_address_delay[d] <= even_address_delay[d - 1];
@@ -172,10 +192,38 @@ module ec_update (
   assign weight[2] = accumulate($signed(odd_read_data[23:0]), step_q[2]);
   assign weight[3] = accumulate($signed(odd_read_data[47:24]), step_q[3]);
 
-  always_ff @(posedge clk) begin
+  // Load each stage only in the cycle that carries an issued bin
+  ec_clock_gate u_gradient_gate (
+    .clk         (clk),
+    .enable      (issue_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (gradient_clk)
+  );
+
+  ec_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (issue_delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  ec_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (issue_delay[3]),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge gradient_clk) begin
     gradient_q <= gradient;
-    step_q     <= step_value;
-    weight_q   <= weight;
+  end
+
+  always_ff @(posedge step_clk) begin
+    step_q <= step_value;
+  end
+
+  always_ff @(posedge weight_clk) begin
+    weight_q <= weight;
   end
 
   // Read both coefficient SRAMs two cycles after the spectrum and write back

@@ -13,7 +13,7 @@ mkdir -p "$build"
 echo "== building the testbench ($multipliers complex multipliers)"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   +define+FUNCTIONAL --top-module tb_channel -GCOMPLEX_MULTIPLIERS="$multipliers" -Mdir "$build/obj" \
-  "$here/tb_channel.sv" \
+  "$here/tb_channel.sv" "$here/channel_power_checks.sv" \
   "$rtl/ec_channel.sv" "$rtl/ec_chain_node.sv" "$rtl/ec_sample_in.sv" \
   "$rtl/ec_sample_stream.sv" "$rtl/ec_sequencer.sv" "$rtl/ec_update.sv" \
   "$rtl/ec_mac.sv" "$rtl/ec_error.sv" "$rtl/ec_link_port.sv" \
@@ -41,7 +41,7 @@ for case in "-500 0" "60 0" "-500 8"; do
     --completion-lag "$lag" --resets "$resets" "$@"
 
   echo "== running the partition"
-  "$build/obj/Vtb_channel" +vectors="$run" 2>&1 | tee "$run/run.log"
+  "$build/obj/Vtb_channel" +vectors="$run" ${CHANNEL_PLUSARGS:-} 2>&1 | tee "$run/run.log"
   if grep -q "%Error" "$run/run.log"; then
     echo "FAIL: the simulation reported errors"
     exit 1

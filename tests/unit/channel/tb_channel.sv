@@ -55,6 +55,12 @@ module tb_channel #(
     .rx_sample       (rx_sample)
   );
 
+  channel_power_checks #(
+    .COMPLEX_MULTIPLIERS (COMPLEX_MULTIPLIERS)
+  ) u_power_checks (
+    .clk (clk)
+  );
+
   int    vectors;
   int    observed;
   int    cycle = 0;
