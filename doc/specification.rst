@@ -1528,6 +1528,81 @@ isolation removed, and expects each check to fail.
 Because the static IR drops of the two levels add up, the 3% limit is split
 into 2.0% inside a partition and 1.0% at the top.
 
+Power at the top
+----------------
+
+Many of the top's wide registers carry a word in only a few cycles. The links
+carry one in about 1% of cycles on the workload, the cancelled samples in 2.7%
+and the chain almost never.
+Release 2.1 puts each wide group of such registers behind its own
+``ec_clock_gate``, with ``scan_en`` on the test enable. Each enable comes from
+the valid of the stage that feeds the group, so a gated register still takes
+every word that is used, keeps its latency, and holds while no word arrives. The spine's gates serve one partition each and are placed
+beside it. A held spine word also keeps the partition's input nets still.
+
+.. list-table:: Clock gates added in release 2.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``g_spine[c].u_link_dn_gate``
+     - ``spine_link_dn_data[c]``
+     - ``u_engine.link_dn_valid[c]``
+   * - ``g_spine[c].u_link_up_gate``
+     - ``spine_link_up_data[c]``
+     - ``link_up_valid`` of ``u_channel<c>``
+   * - ``g_spine[c].u_chain_gate``
+     - ``spine_chain_data[c]``
+     - ``u_config_decoder.chain_out_valid`` for c = 0, else ``chain_out_valid``
+       of ``u_channel<c-1>``
+   * - ``u_chain_return_gate``
+     - ``spine_chain_return_data``
+     - ``chain_out_valid`` of ``u_channel3``
+   * - ``g_spine[c].u_cancel_gate``
+     - ``spine_cancel_sample[c]``
+     - ``cancel_valid`` of ``u_channel<c>``
+   * - ``u_output_stage.g_sample[c].u_sample_gate``
+     - ``u_output_stage.cancel_sample[c]``
+     - ``spine_cancel_valid[c]``
+   * - ``u_engine.u_up_gate``
+     - ``u_engine.up_data``
+     - ``link_up_valid[job_channel]``
+   * - ``u_engine.u_tag_gate``
+     - ``u_engine.tag``, all seven stages
+     - ``issue_valid`` or any of ``tag_valid[5:0]``
+   * - ``u_engine.u_datapath.u_multiplier_operand_gate``
+     - ``diff_re_a``, ``diff_im_a``, ``diff_sum_a``, ``twiddle_re_a``,
+       ``twiddle_im_a``, ``twiddle_sum_a``
+     - ``operand_enable`` and not ``product_unused``
+   * - ``u_config_decoder.u_chain_return_gate``
+     - ``u_config_decoder.chain_return_data``
+     - ``chain_in_valid``
+
+Here ``c`` is 0 to 3. The engine sets ``product_unused`` for an operation whose
+result takes nothing from the multiplier: the bin 0 results of merge and split,
+which take the sum alone, and the operations that only read (the first of merge
+and every even operation of split). About 12% of a job's operations are of this
+kind. Their operands are not loaded, so the multiplier's inputs stay still and
+the product registers load the value they already hold.
+
+Every value that a gate holds feeds only logic whose result is discarded in the
+cycles in which the gate is closed. A gate held open therefore changes no output,
+and the top's ports are bit-exact with release 2.0 while their valids are high.
+Between bursts ``cancel0_sample`` to ``cancel3_sample`` hold the last sample of
+the burst. Dahlgren-EC interface, section Cancelled samples, leaves the
+sample bits undefined while valid is low.
+
+The unit testbenches of the top check the gates on the schedule of their runs.
+Each gated group must equal an ungated copy in every cycle after a load, must
+not change in any other cycle, and its gate must be closed in every cycle
+without a load. The multiplier's inputs must not change for a product that no
+result takes, and an engine bank may be enabled only for a write or for a read
+whose word the datapath loads two cycles later. ``make
+unit-test-top-enable-fault`` runs these checks on copies of the RTL with each
+enable held open and held shut, and fails unless every check fires.
+
 
 Sizing
 ======

@@ -146,30 +146,94 @@ module dahlgren_ec (
   logic [3:0][13:0] spine_cancel_sample;
 
   // Keep these registers free of logic, because hold between the partition
-  // taps and the spine is repaired on their inputs.
+  // taps and the spine is repaired on their inputs. The data words are clock
+  // gated instead of enabled for the same reason.
   always_ff @(posedge clk) begin
     for (int c = 0; c < 4; c++) begin
       spine_frame_start[c] <= timer_frame_start[c];
       spine_link_fetch[c] <= engine_link_fetch[c];
       spine_link_block[c] <= engine_link_block;
       spine_link_dn_valid[c] <= engine_link_dn_valid[c];
-      spine_link_dn_data[c] <= engine_link_dn_data;
       spine_link_up_valid[c] <= channel_link_up_valid[c];
-      spine_link_up_data[c] <= channel_link_up_data[c];
       spine_cancel_valid[c] <= channel_cancel_valid[c];
-      spine_cancel_sample[c] <= channel_cancel_sample[c];
     end
   end
 
   // Ring hops from the decoder through channels 0 to 3 and back
+  logic [3:0]       chain_source_valid;
+  logic [3:0][20:0] chain_source_data;
+
+  assign chain_source_valid = {channel_chain_valid[2:0], decoder_chain_valid};
+  assign chain_source_data = {channel_chain_data[2:0], decoder_chain_data};
+
   always_ff @(posedge clk) begin
-    spine_chain_valid[0] <= decoder_chain_valid;
-    spine_chain_data[0] <= decoder_chain_data;
-    for (int c = 1; c < 4; c++) begin
-      spine_chain_valid[c] <= channel_chain_valid[c - 1];
-      spine_chain_data[c] <= channel_chain_data[c - 1];
-    end
+    spine_chain_valid <= chain_source_valid;
     spine_chain_return_valid <= channel_chain_valid[3];
+  end
+
+  // Load each partition's data words only with their valid
+  for (genvar c = 0; c < 4; c++) begin : g_spine
+    logic link_dn_clk;
+    logic link_up_clk;
+    logic chain_clk;
+    logic cancel_clk;
+
+    ec_clock_gate u_link_dn_gate (
+      .clk         (clk),
+      .enable      (engine_link_dn_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (link_dn_clk)
+    );
+
+    ec_clock_gate u_link_up_gate (
+      .clk         (clk),
+      .enable      (channel_link_up_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (link_up_clk)
+    );
+
+    ec_clock_gate u_chain_gate (
+      .clk         (clk),
+      .enable      (chain_source_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    ec_clock_gate u_cancel_gate (
+      .clk         (clk),
+      .enable      (channel_cancel_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (cancel_clk)
+    );
+
+    always_ff @(posedge link_dn_clk) begin
+      spine_link_dn_data[c] <= engine_link_dn_data;
+    end
+
+    always_ff @(posedge link_up_clk) begin
+      spine_link_up_data[c] <= channel_link_up_data[c];
+    end
+
+    always_ff @(posedge chain_clk) begin
+      spine_chain_data[c] <= chain_source_data[c];
+    end
+
+    always_ff @(posedge cancel_clk) begin
+      spine_cancel_sample[c] <= channel_cancel_sample[c];
+    end
+  end
+
+  // Return hop beside partition 3
+  logic chain_return_clk;
+
+  ec_clock_gate u_chain_return_gate (
+    .clk         (clk),
+    .enable      (channel_chain_valid[3]),
+    .test_enable (scan_en),
+    .gated_clk   (chain_return_clk)
+  );
+
+  always_ff @(posedge chain_return_clk) begin
     spine_chain_return_data <= channel_chain_data[3];
   end
 
@@ -285,6 +349,7 @@ module dahlgren_ec (
   ec_output_stage u_output_stage (
     .clk              (clk),
     .reset_n          (top_reset_n),
+    .scan_en          (scan_en),
     .cancel_in_valid  (spine_cancel_valid),
     .cancel_in_sample (spine_cancel_sample),
     .cancel_valid     (output_valid),

@@ -130,7 +130,16 @@ module ec_config_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic chain_return_clk;
+
+  ec_clock_gate u_chain_return_gate (
+    .clk         (clk),
+    .enable      (chain_in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (chain_return_clk)
+  );
+
+  always_ff @(posedge chain_return_clk) begin
     chain_return_data <= chain_in_data[15:0];
   end
 

@@ -100,7 +100,16 @@ module ec_constraint_engine (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic up_clk;
+
+  ec_clock_gate u_up_gate (
+    .clk         (clk),
+    .enable      (link_up_valid[job_channel]),
+    .test_enable (scan_en),
+    .gated_clk   (up_clk)
+  );
+
+  always_ff @(posedge up_clk) begin
     up_data <= link_up_data[job_channel];
   end
 
@@ -354,6 +363,20 @@ module ec_constraint_engine (
     read_even_address <= issue_address_even;
     read_odd_address <= issue_address_odd;
     read_pair <= tag_source_pair;
+  end
+
+  // Shift the tags only while an operation is in the pipeline. A stage is read
+  // only with its valid, which it reaches one load after the stage before it.
+  logic tag_clk;
+
+  ec_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (issue_valid | (|tag_valid[TAG_STAGES-2:0])),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     tag[0] <= issue_tag;
     for (int i = 1; i < TAG_STAGES; i++) begin
       tag[i] <= tag[i - 1];
@@ -391,6 +414,11 @@ module ec_constraint_engine (
   assign result_single_from_p = tag[6][20];
   assign result_index_p = tag[6][26:21];
   assign result_pair = tag[6][27];
+
+  // Mark operations whose product a result takes
+  logic operand_product_used;
+
+  assign operand_product_used = tag[3][17] | ((tag[3][18] | tag[3][19]) & ~tag[3][20]);
 
   // Rebuild the q index of a butterfly from the current phase.
   // The phase is still current when the last result of a phase reaches this
@@ -479,6 +507,7 @@ module ec_constraint_engine (
     .twiddle_address (twiddle_address),
     .halve           (operand_halve),
     .product_shift16 (operand_shift16),
+    .product_unused  (~operand_product_used),
     .result_valid    (result_valid),
     .result_p        (result_p),
     .result_q        (result_q)

@@ -17,6 +17,7 @@ module ec_engine_datapath (
   input  logic [7:0]  twiddle_address,
   input  logic        halve,
   input  logic        product_shift16,
+  input  logic        product_unused,
 
   output logic        result_valid,
   output logic [47:0] result_p,
@@ -162,15 +163,29 @@ module ec_engine_datapath (
   always_ff @(posedge operand_clk) begin
     total_re_a <= a_re + b_re;
     total_im_a <= a_im + b_im;
+    pair_a <= (operand_select == OPERANDS_PAIR_X0) | (operand_select == OPERANDS_PAIR_X2) | (operand_select == OPERANDS_PAIR_X1);
+    halve_a <= halve;
+    shift16_a <= product_shift16;
+  end
+
+  // Hold the multiplier's operands through operations whose product is discarded
+  // (the bin 0 results and the split's first reads), so that its array stays still.
+  logic multiplier_operand_clk;
+
+  ec_clock_gate u_multiplier_operand_gate (
+    .clk         (clk),
+    .enable      (operand_enable & ~product_unused),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_operand_clk)
+  );
+
+  always_ff @(posedge multiplier_operand_clk) begin
     diff_re_a <= diff_re;
     diff_im_a <= diff_im;
     diff_sum_a <= diff_sum;
     twiddle_re_a <= twiddle_re;
     twiddle_im_a <= twiddle_im;
     twiddle_sum_a <= twiddle_sum;
-    pair_a <= (operand_select == OPERANDS_PAIR_X0) | (operand_select == OPERANDS_PAIR_X2) | (operand_select == OPERANDS_PAIR_X1);
-    halve_a <= halve;
-    shift16_a <= product_shift16;
   end
 
   // Sum and controls beside the products

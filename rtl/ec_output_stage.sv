@@ -3,6 +3,7 @@
 module ec_output_stage (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             scan_en,
 
   input  logic [3:0]       cancel_in_valid,
   input  logic [3:0][13:0] cancel_in_sample,
@@ -19,8 +20,20 @@ module ec_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    cancel_sample <= cancel_in_sample;
+  // Load each channel's sample only with its valid
+  for (genvar c = 0; c < 4; c++) begin : g_sample
+    logic sample_clk;
+
+    ec_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (cancel_in_valid[c]),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      cancel_sample[c] <= cancel_in_sample[c];
+    end
   end
 
 endmodule

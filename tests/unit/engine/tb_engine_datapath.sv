@@ -21,6 +21,7 @@ module tb_engine_datapath;
   logic [7:0]  twiddle_address;
   logic        halve;
   logic        product_shift16;
+  logic        product_unused;
   logic        result_valid;
   logic [47:0] result_p;
   logic [47:0] result_q;
@@ -40,6 +41,7 @@ module tb_engine_datapath;
     .twiddle_address (twiddle_address),
     .halve           (halve),
     .product_shift16 (product_shift16),
+    .product_unused  (product_unused),
     .result_valid    (result_valid),
     .result_p        (result_p),
     .result_q        (result_q)
@@ -126,7 +128,8 @@ module tb_engine_datapath;
   endtask
 
   // Drive one cycle's controls, with random values on every input that is not enabled
-  task automatic drive(input controls_t controls);
+  // An operation's product is discarded unless its q result is written three cycles on.
+  task automatic drive(input controls_t controls, input controls_t result_controls);
     load_enable = controls.load;
     load_pair = controls.load ? controls.pair : 1'($urandom());
     load_swap = controls.load ? controls.swap : 1'($urandom());
@@ -138,6 +141,7 @@ module tb_engine_datapath;
     twiddle_address = controls.operand ? controls.twiddle : 8'($urandom());
     halve = controls.operand ? controls.halve : 1'($urandom());
     product_shift16 = controls.operand ? controls.shift16 : 1'($urandom());
+    product_unused = controls.operand ? ~result_controls.write_q : 1'($urandom());
   endtask
 
   // Take this cycle's results into the destination bank
@@ -169,7 +173,7 @@ module tb_engine_datapath;
     for (int cycle = 0; cycle < case_cycles[number]; cycle++) begin
       controls = controls_t'(cycle_words[base + cycle]);
       collect(controls, cycle, case_errors);
-      drive(controls);
+      drive(controls, (cycle + 3 < case_cycles[number]) ? controls_t'(cycle_words[base + cycle + 3]) : controls_t'(0));
       @(posedge clk);
       #1;
     end
@@ -209,7 +213,7 @@ module tb_engine_datapath;
     // Reset the stage valids
     idle = '0;
     reset_n = 1'b0;
-    drive(idle);
+    drive(idle, idle);
     repeat (4) @(posedge clk);
     #1;
     reset_n = 1'b1;

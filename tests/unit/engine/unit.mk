@@ -83,25 +83,35 @@ endef
 
 # Prove the datapath equal to release 1.4's, which had four real products
 # The netlist and its stages come from this datapath alone, with the test enable held at 0.
+# Release 1.4's datapath has no product_unused input, so the netlist's is taken off and
+# tied to 0, which loads the multiplier's operands with every operation as 1.4 did.
 ENGINE_EQUIV := $(BUILD)/equiv/ec_engine_datapath
 ENGINE_SDC := $(ENGINE_TESTS)/engine_block.sdc
 ENGINE_PROOF_RTL := rtl/ec_clock_gate.sv rtl/ec_engine_twiddle_rom.sv rtl/ec_engine_multiplier.sv rtl/ec_engine_datapath.sv
 ENGINE_REFERENCE := rtl/ec_clock_gate.sv rtl/ec_engine_twiddle_rom.sv $(ENGINE_TESTS)/reference/ec_engine_datapath.sv
 ENGINE_BUDGET := 600
 
-ENGINE_NETLIST ?= $(ENGINE_EQUIV)/synth/synth.v
+ENGINE_NETLIST ?= $(ENGINE_EQUIV)/synth/tied.v
 ENGINE_PROOF ?= $(ENGINE_EQUIV)
 
 $(ENGINE_EQUIV)/synth/synth.v: $(ENGINE_PROOF_RTL) $(ENGINE_SDC) tools/synth.tcl tools/stages.tcl tools/tools.mk
 	$(call synthesize_stages,$(ENGINE_EQUIV)/synth,ec_engine_datapath,$(ENGINE_PROOF_RTL),$(ENGINE_SDC),,,)
-equiv-engine: $(ENGINE_EQUIV)/synth/synth.v
+
+# Tie product_unused to 0 inside the netlist
+$(ENGINE_EQUIV)/synth/tied.v: $(ENGINE_EQUIV)/synth/synth.v
+	@sed -e 's/ product_unused,//' -e 's/^  input product_unused;/  wire product_unused;\n  assign product_unused = 1\x27b0;/' $< > $@
+	@grep -q 'assign product_unused = 1.b0;' $@ && ! grep -q 'input product_unused' $@ \
+	  || { echo "equivalence: no place to tie product_unused in $<"; rm -f $@; exit 1; }
+	@echo "tied product_unused to 0 in $@"
+
+equiv-engine: $(ENGINE_EQUIV)/synth/tied.v
 	$(call prove_equal,$(ENGINE_PROOF),ec_engine_datapath,$(ENGINE_REFERENCE),$(ENGINE_NETLIST),,$(ENGINE_EQUIV)/synth/stages,scan_en,,,$(ENGINE_BUDGET))
 
 # Show the datapath proof finding a difference in a netlist with result_p[0] inverted
 # The damaged netlist must be found to differ, so this target fails when its proof
 # passes or gives no answer.
 ENGINE_EQUIV_FAULT := $(ENGINE_EQUIV)/fault
-equiv-engine-fault: $(ENGINE_EQUIV)/synth/synth.v
+equiv-engine-fault: $(ENGINE_EQUIV)/synth/tied.v
 	@mkdir -p $(ENGINE_EQUIV_FAULT)
 	@sed -e 's/\.\([XY]\)(result_p\[0\])/.\1(damaged_result)/' -e 's/^\( *output result_valid;\)/\1\n  wire damaged_result;/' \
 	  -e 's/^endmodule/  sg13g2_inv_1 damaged_inverter (.Y(result_p[0]), .A(damaged_result));\nendmodule/' $< > $(ENGINE_EQUIV_FAULT)/netlist.v

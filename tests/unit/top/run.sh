@@ -5,7 +5,7 @@ set -uo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 failed=()
 
-for test in engine frame_timer config_decoder; do
+for test in engine frame_timer config_decoder spine; do
   echo "==== $test"
   if ! "$here/run_$test.sh"; then
     failed+=("$test")

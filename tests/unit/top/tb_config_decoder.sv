@@ -51,8 +51,28 @@ module tb_config_decoder;
   logic [1:0]  node_status [4];
   logic [15:0] node_frames [4];
 
+  // Change the returned word in every cycle without its valid
+  logic [20:0] chain_noise;
+
+  always @(posedge clk) begin
+    chain_noise <= 21'($urandom());
+  end
+
   assign chain_in_valid = hop_valid[4];
-  assign chain_in_data = hop_data[4];
+  assign chain_in_data = hop_valid[4] ? hop_data[4] : chain_noise;
+
+  // Check the gated chain return register
+  int chain_return_failures;
+
+  gate_check #(.NAME("u_config_decoder.chain_return_data"), .WIDTH(16)) u_chain_return_check (
+    .clk      (clk),
+    .armed    (reset_n === 1'b1),
+    .load     (chain_in_valid),
+    .enable   (u_config_decoder.u_chain_return_gate.enable),
+    .data_in  (chain_in_data[15:0]),
+    .data_out (u_config_decoder.chain_return_data),
+    .failures (chain_return_failures)
+  );
 
   always @(posedge clk) begin
     hop_valid[0] <= chain_out_valid;
@@ -409,6 +429,8 @@ module tb_config_decoder;
       $error("%0d response words for %0d packets", responses_checked, packets_sent);
       errors = errors + 1;
     end
+    $display("power checks: chain_return_data %0d failures", chain_return_failures);
+    errors = errors + chain_return_failures;
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1, "config decoder test failed");
