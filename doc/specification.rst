@@ -1649,3 +1649,32 @@ netlist's cells gives 387,354 um² for the channel and 198,584 um² for the top,
 0.03% more, and the outline is sized from that sum (see Partition). The size
 estimate is therefore about 28,000 cells a channel, and about 124,000
 cells for the block as synthesized (four channels and the top).
+
+Release 2.1 recovered power on the workload with clock gates and held multiplier
+inputs (see Clock gating and isolation, and Power at the top). Its RTL is frozen
+at commit ``d56d6cd`` (RTL hash ``10d21810a056``) at these figures, the power
+being sign-off's power check on a routed layout of the frozen RTL:
+
+.. list-table:: RTL freeze of release 2.1
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Release 2.0
+     - Release 2.1
+     - Change
+   * - ``ec_channel``
+     - 27,901 cells, 387,255 um², 24.79 mW
+     - 28,017 cells, 387,796 um², 21.96 mW
+     - +116 cells, +541 um², -2.83 mW (-11.4%)
+   * - ``dahlgren_ec``, own logic
+     - 12,585 cells, 198,532 um², 22.19 mW
+     - 12,705 cells, 200,171 um², 17.14 mW
+     - +120 cells (+0.95%), +1,639 um² (+0.83%), -5.06 mW (-22.8%)
+   * - Both levels
+     - 121.34 mW
+     - 104.97 mW
+     - -16.36 mW (-13.5%)
+
+The channel stays within the 244-row window of 386,329 to 388,982 um², so its
+outline is unchanged.
