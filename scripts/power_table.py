@@ -261,7 +261,11 @@ class Level:
         for name, (cell, _) in self.instances.items():
             if self.group_of(name) == "clock":
                 source = name if self.is_gate(name) else self.clock_source(name, memo)
-                units[name] = {ROOT: 1.0} if source == ROOT else {unit_of_name(source) or source: 1.0}
+                unit = unit_of_name(source) if source != ROOT else ROOT
+                # A gate of the level's own RTL serves the level's own registers
+                if unit != ROOT and (unit is None or unit == gate_instance(source)):
+                    unit = self.own
+                units[name] = {unit: 1.0}
         self.sources = memo
 
         forward = {}
@@ -717,8 +721,8 @@ class Record:
             for unit in units:
                 old = before.by_unit.get(unit, {}).get("total", 0) * 1e3
                 new = level.by_unit.get(unit, {}).get("total", 0) * 1e3
-                name = unit if unit in (ROOT, SCAN, SPARE, UNASSIGNED) else literal(unit)
-                rows.append([name, milliwatts(old), milliwatts(new), f"{new - old:+.3f}"])
+                label = unit if unit in (ROOT, SCAN, SPARE, UNASSIGNED) else literal(unit)
+                rows.append([label, milliwatts(old), milliwatts(new), f"{new - old:+.3f}"])
             for group in GROUPS + ("total",):
                 old, new = before.sums[group] * 1e3, level.sums[group] * 1e3
                 rows.append([group, milliwatts(old), milliwatts(new), f"{new - old:+.3f}"])
