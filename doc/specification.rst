@@ -1433,8 +1433,8 @@ arcs. The flow's own views, written by the layout's scripts from the final
 database, stay as they are, because the top's layout reads them.
 
 
-Power
-=====
+Power grid
+==========
 
 Partitions have Metal1 rails and TopMetal1 straps, with Metal5 straps over the
 SRAM strips that join the macros' Metal4 pins to TopMetal1. Their supply pins
@@ -1448,6 +1448,67 @@ VDD and a VSS strap every 60 um. Because the Metal1 rails run east to west as
 well, the spine's rows reach TopMetal2 only through the TopMetal1 straps.
 TopMetal2 lines wider than 5 um keep 5 um of spacing where they run side by
 side for more than 50 um, the H-tree included.
+
+Because the static IR drops of the two levels add up, the 3% limit is split
+into 2.0% inside a partition and 1.0% at the top.
+
+Workload power
+==============
+
+The requirements name no power figure, but the testbench's sustained workload
+(``+test=workload``, 113,286 cycles at 7.35 ns) gives the activity for it.
+Sign-off's power check takes the final netlist of each level with its extracted
+parasitics at the typical corner, in mode ``func``, and the activity of every net
+from a gate-level run of that workload without cell delays, so glitches are not
+counted. The top counts each channel with the channel's own run. Release 2.1
+draws the power below, by the group of the cell that draws it (run record
+*Power by unit, release 2.1*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - ``ec_channel``, each
+     - ``dahlgren_ec``, own
+     - Both levels
+     - Release 2.0
+   * - SRAMs (macros)
+     - 7.78 mW
+     - 6.42 mW
+     - 37.53 mW
+     - 37.53 mW
+   * - registers
+     - 6.81 mW
+     - 4.84 mW
+     - 32.08 mW
+     - 42.96 mW
+   * - clock tree and gates
+     - 3.50 mW
+     - 3.25 mW
+     - 17.24 mW
+     - 20.46 mW
+   * - other logic
+     - 3.87 mW
+     - 2.63 mW
+     - 18.12 mW
+     - 20.39 mW
+   * - all
+     - 21.96 mW
+     - 17.13 mW
+     - 104.97 mW
+     - 121.34 mW
+
+The SRAMs' share is set by the algorithm's access count, since every enable
+already belongs to an access. Most of the rest is the clock pin power of
+registers and the tree that drives them. A register whose clock runs free draws
+about 5.5 uW on the workload even when its data is still, and about 1 uW behind
+a closed gate, so release 2.1 puts every wide group that loads in few cycles
+behind a gate of its own. Of the register bits, 89.6% in the channel and 91.7%
+at the top are now behind a gate (75.0% and 52.1% in release 2.0). The channel's
+largest remaining parts are multiplier 0 (3.90 mW), which the transform and the
+MAC use in 43% of cycles, and the SRAMs with their capture registers. Leakage is
+under 0.01 mW a level.
 
 Clock gating and isolation
 --------------------------
@@ -1524,9 +1585,6 @@ gated group must match its free-running copy where it is read while its gate
 stays closed where its load is not used. ``make unit-test-channel-enable-fault``
 runs the checks on copies with each enable held open or closed and with the
 isolation removed, and expects each check to fail.
-
-Because the static IR drops of the two levels add up, the 3% limit is split
-into 2.0% inside a partition and 1.0% at the top.
 
 Power at the top
 ----------------
