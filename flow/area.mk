@@ -47,16 +47,23 @@ area-report-bad-input: $(AREA)/ec_channel/modules.rpt
 	@echo "area table: both bad inputs refused"
 .PHONY: area-report-bad-input
 
-# Tables of the run record: release 1.4 with the overrange flag, as the revision started
-# from it, and the working tree
+# Tables of the run records: release 1.4 with the overrange flag, as release 2.0 started
+# from it, release 2.0's frozen RTL, and the working tree
 AREA_BEFORE_COMMIT := c816aea
+AREA_RELEASE_20_COMMIT := 3e7ac6d
+define area_of_commit
+rm -rf $(BUILD)/$(1) && mkdir -p $(BUILD)/$(1)/src
+git archive $(2) rtl | tar -x -C $(BUILD)/$(1)/src
+$(MAKE) --no-print-directory area-report AREA=$(BUILD)/$(1) AREA_RTL_DIR=$(BUILD)/$(1)/src/rtl
+endef
 area-records:
-	@rm -rf $(BUILD)/area-before && mkdir -p $(BUILD)/area-before/src
-	git archive $(AREA_BEFORE_COMMIT) rtl | tar -x -C $(BUILD)/area-before/src
-	$(MAKE) --no-print-directory area-report AREA=$(BUILD)/area-before AREA_RTL_DIR=$(BUILD)/area-before/src/rtl
+	$(call area_of_commit,area-before,$(AREA_BEFORE_COMMIT))
+	$(call area_of_commit,area-release-20,$(AREA_RELEASE_20_COMMIT))
 	$(MAKE) --no-print-directory area-report
 	python3 scripts/area_table.py --out runs/area-release-1-4.rst --title "Area by unit, release 1.4 with the overrange flag" \
 	  --sources 'commit $(AREA_BEFORE_COMMIT)' $(BUILD)/area-before/ec_channel $(BUILD)/area-before/dahlgren_ec
 	python3 scripts/area_table.py --out runs/area-release-2-0.rst --title "Area by unit, release 2.0" \
-	  --sources 'the release 2.0 RTL' $(AREA)/ec_channel $(AREA)/dahlgren_ec
+	  --sources 'the release 2.0 RTL' $(BUILD)/area-release-20/ec_channel $(BUILD)/area-release-20/dahlgren_ec
+	python3 scripts/area_table.py --out runs/area-release-2-1.rst --title "Area by unit, release 2.1" \
+	  --sources 'the release 2.1 RTL' $(AREA)/ec_channel $(AREA)/dahlgren_ec
 .PHONY: area-records
