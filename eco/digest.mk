@@ -1,6 +1,6 @@
 # Placement and base-layer digest of the released layouts
 
-RELEASE := 2.0
+RELEASE := 2.1
 RELEASE_DIGEST := eco/release-$(subst .,-,$(RELEASE)).digest
 RELEASE_DIGEST_SCRIPT := eco/release_digest.py
 RELEASE_DIGEST_DIR := $(BUILD)/digest
