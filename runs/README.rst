@@ -33,6 +33,8 @@ ec_channel   e55f2ffa8673  change    0.224   0.000   0.066   0.0991    0    2988
 dahlgren_ec  e55f2ffa8673  change    0.347   0.000   0.042   0.1039    0    13361        18402         288559         `release-1-3.rst`_
 ec_channel   46218c4c9089  final     0.213   0.000   0.076   0.0989    0    27901        32977         478784         `release-2-0.rst`_
 dahlgren_ec  46218c4c9089  final     0.694   0.000   0.072   0.1006    0    12585        17323         277355         `release-2-0.rst`_
+ec_channel   10d21810a056  final     0.152   0.000   0.060   0.0987    0    28017        33021         480544         `release-2-1.rst`_
+dahlgren_ec  10d21810a056  final     0.678   0.000   0.086   0.1002    0    12705        17041         272140         `release-2-1.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -72,6 +74,13 @@ the 56% rule. The RTL is frozen again at ``46218c4c9089`` (commit ``3e7ac6d``).
 Release 2.0 is commit ``f3c52e3``. Releases 1.3 and 1.4 build from commit
 ``1746094``.
 
+The last two rows are release 2.1 (`release-2-1.rst`_), a full-layer revision that
+recovers power on the workload with clock gates and held multiplier inputs, with the
+spine's clock tree built to track the partitions' at both corners and no spare flop in
+the top's sample bands (`spine-tree-tracking.rst`_). The RTL is frozen at
+``10d21810a056`` (commit ``d56d6cd``). Release 2.1 is commit ``1062058``, and release
+2.0 builds from ``f3c52e3``.
+
 Further records: `channel-multipliers.rst`_ (cell counts with one and two complex
 multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `floorplan-check-fault.rst`_ (the floorplan check on a damaged layout) and
@@ -79,13 +88,20 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `boundary-antennas.rst`_ (pin diodes and the stricter antenna deck) and
 `top-full-deck.rst`_ (the top's DRC with the kit's extra rules), `sram-read-buffers.rst`_
 (buffers at SRAM read pins and their cause) and the area tables `area-release-1-4.rst`_
-and `area-release-2-0.rst`_ (written by ``make area-records``).
+`area-release-2-0.rst`_ and `area-release-2-1.rst`_ (written by ``make area-records``),
+and the power tables `power-release-2-0.rst`_ and `power-release-2-1.rst`_ (written by
+``make power-record``).
 
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
 .. _release-1-3.rst: release-1-3.rst
 .. _release-1-4.rst: release-1-4.rst
 .. _release-2-0.rst: release-2-0.rst
+.. _release-2-1.rst: release-2-1.rst
+.. _spine-tree-tracking.rst: spine-tree-tracking.rst
+.. _area-release-2-1.rst: area-release-2-1.rst
+.. _power-release-2-0.rst: power-release-2-0.rst
+.. _power-release-2-1.rst: power-release-2-1.rst
 .. _sram-read-buffers.rst: sram-read-buffers.rst
 .. _area-release-1-4.rst: area-release-1-4.rst
 .. _area-release-2-0.rst: area-release-2-0.rst
