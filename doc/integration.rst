@@ -8,14 +8,14 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 ``ec_channel`` around a central spine. Its function is described in *Dahlgren-EC
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
-Unless a table names another run, the figures come from the sign-off of release 2.0,
-commit ``f3c52e3``, built from a clean clone. Release 2.0 rebuilds both levels
-from their RTL on every layer. It forms each complex product from three real products
-and drops registers that only repeated a value, so the partition is 37.80 um lower and
-the die 75.60 um lower than in release 1.4. It also buffers every input port of the
-top beside its pin, sizes the spare groups by level and holds the SRAM capture
-registers beside their read pins. The overrange flag of release 1.3 is part of its
-RTL. Releases 1.3 and 1.4 build from commit ``1746094`` and release 1.2 from
+Unless a table names another run, the figures come from the sign-off of release 2.1,
+commit ``1062058``, built from a clean clone. Release 2.1 rebuilds both levels
+from their RTL on every layer with the outline of release 2.0. It puts wide register
+groups that load in few cycles behind clock gates and holds the multipliers' inputs
+still when their product is unused, so the block draws 13.5% less power on the
+workload. Its spine's clock tree tracks the partitions' trees at both corners, and the
+spare groups in the top's sample bands hold no flop. Release 2.0 builds from commit
+``f3c52e3``, releases 1.3 and 1.4 from ``1746094`` and release 1.2 from
 ``9eb72b6``. A figure marked as an estimate rests on the partition's timing views or
 on power taken at the typical corner alone.
 
@@ -186,7 +186,7 @@ land on these straps.
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 121.3 mW at the
+Sign-off computes the static drop at the power of its workload run, 104.97 mW at the
 typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
 feeds every TopMetal2 strap along its whole length. To help you place bumps, the
 command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
@@ -196,11 +196,11 @@ the nearest strap of its net, by at most 30 um at 150 um pitch and 25 um at 200 
 Every site of the array is a supply bump, so sites that you give to signals will raise
 the drop.
 
-The top's drop is added to the partition's own drop (0.041% on VDD and 0.028% on VSS,
-or 0.488 mV and 0.340 mV, fed on its TopMetal1 straps), as the project's IR check does.
+The top's drop is added to the partition's own drop (0.030% on VDD and 0.021% on VSS,
+or 0.354 mV and 0.249 mV, fed on its TopMetal1 straps), as the project's IR check does.
 The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
 because the power comes from the typical corner alone, each partition counts as a
-fixed 24.79 mW from its own run, and no bump or package resistance is included.
+fixed 21.96 mW from its own run, and no bump or package resistance is included.
 
 .. list-table::
    :header-rows: 1
@@ -213,42 +213,82 @@ fixed 24.79 mW from its own run, and no bump or package resistance is included.
      - Left to you of 3%
    * - every strap (sign-off)
      - VDD
-     - 0.038% (0.460 mV)
-     - 0.079% (0.948 mV)
-     - 2.921% (35.1 mV)
+     - 0.037% (0.440 mV)
+     - 0.066% (0.794 mV)
+     - 2.934% (35.2 mV)
    * -
      - VSS
-     - 0.039% (0.469 mV)
-     - 0.067% (0.809 mV)
-     - 2.933% (35.2 mV)
+     - 0.050% (0.600 mV)
+     - 0.071% (0.849 mV)
+     - 2.929% (35.2 mV)
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.048% (0.574 mV)
-     - 0.088% (1.062 mV)
-     - 2.912% (34.9 mV)
+     - 0.046% (0.556 mV)
+     - 0.076% (0.910 mV)
+     - 2.924% (35.1 mV)
    * -
      - VSS
-     - 0.052% (0.627 mV)
+     - 0.060% (0.718 mV)
      - 0.081% (0.967 mV)
      - 2.919% (35.0 mV)
    * - 200 um pitch, 85 bumps a net
      - VDD
-     - 0.055% (0.663 mV)
-     - 0.096% (1.151 mV)
-     - 2.904% (34.8 mV)
+     - 0.052% (0.627 mV)
+     - 0.082% (0.981 mV)
+     - 2.918% (35.0 mV)
    * -
      - VSS
-     - 0.059% (0.713 mV)
-     - 0.088% (1.053 mV)
-     - 2.912% (34.9 mV)
+     - 0.065% (0.785 mV)
+     - 0.086% (1.034 mV)
+     - 2.914% (35.0 mV)
 
-The bump rows come from ``make ir-bumps`` on the layout of release 2.0. The target
+The bump rows come from ``make ir-bumps`` on the layout of release 2.1. The target
 writes one sign-off configuration for each pitch with ``scripts/bump_sources.py``,
 which adds the bump points as ``power.sources`` to the top's configuration, and runs
 ``signoff run CONFIG --only ir`` on it, about two minutes a pitch. Inside the block the
 limit is split into 2.0% for the partition and 1.0% for the top, and at 200 um the top
-uses at most 0.059% of its 1.0%.
+uses at most 0.065% of its 1.0%.
 
+
+Power on the workload
+=====================
+
+Sign-off's power check gives the block's power on the testbench's sustained
+workload (one block of 64 samples every 2,048 cycles in every channel, with the
+constraint engine and the configuration traffic running), at the typical corner
+(1.20 V, 25 °C) in mode ``func``. The activity comes from a gate-level run of the
+workload without cell delays, so glitch power is not counted. Use these figures
+for the supply's average current, not for its peaks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - SRAMs
+     - Registers and clock
+     - Other logic
+     - All
+   * - ``ec_channel``, each
+     - 7.78 mW
+     - 10.31 mW
+     - 3.87 mW
+     - 21.96 mW
+   * - ``dahlgren_ec``, own logic
+     - 6.42 mW
+     - 8.09 mW
+     - 2.63 mW
+     - 17.13 mW
+   * - block
+     - 37.53 mW
+     - 49.32 mW
+     - 18.12 mW
+     - 104.97 mW
+
+At 1.2 V the block draws about 87 mA on average. Leakage is under 0.01 mW at
+the typical corner. Release 2.0 drew 121.34 mW on the same workload; the run
+record *Release 2.1* and the table *Power by unit, release 2.1* give the power of
+every unit.
 
 Clock
 =====
@@ -267,29 +307,29 @@ spine build their own trees from there.
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C
-     - 0.647 to 0.649 ns
-     - 1.810 to 2.287 ns
-     - 1.776 ns (estimate)
+     - 0.656 to 0.659 ns
+     - 2.163 to 2.336 ns
+     - 2.162 ns (estimate)
    * - typical, 1.20 V, 25 °C
      - not measured
      - not measured
-     - 1.118 ns (estimate)
+     - 1.350 ns (estimate)
    * - fast, 1.32 V, -40 °C
-     - 0.276 to 0.277 ns
-     - 0.752 to 0.989 ns
-     - 0.741 ns (estimate)
+     - 0.279 to 0.280 ns
+     - 0.899 to 0.972 ns
+     - 0.893 ns (estimate)
 
-Expect an insertion delay of 2.287 ns at the slow corner and 0.989 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.477 ns
-slow and 0.237 ns fast, against 0.7 ns. The four taps arrive within 2.1 ps of each
-other at slow and 1.1 ps at fast, against 60 ps, and the H-tree tap report of the
-hand-off gives 1.0 ps and 0.6 ps for the late arrivals. The tap and flop figures come
+Expect an insertion delay of 2.336 ns at the slow corner and 0.972 ns at the fast
+corner, against the block's limit of 5.1 ns. The skew across both levels is 0.174 ns
+slow and 0.074 ns fast, against 0.7 ns. The four taps arrive within 3.7 ps of each
+other at slow and 1.2 ps at fast, against 60 ps, and the H-tree tap report of the
+hand-off gives 4.1 ps and 1.8 ps for the late arrivals. The tap and flop figures come
 from the project's clock targets check on the flat netlist of both levels with
 sign-off's parasitics. SRAM clock pins are left out of them, because they are clocked
 about 0.3 ns early on purpose. The means come from sign-off's clocks check on the
 top with the partitions' timing views, midway between early and late arrival. The
-top's port registers lie within 0.065 ns of that mean at the slow corner.
-
+spine's tree is delayed by a chain of clock buffers chosen at both corners, so that
+its registers arrive with the partitions' registers at slow and at fast.
 
 Port budgets
 ============
@@ -615,7 +655,7 @@ holds only the top's view with the top's hand-off constraints, against flat
 timing at every partition pin and top port, in both modes at the slow, typical
 and fast corners. At typical, flat timing reads sign-off's nominal extraction
 (``typ_1p20V_25C.spef``) with the constraints' 5% derates, as sign-off does.
-The band measured on release 2.0, as slack on the view less flat slack, is:
+The band measured on release 2.1, as slack on the view less flat slack, is:
 
 .. list-table::
    :header-rows: 1
@@ -627,28 +667,28 @@ The band measured on release 2.0, as slack on the view less flat slack, is:
      - Most pessimistic
    * - ``ec_channel``
      - slow
-     - +1.7 ps
-     - -1.2 ps
+     - +1.3 ps
+     - -1.7 ps
    * - ``ec_channel``
      - typical
-     - +0.8 ps
-     - -0.9 ps
+     - +0.7 ps
+     - -1.0 ps
    * - ``ec_channel``
      - fast
-     - +0.7 ps
-     - -0.9 ps
+     - +0.5 ps
+     - -0.7 ps
    * - ``dahlgren_ec``
      - slow
      - +0.6 ps
-     - -4.3 ps
+     - -4.8 ps
    * - ``dahlgren_ec``
      - typical
      - +0.5 ps
-     - -1.9 ps
+     - -2.1 ps
    * - ``dahlgren_ec``
      - fast
      - +0.3 ps
-     - -1.0 ps
+     - -0.8 ps
 
 Every pin check of both halves lies within the bounds of 2 ps optimism and 20 ps
 pessimism, and the check passes with no listed exception. In mode ``func`` the
@@ -739,10 +779,10 @@ capture region if any, and its flop's clock source, reset net and scan input.
      - 1.23% at placement, 1.19% final
      - 113.9 um from a group's nearest cell, 137.8 um from a group centre
    * - ``dahlgren_ec``
-     - 48 reduced
-     - 432 cells, 6,706 um²
-     - 2.59% at placement, 2.42% final
-     - 118.1 um from a group's nearest cell, 138.3 um from a group centre
+     - 48 reduced, four without a flop
+     - 428 cells, 6,452 um²
+     - 2.48% at placement, 2.37% final
+     - 117.9 um from a group's nearest cell, 138.9 um from a group centre
 
 To use a gate, take its inputs off the ``spare_N_low`` net and join them to the
 nets that the change needs, and join its output to the new load. To use the
@@ -756,8 +796,10 @@ their inputs tied.
 Every point of the logic rows lies within 120 um (x plus y) of a group's
 nearest cell. At the top, one group stands in the capture region of each outer
 bank, ``u_bank0`` and ``u_bank3``. The cells are held in place and kept from
-repair, and they are left out of the hold-buffer figure. No spare cell is in use
-in release 2.0.
+repair, and they are left out of the hold-buffer figure. The four groups in the
+top's sample-port bands hold no flop, since a flop there would draw its clock,
+reset and scan nets across the partition from the spine. No spare cell is in use
+in release 2.1.
 
 A change that puts spares to work lists them in a text file, one cell a line,
 with the instance name, its master and what it does now, separated by spaces.
@@ -815,18 +857,16 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 2.0 ran as a release, which leaves out the
-       kit's extra DRC rules. The whole deck (862 rules) was run separately on
-       the released top's GDS and on the channel's GDS, which is byte-equal to
-       the released one, with no marker. The top's sign-off reads each
+     - The sign-off of release 2.1 ran as a release, which leaves out the
+       kit's extra DRC rules. The whole deck (862 rules) ran in the working
+       build's sign-off of the same commit, whose GDS of both levels is
+       byte-equal to the released one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.
    * - Reset port timing
-     - ``rst_n`` starts the top's worst setup path at the typical and fast
-       corners. At the slow corner its setup slack, 0.729 ns into the engine's
-       job register, is 0.035 ns above the top's worst path, which lies inside
-       the engine's multiplier (0.694 ns). The reset select is synthesized with
-       a consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
+     - ``rst_n`` reaches the partitions and the spare flops' reset pins through
+       the buffer beside its pin. The reset select is synthesized with a
+       consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
        Keep the 3.7 ns input budget of ``rst_n``.
    * - IR drop with your bumps
      - The drops above assume ideal bumps in a full checkerboard. The drop of your
@@ -837,7 +877,7 @@ Known weaknesses
        85% and 70%). Sign-off's report lists each survivor.
    * - Spare cells
      - Every logic row point is within 120 um of a group's nearest cell, but
-       up to 138.3 um from a group's centre. The spare flops' reset pins take
+       up to 138.9 um from a group's centre. The spare flops' reset pins take
        an asynchronous reset from the synchronous reset register. Sign-off
-       times it as recovery and removal, with at least 0.316 ns of slack in the
-       channel and 0.406 ns at the top.
+       times it as recovery and removal, with at least 0.623 ns of slack in the
+       channel and 0.173 ns at the top in mode ``func``.
