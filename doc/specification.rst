@@ -1595,8 +1595,9 @@ and the chain almost never.
 Release 2.1 puts each wide group of such registers behind its own
 ``ec_clock_gate``, with ``scan_en`` on the test enable. Each enable comes from
 the valid of the stage that feeds the group, so a gated register still takes
-every word that is used, keeps its latency, and holds while no word arrives. The spine's gates serve one partition each and are placed
-beside it. A held spine word also keeps the partition's input nets still.
+every word that is used, keeps its latency, and holds while no word arrives.
+Each spine gate serves one partition's registers, and the placer puts it
+among them, on that partition's side of the spine. A held spine word also keeps the partition's input nets still.
 
 .. list-table:: Clock gates added in release 2.1
    :header-rows: 1
