@@ -1280,13 +1280,13 @@ shows it failing).
      - 113.9 um (137.8 um from a group centre)
    * - ``dahlgren_ec``
      - 48 reduced, 4 of them in sample bands without a flop
-     - 6,452 um², 2.50% of the cells at placement, 2.37% final
-     - 118.8 um (139.2 um from a group centre)
+     - 6,452 um², 2.48% of the cells at placement, 2.37% final
+     - 117.9 um (138.9 um from a group centre)
 
 The floorplan check judges the share at placement, before the tree and the
 repairs add their cells, against the range of 1% to 3%. The spare report also
 gives the distance of every logic row point to the nearest group centre as
-percentiles and a histogram (at the top, 90% of the points lie within 117.3 um
+percentiles and a histogram (at the top, 90% of the points lie within 117.2 um
 of a centre). The reach rule stays measured to a group's nearest cell, because
 a rule on the centres would need about 1.4 times as many groups. In release 1.2
 to 1.4 the top had 48 full groups, 2.97% of its cells at placement.
