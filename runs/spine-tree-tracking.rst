@@ -4,10 +4,11 @@ Spine tree tracking and sample-band spares
 Release 2.1 keeps the period, the outputs and the timing targets of release 2.0.
 This record covers three layout changes: no spare flop in the top's sample bands,
 a spine's tree that tracks the partitions' trees at both corners, and the end of
-the top's extra 0.1 ns output hold margin. Both levels were laid out with
+the top's extra 0.1 ns output hold margin. Both levels were laid out on the RTL
+of release 2.0 (commit ``aac35cb``), before the power recovery's RTL, with
 ``make gds-ec_channel abstract-ec_channel place-dahlgren_ec gds-dahlgren_ec`` and
 extracted with ``signoff run ... --only timing`` at each level. The flat checks
-read those extractions.
+read those extractions. Release 2.1's own figures are in run record *Release 2.1*.
 
 Sample-band spare flops
 -----------------------
