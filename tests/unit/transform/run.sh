@@ -4,7 +4,7 @@ set -euo pipefail
 
 here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 repo="$(cd "$here/../../.." && pwd)"
-scratch="${TRANSFORM_SCRATCH:-/var/cache/dahlgren-ec/work/transform}"
+scratch="${TRANSFORM_SCRATCH:-$repo/build/unit/transform}"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 vector_options=()
 if [[ "${TRANSFORM_CORRUPT:-0}" == 1 ]]; then
