@@ -335,15 +335,18 @@ The channel's setup slack fell by 0.061 ns and the flat one with it. The worst
 path is the same as in release 2.0, from the sequencer's ``last_processed`` (the
 block position) to a first-stage register of multiplier 1, and now also passes
 lane 1's operand selection. The top's hold buffers rose from 0.83% to 1.48% of its
-cell area (419 buffers, 3,923 um²), still far under the 10% limit; the cause of
-the rise was not traced.
+cell area (419 buffers, 3,923 um²), still far under the 10% limit. The new
+buffers sit on the data inputs of the spine's link-up and chain registers (103
+and 44 buffers drive those pins directly, none in release 2.0): these registers
+now take their clock through a gate and its own subtree, so it arrives later than
+the free leaves did, while their data still comes from the partitions' boundary
+registers.
 The views compare at typical for the first time, within the same bars as the
 other corners.
 
 What failed or went unchecked
 -----------------------------
 
-* The rise of the top's hold buffers from 0.83% to 1.48% was not traced.
 * The saving per row comes from the units of one routed layout with all rows in,
   not from one layout per row. Rows in different units are separate in the
   table; the clock tree rows cannot be split between the units whose registers
