@@ -338,9 +338,10 @@ lane 1's operand selection. The top's hold buffers rose from 0.83% to 1.48% of i
 cell area (419 buffers, 3,923 um²), still far under the 10% limit. The new
 buffers sit on the data inputs of the spine's link-up and chain registers (103
 and 44 buffers drive those pins directly, none in release 2.0): these registers
-now take their clock through a gate and its own subtree, so it arrives later than
-the free leaves did, while their data still comes from the partitions' boundary
-registers.
+now take their clock through a gate and a subtree of their own, while their data
+still comes from the partitions' boundary registers. Their clock arrival was not
+compared with release 2.0's, so a later clock behind the gates is the likely
+cause rather than a measured one.
 The views compare at typical for the first time, within the same bars as the
 other corners.
 
