@@ -7,6 +7,25 @@ SHELL := bash
 
 BUILD := build
 THREADS := 4
+
+# Speed grade: 136 for the mission grade at 136 MHz, 150 for the speed grade at 150 MHz
+# Each grade builds into a folder of its own and is signed off by configurations of its own.
+# The constraints read GRADE from the environment.
+GRADE := 136
+ifeq ($(GRADE),150)
+BUILD := build/150
+GRADE_SUFFIX := -150
+POWER_LIMIT_MW := 121.5
+else ifeq ($(GRADE),136)
+GRADE_SUFFIX :=
+POWER_LIMIT_MW := 109.2
+else
+$(error GRADE must be 136 or 150)
+endif
+export GRADE
+SIGNOFF_OUT := build/signoff
+CHANNEL_CONFIG := ec_channel$(GRADE_SUFFIX)
+TOP_CONFIG := dahlgren_ec$(GRADE_SUFFIX)
 SIGNOFF_THREADS := 8
 SIGNOFF_FLAGS :=
 PDK_ROOT ?= /opt/pdk
@@ -145,9 +164,9 @@ check-spare-band-fault-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb checks/spare_
 
 # Constraints of each level against sign-off, before routing
 early-ec_channel: $(BUILD)/ec_channel/place.odb
-	signoff run signoff/ec_channel.toml --early $(BUILD)/ec_channel/place.def
+	signoff run signoff/$(CHANNEL_CONFIG).toml --early $(BUILD)/ec_channel/place.def
 early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
-	signoff run signoff/dahlgren_ec.toml --early $(BUILD)/dahlgren_ec/place.def
+	signoff run signoff/$(TOP_CONFIG).toml --early $(BUILD)/dahlgren_ec/place.def
 .PHONY: early-ec_channel early-dahlgren_ec
 
 # Continuous integration: the channel through placement, then its targets
@@ -205,7 +224,7 @@ unit-test-faults: unit-test-error-fault unit-test-multiplier-fault unit-test-eng
 
 # Function of the RTL against the sign-off command: bench, coverage and mutants
 signoff-function:
-	signoff run signoff/dahlgren_ec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
+	signoff run signoff/$(TOP_CONFIG).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-function -j $(THREADS)
 .PHONY: signoff-function
 
 # Continuous integration: function, then the channel through placement with its checks

@@ -1,7 +1,6 @@
 # Project checks beside sign-off
 
 CHECKS := $(BUILD)/checks
-SIGNOFF_OUT := $(BUILD)/signoff
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 ALL_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -10,8 +9,8 @@ corner_typ := typ_1p20V_25C
 corner_fast := fast_1p32V_m40C
 
 # Sign-off output folder of each level
-CHANNEL_RUN ?= ec_channel
-TOP_RUN ?= dahlgren_ec
+CHANNEL_RUN ?= $(CHANNEL_CONFIG)
+TOP_RUN ?= $(TOP_CONFIG)
 run_ec_channel = $(CHANNEL_RUN)
 run_dahlgren_ec = $(TOP_RUN)
 
@@ -122,7 +121,12 @@ worst-paths:
 	  $(foreach bank,0 1 2 3,$(PATHS)/dahlgren_ec_func_slow_bank$(bank)_setup.json) \
 	  | tee $(PATHS)/breakdown.txt || failed=1; \
 	exit $$failed
-.PHONY: worst-paths
+
+# Setup endpoints under zero of each level and of the flat design, by start and end group
+path-groups: worst-paths
+	@python3 scripts/path_groups.py $(foreach level,ec_channel dahlgren_ec flat,$(PATHS)/$(level)_func_slow_failing.json) \
+	  | tee $(PATHS)/groups.txt
+.PHONY: worst-paths path-groups
 
 # Each SRAM's read pins, the cells at them and the reason for each buffer, at placement and at sign-off
 SRAM_PATHS := $(CHECKS)/sram
@@ -363,18 +367,20 @@ antenna-probe: $(ANTENNA)/strict.drc checks/antenna_probe.py
 .PHONY: own-antenna antenna-probe
 
 # Workload power over both levels, from the top's run, which counts each channel
-# with its own run's power
-POWER_LIMIT_MW := 109.2
+# with its own run's power, against the grade's limit
 own-power:
 	@python3 checks/power_total.py --channel $(SIGNOFF_OUT)/$(CHANNEL_RUN)/report.json \
 	  --top $(SIGNOFF_OUT)/$(TOP_RUN)/report.json --max-mw $(POWER_LIMIT_MW)
 
 # Show the power check failing on release 2.0's figures and on a report without them
+# The speed grade's copy scales release 2.0's top figure to 150 MHz.
+power_fault_top_mw_136 := 121.336
+power_fault_top_mw_150 := 133.827
 own-power-fault:
 	@mkdir -p $(CHECKS)/power-fault
 	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 24.785, "clock_power_mw": 4.014, "sequential_power_mw": 8.638, "combinational_power_mw": 4.356, "macro_power_mw": 7.777, "leakage_power_mw": 0.007}}' > $(CHECKS)/power-fault/channel.json
-	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 121.336, "clock_power_mw": 4.401, "sequential_power_mw": 8.405, "combinational_power_mw": 2.969, "macro_power_mw": 105.561, "leakage_power_mw": 0.004}}' > $(CHECKS)/power-fault/top.json
-	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": 121.336}}' > $(CHECKS)/power-fault/top-short.json
+	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": $(power_fault_top_mw_$(GRADE)), "clock_power_mw": 4.401, "sequential_power_mw": 8.405, "combinational_power_mw": 2.969, "macro_power_mw": 105.561, "leakage_power_mw": 0.004}}' > $(CHECKS)/power-fault/top.json
+	@echo '{"checks": {"power": {"status": "pass"}}, "figures": {"power_mw": $(power_fault_top_mw_$(GRADE))}}' > $(CHECKS)/power-fault/top-short.json
 	@if python3 checks/power_total.py --channel $(CHECKS)/power-fault/channel.json --top $(CHECKS)/power-fault/top.json --max-mw $(POWER_LIMIT_MW); then \
 	  echo "power fault: FAIL, release 2.0's figures passed"; exit 1; fi
 	@if python3 checks/power_total.py --channel $(CHECKS)/power-fault/channel.json --top $(CHECKS)/power-fault/top-short.json --max-mw $(POWER_LIMIT_MW); then \

@@ -1,7 +1,16 @@
 # Echo canceller top, functional mode
 
+# Grade
+# The speed grade's flow and sign-off set GRADE to 150 in the environment. The port
+# delays are the same in both grades.
+if {[info exists ::env(GRADE)] && $::env(GRADE) == 150} {
+  set clock_period 6.667
+} else {
+  set clock_period 7.35
+}
+
 # Clock
-create_clock -name clk -period 7.35 [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -1,7 +1,17 @@
 # Channel partition, functional mode
 
+# Grade
+# The speed grade's flow and sign-off set GRADE to 150 in the environment.
+if {[info exists ::env(GRADE)] && $::env(GRADE) == 150} {
+  set clock_period 6.667
+  set spine_budget 4.0
+} else {
+  set clock_period 7.35
+  set spine_budget 4.4
+}
+
 # Clock
-create_clock -name clk -period 7.35 [get_ports clk]
+create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -33,10 +43,10 @@ set outside [at_mean_arrival clk]
 
 # Spine side: link, chain, frame start, reset, cancel and test ports
 set spine_inputs [get_ports {rst_n frame_start scan_en test_mode scan_in[*] link_fetch link_block[*] link_dn_* chain_in_*}]
-set_input_delay {*}$outside -max 4.4 $spine_inputs
+set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 set spine_outputs [get_ports {scan_out[*] link_up_* chain_out_* cancel_*}]
-set_output_delay {*}$outside -max 4.4 $spine_outputs
+set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # Outer side: sample inputs

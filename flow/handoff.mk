@@ -14,8 +14,8 @@ signoff_corner_fast := fast_1p32V_m40C
 # SIGNOFF_OUT=COPY/signoff
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF_JUDGED ?= $(HANDOFF_FROM)
-HANDOFF_CHANNEL_RUN ?= ec_channel
-HANDOFF_TOP_RUN ?= dahlgren_ec
+HANDOFF_CHANNEL_RUN ?= $(CHANNEL_CONFIG)
+HANDOFF_TOP_RUN ?= $(TOP_CONFIG)
 
 handoff_about_ec_channel := the channel partition that the top places four times
 handoff_about_dahlgren_ec := the echo canceller top with its four channel partitions

@@ -53,9 +53,9 @@ view_files = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(2)/
 CHANNEL_TIMING_VIEWS := $(call view_files,ec_channel,$(BUILD)/ec_channel)
 TOP_TIMING_VIEWS := $(call view_files,dahlgren_ec,$(BUILD)/dahlgren_ec)
 
-$(eval $(call view_rules,ec_channel,$(BUILD)/ec_channel,ec_channel,dahlgren_ec))
-$(eval $(call view_rules,dahlgren_ec,$(BUILD)/dahlgren_ec,ec_channel,dahlgren_ec,$(SIGNOFF_OUT)/dahlgren_ec/layout/final.v \
-  $(foreach corner,$(VIEW_CORNERS),$(call view_extraction,dahlgren_ec,$(corner)))))
+$(eval $(call view_rules,ec_channel,$(BUILD)/ec_channel,$(CHANNEL_CONFIG),$(TOP_CONFIG)))
+$(eval $(call view_rules,dahlgren_ec,$(BUILD)/dahlgren_ec,$(CHANNEL_CONFIG),$(TOP_CONFIG),$(SIGNOFF_OUT)/$(TOP_CONFIG)/layout/final.v \
+  $(foreach corner,$(VIEW_CORNERS),$(call view_extraction,$(TOP_CONFIG),$(corner)))))
 
 # The top's sign-off reads the channel's views
 signoff-dahlgren_ec: $(CHANNEL_TIMING_VIEWS)

@@ -59,3 +59,16 @@ foreach bank {0 1 2 3} {
   close $out
   puts "worst paths: $level $mode $corner from the captures of u_bank$bank in $file"
 }
+
+# Write every setup endpoint under zero slack, for the path groups
+# FAILING_LIMIT bounds the count; the groups script reports a list that reaches it.
+set failing_limit [expr {[info exists ::env(FAILING_LIMIT)] ? $::env(FAILING_LIMIT) : 20000}]
+set file $report_dir/${level}_${mode}_${corner}_failing.json
+with_output_to_variable text {
+  report_checks -path_delay max -group_path_count $failing_limit -endpoint_path_count 1 -slack_max 0 -format json
+}
+set out [open $file w]
+puts $out $text
+close $out
+puts "worst paths: $level $mode $corner setup endpoints under zero in $file"
+

@@ -41,9 +41,9 @@ picture-dahlgren_ec: doc/dahlgren_ec.png
 
 # Sign-off of the top
 signoff-dahlgren_ec: $(BUILD)/dahlgren_ec/final.gds $(BUILD)/dahlgren_ec/synth.v
-	signoff run signoff/dahlgren_ec.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 signoff-quick-dahlgren_ec: $(BUILD)/dahlgren_ec/final.def $(BUILD)/dahlgren_ec/synth.v
-	signoff run signoff/dahlgren_ec.toml --only slack,electrical,clocks --out $(BUILD)/signoff-top-quick
+	signoff run signoff/$(TOP_CONFIG).toml --only slack,electrical,clocks --out $(BUILD)/signoff-top-quick
 .PHONY: signoff-dahlgren_ec signoff-quick-dahlgren_ec
 
 # Abstract of the routed top for chip integration, one corner a session

@@ -32,9 +32,9 @@ picture-ec_channel: doc/ec_channel.png
 
 # Sign-off of the channel
 signoff-ec_channel: $(BUILD)/ec_channel/final.gds $(BUILD)/ec_channel/synth.v
-	signoff run signoff/ec_channel.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(CHANNEL_CONFIG).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 signoff-quick-ec_channel: $(BUILD)/ec_channel/final.def $(BUILD)/ec_channel/synth.v
-	signoff run signoff/ec_channel.toml --only slack,electrical --out $(BUILD)/signoff-channel-quick
+	signoff run signoff/$(CHANNEL_CONFIG).toml --only slack,electrical --out $(BUILD)/signoff-channel-quick
 .PHONY: signoff-ec_channel signoff-quick-ec_channel
 
 # Picture of the spare groups from the final DEF
