@@ -21,6 +21,14 @@ proc report_stage {name} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   puts "timing report: $report"
 
+  # Write every setup endpoint under zero, for the path groups
+  with_output_to_variable failing {
+    report_checks -path_delay max -group_path_count 20000 -endpoint_path_count 1 -slack_max 0 -format json
+  }
+  set failing_file [open $build/reports/$name.failing.json w]
+  puts $failing_file $failing
+  close $failing_file
+
   set figures [dict create stage $name]
   dict set figures setup_wns_ns [format %.3f [worst_slack -max]]
   dict set figures setup_tns_ns [format %.3f [total_negative_slack -max]]
