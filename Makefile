@@ -167,13 +167,18 @@ early-ec_channel: $(BUILD)/ec_channel/place.odb
 	signoff run signoff/$(CHANNEL_CONFIG).toml --early $(BUILD)/ec_channel/place.def
 early-dahlgren_ec: $(BUILD)/dahlgren_ec/place.odb
 	signoff run signoff/$(TOP_CONFIG).toml --early $(BUILD)/dahlgren_ec/place.def
-.PHONY: early-ec_channel early-dahlgren_ec
+early-synth-ec_channel: $(BUILD)/ec_channel/synth.v
+	signoff run signoff/$(CHANNEL_CONFIG).toml --early $<
+early-synth-dahlgren_ec: $(BUILD)/dahlgren_ec/synth.v
+	signoff run signoff/$(TOP_CONFIG).toml --early $<
+.PHONY: early-ec_channel early-dahlgren_ec early-synth-ec_channel early-synth-dahlgren_ec
 
 # Continuous integration: the channel through placement, then its targets
 ci-flow: place-ec_channel check-floorplan-ec_channel check-floorplan-dahlgren_ec \
   check-spares-fault-ec_channel check-spares-fault-dahlgren_ec check-spare-band-fault-dahlgren_ec check-port-buffers-fault
 	@python3 scripts/run_figures.py $(BUILD)/ec_channel
 ci-early: early-ec_channel early-dahlgren_ec
+	$(MAKE) --no-print-directory GRADE=150 early-synth-ec_channel early-synth-dahlgren_ec
 .PHONY: ci-flow ci-early
 
 # Figures of the last runs, as rows for the run table
