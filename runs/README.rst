@@ -92,6 +92,20 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 and the power tables `power-release-2-0.rst`_ and `power-release-2-1.rst`_ (written by
 ``make power-record``).
 
+A power table names the build that it reads by the commit and the make target that
+built it, and its monitor run takes the RTL and testbench of that commit. You write it
+again from a copy of that build, given as ``POWER_BUILD``. The table refuses a build
+whose sign-off inputs differ from the commit's files. Release 2.1's table was written
+with::
+
+    make power-record RELEASE=2-1 POWER_BUILD=RELEASE_2_1_BUILD POWER_COMMIT=1062058 \
+      POWER_TARGET='make signoff SIGNOFF_FLAGS=--release' \
+      POWER_BEFORE=RELEASE_2_0_BUILD POWER_BEFORE_RELEASE=2-0 POWER_BEFORE_COMMIT=f3c52e3
+
+With ``GRADE=150`` the table reads the sign-off runs ``ec_channel-150`` and
+``dahlgren_ec-150``, the monitor runs at the grade's period, and the table is written
+to ``power-release-RELEASE-150.rst``.
+
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
 .. _release-1-3.rst: release-1-3.rst

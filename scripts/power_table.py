@@ -2,8 +2,10 @@
 # Power table by unit
 
 import argparse
+import hashlib
 import json
 import re
+import subprocess
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -140,19 +142,72 @@ def gate_instance(cell_name):
     return cell_name[:-len(".u_cell")] if cell_name.endswith(".u_cell") else cell_name
 
 
+def digest(data):
+    return hashlib.sha256(data).hexdigest()
+
+
+# Sign-off build named by the commit and the make target that built it
+class Build:
+    def __init__(self, folder, runs, commit, target):
+        self.folder = Path(folder)
+        self.runs = dict(zip(LEVELS, runs))
+        self.target = target
+        found = subprocess.run(["git", "rev-parse", "--verify", "--short", f"{commit}^{{commit}}"],
+                               capture_output=True, text=True)
+        if not commit or found.returncode:
+            raise Refused(f"'{commit}' is not a commit of this repository")
+        self.commit = found.stdout.strip()
+
+    def describe(self):
+        runs = " and ".join(literal(run) for run in self.runs.values())
+        return f"the sign-off runs {runs} of commit {self.commit}, built by ``{self.target}``"
+
+    def committed(self, name):
+        found = subprocess.run(["git", "show", f"{self.commit}:{name}"], capture_output=True)
+        return digest(found.stdout) if found.returncode == 0 else None
+
+    # Every input that sign-off hashed must be the named commit's file, or the build
+    # folder's file for what the build made, so that the record names what it read
+    def verify(self, run, report):
+        inputs = report.get("inputs")
+        if not inputs:
+            raise Refused(f"{run}: the report lists no inputs, so its commit cannot be checked")
+        for name, expected in sorted(inputs.items()):
+            if name.startswith("build/"):
+                path = self.folder / name[len("build/"):]
+                found = digest(path.read_bytes()) if path.is_file() else None
+                where = str(path)
+            else:
+                found = self.committed(name)
+                where = f"commit {self.commit}"
+            if found != expected:
+                state = "is missing" if found is None else "differs"
+                raise Refused(f"{run}: {name} {state} in {where} against the file that sign-off read")
+        if ("--release" in self.target) != bool(report.get("release")):
+            state = "with" if report.get("release") else "without"
+            raise Refused(f"{run}: sign-off ran {state} --release, which '{self.target}' does not say")
+
+    # Layout folder of a level, from the synthesized netlist that its sign-off read
+    def layout(self, run, level, report):
+        for name in report.get("inputs", {}):
+            if re.fullmatch(rf"build/(.+/)?{level}/synth\.v", name):
+                return (self.folder / name[len("build/"):]).parent
+        raise Refused(f"{run}: sign-off read no synthesized netlist of {level} under build/")
+
+
 class Level:
     def __init__(self, build, level):
-        self.build = Path(build)
         self.level = level
         self.own = "spine registers" if level == "dahlgren_ec" else f"own registers of {level}"
-        signoff = self.build / "signoff" / level
+        signoff = build.folder / "signoff" / build.runs[level]
         progress(f"reading {signoff}")
         report = json.loads((signoff / "report.json").read_text())
+        build.verify(build.runs[level], report)
+        layout = build.layout(build.runs[level], level, report)
         check = report["checks"]["power"]
         self.figures = {name: figure["value"] for name, figure in check["figures"].items()}
         self.notes = check.get("notes", [])
         self.items = {item["name"]: item["text"] for item in check.get("items", [])}
-        self.inputs = report.get("inputs", {})
 
         power = signoff / "power"
         self.rows = {}
@@ -167,8 +222,8 @@ class Level:
         libraries = re.search(r"set ::so::libs \[list (.*)\]", (power / "power.tcl").read_text())
         self.cells, self.macros = read_liberty(re.findall(r'"([^"]+)"', libraries[1]))
 
-        self.instances, self.ports = read_netlist(self.build / level / "final.v")
-        self.synth, _ = read_netlist(self.build / level / "synth.v")
+        self.instances, self.ports = read_netlist(layout / "final.v")
+        self.synth, _ = read_netlist(layout / "synth.v")
         self.activity = self.read_activity(signoff / "activity" / "activity.tcl")
         self.connect()
 
@@ -390,12 +445,16 @@ class Level:
         return bits
 
 
-# Monitor counts by level and channel: {(scope, kind): {path: fields}}
+# Monitor counts by level and channel: {(scope, kind): {path: fields}}, with the
+# commit and clock period of the run
 def read_monitor(path):
     counts = defaultdict(dict)
     text = Path(path).read_text()
     if "BENCH PASS" not in text:
         raise Refused(f"{path}: the monitored workload did not pass")
+    source = re.search(r"^MONITOR commit (\w+) period_ns (\S+)$", text, re.M)
+    if not source:
+        raise Refused(f"{path}: the log does not name the commit and the period of its run")
     for kind, where, rest in re.findall(r"^POWER (\w+) (\S+) (.*)$", text, re.M):
         where = re.sub(r"\.u_power(_use)?_probe(\..*)?$", "", where)
         where = re.sub(r"^[^.]+\.dut\.?", "", where)
@@ -415,7 +474,7 @@ def read_monitor(path):
         counts[(scope, kind)][key] = {name: int(value) for name, value in fields.items()}
     if not counts:
         raise Refused(f"{path}: no monitor counts")
-    return counts
+    return counts, source[1], source[2]
 
 
 def share(count, cycles):
@@ -423,9 +482,10 @@ def share(count, cycles):
 
 
 class Record:
-    def __init__(self, levels, monitor, arguments):
+    def __init__(self, levels, monitor, arguments, period=None):
         self.levels = levels
         self.monitor = monitor
+        self.period = period
         self.arguments = arguments
         self.lines = []
         self.failures = []
@@ -441,16 +501,15 @@ class Record:
         channel, top = self.levels["ec_channel"], self.levels["dahlgren_ec"]
         self.failures.extend(problem for level in self.levels.values() for problem in level.problems)
         title = f"Power by unit, release {self.arguments.release.replace('-', '.')}"
+        if self.arguments.grade:
+            title += f", {self.arguments.grade} MHz grade"
         self.add(f"{title}\n{'=' * len(title)}")
-        source = f"the sign-off build ``{self.arguments.build}``"
-        if self.arguments.commit:
-            source += f" of commit {self.arguments.commit}"
         self.add(
             "Dahlgren-EC has four hardened ``ec_channel`` partitions around the top ``dahlgren_ec``, "
             "whose constraint engine holds four SRAM banks in the spine. This record gives the power of "
             "both levels on the testbench's sustained workload, split by group, by unit, by register group, "
             "with the activity of the clock gates, SRAMs and multipliers behind it. "
-            f"It is generated by scripts/power_table.py (make power-record) from {source}.",
+            f"It is generated by scripts/power_table.py (make power-record) from {self.arguments.build.describe()}.",
             "The figures are sign-off's power check: the final netlist with its extracted parasitics at the "
             "typical corner (typ_1p20V_25C), mode func, and the activity of every net from sign-off's "
             "zero-delay gate-level run of the bench's test=workload. Glitch power is therefore not counted. "
@@ -589,7 +648,8 @@ class Record:
             "difference in open share between the four channels.")
         cycles = {count["cycles"] for count in self.monitor_counts("top", "gate").values()}
         self.add(f"The monitored run counts {', '.join(f'{value:,}' for value in sorted(cycles))} clock cycles "
-                 f"({self.arguments.monitor}).")
+                 f"of test=workload at +period_ns={self.period}, on the RTL and testbench of commit "
+                 f"{self.arguments.build.commit} (make power-monitor).")
         for level in self.levels.values():
             scope = CHANNEL_RUN if level.level == "ec_channel" else "top"
             counts = self.monitor_counts(scope, "gate")
@@ -712,7 +772,8 @@ class Record:
 
     def before_after(self):
         self.heading("Before and after")
-        self.add(f"Against the sign-off build ``{self.arguments.before}``, by unit and by group, in mW.")
+        before = f"release {self.arguments.before_release.replace('-', '.')}, " if self.arguments.before_release else ""
+        self.add(f"Against {before}{self.arguments.before.describe()}, by unit and by group, in mW.")
         for name, level in self.levels.items():
             before = self.arguments.before_levels[name]
             units = sorted(set(level.by_unit) | set(before.by_unit),
@@ -774,20 +835,38 @@ def load(build):
 
 def main():
     parser = argparse.ArgumentParser(description="Power by unit from a sign-off build")
-    parser.add_argument("build", help="build folder with signoff/LEVEL/ and LEVEL/ of both levels")
+    parser.add_argument("build", help="build folder with the sign-off runs in signoff/")
+    parser.add_argument("--runs", nargs=2, default=list(LEVELS), metavar=("CHANNEL", "TOP"),
+                        help="sign-off run of each level, such as ec_channel-150 dahlgren_ec-150")
+    parser.add_argument("--commit", required=True, help="commit that the build was made from")
+    parser.add_argument("--target", required=True, help="make command line that built it")
     parser.add_argument("--out", required=True)
     parser.add_argument("--release", required=True, help="release name, such as 2-0")
-    parser.add_argument("--commit", default="")
+    parser.add_argument("--grade", help="clock frequency in MHz of a grade other than the mission grade")
     parser.add_argument("--monitor", help="log of the monitored workload run")
     parser.add_argument("--before", help="an earlier sign-off build to compare with")
+    parser.add_argument("--before-runs", nargs=2, metavar=("CHANNEL", "TOP"))
+    parser.add_argument("--before-commit", help="commit that the earlier build was made from")
+    parser.add_argument("--before-target", help="make command line that built the earlier build")
+    parser.add_argument("--before-release", help="release name of the earlier build")
     parser.add_argument("--expect-same", action="store_true", help="fail unless every before and after row is equal")
     arguments = parser.parse_args()
+    if arguments.before and not (arguments.before_commit and arguments.before_target):
+        parser.error("--before needs --before-commit and --before-target")
     sys.setrecursionlimit(200000)
     try:
+        arguments.build = Build(arguments.build, arguments.runs, arguments.commit, arguments.target)
         levels = load(arguments.build)
+        if arguments.before:
+            arguments.before = Build(arguments.before, arguments.before_runs or arguments.runs,
+                                     arguments.before_commit, arguments.before_target)
         arguments.before_levels = load(arguments.before) if arguments.before else None
-        monitor = read_monitor(arguments.monitor) if arguments.monitor else None
-        record = Record(levels, monitor, arguments)
+        monitor, period = None, None
+        if arguments.monitor:
+            monitor, commit, period = read_monitor(arguments.monitor)
+            if commit != arguments.build.commit:
+                raise Refused(f"{arguments.monitor}: the monitor ran on commit {commit}, not on {arguments.build.commit}")
+        record = Record(levels, monitor, arguments, period)
         text = record.write()
     except (Refused, OSError, KeyError, ValueError) as error:
         print(f"power table: FAIL, {error}", file=sys.stderr)
