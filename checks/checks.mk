@@ -37,9 +37,9 @@ TOP_PROOF_RTL ?= $(TOP_RTL)
 USED_SPARES ?=
 TOP_USED_SPARES ?=
 
-OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault \
-  own-power own-power-fault
+OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers own-repair-paths \
+  own-repair-paths-fault own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top \
+  own-views own-views-fault own-power own-power-fault
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -292,6 +292,20 @@ own-clock-targets:
 	$(foreach corner,slow fast,$(call flat_run,checks/clock_targets.tcl,$(corner),func,$(CHECKS)/clock,$(corner))) \
 	exit $$failed
 
+# Clock arrival of the top's spine registers by group, and of the partition registers
+# that launch into the gated link-up and chain registers, flat, at both corners
+# This is a measurement for the run records, not a check. Another build's sign-off runs
+# can be measured with SIGNOFF_OUT.
+SPINE_ARRIVALS := $(CHECKS)/spine
+spine-arrivals:
+	@mkdir -p $(SPINE_ARRIVALS)
+	@failed=0; \
+	$(foreach corner,slow fast,$(call flat_env,$(corner),func) REPORT_DIR=$(SPINE_ARRIVALS) \
+	  $(PNR) -exit scripts/spine_arrivals.tcl > $(SPINE_ARRIVALS)/$(corner).log 2>&1 || failed=1; \
+	  grep '^spine arrivals' $(SPINE_ARRIVALS)/$(corner).log || tail -5 $(SPINE_ARRIVALS)/$(corner).log;) \
+	exit $$failed
+.PHONY: spine-arrivals
+
 # Hold buffer area of each level
 own-hold-buffers:
 	@mkdir -p $(CHECKS)/hold
@@ -301,6 +315,43 @@ own-hold-buffers:
 	DEF=$(TOP_DEF) BLOCK_LEFS=$(CHANNEL_LEF) USED_SPARES=$(TOP_USED_SPARES) $(PNR) -exit checks/hold_buffers.tcl > $(CHECKS)/hold/dahlgren_ec.log 2>&1 || failed=1; \
 	grep '^hold buffers' $(CHECKS)/hold/dahlgren_ec.log || tail -5 $(CHECKS)/hold/dahlgren_ec.log; \
 	exit $$failed
+
+# Cells that the top's repairs added or resized, each on a path of mode func or shift
+# The layout flow lists them stage by stage, and the check times the final database in
+# both modes with each mode's case analysis.
+REPAIR_PATHS := $(CHECKS)/repairs
+TOP_DATABASE ?= $(BUILD)/dahlgren_ec/final.odb
+TOP_REPAIR_LISTS ?= $(foreach stage,place clock route eco,$(BUILD)/dahlgren_ec/reports/$(stage).repairs)
+
+# Run the check: database, repair lists, report stem
+define repair_paths_run
+BUILD_DIR=$(BUILD)/dahlgren_ec THREADS=$(THREADS) DATABASE=$(1) REPAIR_LISTS="$(2)" REPORT=$(3).txt \
+  $(PNR) -exit checks/repair_paths.tcl > $(3).log 2>&1
+endef
+
+own-repair-paths:
+	@mkdir -p $(REPAIR_PATHS)
+	@status=0; \
+	$(call repair_paths_run,$(TOP_DATABASE),$(TOP_REPAIR_LISTS),$(REPAIR_PATHS)/dahlgren_ec) || status=$$?; \
+	grep '^repair paths' $(REPAIR_PATHS)/dahlgren_ec.log || tail -5 $(REPAIR_PATHS)/dahlgren_ec.log; \
+	exit $$status
+
+# The same check on a copy of the final top with a hold buffer listed on test_mode's net,
+# which it must refuse on that buffer and on nothing else
+REPAIR_FAULT := $(REPAIR_PATHS)/fault
+own-repair-paths-fault:
+	@mkdir -p $(REPAIR_FAULT)
+	@DATABASE=$(TOP_DATABASE) OUTPUT=$(REPAIR_FAULT)/final.odb LIST=$(REPAIR_FAULT)/fault.repairs THREADS=$(THREADS) \
+	  $(PNR) -exit checks/repair_path_fault.tcl > $(REPAIR_FAULT)/insert.log 2>&1 || { tail -5 $(REPAIR_FAULT)/insert.log; exit 1; }
+	@grep '^repair path fault' $(REPAIR_FAULT)/insert.log
+	@status=0; \
+	$(call repair_paths_run,$(REPAIR_FAULT)/final.odb,$(TOP_REPAIR_LISTS) $(REPAIR_FAULT)/fault.repairs,$(REPAIR_FAULT)/check) || status=$$?; \
+	log=$(REPAIR_FAULT)/check.log; grep -E '^repair paths: (untimed|FAIL|PASS)' $$log || tail -5 $$log; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^repair paths: untimed' $$log)" = 1 ] && grep -q '^repair paths: untimed hold_test_mode_fault' $$log; then \
+	  echo "repair path fault: the check refused the buffer on test_mode alone, as it must"; \
+	else \
+	  echo "repair path fault: FAIL, the check did not refuse the buffer on test_mode alone (see $$log)"; exit 1; \
+	fi
 
 # Partition utilization against its start
 own-utilization:
@@ -488,8 +539,9 @@ check-port-buffers-fault: $(BUILD)/dahlgren_ec/place.odb checks/move_port_buffer
 	fi
 .PHONY: check-port-buffers-fault
 
-.PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers \
-  own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top own-views own-views-fault
+.PHONY: own-checks own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers own-repair-paths \
+  own-repair-paths-fault own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top \
+  own-views own-views-fault
 
 # Worst paths of the placed top from and to each bank and each partition's link, on
 # estimated wires, as the first placement of a new outline is judged

@@ -62,6 +62,52 @@ if {$cell_area <= 0} {
   exit 1
 }
 
+# Count the hold buffers by the group of the pins that they delay
+# The walk goes on through buffers and delay cells, hold buffers among them, to the
+# first other pins, so a chain counts wholly at its end. A register's group is its
+# name without bit indexes and flop suffix, a block pin's the instance and the pin
+# without its index.
+proc pin_group {iterm} {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] {} pin
+    return $name/$pin
+  }
+  regsub {\$_[A-Z_]+$} $name {} name
+  regsub -all {\\?\[[0-9]+\\?\]} $name {} name
+  return $name
+}
+proc load_groups {net depth} {
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$depth < 20 && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend groups {*}[load_groups $output [expr {$depth + 1}]]
+        continue
+      }
+    }
+    lappend groups [pin_group $iterm]
+  }
+  if {[llength [$net getBTerms]]} { lappend groups port }
+  return $groups
+}
+set by_group [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL"} continue
+  set groups [lsort -unique [load_groups $output 0]]
+  dict incr by_group [expr {[llength $groups] == 1 ? [lindex $groups 0] : "several groups"}]
+}
+foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $by_group] {
+  puts [format "hold buffers %s: %4d before %s" [[ord::get_db_block] getName] $count $group]
+}
+
 # Judge the share against 10%
 set share [expr {100.0 * $hold_area / $cell_area}]
 puts [format "hold buffers %s: %d buffers, %.0f of %.0f um2, %.2f%% of the cell area without %d spare cells, against a limit of 10%%" \

@@ -89,8 +89,9 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `top-full-deck.rst`_ (the top's DRC with the kit's extra rules), `sram-read-buffers.rst`_
 (buffers at SRAM read pins and their cause) and the area tables `area-release-1-4.rst`_
 `area-release-2-0.rst`_ and `area-release-2-1.rst`_ (written by ``make area-records``),
-and the power tables `power-release-2-0.rst`_ and `power-release-2-1.rst`_ (written by
-``make power-record``).
+the power tables `power-release-2-0.rst`_ and `power-release-2-1.rst`_ (written by
+``make power-record``), and `top-repair-modes.rst`_ (the top's repairs and reports in
+sign-off's two modes, and its hold buffers at the spine).
 
 A power table names the build that it reads by the commit and the make target that
 built it, and its monitor run takes the RTL and testbench of that commit. You write it
@@ -113,6 +114,7 @@ to ``power-release-RELEASE-150.rst``.
 .. _release-2-0.rst: release-2-0.rst
 .. _release-2-1.rst: release-2-1.rst
 .. _spine-tree-tracking.rst: spine-tree-tracking.rst
+.. _top-repair-modes.rst: top-repair-modes.rst
 .. _area-release-2-1.rst: area-release-2-1.rst
 .. _power-release-2-0.rst: power-release-2-0.rst
 .. _power-release-2-1.rst: power-release-2-1.rst

@@ -1,6 +1,9 @@
 # Echo canceller top abstract
 
 set ::clock_tree_built 1
+
+# Leave the test controls switching in the view's constraints
+set ::test_controls_free 1
 source flow/dahlgren_ec/setup.tcl
 read_db $build/final.odb
 

@@ -3,7 +3,7 @@
 TOP_HOOKS := tools/layout_hooks.tcl
 
 $(eval $(call stage_rules,dahlgren_ec,clock,$(BUILD)/dahlgren_ec/place.odb,$(TOP_SDC) scripts/clock_arrivals.tcl scripts/spare_cells.tcl $(CHANNEL_ABSTRACT)))
-$(eval $(call stage_rules,dahlgren_ec,route,$(BUILD)/dahlgren_ec/clock.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/spine_reports.tcl))
+$(eval $(call stage_rules,dahlgren_ec,route,$(BUILD)/dahlgren_ec/clock.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/spine_reports.tcl scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
 $(eval $(call stage_rules,dahlgren_ec,eco,$(BUILD)/dahlgren_ec/route.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
 
 # Final database, netlist and parasitics

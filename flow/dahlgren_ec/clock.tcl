@@ -129,6 +129,21 @@ proc delay_ahead {inst stem target measure} {
 # The input ports have had their own buffers since placement. An output that
 # placement repair had buffered already gets no new one, so its buffer is kept by hand.
 buffer_ports -outputs -buffer_cell sg13g2_buf_2
+
+# Buffer the scan outputs too, which buffer_ports leaves out as constant
+# Mode func holds them at 0 through their gates with scan_en, and they switch in shift.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ([string match sg13g2_buf_* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1)} continue
+  set stem [string map {[ _ ] {}} [$port getName]]
+  insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer_$stem -net_name port_buffer_${stem}_net
+  puts "clock: [$port getName] buffered"
+}
 set port_cells {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
@@ -233,11 +248,14 @@ foreach iterm $spine_sinks {
 # Build the spine's tree from its root at the H centre
 # Define the clock at the root for the tree builder alone, so that it balances the
 # gated branches against the rest of the spine and leaves the H-tree above as it is.
+# Build it for skew alone. Spending skew on timing, the builder left gated branches up
+# to 0.08 ns after the spine's mean on routed wires, behind the partition registers
+# that launch into them, and the skew across the domain rose by 0.04 ns.
 set period [get_property [get_clocks clk] period]
 delete_clock [all_clocks]
 create_clock -name clk -period $period [get_pins clock_spine/X]
 clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+  -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none -no_timing
 report_cts
 
 # Keep the spare flops from repair now that the tree holds them
@@ -268,14 +286,9 @@ if {[llength $root_loads] > $fanout_limit} {
   puts "clock: root loads split into $groups groups"
 }
 
-# Time the clock as built from here on
+# Time the clock as built, both modes at the slow and the fast corner from here on
 set ::clock_tree_built 1
-read_constraints $sdc
-estimate_parasitics -placement
-
-# Time the slow and the fast corner from here on
-set partition_libs [dict create slow $partition_views/ec_channel_slow.lib fast $partition_views/ec_channel_fast.lib]
-define_kit_scenes $srams $partition_libs
+time_modes {slow fast}
 estimate_parasitics -placement
 
 # Find the partitions' and the spine's mean register arrival at each corner
@@ -381,14 +394,14 @@ set tree_cells [concat {clock_trunk_0 clock_trunk_1 clock_bar clock_spine clock_
 set_dont_touch [get_cells $tree_cells]
 set_dont_touch [get_nets [concat clk [lmap name $tree_cells { string cat $name _net }]]]
 
-# Repair setup and hold on the built tree
-# Repair hold only towards the spine. Each partition holds its own inputs within its
-# port budgets, and a hold cell for them would stand in the spine, far from the pin.
-hold_test_controls
-repair_timing -setup -setup_margin 0.15
-free_test_controls
-set_false_path -hold -to [get_pins -of_objects [get_cells $partitions] -filter "direction == input"]
-repair_timing -hold -hold_margin 0.05
+# Repair setup and hold on the built tree, hold only towards the spine
+record_repair clock setup {
+  repair_timing -setup -setup_margin 0.15
+}
+skip_partition_input_hold [get_cells $partitions]
+record_repair clock hold {
+  repair_timing -hold -hold_margin 0.05
+}
 legalize_around_spares
 check_placement -verbose
 
@@ -397,7 +410,7 @@ global_connect
 check_supply_pins
 estimate_parasitics -placement
 report_clock_latency
-hold_test_controls
 report_stage clock
+report_modes "clock:"
 
 save_stage clock

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/dahlgren_ec/setup.tcl
 load_stage eco
+time_modes slow
 
 # Check the layout
 check_placement -verbose
@@ -14,8 +15,8 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/final.spef
 read_corner_spef $build/final.spef $build/final_slow.spef
 report_clock_latency
-hold_test_controls
 report_stage final
+report_modes "final:"
 
 # List the spare groups with their places and reach
 source scripts/spare_cells.tcl

@@ -159,17 +159,27 @@ foreach name $port_buffers {
 }
 set_dont_touch [get_nets -of_objects [get_pins [lmap name $port_buffers { string cat $name /A }]]]
 puts "place: $moved loads moved behind the port buffers"
-global_placement -density 0.60 -timing_driven
 
-# Buffer long and heavily loaded nets, scan_en among them
+# Time both modes from here on
+# The spare insertion sets test_mode to find the reset select and then clears it, so
+# the modes' constraints are read after it.
+time_modes slow
+record_repair place design {
+  global_placement -density 0.60 -timing_driven
+}
+
+# Buffer long and heavily loaded nets, scan_en and test_mode among them
+# Both modes hold the test controls constant, so their nets are buffered only on request.
 # Repair setup with 0.3 ns in hand. The engine's multiplier stages lose 0.3 to 0.4 ns
 # to the tree and the routes, and after routing the repair can only resize them.
 estimate_parasitics -placement
-repair_design
+record_repair place design {
+  repair_design -case_ports
+}
 foreach register $capture_registers { $register setPlacementStatus PLACED }
-hold_test_controls
-repair_timing -setup -setup_margin 0.3
-free_test_controls
+record_repair place setup {
+  repair_timing -setup -setup_margin 0.3
+}
 
 # Legalize with the spare groups free to give way
 # The grid does not know the port buffers, so a group can land on them.
@@ -183,8 +193,8 @@ check_supply_pins
 estimate_parasitics -placement
 check_constraints
 check_macros
-hold_test_controls
 report_stage place
+report_modes "place:"
 report_spares $build/reports/place.spares.rpt $build
 report_spine_bands $build/reports/place.spine_bands.rpt 10.0
 

@@ -3,8 +3,11 @@
 set ::clock_tree_built 1
 source flow/dahlgren_ec/setup.tcl
 load_stage clock
+time_modes {slow fast}
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
+source flow/lib/macros.tcl
+source scripts/clock_arrivals.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -77,13 +80,23 @@ global_route -congestion_report_file $build/reports/route.congestion.rpt
 write_guides $build/route.guides
 report_bank_crossings $build/route.guides $build/reports/route.bank_crossings.rpt
 
-# Repair timing on the global routes, hold only towards the spine
+# Balance the spine and the banks on the global routes before they are repaired
+# On the chain that the clock stage set from placement estimates the spine stands
+# after the partitions here, and the hold repair then pads the paths from the
+# partitions into the spine's registers, which meet hold already.
 estimate_parasitics -global_routing
-hold_test_controls
-repair_timing -setup -setup_margin 0.15
-free_test_controls
-set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
-repair_timing -hold -hold_margin 0.05
+balance_spine "route:"
+estimate_parasitics -global_routing
+report_gated_groups "route:"
+
+# Repair timing on the global routes, hold only towards the spine
+record_repair route setup {
+  repair_timing -setup -setup_margin 0.15
+}
+skip_partition_input_hold $partition_cells
+record_repair route hold {
+  repair_timing -hold -hold_margin 0.05
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -107,8 +120,8 @@ check_antennas -report_file $build/reports/route.antenna.rpt
 check_supply_pins
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/route.spef
-read_spef $build/route.spef
-hold_test_controls
+read_mode_spefs $build/route.spef $build/route
 report_stage route
+report_modes "route:"
 
 save_stage route
