@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# partition outline at the release 3.0 freeze: 1,273.44 x 956.34 um, cells at 56% of the area outside the macros
+[[goal]]
+figure = "die_area_um2"
+max = 1218000
