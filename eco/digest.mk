@@ -1,7 +1,7 @@
 # Placement and base-layer digest of the released layouts
 
-RELEASE := 2.1
-RELEASE_DIGEST := eco/release-$(subst .,-,$(RELEASE)).digest
+RELEASE := 3.0
+RELEASE_DIGEST := eco/release-$(subst .,-,$(RELEASE))$(GRADE_SUFFIX).digest
 RELEASE_DIGEST_SCRIPT := eco/release_digest.py
 RELEASE_DIGEST_DIR := $(BUILD)/digest
 RELEASE_DIGEST_LEVELS := $(foreach level,ec_channel dahlgren_ec,--level $(level) $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds)
