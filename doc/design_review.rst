@@ -676,3 +676,67 @@ Rows DR29 to DR34 come from the review of that plan.
        one candidate.
      - The clock target report at slow and fast in the run record of
        release 2.1.
+
+Release 3.0 adds a speed grade at 150 MHz as a second implementation of the same
+RTL, with its own constraints, outline, layouts and sign-off configurations. Rows
+DR39 to DR42 come from the review of that plan.
+
+.. list-table:: Review of the release 3.0 plan
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR39
+     - The plan named one RTL fix for the speed grade, the ``last_processed``
+       decode, and allowed pipeline stages shared by both grades. The last
+       full path list at 7.35 ns has coefficient reads into
+       ``u_update.weight_q`` and into multiplier 1's first stage at 0.290
+       and 0.317 ns, about -0.39 and -0.37 ns at 6.667 ns, which that fix
+       does not touch. One lane's operand stage is 80 bits, about 3,900 um²,
+       against 1,186 um² of room in the mission grade's 244-row window, so a
+       shared stage gives 246 rows, a partition of 1,213,028 um² and a die
+       of about 6,649,000 um², over both locked goals.
+     - serious
+     - Release 2.1's routed layouts are first timed at 6.667 ns and every
+       failing path group is listed. A shared RTL change must keep the
+       mission grade inside its window, shown by synthesis before it
+       lands. A stage that does not fit is selected by a define that only
+       the speed grade's design descriptions set. No RTL change was needed,
+       because the speed grade's placements named no path group in the RTL.
+     - The path list at 6.667 ns in the run record *Release 3.0*. The
+       placed path groups of the speed grade there. Sign-off's function
+       checks on both grades' configurations.
+   * - DR40
+     - The plan put every partition port at 60% of the new period, 4.0 ns.
+       The top's receive delay is also 4.0 ns, which would leave the die
+       pin's buffer and its wire to the partition pin 0 ns, and the
+       partition's budget would no longer bound flat timing.
+     - minor
+     - The sample inputs keep 4.4 ns of input delay in the speed grade's
+       partition constraints, and the spine-side ports take 4.0 ns. See
+       Speed grade.
+     - Flat timing and the view check of the speed grade.
+   * - DR41
+     - The plan's limits files copied the locked ones but for the period,
+       which keeps the mission grade's outline goals of 1,203,500 and
+       6,600,000 um². A speed-grade synthesis 1,187 um² over the window
+       gives 245 rows and a partition of 1,208,214 um², and ``--release``
+       fails against a goal that the plan's own 5% allowance does not
+       intend.
+     - minor
+     - The speed grade's limits files leave the mission grade's outline
+       goals out. The top's carries 6,930,000 um² from the start, and the
+       partition's gained its own goal of 1,218,000 um² at the grade's
+       freeze.
+     - The speed grade's limits files and its ``--release`` runs.
+   * - DR42
+     - The plan gave the variant's rate as 4.69 MS/s. At 150 MHz the block
+       of 2,048 cycles gives 4.6875 MS/s, and a converter at 4.69 MS/s
+       would overflow the rings about once every 1,875 blocks.
+     - minor
+     - The rate is 4.6875 MS/s, the clock divided by 32.
+     - The throughput goal of 2,048 cycles on both grades' configurations.

@@ -8,16 +8,75 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 ``ec_channel`` around a central spine. Its function is described in *Dahlgren-EC
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
-Unless a table names another run, the figures come from the sign-off of release 2.1,
-commit ``1062058``, built from a clean clone. Release 2.1 rebuilds both levels
-from their RTL on every layer with the outline of release 2.0. It puts wide register
-groups that load in few cycles behind clock gates and holds the multipliers' inputs
-still when their product is unused, so the block draws 13.5% less power on the
-workload. Its spine's clock tree tracks the partitions' trees at both corners, and the
-spare groups in the top's sample bands hold no flop. Release 2.0 builds from commit
-``f3c52e3``, releases 1.3 and 1.4 from ``1746094`` and release 1.2 from
-``9eb72b6``. A figure marked as an estimate rests on the partition's timing views or
-on power taken at the typical corner alone.
+Unless a table names another run, the figures come from the sign-off of release 3.0,
+commit ``aab8288``, built from a clean clone for each grade. Release 3.0 adds a speed
+grade at 150 MHz beside the mission grade at 136 MHz (section Grades) and repairs the
+top's timing in sign-off's two modes. Its mission grade rebuilds the channel of release
+2.1 byte for byte and the top with the new repair. Figures that only release 2.1 gives
+say so. Release 2.1 builds from commit ``1062058``, release 2.0 from ``f3c52e3``,
+releases 1.3 and 1.4 from ``1746094`` and release 1.2 from ``9eb72b6``. A figure
+marked as an estimate rests on the partition's timing views or on power taken at the
+typical corner alone.
+
+
+Grades
+======
+
+The block comes in two grades of the same RTL, ports and function. Pick the views of
+the grade that your chip runs. Do not mix them: the partitions inside each top are
+that grade's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Mission grade
+     - Speed grade
+   * - ``clk`` in mode ``func``
+     - 136 MHz, 7.35 ns
+     - 150 MHz, 6.667 ns
+   * - sample rate a pair
+     - 4.25 MS/s
+     - 4.6875 MS/s
+   * - sign-off configurations
+     - ``ec_channel``, ``dahlgren_ec``
+     - ``ec_channel-150``, ``dahlgren_ec-150``
+   * - hand-off views
+     - ``build/handoff/``
+     - ``build/150/handoff/``
+   * - top outline
+     - 3,294.24 x 2,003.40 um, 6.600 mm²
+     - 3,294.24 x 2,026.08 um, 6.674 mm²
+   * - partition outline
+     - 1,273.44 x 945.00 um
+     - 1,273.44 x 956.34 um
+   * - top port budgets
+     - as in Port budgets
+     - the same absolute figures
+   * - insertion delay, slow / fast
+     - 2.303 / 0.963 ns
+     - 2.631 / 1.063 ns
+   * - skew across both levels, slow / fast
+     - 0.173 / 0.073 ns
+     - 0.519 / 0.181 ns
+   * - workload power over both levels
+     - 105.23 mW
+     - 116.94 mW
+   * - static IR drop over both levels, VDD / VSS
+     - 0.068% / 0.073%
+     - 0.079% / 0.112%
+
+Both grades have the same ports on the same edges and layers, but not all in the
+same places: take the pin positions from each grade's LEF. The speed grade's
+partitions are 11.34 um higher, so its north partitions, the die's north edge and the
+receive pins of channels 0 and 3 move up by 22.68 um. The pin placement follows each
+grade's own netlist, so the transmit pins move along the west and east edges and the
+south edge's pins by up to 103 um. Only 43 of the 222 pins stand in the same place in
+both grades. The
+speed grade's power and IR figures come from its own sign-off on its own workload run
+at 6.667 ns. The rest of this document gives the mission grade's figures where the
+grades differ, and the speed grade's hand-off README gives its own.
 
 
 Outline
@@ -269,67 +328,99 @@ for the supply's average current, not for its peaks.
      - Registers and clock
      - Other logic
      - All
-   * - ``ec_channel``, each
+   * - ``ec_channel``, each, mission grade
      - 7.78 mW
      - 10.31 mW
      - 3.87 mW
      - 21.96 mW
-   * - ``dahlgren_ec``, own logic
+   * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 8.09 mW
-     - 2.63 mW
-     - 17.13 mW
-   * - block
+     - 8.03 mW
+     - 2.95 mW
+     - 17.39 mW
+   * - block, mission grade
      - 37.53 mW
-     - 49.32 mW
-     - 18.12 mW
-     - 104.97 mW
+     - 49.26 mW
+     - 18.44 mW
+     - 105.23 mW
+   * - ``ec_channel``, each, speed grade
+     - 8.57 mW
+     - 11.34 mW
+     - 4.59 mW
+     - 24.50 mW
+   * - ``dahlgren_ec``, own logic, speed grade
+     - 7.08 mW
+     - 8.70 mW
+     - 3.15 mW
+     - 18.93 mW
+   * - block, speed grade
+     - 41.36 mW
+     - 54.07 mW
+     - 21.50 mW
+     - 116.94 mW
 
-At 1.2 V the block draws about 87 mA on average. Leakage is under 0.01 mW at
-the typical corner. Release 2.0 drew 121.34 mW on the same workload; the run
-record *Release 2.1* and the table *Power by unit, release 2.1* give the power of
-every unit.
+At 1.2 V the mission grade draws about 88 mA on average and the speed grade about
+97 mA. Leakage is under 0.01 mW at the typical corner. Release 2.1 drew 104.97 mW on
+the same workload; the top of release 3.0 has 2.7% more cell area from its repair and
+draws 0.26 mW more. The tables *Power by unit, release 3.0* and its speed grade's copy
+give the power of every unit.
 
 Clock
 =====
 
-``clk`` is the only clock, rising edge, 7.35 ns in mode ``func`` and 40 ns (25 MHz) in
-mode ``shift``. Sign-off drives it with ``sg13g2_buf_4``. An H-tree of placed buffers
-runs from the pin up the spine to the four partition taps, and each partition and the
-spine build their own trees from there.
+``clk`` is the only clock, rising edge, 7.35 ns in mode ``func`` (6.667 ns in the
+speed grade) and 40 ns (25 MHz) in mode ``shift``. Sign-off drives it with
+``sg13g2_buf_4``. An H-tree of placed buffers runs from the pin up the spine to the four
+partition taps, and each partition and the spine build their own trees from there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 22 28 28
+   :widths: 22 26 26 26
 
-   * - Corner
+   * - Corner, grade
      - ``clk`` to the taps
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
-   * - slow, 1.08 V, 125 °C
-     - 0.656 to 0.659 ns
-     - 2.163 to 2.336 ns
-     - 2.162 ns (estimate)
-   * - typical, 1.20 V, 25 °C
+   * - slow, 1.08 V, 125 °C, mission
+     - 0.625 to 0.628 ns
+     - 2.130 to 2.303 ns
+     - 2.140 ns (estimate)
+   * - typical, 1.20 V, 25 °C, mission
      - not measured
      - not measured
-     - 1.350 ns (estimate)
-   * - fast, 1.32 V, -40 °C
-     - 0.279 to 0.280 ns
-     - 0.899 to 0.972 ns
-     - 0.893 ns (estimate)
+     - 1.341 ns (estimate)
+   * - fast, 1.32 V, -40 °C, mission
+     - 0.268 to 0.270 ns
+     - 0.889 to 0.963 ns
+     - 0.889 ns (estimate)
+   * - slow, speed grade
+     - 0.652 to 0.653 ns
+     - 2.112 to 2.631 ns
+     - 2.077 ns (estimate)
+   * - typical, speed grade
+     - not measured
+     - not measured
+     - 1.303 ns (estimate)
+   * - fast, speed grade
+     - 0.278 ns
+     - 0.882 to 1.063 ns
+     - 0.865 ns (estimate)
 
-Expect an insertion delay of 2.336 ns at the slow corner and 0.972 ns at the fast
-corner, against the block's limit of 5.1 ns. The skew across both levels is 0.174 ns
-slow and 0.074 ns fast, against 0.7 ns. The four taps arrive within 3.7 ps of each
-other at slow and 1.2 ps at fast, against 60 ps, and the H-tree tap report of the
-hand-off gives 4.1 ps and 1.8 ps for the late arrivals. The tap and flop figures come
-from the project's clock targets check on the flat netlist of both levels with
-sign-off's parasitics. SRAM clock pins are left out of them, because they are clocked
-about 0.3 ns early on purpose. The means come from sign-off's clocks check on the
-top with the partitions' timing views, midway between early and late arrival. The
-spine's tree is delayed by a chain of clock buffers chosen at both corners, so that
-its registers arrive with the partitions' registers at slow and at fast.
+Expect an insertion delay of 2.303 ns at the slow corner and 0.963 ns at the fast
+corner in the mission grade, and 2.631 and 1.063 ns in the speed grade, against the
+block's limit of 5.1 ns. The skew across both levels is 0.173 ns slow and 0.073 ns fast
+in the mission grade, and 0.519 and 0.181 ns in the speed grade, against 0.7 ns. The
+speed grade's latest flops are the work SRAM's port A capture registers, whose clock
+gate hangs on a weak leaf of the partition's tree. The four taps arrive within 3.1 ps of
+each other at slow and 1.2 ps at fast (1.7 and 0.2 ps in the speed grade), against
+60 ps, and the H-tree tap reports of the hand-off give 2.5 ps and 1.0 ps for the late
+arrivals (2.7 and 1.0 ps). The tap and flop figures come from the project's clock
+targets check on the flat netlist of both levels with sign-off's parasitics. SRAM clock
+pins are left out of them, because they are clocked about 0.3 ns early on purpose. The
+means come from sign-off's clocks check on the top with the partitions' timing views,
+midway between early and late arrival. The spine's tree is delayed by a chain of clock
+buffers chosen at both corners, so that its registers arrive with the partitions'
+registers at slow and at fast.
 
 Port budgets
 ============
@@ -510,7 +601,10 @@ and their back-pressure in section Requests that meet, Response back-pressure.
 Hand-off views
 ==============
 
-``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``. The top's
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``, and
+``make GRADE=150 handoff`` those of the speed grade to ``build/150/handoff/LEVEL/``. The
+speed grade's constraints are written with its period resolved, so each SDC names
+its own grade's clock. The top's
 GDS already contains the partitions. The partition's netlist and parasitics let you
 time the block flat, as the flat timing reports do.
 
@@ -857,10 +951,10 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 2.1 ran as a release, which leaves out the
-       kit's extra DRC rules. The whole deck (862 rules) ran in the working
-       build's sign-off of the same commit, whose GDS of both levels is
-       byte-equal to the released one, with no marker. The top's sign-off reads each
+     - The sign-off of release 3.0 ran as a release, which leaves out the
+       kit's extra DRC rules. The whole deck ran in each grade's recording
+       sign-off of the same commit, whose GDS of both levels is byte-equal to
+       the released one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.
    * - Reset port timing
@@ -881,3 +975,8 @@ Known weaknesses
        an asynchronous reset from the synchronous reset register. Sign-off
        times it as recovery and removal, with at least 0.623 ns of slack in the
        channel and 0.173 ns at the top in mode ``func``.
+   * - Speed grade margins
+     - The speed grade's channel meets setup by 0.034 ns at sign-off, and its
+       skew is 0.519 ns at slow against the 0.7 ns limit. Both grades carry
+       the same spare cells for a metal-only change, but a change must be
+       made and signed off in each grade's own layout.

@@ -34,6 +34,9 @@ around the top ``dahlgren_ec``, whose central spine holds the shared logic.
      - 16,000 each planned, 27,901 synthesized (release 2.0)
      - two 256x48, one 256x64, one two-port 256x32
 
+A speed grade at 150 MHz (6.667 ns) is built from the same RTL with its own
+constraints, outline, layouts and sign-off configurations (see Speed grade).
+
 A channel takes 12-bit transmit-reference and receive samples and returns
 14-bit cancelled samples. It processes one block every ``BLOCK_CYCLES`` cycles,
 2,048 with the built value of ``COMPLEX_MULTIPLIERS``, which is 4.25 MS/s per
@@ -1433,6 +1436,116 @@ arcs. The flow's own views, written by the layout's scripts from the final
 database, stay as they are, because the top's layout reads them.
 
 
+Speed grade
+===========
+
+The speed grade runs each pair at 4.6875 MS/s, the clock divided by 32, with
+the same block of 2,048 cycles, so its clock is 150 MHz (6.667 ns). It is a
+second implementation of the same RTL and the same modules, instances, ports,
+modes and port names. Nothing in the RTL is selected by grade. You build it
+with ``make GRADE=150``, which writes to ``build/150`` and signs off with the
+configurations ``ec_channel-150`` and ``dahlgren_ec-150``. The mission grade
+at 136 MHz keeps ``build``, ``ec_channel`` and ``dahlgren_ec``.
+
+Constraints
+-----------
+
+Both grades read the same constraint files. The functional files take the
+period and the partition's spine-side budget from the environment variable
+``GRADE``, which make exports and the speed grade's sign-off configurations
+set. The hand-off copies are written with the grade's figures resolved, so
+they load alone. The shift clock stays at 25 MHz, the uncertainty at 220 ps
+for setup and 50 ps for hold, and the derates at 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setting
+     - Mission grade
+     - Speed grade
+   * - ``clk`` period in ``func``
+     - 7.35 ns
+     - 6.667 ns
+   * - Partition spine-side ports, input and output delay
+     - 4.4 ns
+     - 4.0 ns
+   * - Partition sample inputs (``tx_*``, ``rx_*``)
+     - 4.4 ns
+     - 4.4 ns
+   * - Top port delays
+     - rx 4.0, tx 2.9, cfg and rsp 3.7, cancel 3.3 ns
+     - the same
+   * - Die goal of the top
+     - 6,600,000 um²
+     - 6,930,000 um²
+   * - Outline goal of the partition
+     - 1,203,500 um²
+     - 1,218,000 um²
+
+Budgets at 6.667 ns
+-------------------
+
+The top's port delays keep the requirements' absolute figures, counted from
+the mean clock arrival as in the mission grade, because the converter and the
+MAC interface do not change with the grade. The partition's spine-side ports
+take 60% of the period, 0.6 x 6.667 = 4.0 ns. The sample inputs keep 4.4 ns,
+because the top's 4.0 ns of receive delay and the die-edge buffer and its wire
+come ahead of them, and 4.0 ns would leave those nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Path, slow corner
+     - 136 MHz
+     - 150 MHz
+   * - SRAM read into its capture register (clock-to-output 5.78 ns
+       derated, 0.22 ns uncertainty, about 0.1 ns setup, macro clocked
+       0.3 ns early), left for the wire
+     - 1.55 ns
+     - 0.87 ns
+   * - Register to register, after clock-to-output, setup, uncertainty
+       and derate, left for logic
+     - about 6.3 ns
+     - about 5.6 ns
+   * - ``rx*`` pin to its first register (period - 4.0 - 0.22)
+     - 3.13 ns
+     - 2.45 ns
+   * - Mean clock to a ``cancel*`` pin (period - 3.3 - 0.22)
+     - 3.83 ns
+     - 3.15 ns
+   * - Partition pin to register, spine side (period - 0.22 - budget)
+     - 2.73 ns
+     - 2.45 ns
+   * - Partition sample input to register (period - 0.22 - 4.4)
+     - 2.73 ns
+     - 2.05 ns
+   * - Die edge to partition sample pin, ``rx*`` / ``tx*``
+     - 0.4 / 1.5 ns
+     - 0.4 / 1.5 ns
+
+Release 2.1's routed layouts timed at 6.667 ns miss setup by 0.531 ns in the
+channel and 0.005 ns at the top, in 48 path groups of the channel (run record
+*Release 3.0*). Synthesis and repair against 6.667 ns close them with the same
+floorplan rules and SRAM capture rows, so the speed grade has no pipeline
+stage of its own. Its synthesized channel has 1.9% more cell area than the
+mission grade's. With each module kept, 5,434 um² of the 7,754 um² that
+synthesis adds at 6.667 ns lie in the two complex multipliers, 636 um² in the
+update and 483 um² in the MAC.
+
+Outline
+-------
+
+The partition follows the size formula of Partition from its own synthesized
+area, with the same width. The speed grade's channel has 28,740 cells in
+395,338 um² (floorplan sum 395,434 um²), so the core is (395,434 / 0.56 +
+461,315) / 1,253.28 = 931.5 um high, 247 rows or 933.66 um. With the pin
+margins the partition measures 1,273.44 x 956.34 um (1.2178 mm²), three rows
+higher than the mission grade's. The die follows with the same 20 um channels
+and the same spine at 3,294.24 x 2,026.08 um (6.674 mm²), 1.1% over the
+mission grade's and within the speed grade's goal of 6,930,000 um².
+
 Power grid
 ==========
 
@@ -1737,3 +1850,36 @@ being sign-off's power check on a routed layout of the frozen RTL:
 
 The channel stays within the 244-row window of 386,329 to 388,982 um², so its
 outline is unchanged.
+
+Release 3.0 adds the speed grade (see Speed grade) and changes no RTL, because
+no placement of the speed grade named a path group in the RTL. Its RTL is
+frozen again at the RTL of release 2.1 (RTL hash ``10d21810a056``), with these
+figures of synthesis at each grade's period and of sign-off's power check on
+each grade's routed layout of release 3.0 (run record *Release 3.0*):
+
+.. list-table:: RTL freeze of release 3.0
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Mission grade, 136 MHz
+     - Speed grade, 150 MHz
+     - Change
+   * - ``ec_channel``
+     - 28,017 cells, 387,796 um², 21.96 mW
+     - 28,740 cells, 395,338 um², 24.50 mW
+     - +723 cells, +7,542 um² (+1.9%), +2.54 mW
+   * - ``dahlgren_ec``, own logic
+     - 12,705 cells, 200,171 um², 17.39 mW
+     - 12,827 cells, 201,583 um², 18.93 mW
+     - +122 cells, +1,412 um² (+0.7%), +1.54 mW
+   * - Both levels
+     - 105.23 mW
+     - 116.94 mW
+     - +11.71 mW (+11.1%)
+
+The mission grade synthesizes to the netlists of release 2.1. Its top draws
+0.26 mW more than release 2.1's (17.13 mW), from the top's new repair (run record
+*Top repair in sign-off's modes*). The speed grade's power stays under its limit
+of 121.5 mW, release 2.1's 104.97 mW scaled to 150 MHz with 5% for faster
+cells.

@@ -35,6 +35,14 @@ ec_channel   46218c4c9089  final     0.213   0.000   0.076   0.0989    0    2790
 dahlgren_ec  46218c4c9089  final     0.694   0.000   0.072   0.1006    0    12585        17323         277355         `release-2-0.rst`_
 ec_channel   10d21810a056  final     0.152   0.000   0.060   0.0987    0    28017        33021         480544         `release-2-1.rst`_
 dahlgren_ec  10d21810a056  final     0.678   0.000   0.086   0.1002    0    12705        17041         272140         `release-2-1.rst`_
+ec_channel   10d21810a056  at 6.667  -0.531  -80.6   0.060   0.0987    0    28017        33021         480544         `release-3-0.rst`_
+dahlgren_ec  10d21810a056  at 6.667  -0.005  -0.005  0.086   0.1002    0    12705        17041         272140         `release-3-0.rst`_
+ec_channel   10d21810a056  place     -0.106  -0.413  -0.575  0.0985    -    28740        32434         470630         `release-3-0.rst`_
+dahlgren_ec  10d21810a056  place     0.386   0.000   -0.428  0.1006    -    12827        16032         259922         `release-3-0.rst`_
+ec_channel   10d21810a056  final     0.034   0.000   0.069   0.0985    0    28740        34381         496970         `release-3-0.rst`_
+dahlgren_ec  10d21810a056  final     0.290   0.000   0.065   0.1006    0    12827        17084         272503         `release-3-0.rst`_
+ec_channel   10d21810a056  final     0.152   0.000   0.060   0.0987    0    28017        33021         480544         `release-3-0.rst`_
+dahlgren_ec  10d21810a056  final     0.795   0.000   0.090   0.1005    0    12705        17295         279561         `release-3-0.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -89,7 +97,8 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `top-full-deck.rst`_ (the top's DRC with the kit's extra rules), `sram-read-buffers.rst`_
 (buffers at SRAM read pins and their cause) and the area tables `area-release-1-4.rst`_
 `area-release-2-0.rst`_ and `area-release-2-1.rst`_ (written by ``make area-records``),
-the power tables `power-release-2-0.rst`_ and `power-release-2-1.rst`_ (written by
+the power tables `power-release-2-0.rst`_, `power-release-2-1.rst`_,
+`power-release-3-0.rst`_ and `power-release-3-0-150.rst`_ (written by
 ``make power-record``), and `top-repair-modes.rst`_ (the top's repairs and reports in
 sign-off's two modes, and its hold buffers at the spine).
 
@@ -106,6 +115,13 @@ with::
 With ``GRADE=150`` the table reads the sign-off runs ``ec_channel-150`` and
 ``dahlgren_ec-150``, the monitor runs at the grade's period, and the table is written
 to ``power-release-RELEASE-150.rst``.
+
+The last eight rows are release 3.0 (`release-3-0.rst`_). The first two are release
+2.1's routed layouts timed with the speed grade's constraints at 6.667 ns. The next four
+are the speed grade's placement and sign-off at 6.667 ns, and the last two the mission
+grade's sign-off at 7.35 ns, whose channel is byte-equal to release 2.1's and whose top
+was rebuilt with the repair in both modes (`top-repair-modes.rst`_). Release 3.0 is
+commit ``aab8288`` for both grades; the RTL did not change.
 
 .. _top-signoff.rst: top-signoff.rst
 .. _release-1-2.rst: release-1-2.rst
@@ -136,3 +152,6 @@ to ``power-release-RELEASE-150.rst``.
 .. _top-full-deck.rst: top-full-deck.rst
 .. _spine-at-bank-width.rst: spine-at-bank-width.rst
 .. _release-1-1.rst: release-1-1.rst
+.. _release-3-0.rst: release-3-0.rst
+.. _power-release-3-0.rst: power-release-3-0.rst
+.. _power-release-3-0-150.rst: power-release-3-0-150.rst
