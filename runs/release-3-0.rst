@@ -413,7 +413,8 @@ configurations on their netlists synthesized at 6.667 ns (``make GRADE=150
 early-synth-ec_channel early-synth-dahlgren_ec`` inside ``make ci``), about 26 s with
 the two syntheses. A dry run of ``.ci/run`` on a clean clone of ``aab8288`` with an
 empty ``HOME`` passed in 1,015 s (16.9 minutes), while the release builds' last checks
-ran beside it; release 2.1's took 905 s. The early runs do not judge the partition's
+ran beside it, and on the documentation commit ``7cf7afd`` in 975 s alone; release
+2.1's took 905 s. The early runs do not judge the partition's
 paths at the top, since the speed grade's channel has no views before its layout.
 
 What failed or went unchecked
