@@ -86,7 +86,7 @@ load_ff = 20
 figure = "bench_block_cycles"
 max = 2048
 
-# die outline of the speed grade: within 5% of the mission grade's 6,600,000 um2
+# die outline of the speed grade at release 3.0: 3,294.24 x 2,026.08 um, four partitions around a spine at the bank's width
 [[goal]]
 figure = "die_area_um2"
-max = 6930000
+max = 6675000
