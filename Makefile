@@ -203,6 +203,9 @@ include flow/area.mk
 # Power of every unit, from a sign-off build and a monitored workload run
 include flow/power.mk
 
+# Estimator errors against sign-off and the repair margins that they give
+include flow/margins.mk
+
 # Reference model and its generated cases
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model/tests
