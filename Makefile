@@ -94,13 +94,15 @@ endef
 
 CHANNEL_SDC := constraints/ec_channel.func.sdc
 TOP_SDC := constraints/dahlgren_ec.func.sdc
+CHANNEL_MODE_SDC := $(CHANNEL_SDC) constraints/ec_channel.shift.sdc
+TOP_MODE_SDC := $(TOP_SDC) constraints/dahlgren_ec.shift.sdc
 SPARE_SCRIPTS := scripts/spare_cells.tcl scripts/spare_grid.py
 CHANNEL_ABSTRACT := $(BUILD)/ec_channel/abstract/ec_channel.lef \
   $(foreach corner,slow typ fast,$(BUILD)/ec_channel/abstract/ec_channel_$(corner).lib $(BUILD)/ec_channel/abstract/ec_channel_$(corner).clock)
 
 $(eval $(call stage_rules,ec_channel,floorplan,$(BUILD)/ec_channel/synth.v,$(CHANNEL_SDC) scripts/scan_swap.tcl))
 $(eval $(call stage_rules,ec_channel,pdn,$(BUILD)/ec_channel/floorplan.odb,$(CHANNEL_SDC)))
-$(eval $(call stage_rules,ec_channel,place,$(BUILD)/ec_channel/pdn.odb,$(CHANNEL_SDC) scripts/scan_stitch.tcl $(SPARE_SCRIPTS)))
+$(eval $(call stage_rules,ec_channel,place,$(BUILD)/ec_channel/pdn.odb,$(CHANNEL_MODE_SDC) scripts/scan_stitch.tcl $(SPARE_SCRIPTS)))
 
 # Abstract of the final routed channel for the top, one corner a session
 $(BUILD)/ec_channel/abstract.stamp: FORCE $(BUILD)/ec_channel/final.odb flow/ec_channel/setup.tcl flow/ec_channel/abstract.tcl $(FLOW_LIB) $(CHANNEL_SDC) scripts/clock_arrivals.tcl
@@ -114,7 +116,7 @@ abstract-ec_channel: $(CHANNEL_ABSTRACT)
 
 $(eval $(call stage_rules,dahlgren_ec,floorplan,$(BUILD)/dahlgren_ec/synth.v $(CHANNEL_ABSTRACT),$(TOP_SDC) scripts/scan_swap.tcl))
 $(eval $(call stage_rules,dahlgren_ec,pdn,$(BUILD)/dahlgren_ec/floorplan.odb,$(TOP_SDC)))
-$(eval $(call stage_rules,dahlgren_ec,place,$(BUILD)/dahlgren_ec/pdn.odb,$(TOP_SDC) scripts/scan_stitch.tcl scripts/spine_reports.tcl $(SPARE_SCRIPTS)))
+$(eval $(call stage_rules,dahlgren_ec,place,$(BUILD)/dahlgren_ec/pdn.odb,$(TOP_MODE_SDC) scripts/scan_stitch.tcl scripts/spine_reports.tcl $(SPARE_SCRIPTS)))
 
 # Floorplan and scan targets of a placed level
 check-floorplan-ec_channel: $(BUILD)/ec_channel/place.odb

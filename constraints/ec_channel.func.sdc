@@ -20,8 +20,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Test controls
-# Hold scan_en and test_mode at their functional values. The layout flow sets
-# ::test_controls_free to leave them switching, so that shift paths get hold repair.
+# Hold scan_en and test_mode at their functional values. The timing views set
+# ::test_controls_free to leave them switching, so that the scan arcs stay.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {

@@ -2,13 +2,16 @@
 
 TOP_HOOKS := tools/layout_hooks.tcl
 
-$(eval $(call stage_rules,dahlgren_ec,clock,$(BUILD)/dahlgren_ec/place.odb,$(TOP_SDC) scripts/clock_arrivals.tcl scripts/spare_cells.tcl $(CHANNEL_ABSTRACT)))
-$(eval $(call stage_rules,dahlgren_ec,route,$(BUILD)/dahlgren_ec/clock.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/spine_reports.tcl scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
-$(eval $(call stage_rules,dahlgren_ec,eco,$(BUILD)/dahlgren_ec/route.odb,$(TOP_SDC) $(TOP_HOOKS) scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,tree,$(BUILD)/dahlgren_ec/place.odb,$(TOP_MODE_SDC) scripts/clock_arrivals.tcl scripts/spare_cells.tcl $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,clock,$(BUILD)/dahlgren_ec/tree.odb,$(TOP_MODE_SDC) scripts/spare_cells.tcl $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,global,$(BUILD)/dahlgren_ec/clock.odb,$(TOP_MODE_SDC) $(TOP_HOOKS) scripts/spine_reports.tcl scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,route,$(BUILD)/dahlgren_ec/global.odb,$(TOP_MODE_SDC) $(TOP_HOOKS) $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,rebalance,$(BUILD)/dahlgren_ec/route.odb,$(TOP_MODE_SDC) $(TOP_HOOKS) scripts/clock_arrivals.tcl $(CHANNEL_ABSTRACT)))
+$(eval $(call stage_rules,dahlgren_ec,eco,$(BUILD)/dahlgren_ec/rebalance.odb,$(TOP_MODE_SDC) $(TOP_HOOKS) $(CHANNEL_ABSTRACT)))
 
 # Final database, netlist and parasitics
 TOP_FINAL := $(foreach kind,odb def v spef,$(BUILD)/dahlgren_ec/final.$(kind))
-$(BUILD)/dahlgren_ec/finish.stamp: FORCE $(BUILD)/dahlgren_ec/eco.odb flow/dahlgren_ec/setup.tcl flow/dahlgren_ec/finish.tcl $(FLOW_LIB) tools/tools.mk $(TOP_SDC) $(SPARE_SCRIPTS)
+$(BUILD)/dahlgren_ec/finish.stamp: FORCE $(BUILD)/dahlgren_ec/eco.odb flow/dahlgren_ec/setup.tcl flow/dahlgren_ec/finish.tcl $(FLOW_LIB) tools/tools.mk $(TOP_MODE_SDC) $(SPARE_SCRIPTS)
 	$(stamp)
 $(TOP_FINAL) &: $(BUILD)/dahlgren_ec/finish.stamp
 	$(call layout,dahlgren_ec,finish)

@@ -3,9 +3,8 @@
 set ::clock_tree_built 1
 source flow/dahlgren_ec/setup.tcl
 source flow/lib/macros.tcl
-source scripts/clock_arrivals.tcl
-load_stage route
-time_modes {slow fast}
+load_stage rebalance
+time_setup_scene
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlh* sg13g2_dll* sg13g2_antennanp}
 
@@ -17,39 +16,37 @@ set legs [lmap partition $partition_cells { get_full_name [get_nets -of_objects 
 hold_net_layers [concat {clock_trunk_0_net clock_trunk_1_net} $legs] TopMetal1
 hold_net_layers {clock_bar_net} TopMetal2
 
-# Time the routed top on extracted wires, in both modes at the slow and the fast corner
+# Time the routed top on extracted wires in mode func at slow
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco_before.spef
 read_mode_spefs $build/eco_before.spef $build/eco_before
-puts [format "eco: before repair, setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 report_modes "eco: before repair,"
 
 # Take the fill out and open an incremental route
 remove_fillers
 global_route -start_incremental
 
-# Balance the spine and the banks again on the extracted wires
-balance_spine "eco:"
-report_gated_groups "eco:"
-
-# Repair on the routed wires, hold only towards the spine
-# Keep 0.3 ns of setup and 10% of each slew limit in hand, since the flow extracts at
-# nominal wires and sign-off's slow corner at the widest. The top's reset port paths
-# read 0.09 ns worse in sign-off, and with 0.15 ns in hand the repair was taken
-# back with 0.134 ns. Each partition holds its own inputs within its budgets.
-record_repair eco design {
+# Repair slew, load and setup on the routed wires in mode func at slow
+# Keep 10% of each slew limit in hand, since the flow extracts at nominal wires and
+# sign-off's slow corner at the widest. Setup is repaired against each path group's
+# margin for the flow's extraction. The top's port and reset paths keep 0.3 ns, since
+# the reset port paths read 0.09 ns worse in sign-off than in the flow.
+record_repair eco design slow {
   repair_design -slew_margin 10 -case_ports
 }
-record_repair eco setup {
-  repair_timing -setup -setup_margin 0.3
-}
+repair_setup eco
+
+# Check setup in both modes at both corners, then repair hold towards the spine in all of them
+# Nets that the setup repair made carry the repair's own estimate in mode func at slow
+# alone. The other scenes read the extraction from before it.
+time_modes {slow fast}
+read_mode_spefs $build/eco_before.spef $build/eco_before slow
+check_setup_scenes eco
 skip_partition_input_hold $partition_cells
-record_repair eco hold {
-  repair_timing -hold -hold_margin 0.03
-}
+repair_hold eco
 
 # Mend the slew of nets that the timing repair rebuilt
-record_repair eco design {
+record_repair eco design [scene_names] {
   repair_design -slew_margin 10 -case_ports
 }
 detailed_placement

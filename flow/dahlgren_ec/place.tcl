@@ -160,26 +160,22 @@ foreach name $port_buffers {
 set_dont_touch [get_nets -of_objects [get_pins [lmap name $port_buffers { string cat $name /A }]]]
 puts "place: $moved loads moved behind the port buffers"
 
-# Time both modes from here on
+# Time mode func at the slow corner from here on
 # The spare insertion sets test_mode to find the reset select and then clears it, so
-# the modes' constraints are read after it.
-time_modes slow
-record_repair place design {
-  global_placement -density 0.60 -timing_driven
-}
+# the constraints are read after it. The placer's own buffering and sizing is kept
+# off, so that every cell that a repair adds or resizes comes from a recorded repair.
+time_setup_scene
+global_placement -density 0.60 -timing_driven -keep_resize_below_overflow 0
 
 # Buffer long and heavily loaded nets, scan_en and test_mode among them
 # Both modes hold the test controls constant, so their nets are buffered only on request.
-# Repair setup with 0.3 ns in hand. The engine's multiplier stages lose 0.3 to 0.4 ns
-# to the tree and the routes, and after routing the repair can only resize them.
+# Setup is repaired against each path group's margin for placement estimates.
 estimate_parasitics -placement
-record_repair place design {
+record_repair place design slow {
   repair_design -case_ports
 }
 foreach register $capture_registers { $register setPlacementStatus PLACED }
-record_repair place setup {
-  repair_timing -setup -setup_margin 0.3
-}
+repair_setup place
 
 # Legalize with the spare groups free to give way
 # The grid does not know the port buffers, so a group can land on them.
@@ -187,14 +183,16 @@ legalize_around_spares
 optimize_mirroring
 check_placement -verbose
 
-# Check supplies and constraints
+# Check supplies and constraints, and both modes at both corners
 global_connect
 check_supply_pins
+time_modes {slow fast}
 estimate_parasitics -placement
 check_constraints
 check_macros
 report_stage place
 report_modes "place:"
+check_setup_scenes place
 report_spares $build/reports/place.spares.rpt $build
 report_spine_bands $build/reports/place.spine_bands.rpt 10.0
 

@@ -11,54 +11,11 @@ source flow/lib/kit.tcl
 source flow/lib/stage.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/modes.tcl
+source flow/lib/repairs.tcl
 
 set_thread_count $::env(THREADS)
 read_kit_liberty $srams $partition_views/ec_channel_$kit_role.lib
-
-# Name the scene of a mode at a corner
-# The scenes of mode func keep the corner's name, which the clock queries use.
-proc scene_name {mode role} {
-  expr {$mode eq "func" ? $role : "${mode}_$role"}
-}
-
-# Time both of sign-off's modes, each with its own constraints, at the given corners
-# Mode func holds scan_en and test_mode at 0 and mode shift holds both at 1, so every
-# repair and report sees only the paths that sign-off times. Mode func takes the place
-# of the constraints that the stage loaded. The fast views are read once, if needed.
-proc time_modes {roles} {
-  global sdc shift_sdc srams partition_views kit_corners mode_scenes
-  if {"fast" in $roles} {
-    lassign [dict get $kit_corners fast] fast_cells fast_srams
-    read_liberty [kit_view lib sg13g2_stdcell_$fast_cells.lib]
-    foreach sram $srams {
-      read_liberty [kit_view lib ${sram}_$fast_srams.lib]
-    }
-    read_liberty $partition_views/ec_channel_fast.lib
-  }
-  set_mode func
-  read_constraints $sdc
-  set_mode shift
-  read_constraints $shift_sdc
-  set mode_scenes {}
-  foreach mode {func shift} {
-    foreach role $roles {
-      lassign [dict get $kit_corners $role] cells sram_cells
-      set libraries [list sg13g2_stdcell_$cells {*}[lmap sram $srams { string cat ${sram}_$sram_cells }] ec_channel_$role]
-      define_scene [scene_name $mode $role] -mode $mode -liberty $libraries
-      lappend mode_scenes [scene_name $mode $role] $mode $role
-    }
-  }
-  set_mode func
-  puts "modes: func from $sdc, shift from $shift_sdc, corners $roles"
-}
-
-# Read a nominal extraction into every scene at its corner's RC
-proc read_mode_spefs {nominal stem} {
-  read_scene_spefs $nominal $stem
-  foreach role {slow fast} {
-    read_spef -corner [scene_name shift $role] ${stem}_$role.spef
-  }
-}
 
 # Leave the hold of the partitions' inputs to the partitions, in both modes
 # Each partition holds its own inputs within its port budgets, and a hold cell for
@@ -69,15 +26,6 @@ proc skip_partition_input_hold {partition_cells} {
     set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
   }
   set_mode func
-}
-
-# Print setup and hold of every scene after a label
-proc report_modes {label} {
-  global mode_scenes
-  foreach {scene mode role} $mode_scenes {
-    puts [format "%s mode %s, %s corner, setup %.3f ns, hold %.3f ns" $label $mode $role \
-      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
-  }
 }
 
 # Balance the spine's chain against the partitions at both corners, then the banks' chain
@@ -158,40 +106,4 @@ proc report_gated_groups {label} {
     puts [format "%s gate %s, %d registers, %s ns from the spine's mean" $label [string map {\\ {}} $gate] \
       [llength $pins] [join $offsets {, }]]
   }
-}
-
-# Run a repair and list the cells that it adds and resizes
-# The lists of all stages are what checks/repair_paths.tcl judges.
-proc record_repair {stage kind body} {
-  global build repair_lists
-  set before [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  uplevel 1 $body
-
-  set list_file $build/reports/$stage.repairs
-  file mkdir [file dirname $list_file]
-  if {![info exists repair_lists] || $list_file ni $repair_lists} {
-    set output [open $list_file w]
-    puts $output "# Cells that the repairs of stage $stage added or resized, written by flow/dahlgren_ec/setup.tcl"
-    lappend repair_lists $list_file
-  } else {
-    set output [open $list_file a]
-  }
-  set added 0
-  set resized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $before $name]} {
-      puts $output [list $stage $kind added $name $master]
-      incr added
-    } elseif {[dict get $before $name] ne $master} {
-      puts $output [list $stage $kind resized $name $master]
-      incr resized
-    }
-  }
-  close $output
-  puts "repairs: $stage $kind added $added cells and resized $resized"
 }

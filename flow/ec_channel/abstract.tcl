@@ -1,6 +1,9 @@
 # Channel partition abstract
 
 set ::clock_tree_built 1
+
+# Leave the test controls switching in the view's constraints
+set ::test_controls_free 1
 source flow/ec_channel/setup.tcl
 read_db $build/final.odb
 

@@ -1,14 +1,12 @@
 # Channel partition back end
 
-CHANNEL_SCENES := scripts/timing_scenes.tcl
-
-$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/place.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES) scripts/spare_cells.tcl))
-$(eval $(call stage_rules,ec_channel,route,$(BUILD)/ec_channel/clock.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES)))
-$(eval $(call stage_rules,ec_channel,eco,$(BUILD)/ec_channel/route.odb,$(CHANNEL_SDC) $(CHANNEL_SCENES)))
+$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/place.odb,$(CHANNEL_MODE_SDC) scripts/spare_cells.tcl))
+$(eval $(call stage_rules,ec_channel,route,$(BUILD)/ec_channel/clock.odb,$(CHANNEL_MODE_SDC)))
+$(eval $(call stage_rules,ec_channel,eco,$(BUILD)/ec_channel/route.odb,$(CHANNEL_MODE_SDC)))
 
 # Fill and the final database, netlist and parasitics
 CHANNEL_FINAL := $(foreach kind,odb def v spef,$(BUILD)/ec_channel/final.$(kind))
-$(BUILD)/ec_channel/finish.stamp: FORCE $(BUILD)/ec_channel/eco.odb flow/ec_channel/setup.tcl flow/ec_channel/finish.tcl $(FLOW_LIB) tools/tools.mk $(CHANNEL_SDC) $(CHANNEL_SCENES) $(SPARE_SCRIPTS)
+$(BUILD)/ec_channel/finish.stamp: FORCE $(BUILD)/ec_channel/eco.odb flow/ec_channel/setup.tcl flow/ec_channel/finish.tcl $(FLOW_LIB) tools/tools.mk $(CHANNEL_MODE_SDC) $(SPARE_SCRIPTS)
 	$(stamp)
 $(CHANNEL_FINAL) &: $(BUILD)/ec_channel/finish.stamp
 	$(call layout,ec_channel,finish)

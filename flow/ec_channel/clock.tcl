@@ -1,10 +1,9 @@
 # Channel partition clock tree
 
 source flow/ec_channel/setup.tcl
-source scripts/timing_scenes.tcl
 source scripts/spare_cells.tcl
 load_stage place
-define_timing_scenes
+time_setup_scene
 
 set_routing_layers -signal Metal2-TopMetal1
 
@@ -15,6 +14,7 @@ set block [ord::get_db_block]
 
 # Buffer every data port, as sign-off asks for a cell between each port and the logic
 buffer_ports -inputs -outputs
+buffer_test_ports clock
 
 # Take the SRAM clock pins off the net while the register tree is built
 set sram_clocks {}
@@ -115,10 +115,17 @@ read_constraints $sdc
 estimate_parasitics -placement
 report_clock_skew
 
-# Repair slew and load, then setup, then hold at both corners
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+# Repair slew and load, then setup in mode func at slow
+record_repair clock design slow {
+  repair_design -case_ports
+}
+repair_setup clock
+
+# Check setup in both modes at both corners
+# Hold is left to the route and ECO stages, whose estimates stray less at fast.
+time_modes {slow fast}
+estimate_parasitics -placement
+check_setup_scenes clock
 
 # Legalize
 legalize_around_spares
@@ -135,5 +142,6 @@ foreach iterm $sram_clocks {
   puts [format "clock tree: %s at %.3f ns" $pin [rising_arrival $pin slow]]
 }
 report_stage clock
+report_modes "clock:"
 
 save_stage clock

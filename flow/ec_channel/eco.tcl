@@ -2,25 +2,32 @@
 
 set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
-source scripts/timing_scenes.tcl
 load_stage route
-define_timing_scenes
+time_setup_scene
 
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 
-# Time the routed layout on extracted wires at each corner's RC
+# Time the routed layout on extracted wires in mode func at slow
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-write_spef $build/eco.spef
-read_scene_spefs $build/eco.spef $build/eco
-report_worst_slack -max
-report_worst_slack -min
+write_spef $build/eco_before.spef
+read_mode_spefs $build/eco_before.spef $build/eco_before
+report_modes "eco: before repair,"
 
-# Repair what extraction shows, keeping the routes of untouched nets
+# Repair slew, load and setup in mode func at slow, keeping the routes of untouched nets
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.1
-repair_timing -hold -hold_margin 0.03
+record_repair eco design slow {
+  repair_design -case_ports
+}
+repair_setup eco
+
+# Check setup in both modes at both corners on the extraction, then repair hold
+# Nets that the setup repair made carry the repair's own estimate in mode func at slow
+# alone. The other scenes read the extraction from before it.
+time_modes {slow fast}
+read_mode_spefs $build/eco_before.spef $build/eco_before slow
+check_setup_scenes eco
+repair_hold eco
 detailed_placement
 check_placement -verbose
 global_connect
@@ -46,8 +53,9 @@ puts "antenna violations: $antenna_count"
 check_supply_pins
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
-read_scene_spefs $build/eco.spef $build/eco
+read_mode_spefs $build/eco.spef $build/eco
 check_constraints
 report_stage eco
+report_modes "eco:"
 
 save_stage eco

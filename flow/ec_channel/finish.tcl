@@ -2,9 +2,8 @@
 
 set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
-source scripts/timing_scenes.tcl
 load_stage eco
-define_timing_scenes
+time_modes {slow fast}
 
 # Fill the rows with plain fill cells
 # Decap cells break the Metal1 spacing rule M1.b beside routed pins, so none are used.
@@ -25,9 +24,10 @@ save_stage final
 # Time the final layout on extracted wires at each corner's RC
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/final.spef
-read_scene_spefs $build/final.spef $build/final
+read_mode_spefs $build/final.spef $build/final
 check_constraints
 report_stage final
+report_modes "final:"
 
 # List the spare groups with their places and reach
 source scripts/spare_cells.tcl

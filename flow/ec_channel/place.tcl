@@ -22,28 +22,41 @@ insert_spare_cells $build 118.0 {} {u_reset_pipe.stage[1]$_DFF_P_} 2.8
 source flow/lib/macros.tcl
 set capture_registers [fix_capture_registers]
 
-# Stitch the chains by location, then place again with the chains and timing
-source scripts/scan_stitch.tcl
-global_placement -density 0.70 -timing_driven
+# Time mode func at the slow corner from here on
+# The spare insertion sets test_mode to find the reset select and then clears it, so
+# the constraints are read after it.
+time_setup_scene
 
-# Buffer long and heavily loaded nets, scan_en among them
+# Stitch the chains by location, then place again with the chains and timing
+# The placer's own buffering and sizing is kept off, so that every cell that a repair
+# adds or resizes comes from a recorded repair with its cause.
+source scripts/scan_stitch.tcl
+global_placement -density 0.70 -timing_driven -keep_resize_below_overflow 0
+
+# Buffer long and heavily loaded nets, scan_en and test_mode among them
+# Both modes hold the test controls constant, so their nets are buffered only on request.
 estimate_parasitics -placement
-repair_design
+record_repair place design slow {
+  repair_design -case_ports
+}
 foreach register $capture_registers { $register setPlacementStatus PLACED }
-repair_timing -setup -setup_margin 0.0
+repair_setup place
 
 # Legalize
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# Check supplies and constraints
+# Check supplies and constraints, and both modes at both corners
 global_connect
 check_supply_pins
+time_modes {slow fast}
 estimate_parasitics -placement
 check_constraints
 check_macros
 report_stage place
+report_modes "place:"
+check_setup_scenes place
 report_spares $build/reports/place.spares.rpt $build
 
 save_stage place

@@ -2,9 +2,8 @@
 
 set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
-source scripts/timing_scenes.tcl
 load_stage clock
-define_timing_scenes
+time_setup_scene
 
 set_routing_layers -signal Metal2-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -49,11 +48,18 @@ global_connect
 file mkdir $build/reports
 global_route -guide_file $build/route.guide -congestion_report_file $build/reports/congestion.rpt
 
-# Repair timing on the global routes
+# Repair slew, load and setup on the global routes in mode func at slow
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05
+record_repair route design slow {
+  repair_design -case_ports
+}
+repair_setup route
+
+# Check setup in both modes at both corners, then repair hold in all of them
+time_modes {slow fast}
+estimate_parasitics -global_routing
+check_setup_scenes route
+repair_hold route
 detailed_placement
 check_placement -verbose
 global_connect
@@ -85,8 +91,9 @@ puts "antenna violations: $antenna_count"
 check_supply_pins
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/route.spef
-read_spef $build/route.spef
+read_mode_spefs $build/route.spef $build/route
 check_constraints
 report_stage route
+report_modes "route:"
 
 save_stage route

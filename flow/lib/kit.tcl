@@ -82,33 +82,3 @@ proc read_corner_spef {nominal copy} {
   write_corner_spef $nominal $copy $kit_role
   read_spef $copy
 }
-
-# Read a nominal extraction into the slow and the fast scene, each at its own RC
-proc read_scene_spefs {nominal stem} {
-  foreach role {slow fast} {
-    write_corner_spef $nominal ${stem}_$role.spef $role
-    read_spef -corner $role ${stem}_$role.spef
-  }
-}
-
-# Time the slow and the fast corner as scenes of their own
-# The slow views are read already. Blocks gives a view file of each corner by role.
-proc define_kit_scenes {srams blocks} {
-  global kit_corners
-  lassign [dict get $kit_corners fast] fast_cells fast_srams
-  read_liberty [kit_view lib sg13g2_stdcell_$fast_cells.lib]
-  foreach sram $srams {
-    read_liberty [kit_view lib ${sram}_$fast_srams.lib]
-  }
-  if {[dict exists $blocks fast]} {
-    read_liberty [dict get $blocks fast]
-  }
-  foreach role {slow fast} {
-    lassign [dict get $kit_corners $role] cells sram_cells
-    set libraries [concat sg13g2_stdcell_$cells [lmap sram $srams { string cat ${sram}_$sram_cells }]]
-    if {[dict exists $blocks $role]} {
-      lappend libraries [file rootname [file tail [dict get $blocks $role]]]
-    }
-    define_scene $role -liberty $libraries
-  }
-}

@@ -1,0 +1,597 @@
+# Recorded repairs
+
+# Every repair of both levels lists the cells that it adds or resizes, each with the
+# scene and the slack that caused it, and writes what it was asked to mend before it
+# ran. checks/repair_paths.tcl holds each cell to that cause on the final layout.
+#
+# Setup and hold repair work against the margin of each endpoint's path group for the
+# stage (flow/lib/margins.tcl, from the estimator table in the specification). Each
+# endpoint within reach gets its margin as a path margin for the repair, which then
+# aims at zero, and the margins are taken off again after it.
+#
+# STAGE.repairs has one Tcl list a line:
+#   stage kind change cell master from scene slack cause snapshot
+# kind is design, setup or hold, change added or resized, from the master before a
+# resize (- for an added cell). For setup and hold, cause is the endpoint under its
+# margin that the cell's worst path reaches, with its slack before the repair in that
+# scene. A setup cell that reaches no endpoint under its margin gets -SCENE with the
+# nearest endpoint, or - - -. For design, cause is the net that was over or near a
+# limit before the repair, and slack is the kind of limit.
+# The snapshot, STAGE.N.KIND.before, lists before the repair, one Tcl list a line:
+#   setup and hold: scene endpoint slack margin group (every endpoint within 0.5 ns of
+#   its margin, slack without the margin)
+#   design: scene net kinds (every net over or near a limit)
+
+source flow/lib/groups.tcl
+source flow/lib/margins.tcl
+
+# Return the master of every instance
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Return the margin of a path group at a stage of this level
+proc group_margin {stage kind group} {
+  global design repair_margins
+  if {![dict exists $repair_margins $design $stage $kind $group]} {
+    error "repairs: no $kind margin for group $group at stage $stage of $design"
+  }
+  dict get $repair_margins $design $stage $kind $group
+}
+
+# Return the endpoints within reach of their group's margin in a scene
+# Each endpoint's entry is its slack, margin, group and pin. A setup repair's own hold
+# mending has a margin of zero, given as stage none.
+proc group_endpoints {stage kind scene} {
+  global design repair_margins
+  set delay [expr {$kind eq "setup" ? "max" : "min"}]
+  if {$stage eq "none"} {
+    set reach 0.0
+  } else {
+    set reach [expr {[tcl::mathfunc::max {*}[dict values [dict get $repair_margins $design $stage $kind]]] + 0.5}]
+  }
+  set found [dict create]
+  foreach path [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000000 \
+                  -endpoint_path_count 1 -slack_max $reach] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set start [get_full_name [get_property $path startpoint]]
+    set role [expr {[regexp {/(RESET_B|SET_B)$} $name] ? ($kind eq "setup" ? "recovery" : "removal") : $kind}]
+    set group [endpoint_group $design $name $start $role]
+    set margin [expr {$stage eq "none" ? 0.0 : [group_margin $stage $kind $group]}]
+    set slack [get_property $path slack]
+    if {$slack >= $margin + 0.5 && $stage ne "none"} continue
+    if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 0]} {
+      dict set found $name [list $slack $margin $group $pin]
+    }
+  }
+  return $found
+}
+
+# Return the endpoints of a scene's entries that are under their margin
+proc under_margin {endpoints} {
+  set targets {}
+  dict for {name entry} $endpoints {
+    lassign $entry slack margin
+    if {$slack < $margin} { lappend targets [lindex $entry 3] }
+  }
+  return $targets
+}
+
+# Put each endpoint's margin on its paths in the scenes' modes, or take them off
+proc path_margins {kind causes apply} {
+  global mode_scenes
+  set current func
+  foreach {scene mode role} $mode_scenes {
+    if {![dict exists $causes $scene]} continue
+    set_mode $mode
+    dict for {name entry} [dict get $causes $scene] {
+      lassign $entry slack margin group pin
+      if {$apply} {
+        set_path_margin -$kind -to $pin $margin
+      } else {
+        unset_path_exceptions -$kind -to $pin
+      }
+    }
+  }
+  set_mode $current
+}
+
+# Return the worst endpoint under its margin that a pin's paths reach, with its slack
+# before the repair, or an empty list
+proc endpoint_cause {pin scene delay endpoints} {
+  set targets [under_margin $endpoints]
+  if {![llength $targets]} { return {} }
+  set best {}
+  foreach path [find_timing_paths -through $pin -to $targets -path_delay $delay -scenes $scene \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set before [lindex [dict get $endpoints $name] 0]
+    if {![llength $best] || $before < [lindex $best 1]} {
+      set best [list $scene [format %.4f $before] $name]
+    }
+  }
+  return $best
+}
+
+# Return the endpoint with the least slack before the repair that a pin's paths reach
+# among all in the snapshot, for a cell that no endpoint under its margin explains
+proc nearest_endpoint {pin scene delay endpoints} {
+  set targets {}
+  dict for {name entry} $endpoints { lappend targets [lindex $entry 3] }
+  if {![llength $targets]} { return {} }
+  set best {}
+  foreach path [find_timing_paths -through $pin -to $targets -path_delay $delay -scenes $scene \
+                  -group_path_count 100 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set before [lindex [dict get $endpoints $name] 0]
+    if {![llength $best] || $before < [lindex $best 1]} {
+      set best [list $scene [format %.4f $before] $name]
+    }
+  }
+  return $best
+}
+
+# Return the nets over a slew, capacitance or fanout limit in a scene, with the kind
+proc nets_over_limits {scene} {
+  set found [dict create]
+  foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
+    with_output_to_variable text {
+      report_check_types $option -violators -scenes $scene -format end
+    }
+    foreach line [split $text \n] {
+      set words [regexp -inline -all {\S+} $line]
+      if {[llength $words] < 4 || [lindex $words end] ne "(VIOLATED)"} continue
+      set pin [get_pins -quiet [lindex $words 0]]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet [lindex $words 0]]
+      }
+      if {$pin eq ""} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [get_full_name $net]
+      if {![dict exists $found $name]} {
+        dict set found $name $kind
+      } elseif {$kind ni [dict get $found $name]} {
+        dict lappend found $name $kind
+      }
+    }
+  }
+  return $found
+}
+
+# Return the nets of tie cells with more than one load
+# Design repair gives each constant pin a tie cell of its own beside it.
+proc shared_ties {} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      if {[llength [$net getITerms]] > 2} { dict set found [$net getName] tie_fanout }
+    }
+  }
+  return $found
+}
+
+# Return the nets that design repair treats as near a limit
+# Besides the limits' violators, the repair splits nets that are one load under the
+# library's fanout limit of 8, and buffers nets into blocks whose slew at the block's
+# pin is over 0.3 ns, half the SRAM pins' limit. Both are listed, so that each cell
+# keeps its cause.
+proc nets_near_limits {scene} {
+  set found [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads >= 7} {
+      dict set found [$net getName] fanout_near
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > 0.3} {
+        dict set found [$net getName] block_input_slew
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Return the pins through which a repaired cell's paths are looked for
+# First its output, then the drivers of the nets that it loads, up through cells that
+# the same repair added: a buffer or a copy that takes loads off a late net has its
+# cause on that net, not behind itself.
+proc cause_pins {cell masters} {
+  set pins [list [output_pin $cell]]
+  set cells [list $cell]
+  set seen 0
+  while {[llength $cells] && $seen < 16} {
+    incr seen
+    set next {}
+    foreach current $cells {
+      foreach input [get_pins -quiet -of_objects $current -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+          lappend pins $driver
+          set upstream [get_cells -quiet -of_objects $driver]
+          if {$upstream ne "" && ![dict exists $masters [get_full_name $upstream]]} { lappend next $upstream }
+        }
+      }
+    }
+    set cells $next
+  }
+  lsearch -all -inline -not -exact $pins ""
+}
+
+# Return the first pin of a cell that drives a net
+proc output_pin {cell} {
+  lindex [get_pins -quiet -of_objects $cell -filter "direction == output"] 0
+}
+
+# Return the net of every instance pin, by pin
+proc pin_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$inst getName]/[[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Return the nets before a design repair that a changed cell bears on
+# An added cell takes over loads of a net that it splits, or of a tie that it copies.
+# A resized cell drives its output net, or feeds a cell on such a net.
+proc design_nets {inst change nets_before} {
+  set found {}
+  if {$change eq "added"} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set key [[$load getInst] getName]/[[$load getMTerm] getName]
+        if {[dict exists $nets_before $key]} { lappend found [dict get $nets_before $key] }
+      }
+      foreach port [[$iterm getNet] getBTerms] {
+        lappend found [$port getName]
+      }
+    }
+  } else {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend found [$net getName]
+      if {![$iterm isOutputSignal]} continue
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        foreach other [[$load getInst] getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend found [[$other getNet] getName] }
+        }
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# Run a repair and list the cells that it changed with their causes
+# Kind is design, setup or hold, judged in the scenes given.
+proc record_repair {stage kind scenes body} {
+  global build repair_lists repair_round mode_scenes
+  set hold_causes [dict create]
+  file mkdir $build/reports
+  if {![info exists repair_round]} { set repair_round 0 }
+  incr repair_round
+  set snapshot $stage.$repair_round.$kind.before
+  set masters [instance_masters]
+  if {$kind in {design setup}} { set nets_before [pin_nets] }
+
+  # Write what the repair is asked to mend
+  set causes [dict create]
+  set output [open $build/reports/$snapshot w]
+  puts $output "# [string totitle $kind] repair of stage $stage, scenes $scenes, written by flow/lib/repairs.tcl"
+  foreach scene $scenes {
+    if {$kind eq "design"} {
+      set found [dict merge [shared_ties] [nets_near_limits $scene] [nets_over_limits $scene]]
+      dict for {name value} $found { puts $output [list $scene $name $value] }
+    } else {
+      set found [group_endpoints $stage $kind $scene]
+      dict for {name entry} $found {
+        lassign $entry slack margin group
+        puts $output [list $scene $name [format %.4f $slack] [format %.3f $margin] $group]
+      }
+    }
+    dict set causes $scene $found
+  }
+  close $output
+
+  # Setup repair mends slew and load and hold misses that it finds as well, so write those too
+  if {$kind eq "setup"} {
+    set design_snapshot $stage.$repair_round.design.before
+    set output [open $build/reports/$design_snapshot w]
+    puts $output "# Nets over or near a limit that setup repair of stage $stage mends, scenes $scenes, written by flow/lib/repairs.tcl"
+    set design_causes [dict create]
+    foreach scene $scenes {
+      set found [dict merge [shared_ties] [nets_near_limits $scene] [nets_over_limits $scene]]
+      dict for {name value} $found { puts $output [list $scene $name $value] }
+      dict set design_causes $scene $found
+    }
+    close $output
+
+    set hold_snapshot $stage.$repair_round.hold.before
+    set output [open $build/reports/$hold_snapshot w]
+    puts $output "# Hold misses that setup repair of stage $stage mends, scenes $scenes, written by flow/lib/repairs.tcl"
+    foreach scene $scenes {
+      set found [group_endpoints none hold $scene]
+      dict set hold_causes $scene $found
+      dict for {name entry} $found {
+        lassign $entry slack margin group
+        puts $output [list $scene $name [format %.4f $slack] [format %.3f $margin] $group]
+      }
+    }
+    close $output
+  }
+
+  # Repair against each endpoint's margin, then take the margins off
+  if {$kind ne "design"} { path_margins $kind $causes 1 }
+  uplevel 1 $body
+  if {$kind ne "design"} { path_margins $kind $causes 0 }
+
+  # List each changed cell with the cause that its paths or its net show
+  set list_file $build/reports/$stage.repairs
+  if {![info exists repair_lists] || $list_file ni $repair_lists} {
+    set output [open $list_file w]
+    puts $output "# Cells that the repairs of stage $stage added or resized, written by flow/lib/repairs.tcl"
+    lappend repair_lists $list_file
+  } else {
+    set output [open $list_file a]
+  }
+  set added 0
+  set resized 0
+  set uncaused 0
+  set entries {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      set change added
+      set from -
+      incr added
+    } elseif {[dict get $masters $name] ne $master} {
+      set change resized
+      set from [dict get $masters $name]
+      incr resized
+    } else {
+      continue
+    }
+    set cause [list - - -]
+    set cell [get_cells -quiet $name]
+    if {$kind eq "design"} {
+      set nets [design_nets $inst $change $nets_before]
+      foreach scene $scenes {
+        foreach net $nets {
+          if {[lindex $cause 0] eq "-" && [dict exists $causes $scene $net]} {
+            set cause [list $scene [join [lsort -unique [dict get $causes $scene $net]] /] $net]
+          }
+        }
+      }
+    } else {
+      set delay [expr {$kind eq "setup" ? "max" : "min"}]
+      foreach pin [cause_pins $cell $masters] {
+        foreach scene $scenes {
+          set found [endpoint_cause $pin $scene $delay [dict get $causes $scene]]
+          if {[llength $found] && ([lindex $cause 0] eq "-" || [lindex $found 1] < [lindex $cause 1])} {
+            set cause $found
+          }
+        }
+        if {[lindex $cause 0] ne "-"} break
+      }
+    }
+
+    # Name the nearest endpoint above the margin of a setup cell without a cause
+    if {$kind eq "setup" && [lindex $cause 0] eq "-" && [output_pin $cell] ne ""} {
+      foreach scene $scenes {
+        set found [nearest_endpoint [output_pin $cell] $scene max [dict get $causes $scene]]
+        if {[llength $found]} { set cause [lreplace $found 0 0 -$scene] }
+      }
+    }
+
+    # Take a cell of the setup repair's own hold mending as a hold cell
+    set cell_kind $kind
+    set cell_snapshot $snapshot
+    if {$kind eq "setup" && [string match -* [lindex $cause 0]] && [output_pin $cell] ne ""} {
+      foreach scene $scenes {
+        set found [endpoint_cause [output_pin $cell] $scene min [dict get $hold_causes $scene]]
+        if {[llength $found]} {
+          set cause $found
+          set cell_kind hold
+          set cell_snapshot $hold_snapshot
+        }
+      }
+    }
+    if {$kind eq "setup" && [string match -* [lindex $cause 0]]} {
+      set nets [design_nets $inst $change $nets_before]
+      foreach scene $scenes {
+        foreach net $nets {
+          if {[string match -* [lindex $cause 0]] && [dict exists $design_causes $scene $net]} {
+            set cause [list $scene [join [lsort -unique [dict get $design_causes $scene $net]] /] $net]
+            set cell_kind design
+            set cell_snapshot $design_snapshot
+          }
+        }
+      }
+    }
+    lappend entries [list $stage $cell_kind $change $name $master $from {*}$cause $cell_snapshot]
+  }
+
+  # Take back the changes that no endpoint, net or hold miss asks for
+  # The repair also sizes and buffers near paths that meet their margins. A resize is
+  # undone and a buffer is taken out again, which the next stage's repair may redo if
+  # a path needs it. Other cells without a cause stay listed as such.
+  set undone 0
+  set uncaused_cells {}
+  foreach entry $entries {
+    lassign $entry - cell_kind change name master from scene
+    if {[string match -* $scene]} { dict set uncaused_cells $name $change }
+  }
+  set trees [inverter_trees $uncaused_cells]
+  set tree_cells [dict create]
+  dict for {first loads} $trees {
+    undo_inverter_tree $first $loads
+    dict set tree_cells $first 1
+    foreach load $loads { dict set tree_cells $load 1 }
+    incr undone [expr {1 + [llength $loads]}]
+  }
+  foreach entry $entries {
+    lassign $entry - cell_kind change name master from scene
+    if {[dict exists $tree_cells $name]} continue
+    if {[string match -* $scene] && [undo_change $name $change $from]} {
+      incr undone
+      continue
+    }
+    if {[string match -* $scene]} { incr uncaused }
+    puts $output $entry
+  }
+  close $output
+  puts "repairs: $stage $kind added $added cells and resized $resized, $undone taken back as without a cause, $uncaused kept without one"
+}
+
+# Return the added inverters without a cause whose loads are all such inverters
+# Each maps to those loads. Together they act as buffers and can be taken out as one.
+proc inverter_trees {uncaused_cells} {
+  set block [ord::get_db_block]
+  set trees [dict create]
+  set taken [dict create]
+  dict for {name change} $uncaused_cells {
+    if {$change ne "added" || [dict exists $taken $name]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+    set loads {}
+    foreach iterm [$output getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} continue
+      set load_name [$load getName]
+      if {![dict exists $uncaused_cells $load_name] || [dict get $uncaused_cells $load_name] ne "added" ||
+          ![string match sg13g2_inv_* [[$load getMaster] getName]] || [dict exists $taken $load_name] ||
+          [llength [[[$load findITerm Y] getNet] getBTerms]] ||
+          [lsearch -exact [lmap next [[[$load findITerm Y] getNet] getITerms] { [$next getInst] isDoNotTouch }] 1] >= 0} {
+        set loads {}
+        break
+      }
+      lappend loads $load_name
+    }
+    if {![llength $loads]} continue
+    dict set trees $name $loads
+    dict set taken $name 1
+    foreach load $loads { dict set taken $load 1 }
+  }
+  return $trees
+}
+
+# Take out an added inverter and the inverters that it alone drives
+# The second inverters' loads move to the first one's input, which keeps their polarity.
+proc undo_inverter_tree {first loads} {
+  set block [ord::get_db_block]
+  set first_inst [$block findInst $first]
+  set input [[$first_inst findITerm A] getNet]
+  set middle [[$first_inst findITerm Y] getNet]
+  foreach load $loads {
+    set load_inst [$block findInst $load]
+    set output [[$load_inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $load_inst} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $load_inst
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $first_inst
+  odb::dbNet_destroy $middle
+}
+
+# Take back a resize, or take out an added buffer, and return 1 if done
+proc undo_change {name change from} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { return 0 }
+  if {$change eq "resized"} {
+    $inst swapMaster [[ord::get_db] findMaster $from]
+    return 1
+  }
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] } else { set input [$iterm getNet] }
+  }
+  if {$input eq "" || $output eq "" || [llength [$output getBTerms]] || [$output isDoNotTouch] || [$input isDoNotTouch]} { return 0 }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} { return 0 }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# Repair setup in mode func at slow on the endpoints under their margins, if any
+# The repair sizes cells on paths that meet as well, where it runs at all, so it runs
+# only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
+# and leaves out its finish, which sizes every cell for slack and area.
+proc repair_setup {stage} {
+  set under [llength [under_margin [group_endpoints $stage setup slow]]]
+  if {!$under} {
+    puts "repairs: $stage setup skipped, no endpoint under its margin"
+    return
+  }
+  puts "repairs: $stage setup on $under endpoints under their margins"
+  record_repair $stage setup slow {
+    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_size_down -skip_remap -hold_missed_only
+  }
+}
+
+# Repair hold in every scene against each endpoint's margin, without padding ends that meet it
+proc repair_hold {stage} {
+  record_repair $stage hold [scene_names] {
+    repair_timing -hold -hold_margin 0.0 -hold_missed_only
+  }
+}
+
+# Stop the stage where a scene other than func at slow has an endpoint under its margin
+# Setup repair works on func at slow alone. The fast corner and mode shift are checked,
+# and a miss there needs a look at its cause, not a repair that sizes for all scenes.
+proc check_setup_scenes {stage} {
+  global mode_scenes
+  set misses {}
+  foreach {scene mode role} $mode_scenes {
+    set endpoints [group_endpoints $stage setup $scene]
+    set under [under_margin $endpoints]
+    puts [format "%s: setup check, mode %s, %s corner, worst %.3f ns, %d endpoints under their margins" \
+      $stage $mode $role [worst_slack -max -scene $scene] [llength $under]]
+    if {$scene ne "slow" && [llength $under]} {
+      lappend misses "$scene [get_full_name [lindex $under 0]] and [expr {[llength $under] - 1}] more"
+    }
+  }
+  if {[llength $misses]} {
+    error "$stage: setup under the margin outside func at slow: [join $misses {, }]"
+  }
+}
