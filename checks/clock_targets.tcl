@@ -44,7 +44,10 @@ if {[dict size $taps] == [llength $partitions]} {
   set tap_times [dict values $taps]
   dict set figures tap_spread_ps [expr {1000 * ([tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times])}]
 }
-set bars {insertion_ns 5.1 skew_ns 0.7 tap_spread_ps 60}
+# Take the skew bar of the grade, as the constraints take the period
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : 136}]
+set skew_bar [expr {$grade == 150 ? 0.25 : 0.7}]
+set bars [list insertion_ns 5.1 skew_ns $skew_bar tap_spread_ps 60]
 dict for {name bar} $bars {
   if {![dict exists $figures $name]} continue
   set value [dict get $figures $name]

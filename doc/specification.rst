@@ -1321,11 +1321,28 @@ to the partitions' mean register arrival at both corners.
    * - Total, against the 5.1 ns limit
      - 3.1
 
-Skew across the domain stays under 0.7 ns. Port registers of both levels stay
-within 300 ps of their level's mean clock arrival, because port budgets count
-from it. Every SRAM clock pin is clocked about 0.3 ns ahead of its capture
-registers, because the read path is the tightest and the address path has time
-to spare.
+Skew across the domain stays under 0.7 ns in the mission grade and under
+0.25 ns in the speed grade. Port registers of both levels stay within 300 ps
+of their level's mean clock arrival, because port budgets count from it. Every
+SRAM clock pin is clocked about 0.3 ns ahead of its capture registers, because
+the read path is the tightest and the address path has time to spare. In the
+routed channel each SRAM clock pin lies within 0.05 ns of the registers' mean
+arrival less 0.3 ns at the slow corner.
+
+In the channel, the SRAM clock pins stay off the net while the register tree is
+built. Each SRAM then gets a feed buffer that drives nothing but the buffers of
+its clock pins, one beside each pin. The feed stands beside the driver of an
+ungated tree net, so that net takes one input and no long wire. The clock stage
+tries the best-ranked tree nets with the feed's load in place and keeps the one
+whose SRAM arrival comes nearest the target, counting what the load delays the
+net's other sinks and 0.1 ns for each millimetre of branch. It also compares the
+mean arrival of each clock gate's registers with the channel's mean and moves a
+gate whose group stands more than 0.06 ns off, half the tree builder's skew
+bound, to another tree net or behind a delay cell. The ECO stage sizes the
+feeds and buffers again on extracted wires for every pin more than 0.025 ns
+off, and again after its reroute, up to two rounds. The clock, route and ECO
+stages write ``reports/STAGE.sram_clocks.rpt`` with the pins and the gate
+groups.
 
 The trunk runs on TopMetal1 over the south pair of banks. Its first buffer
 stands in the south band and its second halfway to the H centre, in the engine

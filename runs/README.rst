@@ -99,8 +99,9 @@ multipliers), `kit-views.rst`_ (which technology views the flow reads),
 `area-release-2-0.rst`_ and `area-release-2-1.rst`_ (written by ``make area-records``),
 the power tables `power-release-2-0.rst`_, `power-release-2-1.rst`_,
 `power-release-3-0.rst`_ and `power-release-3-0-150.rst`_ (written by
-``make power-record``), and `top-repair-modes.rst`_ (the top's repairs and reports in
-sign-off's two modes, and its hold buffers at the spine).
+``make power-record``), `top-repair-modes.rst`_ (the top's repairs and reports in
+sign-off's two modes, and its hold buffers at the spine) and `channel-sram-clocks.rst`_
+(the channel's SRAM clock feeds and clock gate groups in both grades).
 
 A power table names the build that it reads by the commit and the make target that
 built it, and its monitor run takes the RTL and testbench of that commit. You write it
@@ -155,3 +156,4 @@ commit ``aab8288`` for both grades; the RTL did not change.
 .. _release-3-0.rst: release-3-0.rst
 .. _power-release-3-0.rst: power-release-3-0.rst
 .. _power-release-3-0-150.rst: power-release-3-0-150.rst
+.. _channel-sram-clocks.rst: channel-sram-clocks.rst

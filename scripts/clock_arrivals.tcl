@@ -137,3 +137,51 @@ proc balance_chain {cells options measure} {
     puts [format "balance: %s from %s to %s, miss %.3f" $name $original $best $best_miss]
   }
 }
+
+# Return each clock gate with the register clock pins behind it
+# The walk follows the gate's output through the tree's buffers to the pins.
+proc gated_groups {} {
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set pins {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set load [$iterm getInst]
+          if {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            lappend next [[$load findITerm X] getNet]
+          } else {
+            lappend pins "[$load getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+      set nets $next
+    }
+    if {[llength $pins]} { dict set groups [$inst getName] $pins }
+  }
+  return $groups
+}
+
+# Return the mean clock arrival over a list of pins in a scene
+proc pins_mean {pins scene} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_arrival $pin $scene]}] }
+  expr {$sum / [llength $pins]}
+}
+
+# Print each gated group's mean arrival against the level's mean register arrival at both corners
+proc report_gated_groups {label} {
+  foreach scene {slow fast} { dict set mean $scene [mean_clock_arrival clk $scene] }
+  dict for {gate pins} [gated_groups] {
+    set offsets {}
+    foreach scene {slow fast} {
+      lappend offsets [format "%s %+.3f" $scene [expr {[pins_mean $pins $scene] - [dict get $mean $scene]}]]
+    }
+    puts [format "%s gate %s, %d registers, %s ns from the mean register arrival" $label [string map {\\ {}} $gate] \
+      [llength $pins] [join $offsets {, }]]
+  }
+}

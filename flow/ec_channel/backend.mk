@@ -1,8 +1,11 @@
 # Channel partition back end
 
-$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/place.odb,$(CHANNEL_MODE_SDC) scripts/spare_cells.tcl))
-$(eval $(call stage_rules,ec_channel,route,$(BUILD)/ec_channel/clock.odb,$(CHANNEL_MODE_SDC)))
-$(eval $(call stage_rules,ec_channel,eco,$(BUILD)/ec_channel/route.odb,$(CHANNEL_MODE_SDC)))
+CHANNEL_CLOCKS := scripts/sram_clocks.tcl scripts/clock_arrivals.tcl
+
+$(eval $(call stage_rules,ec_channel,tree,$(BUILD)/ec_channel/place.odb,$(CHANNEL_MODE_SDC) $(CHANNEL_CLOCKS) scripts/spare_cells.tcl))
+$(eval $(call stage_rules,ec_channel,clock,$(BUILD)/ec_channel/tree.odb,$(CHANNEL_MODE_SDC) $(CHANNEL_CLOCKS) scripts/spare_cells.tcl))
+$(eval $(call stage_rules,ec_channel,route,$(BUILD)/ec_channel/clock.odb,$(CHANNEL_MODE_SDC) $(CHANNEL_CLOCKS)))
+$(eval $(call stage_rules,ec_channel,eco,$(BUILD)/ec_channel/route.odb,$(CHANNEL_MODE_SDC) $(CHANNEL_CLOCKS)))
 
 # Fill and the final database, netlist and parasitics
 CHANNEL_FINAL := $(foreach kind,odb def v spef,$(BUILD)/ec_channel/final.$(kind))

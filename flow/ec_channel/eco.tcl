@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
+source scripts/sram_clocks.tcl
 load_stage route
 time_setup_scene
 
@@ -16,6 +17,10 @@ report_modes "eco: before repair,"
 
 # Repair slew, load and setup in mode func at slow, keeping the routes of untouched nets
 global_route -start_incremental
+
+# Bring the SRAM clocks to their target on the routed registers' mean
+correct_sram_clocks $sram_aim
+
 record_repair eco design slow {
   repair_design -case_ports
 }
@@ -37,6 +42,27 @@ global_route -end_incremental
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/eco.drc -droute_end_iter 64 -verbose 1
 
+# Correct the SRAM clocks again on the new routes, up to two rounds
+# The route stage lays a long feed net among all the others, and rerouted here it can
+# take a shorter path and move its SRAM by 0.04 ns. A second reroute keeps the path.
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build/eco.spef
+read_mode_spefs $build/eco.spef $build/eco
+for {set round 1} {$round <= 2 && [sram_clock_misses $sram_aim]} {incr round} {
+  puts "sram clocks: correction round $round on the rerouted layout"
+  global_route -start_incremental
+  set changed [correct_sram_clocks $sram_aim]
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental
+  if {!$changed} break
+  detailed_route -output_drc $build/reports/eco.drc -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_mode_spefs $build/eco.spef $build/eco
+}
+
 # Add diodes where the new routes break antenna rules, as in the route stage
 set antenna_count [check_antennas -report_file $build/reports/eco.antenna.rpt]
 for {set round 1} {$round <= 3 && $antenna_count > 0} {incr round} {
@@ -55,6 +81,7 @@ extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $build/eco.spef
 read_mode_spefs $build/eco.spef $build/eco
 check_constraints
+write_sram_clock_report eco
 report_stage eco
 report_modes "eco:"
 

@@ -2,6 +2,7 @@
 
 set ::clock_tree_built 1
 source flow/ec_channel/setup.tcl
+source scripts/sram_clocks.tcl
 load_stage clock
 time_setup_scene
 
@@ -95,5 +96,8 @@ read_mode_spefs $build/route.spef $build/route
 check_constraints
 report_stage route
 report_modes "route:"
+
+# Report the SRAM clocks on the routed extraction at each corner's RC
+write_sram_clock_report route
 
 save_stage route
