@@ -11,7 +11,7 @@ set_routing_layers -signal Metal2-TopMetal2 -clock TopMetal1-TopMetal2
 
 # Repair setup on the built tree in mode func at slow
 estimate_parasitics -placement
-repair_setup clock
+repair_setup clock few
 
 # Check setup in both modes at both corners
 # Hold is left to the route and ECO stages, whose estimates stray less at fast.

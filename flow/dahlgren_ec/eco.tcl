@@ -34,7 +34,7 @@ global_route -start_incremental
 record_repair eco design slow {
   repair_design -slew_margin 10 -case_ports
 }
-repair_setup eco
+repair_setup eco few
 
 # Check setup in both modes at both corners, then repair hold towards the spine in all of them
 # Nets that the setup repair made carry the repair's own estimate in mode func at slow

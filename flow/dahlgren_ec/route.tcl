@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal2 0.1
 # Repair setup on the global routes in mode func at slow
 read_guides $build/route.guides
 estimate_parasitics -global_routing
-repair_setup route
+repair_setup route few
 
 # Check setup in both modes at both corners, then repair hold towards the spine in all of them
 time_modes {slow fast}

@@ -15,7 +15,7 @@ estimate_parasitics -placement
 record_repair clock design slow {
   repair_design -case_ports
 }
-repair_setup clock
+repair_setup clock few
 
 # Check setup in both modes at both corners
 # Hold is left to the route and ECO stages, whose estimates stray less at fast.

@@ -24,7 +24,7 @@ correct_sram_clocks $sram_aim
 record_repair eco design slow {
   repair_design -case_ports
 }
-repair_setup eco
+repair_setup eco few
 
 # Check setup in both modes at both corners on the extraction, then repair hold
 # Nets that the setup repair made carry the repair's own estimate in mode func at slow

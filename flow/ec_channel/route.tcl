@@ -54,7 +54,7 @@ estimate_parasitics -global_routing
 record_repair route design slow {
   repair_design -case_ports
 }
-repair_setup route
+repair_setup route few
 
 # Check setup in both modes at both corners, then repair hold in all of them
 time_modes {slow fast}

@@ -83,6 +83,10 @@ proc under_margin {endpoints} {
 }
 
 # Put each endpoint's margin on its paths in the scenes' modes, or take them off
+# For setup, the endpoints that meet their margins by less than 0.5 ns are relaxed by
+# 0.5 ns instead while the repair runs. The repair aims a little beyond each endpoint's
+# margin for the wires to come, and would size cells on those paths, which no endpoint
+# under its margin asks for.
 proc path_margins {kind causes apply} {
   global mode_scenes
   set current func
@@ -91,7 +95,11 @@ proc path_margins {kind causes apply} {
     set_mode $mode
     dict for {name entry} [dict get $causes $scene] {
       lassign $entry slack margin group pin
-      if {$apply} {
+      if {$apply && $slack < $margin} {
+        set_path_margin -$kind -to $pin $margin
+      } elseif {$apply && $kind eq "setup"} {
+        set_path_margin -setup -to $pin -0.5
+      } elseif {$apply} {
         set_path_margin -$kind -to $pin $margin
       } else {
         unset_path_exceptions -$kind -to $pin
@@ -181,9 +189,9 @@ proc shared_ties {} {
 
 # Return the nets that design repair treats as near a limit
 # Besides the limits' violators, the repair splits nets that are one load under the
-# library's fanout limit of 8, and buffers nets into blocks whose slew at the block's
-# pin is over 0.3 ns, half the SRAM pins' limit. Both are listed, so that each cell
-# keeps its cause.
+# library's fanout limit of 8, and sharpens the edges of nets that touch a block (an
+# SRAM or a partition) or reach an asynchronous set or reset pin, where a slow edge
+# is open to its neighbours. These are listed, so that each cell keeps its cause.
 proc nets_near_limits {scene} {
   set found [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -194,12 +202,12 @@ proc nets_near_limits {scene} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} continue
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq ""} continue
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > 0.3} {
-        dict set found [$net getName] block_input_slew
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict set found [$net getName] block_edge
+        break
+      }
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+        dict set found [$net getName] reset_edge
         break
       }
     }
@@ -210,7 +218,8 @@ proc nets_near_limits {scene} {
 # Return the pins through which a repaired cell's paths are looked for
 # First its output, then the drivers of the nets that it loads, up through cells that
 # the same repair added: a buffer or a copy that takes loads off a late net has its
-# cause on that net, not behind itself.
+# cause on that net, not behind itself. Last the outputs of the cells that it drives,
+# since a stronger driver sharpens the edge into a late cell through a side input.
 proc cause_pins {cell masters} {
   set pins [list [output_pin $cell]]
   set cells [list $cell]
@@ -230,6 +239,15 @@ proc cause_pins {cell masters} {
       }
     }
     set cells $next
+  }
+
+  # Then the outputs of the cells that it drives, whose edges it sharpens
+  set output [output_pin $cell]
+  if {$output ne ""} {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      set driven [get_cells -quiet -of_objects $load]
+      if {$driven ne ""} { lappend pins [output_pin $driven] }
+    }
   }
   lsearch -all -inline -not -exact $pins ""
 }
@@ -435,138 +453,39 @@ proc record_repair {stage kind scenes body} {
     lappend entries [list $stage $cell_kind $change $name $master $from {*}$cause $cell_snapshot]
   }
 
-  # Take back the changes that no endpoint, net or hold miss asks for
-  # The repair also sizes and buffers near paths that meet their margins. A resize is
-  # undone and a buffer is taken out again, which the next stage's repair may redo if
-  # a path needs it. Other cells without a cause stay listed as such.
-  set undone 0
-  set uncaused_cells {}
   foreach entry $entries {
-    lassign $entry - cell_kind change name master from scene
-    if {[string match -* $scene]} { dict set uncaused_cells $name $change }
-  }
-  set trees [inverter_trees $uncaused_cells]
-  set tree_cells [dict create]
-  dict for {first loads} $trees {
-    undo_inverter_tree $first $loads
-    dict set tree_cells $first 1
-    foreach load $loads { dict set tree_cells $load 1 }
-    incr undone [expr {1 + [llength $loads]}]
-  }
-  foreach entry $entries {
-    lassign $entry - cell_kind change name master from scene
-    if {[dict exists $tree_cells $name]} continue
-    if {[string match -* $scene] && [undo_change $name $change $from]} {
-      incr undone
-      continue
-    }
-    if {[string match -* $scene]} { incr uncaused }
+    if {[string match -* [lindex $entry 6]]} { incr uncaused }
     puts $output $entry
   }
   close $output
-  puts "repairs: $stage $kind added $added cells and resized $resized, $undone taken back as without a cause, $uncaused kept without one"
-}
-
-# Return the added inverters without a cause whose loads are all such inverters
-# Each maps to those loads. Together they act as buffers and can be taken out as one.
-proc inverter_trees {uncaused_cells} {
-  set block [ord::get_db_block]
-  set trees [dict create]
-  set taken [dict create]
-  dict for {name change} $uncaused_cells {
-    if {$change ne "added" || [dict exists $taken $name]} continue
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [llength [$output getBTerms]]} continue
-    set loads {}
-    foreach iterm [$output getITerms] {
-      set load [$iterm getInst]
-      if {$load eq $inst} continue
-      set load_name [$load getName]
-      if {![dict exists $uncaused_cells $load_name] || [dict get $uncaused_cells $load_name] ne "added" ||
-          ![string match sg13g2_inv_* [[$load getMaster] getName]] || [dict exists $taken $load_name] ||
-          [llength [[[$load findITerm Y] getNet] getBTerms]] ||
-          [lsearch -exact [lmap next [[[$load findITerm Y] getNet] getITerms] { [$next getInst] isDoNotTouch }] 1] >= 0} {
-        set loads {}
-        break
-      }
-      lappend loads $load_name
-    }
-    if {![llength $loads]} continue
-    dict set trees $name $loads
-    dict set taken $name 1
-    foreach load $loads { dict set taken $load 1 }
-  }
-  return $trees
-}
-
-# Take out an added inverter and the inverters that it alone drives
-# The second inverters' loads move to the first one's input, which keeps their polarity.
-proc undo_inverter_tree {first loads} {
-  set block [ord::get_db_block]
-  set first_inst [$block findInst $first]
-  set input [[$first_inst findITerm A] getNet]
-  set middle [[$first_inst findITerm Y] getNet]
-  foreach load $loads {
-    set load_inst [$block findInst $load]
-    set output [[$load_inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $load_inst} continue
-      $iterm disconnect
-      $iterm connect $input
-    }
-    odb::dbInst_destroy $load_inst
-    odb::dbNet_destroy $output
-  }
-  odb::dbInst_destroy $first_inst
-  odb::dbNet_destroy $middle
-}
-
-# Take back a resize, or take out an added buffer, and return 1 if done
-proc undo_change {name change from} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} { return 0 }
-  if {$change eq "resized"} {
-    $inst swapMaster [[ord::get_db] findMaster $from]
-    return 1
-  }
-  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { return 0 }
-  set input ""
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
-    if {[$iterm isOutputSignal]} { set output [$iterm getNet] } else { set input [$iterm getNet] }
-  }
-  if {$input eq "" || $output eq "" || [llength [$output getBTerms]] || [$output isDoNotTouch] || [$input isDoNotTouch]} { return 0 }
-  foreach iterm [$output getITerms] {
-    if {[[$iterm getInst] isDoNotTouch]} { return 0 }
-  }
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  return 1
+  puts "repairs: $stage $kind added $added cells and resized $resized, $uncaused without a cause"
 }
 
 # Repair setup in mode func at slow on the endpoints under their margins, if any
 # The repair sizes cells on paths that meet as well, where it runs at all, so it runs
 # only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
 # and leaves out its finish, which sizes every cell for slack and area.
-proc repair_setup {stage} {
-  set under [llength [under_margin [group_endpoints $stage setup slow]]]
-  if {!$under} {
-    puts "repairs: $stage setup skipped, no endpoint under its margin"
-    return
+proc repair_setup {stage {effort full}} {
+  set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
+  if {$effort eq "few"} { lappend options -few_cells }
+
+  # Repair again while a round leaves other endpoints under their margins, up to three rounds
+  # A round may take slack from the relaxed endpoints, which the next one sees under.
+  set last -1
+  for {set round 1} {$round <= 3} {incr round} {
+    set under [llength [under_margin [group_endpoints $stage setup slow]]]
+    if {!$under} {
+      puts "repairs: $stage setup round $round, no endpoint under its margin"
+      return
+    }
+    if {$under == $last} break
+    puts "repairs: $stage setup round $round on $under endpoints under their margins"
+    record_repair $stage setup slow {
+      repair_timing -setup -setup_margin 0.0 {*}$options
+    }
+    set last $under
   }
-  puts "repairs: $stage setup on $under endpoints under their margins"
-  record_repair $stage setup slow {
-    repair_timing -setup -setup_margin 0.0 -skip_last_gasp -skip_size_down -skip_remap -hold_missed_only
-  }
+  puts "repairs: $stage setup leaves $under endpoints under their margins"
 }
 
 # Repair hold in every scene against each endpoint's margin, without padding ends that meet it
