@@ -316,42 +316,83 @@ own-hold-buffers:
 	grep '^hold buffers' $(CHECKS)/hold/dahlgren_ec.log || tail -5 $(CHECKS)/hold/dahlgren_ec.log; \
 	exit $$failed
 
-# Cells that the top's repairs added or resized, each on a path of mode func or shift
-# The layout flow lists them stage by stage, and the check times the final database in
-# both modes with each mode's case analysis.
+# Cells that the repairs of both levels added or resized, each held to its recorded cause
+# The layout flow lists them stage by stage with a snapshot of what each repair was
+# asked to mend, and the check times the final database in both modes at both corners.
 REPAIR_PATHS := $(CHECKS)/repairs
-TOP_DATABASE ?= $(BUILD)/dahlgren_ec/final.odb
-TOP_REPAIR_LISTS ?= $(foreach stage,place clock route eco,$(BUILD)/dahlgren_ec/reports/$(stage).repairs)
+REPAIR_LEVELS := ec_channel dahlgren_ec
+REPAIR_STAGES := place clock route eco
+repair_lists = $(foreach stage,$(REPAIR_STAGES),$(2)/$(stage).repairs)
 
-# Run the check: database, repair lists, report stem
+# Run the check: level, database, list folder, report stem
 define repair_paths_run
-BUILD_DIR=$(BUILD)/dahlgren_ec THREADS=$(THREADS) DATABASE=$(1) REPAIR_LISTS="$(2)" REPORT=$(3).txt \
-  $(PNR) -exit checks/repair_paths.tcl > $(3).log 2>&1
+LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$(2) SPEF=$(BUILD)/$(1)/final.spef \
+  REPAIR_LISTS="$(call repair_lists,$(1),$(3))" SNAPSHOT_DIR=$(BUILD)/$(1)/reports REPORT=$(4).txt \
+  $(PNR) -exit checks/repair_paths.tcl > $(4).log 2>&1 && grep -q "^repair paths: $(1) PASS" $(4).log
 endef
 
 own-repair-paths:
 	@mkdir -p $(REPAIR_PATHS)
-	@status=0; \
-	$(call repair_paths_run,$(TOP_DATABASE),$(TOP_REPAIR_LISTS),$(REPAIR_PATHS)/dahlgren_ec) || status=$$?; \
-	grep '^repair paths' $(REPAIR_PATHS)/dahlgren_ec.log || tail -5 $(REPAIR_PATHS)/dahlgren_ec.log; \
-	exit $$status
+	@failed=""; \
+	for level in $(REPAIR_LEVELS); do \
+	  echo "repair paths: $$level, $(BUILD)/$$level/final.odb"; \
+	  start=$$(date +%s); \
+	  $(call repair_paths_run,$$level,$(BUILD)/$$level/final.odb,$(BUILD)/$$level/reports,$(REPAIR_PATHS)/$$level) || failed="$$failed $$level"; \
+	  grep '^repair paths' $(REPAIR_PATHS)/$$level.log || tail -5 $(REPAIR_PATHS)/$$level.log; \
+	  echo "repair paths: $$level took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "repair paths: FAIL at$$failed"; exit 1; fi; \
+	echo "repair paths: PASS at $(REPAIR_LEVELS)"
 
-# The same check on a copy of the final top with a hold buffer listed on test_mode's net,
-# which it must refuse on that buffer and on nothing else
+# The same check on copies of each final database, each with one false entry appended
+# to a copy of the lists: a setup upsizing on a path with slack to spare, two delay
+# cells before an endpoint that meets hold without them, and a buffer behind
+# test_mode's port buffer listed as design repair. Each must be refused by its own
+# rule, and nothing else. The buffer is refused for its constant net where no snapshot
+# lists that net, and at the top, whose eco stage lists it, for a cause that its own
+# snapshot does not list.
 REPAIR_FAULT := $(REPAIR_PATHS)/fault
+REPAIR_FAULTS := setup hold constant
+repair_fault_reason_setup := no late path
+repair_fault_reason_hold := meets hold without the chain
+repair_fault_reason_constant := constant in both modes\|not listed in
+repair_fault_rule_setup := setup
+repair_fault_rule_hold := hold
+repair_fault_rule_constant := design
+
+# Insert one fault and run the check on it: level, fault
+define repair_fault_run
+folder=$(REPAIR_FAULT)/$(1)/$(2); mkdir -p $$folder; \
+echo "repair path fault: $(1), $(2)"; \
+if ! LEVEL=$(1) FAULT=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$(BUILD)/$(1)/final.odb \
+  SPEF=$(BUILD)/$(1)/final.spef REPAIR_LISTS="$(call repair_lists,$(1),$(BUILD)/$(1)/reports)" \
+  SNAPSHOT_DIR=$(BUILD)/$(1)/reports OUTPUT_DIR=$$folder \
+  $(PNR) -exit checks/repair_path_fault.tcl > $$folder/insert.log 2>&1; then \
+  tail -5 $$folder/insert.log; failed="$$failed $(1)/$(2)"; \
+else \
+  grep '^repair path fault' $$folder/insert.log; \
+  if $(call repair_paths_run,$(1),$$folder/final.odb,$$folder/lists,$$folder/check); then \
+    echo "repair path fault: FAIL, the check passed with the fault"; failed="$$failed $(1)/$(2)"; \
+  else \
+    awk '$$9 == "fail" { print $$4 }' $$folder/check.txt | sort > $$folder/refused.txt; \
+    grep -v '^#' $$folder/cells.txt | sort > $$folder/expected.txt; \
+    missing=$$(comm -13 $$folder/refused.txt $$folder/expected.txt | wc -l); \
+    others=$$(comm -23 $$folder/refused.txt $$folder/expected.txt | wc -l); \
+    reasons=$$(for cell in $$(cat $$folder/expected.txt); do awk -v cell=$$cell '$$4 == cell' $$folder/check.txt; done \
+      | grep -c '$(repair_fault_reason_$(2))' || true); \
+    echo "repair path fault: $$(( $$(wc -l < $$folder/expected.txt) - missing )) of $$(wc -l < $$folder/expected.txt) fault cells refused, $$reasons by the $(repair_fault_rule_$(2)) rule, $$others other cells refused"; \
+    if [ $$missing -ne 0 ] || [ $$reasons -ne $$(wc -l < $$folder/expected.txt) ] || [ $$others -ne 0 ]; then \
+      failed="$$failed $(1)/$(2)"; \
+    fi; \
+  fi; \
+fi;
+endef
+
 own-repair-paths-fault:
-	@mkdir -p $(REPAIR_FAULT)
-	@DATABASE=$(TOP_DATABASE) OUTPUT=$(REPAIR_FAULT)/final.odb LIST=$(REPAIR_FAULT)/fault.repairs THREADS=$(THREADS) \
-	  $(PNR) -exit checks/repair_path_fault.tcl > $(REPAIR_FAULT)/insert.log 2>&1 || { tail -5 $(REPAIR_FAULT)/insert.log; exit 1; }
-	@grep '^repair path fault' $(REPAIR_FAULT)/insert.log
-	@status=0; \
-	$(call repair_paths_run,$(REPAIR_FAULT)/final.odb,$(TOP_REPAIR_LISTS) $(REPAIR_FAULT)/fault.repairs,$(REPAIR_FAULT)/check) || status=$$?; \
-	log=$(REPAIR_FAULT)/check.log; grep -E '^repair paths: (untimed|FAIL|PASS)' $$log || tail -5 $$log; \
-	if [ $$status -ne 0 ] && [ "$$(grep -c '^repair paths: untimed' $$log)" = 1 ] && grep -q '^repair paths: untimed hold_test_mode_fault' $$log; then \
-	  echo "repair path fault: the check refused the buffer on test_mode alone, as it must"; \
-	else \
-	  echo "repair path fault: FAIL, the check did not refuse the buffer on test_mode alone (see $$log)"; exit 1; \
-	fi
+	@failed=""; \
+	$(foreach level,$(REPAIR_LEVELS),$(foreach fault,$(REPAIR_FAULTS),$(call repair_fault_run,$(level),$(fault)))) \
+	if [ -n "$$failed" ]; then echo "repair path fault: FAIL at$$failed"; exit 1; fi; \
+	echo "repair path fault: every fault refused by its rule alone, as it must"
 
 # Partition utilization against its start
 own-utilization:
