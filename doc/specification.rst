@@ -1452,6 +1452,237 @@ those of mode ``shift`` hold both at 1, so that the reset bypass of test has
 arcs. The flow's own views, written by the layout's scripts from the final
 database, stay as they are, because the top's layout reads them.
 
+Repair margins
+--------------
+
+Each stage of the layout repairs against a margin that covers the error of the
+wire model it times with. Placement and the clock stage time on placement
+estimates, the route stage on estimates from its global routes, and the ECO
+stage on the flow's own extraction. The margins were measured on release 3.0's
+final layouts of both levels and both grades, timed four times in the same
+timer: with each stage's estimate and with sign-off's extraction at the same
+corner and mode. The error at an endpoint is the estimate's slack less sign-off's,
+so a positive error is optimistic. The sample is the 20 worst endpoints of each
+path group by sign-off's slack, since the mission top has no endpoint within
+0.3 ns of zero. A group's margin is its largest optimistic error plus the
+standard deviation of its errors, at least 25 ps, taken over both grades. Setup
+margins come from mode ``func`` at the slow corner, hold margins from the fast
+corner in either mode.
+
+The groups are named by the endpoint's unit and the path's start, in this order:
+reset (recovery and removal, and paths from ``rst_n`` or ``u_reset_pipe``),
+ports, SRAM reads, SRAM writes or banks, the partition's pins at the top, then
+the unit of the endpoint. The top's ports and reset groups keep 0.3, 0.15, 0.15
+and 0.3 ns of setup at the four stages. Their measured errors are small, but the
+top's ``rst_n`` port path read 0.09 ns worse at sign-off than in the flow, and
+the port budgets are timed against another reference register in sign-off than
+in the flow, which this measurement does not reach.
+
+.. list-table:: Channel margins by group and stage, ns
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Path group
+     - Place setup
+     - Clock setup
+     - Route setup
+     - ECO setup
+     - Route hold
+     - ECO hold
+   * - error
+     - 0.358
+     - 0.358
+     - 0.538
+     - 0.025
+     - 0.089
+     - 0.032
+   * - link
+     - 0.835
+     - 0.835
+     - 1.515
+     - 0.046
+     - 0.089
+     - 0.038
+   * - MAC
+     - 0.050
+     - 0.050
+     - 0.269
+     - 0.025
+     - 0.097
+     - 0.032
+   * - multipliers
+     - 0.062
+     - 0.062
+     - 0.324
+     - 0.025
+     - 0.034
+     - 0.025
+   * - other
+     - 0.179
+     - 0.179
+     - 0.391
+     - 0.025
+     - 0.065
+     - 0.047
+   * - ports in
+     - 0.047
+     - 0.047
+     - 0.109
+     - 0.025
+     - 0.060
+     - 0.028
+   * - ports out
+     - 0.243
+     - 0.243
+     - 0.507
+     - 0.037
+     - 0.025
+     - 0.025
+   * - reset
+     - 0.036
+     - 0.036
+     - 0.253
+     - 0.036
+     - 0.102
+     - 0.034
+   * - samples
+     - 0.250
+     - 0.250
+     - 0.622
+     - 0.025
+     - 0.033
+     - 0.025
+   * - sequencer
+     - 0.094
+     - 0.094
+     - 0.291
+     - 0.025
+     - 0.096
+     - 0.038
+   * - SRAM reads
+     - 0.030
+     - 0.030
+     - 0.026
+     - 0.025
+     - 0.025
+     - 0.025
+   * - SRAM wrappers
+     - 0.749
+     - 0.749
+     - 0.602
+     - 0.039
+     - 0.082
+     - 0.028
+   * - SRAM writes
+     - 0.276
+     - 0.276
+     - 0.739
+     - 0.025
+     - 0.117
+     - 0.034
+   * - transform
+     - 0.232
+     - 0.232
+     - 0.580
+     - 0.025
+     - 0.083
+     - 0.034
+   * - update
+     - 0.147
+     - 0.147
+     - 0.650
+     - 0.025
+     - 0.034
+     - 0.026
+
+.. list-table:: Top margins by group and stage, ns
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Path group
+     - Place setup
+     - Clock setup
+     - Route setup
+     - ECO setup
+     - Route hold
+     - ECO hold
+   * - banks
+     - 0.673
+     - 0.673
+     - 0.386
+     - 0.047
+     - 0.192
+     - 0.025
+   * - engine
+     - 0.108
+     - 0.108
+     - 0.207
+     - 0.025
+     - 0.041
+     - 0.025
+   * - partition to spine
+     - 0.155
+     - 0.155
+     - 0.522
+     - 0.065
+     - 0.105
+     - 0.025
+   * - ports
+     - 0.300
+     - 0.150
+     - 0.150
+     - 0.300
+     - 0.195
+     - 0.029
+   * - reset
+     - 0.300
+     - 0.150
+     - 0.150
+     - 0.300
+     - 0.115
+     - 0.026
+   * - spine
+     - 0.258
+     - 0.258
+     - 0.582
+     - 0.025
+     - 0.062
+     - 0.034
+   * - spine to partition
+     - 0.522
+     - 0.522
+     - 0.460
+     - 0.025
+     - 0.026
+     - 0.025
+   * - SRAM reads
+     - 0.031
+     - 0.031
+     - 0.073
+     - 0.025
+     - 0.025
+     - 0.028
+
+The placement and global-route estimates stray far from sign-off on a few long
+nets, and most on paths with time to spare: the channel's link group at the speed
+grade is 1.18 ns optimistic on global routes at an endpoint with 2.86 ns of slack.
+The flow's extraction is within 0.065 ns in every group. A stage's repair
+therefore puts each endpoint's own group margin on its paths, so that a large
+margin costs nothing where the slack is large.
+
+Setup repair works on mode ``func`` at the slow corner alone, the scene that
+binds. The fast corner and mode ``shift`` are checked after it, and a stage
+stops if an endpoint there is under its margin. Setup repair runs only where an
+endpoint is under its margin, and while it runs the endpoints that meet their
+margins by less than 0.5 ns are relaxed by 0.5 ns, because the repair aims a
+little beyond each margin for the wires to come. After placement it changes a
+few cells at a time, in up to three rounds. Hold repair works at both corners in
+both modes, at the route and ECO stages, against each endpoint's hold margin, and
+pads no endpoint that meets it. Every repair lists each cell that it adds or
+resizes with the endpoint or net that caused it and that endpoint's slack before
+the repair, and ``make own-repair-paths`` holds each cell to that cause on the
+final layout.
+
 
 Speed grade
 ===========

@@ -26,22 +26,24 @@ report_modes "eco: before repair,"
 remove_fillers
 global_route -start_incremental
 
-# Repair slew, load and setup on the routed wires in mode func at slow
-# Keep 10% of each slew limit in hand, since the flow extracts at nominal wires and
-# sign-off's slow corner at the widest. Setup is repaired against each path group's
-# margin for the flow's extraction. The top's port and reset paths keep 0.3 ns, since
-# the reset port paths read 0.09 ns worse in sign-off than in the flow.
-record_repair eco design slow {
-  repair_design -slew_margin 10 -case_ports
-}
+# Repair setup on the routed wires in mode func at slow
+# Setup is repaired against each path group's margin for the flow's extraction. The
+# top's port and reset paths keep 0.3 ns, since the reset port paths read 0.09 ns
+# worse in sign-off than in the flow.
 repair_setup eco few
 
-# Check setup in both modes at both corners, then repair hold towards the spine in all of them
+# Check setup in both modes at both corners, then repair slew, load and hold in all of them
 # Nets that the setup repair made carry the repair's own estimate in mode func at slow
-# alone. The other scenes read the extraction from before it.
+# alone. The other scenes read the extraction from before it. Keep 10% of each slew
+# limit in hand, since the flow extracts at nominal wires and sign-off's slow corner
+# at the widest. Design repair timed in one scene buffered 2,781 nets over the
+# partitions for edges that no scene of both modes finds too slow.
 time_modes {slow fast}
 read_mode_spefs $build/eco_before.spef $build/eco_before slow
 check_setup_scenes eco
+record_repair eco design [scene_names] {
+  repair_design -slew_margin 10 -case_ports
+}
 skip_partition_input_hold $partition_cells
 repair_hold eco
 

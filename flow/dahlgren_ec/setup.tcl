@@ -59,5 +59,3 @@ proc balance_spine {label} {
     [list apply {{pin target} { expr {abs([clock_arrival $pin slow] - $target)} }} $bank_pin [expr {$spine_slow - 0.3}]]
   puts [format "%s banks %.3f ns ahead of the spine at slow" $label [expr {$spine_slow - [clock_arrival $bank_pin slow]}]]
 }
-
-}

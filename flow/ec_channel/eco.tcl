@@ -15,23 +15,23 @@ write_spef $build/eco_before.spef
 read_mode_spefs $build/eco_before.spef $build/eco_before
 report_modes "eco: before repair,"
 
-# Repair slew, load and setup in mode func at slow, keeping the routes of untouched nets
+# Repair setup in mode func at slow, keeping the routes of untouched nets
 global_route -start_incremental
 
 # Bring the SRAM clocks to their target on the routed registers' mean
 correct_sram_clocks $sram_aim
 
-record_repair eco design slow {
-  repair_design -case_ports
-}
 repair_setup eco few
 
-# Check setup in both modes at both corners on the extraction, then repair hold
+# Check setup in both modes at both corners on the extraction, then repair slew, load and hold
 # Nets that the setup repair made carry the repair's own estimate in mode func at slow
 # alone. The other scenes read the extraction from before it.
 time_modes {slow fast}
 read_mode_spefs $build/eco_before.spef $build/eco_before slow
 check_setup_scenes eco
+record_repair eco design [scene_names] {
+  repair_design -case_ports
+}
 repair_hold eco
 detailed_placement
 check_placement -verbose

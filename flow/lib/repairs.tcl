@@ -428,7 +428,8 @@ proc record_repair {stage kind scenes body} {
     # Take a cell of the setup repair's own hold mending as a hold cell
     set cell_kind $kind
     set cell_snapshot $snapshot
-    if {$kind eq "setup" && [string match -* [lindex $cause 0]] && [output_pin $cell] ne ""} {
+    if {$kind eq "setup" && [string match -* [lindex $cause 0]] && $change eq "added" &&
+        ([string match hold* $name] || [string match sg13g2_dlygate* $master])} {
       foreach scene $scenes {
         set found [endpoint_cause [output_pin $cell] $scene min [dict get $hold_causes $scene]]
         if {[llength $found]} {
@@ -464,10 +465,14 @@ proc record_repair {stage kind scenes body} {
 # Repair setup in mode func at slow on the endpoints under their margins, if any
 # The repair sizes cells on paths that meet as well, where it runs at all, so it runs
 # only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
-# and leaves out its finish, which sizes every cell for slack and area.
+# and leaves out its finish, which sizes every cell for slack and area. It changes a
+# few cells at a time after placement, and at placement too where 20 endpoints or
+# fewer are under their margins.
 proc repair_setup {stage {effort full}} {
   set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
-  if {$effort eq "few"} { lappend options -few_cells }
+  if {$effort eq "few" || [llength [under_margin [group_endpoints $stage setup slow]]] <= 20} {
+    lappend options -few_cells
+  }
 
   # Repair again while a round leaves other endpoints under their margins, up to three rounds
   # A round may take slack from the relaxed endpoints, which the next one sees under.
