@@ -740,3 +740,91 @@ DR39 to DR42 come from the review of that plan.
      - minor
      - The rate is 4.6875 MS/s, the clock divided by 32.
      - The throughput goal of 2,048 cycles on both grades' configurations.
+
+Release 3.1 holds the repairs of both levels to sign-off's modes, corners and
+measured margins, and recovers the top's cell area and power. Rows DR43 to DR48
+come from the review of that plan.
+
+.. list-table:: Review of the release 3.1 plan
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR43
+     - The plan let setup repair work on every scene in which sign-off checks
+       setup, func and shift at slow and fast, which is what release 3.0's
+       route stage did. Release 2.1's route stage repaired at slow alone with
+       the same 0.15 ns margin, and the fast and shift scenes read 2.168,
+       6.919 and 8.734 ns. A check that only asks for a path under the margin
+       passes a cell sized up too far on such a path.
+     - serious
+     - Release 3.0's route stage was run again from its clock-stage database
+       with setup repair at slow alone: it resized 4 cells where the four
+       scenes resized 1,526. Setup repair now works on func at slow; the fast
+       corner and shift are checks that stop the stage; each repaired cell
+       carries the scene and slack that caused it.
+     - The two route-stage repair lists in the run record *Release 3.1*; the
+       repaired-cell check and its faults.
+   * - DR44
+     - The plan sampled endpoints within 0.3 ns of zero at sign-off. The
+       mission top's worst setup slack is 0.795 ns, so its sample is empty.
+       The top's 0.3 ns margins rest on two recorded cases, and a derived ECO
+       margin under 0.09 ns lets the ``rst_n`` port path fail at sign-off.
+     - serious
+     - The sample is the worst endpoints of every path group of each level
+       and grade. The top's ports and reset groups keep 0.3 ns with that
+       reason, since the measurement does not reach sign-off's port budgets.
+     - The margin table in the specification, Repair margins.
+   * - DR45
+     - The plan compared each stage's slack with sign-off's across the later
+       repairs. In the speed grade's channel the route stage read -0.005 ns
+       at ``u_mac.flags`` into multiplier 1, the ECO stage repaired it to
+       0.065 ns and sign-off read 0.034 ns, so the route estimate looks
+       pessimistic across the repair while the flow's extraction is
+       0.031 ns optimistic on the same layout.
+     - serious
+     - Each stage's estimator is timed on the same final layout as sign-off.
+       A margin is the largest optimistic error plus its spread, at least
+       25 ps, by group. Release 3.1's layouts are timed the same way to show
+       that no endpoint inside its final margin in the flow goes under zero
+       at sign-off.
+     - The estimator comparison on release 3.0's layouts and the
+       confirmation on release 3.1's, in the run record.
+   * - DR46
+     - The plan's rule that a leaf driving an SRAM clock pin drives no gate
+       or register subtree already held in release 3.0, since each SRAM pin
+       has its own buffer, so the failing layout passes it. The capture
+       gate's subtree adds two levels, and about 0.29 ns of skew would
+       remain against a 0.25 ns target. The SRAM target also came from
+       placement estimates.
+     - serious
+     - Each SRAM's clock buffers hang on a feed that drives nothing else,
+       chosen with its own load's delay. The SRAM target comes from the
+       routed registers' mean, checked and corrected after routing. The
+       clock stage reports and corrects each gate group's mean. The own
+       clock check carries 0.25 ns in the speed grade.
+     - The SRAM clock reports of both grades; the own clock check.
+   * - DR47
+     - The plan set the mission grade's total power at most 104.97 mW.
+       Undoing every upsize saves 0.340 mW of ``u_engine``'s rise, which
+       leaves 0.02 mW a channel for four channels rebuilt with new scenes,
+       margins and clock taps.
+     - minor
+     - The targets stand by level: the top at most 272,140 um² and
+       17.13 mW, the channel at most 21.96 mW, with each change's cost
+       listed by level.
+     - The power tables by level and unit in the run record.
+   * - DR48
+     - The plan judged a hold cell by the path's hold slack without it. Timed
+       at the slow corner alone, where the top's hold does not bind, the
+       check would refuse cells added for fast, and removing the smallest
+       cell of a needed chain can leave slack above the margin.
+     - minor
+     - A chain of hold cells is judged as a whole, at the corner that needed
+       it, with each path's hold slack before the repair recorded at both
+       corners in the repair's snapshot.
+     - The repaired-cell check and its hold fault.

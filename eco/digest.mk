@@ -1,6 +1,5 @@
 # Placement and base-layer digest of the released layouts
 
-RELEASE := 3.0
 RELEASE_DIGEST := eco/release-$(subst .,-,$(RELEASE))$(GRADE_SUFFIX).digest
 RELEASE_DIGEST_SCRIPT := eco/release_digest.py
 RELEASE_DIGEST_DIR := $(BUILD)/digest

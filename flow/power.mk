@@ -1,16 +1,15 @@
 # Power by unit from a sign-off build
 
-# Release of the record and the build that it reads
+# Build that the record reads, for the release named in the Makefile
 # POWER_BUILD holds the sign-off runs in signoff/ and the layouts that they read, as the
 # build folder does after make signoff. The record names the build by POWER_COMMIT and
 # POWER_TARGET and never by its folder, so both must be the ones that made it.
-RELEASE := 2-1
 POWER_BUILD := $(patsubst %/signoff,%,$(SIGNOFF_OUT))
 POWER_RUNS := $(CHANNEL_CONFIG) $(TOP_CONFIG)
 POWER_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)
 POWER_TARGET := make$(if $(GRADE_SUFFIX), GRADE=$(GRADE)) signoff SIGNOFF_FLAGS=--release
-POWER_RECORD := runs/power-release-$(RELEASE)$(GRADE_SUFFIX).rst
-POWER_OUT := $(BUILD)/power/$(RELEASE)
+POWER_RECORD := runs/power-release-$(subst .,-,$(RELEASE))$(GRADE_SUFFIX).rst
+POWER_OUT := $(BUILD)/power/$(subst .,-,$(RELEASE))
 
 # Earlier build to compare with, named the same way
 POWER_BEFORE :=

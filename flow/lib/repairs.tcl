@@ -84,9 +84,9 @@ proc under_margin {endpoints} {
 
 # Put each endpoint's margin on its paths in the scenes' modes, or take them off
 # For setup, the endpoints that meet their margins by less than 0.5 ns are relaxed by
-# 0.5 ns instead while the repair runs. The repair aims a little beyond each endpoint's
-# margin for the wires to come, and would size cells on those paths, which no endpoint
-# under its margin asks for.
+# 0.15 ns instead while the repair runs. The repair aims up to 1.5% of the period
+# beyond each endpoint's margin for the wires to come, and would size cells on those
+# paths, which no endpoint under its margin asks for.
 proc path_margins {kind causes apply} {
   global mode_scenes
   set current func
@@ -98,7 +98,7 @@ proc path_margins {kind causes apply} {
       if {$apply && $slack < $margin} {
         set_path_margin -$kind -to $pin $margin
       } elseif {$apply && $kind eq "setup"} {
-        set_path_margin -setup -to $pin -0.5
+        set_path_margin -setup -to $pin -0.15
       } elseif {$apply} {
         set_path_margin -$kind -to $pin $margin
       } else {
@@ -469,10 +469,6 @@ proc record_repair {stage kind scenes body} {
 # few cells at a time after placement, and at placement too where 20 endpoints or
 # fewer are under their margins.
 proc repair_setup {stage {effort full}} {
-  set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
-  if {$effort eq "few" || [llength [under_margin [group_endpoints $stage setup slow]]] <= 20} {
-    lappend options -few_cells
-  }
 
   # Repair again while a round leaves other endpoints under their margins, up to three rounds
   # A round may take slack from the relaxed endpoints, which the next one sees under.
@@ -485,6 +481,8 @@ proc repair_setup {stage {effort full}} {
     }
     if {$under == $last} break
     puts "repairs: $stage setup round $round on $under endpoints under their margins"
+    set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
+    if {$effort eq "few" || $under <= 20} { lappend options -few_cells }
     record_repair $stage setup slow {
       repair_timing -setup -setup_margin 0.0 {*}$options
     }
