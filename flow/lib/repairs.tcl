@@ -187,11 +187,35 @@ proc shared_ties {} {
   return $found
 }
 
+# Return the half perimeter in um of the box around a net's pins
+proc net_span {net} {
+  set box {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set pin [$iterm getBBox]
+    } else {
+      set pin [$inst getBBox]
+    }
+    lappend box [$pin xMin] [$pin yMin]
+  }
+  foreach bterm [$net getBTerms] {
+    set pin [$bterm getBBox]
+    lappend box [$pin xMin] [$pin yMin]
+  }
+  if {[llength $box] < 4} { return 0.0 }
+  set xs [lmap {x y} $box { set x }]
+  set ys [lmap {x y} $box { set y }]
+  ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
 # Return the nets that design repair treats as near a limit
 # Besides the limits' violators, the repair splits nets that are one load under the
-# library's fanout limit of 8, and sharpens the edges of nets that touch a block (an
-# SRAM or a partition) or reach an asynchronous set or reset pin, where a slow edge
-# is open to its neighbours. These are listed, so that each cell keeps its cause.
+# library's fanout limit of 8, buffers nets whose pins span more than 800 um (every
+# net it buffered for length spanned over 860 um), and sharpens the edges of nets
+# that touch a block (an SRAM or a partition) or reach an asynchronous set or reset
+# pin, where a slow edge is open to its neighbours. These are listed, so that each
+# cell keeps its cause.
 proc nets_near_limits {scene} {
   set found [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -199,6 +223,10 @@ proc nets_near_limits {scene} {
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     if {$loads >= 7} {
       dict set found [$net getName] fanout_near
+      continue
+    }
+    if {[net_span $net] > 800.0} {
+      dict set found [$net getName] length
       continue
     }
     foreach iterm [$net getITerms] {
