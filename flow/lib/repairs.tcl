@@ -493,24 +493,30 @@ proc record_repair {stage kind scenes body} {
 # Repair setup in mode func at slow on the endpoints under their margins, if any
 # The repair sizes cells on paths that meet as well, where it runs at all, so it runs
 # only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
-# and leaves out its finish, which sizes every cell for slack and area. It changes a
-# few cells at a time after placement, and at placement too where 20 endpoints or
-# fewer are under their margins.
+# and leaves out its finish, which sizes every cell for slack and area. After
+# placement it changes a few cells at a time where every endpoint is within 0.1 ns of
+# its margin, which such a repair cannot close further off.
 proc repair_setup {stage {effort full}} {
 
   # Repair again while a round leaves other endpoints under their margins, up to three rounds
   # A round may take slack from the relaxed endpoints, which the next one sees under.
   set last -1
   for {set round 1} {$round <= 3} {incr round} {
-    set under [llength [under_margin [group_endpoints $stage setup slow]]]
+    set endpoints [group_endpoints $stage setup slow]
+    set under [llength [under_margin $endpoints]]
     if {!$under} {
       puts "repairs: $stage setup round $round, no endpoint under its margin"
       return
     }
     if {$under == $last} break
-    puts "repairs: $stage setup round $round on $under endpoints under their margins"
+    set worst 0.0
+    dict for {name entry} $endpoints {
+      lassign $entry slack margin
+      set worst [expr {min($worst, $slack - $margin)}]
+    }
+    puts [format "repairs: %s setup round %d on %d endpoints under their margins, worst %.3f ns under" $stage $round $under [expr {-$worst}]]
     set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
-    if {$effort eq "few" || $under <= 20} { lappend options -few_cells }
+    if {$effort eq "few" && $worst > -0.1} { lappend options -few_cells }
     record_repair $stage setup slow {
       repair_timing -setup -setup_margin 0.0 {*}$options
     }
