@@ -507,6 +507,41 @@ foreach file [glob -nocomplain $out_dir/$config.placement*.spef $out_dir/$config
   file delete $file
 }
 
+# Confirm the flow's final margins: every endpoint that the flow's extraction puts
+# inside its group's ECO margin must meet timing on sign-off's extraction
+source flow/lib/margins.tcl
+set inside_file $out_dir/$config.inside.tsv
+set output [open $inside_file w]
+puts $output "# Endpoints inside their ECO margin on the flow's extraction, with sign-off's slack, written by scripts/estimator_errors.tcl"
+puts $output [join {config mode corner check group endpoint margin extraction signoff} \t]
+set inside 0
+set inside_misses 0
+set inside_worst inf
+foreach mode $modes {
+  foreach {role side kind} {slow max setup fast min hold} {
+    if {![dict exists $timing extraction $mode,$role,$side]} continue
+    set ours [dict get $timing extraction $mode,$role,$side]
+    set theirs [dict get $timing signoff $mode,$role,$side]
+    dict for {pin value} $ours {
+      lassign $value slack check_role start
+      set margin [dict get $repair_margins $level eco $kind [endpoint_group $level $pin $start $check_role]]
+      if {$slack >= $margin || ![dict exists $theirs $pin]} continue
+      set signoff_slack [lindex [dict get $theirs $pin] 0]
+      incr inside
+      set inside_worst [expr {min($inside_worst, $signoff_slack)}]
+      if {$signoff_slack < 0} { incr inside_misses }
+      puts $output [join [list $config $mode $role $kind [endpoint_group $level $pin $start $check_role] $pin \
+        $margin [format %.4f $slack] [format %.4f $signoff_slack]] \t]
+    }
+  }
+}
+close $output
+puts [format "estimator errors: confirmation, %d endpoints inside their ECO margins on the flow's extraction, worst sign-off slack %s, %d under zero (%s)" \
+  $inside [expr {$inside ? [format "%.4f ns" $inside_worst] : "none"}] $inside_misses $inside_file]
+if {$inside_misses} {
+  fail "$inside_misses endpoints inside their ECO margins in the flow go under zero at sign-off"
+}
+
 if {$reproduce_faults} {
   fail "the timing on sign-off's extraction differs from sign-off's own in $reproduce_faults checks by over $reproduce_limit ns (sample in $sample_file)"
 }
