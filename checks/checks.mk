@@ -374,13 +374,15 @@ else \
   if $(call repair_paths_run,$(1),$$folder/final.odb,$$folder/lists,$$folder/check); then \
     echo "repair path fault: FAIL, the check passed with the fault"; failed="$$failed $(1)/$(2)"; \
   else \
+    $(call repair_paths_run,$(1),$(BUILD)/$(1)/final.odb,$(BUILD)/$(1)/reports,$$folder/baseline) || true; \
+    awk '$$9 == "fail" { print $$4 }' $$folder/baseline.txt | sort > $$folder/baseline_refused.txt; \
     awk '$$9 == "fail" { print $$4 }' $$folder/check.txt | sort > $$folder/refused.txt; \
     grep -v '^#' $$folder/cells.txt | sort > $$folder/expected.txt; \
     missing=$$(comm -13 $$folder/refused.txt $$folder/expected.txt | wc -l); \
-    others=$$(comm -23 $$folder/refused.txt $$folder/expected.txt | wc -l); \
+    others=$$(comm -23 $$folder/refused.txt $$folder/expected.txt | comm -23 - $$folder/baseline_refused.txt | wc -l); \
     reasons=$$(for cell in $$(cat $$folder/expected.txt); do awk -v cell=$$cell '$$4 == cell' $$folder/check.txt; done \
       | grep -c '$(repair_fault_reason_$(2))' || true); \
-    echo "repair path fault: $$(( $$(wc -l < $$folder/expected.txt) - missing )) of $$(wc -l < $$folder/expected.txt) fault cells refused, $$reasons by the $(repair_fault_rule_$(2)) rule, $$others other cells refused"; \
+    echo "repair path fault: $$(( $$(wc -l < $$folder/expected.txt) - missing )) of $$(wc -l < $$folder/expected.txt) fault cells refused, $$reasons by the $(repair_fault_rule_$(2)) rule, $$others other cells refused beyond the $$(wc -l < $$folder/baseline_refused.txt) that the unchanged layout has"; \
     if [ $$missing -ne 0 ] || [ $$reasons -ne $$(wc -l < $$folder/expected.txt) ] || [ $$others -ne 0 ]; then \
       failed="$$failed $(1)/$(2)"; \
     fi; \

@@ -454,18 +454,9 @@ proc constant_in_modes {net} {
   return 1
 }
 
-# Judge a design cell: its cause listed in its snapshot, and the cell on that net
-proc judge_design {cell inst entry} {
-  global snapshots listed_nets design_cells rows
-  dict with entry {}
-  if {$scene eq "-"} { return [list fail - - - "no cause recorded" "no cause recorded"] }
-  set reasons {}
-  set groups {}
-  if {![dict exists $snapshots $snapshot values $scene $cause]} {
-    lappend reasons "cause $cause not listed in $snapshot at $scene"
-    lappend groups "cause not listed"
-  }
-  set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+# Return how a cell bears on its cause net, or nothing, and the nets looked at
+proc bears_on {inst change cause tie snapshot scene} {
+  global rows
   set on {}
   if {$change eq "added" && $tie} {
     if {[string match sg13g2_tie* [net_driver_master $cause]] || [string match *tie_fanout* [before_value $snapshot $scene $cause]]} {
@@ -487,6 +478,22 @@ proc judge_design {cell inst entry} {
     set nets [concat [lmap net [input_nets $inst] { $net getName }] $nets]
     if {$cause in $nets} { set on resized }
   }
+  list $on $nets
+}
+
+# Judge a design cell: its cause listed in its snapshot, and the cell on that net
+proc judge_design {cell inst entry} {
+  global snapshots listed_nets design_cells rows
+  dict with entry {}
+  if {$scene eq "-"} { return [list fail - - - "no cause recorded" "no cause recorded"] }
+  set reasons {}
+  set groups {}
+  if {![dict exists $snapshots $snapshot values $scene $cause]} {
+    lappend reasons "cause $cause not listed in $snapshot at $scene"
+    lappend groups "cause not listed"
+  }
+  set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+  lassign [bears_on $inst $change $cause $tie $snapshot $scene] on nets
   if {$on eq "" && $change eq "added" && !$tie} {
     lappend reasons "not on its cause $cause, input traces up to [lindex $nets end]"
     lappend groups "not on its cause"
