@@ -1677,8 +1677,10 @@ endpoint is under its margin, and while it runs the endpoints that meet their
 margins by less than 0.5 ns are relaxed by 0.5 ns, because the repair aims a
 little beyond each margin for the wires to come. After placement it changes a
 few cells at a time, in up to three rounds. Hold repair works at both corners in
-both modes, at the route and ECO stages, against each endpoint's hold margin, and
-pads no endpoint that meets it. Every repair lists each cell that it adds or
+both modes at the ECO stage alone, against each endpoint's hold margin, and pads
+no endpoint that meets it. The route stage's hold margins are measured but not
+used, since hold repaired on global routes took twice the cells that the ECO
+stage needs. Every repair lists each cell that it adds or
 resizes with the endpoint or net that caused it and that endpoint's slack before
 the repair, and ``make own-repair-paths`` holds each cell to that cause on the
 final layout.

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 repair_setup clock few
 
 # Check setup in both modes at both corners
-# Hold is left to the route and ECO stages, whose estimates stray less at fast.
+# Hold is left to the ECO stage, whose extraction strays least at fast.
 time_modes {slow fast}
 estimate_parasitics -placement
 check_setup_scenes clock

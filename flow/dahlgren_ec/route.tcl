@@ -24,12 +24,13 @@ read_guides $build/route.guides
 estimate_parasitics -global_routing
 repair_setup route few
 
-# Check setup in both modes at both corners, then repair hold towards the spine in all of them
+# Check setup in both modes at both corners
+# Hold is left to the ECO stage, whose extraction strays least at fast. Repaired here
+# against the global-route margins, the speed grade's top took 152 hold cells and
+# 365 um2 over its area target, against 65 at the ECO stage alone.
 time_modes {slow fast}
 estimate_parasitics -global_routing
 check_setup_scenes route
-skip_partition_input_hold $partition_cells
-repair_hold route
 
 # Legalize and route again with the repaired cells
 detailed_placement

@@ -56,11 +56,13 @@ record_repair route design slow {
 }
 repair_setup route few
 
-# Check setup in both modes at both corners, then repair hold in all of them
+# Check setup in both modes at both corners
+# Hold is left to the ECO stage, whose extraction strays least at fast. Repaired here
+# against the global-route margins, the speed grade's channel took 367 hold cells,
+# against 178 at the ECO stage alone.
 time_modes {slow fast}
 estimate_parasitics -global_routing
 check_setup_scenes route
-repair_hold route
 detailed_placement
 check_placement -verbose
 global_connect
