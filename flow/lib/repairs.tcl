@@ -494,9 +494,9 @@ proc record_repair {stage kind scenes body} {
 # The repair sizes cells on paths that meet as well, where it runs at all, so it runs
 # only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
 # and leaves out its finish, which sizes every cell for slack and area. After its
-# first round at placement it changes a few cells at a time where 20 endpoints or
-# fewer are under their margins, all within 0.3 ns, since such a repair closes no
-# larger miss. The top's rst_n paths were 0.64 ns under at placement.
+# first round at placement it changes a few cells at a time where every endpoint is
+# within 0.1 ns of its margin, since such a repair closes no larger miss: the speed
+# grade top's reset paths stayed 0.46 ns under through three such rounds.
 proc repair_setup {stage {effort full}} {
 
   # Repair again while a round leaves other endpoints under their margins, up to three rounds
@@ -517,7 +517,7 @@ proc repair_setup {stage {effort full}} {
     }
     puts [format "repairs: %s setup round %d on %d endpoints under their margins, worst %.3f ns under" $stage $round $under [expr {-$worst}]]
     set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
-    if {($effort eq "few" || $round > 1) && $under <= 20 && $worst > -0.3} { lappend options -few_cells }
+    if {($effort eq "few" || $round > 1) && $worst > -0.1} { lappend options -few_cells }
     record_repair $stage setup slow {
       repair_timing -setup -setup_margin 0.0 {*}$options
     }
