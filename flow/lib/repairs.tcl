@@ -83,12 +83,12 @@ proc under_margin {endpoints} {
 }
 
 # Put each endpoint's margin on its paths in the scenes' modes, or take them off
-# For setup, the endpoints that meet their margins by less than 0.5 ns are relaxed by
-# 0.15 ns instead while the repair runs. The repair aims up to 1.5% of the period
+# For setup after placement, the endpoints that meet their margins by less than 0.5 ns
+# are relaxed by 0.15 ns instead while the repair runs. The repair aims up to 1.5% of the period
 # beyond each endpoint's margin for the wires to come, and would size cells on those
 # paths, which no endpoint under its margin asks for.
 proc path_margins {kind causes apply} {
-  global mode_scenes
+  global mode_scenes relax_near
   set current func
   foreach {scene mode role} $mode_scenes {
     if {![dict exists $causes $scene]} continue
@@ -97,11 +97,11 @@ proc path_margins {kind causes apply} {
       lassign $entry slack margin group pin
       if {$apply && $slack < $margin} {
         set_path_margin -$kind -to $pin $margin
-      } elseif {$apply && $kind eq "setup"} {
+      } elseif {$apply && $kind eq "setup" && $relax_near} {
         set_path_margin -setup -to $pin -0.15
-      } elseif {$apply} {
+      } elseif {$apply && $kind ne "setup"} {
         set_path_margin -$kind -to $pin $margin
-      } else {
+      } elseif {!$apply} {
         unset_path_exceptions -$kind -to $pin
       }
     }
@@ -493,16 +493,20 @@ proc record_repair {stage kind scenes body} {
 # Repair setup in mode func at slow on the endpoints under their margins, if any
 # The repair sizes cells on paths that meet as well, where it runs at all, so it runs
 # only where an endpoint is under its margin. It sizes nothing down, rebuilds no logic
-# and leaves out its finish, which sizes every cell for slack and area. After its
-# first round at placement it changes a few cells at a time where every endpoint is
-# within 0.1 ns of its margin, since such a repair closes no larger miss: the speed
-# grade top's reset paths stayed 0.46 ns under through three such rounds.
+# and leaves out its finish, which sizes every cell for slack and area. Placement
+# repairs once. After placement the near endpoints are relaxed, up to three rounds
+# run, and a round changes a few cells at a time where every endpoint is within
+# 0.1 ns of its margin, since such a repair closes no larger miss. At placement the
+# rounds traded the speed grade top's reset paths against each other.
 proc repair_setup {stage {effort full}} {
+  global relax_near
+  set relax_near [expr {$effort eq "few"}]
+  set rounds [expr {$effort eq "few" ? 3 : 1}]
 
   # Repair again while a round leaves other endpoints under their margins, up to three rounds
   # A round may take slack from the relaxed endpoints, which the next one sees under.
   set last -1
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
     set endpoints [group_endpoints $stage setup slow]
     set under [llength [under_margin $endpoints]]
     if {!$under} {
@@ -517,7 +521,7 @@ proc repair_setup {stage {effort full}} {
     }
     puts [format "repairs: %s setup round %d on %d endpoints under their margins, worst %.3f ns under" $stage $round $under [expr {-$worst}]]
     set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
-    if {($effort eq "few" || $round > 1) && $worst > -0.1} { lappend options -few_cells }
+    if {$effort eq "few" && $worst > -0.1} { lappend options -few_cells }
     record_repair $stage setup slow {
       repair_timing -setup -setup_margin 0.0 {*}$options
     }
