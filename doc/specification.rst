@@ -1332,7 +1332,7 @@ arrival less 0.3 ns at the slow corner.
 In the channel, the SRAM clock pins stay off the net while the register tree is
 built. Each SRAM then gets a feed buffer that drives nothing but the buffers of
 its clock pins, one beside each pin. The feed stands beside the driver of an
-ungated tree net, so that net takes one input and no long wire. The clock stage
+ungated tree net, so that net takes one input and no long wire. The tree stage
 tries the best-ranked tree nets with the feed's load in place and keeps the one
 whose SRAM arrival comes nearest the target, counting what the load delays the
 net's other sinks and 0.1 ns for each millimetre of branch. It also compares the
@@ -1340,8 +1340,8 @@ mean arrival of each clock gate's registers with the channel's mean and moves a
 gate whose group stands more than 0.06 ns off, half the tree builder's skew
 bound, to another tree net or behind a delay cell. The ECO stage sizes the
 feeds and buffers again on extracted wires for every pin more than 0.025 ns
-off, and again after its reroute, up to two rounds. The clock, route and ECO
-stages write ``reports/STAGE.sram_clocks.rpt`` with the pins and the gate
+off, and again after its reroute, up to two rounds. The tree, clock, route and
+ECO stages write ``reports/STAGE.sram_clocks.rpt`` with the pins and the gate
 groups.
 
 The trunk runs on TopMetal1 over the south pair of banks. Its first buffer
@@ -1673,10 +1673,11 @@ margin costs nothing where the slack is large.
 Setup repair works on mode ``func`` at the slow corner alone, the scene that
 binds. The fast corner and mode ``shift`` are checked after it, and a stage
 stops if an endpoint there is under its margin. Setup repair runs only where an
-endpoint is under its margin, and while it runs the endpoints that meet their
-margins by less than 0.5 ns are relaxed by 0.5 ns, because the repair aims a
-little beyond each margin for the wires to come. After placement it changes a
-few cells at a time, in up to three rounds. Hold repair works at both corners in
+endpoint is under its margin, once at placement. After placement it runs in up
+to three rounds, changes a few cells at a time where every endpoint is within
+0.1 ns of its margin, and relaxes the endpoints that meet their margins by less
+than 0.5 ns by 0.15 ns while it runs, because the repair aims a little beyond
+each margin for the wires to come. Hold repair works at both corners in
 both modes at the ECO stage alone, against each endpoint's hold margin, and pads
 no endpoint that meets it. The route stage's hold margins are measured but not
 used, since hold repaired on global routes took twice the cells that the ECO
