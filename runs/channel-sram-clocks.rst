@@ -168,3 +168,7 @@ of the mission grade's final layout and 10 of the speed grade's stand 0.063 to 0
 off the mean, beyond the clock stage's threshold, which only the clock stage applies. The mission grade's skew rose by 0.019 ns, and stays far below its 0.7 ns
 bar. The top, the channel's abstracts and views, and the remaining sign-off checks
 (DRC, LVS, antenna, equivalence and the testbench runs) were not run on these layouts.
+
+Since these runs the channel builds its tree, the SRAM feeds and the gate groups in a
+stage of its own, ``tree``, ahead of the clock stage's setup repair, and release 3.1's
+figures are those of its run record.
