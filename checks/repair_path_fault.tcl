@@ -161,7 +161,6 @@ switch $fault {
   }
   constant {
     # Put a buffer between test_mode's port buffer and all its loads
-    set snapshot [pick_snapshot design]
     set port [$block findBTerm test_mode]
     if {$port eq "NULL"} { stop "no port test_mode" }
     set port_buffer NULL
@@ -171,6 +170,8 @@ switch $fault {
     if {$port_buffer eq "NULL"} { stop "no buffer on test_mode" }
     set net [[$port_buffer findITerm X] getNet]
     set loads [expr {[llength [$net getITerms]] - 1}]
+
+    set snapshot [pick_snapshot design]
     set name repair_fault_test_mode
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
     set output [odb::dbNet_create $block ${name}_net]

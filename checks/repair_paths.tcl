@@ -98,7 +98,11 @@ foreach cell $order {
       if {$design && $count == 3} {
         lassign $line scene object value
         dict set values $scene $object [list $value -]
-        dict set listed_nets $object 1
+        if {[regexp {(^|[ /])(slew|capacitance)($|[ /])} $value]} {
+          dict set listed_nets $object limit
+        } elseif {[regexp {(^|[ /])(fanout|fanout_near|tie_fanout)($|[ /])} $value] && ![dict exists $listed_nets $object]} {
+          dict set listed_nets $object fanout
+        }
       } elseif {!$design && $count == 5 && [string is double -strict [lindex $line 2]]
                 && [string is double -strict [lindex $line 3]]} {
         lassign $line scene object value line_margin
@@ -502,16 +506,23 @@ proc judge_design {cell inst entry} {
     lappend groups "not on its cause"
   }
 
-  # Refuse a cell on a constant net that no repair was asked to mend
+  # Refuse a cell on a constant net that no repair found over or at a limit
+  # A net that both modes hold still needs its slew, load and fanout within the limits,
+  # but its length and edges cost no mode any time. A buffer that is the only load of
+  # its input and drives one load splits no fanout either. Tie cells are constant by
+  # their nature and are judged as ties above.
   set first [expr {$change eq "added" && !$tie ? [lindex [input_nets $inst] 0] : [lindex [output_nets $inst] 0]}]
-  if {$first ne "" && [constant_in_modes $first]} {
+  if {!$tie && $first ne "" && [constant_in_modes $first]} {
     set mended 0
+    set repeater [expr {$change eq "added" && [llength [$first getITerms]] == 2 &&
+      [llength [output_nets $inst]] == 1 && [llength [[lindex [output_nets $inst] 0] getITerms]] == 2}]
     foreach net $nets {
-      if {[dict exists $listed_nets $net]} { set mended 1 }
+      if {![dict exists $listed_nets $net]} continue
+      if {!$repeater || [dict get $listed_nets $net] ne "fanout"} { set mended 1 }
     }
     if {!$mended} {
-      lappend reasons "on [$first getName], constant in both modes and listed in no snapshot"
-      lappend groups "on a constant net listed in no snapshot"
+      lappend reasons "on [$first getName], constant in both modes and over no limit in any snapshot"
+      lappend groups "on a constant net over no limit"
     }
   }
   if {[llength $reasons]} { return [list fail $scene $slack - [join $reasons {; }] [join $groups {, }]] }
