@@ -22,7 +22,7 @@ define estimator_errors
 	@echo "estimator errors of $(2) from $(ESTIMATE_BUILD)/$(1)"
 	@status=0; \
 	$(call estimator_run,$(1),$(2),$(ESTIMATE_SIGNOFF)/$(2),$(ESTIMATE_OUT)) || status=$$?; \
-	grep '^estimator errors: \(reproduction\|confirmation\|PASS\|FAIL\)' $(ESTIMATE_OUT)/$(2).log || tail -5 $(ESTIMATE_OUT)/$(2).log; \
+	grep '^estimator errors: \(reproduction\|confirmation\|nearest\|PASS\|FAIL\)' $(ESTIMATE_OUT)/$(2).log || tail -5 $(ESTIMATE_OUT)/$(2).log; \
 	exit $$status
 endef
 

@@ -517,6 +517,9 @@ puts $output [join {config mode corner check group endpoint margin extraction si
 set inside 0
 set inside_misses 0
 set inside_worst inf
+set near 0
+set near_worst inf
+set nearest {}
 foreach mode $modes {
   foreach {role side kind} {slow max setup fast min hold} {
     if {![dict exists $timing extraction $mode,$role,$side]} continue
@@ -525,8 +528,16 @@ foreach mode $modes {
     dict for {pin value} $ours {
       lassign $value slack check_role start
       set margin [dict get $repair_margins $level eco $kind [endpoint_group $level $pin $start $check_role]]
-      if {$slack >= $margin || ![dict exists $theirs $pin]} continue
+      if {![dict exists $theirs $pin]} continue
       set signoff_slack [lindex [dict get $theirs $pin] 0]
+      if {![llength $nearest] || $slack - $margin < [lindex $nearest 0]} {
+        set nearest [list [expr {$slack - $margin}] $pin $mode $role $kind $slack $margin $signoff_slack]
+      }
+      if {$slack < $margin + 0.05} {
+        incr near
+        set near_worst [expr {min($near_worst, $signoff_slack)}]
+      }
+      if {$slack >= $margin} continue
       incr inside
       set inside_worst [expr {min($inside_worst, $signoff_slack)}]
       if {$signoff_slack < 0} { incr inside_misses }
@@ -538,6 +549,11 @@ foreach mode $modes {
 close $output
 puts [format "estimator errors: confirmation, %d endpoints inside their ECO margins on the flow's extraction, worst sign-off slack %s, %d under zero (%s)" \
   $inside [expr {$inside ? [format "%.4f ns" $inside_worst] : "none"}] $inside_misses $inside_file]
+if {[llength $nearest]} {
+  lassign $nearest over pin mode role kind slack margin signoff_slack
+  puts [format "estimator errors: nearest to its ECO margin %s (%s %s %s), %.4f ns on the flow's extraction against %.3f, %.4f ns at sign-off; %d endpoints within 0.05 ns above their margins, worst sign-off slack %s" \
+    $pin $mode $role $kind $slack $margin $signoff_slack $near [expr {$near ? [format "%.4f ns" $near_worst] : "none"}]]
+}
 if {$inside_misses} {
   fail "$inside_misses endpoints inside their ECO margins in the flow go under zero at sign-off"
 }

@@ -6,6 +6,7 @@ import csv
 import json
 import math
 import re
+import subprocess
 import statistics
 import sys
 from pathlib import Path
@@ -75,8 +76,26 @@ def errors_of(rows, estimator):
 
 
 def flow_margins(root):
-    """Setup and hold margins that each stage's repair uses today, from the flow scripts"""
+    """Setup and hold margins that each stage's repair uses today, from the flow scripts
+
+    Where the flow keeps its margins by group (flow/lib/margins.tcl), the lowest and the
+    highest of a stage's groups are given."""
     found = {}
+    table_file = root / "flow" / "lib" / "margins.tcl"
+    if table_file.exists():
+        script = f"source {{{table_file}}}\n" + """
+foreach level [dict keys $repair_margins] {
+  dict for {stage kinds} [dict get $repair_margins $level] {
+    dict for {kind groups} $kinds { puts "$level $stage $kind [lsort -real [dict values $groups]]" }
+  }
+}"""
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+        for line in result.stdout.splitlines():
+            level, stage, kind, *values = line.split()
+            setup, hold = found.get((stage, level), ([], []))
+            picked = [float(values[0]), float(values[-1])]
+            found[(stage, level)] = (picked, hold) if kind == "setup" else (setup, picked)
+        return found
     for level in LEVELS:
         for stage, _, _ in STAGES:
             path = root / "flow" / level / f"{stage}.tcl"
@@ -88,7 +107,9 @@ def flow_margins(root):
 
 
 def margin_text(values):
-    return " / ".join(f"{value:.3f}" for value in values) if values else "none"
+    if len(values) == 2 and values[0] != values[1]:
+        return f"{values[0]:.3f} to {values[1]:.3f}"
+    return " / ".join(f"{value:.3f}" for value in sorted(set(values))) if values else "none"
 
 
 def table(header, rows):
