@@ -556,3 +556,18 @@ proc check_setup_scenes {stage} {
     error "$stage: setup under the margin outside func at slow: [join $misses {, }]"
   }
 }
+
+# Write an empty list for a stage whose session ran no repair, and drop old snapshots
+# A list or snapshot left by an earlier run of the stage would stand for this one.
+proc close_repair_list {stage} {
+  global build repair_lists
+  set list_file $build/reports/$stage.repairs
+  if {[info exists repair_lists] && $list_file in $repair_lists} return
+  file mkdir $build/reports
+  set output [open $list_file w]
+  puts $output "# Cells that the repairs of stage $stage added or resized, written by flow/lib/repairs.tcl"
+  close $output
+  foreach snapshot [glob -nocomplain $build/reports/$stage.*.before] {
+    file delete $snapshot
+  }
+}

@@ -11,6 +11,9 @@ proc load_stage {name} {
 # Save a stage for the next one and for the other tools
 proc save_stage {name} {
   global build
+  if {[info procs close_repair_list] ne ""} {
+    close_repair_list $name
+  }
   write_db $build/$name.odb
   write_def $build/$name.def
   write_verilog $build/$name.v
