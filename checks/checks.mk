@@ -420,7 +420,7 @@ ir-bumps:
 	for pitch in $(BUMP_PITCHES); do \
 	  config=$(IR_BUMPS)/dahlgren_ec.bump$$pitch.toml; \
 	  echo "== bump pitch $$pitch um"; \
-	  python3 scripts/bump_sources.py $(TOP_DEF) $$pitch $$config && signoff validate $$config \
+	  python3 scripts/bump_sources.py $(TOP_DEF) $$pitch $$config --include signoff/$(TOP_CONFIG).toml && signoff validate $$config \
 	    || { failed="$$failed $$pitch"; continue; }; \
 	  signoff run $$config --only ir --out $(IR_BUMPS)/out$$pitch -j $(THREADS) -v || failed="$$failed $$pitch"; \
 	  tclsh checks/ir_drop.tcl ec_channel $(SIGNOFF_OUT)/$(CHANNEL_RUN)/report.json \
