@@ -8,12 +8,13 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 ``ec_channel`` around a central spine. Its function is described in *Dahlgren-EC
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
-Unless a table names another run, the figures come from the sign-off of release 3.0,
-commit ``aab8288``, built from a clean clone for each grade. Release 3.0 adds a speed
-grade at 150 MHz beside the mission grade at 136 MHz (section Grades) and repairs the
-top's timing in sign-off's two modes. Its mission grade rebuilds the channel of release
-2.1 byte for byte and the top with the new repair. Figures that only release 2.1 gives
-say so. Release 2.1 builds from commit ``1062058``, release 2.0 from ``f3c52e3``,
+Unless a table names another run, the figures come from the sign-off of release 3.1,
+commit ``211353a``, built from a clean clone for each grade. Release 3.0 added a speed
+grade at 150 MHz beside the mission grade at 136 MHz (section Grades). Release 3.1
+repairs both levels in sign-off's two modes against measured margins and clocks the
+partitions' SRAMs from feeds of their own; its RTL and outlines are release 3.0's.
+Figures that only an earlier release gives say so. Release 3.0 builds from commit
+``aab8288``, release 2.1 from ``1062058``, release 2.0 from ``f3c52e3``,
 releases 1.3 and 1.4 from ``1746094`` and release 1.2 from ``9eb72b6``. A figure
 marked as an estimate rests on the partition's timing views or on power taken at the
 typical corner alone.
@@ -55,17 +56,17 @@ that grade's own layout.
      - as in Port budgets
      - the same absolute figures
    * - insertion delay, slow / fast
-     - 2.303 / 0.963 ns
-     - 2.631 / 1.063 ns
+     - 2.035 / 0.855 ns
+     - 2.215 / 0.937 ns
    * - skew across both levels, slow / fast
-     - 0.173 / 0.073 ns
-     - 0.519 / 0.181 ns
+     - 0.198 / 0.098 ns
+     - 0.241 / 0.096 ns
    * - workload power over both levels
-     - 105.23 mW
-     - 116.94 mW
+     - 104.81 mW
+     - 116.62 mW
    * - static IR drop over both levels, VDD / VSS
-     - 0.068% / 0.073%
-     - 0.079% / 0.112%
+     - 0.063% / 0.054%
+     - 0.103% / 0.079%
 
 Both grades have the same ports on the same edges and layers, but not all in the
 same places: take the pin positions from each grade's LEF. The speed grade's
@@ -245,68 +246,76 @@ land on these straps.
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 104.97 mW at the
-typical corner (1.20 V, 25 °C) in mode ``func``, with ideal sources. Its own figure
-feeds every TopMetal2 strap along its whole length. To help you place bumps, the
-command ``make ir-bumps`` feeds the top from a square bump array at 150 um and at 200
-um pitch instead. The array is centred on the straps, and VDD and VSS alternate in a
-checkerboard with VDD at the south-west site. Each bump is moved north or south onto
-the nearest strap of its net, by at most 30 um at 150 um pitch and 25 um at 200 um.
-Every site of the array is a supply bump, so sites that you give to signals will raise
-the drop.
+Sign-off computes the static drop at the power of its workload run, 104.81 mW in the
+mission grade and 116.62 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
+in mode ``func``, with ideal sources. Its own figure feeds every TopMetal2 strap along
+its whole length. To help you place bumps, the command ``make ir-bumps`` feeds the top
+from a square bump array at 150 um and at 200 um pitch instead. The array is centred
+on the straps, and VDD and VSS alternate in a checkerboard with VDD at the south-west
+site. Each bump is moved north or south onto the nearest strap of its net, by at most
+30 um. Every site of the array is a supply bump, so sites that you give to signals
+will raise the drop.
 
-The top's drop is added to the partition's own drop (0.030% on VDD and 0.021% on VSS,
-or 0.354 mV and 0.249 mV, fed on its TopMetal1 straps), as the project's IR check does.
-The supply is 1.2 V, and the 3% limit is 36 mV. All drops in this table are estimates,
-because the power comes from the typical corner alone, each partition counts as a
-fixed 21.96 mW from its own run, and no bump or package resistance is included.
+The top's drop is added to the partition's own drop (VDD and VSS 0.030% and 0.021% in
+the mission grade, 0.067% and 0.029% in the speed grade, fed on its TopMetal1 straps),
+as the project's IR check does. The supply is 1.2 V, and the 3% limit is 36 mV. All
+drops in this table are estimates, because the power comes from the typical corner
+alone, each partition counts as a fixed load from its own run, and no bump or package
+resistance is included.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 8 22 22 20
+   :widths: 30 8 16 16 15 15
 
    * - Feed
      - Net
-     - Top level
-     - Both levels
-     - Left to you of 3%
+     - Top, mission
+     - Both levels, mission
+     - Top, speed
+     - Both levels, speed
    * - every strap (sign-off)
      - VDD
-     - 0.037% (0.440 mV)
-     - 0.066% (0.794 mV)
-     - 2.934% (35.2 mV)
+     - 0.033%
+     - 0.063%
+     - 0.036%
+     - 0.103%
    * -
      - VSS
-     - 0.050% (0.600 mV)
-     - 0.071% (0.849 mV)
-     - 2.929% (35.2 mV)
+     - 0.033%
+     - 0.054%
+     - 0.050%
+     - 0.079%
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.046% (0.556 mV)
-     - 0.076% (0.910 mV)
-     - 2.924% (35.1 mV)
+     - 0.042% (0.51 mV)
+     - 0.073%
+     - 0.043% (0.51 mV)
+     - 0.109%
    * -
      - VSS
-     - 0.060% (0.718 mV)
-     - 0.081% (0.967 mV)
-     - 2.919% (35.0 mV)
+     - 0.042% (0.51 mV)
+     - 0.064%
+     - 0.057% (0.69 mV)
+     - 0.087%
    * - 200 um pitch, 85 bumps a net
      - VDD
-     - 0.052% (0.627 mV)
-     - 0.082% (0.981 mV)
-     - 2.918% (35.0 mV)
+     - 0.048% (0.58 mV)
+     - 0.079%
+     - 0.051% (0.62 mV)
+     - 0.118%
    * -
      - VSS
-     - 0.065% (0.785 mV)
-     - 0.086% (1.034 mV)
-     - 2.914% (35.0 mV)
+     - 0.048% (0.58 mV)
+     - 0.069%
+     - 0.064% (0.77 mV)
+     - 0.094%
 
-The bump rows come from ``make ir-bumps`` on the layout of release 2.1. The target
-writes one sign-off configuration for each pitch with ``scripts/bump_sources.py``,
-which adds the bump points as ``power.sources`` to the top's configuration, and runs
-``signoff run CONFIG --only ir`` on it, about two minutes a pitch. Inside the block the
-limit is split into 2.0% for the partition and 1.0% for the top, and at 200 um the top
-uses at most 0.065% of its 1.0%.
+The bump rows come from ``make ir-bumps`` and ``make GRADE=150 ir-bumps`` on the layouts
+of release 3.1. The target writes one sign-off configuration for each pitch with
+``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
+grade's top configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
+minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
+1.0% for the top, and at 200 um the top uses at most 0.064% of its 1.0%.
 
 
 Power on the workload
@@ -331,39 +340,39 @@ for the supply's average current, not for its peaks.
    * - ``ec_channel``, each, mission grade
      - 7.78 mW
      - 10.31 mW
-     - 3.87 mW
-     - 21.96 mW
+     - 3.81 mW
+     - 21.89 mW
    * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 8.03 mW
-     - 2.95 mW
-     - 17.39 mW
+     - 8.14 mW
+     - 2.69 mW
+     - 17.25 mW
    * - block, mission grade
      - 37.53 mW
-     - 49.26 mW
-     - 18.44 mW
-     - 105.23 mW
+     - 49.37 mW
+     - 17.92 mW
+     - 104.81 mW
    * - ``ec_channel``, each, speed grade
      - 8.57 mW
-     - 11.34 mW
-     - 4.59 mW
-     - 24.50 mW
+     - 11.30 mW
+     - 4.56 mW
+     - 24.44 mW
    * - ``dahlgren_ec``, own logic, speed grade
-     - 7.08 mW
-     - 8.70 mW
-     - 3.15 mW
-     - 18.93 mW
+     - 7.07 mW
+     - 8.76 mW
+     - 3.03 mW
+     - 18.86 mW
    * - block, speed grade
-     - 41.36 mW
-     - 54.07 mW
-     - 21.50 mW
-     - 116.94 mW
+     - 41.37 mW
+     - 53.98 mW
+     - 21.27 mW
+     - 116.61 mW
 
 At 1.2 V the mission grade draws about 88 mA on average and the speed grade about
 97 mA. Leakage is under 0.01 mW at the typical corner. Release 2.1 drew 104.97 mW on
-the same workload; the top of release 3.0 has 2.7% more cell area from its repair and
-draws 0.26 mW more. The tables *Power by unit, release 3.0* and its speed grade's copy
-give the power of every unit.
+the same workload and release 3.0 105.23 mW; release 3.1's repairs took the top's cell
+area 3.6% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
+grade's copy give the power of every unit.
 
 Clock
 =====
@@ -406,13 +415,13 @@ partition taps, and each partition and the spine build their own trees from ther
      - 0.882 to 1.063 ns
      - 0.865 ns (estimate)
 
-Expect an insertion delay of 2.303 ns at the slow corner and 0.963 ns at the fast
-corner in the mission grade, and 2.631 and 1.063 ns in the speed grade, against the
-block's limit of 5.1 ns. The skew across both levels is 0.173 ns slow and 0.073 ns fast
-in the mission grade, and 0.519 and 0.181 ns in the speed grade, against 0.7 ns. The
-speed grade's latest flops are the work SRAM's port A capture registers, whose clock
-gate hangs on a weak leaf of the partition's tree. The four taps arrive within 3.1 ps of
-each other at slow and 1.2 ps at fast (1.7 and 0.2 ps in the speed grade), against
+Expect an insertion delay of 2.035 ns at the slow corner and 0.855 ns at the fast
+corner in the mission grade, and 2.215 and 0.937 ns in the speed grade, against the
+block's limit of 5.1 ns. The skew across both levels is 0.198 ns slow and 0.098 ns fast
+in the mission grade, and 0.241 and 0.096 ns in the speed grade, against 0.7 ns (the
+speed grade's own check holds it to 0.25 ns). Each partition clocks its SRAMs from feeds
+of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 2.2 ps of
+each other at slow and 0.8 ps at fast (4.6 and 2.0 ps in the speed grade), against
 60 ps, and the H-tree tap reports of the hand-off give 2.5 ps and 1.0 ps for the late
 arrivals (2.7 and 1.0 ps). The tap and flop figures come from the project's clock
 targets check on the flat netlist of both levels with sign-off's parasitics. SRAM clock
@@ -951,7 +960,7 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 3.0 ran as a release, which leaves out the
+     - The sign-off of release 3.1 ran as a release, which leaves out the
        kit's extra DRC rules. The whole deck ran in each grade's recording
        sign-off of the same commit, whose GDS of both levels is byte-equal to
        the released one, with no marker. The top's sign-off reads each
@@ -976,7 +985,7 @@ Known weaknesses
        times it as recovery and removal, with at least 0.623 ns of slack in the
        channel and 0.173 ns at the top in mode ``func``.
    * - Speed grade margins
-     - The speed grade's channel meets setup by 0.034 ns at sign-off, and its
-       skew is 0.519 ns at slow against the 0.7 ns limit. Both grades carry
+     - The speed grade's channel meets setup by 0.040 ns and its top hold by
+       0.005 ns at sign-off, and its skew is 0.241 ns at slow. Both grades carry
        the same spare cells for a metal-only change, but a change must be
        made and signed off in each grade's own layout.

@@ -2134,3 +2134,8 @@ The mission grade synthesizes to the netlists of release 2.1. Its top draws
 *Top repair in sign-off's modes*). The speed grade's power stays under its limit
 of 121.5 mW, release 2.1's 104.97 mW scaled to 150 MHz with 5% for faster
 cells.
+
+Release 3.1 changes no RTL, testbench, floorplan or outline, and its synthesis gives
+the netlists of release 3.0. Its repairs held to sign-off's modes and to measured
+margins bring the power over both levels to 104.81 mW in the mission grade and
+116.62 mW in the speed grade (run record *Release 3.1*).

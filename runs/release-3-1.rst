@@ -1,0 +1,674 @@
+Release 3.1
+===========
+
+Release 3.1 holds the layout's repairs at both levels to sign-off's two modes,
+to the corner that binds and to margins measured against sign-off's
+extraction, and clocks the channel's SRAMs from feeds of their own. The RTL
+(hash 10d21810a056), the testbench, the floorplans and both outlines are those
+of release 3.0.
+
+Setup repair in four scenes
+---------------------------
+
+Release 3.0's mission top ended with 279,561 um² of cells against 272,140 um²
+in release 2.1. Its route stage was run again from release 3.0's clock-stage
+database, once as released, with setup repair in the four scenes of both modes
+at both corners, and once with setup repair in mode ``func`` at the slow corner
+alone. Both runs start at 0.768 ns of setup in mode ``func`` at slow, with no
+endpoint under the 0.15 ns margin::
+
+   four scenes:      2f |  0 | 1520 | 0 | 0 | 135 | +0.1% | 0.738 | 0.0 | 0 | ...
+                     [INFO RSZ-0051] Resized 1520 instances: 1498 up, 0 up match, 22 down, 0 VT
+                     [INFO RSZ-9969] Before detailed routing all cells are sized together,
+                     for slack and area, whichever ends fail: most of these are on paths that met.
+   func at slow:     2fx |  0 |    0 | 0 | 0 |   0 | +0.0% | 0.738 | 0.0 | 0 | ...
+
+.. list-table:: Route-stage setup repair from release 3.0's clock-stage database
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Cells added
+     - Cells resized
+     - Setup after, ns
+   * - Four scenes, as released
+     - 10 (hold buffers)
+     - 1,526 (1,498 up)
+     - 0.880
+   * - Mode func at slow alone
+     - 4 (hold buffers)
+     - 4 (hold cells)
+     - 0.768
+
+The 1,498 upsizes come from the repair's finishing step, which sizes every cell
+for slack and area. In four scenes the step is kept though no scene has an
+endpoint under the margin; in mode ``func`` at slow alone it is taken back
+(``2fx``). The largest groups of the four-scene list are 316 ``sg13g2_inv_2``,
+235 ``sg13g2_sdfrbpq_2`` and 149 ``sg13g2_nand2_2``.
+
+Setup repair now runs in mode ``func`` at slow alone, only where an endpoint
+is under its margin, without the finishing step, without sizing down and
+without rebuilding logic. The fast corner and mode ``shift`` are checked after
+it. The top's tree, global routing and rebalance need the fast corner before
+the repair, so they now run in stages of their own (``tree``, ``global`` and
+``rebalance``) and the repairs in sessions that start in mode ``func`` at slow.
+
+Estimators against sign-off
+---------------------------
+
+Release 3.0's final layouts of both levels and grades were timed four times in
+one timer, with the same constraints in both modes (``make estimator-errors``,
+scripts/estimator_errors.tcl): on placement estimates, on estimates from the
+route stage's saved guides, on the flow's extraction and on sign-off's
+extraction. Timed on sign-off's extraction, every configuration reproduces
+sign-off's own worst slacks within 0.8 ps at the worst endpoint and 6 ps over
+the sample. The sample is the 20 worst endpoints of each path group by sign-off
+slack. The pooled figures (runs/estimator-release-3-0/margins.rst, written by
+scripts/margin_table.py) are:
+
+.. list-table:: Estimator error against sign-off, both grades, mode func, ns
+   :header-rows: 1
+   :widths: 16 18 10 14 14 14 14
+
+   * - Level
+     - Estimator
+     - Check
+     - Worst
+     - Mean
+     - Spread
+     - Margin
+   * - channel
+     - placement
+     - setup
+     - +0.652
+     - -0.024
+     - 0.122
+     - 0.775
+   * - channel
+     - global route
+     - setup
+     - +1.177
+     - +0.114
+     - 0.179
+     - 1.356
+   * - channel
+     - extraction
+     - setup
+     - +0.029
+     - -0.048
+     - 0.041
+     - 0.070
+   * - channel
+     - extraction
+     - hold
+     - +0.036
+     - +0.005
+     - 0.011
+     - 0.047
+   * - top
+     - placement
+     - setup
+     - +0.488
+     - +0.047
+     - 0.153
+     - 0.641
+   * - top
+     - global route
+     - setup
+     - +0.470
+     - +0.059
+     - 0.104
+     - 0.575
+   * - top
+     - extraction
+     - setup
+     - +0.051
+     - -0.019
+     - 0.031
+     - 0.083
+   * - top
+     - extraction
+     - hold
+     - +0.027
+     - +0.002
+     - 0.015
+     - 0.042
+
+The large errors of the early estimators sit on long nets with time to spare.
+The worst is the channel's link group at the speed grade, 1.18 ns optimistic on
+global routes at ``u_link_port.link_up_data[24]``, which has 2.86 ns of slack
+at sign-off. One cause is the platform's wire values, which give Metal5 about
+half the capacitance of Metal2 to Metal4: a 454 um Metal5 guide is estimated at
+55 fF where sign-off extracts 115 fF. Timing the estimates with the extraction
+rules in place of those values made placement worse (channel worst +0.507,
+top +0.710 at the mission grade) and global routes only partly better, so the
+platform's values stay and the margins carry the error.
+
+A single margin per stage would make the route stage repair every channel path
+to 1.36 ns. The margins are therefore kept by group, as the specification's
+table under Repair margins gives them, and each repair puts each endpoint's own
+group margin on its paths. The flow's extraction is within 0.065 ns of
+sign-off in every group, and the ECO margins come out at 25 to 65 ps, against
+the 0.1 ns (channel) and 0.3 ns (top) that release 3.0 used. The top's ports
+and reset groups keep 0.3 ns at the ECO stage, for the ``rst_n`` case of DR44.
+
+Repairs and their causes
+------------------------
+
+Both levels now time mode ``func`` and mode ``shift``, each with its own
+constraints and case analysis, from placement on. The channel no longer leaves
+``scan_en`` and ``test_mode`` switching. In release 3.0 its speed grade's clock
+stage reported 31 paths from ``test_mode`` into the spare flops' reset pins at
+down to -0.207 ns (recovery checks that neither mode has)::
+
+   Startpoint: test_mode (input port clocked by clk)
+   Endpoint: spare_26_flop (recovery check against rising-edge clock clk)
+                                       -0.207   slack (VIOLATED)
+
+Under case analysis these paths are gone, and the channel's scan ports get
+their buffers as the top's do: ``buffer_ports`` leaves ports under case
+analysis and outputs that mode ``func`` holds constant, so the clock stage
+buffers them by name, and design repair buffers the test controls' nets on
+request (``-case_ports``).
+
+Each repair writes what it was asked to mend before it runs
+(``reports/STAGE.N.KIND.before``): every endpoint within 0.5 ns of its group's
+margin with its slack, or every net over or near a limit. It lists every cell
+that it adds or resizes with the endpoint or net that caused it
+(``reports/STAGE.repairs``). While setup repair runs, each endpoint under its
+margin carries that margin as a path margin, and the endpoints that meet their
+margins by less than 0.5 ns are relaxed by 0.15 ns, past the repair's own aim
+for wires to come, so that it sizes no cell for them. A round that leaves
+other endpoints under their margins is followed by another, up to three.
+
+Three attempts at a setup repair whose every cell serves an endpoint under its
+margin were made and measured on the channel's placement:
+
+* Taking back every change without a cause after the repair (resizes undone,
+  buffers and inverter pairs taken out) left the speed grade's clock stage at
+  -1.189 ns: the repair had also slowed paths that other, uncaused changes then
+  mended.
+* Changing a few cells at a time (``-few_cells``) closes small misses with no
+  uncaused cell, but at placement it changed 20 cells and left the channel at
+  -1.652 ns and the top's ``rst_n`` paths at -0.64 ns.
+* Relaxing the near endpoints by 0.5 ns let a round give away more slack than
+  they had; at 0.15 ns the clock, route and ECO stages list no setup cell
+  without a cause.
+
+.. list-table:: Cells of each repair, added / resized / without a cause, release 3.1 (record runs)
+   :header-rows: 1
+   :widths: 18 10 24 24 24
+
+   * - Level, grade
+     - Stage
+     - Design
+     - Setup
+     - Hold
+   * - channel, mission
+     - place
+     - 2,799 / 331 / 78
+     - 513 / 797 / 130
+     - 15 / 0 / 0
+   * - channel, mission
+     - clock
+     - 21 / 7 / 0
+     - 0 / 15 / 0
+     - 17 / 0 / 0
+   * - channel, mission
+     - route
+     - 137 / 79 / 1
+     - 0 / 363 / 10
+     - 4 / 0 / 0
+   * - channel, mission
+     - ECO
+     - 11 / 0 / 9
+     - none
+     - 206 / 1 / 1
+   * - top, mission
+     - place
+     - 2,402 / 703 / 206
+     - 154 / 66 / 185
+     - 2 / 0 / 0
+   * - top, mission
+     - clock
+     - 0 / 1 / 0
+     - 0 / 6 / 0
+     - 11 / 0 / 0
+   * - top, mission
+     - ECO
+     - 12 / 7 / 5
+     - none
+     - 44 / 16 / 1
+   * - channel, speed
+     - place
+     - 2,858 / 420 / 147
+     - 586 / 974 / 134
+     - 20 / 0 / 0
+   * - channel, speed
+     - clock
+     - 157 / 244 / 2
+     - 151 / 252 / 237
+     - 13 / 0 / 0
+   * - channel, speed
+     - route
+     - 142 / 79 / 5
+     - 913 / 1,885 / 29
+     - 2 / 0 / 0
+   * - channel, speed
+     - ECO
+     - 14 / 2 / 11
+     - none
+     - 185 / 4 / 0
+   * - top, speed
+     - place
+     - 2,303 / 478 / 150
+     - 145 / 311 / 100
+     - 7 / 0 / 0
+   * - top, speed
+     - clock
+     - 25 / 67 / 0
+     - 9 / 14 / 13
+     - 4 / 0 / 0
+   * - top, speed
+     - ECO
+     - 47 / 42 / 8
+     - none
+     - 30 / 14 / 2
+
+Release 3.0 listed the top's repairs alone, without causes. Its cells by stage,
+added / resized, against release 3.1's (the placement rows of release 3.0 add the
+timing-driven placer's own buffering, which release 3.1 leaves to the recorded
+repairs):
+
+.. list-table:: The top's repaired cells, added / resized
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Stage and repair
+     - 3.0 mission
+     - 3.1 mission
+     - 3.0 speed
+     - 3.1 speed
+   * - place, design
+     - 3,061 / 396
+     - 2,402 / 703
+     - 3,049 / 663
+     - 2,303 / 478
+   * - place, setup
+     - 83 / 573
+     - 154 / 66
+     - 144 / 373
+     - 145 / 311
+   * - clock, setup
+     - 0 / 0
+     - 0 / 6
+     - 364 / 694
+     - 9 / 14
+   * - clock, hold
+     - 15 / 5
+     - 11 / 0
+     - 12 / 0
+     - 4 / 0
+   * - route, setup
+     - 10 / 1,526
+     - none
+     - 2 / 243
+     - none
+   * - route, hold
+     - 197 / 48
+     - none
+     - 112 / 12
+     - none
+   * - ECO, design
+     - 1 / 1
+     - 12 / 7
+     - 3 / 2
+     - 47 / 42
+   * - ECO, hold
+     - 139 / 35
+     - 44 / 16
+     - 120 / 28
+     - 30 / 14
+
+Hold cells in the place, clock and route rows are those that setup repair adds for
+hold misses it finds at zero; hold repair itself runs at the ECO stage alone. The
+speed grade's channel needs full setup repair at its clock and route stages, where
+endpoints stand more than 0.1 ns under their margins; those rounds leave 237 and 29
+cells without a cause.
+
+Hold buffers
+------------
+
+Release 3.0's route stage padded endpoints that met hold narrowly, and 159 hold
+buffers stood before the mission top's link-up and chain registers, on paths that met
+hold by 0.15 to 0.25 ns at fast without them. Hold repair now runs at the ECO stage
+alone, against each group's hold margin for the flow's extraction (25 to 47 ps), and
+pads no endpoint that meets its margin. On global routes the margins are 0.03 to
+0.2 ns, and repaired there the speed grade's channel took 367 hold cells and its top
+152, against 178 and 65 at the ECO stage alone.
+
+.. list-table:: Hold buffers by the register group they feed (own hold buffer check)
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Group
+     - 3.0 mission
+     - 3.1 mission
+     - 3.0 speed
+     - 3.1 speed
+   * - top, ``spine_link_up_data``
+     - 95
+     - 0
+     - 63
+     - 0
+   * - top, ``spine_chain_data``
+     - 64
+     - 0
+     - 56
+     - 0
+   * - top, bank inputs (``A_DIN``, ``A_ADDR``)
+     - 209
+     - 91
+     - 189
+     - 74
+   * - top, all
+     - 399 (1.14%)
+     - 141 (0.51%)
+     - 316 (0.99%)
+     - 77 (0.34%)
+   * - channel, all
+     - 354 (0.91%)
+     - 267 (0.77%)
+     - 519 (1.18%)
+     - 222 (0.63%)
+
+The check of repaired cells holds each remaining hold chain to its need: its path's
+hold slack on the final layout without the chain must be under the margin at the
+corner that asked for it.
+
+SRAM clocks and gate groups
+---------------------------
+
+Each SRAM now has a feed buffer that drives only its clock buffers, hung on the tree
+net chosen with the feed's own load in place, 0.3 ns ahead of the registers' mean.
+The ECO stage takes the target from the routed registers' mean on its extraction and
+resizes the feed and buffers of a pin more than 0.025 ns off (run record *Channel SRAM
+clocks and clock gate groups*). The ECO stage's report (``reports/eco.sram_clocks.rpt``):
+
+.. list-table:: SRAM clock pins against their target at slow, ns (flow's extraction)
+   :header-rows: 1
+   :widths: 34 16 16 16 16
+
+   * - Pin
+     - Mission, arrival
+     - Mission, miss
+     - Speed, arrival
+     - Speed, miss
+   * - ``u_coef_even.u_macro/A_CLK``
+     - 1.054
+     - -0.008
+     - 1.098
+     - +0.005
+   * - ``u_coef_odd.u_macro/A_CLK``
+     - 1.048
+     - -0.014
+     - 1.113
+     - +0.020
+   * - ``u_spectrum.u_macro/A_CLK``
+     - 1.051
+     - -0.011
+     - 1.073
+     - -0.020
+   * - ``u_work.u_macro/A_CLK``
+     - 1.067
+     - +0.004
+     - 1.096
+     - +0.003
+   * - ``u_work.u_macro/B_CLK``
+     - 1.065
+     - +0.003
+     - 1.110
+     - +0.017
+   * - target (registers' mean less 0.3)
+     - 1.062
+     -
+     - 1.093
+     -
+
+At the tree stage every clock gate group of the mission grade lies within 0.043 ns of
+the registers' mean and of the speed grade within 0.061 ns. After routing, 3 groups of
+the mission grade and 4 of the speed grade stand more than 0.06 ns off (at most 0.070
+and 0.113 ns, ``u_sequencer``'s gates); the correction runs at the tree stage only.
+The channel's skew at sign-off is 0.204 ns (mission) and 0.171 ns (speed grade,
+0.501 ns in release 3.0), and the own clock check gives 0.198 and 0.241 ns over both
+levels against 0.7 and 0.25 ns.
+
+Both grades against release 3.0
+-------------------------------
+
+Sign-off and own-check figures of release 3.1 (commit ``211353a``, the ``--release``
+runs on clean checkouts) against release 3.0 (commit ``aab8288``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - Figure
+     - 3.0 mission
+     - 3.1 mission
+     - 3.0 speed
+     - 3.1 speed
+   * - top cell area, um²
+     - 279,561
+     - 269,547
+     - 272,503
+     - 269,972
+   * - channel cell area, um²
+     - 480,544
+     - 475,708
+     - 496,970
+     - 492,174
+   * - setup slack, channel / top, ns
+     - 0.152 / 0.795
+     - 0.125 / 0.266
+     - 0.034 / 0.290
+     - 0.040 / 0.092
+   * - hold slack, channel / top, ns
+     - 0.060 / 0.090
+     - 0.030 / 0.025
+     - 0.069 / 0.065
+     - 0.012 / 0.005
+   * - flat setup, func / shift (slow), ns
+     - 0.151 / 6.838
+     - 0.125 / 7.218
+     - 0.173 / 7.751
+     - 0.055 / 7.006
+   * - flat hold at fast, func / shift, ns
+     - 0.075 / 0.075
+     - 0.030 / 0.030
+     - 0.070 / 0.070
+     - 0.012 / 0.012
+   * - skew at slow / fast, ns
+     - 0.173 / 0.073
+     - 0.198 / 0.098
+     - 0.519 / 0.181
+     - 0.241 / 0.096
+   * - insertion at slow / fast, ns
+     - 2.303 / 0.963
+     - 2.035 / 0.855
+     - 2.631 / 1.063
+     - 2.215 / 0.937
+   * - tap spread at slow / fast, ps
+     - 3.07 / 1.19
+     - 2.18 / 0.83
+     - 1.71 / 0.19
+     - 4.61 / 2.00
+   * - hold buffers, channel / top
+     - 0.91% / 1.14%
+     - 0.77% / 0.51%
+     - 1.18% / 0.99%
+     - 0.63% / 0.34%
+   * - IR drop over both levels, VDD / VSS
+     - 0.068% / 0.073%
+     - 0.063% / 0.054%
+     - 0.079% / 0.112%
+     - 0.103% / 0.079%
+   * - power, channel / top's own / all, mW
+     - 21.96 / 17.39 / 105.23
+     - 21.89 / 17.25 / 104.81
+     - 24.50 / 18.93 / 116.94
+     - 24.44 / 18.86 / 116.62
+
+By group over both levels (mW), mission grade 3.0 to 3.1: registers 32.11 to 32.61,
+clock tree and gates 17.15 to 16.76, other logic 18.44 to 17.92, SRAMs 37.53 to
+37.53; speed grade: 35.26 to 35.83, 18.82 to 18.15, 21.50 to 21.27, 41.36 to 41.37.
+At the mission top, ``u_engine`` fell from 13.910 to 13.691 mW and the top's clock tree
+rose from 2.101 to 2.189 mW (*Power by unit, release 3.1*).
+
+The targets of both grades are met but one: the mission top's own power is 17.25 mW,
+0.12 mW over release 2.1's 17.13 mW, while the total of 104.81 mW stays under
+104.97 mW and the channel's 21.89 mW under 21.96 mW. The speed grade's top is at
+269,972 um² (at most 272,503) and its power 116.62 mW (at most 116.94). Hold
+is thinner than in release 3.0, by the ECO margins of 25 to 47 ps that the
+measurement gives.
+
+Margins confirmed on release 3.1
+--------------------------------
+
+``make estimator-errors`` was run on release 3.1's layouts and their sign-off runs in
+both grades (``runs/estimator-release-3-1/``). It lists every endpoint that the flow's
+extraction puts inside its group's ECO margin, setup at slow and hold at fast in both
+modes, with its slack on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 38
+
+   * - Level, grade
+     - Inside the margin
+     - Worst at sign-off
+     - Nearest to its margin in the flow
+   * - channel, mission
+     - 0
+     - -
+     - ``u_work.u_macro/B_DIN[0]`` hold, 0.037 against 0.034 ns; 0.030 ns at sign-off
+   * - top, mission
+     - 0
+     - -
+     - ``u_engine.u_bank0.u_macro/A_DIN[15]`` hold, 0.027 against 0.025 ns; 0.055 ns
+   * - channel, speed
+     - 2
+     - 0.012 ns
+     - ``u_work.u_macro/A_DIN[12]`` hold, 0.017 against 0.034 ns; 0.012 ns
+   * - top, speed
+     - 18 (ports and reset at 0.3 ns)
+     - 0.005 ns
+     - ``u_channel0/rst_n`` setup, 0.102 against 0.300 ns; 0.082 ns
+
+No endpoint inside its final margin goes under zero at sign-off, and of the 201, 161,
+264 and 170 endpoints within 0.05 ns above their margins the worst reads 0.030, 0.024,
+0.012 and 0.005 ns at sign-off. Measured again on these layouts, the flow's
+extraction stays within 0.052 ns of sign-off in every group but the channel's SRAM
+writes of the mission grade, 0.089 ns optimistic at ``u_coef_even.u_macro/A_ADDR[0]``,
+which has 1.19 ns of slack; the group's worst endpoint has 0.50 ns. The placement and
+global-route estimates are up to 2.4 and 2.0 ns optimistic on the channel's long nets,
+so the early margins rest on release 3.0's sample; the table of release 3.1's layouts
+is ``runs/estimator-release-3-1/margins.rst``.
+
+Repaired-cell check
+-------------------
+
+``make own-repair-paths`` now covers both levels and judges each listed cell on the
+final layout, timed in both modes at both corners on the flow's extraction. On the
+release builds it refuses:
+
+.. list-table:: Refused cells by stage, release 3.1
+   :header-rows: 1
+   :widths: 24 15 15 15 15 16
+
+   * - Level, grade
+     - place
+     - clock
+     - route
+     - ECO
+     - refused of listed
+   * - channel, mission
+     - 587
+     - 10
+     - 11
+     - 13
+     - 621 of 4,476
+   * - top, mission
+     - 526
+     - 0
+     - 0
+     - 4
+     - 530 of 3,012
+   * - channel, speed
+     - 624
+     - 249
+     - 35
+     - 15
+     - 923 of 6,294
+   * - top, speed
+     - 383
+     - 10
+     - 1
+     - 7
+     - 401 of 2,967
+
+At placement the repairs start from synthesis's sizes with every multiplier path
+under its margin, and they size and buffer paths near the failing ones and nets that
+no limit names; the setup repair there runs once and in full, since rounds with
+relaxed near endpoints traded the speed top's reset paths against each other. Some
+design cells of placement also stand on nets that the following setup repair
+rebuilt. The speed grade channel's clock stage repairs endpoints up to 0.22 ns under
+their margins in full and leaves 249 cells without a cause. The check's three faults,
+a setup upsizing on a path with 4.3 ns of slack, two delay cells before a register
+with 0.47 ns of hold slack and a buffer behind ``test_mode``'s port buffer, are each
+refused by their own rule at both levels and add no other refusal
+(``make own-repair-paths-fault``). The check stays open in ``signoff/pending``.
+
+Release
+-------
+
+On clean checkouts of commit ``211353a``, ``make signoff SIGNOFF_FLAGS=--release``
+(mission) and ``make GRADE=150 signoff SIGNOFF_FLAGS=--release`` (speed) ran side by
+side with seven sign-off threads each, in 39.3 and 41.4 minutes::
+
+   SIGNOFF PASS ec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dahlgren_ec: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ec_channel-150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dahlgren_ec-150: 31 passed; not applicable: frozen, rebuilt, faults
+
+LOCK PASS on all four configurations. The project's own checks passed on both grades
+but two: the repaired-cell check above, and the view check of the mission grade's
+channel, whose slow and typical views stand 3.3 to 4.6 ps optimistic at every port pin
+against a bound of 2 ps (the speed grade's and the fast views pass). Both are in
+``signoff/pending``. The recording runs of commit ``94216f4`` ran the whole DRC deck
+and wrote ``runs/signoff.csv``; their DEF files are byte-equal to the release builds'.
+``make handoff`` built and loaded the hand-off views of both grades (33 and 35 s).
+The placement and base-layer digests are ``eco/release-3-1.digest`` and
+``eco/release-3-1-150.digest``; each check passes on its own layouts and fails on a
+moved cell.
+
+``make ir-bumps`` fed each grade's top from bump arrays (*Dahlgren-EC integration*,
+Static IR drop): at 200 um pitch the drop over both levels is 0.079% (VDD) and 0.069%
+(VSS) in the mission grade and 0.118% and 0.094% in the speed grade. The speed grade's
+target first wrote its configurations on top of the mission grade's and failed on the
+missing channel abstract; the fix (commit after the release) makes it read the grade's
+own configuration, and it was run again on the release layouts.
+
+Failed or not checked
+---------------------
+
+* The repaired-cell check fails, as above.
+* The mission grade's channel views at slow and typical fail the view check by up to
+  2.6 ps beyond its bound; the cause was not found.
+* The mission top's own power misses release 2.1's 17.13 mW by 0.12 mW. No attempt
+  beyond the new repairs was made.
+* Hold at the speed grade's top is 0.005 ns at sign-off.
+* The placement and global-route margins rest on release 3.0's sample; on release
+  3.1's layouts those estimators read up to 2.4 and 2.0 ns optimistic on long nets
+  with time to spare, and the table was not derived again.
+* The clock gate groups are corrected at the tree stage only.
