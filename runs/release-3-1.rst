@@ -659,6 +659,10 @@ target first wrote its configurations on top of the mission grade's and failed o
 missing channel abstract; the fix (commit after the release) makes it read the grade's
 own configuration, and it was run again on the release layouts.
 
+CI (``.ci/run`` on a clean clone of commit ``5335cda`` with an empty ``HOME``, which
+differs from the release commit in documents and generated records alone) passed in
+17 min 18 s, with the channel's new tree stage and the repairs' snapshots in its flow.
+
 Failed or not checked
 ---------------------
 
