@@ -644,7 +644,8 @@ side with seven sign-off threads each, in 39.3 and 41.4 minutes::
 LOCK PASS on all four configurations. The project's own checks passed on both grades
 but two: the repaired-cell check above, and the view check of the mission grade's
 channel, whose slow and typical views stand 3.3 to 4.6 ps optimistic at every port pin
-against a bound of 2 ps (the speed grade's and the fast views pass). Both are in
+against a bound of 2 ps (the speed grade's and the fast views pass), because its root
+clock buffer stands 720 um from the ``clk`` pin. Both are in
 ``signoff/pending``. The recording runs of commit ``94216f4`` ran the whole DRC deck
 and wrote ``runs/signoff.csv``; their DEF files are byte-equal to the release builds'.
 ``make handoff`` built and loaded the hand-off views of both grades (33 and 35 s).
@@ -668,7 +669,10 @@ Failed or not checked
 
 * The repaired-cell check fails, as above.
 * The mission grade's channel views at slow and typical fail the view check by up to
-  2.6 ps beyond its bound; the cause was not found.
+  2.6 ps beyond its bound. The tree builder put the channel's root buffer
+  ``clkbuf_0_clk`` 720 um from the ``clk`` pin, in the middle of the partition (13 um
+  from it in release 3.0 and in the speed grade), and the view's lumped pin cannot
+  hold that wire. The layout was not changed after the release.
 * The mission top's own power misses release 2.1's 17.13 mW by 0.12 mW. No attempt
   beyond the new repairs was made.
 * Hold at the speed grade's top is 0.005 ns at sign-off.
