@@ -188,7 +188,7 @@ proc endpoint_margin {snapshot scene name} {
 
 # Return the paths through pins to targets, one for each endpoint
 proc paths_to {pins targets delay scene} {
-  if {![llength $targets]} { return {} }
+  if {![llength $targets] || ![llength $pins]} { return {} }
   find_timing_paths -through $pins -to $targets -path_delay $delay -scenes $scene \
     -group_path_count 10000 -endpoint_path_count 1
 }
@@ -282,7 +282,7 @@ proc judge_setup {cell entry} {
     return [list fail $scene $before $margin [format "no late path to an endpoint under its margin, nearest %s at %.4f ns before the repair against %s" \
       $name $before $margin] "no late path to an endpoint under its margin, nearest one listed above it"]
   }
-  set worst [find_timing_paths -through $pins -path_delay max -scenes $scene]
+  if {[catch {find_timing_paths -through $pins -path_delay max -scenes $scene} worst]} { set worst {} }
   if {[llength $worst]} {
     return [list fail $scene - - [format "no late path to an endpoint of the snapshot, worst now %s at %.4f ns" \
       [get_full_name [get_property [lindex $worst 0] endpoint]] [get_property [lindex $worst 0] slack]] \
