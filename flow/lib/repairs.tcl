@@ -300,26 +300,63 @@ proc pin_nets {} {
 
 # Return the nets before a design repair that a changed cell bears on
 # An added cell takes over loads of a net that it splits, or of a tie that it copies.
-# A resized cell drives its output net, or feeds a cell on such a net.
-proc design_nets {inst change nets_before} {
+# Its input is traced up through the cells that the same repair added to the net that
+# the tree hangs on, and its output down through them to the loads that it took over,
+# since the first buffer of a new tree may drive only other new buffers. A resized
+# cell drives its output net first, then the nets of the cells that it drives, and
+# last loads its input nets.
+proc design_nets {inst change nets_before masters} {
   set found {}
   if {$change eq "added"} {
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach load [[$iterm getNet] getITerms] {
-        set key [[$load getInst] getName]/[[$load getMTerm] getName]
-        if {[dict exists $nets_before $key]} { lappend found [dict get $nets_before $key] }
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend found [$net getName]
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && ![dict exists $masters [[$driver getInst] getName]]} {
+            lappend queue [$driver getInst]
+          }
+        }
       }
-      foreach port [[$iterm getNet] getBTerms] {
-        lappend found [$port getName]
+    }
+    set queue [list $inst]
+    set seen [dict create]
+    while {[llength $queue]} {
+      set queue [lassign $queue current]
+      if {[dict exists $seen [$current getName]]} continue
+      dict set seen [$current getName] 1
+      foreach iterm [$current getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isOutputSignal]} continue
+          set key [[$load getInst] getName]/[[$load getMTerm] getName]
+          if {[dict exists $nets_before $key]} {
+            lappend found [dict get $nets_before $key]
+          } elseif {![dict exists $masters [[$load getInst] getName]]} {
+            lappend queue [$load getInst]
+          }
+        }
+        foreach port [[$iterm getNet] getBTerms] {
+          lappend found [$port getName]
+        }
       }
     }
   } else {
+    set inputs {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![$iterm isOutputSignal]} {
+        lappend inputs [$net getName]
+        continue
+      }
       lappend found [$net getName]
-      if {![$iterm isOutputSignal]} continue
       foreach load [$net getITerms] {
         if {[$load isOutputSignal]} continue
         foreach other [[$load getInst] getITerms] {
@@ -327,8 +364,21 @@ proc design_nets {inst change nets_before} {
         }
       }
     }
+    lappend found {*}$inputs
   }
-  lsort -unique $found
+  lunique $found
+}
+
+# Return a list without repeats, in its first order
+proc lunique {items} {
+  set seen [dict create]
+  set result {}
+  foreach item $items {
+    if {[dict exists $seen $item]} continue
+    dict set seen $item 1
+    lappend result $item
+  }
+  return $result
 }
 
 # Run a repair and list the cells that it changed with their causes
@@ -424,7 +474,7 @@ proc record_repair {stage kind scenes body} {
     set cause [list - - -]
     set cell [get_cells -quiet $name]
     if {$kind eq "design"} {
-      set nets [design_nets $inst $change $nets_before]
+      set nets [design_nets $inst $change $nets_before $masters]
       foreach scene $scenes {
         foreach net $nets {
           if {[lindex $cause 0] eq "-" && [dict exists $causes $scene $net]} {
@@ -468,7 +518,7 @@ proc record_repair {stage kind scenes body} {
       }
     }
     if {$kind eq "setup" && [string match -* [lindex $cause 0]]} {
-      set nets [design_nets $inst $change $nets_before]
+      set nets [design_nets $inst $change $nets_before $masters]
       foreach scene $scenes {
         foreach net $nets {
           if {[string match -* [lindex $cause 0]] && [dict exists $design_causes $scene $net]} {
