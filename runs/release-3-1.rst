@@ -664,15 +664,134 @@ CI (``.ci/run`` on a clean clone of commit ``5335cda`` with an empty ``HOME``, w
 differs from the release commit in documents and generated records alone) passed in
 17 min 18 s, with the channel's new tree stage and the repairs' snapshots in its flow.
 
+After the release
+-----------------
+
+The first buffer of a tree that design repair builds drives only other new
+buffers, so the flow named no cause for it, and the check refused the trees on
+``scan_en`` and ``test_mode`` at the channel's placement (70 cells). The flow now
+traces an added cell's input up, and its output down, through the cells that the
+same repair added, and names a resized cell's output net before its input nets
+(commit ``6a3e38f``). The check no longer stops on a cell without an output pin or
+without a path through it; such a cell is refused. With these two commits the flow
+rebuilds release 3.1's layouts with byte-equal DEF files in both grades, and the
+check refuses:
+
+.. list-table:: Refused cells on release 3.1's layouts, commit ``6a3e38f``
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Mission grade
+     - Speed grade
+   * - channel
+     - 479 of 4,476 (was 621)
+     - 712 of 6,294 (was 923)
+   * - top
+     - 404 of 3,012 (was 530)
+     - 332 of 2,967 (was 401)
+
+Most of the rest stand at placement. There setup repair takes out 1,148 of the
+buffers that design repair has just placed in the channel and puts in 988 of its
+own, so 320 design buffers of the mission channel no longer stand on the net that
+they were put on. At the top, the same repair sizes up 219 registers whose output
+nets no limit names and which lie on no path under a margin, and adds 127 buffers
+that reach no endpoint of its snapshot.
+
+Three more attempts were run from commit ``6a3e38f`` with a patch of
+``runs/release-3-1-attempts/`` applied (``git apply``), both levels and both grades
+from the floorplan on, and judged by the check and the flow's final figures:
+
+* ``setup-keeps-buffers.patch``: setup repair takes out no buffer. The channel's
+  refusals fall to 68 (mission) and 98 (speed), but the channel grows by 5,061 and
+  11,659 um², and the speed grade's top ends at -0.155 ns of setup in the flow,
+  since its reset paths need buffers taken out to close.
+* ``hold-cells-at-eco-only.patch``: the hold cells that setup repair adds before
+  the ECO stage, on estimates from before the tree, are taken out again. The
+  refusals barely move (446 and 423, 690 and 339), and the speed grade's channel
+  ends at -0.091 ns of setup in the flow.
+* ``root-buffer-at-pin.patch``: the channel's root clock buffer is moved to the
+  free site nearest the ``clk`` pin after the tree is built, from 718.7 to 23.3 um
+  (mission) and from 52.3 to 25.8 um (speed), measured from the pin's centre to the
+  buffer's input pin. The 13 um that earlier notes gave for the speed grade was the
+  buffer's x position, not its distance. The view check passes in both grades, every
+  channel view within 1.3 ps of flat timing, and the own clock check reads 0.166 ns
+  of skew (was 0.198). The registers are clocked 0.10 ns earlier, and the route
+  stage's estimate then reads 27 internal paths up to 0.19 ns under their margins
+  (10 in the release). Its two repair rounds add 771 cells and resize 1,079, so the
+  mission channel grows by 6,157 um², and sign-off's power check reads 22.022 mW
+  for it (``signoff run --only power`` on that layout), over the channel's 21.96 mW
+  and, four times, over the total of 104.97 mW.
+
+.. list-table:: Attempts after the release, the flow's final figures (setup and hold in ns, cell area in um²)
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - Attempt
+     - Grade
+     - Channel setup / hold / area
+     - Top setup / hold / area
+     - Refused channel / top
+   * - release 3.1
+     - mission
+     - 0.036 / 0.037 / 475,708
+     - 0.180 / 0.130 / 269,547
+     - 479 / 404
+   * - release 3.1
+     - speed
+     - 0.039 / 0.016 / 492,174
+     - 0.088 / 0.150 / 269,972
+     - 712 / 332
+   * - keeps buffers
+     - mission
+     - 0.090 / 0.027 / 480,769
+     - 0.302 / 0.165 / 269,564
+     - 68 / 405
+   * - keeps buffers
+     - speed
+     - 0.026 / 0.034 / 503,833
+     - -0.155 / 0.110 / 271,761
+     - 98 / 333
+   * - hold at ECO only
+     - mission
+     - 0.116 / 0.038 / 476,532
+     - 0.367 / 0.127 / 269,010
+     - 446 / 423
+   * - hold at ECO only
+     - speed
+     - -0.091 / 0.034 / 492,100
+     - 0.176 / 0.118 / 270,538
+     - 690 / 339
+   * - root buffer at pin
+     - mission
+     - 0.045 / 0.036 / 481,865
+     - 0.391 / 0.162 / 268,339
+     - 567 / 419
+   * - root buffer at pin
+     - speed
+     - 0.033 / 0.033 / 493,457
+     - 0.266 / 0.153 / 272,267
+     - 733 / 455
+
+No attempt is taken into the flow: each gives up a target that release 3.1 meets
+(a power target, the speed top's area margin, or setup in the flow) for a check of
+the project's own. Release 3.1 stays at commit ``211353a``, and both checks stay in
+``signoff/pending``.
+
 Failed or not checked
 ---------------------
 
-* The repaired-cell check fails, as above.
+* The repaired-cell check fails, as above; on release 3.1's layouts with commit
+  ``6a3e38f`` it refuses 479 and 404 cells (mission) and 712 and 332 (speed).
 * The mission grade's channel views at slow and typical fail the view check by up to
   2.6 ps beyond its bound. The tree builder put the channel's root buffer
-  ``clkbuf_0_clk`` 720 um from the ``clk`` pin, in the middle of the partition (13 um
-  from it in release 3.0 and in the speed grade), and the view's lumped pin cannot
-  hold that wire. The layout was not changed after the release.
+  ``clkbuf_0_clk`` 720 um from the ``clk`` pin, in the middle of the partition, and
+  the view's lumped pin cannot hold that wire. Moving the buffer to the pin passes
+  the check but costs the channel 0.13 mW (after the release, above), so the layout
+  was not changed.
+* The attempts after the release were judged on the flow's own figures and on the
+  check; none of them was signed off, and only the root buffer's layout had
+  sign-off's power and parasitics runs.
 * The mission top's own power misses release 2.1's 17.13 mW by 0.12 mW. No attempt
   beyond the new repairs was made.
 * Hold at the speed grade's top is 0.005 ns at sign-off.
