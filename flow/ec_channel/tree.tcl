@@ -34,6 +34,100 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held back"
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.12 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Move the root buffer to the free site nearest the clk pin
+# The tree builder can leave the root far inside the partition, 720 um from the pin in
+# the mission grade. A timing view lumps the wire from the pin into one pin capacitance,
+# which left the slow and typical views about 4 ps optimistic.
+set clk_port [$block findBTerm clk]
+set root_loads {}
+foreach iterm [[$clk_port getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} { lappend root_loads [$iterm getInst] }
+}
+if {[llength $root_loads] != 1} {
+  error "clock tree: the clk port drives [llength $root_loads] cells, not one root buffer"
+}
+set root [lindex $root_loads 0]
+set pin_box [[lindex [$clk_port getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root_width [[$root getMaster] getWidth]
+set root_height [[$root getMaster] getHeight]
+lassign [iterm_centre [$root findITerm A]] root_x root_y
+set distance_before [distance_um $pin_x $pin_y $root_x $root_y]
+
+# Collect what occupies each row's height
+set obstacles {}
+foreach inst [$block getInsts] {
+  if {$inst eq $root || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set bottom [$box yMin]
+  set right [$box xMax]
+  set top [$box yMax]
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    set left [expr {$left - [$halo xMin]}]
+    set bottom [expr {$bottom - [$halo yMin]}]
+    set right [expr {$right + [$halo xMax]}]
+    set top [expr {$top + [$halo yMax]}]
+  }
+  lappend obstacles [list $left $bottom $right $top]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Search every row for the nearest gap on the site grid
+set wanted [expr {$pin_x - $root_width / 2}]
+set best {}
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_bottom [$row_box yMin]
+  if {[$row_box yMax] - $row_bottom < $root_height} continue
+  set row_distance [expr {abs($row_bottom + $root_height / 2 - $pin_y)}]
+  if {[llength $best] && $row_distance >= [lindex $best 0]} continue
+  set spans {}
+  foreach obstacle $obstacles {
+    lassign $obstacle left bottom right top
+    if {$top <= $row_bottom || $bottom >= $row_bottom + $root_height} continue
+    if {$right <= [$row_box xMin] || $left >= [$row_box xMax]} continue
+    lappend spans [list $left $right]
+  }
+  set site_width [$row getSpacing]
+  set row_left [lindex [$row getOrigin] 0]
+  set row_right [expr {$row_left + [$row getSiteCount] * $site_width}]
+  set gap_left $row_left
+  foreach span [lsort -integer -index 0 [concat $spans [list [list $row_right $row_right]]]] {
+    lassign $span left right
+    set gap_right [expr {min($left, $row_right)}]
+    set lowest [expr {$row_left + (($gap_left - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set highest [expr {$row_left + (($gap_right - $root_width - $row_left) / $site_width) * $site_width}]
+    if {$highest >= $lowest} {
+      set x [expr {$row_left + round(double($wanted - $row_left) / $site_width) * $site_width}]
+      set x [expr {max($lowest, min($highest, $x))}]
+      set distance [expr {abs($x + $root_width / 2 - $pin_x) + $row_distance}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $x $row_bottom [$row getOrient]]
+      }
+    }
+    set gap_left [expr {max($gap_left, $right)}]
+  }
+}
+if {![llength $best]} {
+  error "clock tree: no free site for the root buffer [$root getName]"
+}
+
+# Place the root there and report the distance
+lassign $best distance x y orient
+$root setOrient $orient
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+lassign [iterm_centre [$root findITerm A]] root_x root_y
+puts [format "clock tree: root buffer %s moved to (%.2f, %.2f) um, %.1f um from the clk pin, was %.1f um" \
+  [$root getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [distance_um $pin_x $pin_y $root_x $root_y] $distance_before]
+
 # Keep the spare flops from repair now that the tree holds them
 spare_dont_touch 1
 

@@ -84,9 +84,12 @@ proc under_margin {endpoints} {
 
 # Put each endpoint's margin on its paths in the scenes' modes, or take them off
 # For setup after placement, the endpoints that meet their margins by less than 0.5 ns
-# are relaxed by 0.15 ns instead while the repair runs. The repair aims up to 1.5% of the period
-# beyond each endpoint's margin for the wires to come, and would size cells on those
-# paths, which no endpoint under its margin asks for.
+# are relaxed by 0.1 ns instead while the repair runs. The repair aims up to 1.5% of the
+# period beyond each endpoint's margin for the wires to come (0.10 ns at the speed grade,
+# less on global routes), and would size cells on those paths, which no endpoint under
+# its margin asks for. A larger relaxation lets a round give away slack that the next
+# round has to win back: at 0.15 ns the channel's route stage went from 27 endpoints
+# under their margins to 31 in its second round.
 proc path_margins {kind causes apply} {
   global mode_scenes relax_near
   set current func
@@ -98,7 +101,7 @@ proc path_margins {kind causes apply} {
       if {$apply && $slack < $margin} {
         set_path_margin -$kind -to $pin $margin
       } elseif {$apply && $kind eq "setup" && $relax_near} {
-        set_path_margin -setup -to $pin -0.15
+        set_path_margin -setup -to $pin -0.10
       } elseif {$apply && $kind ne "setup"} {
         set_path_margin -$kind -to $pin $margin
       } elseif {!$apply} {
