@@ -708,8 +708,9 @@ from the floorplan on, and judged by the check and the flow's final figures:
   since its reset paths need buffers taken out to close.
 * ``hold-cells-at-eco-only.patch``: the hold cells that setup repair adds before
   the ECO stage, on estimates from before the tree, are taken out again. The
-  refusals barely move (446 and 423, 690 and 339), and the speed grade's channel
-  ends at -0.091 ns of setup in the flow.
+  refusals barely move (455 and 397, 681 and 365), the mission channel ends with
+  0.011 ns of hold in the flow, and together with the root buffer below the speed
+  grade's channel ends at -0.091 ns of setup.
 * ``root-buffer-at-pin.patch``: the channel's root clock buffer is moved to the
   free site nearest the ``clk`` pin after the tree is built, from 718.7 to 23.3 um
   (mission) and from 52.3 to 25.8 um (speed), measured from the pin's centre to the
@@ -754,10 +755,20 @@ from the floorplan on, and judged by the check and the flow's final figures:
      - 98 / 333
    * - hold at ECO only
      - mission
+     - 0.086 / 0.011 / 476,412
+     - 0.473 / 0.130 / 268,450
+     - 455 / 397
+   * - hold at ECO only
+     - speed
+     - 0.053 / 0.031 / 486,305
+     - 0.242 / 0.165 / 269,638
+     - 681 / 365
+   * - hold at ECO only, root buffer at pin
+     - mission
      - 0.116 / 0.038 / 476,532
      - 0.367 / 0.127 / 269,010
      - 446 / 423
-   * - hold at ECO only
+   * - hold at ECO only, root buffer at pin
      - speed
      - -0.091 / 0.034 / 492,100
      - 0.176 / 0.118 / 270,538
