@@ -1303,8 +1303,10 @@ TopMetal2 west and east to the spine edges, and the legs run on TopMetal1 north
 and south to the four taps at the partitions' ``clk`` pins, at mid-height of
 their spine sides. Buffers are equal in size and load at each level, so the
 taps arrive within 60 ps of each other at both corners. Each partition builds a
-gated tree from its tap. The spine's tree starts at the H centre and is delayed
-to the partitions' mean register arrival at both corners.
+gated tree from its tap, and its root buffer stands at the partition's ``clk`` pin,
+on the free site nearest it, because a timing view lumps the wire from the pin to
+the root into one pin capacitance. The spine's tree starts at the H centre and is
+delayed to the partitions' mean register arrival at both corners.
 
 .. list-table::
    :header-rows: 1
@@ -1676,8 +1678,9 @@ stops if an endpoint there is under its margin. Setup repair runs only where an
 endpoint is under its margin, once at placement. After placement it runs in up
 to three rounds, changes a few cells at a time where every endpoint is within
 0.1 ns of its margin, and relaxes the endpoints that meet their margins by less
-than 0.5 ns by 0.15 ns while it runs, because the repair aims a little beyond
-each margin for the wires to come. Hold repair works at both corners in
+than 0.5 ns by 0.1 ns while it runs, because the repair aims up to 1.5% of the
+period beyond each margin for the wires to come. A larger relaxation lets a round
+give away slack that the next round must win back. Hold repair works at both corners in
 both modes at the ECO stage alone, against each endpoint's hold margin, and pads
 no endpoint that meets it. The route stage's hold margins are measured but not
 used, since hold repaired on global routes took twice the cells that the ECO

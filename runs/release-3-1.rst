@@ -7,6 +7,13 @@ extraction, and clocks the channel's SRAMs from feeds of their own. The RTL
 (hash 10d21810a056), the testbench, the floorplans and both outlines are those
 of release 3.0.
 
+Release 3.1 was built twice. The first build, from commit ``211353a``, passed
+sign-off in all four configurations, but its mission channel's timing views failed
+the project's view check. The second build, from commit ``ef32336``, puts the
+channel's root clock buffer at its ``clk`` pin and is the release. The sections up to
+*First build* describe the work and the first build's figures, and *Second build*
+gives the release's.
+
 Setup repair in four scenes
 ---------------------------
 
@@ -535,8 +542,9 @@ measurement gives.
 Margins confirmed on release 3.1
 --------------------------------
 
-``make estimator-errors`` was run on release 3.1's layouts and their sign-off runs in
-both grades (``runs/estimator-release-3-1/``). It lists every endpoint that the flow's
+``make estimator-errors`` was run on the first build's layouts and their sign-off
+runs in both grades (the second build's tables replace them in
+``runs/estimator-release-3-1/``; see *Second build*). It lists every endpoint that the flow's
 extraction puts inside its group's ECO margin, setup at slow and hold at fast in both
 modes, with its slack on sign-off's extraction:
 
@@ -572,8 +580,7 @@ extraction stays within 0.052 ns of sign-off in every group but the channel's SR
 writes of the mission grade, 0.089 ns optimistic at ``u_coef_even.u_macro/A_ADDR[0]``,
 which has 1.19 ns of slack; the group's worst endpoint has 0.50 ns. The placement and
 global-route estimates are up to 2.4 and 2.0 ns optimistic on the channel's long nets,
-so the early margins rest on release 3.0's sample; the table of release 3.1's layouts
-is ``runs/estimator-release-3-1/margins.rst``.
+so the early margins rest on release 3.0's sample.
 
 Repaired-cell check
 -------------------
@@ -629,8 +636,8 @@ with 0.47 ns of hold slack and a buffer behind ``test_mode``'s port buffer, are 
 refused by their own rule at both levels and add no other refusal
 (``make own-repair-paths-fault``). The check stays open in ``signoff/pending``.
 
-Release
--------
+First build
+-----------
 
 On clean checkouts of commit ``211353a``, ``make signoff SIGNOFF_FLAGS=--release``
 (mission) and ``make GRADE=150 signoff SIGNOFF_FLAGS=--release`` (speed) ran side by
@@ -664,8 +671,8 @@ CI (``.ci/run`` on a clean clone of commit ``5335cda`` with an empty ``HOME``, w
 differs from the release commit in documents and generated records alone) passed in
 17 min 18 s, with the channel's new tree stage and the repairs' snapshots in its flow.
 
-After the release
------------------
+After the first build
+---------------------
 
 The first buffer of a tree that design repair builds drives only other new
 buffers, so the flow named no cause for it, and the check refused the trees on
@@ -784,29 +791,125 @@ from the floorplan on, and judged by the check and the flow's final figures:
      - 0.266 / 0.153 / 272,267
      - 733 / 455
 
-No attempt is taken into the flow: each gives up a target that release 3.1 meets
-(a power target, the speed top's area margin, or setup in the flow) for a check of
-the project's own. Release 3.1 stays at commit ``211353a``, and both checks stay in
-``signoff/pending``.
+The first two attempts are not taken into the flow: each gives up a target that the
+first build meets (the speed top's setup or the channel's area, or setup in the flow)
+for fewer refusals. The root buffer at the pin is taken, with a smaller relaxation of
+the near endpoints (below).
+
+Second build
+------------
+
+The root buffer now stands at the ``clk`` pin in both grades (commit ``3bbae92``).
+With it, the relaxation of 0.15 ns that the repair rounds after placement give the
+endpoints within 0.5 ns above their margins let the channel's route stage trade:
+its first round left 31 endpoints under their margins for the 27 that it mended,
+and its second round added 210 cells and resized 443 more. The repair aims at most
+1.5% of the period beyond each margin for the wires to come (0.10 ns at the speed
+grade's period, less on global routes), so a relaxation of 0.1 ns still keeps it off
+those endpoints and lets a round give away less. With 0.1 ns the mission channel
+ends at 477,441 um² (first build 475,708) and 21.92 mW in a trial of the flow, and
+the recording runs of commit ``3bbae92`` passed sign-off in all four configurations
+(commit ``7dc2f73`` holds their figures).
+
+.. list-table:: Second build against the first (sign-off and own checks; ns, um², mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Mission, first
+     - Mission, second
+     - Speed, first
+     - Speed, second
+   * - setup channel / top
+     - 0.125 / 0.266
+     - 0.179 / 0.309
+     - 0.040 / 0.092
+     - 0.062 / 0.145
+   * - hold channel / top
+     - 0.030 / 0.025
+     - 0.025 / 0.016
+     - 0.012 / 0.005
+     - 0.030 / 0.026
+   * - flat setup at slow / hold at fast
+     - 0.125 / 0.030
+     - 0.179 / 0.034
+     - 0.055 / 0.012
+     - 0.087 / 0.030
+   * - flat setup, mode shift
+     - 7.218
+     - 7.203
+     - 7.006
+     - 7.087
+   * - cell area channel / top
+     - 475,708 / 269,547
+     - 477,441 / 268,580
+     - 492,174 / 269,972
+     - 484,249 / 271,556
+   * - power channel / top own / all
+     - 21.89 / 17.25 / 104.81
+     - 21.92 / 17.29 / 104.95
+     - 24.44 / 18.86 / 116.62
+     - 24.29 / 18.91 / 116.08
+   * - skew slow / fast
+     - 0.198 / 0.098
+     - 0.193 / 0.111
+     - 0.241 / 0.096
+     - 0.221 / 0.115
+   * - insertion slow / fast
+     - 2.035 / 0.855
+     - 2.062 / 0.883
+     - 2.215 / 0.937
+     - 2.218 / 0.942
+   * - tap spread slow / fast (ps)
+     - 2.18 / 0.83
+     - 6.77 / 2.51
+     - 4.61 / 2.00
+     - 1.57 / 0.51
+   * - hold buffers channel / top
+     - 0.77% / 0.51%
+     - 0.76% / 0.35%
+     - 0.63% / 0.34%
+     - 0.63% / 0.34%
+   * - IR VDD / VSS, both levels
+     - 0.063% / 0.054%
+     - 0.072% / 0.073%
+     - 0.103% / 0.079%
+     - 0.088% / 0.066%
+
+The view check passes in both grades and both modes. At slow, typical and fast the
+channel's views stand at most +1.4/-1.0, +0.8/-1.1 and +0.6/-0.9 ps from flat timing in
+the mission grade (first build +4.6/-6.1, +3.3/-3.2, +1.8/-2.1) and +1.6/-1.3,
++0.9/-0.9 and +0.6/-0.8 ps in the speed grade. The mission top's hold at sign-off is
+0.016 ns, the thinnest of the four, at the fast corner. The estimator confirmation
+(``make estimator-errors``) finds 0, 0, 2 and 29 endpoints inside their ECO margins
+in the flow (mission channel and top, speed channel and top), none under zero at
+sign-off (worst 0.030 and 0.147 ns); ``runs/estimator-release-3-1/`` holds the
+second build's tables. Every SRAM clock pin is within 0.016 ns (mission) and
+0.023 ns (speed) of its target on routed wires; after routing 2 clock gate groups of
+the mission grade and 4 of the speed grade stand 0.06 to 0.11 ns off the registers'
+mean.
+
+The repaired-cell check refuses 503 of 4,753 channel cells and 394 of 2,950 top
+cells (mission), and 767 of 4,956 and 468 of 3,249 (speed), and each of its three
+faults is refused at both levels and grades. It stays in ``signoff/pending``.
+
+RELEASE_LINES
 
 Failed or not checked
 ---------------------
 
-* The repaired-cell check fails, as above; on release 3.1's layouts with commit
-  ``6a3e38f`` it refuses 479 and 404 cells (mission) and 712 and 332 (speed).
-* The mission grade's channel views at slow and typical fail the view check by up to
-  2.6 ps beyond its bound. The tree builder put the channel's root buffer
-  ``clkbuf_0_clk`` 720 um from the ``clk`` pin, in the middle of the partition, and
-  the view's lumped pin cannot hold that wire. Moving the buffer to the pin passes
-  the check but costs the channel 0.13 mW (after the release, above), so the layout
-  was not changed.
-* The attempts after the release were judged on the flow's own figures and on the
-  check; none of them was signed off, and only the root buffer's layout had
-  sign-off's power and parasitics runs.
-* The mission top's own power misses release 2.1's 17.13 mW by 0.12 mW. No attempt
-  beyond the new repairs was made.
-* Hold at the speed grade's top is 0.005 ns at sign-off.
+* The repaired-cell check fails in both builds: 503 and 394 cells (mission) and 767
+  and 468 (speed) in the second.
+* The first build's mission channel views at slow and typical failed the view check
+  by up to 2.6 ps beyond its bound. The second build passes it.
+* The attempts after the first build were judged on the flow's own figures and on the
+  check; none of them was signed off, and only the root buffer's layout had sign-off's
+  power and parasitics runs before its recording runs.
+* The mission top's own power misses release 2.1's 17.13 mW by 0.16 mW in the second
+  build, and the total is 0.02 mW under its 104.97 mW. No attempt beyond the new
+  repairs was made.
+* Hold at the mission top is 0.016 ns at sign-off in the second build.
 * The placement and global-route margins rest on release 3.0's sample; on release
-  3.1's layouts those estimators read up to 2.4 and 2.0 ns optimistic on long nets
-  with time to spare, and the table was not derived again.
+  3.1's layouts those estimators read up to 1.5 and 1.0 ns optimistic on long nets
+  with time to spare (second build), and the table was not derived again.
 * The clock gate groups are corrected at the tree stage only.
