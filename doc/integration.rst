@@ -9,7 +9,7 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of release 3.1,
-commit ``211353a``, built from a clean clone for each grade. Release 3.0 added a speed
+commit ``ef32336``, built from a clean clone for each grade. Release 3.0 added a speed
 grade at 150 MHz beside the mission grade at 136 MHz (section Grades). Release 3.1
 repairs both levels in sign-off's two modes against measured margins and clocks the
 partitions' SRAMs from feeds of their own; its RTL and outlines are release 3.0's.
@@ -56,17 +56,17 @@ that grade's own layout.
      - as in Port budgets
      - the same absolute figures
    * - insertion delay, slow / fast
-     - 2.035 / 0.855 ns
-     - 2.215 / 0.937 ns
+     - 2.062 / 0.883 ns
+     - 2.218 / 0.942 ns
    * - skew across both levels, slow / fast
-     - 0.198 / 0.098 ns
-     - 0.241 / 0.096 ns
+     - 0.193 / 0.111 ns
+     - 0.221 / 0.115 ns
    * - workload power over both levels
-     - 104.81 mW
-     - 116.62 mW
+     - 104.95 mW
+     - 116.08 mW
    * - static IR drop over both levels, VDD / VSS
-     - 0.063% / 0.054%
-     - 0.103% / 0.079%
+     - 0.072% / 0.073%
+     - 0.088% / 0.066%
 
 Both grades have the same ports on the same edges and layers, but not all in the
 same places: take the pin positions from each grade's LEF. The speed grade's
@@ -172,23 +172,23 @@ is 1.64 um wide and 3.28 um deep.
    * - ``rst_n``, ``test_mode``, ``scan_en``
      - south
      - Metal2
-     - x = 1,598.40, 1,632.00 and 1,599.36
+     - x = 1,477.44, 1,591.68 and 1,608.00
    * - ``cfg_valid``, ``cfg_data``, ``cfg_ready``
      - south
      - Metal2, Metal4
-     - x = 1,437.12 to 1,531.20
+     - x = 1,422.72 to 1,542.72
    * - ``rsp_valid``, ``rsp_data``, ``rsp_ready``
      - south
      - Metal2, Metal4
-     - x = 1,533.12 to 1,561.92
+     - x = 1,548.48 to 1,567.68
    * - ``cancel0_*``, ``cancel1_*``
      - south
      - Metal2, Metal4
-     - x = 1,342.08 to 1,368.96
+     - x = 1,345.92 to 1,373.76
    * - ``cancel2_*``, ``cancel3_*``
      - south
      - Metal2, Metal4
-     - x = 1,946.88 to 1,965.12
+     - x = 1,941.12 to 1,965.12
    * - ``scan_in``
      - south
      - Metal2, Metal4
@@ -196,23 +196,23 @@ is 1.64 um wide and 3.28 um deep.
    * - ``scan_out``
      - south
      - Metal2
-     - x = 1,580.16 to 1,689.60
+     - x = 1,594.56 to 1,693.44
    * - ``rx0_*``, ``tx0_*``
      - west
      - Metal3, Metal5
-     - y = 1,728.72 to 1,766.52
+     - y = 1,718.64 to 1,766.52
    * - ``rx1_*``, ``tx1_*``
      - west
      - Metal3, Metal5
-     - y = 234.36 to 272.16
+     - y = 234.36 to 282.24
    * - ``rx2_*``, ``tx2_*``
      - east
      - Metal3, Metal5
-     - y = 234.36 to 272.16
+     - y = 234.36 to 282.24
    * - ``rx3_*``, ``tx3_*``
      - east
      - Metal3, Metal5
-     - y = 1,728.72 to 1,766.52
+     - y = 1,718.64 to 1,766.52
    * - ``VDD``, ``VSS``
      - whole die
      - TopMetal2
@@ -246,8 +246,8 @@ land on these straps.
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 104.81 mW in the
-mission grade and 116.62 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
+Sign-off computes the static drop at the power of its workload run, 104.95 mW in the
+mission grade and 116.08 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
 in mode ``func``, with ideal sources. Its own figure feeds every TopMetal2 strap along
 its whole length. To help you place bumps, the command ``make ir-bumps`` feeds the top
 from a square bump array at 150 um and at 200 um pitch instead. The array is centred
@@ -256,8 +256,8 @@ site. Each bump is moved north or south onto the nearest strap of its net, by at
 30 um. Every site of the array is a supply bump, so sites that you give to signals
 will raise the drop.
 
-The top's drop is added to the partition's own drop (VDD and VSS 0.030% and 0.021% in
-the mission grade, 0.067% and 0.029% in the speed grade, fed on its TopMetal1 straps),
+The top's drop is added to the partition's own drop (VDD and VSS 0.032% and 0.022% in
+the mission grade, 0.027% and 0.029% in the speed grade, fed on its TopMetal1 straps),
 as the project's IR check does. The supply is 1.2 V, and the 3% limit is 36 mV. All
 drops in this table are estimates, because the power comes from the typical corner
 alone, each partition counts as a fixed load from its own run, and no bump or package
@@ -275,47 +275,47 @@ resistance is included.
      - Both levels, speed
    * - every strap (sign-off)
      - VDD
-     - 0.033%
-     - 0.063%
-     - 0.036%
+     - 0.040%
+     - 0.072%
+     - 0.060%
+     - 0.088%
+   * -
+     - VSS
+     - 0.051%
+     - 0.073%
+     - 0.037%
+     - 0.066%
+   * - 150 um pitch, 154 bumps a net
+     - VDD
+     - 0.050% (0.60 mV)
+     - 0.082%
+     - 0.068% (0.82 mV)
+     - 0.095%
+   * -
+     - VSS
+     - 0.061% (0.74 mV)
+     - 0.083%
+     - 0.042% (0.51 mV)
+     - 0.072%
+   * - 200 um pitch, 85 bumps a net
+     - VDD
+     - 0.056% (0.67 mV)
+     - 0.088%
+     - 0.075% (0.91 mV)
      - 0.103%
    * -
      - VSS
-     - 0.033%
-     - 0.054%
-     - 0.050%
-     - 0.079%
-   * - 150 um pitch, 154 bumps a net
-     - VDD
-     - 0.042% (0.51 mV)
-     - 0.073%
-     - 0.043% (0.51 mV)
-     - 0.109%
-   * -
-     - VSS
-     - 0.042% (0.51 mV)
-     - 0.064%
-     - 0.057% (0.69 mV)
-     - 0.087%
-   * - 200 um pitch, 85 bumps a net
-     - VDD
-     - 0.048% (0.58 mV)
-     - 0.079%
-     - 0.051% (0.62 mV)
-     - 0.118%
-   * -
-     - VSS
-     - 0.048% (0.58 mV)
-     - 0.069%
-     - 0.064% (0.77 mV)
-     - 0.094%
+     - 0.067% (0.81 mV)
+     - 0.089%
+     - 0.049% (0.59 mV)
+     - 0.078%
 
 The bump rows come from ``make ir-bumps`` and ``make GRADE=150 ir-bumps`` on the layouts
 of release 3.1. The target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 grade's top configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses at most 0.064% of its 1.0%.
+1.0% for the top, and at 200 um the top uses at most 0.075% of its 1.0%.
 
 
 Power on the workload
@@ -340,38 +340,38 @@ for the supply's average current, not for its peaks.
    * - ``ec_channel``, each, mission grade
      - 7.78 mW
      - 10.31 mW
-     - 3.81 mW
-     - 21.89 mW
+     - 3.83 mW
+     - 21.92 mW
    * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 8.14 mW
-     - 2.69 mW
-     - 17.25 mW
+     - 8.22 mW
+     - 2.65 mW
+     - 17.29 mW
    * - block, mission grade
      - 37.53 mW
-     - 49.37 mW
-     - 17.92 mW
-     - 104.81 mW
+     - 49.46 mW
+     - 17.96 mW
+     - 104.95 mW
    * - ``ec_channel``, each, speed grade
      - 8.57 mW
-     - 11.30 mW
-     - 4.56 mW
-     - 24.44 mW
+     - 11.29 mW
+     - 4.43 mW
+     - 24.29 mW
    * - ``dahlgren_ec``, own logic, speed grade
-     - 7.07 mW
-     - 8.76 mW
-     - 3.03 mW
-     - 18.86 mW
+     - 7.08 mW
+     - 8.80 mW
+     - 3.04 mW
+     - 18.91 mW
    * - block, speed grade
      - 41.37 mW
-     - 53.98 mW
-     - 21.27 mW
-     - 116.61 mW
+     - 53.94 mW
+     - 20.77 mW
+     - 116.08 mW
 
-At 1.2 V the mission grade draws about 88 mA on average and the speed grade about
+At 1.2 V the mission grade draws about 87 mA on average and the speed grade about
 97 mA. Leakage is under 0.01 mW at the typical corner. Release 2.1 drew 104.97 mW on
 the same workload and release 3.0 105.23 mW; release 3.1's repairs took the top's cell
-area 3.6% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
+area 3.9% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
 grade's copy give the power of every unit.
 
 Clock
@@ -391,39 +391,39 @@ partition taps, and each partition and the spine build their own trees from ther
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C, mission
-     - 0.625 to 0.628 ns
-     - 2.130 to 2.303 ns
-     - 2.140 ns (estimate)
+     - 0.626 to 0.633 ns
+     - 1.869 to 2.062 ns
+     - 1.842 ns (estimate)
    * - typical, 1.20 V, 25 °C, mission
      - not measured
      - not measured
-     - 1.341 ns (estimate)
+     - 1.157 ns (estimate)
    * - fast, 1.32 V, -40 °C, mission
-     - 0.268 to 0.270 ns
-     - 0.889 to 0.963 ns
-     - 0.889 ns (estimate)
+     - 0.269 to 0.272 ns
+     - 0.772 to 0.883 ns
+     - 0.774 ns (estimate)
    * - slow, speed grade
-     - 0.652 to 0.653 ns
-     - 2.112 to 2.631 ns
-     - 2.077 ns (estimate)
+     - 0.660 to 0.662 ns
+     - 1.996 to 2.218 ns
+     - 1.984 ns (estimate)
    * - typical, speed grade
      - not measured
      - not measured
-     - 1.303 ns (estimate)
+     - 1.241 ns (estimate)
    * - fast, speed grade
-     - 0.278 ns
-     - 0.882 to 1.063 ns
-     - 0.865 ns (estimate)
+     - 0.282 ns
+     - 0.827 to 0.942 ns
+     - 0.830 ns (estimate)
 
-Expect an insertion delay of 2.035 ns at the slow corner and 0.855 ns at the fast
-corner in the mission grade, and 2.215 and 0.937 ns in the speed grade, against the
-block's limit of 5.1 ns. The skew across both levels is 0.198 ns slow and 0.098 ns fast
-in the mission grade, and 0.241 and 0.096 ns in the speed grade, against 0.7 ns (the
+Expect an insertion delay of 2.062 ns at the slow corner and 0.883 ns at the fast
+corner in the mission grade, and 2.218 and 0.942 ns in the speed grade, against the
+block's limit of 5.1 ns. The skew across both levels is 0.193 ns slow and 0.111 ns fast
+in the mission grade, and 0.221 and 0.115 ns in the speed grade, against 0.7 ns (the
 speed grade's own check holds it to 0.25 ns). Each partition clocks its SRAMs from feeds
-of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 2.2 ps of
-each other at slow and 0.8 ps at fast (4.6 and 2.0 ps in the speed grade), against
-60 ps, and the H-tree tap reports of the hand-off give 2.5 ps and 1.0 ps for the late
-arrivals (2.7 and 1.0 ps). The tap and flop figures come from the project's clock
+of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 6.8 ps of
+each other at slow and 2.5 ps at fast (1.6 and 0.5 ps in the speed grade), against
+60 ps, and the H-tree tap reports of the hand-off give 5.5 ps and 2.4 ps for the late
+arrivals (2.3 and 0.9 ps). The tap and flop figures come from the project's clock
 targets check on the flat netlist of both levels with sign-off's parasitics. SRAM clock
 pins are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' timing views,
@@ -503,10 +503,10 @@ within 50 um (x plus y) of its pin.
      - Buffer input from the pin
    * - ``rst_n``
      - ``sg13g2_buf_8``
-     - 14.5 um
+     - 18.7 um
    * - every other input but ``clk`` (132 ports)
      - ``sg13g2_buf_2``
-     - 24.3 um at most (``tx1_sample[9]``), 16.5 um at the median
+     - 23.5 um at most (``tx1_sample[7]``), 15.4 um at the median
 
 
 Reset
@@ -552,48 +552,48 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``u_channel0``
-     - 256
-     - 1,800
+     - 246
+     - 1,790
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``u_channel0``
-     - 255
-     - 1,799
+     - 245
+     - 1,789
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``u_channel1``
-     - 325
-     - 1,869
+     - 329
+     - 1,873
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``u_channel1``
-     - 324
-     - 1,868
+     - 328
+     - 1,872
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``u_channel2``
-     - 241
-     - 1,785
+     - 214
+     - 1,758
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``u_channel2``
-     - 241
-     - 1,785
+     - 213
+     - 1,757
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``u_channel3``
-     - 216
-     - 1,760
+     - 248
+     - 1,792
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``u_channel3``
-     - 216
-     - 1,760
+     - 247
+     - 1,791
 
-The chains hold 14,426 flops in all, the spare flops of both levels among them. The
+The chains hold 14,422 flops in all, the spare flops of both levels among them. The
 lengths and top flops come from the hand-off's scan chain list, traced in the final
 DEF, and the project's scan shift check on the final netlists measured the same
-lengths. In mode ``shift`` the setup slack on the flat design is 6.481 ns at the slow
+lengths. In mode ``shift`` the setup slack on the flat design is 7.203 ns at the slow
 corner. Hold ``rst_n`` high while you shift, because in test it drives the reset pins
 of the spare flops, which are links of the chains.
 
@@ -743,8 +743,8 @@ and a view written with it gives the same arcs.
 
 A view pin is one lumped capacitance, which gives the driver of a long port
 wire more delay than the wire does. Every input of the top drives its buffer
-within a few rows of its pin (section Port budgets), so no top port carries
-more than 0.006 pF of wire at the slow corner's RC (``tx0_sample[5]``), where
+within a few rows of its pin (section Port budgets), so no top input carries
+more than 0.005 pF of wire at the slow corner's RC (``tx3_sample[7]``), where
 the ``scan_in`` ports of release 1.4 carried up to 0.13 pF. The arcs of each
 top input are still moved by the difference between the hand-off driver's delay
 into the view's pin and into the extracted wire, which is at most 0.1 ps, and
@@ -808,7 +808,7 @@ Spare cells
 
 Both levels carry groups of spare cells for a metal-only change. The channel
 takes full groups. The top takes reduced groups of nine cells, one gate of every
-type and the flop, because full groups would have taken 3.41% of its cell area
+type and the flop, because full groups would have taken 3.40% of its cell area
 against a target of 2.8%. Every spare cell's name begins with ``spare_`` and its
 group's number, for example ``spare_12_nand1`` in the channel, ``spare_12_nand``
 at the top or ``spare_12_flop`` at either level, so ``get_cells spare_*`` or a
@@ -879,13 +879,13 @@ capture region if any, and its flop's clock source, reset net and scan input.
    * - ``ec_channel``
      - 34 full
      - 442 cells, 5,675 um²
-     - 1.23% at placement, 1.19% final
+     - 1.25% at placement, 1.19% final
      - 113.9 um from a group's nearest cell, 137.8 um from a group centre
    * - ``dahlgren_ec``
      - 48 reduced, four without a flop
      - 428 cells, 6,452 um²
-     - 2.48% at placement, 2.37% final
-     - 117.9 um from a group's nearest cell, 138.9 um from a group centre
+     - 2.53% at placement, 2.40% final
+     - 117.8 um from a group's nearest cell, 138.6 um from a group centre
 
 To use a gate, take its inputs off the ``spare_N_low`` net and join them to the
 nets that the change needs, and join its output to the new load. To use the
@@ -962,7 +962,7 @@ Known weaknesses
    * - DRC of the top
      - The sign-off of release 3.1 ran as a release, which leaves out the
        kit's extra DRC rules. The whole deck ran in each grade's recording
-       sign-off of the same commit, whose GDS of both levels is byte-equal to
+       sign-off of commit ``3bbae92``, whose GDS of both levels is byte-equal to
        the released one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.
@@ -980,12 +980,13 @@ Known weaknesses
        85% and 70%). Sign-off's report lists each survivor.
    * - Spare cells
      - Every logic row point is within 120 um of a group's nearest cell, but
-       up to 138.9 um from a group's centre. The spare flops' reset pins take
+       up to 138.6 um from a group's centre. The spare flops' reset pins take
        an asynchronous reset from the synchronous reset register. Sign-off
-       times it as recovery and removal, with at least 0.623 ns of slack in the
-       channel and 0.173 ns at the top in mode ``func``.
-   * - Speed grade margins
-     - The speed grade's channel meets setup by 0.040 ns and its top hold by
-       0.005 ns at sign-off, and its skew is 0.241 ns at slow. Both grades carry
-       the same spare cells for a metal-only change, but a change must be
-       made and signed off in each grade's own layout.
+       times it as recovery and removal, with at least 0.453 ns of slack in the
+       channel and 0.207 ns at the top in mode ``func``.
+   * - Thin margins
+     - The mission grade's top meets hold by 0.016 ns at sign-off, at the fast
+       corner. The speed grade's channel meets setup by 0.062 ns, and its skew
+       is 0.221 ns at slow against its own 0.25 ns. Both grades carry the same
+       spare cells for a metal-only change, but a change must be made and signed
+       off in each grade's own layout.
