@@ -893,7 +893,29 @@ The repaired-cell check refuses 503 of 4,753 channel cells and 394 of 2,950 top
 cells (mission), and 767 of 4,956 and 468 of 3,249 (speed), and each of its three
 faults is refused at both levels and grades. It stays in ``signoff/pending``.
 
-RELEASE_LINES
+On clean checkouts of commit ``ef32336`` (which differs from ``3bbae92`` in records
+and documents alone), ``make signoff SIGNOFF_FLAGS=--release`` (mission) and ``make
+GRADE=150 signoff SIGNOFF_FLAGS=--release`` (speed) ran side by side with seven
+sign-off threads each, in 33.7 and 34.7 minutes::
+
+   SIGNOFF PASS ec_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dahlgren_ec: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS ec_channel-150: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS dahlgren_ec-150: 31 passed; not applicable: frozen, rebuilt, faults
+
+LOCK PASS on all four configurations, and the project's own checks passed on both
+grades but the repaired-cell check. The DEF files of all four are byte-equal to the
+recording runs'. ``make handoff`` built and loaded the hand-off views of both grades
+(26 s each). The digests ``eco/release-3-1.digest`` and ``eco/release-3-1-150.digest``
+were made again; each check passes on its own layouts and fails on a moved cell.
+``make ir-bumps`` fed each grade's top from bump arrays: at 200 um pitch the drop over
+both levels is 0.088% (VDD) and 0.089% (VSS) in the mission grade and 0.103% and
+0.078% in the speed grade. The power tables ``power-release-3-1.rst`` and
+``power-release-3-1-150.rst`` were made again from these builds; the top's own
+``u_engine`` takes 13.795 mW (first build 13.691).
+
+CI (``.ci/run`` on a clean clone of commit ``3265d01`` with an empty ``HOME``, whose
+flow is that of the release commit) passed in 16 min 11 s.
 
 Failed or not checked
 ---------------------
