@@ -2140,5 +2140,6 @@ cells.
 
 Release 3.1 changes no RTL, testbench, floorplan or outline, and its synthesis gives
 the netlists of release 3.0. Its repairs held to sign-off's modes and to measured
-margins bring the power over both levels to 104.81 mW in the mission grade and
-116.62 mW in the speed grade (run record *Release 3.1*).
+margins, with the channel's root clock buffer at its pin, bring the power over both
+levels to 104.95 mW in the mission grade and 116.08 mW in the speed grade (run record
+*Release 3.1*).
