@@ -202,7 +202,7 @@ margin were made and measured on the channel's placement:
   they had; at 0.15 ns the clock, route and ECO stages list no setup cell
   without a cause.
 
-.. list-table:: Cells of each repair, added / resized / without a cause, release 3.1 (record runs)
+.. list-table:: Cells of each repair, added / resized / without a cause, release 3.1, first build (record runs)
    :header-rows: 1
    :widths: 18 10 24 24 24
 
@@ -589,7 +589,7 @@ Repaired-cell check
 final layout, timed in both modes at both corners on the flow's extraction. On the
 release builds it refuses:
 
-.. list-table:: Refused cells by stage, release 3.1
+.. list-table:: Refused cells by stage, release 3.1, first build
    :header-rows: 1
    :widths: 24 15 15 15 15 16
 
@@ -684,7 +684,7 @@ without a path through it; such a cell is refused. With these two commits the fl
 rebuilds release 3.1's layouts with byte-equal DEF files in both grades, and the
 check refuses:
 
-.. list-table:: Refused cells on release 3.1's layouts, commit ``6a3e38f``
+.. list-table:: Refused cells on the first build's layouts, commit ``6a3e38f``
    :header-rows: 1
    :widths: 30 35 35
 
@@ -731,7 +731,7 @@ from the floorplan on, and judged by the check and the flow's final figures:
   for it (``signoff run --only power`` on that layout), over the channel's 21.96 mW
   and, four times, over the total of 104.97 mW.
 
-.. list-table:: Attempts after the release, the flow's final figures (setup and hold in ns, cell area in um²)
+.. list-table:: Attempts after the first build, the flow's final figures (setup and hold in ns, cell area in um²)
    :header-rows: 1
    :widths: 22 12 22 22 22
 
