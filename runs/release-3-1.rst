@@ -893,6 +893,19 @@ The repaired-cell check refuses 503 of 4,753 channel cells and 394 of 2,950 top
 cells (mission), and 767 of 4,956 and 468 of 3,249 (speed), and each of its three
 faults is refused at both levels and grades. It stays in ``signoff/pending``.
 
+A seventh attempt was run on the second build's flow (commit ``8a014bb`` with
+``runs/release-3-1-attempts/design-cells-off-cause-taken-out.patch``): after each
+stage's setup repair, every design buffer of that stage or an earlier one that no
+longer stands on its cause is taken out, every such resize taken back, and design
+repair runs again on what that leaves over a limit; the check counts a resize taken
+back as no repair. The mission grade's refusals fall to 436 of 5,311 (channel) and 187
+of 2,822 (top), and the speed channel's to 318 of 4,964, but design cells put in by the
+later stages fall off their nets in turn (68 at the mission channel's clock stage),
+setup repair's own cells without a cause stay (124 at the mission channel's
+placement), and the speed top's route stage stopped: with 163 register resizes taken
+back at the clock stage, legalization was 35 sites short in a capture region
+(DPL-0036). It is not taken into the flow.
+
 On clean checkouts of commit ``ef32336`` (which differs from ``3bbae92`` in records
 and documents alone), ``make signoff SIGNOFF_FLAGS=--release`` (mission) and ``make
 GRADE=150 signoff SIGNOFF_FLAGS=--release`` (speed) ran side by side with seven
