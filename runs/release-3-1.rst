@@ -941,8 +941,12 @@ Failed or not checked
   check; none of them was signed off, and only the root buffer's layout had sign-off's
   power and parasitics runs before its recording runs.
 * The mission top's own power misses release 2.1's 17.13 mW by 0.16 mW in the second
-  build, and the total is 0.02 mW under its 104.97 mW. No attempt beyond the new
-  repairs was made.
+  build, and the total is 0.02 mW under its 104.97 mW. One attempt beyond the new
+  repairs was made: a power recovery pass (``repair_timing -recover_power 100``) at
+  the top's ECO stage, after setup repair, with a setup margin of 0.3 and then 0.12 ns,
+  changed no cell: the router ran its setup steps and took each of them back (rows
+  marked x in its table), with 0.198 ns at the worst endpoint in the flow. Why it
+  recovered nothing was not found.
 * Hold at the mission top is 0.016 ns at sign-off in the second build.
 * The placement and global-route margins rest on release 3.0's sample; on release
   3.1's layouts those estimators read up to 1.5 and 1.0 ns optimistic on long nets
