@@ -57,16 +57,15 @@ foreach file $lists {
 }
 puts "repair paths: $level, [llength $order] cells listed in [llength $lists] lists"
 
-# Take each cell's first addition, else its last resize
+# Take each cell's last addition, else its last resize
+# A buffer that a later repair reuses on another net is listed again as added there.
 set entries [dict create]
 foreach cell $order {
   set chosen {}
   foreach row [dict get $rows $cell] {
-    if {[dict get $row change] eq "added"} {
+    if {[dict get $row change] eq "added" || ![llength $chosen] || [dict get $chosen change] ne "added"} {
       set chosen $row
-      break
     }
-    set chosen $row
   }
   dict set entries $cell $chosen
 }
@@ -458,8 +457,40 @@ proc constant_in_modes {net} {
   return 1
 }
 
+# Return the port nets that a cell drives directly or through buffers alone
+# A buffer that splits a net to a port leaves the port's name on its output side, or
+# on the side of a port buffer put in later beside it.
+proc port_nets {inst} {
+  set found {}
+  set queue [list $inst]
+  for {set depth 0} {$depth < 4 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach current $queue {
+      foreach net [output_nets $current] {
+        if {[llength [$net getBTerms]]} { lappend found [$net getName] }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { lappend next [$iterm getInst] }
+        }
+      }
+    }
+    set queue $next
+  }
+  return $found
+}
+
+# Return 1 where a resize made a cell narrower, so that it loads its inputs less
+proc sized_down {from to} {
+  set old [[ord::get_db] findMaster $from]
+  set new [[ord::get_db] findMaster $to]
+  if {$old eq "NULL" || $new eq "NULL"} { return 0 }
+  expr {[$new getWidth] < [$old getWidth]}
+}
+
 # Return how a cell bears on its cause net, or nothing, and the nets looked at
-proc bears_on {inst change cause tie snapshot scene} {
+# A resized cell bears on the net that it drives and the nets of the cells that it
+# drives, and on its input nets only where it was sized down.
+proc bears_on {inst change from cause tie snapshot scene} {
   global rows
   set on {}
   if {$change eq "added" && $tie} {
@@ -469,7 +500,19 @@ proc bears_on {inst change cause tie snapshot scene} {
     set nets [list $cause {*}[lmap net [output_nets $inst] { $net getName }]]
   } elseif {$change eq "added"} {
     set nets [traced_nets $inst $rows]
-    if {$cause in $nets} { set on input }
+    if {$cause in $nets} {
+      set on input
+    } elseif {$cause in [port_nets $inst]} {
+      set on port
+    } else {
+      foreach net [input_nets $inst] {
+        foreach iterm [$net getITerms] {
+          set sibling [$iterm getInst]
+          if {$sibling eq $inst || [$iterm isOutputSignal]} continue
+          if {[string match sg13g2_buf_* [[$sibling getMaster] getName]] && $cause in [port_nets $sibling]} { set on port }
+        }
+      }
+    }
   } else {
     set nets {}
     foreach net [output_nets $inst] {
@@ -479,7 +522,9 @@ proc bears_on {inst change cause tie snapshot scene} {
         foreach next [output_nets [$iterm getInst]] { lappend nets [$next getName] }
       }
     }
-    set nets [concat [lmap net [input_nets $inst] { $net getName }] $nets]
+    if {[sized_down $from [[$inst getMaster] getName]]} {
+      set nets [concat [lmap net [input_nets $inst] { $net getName }] $nets]
+    }
     if {$cause in $nets} { set on resized }
   }
   list $on $nets
@@ -497,7 +542,7 @@ proc judge_design {cell inst entry} {
     lappend groups "cause not listed"
   }
   set tie [string match sg13g2_tie* [[$inst getMaster] getName]]
-  lassign [bears_on $inst $change $cause $tie $snapshot $scene] on nets
+  lassign [bears_on $inst $change $from $cause $tie $snapshot $scene] on nets
   if {$on eq "" && $change eq "added" && !$tie} {
     lappend reasons "not on its cause $cause, input traces up to [lindex $nets end]"
     lappend groups "not on its cause"
