@@ -14,6 +14,13 @@ source flow/lib/reports.tcl
 source flow/lib/modes.tcl
 source flow/lib/repairs.tcl
 
+# Price period over area in setup repair
+# At the default price the repair took back each step on the speed grade's reset paths
+# into the partitions as not worth its area (RSZ-9933), and left them 0.26 ns under
+# their 0.3 ns margin at the ECO stage. Setup repair now works on the paths under
+# their margins alone, so the higher price buys time only there.
+set area_per_period 10
+
 set_thread_count $::env(THREADS)
 read_kit_liberty $srams $partition_views/ec_channel_$kit_role.lib
 

@@ -129,6 +129,114 @@ proc endpoint_cause {pin scene delay endpoints} {
   return $best
 }
 
+# Leave alone every cell and net off the paths to the endpoints under their margins
+# Otherwise the repair's sizing step resizes cells on paths with time to spare (802
+# cells for seven endpoints at the top's placement), and its buffering rebuilds whole
+# trees. A net stays open where its driver feeds such a path, so that buffers can
+# take the other loads off it. Returns the cells and nets that it marked.
+proc hold_to_cones {causes} {
+  set targets {}
+  dict for {scene endpoints} $causes { lappend targets {*}[under_margin $endpoints] }
+  set open_cells [dict create]
+  set open_pins [dict create]
+  if {[llength $targets]} {
+    foreach pin [get_fanin -to $targets -flat -trace_arcs enabled] {
+      if {[catch {sta::sta_to_db_pin $pin} object] || $object in {NULL ""}} continue
+      dict set open_pins $object 1
+      dict set open_cells [$object getInst] 1
+    }
+  }
+  set held {}
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] || [dict exists $open_cells $inst]} continue
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+    set open 0
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+        if {[dict exists $open_pins $iterm]} { set open 1 }
+      }
+    }
+    if {!$driven} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $open_pins $iterm]} { set open 1 }
+      }
+    }
+    if {$open} {
+      incr open_nets
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "repairs: setup held to [dict size $open_cells] cells and $open_nets nets on paths to [llength $targets] endpoints"
+  return $held
+}
+
+# Leave alone every net that the repair's snapshot does not list
+# Besides the limits, design repair sharpens the edges of nets that run ahead of reset
+# pins or near blocks, where switching neighbours could flip them, which no limit asks
+# for (after routing, five nets a channel). The nets of the test controls' buffer
+# trees stay alone too unless they are over or near a slew, capacitance or fanout
+# limit. Both modes hold them constant, so their length and edges cost no mode any
+# time. Nets that the repair makes are free. Returns the nets that it marked.
+proc hold_unlisted_nets {causes} {
+  set block [ord::get_db_block]
+  set listed [dict create]
+  dict for {scene found} $causes {
+    dict for {name kinds} $found {
+      if {[regexp {slew|capacitance|fanout} $kinds]} {
+        dict set listed $name limit
+      } elseif {![dict exists $listed $name]} {
+        dict set listed $name edge
+      }
+    }
+  }
+
+  # Find the test controls' buffer trees
+  set controls [dict create]
+  set queue {}
+  foreach name {scan_en test_mode} {
+    set port [$block findBTerm $name]
+    if {$port ne "NULL"} { lappend queue [$port getNet] }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $controls [$net getName]]} continue
+    dict set controls [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![is_buffer $inst] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+      }
+    }
+  }
+
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {[dict exists $listed $name] && ([dict get $listed $name] eq "limit" || ![dict exists $controls $name])} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  puts "repairs: design repair leaves [llength $held] nets alone, [dict size $listed] listed, [dict size $controls] in the test controls' trees"
+  return $held
+}
+
+proc release_held {held} {
+  foreach object $held { $object setDoNotTouch 0 }
+}
+
 # Return the endpoint with the least slack before the repair that a pin's paths reach
 # among all in the snapshot, for a cell that no endpoint under its margin explains
 proc nearest_endpoint {pin scene delay endpoints} {
@@ -164,7 +272,9 @@ proc nets_over_limits {scene} {
       if {$pin eq ""} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq ""} continue
-      set name [get_full_name $net]
+      set net [sta::sta_to_db_net $net]
+      if {$net eq "NULL" || [clock_net $net]} continue
+      set name [$net getName]
       if {![dict exists $found $name]} {
         dict set found $name $kind
       } elseif {$kind ni [dict get $found $name]} {
@@ -173,6 +283,17 @@ proc nets_over_limits {scene} {
     }
   }
   return $found
+}
+
+# Return 1 for a net that reaches a clock pin
+# Before the tree is built a gated clock is a signal net with many loads, but no
+# repair buffers or sizes for it, so it is nobody's cause.
+proc clock_net {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && [string match *CLK [[$iterm getMTerm] getName]]} { return 1 }
+  }
+  return 0
 }
 
 # Return the nets of tie cells with more than one load
@@ -221,8 +342,12 @@ proc net_span {net} {
 # cell keeps its cause.
 proc nets_near_limits {scene} {
   set found [dict create]
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend blocks [$inst getBBox] }
+  }
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [clock_net $net]} continue
     set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
     if {$loads >= 7} {
       dict set found [$net getName] fanout_near
@@ -242,8 +367,57 @@ proc nets_near_limits {scene} {
         break
       }
     }
+    if {![dict exists $found [$net getName]] && [net_over_blocks $net $blocks]} {
+      dict set found [$net getName] over_block
+    }
+  }
+
+  # Add the nets ahead of reset pins, up through the logic from the reset port
+  # The repair sharpens these as well, where switching neighbours could flip them.
+  set reset_pins [get_pins -quiet {*/RESET_B */SET_B}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[string match *rst* [[$iterm getMTerm] getName]]} {
+        lappend reset_pins {*}[get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  if {[llength $reset_pins]} {
+    foreach pin [get_fanin -to $reset_pins -flat -trace_arcs enabled] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [[sta::sta_to_db_net $net] getName]
+      if {![dict exists $found $name]} { dict set found $name reset_ahead }
+    }
   }
   return $found
+}
+
+# Return 1 where the box around a net's pins overlaps a block
+# The repair sharpens the edges of nets that run over a block as well as into it.
+proc net_over_blocks {net blocks} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {[llength $xs] < 4} { return 0 }
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set bottom [tcl::mathfunc::min {*}$ys]
+  set top [tcl::mathfunc::max {*}$ys]
+  foreach box $blocks {
+    if {[$box xMin] < $right && [$box xMax] > $left && [$box yMin] < $top && [$box yMax] > $bottom} { return 1 }
+  }
+  return 0
 }
 
 # Return the pins through which a repaired cell's paths are looked for
@@ -283,6 +457,47 @@ proc cause_pins {cell masters} {
   lsearch -all -inline -not -exact $pins ""
 }
 
+# Return the driver that each buffer hangs on, up through other buffers, by buffer
+# The timing repair reuses the buffers that it takes out of a tree for the ones that it
+# puts in, under their old names and often on another net. A buffer whose driver
+# changes in a repair is listed as that repair's cell.
+proc buffer_roots {} {
+  set roots [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_buffer $inst]} { dict set roots [$inst getName] [buffer_root $inst] }
+  }
+  return $roots
+}
+
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}
+}
+
+proc buffer_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+    }
+    if {$net eq "NULL"} { return - }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} {
+      set port [lindex [$net getBTerms] 0]
+      if {$port eq ""} { return - }
+      return [$port getName]
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} { return [$inst getName]/[[$driver getMTerm] getName] }
+  }
+  return -
+}
+
 # Return the first pin of a cell that drives a net
 proc output_pin {cell} {
   lindex [get_pins -quiet -of_objects $cell -filter "direction == output"] 0
@@ -307,7 +522,7 @@ proc pin_nets {} {
 # the tree hangs on, and its output down through them to the loads that it took over,
 # since the first buffer of a new tree may drive only other new buffers. A resized
 # cell drives its output net first, then the nets of the cells that it drives, and
-# last loads its input nets.
+# last, where it was sized down, loads its input nets less.
 proc design_nets {inst change nets_before masters} {
   set found {}
   if {$change eq "added"} {
@@ -352,11 +567,13 @@ proc design_nets {inst change nets_before masters} {
     }
   } else {
     set inputs {}
+    set old [[ord::get_db] findMaster [dict get $masters [$inst getName]]]
+    set smaller [expr {[[$inst getMaster] getWidth] < [$old getWidth]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {![$iterm isOutputSignal]} {
-        lappend inputs [$net getName]
+        if {$smaller} { lappend inputs [$net getName] }
         continue
       }
       lappend found [$net getName]
@@ -394,6 +611,7 @@ proc record_repair {stage kind scenes body} {
   incr repair_round
   set snapshot $stage.$repair_round.$kind.before
   set masters [instance_masters]
+  set roots [buffer_roots]
   if {$kind in {design setup}} { set nets_before [pin_nets] }
 
   # Write what the repair is asked to mend
@@ -442,10 +660,27 @@ proc record_repair {stage kind scenes body} {
     close $output
   }
 
-  # Repair against each endpoint's margin, then take the margins off
+  # Repair against each endpoint's margin, held to its causes, then take the margins off
+  # Placement's design repair builds every tree and stays free. Held to its list, it
+  # left the speed grade top's reset paths into the partitions on chains of
+  # repeaters that missed by 0.24 ns once the tree was built.
+  set held {}
   if {$kind ne "design"} { path_margins $kind $causes 1 }
+  if {$kind eq "setup"} { set held [hold_to_cones $causes] }
+  if {$kind eq "design" && $stage ne "place"} { set held [hold_unlisted_nets $causes] }
   uplevel 1 $body
+  release_held $held
   if {$kind ne "design"} { path_margins $kind $causes 0 }
+
+  # Take the reused buffers as added, both in the list and in tracing causes
+  set moved [dict create]
+  dict for {name root} $roots {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [is_buffer $inst] && [buffer_root $inst] ne $root} {
+      dict set moved $name 1
+      dict unset masters $name
+    }
+  }
 
   # List each changed cell with the cause that its paths or its net show
   set list_file $build/reports/$stage.repairs
@@ -540,7 +775,7 @@ proc record_repair {stage kind scenes body} {
     puts $output $entry
   }
   close $output
-  puts "repairs: $stage $kind added $added cells and resized $resized, $uncaused without a cause"
+  puts "repairs: $stage $kind added $added cells ([dict size $moved] of them reused) and resized $resized, $uncaused without a cause"
 }
 
 # Repair setup in mode func at slow on the endpoints under their margins, if any
@@ -552,7 +787,8 @@ proc record_repair {stage kind scenes body} {
 # 0.1 ns of its margin, since such a repair closes no larger miss. At placement the
 # rounds traded the speed grade top's reset paths against each other.
 proc repair_setup {stage {effort full}} {
-  global relax_near
+  global relax_near area_per_period
+  if {[info exists area_per_period]} { set_opt_config -area_per_period $area_per_period }
   set relax_near [expr {$effort eq "few"}]
   set rounds [expr {$effort eq "few" ? 3 : 1}]
 
@@ -584,10 +820,31 @@ proc repair_setup {stage {effort full}} {
 }
 
 # Repair hold in every scene against each endpoint's margin, without padding ends that meet it
+# Each setup endpoint within reach keeps its own setup margin as a path margin while
+# the hold cells go in. Against zero, hold cells on the speed grade channel's receive
+# ports took their setup from 0.146 ns to -0.007 ns at the final extraction.
 proc repair_hold {stage} {
+  global mode_scenes
+  set guarded [dict create]
+  foreach {scene mode role} $mode_scenes {
+    set_mode $mode
+    dict for {name entry} [group_endpoints $stage setup $scene] {
+      lassign $entry slack margin group pin
+      if {[dict exists $guarded [list $mode $name]]} continue
+      set_path_margin -setup -to $pin $margin
+      dict set guarded [list $mode $name] $pin
+    }
+  }
+  set_mode func
+  puts "repairs: $stage hold repair keeps the setup margins of [dict size $guarded] endpoints"
   record_repair $stage hold [scene_names] {
     repair_timing -hold -hold_margin 0.0 -hold_missed_only
   }
+  dict for {key pin} $guarded {
+    set_mode [lindex $key 0]
+    unset_path_exceptions -setup -to $pin
+  }
+  set_mode func
 }
 
 # Stop the stage where a scene other than func at slow has an endpoint under its margin
