@@ -1684,10 +1684,32 @@ give away slack that the next round must win back. Hold repair works at both cor
 both modes at the ECO stage alone, against each endpoint's hold margin, and pads
 no endpoint that meets it. The route stage's hold margins are measured but not
 used, since hold repaired on global routes took twice the cells that the ECO
-stage needs. Every repair lists each cell that it adds or
-resizes with the endpoint or net that caused it and that endpoint's slack before
-the repair, and ``make own-repair-paths`` holds each cell to that cause on the
-final layout.
+stage needs. Hold repair keeps each setup endpoint's own margin as a path margin
+while it inserts cells, so that a hold cell never takes a path under its setup
+margin.
+
+Each repair reaches only what caused it. While setup repair runs, every cell that
+lies on no path to an endpoint under its margin, and every net whose driver lies on
+no such path, is marked dont_touch, so that the repair cannot size cells on paths
+with time to spare or rebuild buffer trees that no late endpoint needs. A net
+driven from such a path stays open, so that a buffer can take its other loads off
+it. After placement, design repair works only on the nets that its snapshot lists
+over or near a limit. The nets of the ``scan_en`` and ``test_mode`` buffer trees
+are open to it only where they are over or near a slew, capacitance or fanout
+limit, since both modes hold them constant. Design repair at placement builds
+every buffer tree of the level and is not held. The top's setup repair prices 1%
+of the period at 10% of the area, since at the default price it took back every
+step on the speed grade's reset paths into the partitions.
+
+Every repair lists each cell that it adds or resizes with the endpoint or net
+that caused it and that endpoint's slack before the repair, and ``make
+own-repair-paths`` holds each cell to that cause on the final layout. A buffer
+that the timing repair takes out of one tree and reuses in another keeps its
+name, so a buffer whose driver, up through other buffers, changes in a repair
+is listed as that repair's cell. Design repair sharpens the edges of nets that
+touch or run over a block, and of nets ahead of reset pins, as well as mending
+slew, capacitance, fanout and length, so its snapshot lists these nets too. Nets
+that reach a clock pin are nobody's cause.
 
 
 Speed grade

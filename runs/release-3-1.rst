@@ -12,7 +12,10 @@ sign-off in all four configurations, but its mission channel's timing views fail
 the project's view check. The second build, from commit ``ef32336``, puts the
 channel's root clock buffer at its ``clk`` pin and is the release. The sections up to
 *First build* describe the work and the first build's figures, and *Second build*
-gives the release's.
+gives the release's. A third build, from commit ``1d7914e``, holds each repair to
+the paths and nets that caused it and takes the repaired-cell check from hundreds of
+refusals to a handful, but its mission channel misses its power target, so it was
+recorded and not released (*Third build*).
 
 Setup repair in four scenes
 ---------------------------
@@ -930,11 +933,176 @@ both levels is 0.088% (VDD) and 0.089% (VSS) in the mission grade and 0.103% and
 CI (``.ci/run`` on a clean clone of commit ``3265d01`` with an empty ``HOME``, whose
 flow is that of the release commit) passed in 16 min 11 s.
 
+Third build
+-----------
+
+The second build's refusals were traced cell by cell on its own layouts, and three
+causes were found, each in the repairs rather than in the check.
+
+The router's timing repair reuses the buffers that it takes out of a tree for the
+buffers that it puts in, under their old names and often on another net. Design
+repair at the mission channel's placement put ``load_slew15306`` on the tree of
+``_00385_``, where it drove three spare flops' reset pins; after the setup repair
+that followed, the same instance hung on the tree of ``_02029_`` and drove six logic
+pins. The lists still named it a design cell with cause ``_00385_``, which the check
+then refused. Counted by the driver that each buffer hangs on, up through other
+buffers, placement's setup repair reused 267 buffers in the mission channel and 336
+in the speed channel, the route stage 81 and 98, and the speed channel's clock stage
+224. Each repair now lists such a buffer as its own cell (commit ``1d7914e``), and the
+check judges a cell by the repair that last added it (commit ``727d15c``). The same
+commits stop naming a clock net as a cause: at the mission top's placement, setup
+repair had upsized 211 registers without a late path, and the lists gave them the
+gated clock net on their clock pin as a design cause. A resized cell now reads its
+input nets as a cause only where the resize made it smaller. On the second build's
+own layouts, whose DEF files these changes leave byte-equal, the refusals went from
+503, 394, 767 and 468 to 392, 410, 685 and 530 (mission channel and top, speed
+channel and top).
+
+The setup repair sizes far more than the endpoints under their margins need. At the
+mission top's placement its first step resized 802 cells for seven endpoints::
+
+      Iter | Removed | Resized | Inserted | ... |    WNS   | ... | Viol
+         0 |       0 |       0 |        0 | ... |   -1.495 | ... |    7
+        1s |       0 |     802 |        0 | ... |   -0.467 | ... |    2
+
+While setup repair runs, every cell that lies on no path to an endpoint under its
+margin is now marked dont_touch, and so is every net whose driver lies on no such
+path; a net driven from such a path stays open, so that a buffer can take its other
+loads off it. At the mission channel's placement this holds the repair to 12,648
+cells on the paths to 179 endpoints: it adds 405 cells and resizes 569, none of them
+without a cause, where it added 916 and resized 880, 119 without a cause. With this
+alone the refusals fell to 13, 14, 36 and 14.
+
+After routing, design repair also sharpens the edges of nets that no limit names::
+
+   [INFO RSZ-9970] Found 5 net(s) ahead of set or reset pins or into blocks that
+   switching neighbours could flip.
+
+At the mission channel's ECO stage it put four buffers on a net of ``test_mode``'s
+tree, which both modes hold constant, and two on ``_00384_``, one gate ahead of the
+spare flops' resets. After placement, design repair now works only on the nets that
+its snapshot lists, and on the test controls' nets only where they are over or near
+a slew, capacitance or fanout limit. Its snapshot now lists nets that run over a
+block and nets ahead of reset pins as well.
+
+Holding setup repair to its paths moved the speed grade channel's timing: at its ECO
+stage the hold cells on the receive ports took setup from 0.146 ns to -0.007 ns at
+the final extraction. Hold repair now keeps every setup endpoint's own margin as a
+path margin while it inserts cells.
+
+The speed grade top's reset paths from ``rst_n`` into the partitions need the most
+care. With design repair held to its list at placement as well, they were built on
+chains of four ``sg13g2_buf_16`` repeaters and missed by 0.235 ns after the tree, and
+the setup repair after the tree took back each of its steps as not worth its area::
+
+   [INFO RSZ-9933] Room was not short (611708 um^2 free, 229.1 % of the cells): further
+   steps gained less than they cost (rows marked x). At this slack 1 % of the period is
+   worth 2.7 % of area.
+
+Placement's design repair, which builds every buffer tree, is therefore left free, and
+the top's setup repair prices 1% of the period at 10% of the area (the default is 1.2%
+far from the target and 3% near it). The top then ends its ECO stage at 0.198 ns in the
+flow with 20 endpoints under their 0.3 ns margins, against 0.040 ns and 51 at the
+default price.
+
+Two other variants were run and dropped. Leaving the cells off the paths free to
+move and giving their sizes back after each setup repair let the speed grade
+channel's route stage leave 97 endpoints under their margins and list 6,186 cells.
+Opening the test controls' nets to design repair only over a limit, not near one,
+changed nothing that the check needs, but moved the speed grade channel's route stage
+to 42 endpoints under their margins and its final setup to -0.017 ns in the flow:
+at the speed grade small changes in the repairs move the layout by up to 0.2 ns.
+
+The recording runs of commit ``1d7914e`` (``make signoff SIGNOFF_FLAGS=--record``
+on clean checkouts, commit ``73a7be6`` holds their figures) pass sign-off in all four
+configurations::
+
+   SIGNOFF PASS ec_channel: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dahlgren_ec: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS ec_channel-150: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS dahlgren_ec-150: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table:: Third build (recording runs of commit 1d7914e) against the second (sign-off and own checks; ns, um², mW)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Mission, second
+     - Mission, third
+     - Speed, second
+     - Speed, third
+   * - setup channel / top
+     - 0.179 / 0.309
+     - 0.126 / 0.418
+     - 0.062 / 0.145
+     - 0.023 / 0.162
+   * - hold channel / top
+     - 0.025 / 0.016
+     - 0.014 / 0.022
+     - 0.030 / 0.026
+     - 0.017 / 0.039
+   * - flat setup at slow / hold at fast
+     - 0.179 / 0.034
+     - 0.125 / 0.030
+     - 0.087 / 0.030
+     - 0.121 / 0.017
+   * - cell area channel / top
+     - 477,441 / 268,580
+     - 477,732 / 266,521
+     - 484,249 / 271,556
+     - 487,707 / 269,083
+   * - power channel / top own / all
+     - 21.92 / 17.29 / 104.95
+     - 22.08 / 17.14 / 105.47
+     - 24.29 / 18.91 / 116.08
+     - 24.35 / 19.00 / 116.39
+   * - skew slow / fast
+     - 0.193 / 0.111
+     - 0.189 / 0.083
+     - 0.221 / 0.115
+     - 0.186 / 0.078
+   * - hold buffers channel / top
+     - 0.76% / 0.35%
+     - 0.68% / 0.29%
+     - 0.63% / 0.34%
+     - 0.62% / 0.31%
+   * - repaired cells refused, channel / top
+     - 503 / 394
+     - 2 / 4
+     - 767 / 468
+     - 5 / 6
+
+The mission channel's workload power rises by 0.17 mW, to 0.12 mW over its 21.96 mW
+target, and the mission total to 105.47 mW against 104.97. Summed by instance from
+sign-off's power run, 0.11 mW of the rise is in the clock tree, which the tree stage
+built on another placement (67 leaf buffers for 88, and 29 upper buffers for 13), and
+0.07 mW in the data buffers; registers, logic and SRAMs are within 0.01 mW. The top's
+own power falls to 17.14 mW. No attempt at the channel's power was made on this build,
+so it is not released: release 3.1 stays the second build, commit ``ef32336``.
+
+The refusals that remain have three causes. Design repair at placement, which stays
+free, puts repeaters on ``scan_en``'s port buffer net at the top (three cells in each
+grade), a net that both modes hold constant and that no snapshot lists over a limit,
+and the speed top's ECO repair buffers ``test_mode``'s port buffer net, which is near
+its fanout limit. Hold cells of the ECO stage before SRAM data pins and partition
+inputs meet their margins on the final layout without them by up to 26 ps, from slack
+under the margin in the ECO stage's own timing (``u_engine.u_bank3.u_macro/A_DIN[25]``:
+0.0201 ns before the repair, 0.0507 ns without the cell at the end). Five hold cells,
+in four chains, mend endpoints that met their margins before the repair and that the
+repair itself pushed under, such as ``u_work.u_macro/A_DIN[15]``, 0.0096 ns without its cell, which
+the snapshot cannot show. One route-stage design buffer of the speed channel stands off
+its cause net. The check's three faults are each refused by their own rule at both
+levels in both grades.
+
 Failed or not checked
 ---------------------
 
-* The repaired-cell check fails in both builds: 503 and 394 cells (mission) and 767
-  and 468 (speed) in the second.
+* The repaired-cell check fails in all three builds: 503 and 394 cells (mission) and
+  767 and 468 (speed) in the second, the release, and 2 and 4, 5 and 6 in the third.
+* The third build's mission channel takes 22.08 mW against its 21.96 mW target, and
+  the mission total 105.47 mW against 104.97 mW; no attempt at it was made. The third
+  build was not released and had no hand-off, digest, bump feed, power table or
+  estimator confirmation of its own.
 * The first build's mission channel views at slow and typical failed the view check
   by up to 2.6 ps beyond its bound. The second build passes it.
 * The attempts after the first build were judged on the flow's own figures and on the
