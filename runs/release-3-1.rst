@@ -1072,6 +1072,16 @@ configurations::
      - 767 / 468
      - 5 / 6
 
+The project's own checks pass on both grades but two. The repaired-cell check fails
+(below), and the view check fails in the speed grade on one pin check of the channel's
+views, mode ``shift`` at slow, by 0.001 ps beyond its bound::
+
+   u_channel3/cancel_sample[6] hold: +2.0 ps, optimistic (view 1.694179, flat 1.692178)
+
+Flat timing, scan shift, the four-state run, the clock targets (skew 0.189 and 0.186 ns
+at slow), hold buffers, utilization, IR drop (0.074% and 0.098% on VDD over both
+levels), TopMetal2 spacing, the stricter antenna deck and the equivalence proofs pass.
+
 The mission channel's workload power rises by 0.17 mW, to 0.12 mW over its 21.96 mW
 target, and the mission total to 105.47 mW against 104.97. Summed by instance from
 sign-off's power run, 0.11 mW of the rise is in the clock tree, which the tree stage
@@ -1099,6 +1109,8 @@ Failed or not checked
 
 * The repaired-cell check fails in all three builds: 503 and 394 cells (mission) and
   767 and 468 (speed) in the second, the release, and 2 and 4, 5 and 6 in the third.
+* The third build's speed grade channel views miss the view check's +2.0 ps bound by
+  0.001 ps at one pin in mode ``shift`` at slow.
 * The third build's mission channel takes 22.08 mW against its 21.96 mW target, and
   the mission total 105.47 mW against 104.97 mW; no attempt at it was made. The third
   build was not released and had no hand-off, digest, bump feed, power table or
