@@ -1090,6 +1090,19 @@ built on another placement (67 leaf buffers for 88, and 29 upper buffers for 13)
 own power falls to 17.14 mW. No attempt at the channel's power was made on this build,
 so it is not released: release 3.1 stays the second build, commit ``ef32336``.
 
+One trial for the channel's power followed the recording runs. The tree builder times
+the data paths to try skew on purpose, and on both builds kept none::
+
+   [INFO CTS-0911] The tree is balanced: a trial repair found nothing to gain by skew
+   on purpose within 22 ps ...
+
+Built without looking at the data paths (``clock_tree_synthesis -no_timing``), the
+mission channel's tree of the third build has eight levels at 1.337 to 1.449 ns
+instead of nine at 1.440 to 1.547 ns, the channel ends at 474,854 um² of cells, and
+sign-off's power check alone (``signoff run --only power``) reads 21.918 mW. The speed
+grade's top, placed against the changed channel views, then ended at -0.104 ns in the
+flow on its ``rst_n`` paths into the partitions, so the trial was not taken.
+
 The refusals that remain have three causes. Design repair at placement, which stays
 free, puts repeaters on ``scan_en``'s port buffer net at the top (three cells in each
 grade), a net that both modes hold constant and that no snapshot lists over a limit,
