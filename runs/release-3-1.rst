@@ -959,11 +959,9 @@ own layouts, whose DEF files these changes leave byte-equal, the refusals went f
 channel and top).
 
 The setup repair sizes far more than the endpoints under their margins need. At the
-mission top's placement its first step resized 802 cells for seven endpoints::
-
-      Iter | Removed | Resized | Inserted | ... |    WNS   | ... | Viol
-         0 |       0 |       0 |        0 | ... |   -1.495 | ... |    7
-        1s |       0 |     802 |        0 | ... |   -0.467 | ... |    2
+mission top's placement its first step resized 802 cells for seven endpoints and took
+the worst from -1.495 to -0.467 ns (the log lines of this section are in
+``tools/log-excerpts/release-3-1-third-build.txt``).
 
 While setup repair runs, every cell that lies on no path to an endpoint under its
 margin is now marked dont_touch, and so is every net whose driver lies on no such
@@ -973,12 +971,9 @@ cells on the paths to 179 endpoints: it adds 405 cells and resizes 569, none of 
 without a cause, where it added 916 and resized 880, 119 without a cause. With this
 alone the refusals fell to 13, 14, 36 and 14.
 
-After routing, design repair also sharpens the edges of nets that no limit names::
-
-   [INFO RSZ-9970] Found 5 net(s) ahead of set or reset pins or into blocks that
-   switching neighbours could flip.
-
-At the mission channel's ECO stage it put four buffers on a net of ``test_mode``'s
+After routing, design repair also sharpens the edges of nets that no limit names: the
+router reports five nets ahead of reset pins or into blocks that switching neighbours
+could flip. At the mission channel's ECO stage it put four buffers on a net of ``test_mode``'s
 tree, which both modes hold constant, and two on ``_00384_``, one gate ahead of the
 spare flops' resets. After placement, design repair now works only on the nets that
 its snapshot lists, and on the test controls' nets only where they are over or near
@@ -993,11 +988,8 @@ path margin while it inserts cells.
 The speed grade top's reset paths from ``rst_n`` into the partitions need the most
 care. With design repair held to its list at placement as well, they were built on
 chains of four ``sg13g2_buf_16`` repeaters and missed by 0.235 ns after the tree, and
-the setup repair after the tree took back each of its steps as not worth its area::
-
-   [INFO RSZ-9933] Room was not short (611708 um^2 free, 229.1 % of the cells): further
-   steps gained less than they cost (rows marked x). At this slack 1 % of the period is
-   worth 2.7 % of area.
+the setup repair after the tree took back each of its steps as not worth its area, at
+a price of 2.7% of the area for 1% of the period.
 
 Placement's design repair, which builds every buffer tree, is therefore left free, and
 the top's setup repair prices 1% of the period at 10% of the area (the default is 1.2%
@@ -1091,12 +1083,7 @@ own power falls to 17.14 mW. No attempt at the channel's power was made on this 
 so it is not released: release 3.1 stays the second build, commit ``ef32336``.
 
 One trial for the channel's power followed the recording runs. The tree builder times
-the data paths to try skew on purpose, and on both builds kept none::
-
-   [INFO CTS-0911] The tree is balanced: a trial repair found nothing to gain by skew
-   on purpose within 22 ps ...
-
-Built without looking at the data paths (``clock_tree_synthesis -no_timing``), the
+the data paths to try skew on purpose, and on both builds it kept none. Built without looking at the data paths (``clock_tree_synthesis -no_timing``), the
 mission channel's tree of the third build has eight levels at 1.337 to 1.449 ns
 instead of nine at 1.440 to 1.547 ns, the channel ends at 474,854 um² of cells, and
 sign-off's power check alone (``signoff run --only power``) reads 21.918 mW. The speed

@@ -16,9 +16,10 @@ source flow/lib/repairs.tcl
 
 # Price period over area in setup repair
 # At the default price the repair took back each step on the speed grade's reset paths
-# into the partitions as not worth its area (RSZ-9933), and left them 0.26 ns under
-# their 0.3 ns margin at the ECO stage. Setup repair now works on the paths under
-# their margins alone, so the higher price buys time only there.
+# into the partitions as not worth its area, and left them 0.26 ns under their 0.3 ns
+# margin at the ECO stage. Setup repair now works on the paths under their margins
+# alone, so the higher price buys time only there.
+source tools/layout_hooks.tcl
 set area_per_period 10
 
 set_thread_count $::env(THREADS)

@@ -788,7 +788,7 @@ proc record_repair {stage kind scenes body} {
 # rounds traded the speed grade top's reset paths against each other.
 proc repair_setup {stage {effort full}} {
   global relax_near area_per_period
-  if {[info exists area_per_period]} { set_opt_config -area_per_period $area_per_period }
+  if {[info exists area_per_period]} { price_period_over_area $area_per_period }
   set relax_near [expr {$effort eq "few"}]
   set rounds [expr {$effort eq "few" ? 3 : 1}]
 
