@@ -1104,8 +1104,9 @@ the snapshot cannot show. One route-stage design buffer of the speed channel sta
 its cause net. The check's three faults are each refused by their own rule at both
 levels in both grades.
 
-CI (``.ci/run`` on a clean clone of commit ``6fa56d8``, whose flow is that of commit
-``1d7914e``, with an empty ``HOME``) passed in 15 min 37 s.
+CI (``.ci/run`` on clean clones with an empty ``HOME``) passed in 15 min 37 s on
+commit ``6fa56d8``, whose flow is that of commit ``1d7914e``, and in 16 min 5 s on
+commit ``78fcbea``, which sets the price of period through the layout hooks.
 
 Failed or not checked
 ---------------------
