@@ -39,7 +39,7 @@ TOP_USED_SPARES ?=
 
 OWN_CHECKS := own-scan-shift own-xstate own-flat-timing own-clock-targets own-hold-buffers own-repair-paths \
   own-repair-paths-fault own-utilization own-ir-drop own-tm2-spacing own-clock-slew own-antenna ci-equiv own-equiv-top \
-  own-views own-views-fault own-power own-power-fault
+  own-views own-views-fault own-power own-power-fault own-reset-mux own-reset-mux-fault
 
 # Run every check, and fail at the end if one failed
 own-checks:
@@ -395,6 +395,26 @@ own-repair-paths-fault:
 	$(foreach level,$(REPAIR_LEVELS),$(foreach fault,$(REPAIR_FAULTS),$(call repair_fault_run,$(level),$(fault)))) \
 	if [ -n "$$failed" ]; then echo "repair path fault: FAIL at$$failed"; exit 1; fi; \
 	echo "repair path fault: every fault refused by its rule alone, as it must"
+
+# The top's reset mux in mode func: the partitions' reset net equals the pipe's second
+# stage whatever rst_n does, which the false path from rst_n in the top's constraints
+# rests on. The proof reads the synthesized netlist, which sign-off's equivalence check
+# holds equal to the RTL and to the layout's netlist.
+RESET_MUX := $(CHECKS)/reset-mux
+reset_mux_run = python3 checks/reset_mux.py --netlist $(BUILD)/dahlgren_ec/synth.v --channel $(BUILD)/ec_channel/synth.v \
+  --cells $(CHECKS)/cells/cells.v $(CHECKS)/cells/srams.v tb/cells/sg13g2_slgcp_1.sv --work $(RESET_MUX) --test-mode $(1)
+own-reset-mux: $(SCAN_CELLS) $(BUILD)/dahlgren_ec/synth.v $(BUILD)/ec_channel/synth.v
+	@$(call reset_mux_run,0)
+
+# Show the proof failing with test_mode at 1, where the mux passes rst_n
+own-reset-mux-fault: $(SCAN_CELLS) $(BUILD)/dahlgren_ec/synth.v $(BUILD)/ec_channel/synth.v
+	@mkdir -p $(RESET_MUX)
+	@if $(call reset_mux_run,1) > $(RESET_MUX)/fault.log; then \
+	  cat $(RESET_MUX)/fault.log; echo "reset mux fault: FAIL, the proof passed with test_mode at 1"; exit 1; fi
+	@grep -q "differs from" $(RESET_MUX)/fault.log || { cat $(RESET_MUX)/fault.log; echo "reset mux fault: FAIL, the proof did not finish"; exit 1; }
+	@echo "reset mux fault: pass, the proof fails with test_mode at 1"
+
+.PHONY: own-reset-mux own-reset-mux-fault
 
 # Partition utilization against its start
 own-utilization:
