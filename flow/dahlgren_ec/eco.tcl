@@ -45,20 +45,58 @@ record_repair eco design [scene_names] {
   repair_design -slew_margin 10 -case_ports
 }
 skip_partition_input_hold $partition_cells
-repair_hold eco
 
-# Mend the slew of nets that the timing repair rebuilt
-record_repair eco design [scene_names] {
-  repair_design -slew_margin 10 -case_ports
+# Route the changes and time them on extracted wires
+proc route_changes {} {
+  global build kit_platform
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  detailed_route -output_drc $build/reports/eco.drc.rpt
+  extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_mode_spefs $build/eco.spef $build/eco
 }
-detailed_placement
-check_placement -verbose
-global_route -end_incremental
-repair_antennas sg13g2_antennanp -ratio_margin 10
-detailed_placement
+route_changes
 
-# Route the changed nets and fill the rows again
-detailed_route -output_drc $build/reports/eco.drc.rpt
+# Repair setup once more where the routed changes left endpoints under their margins
+# The repair times the nets of the cells that it resizes on global routes, and the
+# speed grade channel's multiplier paths lost 0.043 ns to the detailed routes. The
+# other scenes meet their margins by over 1 ns, so the repair works on func at slow.
+if {[llength [under_margin [group_endpoints eco setup slow]]]} {
+  global_route -start_incremental
+  repair_setup eco few
+  route_changes
+}
+
+# Repair hold on the extracted wires, then take back the cells that the routed paths
+# do not need, up to three rounds
+# A round repairs again only where endpoints are under their margins, each with the
+# snapshot that its cells answer to. Design repair then mends the slew of the nets
+# that the hold cells rebuilt.
+for {set round 1} {$round <= 3} {incr round} {
+  set misses [hold_misses eco]
+  puts "eco: hold round $round, $misses endpoints under their margins"
+  global_route -start_incremental
+  if {$misses} {
+    repair_hold eco
+    record_repair eco design [scene_names] {
+      repair_design -slew_margin 10 -case_ports
+    }
+    route_changes
+    global_route -start_incremental
+  }
+  set removed [take_back_hold eco]
+  if {!$removed} {
+    global_route -end_incremental
+    break
+  }
+  route_changes
+}
+
+# Fill the rows again
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -184,15 +184,16 @@ proc hold_to_cones {causes} {
 # Besides the limits, design repair sharpens the edges of nets that run ahead of reset
 # pins or near blocks, where switching neighbours could flip them, which no limit asks
 # for (after routing, five nets a channel). The nets of the test controls' buffer
-# trees stay alone too unless they are over or near a slew, capacitance or fanout
-# limit. Both modes hold them constant, so their length and edges cost no mode any
-# time. Nets that the repair makes are free. Returns the nets that it marked.
-proc hold_unlisted_nets {causes} {
+# trees stay alone too unless they are over a slew, capacitance or fanout limit. Both
+# modes hold them constant, so their length and edges cost no mode any time, and a
+# net one load under the fanout limit needs no split. Nets that the repair makes are
+# free. With controls_only, every other net stays free. Returns the nets that it marked.
+proc hold_unlisted_nets {causes {controls_only 0}} {
   set block [ord::get_db_block]
   set listed [dict create]
   dict for {scene found} $causes {
     dict for {name kinds} $found {
-      if {[regexp {slew|capacitance|fanout} $kinds]} {
+      if {[regexp {(^|[ /])(slew|capacitance|fanout)([ /]|$)} $kinds]} {
         dict set listed $name limit
       } elseif {![dict exists $listed $name]} {
         dict set listed $name edge
@@ -225,6 +226,7 @@ proc hold_unlisted_nets {causes} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
     set name [$net getName]
+    if {$controls_only && ![dict exists $controls $name]} continue
     if {[dict exists $listed $name] && ([dict get $listed $name] eq "limit" || ![dict exists $controls $name])} continue
     $net setDoNotTouch 1
     lappend held $net
@@ -661,13 +663,13 @@ proc record_repair {stage kind scenes body} {
   }
 
   # Repair against each endpoint's margin, held to its causes, then take the margins off
-  # Placement's design repair builds every tree and stays free. Held to its list, it
-  # left the speed grade top's reset paths into the partitions on chains of
-  # repeaters that missed by 0.24 ns once the tree was built.
+  # Placement's design repair builds every tree and stays free but for the test
+  # controls. Held to its list, it left the speed grade top's reset paths into the
+  # partitions on chains of repeaters that missed by 0.24 ns once the tree was built.
   set held {}
   if {$kind ne "design"} { path_margins $kind $causes 1 }
   if {$kind eq "setup"} { set held [hold_to_cones $causes] }
-  if {$kind eq "design" && $stage ne "place"} { set held [hold_unlisted_nets $causes] }
+  if {$kind eq "design"} { set held [hold_unlisted_nets $causes [expr {$stage eq "place"}]] }
   uplevel 1 $body
   release_held $held
   if {$kind ne "design"} { path_margins $kind $causes 0 }
@@ -811,6 +813,12 @@ proc repair_setup {stage {effort full}} {
     puts [format "repairs: %s setup round %d on %d endpoints under their margins, worst %.3f ns under" $stage $round $under [expr {-$worst}]]
     set options {-skip_last_gasp -skip_size_down -skip_remap -hold_missed_only}
     if {$effort eq "few" && $worst > -0.1} { lappend options -few_cells }
+
+    # Keep the buffers of earlier repairs after placement
+    # Taking one out leaves the design buffers below it on another net than the one
+    # that they split (the speed grade channel's route stage took out a placement
+    # fanout buffer above a route-stage one in every build).
+    if {$stage ne "place"} { lappend options -skip_buffer_removal }
     record_repair $stage setup slow {
       repair_timing -setup -setup_margin 0.0 {*}$options
     }
@@ -845,6 +853,150 @@ proc repair_hold {stage} {
     unset_path_exceptions -setup -to $pin
   }
   set_mode func
+}
+
+# Return the number of endpoints under their hold margins in the scenes in use
+proc hold_misses {stage} {
+  set count 0
+  foreach scene [scene_names] {
+    incr count [llength [under_margin [group_endpoints $stage hold $scene]]]
+  }
+  return $count
+}
+
+# Take out the hold cells of a stage that the routed paths no longer need
+# The hold repair times the wires that it makes on estimates. Routed, a cell before an
+# SRAM data pin read up to 30 ps more slack than the repair saw, since the pin's hold
+# time falls with a slower edge. A series of hold cells, from a head to a cell whose
+# output leaves the chain, is needed where a path through it, less the series' own
+# delay, misses the margin of an endpoint that the repair's snapshot lists under it.
+# A cell on no needed series is taken out. A series that misses by under 2 ps goes
+# too, since the final extraction reads up to 2 ps apart from this one, and the path
+# then keeps all but those 2 ps of its margin. Returns the number of cells taken out.
+proc take_back_hold {stage} {
+  global build
+  set block [ord::get_db_block]
+
+  # Read the stage's added hold cells with their scenes and snapshots
+  set hold [dict create]
+  set source [open $build/reports/$stage.repairs]
+  foreach line [split [read $source] \n] {
+    if {[string trim $line] eq "" || [string match #* $line]} continue
+    lassign $line line_stage kind change cell master from scene slack cause snapshot
+    if {$kind eq "hold" && $change eq "added" && [$block findInst $cell] ne "NULL"} {
+      dict set hold $cell [list [string trimleft $scene -] $snapshot]
+    } elseif {$change eq "added"} {
+      dict unset hold $cell
+    }
+  }
+  close $source
+
+  # Read the endpoints under their margins in each snapshot
+  set under [dict create]
+  dict for {cell entry} $hold {
+    set snapshot [lindex $entry 1]
+    if {[dict exists $under $snapshot]} continue
+    dict set under $snapshot {}
+    set source [open $build/reports/$snapshot]
+    foreach line [split [read $source] \n] {
+      if {[string trim $line] eq "" || [string match #* $line]} continue
+      lassign $line scene name slack margin
+      if {$slack < $margin} { dict set under $snapshot $scene $name $margin }
+    }
+    close $source
+  }
+
+  # Chain the cells that drive each other, and collect each series from a head
+  set next_cells [dict create]
+  set leaves [dict create]
+  set heads {}
+  dict for {cell entry} $hold {
+    set inst [$block findInst $cell]
+    set driver NULL
+    set following {}
+    dict set leaves $cell 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {![$iterm isOutputSignal]} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} { set driver [[$other getInst] getName] }
+        }
+        continue
+      }
+      if {[llength [$net getBTerms]]} { dict set leaves $cell 1 }
+      foreach other [$net getITerms] {
+        set load [[$other getInst] getName]
+        if {[$other isOutputSignal]} continue
+        if {[dict exists $hold $load]} {
+          lappend following $load
+        } else {
+          dict set leaves $cell 1
+        }
+      }
+    }
+    if {![dict exists $hold $driver]} { lappend heads $cell }
+    dict set next_cells $cell $following
+  }
+  set series {}
+  set pending [lmap head $heads { list $head }]
+  while {[llength $pending]} {
+    set pending [lassign $pending run]
+    set following [dict get $next_cells [lindex $run end]]
+    if {[dict get $leaves [lindex $run end]] || ![llength $following]} {
+      lappend series $run
+    }
+    foreach cell $following {
+      if {$cell ni $run} { lappend pending [concat $run [list $cell]] }
+    }
+  }
+
+  # Keep every cell of a series that a listed endpoint needs, judged in the cell's scene
+  set needed [dict create]
+  foreach run $series {
+    set head [get_cells [lindex $run 0]]
+    set input [get_full_name [lindex [get_pins -of_objects $head -filter "direction == input"] 0]]
+    set output [get_full_name [output_pin [get_cells [lindex $run end]]]]
+    foreach cell $run {
+      if {[dict exists $needed $cell]} continue
+      lassign [dict get $hold $cell] scene snapshot
+      set scenes [expr {$scene eq "" ? [dict keys [dict get $under $snapshot]] : [list $scene]}]
+      foreach scene $scenes {
+        if {![dict exists $under $snapshot $scene]} continue
+        set margins [dict get $under $snapshot $scene]
+        set targets [get_pins -quiet [dict keys $margins]]
+        if {![llength $targets]} continue
+        foreach path [find_timing_paths -through $output -to $targets -path_delay min -scenes $scene \
+                        -group_path_count 10000 -endpoint_path_count 1] {
+          set arrivals [dict create]
+          foreach point [get_property $path points] {
+            dict set arrivals [get_full_name [get_property $point pin]] [get_property $point arrival]
+          }
+          if {![dict exists $arrivals $input] || ![dict exists $arrivals $output]} continue
+          set without [expr {[get_property $path slack] - ([dict get $arrivals $output] - [dict get $arrivals $input])}]
+          set name [get_full_name [get_property $path endpoint]]
+          if {[dict exists $margins $name] && $without < [dict get $margins $name] - 0.002} {
+            dict set needed $cell 1
+            break
+          }
+        }
+        if {[dict exists $needed $cell]} break
+      }
+    }
+  }
+
+  # Take the others out
+  set unneeded {}
+  dict for {cell entry} $hold {
+    if {![dict exists $needed $cell]} { lappend unneeded $cell }
+  }
+  if {[llength $unneeded]} { remove_buffers [get_cells $unneeded] }
+  set removed 0
+  foreach cell $unneeded {
+    if {[$block findInst $cell] eq "NULL"} { incr removed }
+  }
+  puts "repairs: $stage takes back $removed of [dict size $hold] hold cells, [llength $unneeded] of them needed by no endpoint under its margin"
+  return $removed
 }
 
 # Stop the stage where a scene other than func at slow has an endpoint under its margin
