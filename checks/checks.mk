@@ -324,10 +324,10 @@ REPAIR_LEVELS := ec_channel dahlgren_ec
 REPAIR_STAGES := place clock route eco
 repair_lists = $(foreach stage,$(REPAIR_STAGES),$(2)/$(stage).repairs)
 
-# Run the check: level, database, list folder, report stem
+# Run the check: level, database, list folder, report stem, snapshot folder (the stages' if empty)
 define repair_paths_run
 LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$(2) SPEF=$(BUILD)/$(1)/final.spef \
-  REPAIR_LISTS="$(call repair_lists,$(1),$(3))" SNAPSHOT_DIR=$(BUILD)/$(1)/reports REPORT=$(4).txt \
+  REPAIR_LISTS="$(call repair_lists,$(1),$(3))" SNAPSHOT_DIR=$(or $(5),$(BUILD)/$(1)/reports) REPORT=$(4).txt \
   $(PNR) -exit checks/repair_paths.tcl > $(4).log 2>&1 && grep -q "^repair paths: $(1) PASS" $(4).log
 endef
 
@@ -346,11 +346,11 @@ own-repair-paths:
 
 # The same check on copies of each final database, each with one false entry appended
 # to a copy of the lists: a setup upsizing on a path with slack to spare, two delay
-# cells before an endpoint that meets hold without them, and a buffer behind
-# test_mode's port buffer listed as design repair. Each must be refused by its own
-# rule, and nothing else. The buffer is refused for its constant net where no snapshot
-# lists that net, and at the top, whose eco stage lists it, for a cause that its own
-# snapshot does not list.
+# cells before an endpoint that meets hold without them, and a buffer on the first
+# net of test_mode's buffer tree that no design snapshot lists, listed as design
+# repair. Each must be refused by its own rule, and nothing else. A level whose setup
+# repair never ran gets a setup snapshot of the fault's own beside copies of the
+# stages' snapshots.
 REPAIR_FAULT := $(REPAIR_PATHS)/fault
 REPAIR_FAULTS := setup hold constant
 repair_fault_reason_setup := no late path
@@ -371,7 +371,7 @@ if ! LEVEL=$(1) FAULT=$(2) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$
   tail -5 $$folder/insert.log; failed="$$failed $(1)/$(2)"; \
 else \
   grep '^repair path fault' $$folder/insert.log; \
-  if $(call repair_paths_run,$(1),$$folder/final.odb,$$folder/lists,$$folder/check); then \
+  if $(call repair_paths_run,$(1),$$folder/final.odb,$$folder/lists,$$folder/check,$$folder/snapshots); then \
     echo "repair path fault: FAIL, the check passed with the fault"; failed="$$failed $(1)/$(2)"; \
   else \
     $(call repair_paths_run,$(1),$(BUILD)/$(1)/final.odb,$(BUILD)/$(1)/reports,$$folder/baseline) || true; \

@@ -17,6 +17,13 @@ foreach file [list $::env(DATABASE) $::env(SPEF) {*}$lists] {
   if {![file exists $file]} { stop "missing $file" }
 }
 
+# Work on copies of the snapshots, beside which a fault may write one of its own
+file mkdir $output_dir/snapshots
+foreach file [glob -nocomplain $snapshot_dir/*.before] {
+  file copy -force $file $output_dir/snapshots/[file tail $file]
+}
+set snapshot_dir $output_dir/snapshots
+
 # Collect the listed cells and the snapshots of each kind
 set listed [dict create]
 set snapshots [dict create]
@@ -67,7 +74,7 @@ proc pick_snapshot {kind} {
     if {$kind ne "design" && !$count} continue
     if {![llength $best] || $count < [lindex $best 1]} { set best [list $name $count] }
   }
-  if {![llength $best]} { stop "no $kind snapshot to list the fault under" }
+  if {![llength $best]} { return "" }
   lindex $best 0
 }
 
@@ -91,7 +98,21 @@ switch $fault {
   setup {
     # Upsize a logic cell with over 1 ns of late slack in every scene, away from
     # every endpoint that the snapshot lists under its margin
+    # A level whose setup repair never ran gets a snapshot that lists its worst
+    # endpoint at slow under a margin 0.1 ns above its slack.
     set snapshot [pick_snapshot setup]
+    if {$snapshot eq ""} {
+      set worst [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0]
+      set endpoint [get_full_name [get_property $worst endpoint]]
+      set slack [get_property $worst slack]
+      set snapshot eco.90.setup.before
+      set output [open $snapshot_dir/$snapshot w]
+      puts $output "# Setup snapshot for the fault, written by checks/repair_path_fault.tcl"
+      puts $output [list slow $endpoint [format %.4f $slack] [format %.3f [expr {$slack + 0.1}]] fault]
+      close $output
+      puts [format "repair path fault: no setup snapshot, %s lists %s at %.3f ns under a margin of %.3f ns" \
+        $snapshot $endpoint $slack [expr {$slack + 0.1}]]
+    }
     lassign [read_snapshot $snapshot] largest under
     set targets [lmap name [dict keys [dict get $under slow]] { get_pins -quiet $name }]
     set chosen {}
@@ -120,6 +141,7 @@ switch $fault {
   hold {
     # Pick a register data pin with over 0.3 ns of hold slack in every scene
     set snapshot [pick_snapshot hold]
+    if {$snapshot eq ""} { stop "no hold snapshot to list the fault under" }
     set chosen {}
     foreach pin [get_pins -quiet [lmap cell [all_registers -edge_triggered] { string cat [get_full_name $cell]/D }]] {
       set slacks [lmap scene [scene_names] { worst_through $pin min $scene }]
@@ -160,35 +182,77 @@ switch $fault {
       $endpoint $slack $snapshot]
   }
   constant {
-    # Put a buffer between test_mode's port buffer and all its loads
+    # Put a buffer before one load of the first net of test_mode's buffer tree, from the
+    # port buffer's net down, that no design snapshot lists over or near a slew or
+    # capacitance limit
+    # A net at such a limit may take a repeater, so it makes no fault. A buffer before
+    # one load splits no fanout.
     set port [$block findBTerm test_mode]
     if {$port eq "NULL"} { stop "no port test_mode" }
-    set port_buffer NULL
-    foreach iterm [[$port getNet] getITerms] {
-      if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set port_buffer [$iterm getInst] }
+    set design_listed [dict create]
+    dict for {name kind} $snapshots {
+      if {$kind ne "design"} continue
+      set source [open $snapshot_dir/$name]
+      foreach line [split [read $source] \n] {
+        if {[string trim $line] eq "" || [string match #* $line]} continue
+        if {[regexp {(^|[ /])(slew|capacitance)($|[ /])} [lindex $line 2]]} {
+          dict set design_listed [lindex $line 1] limit
+        } elseif {[regexp {(^|[ /])(fanout|fanout_near|tie_fanout)($|[ /])} [lindex $line 2]] &&
+                  ![dict exists $design_listed [lindex $line 1]]} {
+          dict set design_listed [lindex $line 1] fanout
+        }
+      }
+      close $source
     }
-    if {$port_buffer eq "NULL"} { stop "no buffer on test_mode" }
-    set net [[$port_buffer findITerm X] getNet]
+    set net NULL
+    set queue {}
+    foreach iterm [[$port getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm X] getNet] }
+    }
+    while {[llength $queue]} {
+      set queue [lassign $queue candidate]
+      if {$candidate eq "NULL"} continue
+      set listed_as [expr {[dict exists $design_listed [$candidate getName]] ? [dict get $design_listed [$candidate getName]] : ""}]
+      if {$listed_as ne "limit" && [llength [$candidate getITerms]] > 1} {
+        set net $candidate
+        break
+      }
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+    if {$net eq "NULL"} { stop "every net of test_mode's buffer tree is listed at a slew or capacitance limit" }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { stop "[$net getName] has no driver" }
     set loads [expr {[llength [$net getITerms]] - 1}]
 
     set snapshot [pick_snapshot design]
+    if {$snapshot eq ""} { stop "no design snapshot to list the fault under" }
     set name repair_fault_test_mode
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
     set output [odb::dbNet_create $block ${name}_net]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
+    set moved ""
+    foreach iterm [lsort -command {apply {{a b} { string compare [[$a getInst] getName] [[$b getInst] getName] }}} [$net getITerms]] {
+      if {[$iterm isOutputSignal] || $moved ne ""} continue
+      set moved [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       $iterm disconnect
       $iterm connect $output
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
-    lassign [$port_buffer getLocation] x y
-    $buffer setLocation $x [expr {$y + [[$port_buffer getMaster] getHeight]}]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x [expr {$y + [[$driver getMaster] getHeight]}]
     $buffer setPlacementStatus PLACED
     set names [list $name]
     set entries [list [list [lindex [split $snapshot .] 0] design added $name sg13g2_buf_1 - slow fanout \
       [$net getName] $snapshot]]
-    puts "repair path fault: $name inserted before the $loads loads of [$port_buffer getName], listed in $snapshot"
+    puts "repair path fault: $name inserted before $moved, one of the $loads loads of [$net getName], driven by [$driver getName], listed in $snapshot"
   }
 }
 write_db $output_dir/final.odb

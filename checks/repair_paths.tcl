@@ -559,14 +559,14 @@ proc judge_design {cell inst entry} {
 
   # Refuse a cell on a constant net that no repair found over or at a limit
   # A net that both modes hold still needs its slew, load and fanout within the limits,
-  # but its length and edges cost no mode any time. A buffer that is the only load of
-  # its input and drives one load splits no fanout either. Tie cells are constant by
-  # their nature and are judged as ties above.
+  # but its length and edges cost no mode any time. A buffer that drives one load
+  # splits no fanout either. Tie cells are constant by their nature and are judged as
+  # ties above.
   set first [expr {$change eq "added" && !$tie ? [lindex [input_nets $inst] 0] : [lindex [output_nets $inst] 0]}]
   if {!$tie && $first ne "" && [constant_in_modes $first]} {
     set mended 0
-    set repeater [expr {$change eq "added" && [llength [$first getITerms]] == 2 &&
-      [llength [output_nets $inst]] == 1 && [llength [[lindex [output_nets $inst] 0] getITerms]] == 2}]
+    set repeater [expr {$change eq "added" && [llength [output_nets $inst]] == 1 &&
+      [llength [[lindex [output_nets $inst] 0] getITerms]] == 2}]
     foreach net $nets {
       if {![dict exists $listed_nets $net]} continue
       if {!$repeater || [dict get $listed_nets $net] ne "fanout"} { set mended 1 }
