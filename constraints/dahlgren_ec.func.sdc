@@ -23,28 +23,33 @@ set_timing_derate -late 1.05
 # ::test_controls_free to leave them switching, so that the scan arcs stay.
 if {![info exists ::test_controls_free] || !$::test_controls_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Leave the scan outputs untimed while scan_en switches. They carry data
+  # only in shift, where the lockup latch launches on the falling edge.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
 
-  # Find the reset pipe's test mux from a partition's reset pin, past the buffers
+# Reset port through the test select
+# Synthesis builds the reset pipe's select (reset_n = test_mode ? rst_n : stage[1])
+# with the consensus term rst_n & stage[1]. With test_mode at 0 the select's output
+# equals stage[1] whatever rst_n does, and never moves with rst_n, since the term's
+# gate meets a 0 from the other half whenever stage[1] is 1. The port's one endpoint
+# is then the pipe's first stage. make own-reset-mux proves the equality on the
+# netlist. The timing views leave scan_en free and hold test_mode at 0 after reading
+# these constraints, and set ::test_mode_held so that the exception stands in them.
+if {![info exists ::test_controls_free] || !$::test_controls_free || [info exists ::test_mode_held]} {
+  # Find the select's output from a partition's reset pin, past the buffers
   set reset_mux [get_pins -of_objects [get_nets -of_objects [get_pins u_channel0/rst_n]] -filter "direction == output"]
   while {[llength [get_pins -of_objects [get_cells -of_objects $reset_mux] -filter "direction == input"]] == 1} {
     set reset_mux_input [get_pins -of_objects [get_cells -of_objects $reset_mux] -filter "direction == input"]
     set reset_mux [get_pins -of_objects [get_nets -of_objects $reset_mux_input] -filter "direction == output"]
   }
 
-  # No path from rst_n through the test mux in this mode
-  # Synthesis builds the mux (reset_n = test_mode ? rst_n : stage[1]) with the consensus
-  # term rst_n & stage[1]. With test_mode at 0 the output equals stage[1] whatever rst_n
-  # does, and it never moves with rst_n, since the term's gate meets a 0 from the mux
-  # half whenever stage[1] is 1. The port's one endpoint is the pipe's first stage.
-  # make own-reset-mux proves the equality on the netlist. Synthesis reads these
-  # constraints before the mux has cells, so the exception waits for the netlist.
+  # Synthesis reads these constraints before the select has cells, so the exception
+  # waits for the netlist.
   if {[llength [get_cells -quiet -of_objects $reset_mux -filter "ref_name =~ sg13g2_*"]]} {
     set_false_path -from [get_ports rst_n] -through $reset_mux
   }
-} else {
-  # Leave the scan outputs untimed while scan_en switches. They carry data
-  # only in shift, where the lockup latch launches on the falling edge.
-  set_false_path -to [get_ports {scan_out[*]}]
 }
 
 # Drivers and loads

@@ -68,6 +68,7 @@ close $copy
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   set ::test_controls_free 1
+  set ::test_mode_held 1
 }
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]

@@ -2,8 +2,9 @@
 
 set ::clock_tree_built 1
 
-# Leave the test controls switching in the view's constraints
+# Leave scan_en switching in the view's constraints, with test_mode held below
 set ::test_controls_free 1
+set ::test_mode_held 1
 source flow/dahlgren_ec/setup.tcl
 read_db $build/final.odb
 
