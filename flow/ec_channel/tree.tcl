@@ -33,8 +33,10 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held back"
 # Build the tree with at most eight loads a buffer, the library's fanout limit
 # The builder leaves the data paths out: timed against them it tried skew on purpose
 # and kept none, and its tree took nine levels where eight serve, 0.11 mW more of the
-# mission channel's workload power.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.12 -no_timing \
+# mission channel's workload power. Its leaves aim at 100 ps at the registers, the
+# slew that the timed trees reached. At the libraries' own aim of 83.6 ps the speed
+# grade's tree took buf_8 for most leaves, 0.48 mW more than the timed tree.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.12 -no_timing -max_slew 0.1 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Move the root buffer to the free site nearest the clk pin
