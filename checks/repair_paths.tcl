@@ -119,16 +119,18 @@ foreach cell $order {
 puts "repair paths: $level, [dict size $snapshots] snapshots read"
 
 # Time the final layout in both modes at both corners on its own extraction
-# The constraints are read as a routed stage reads them, first for the stage and then
-# for mode func, since the port delays count from the register that the constraints
-# pick near the mean clock arrival when they are read, and one read picks another
-# register (33 ps earlier at the mission top's scan inputs).
+# The constraints are read as the ECO stage reads them: first for the stage, then for
+# mode func, and those of mode shift once the slow corner has its extraction. The
+# port delays count from the register that the constraints pick near the mean clock
+# arrival when they are read, and another order picks another register (33 ps
+# earlier at the mission top's scan inputs, 7 ps at the speed top's in mode shift).
 set ::clock_tree_built 1
 source flow/$level/setup.tcl
 read_db $database
 read_constraints $sdc
 source $kit_platform/setRC.tcl
 time_setup_scene
+read_mode_spefs $nominal $work_dir/${level}_final
 time_modes {slow fast}
 read_mode_spefs $nominal $work_dir/${level}_final
 report_modes "repair paths: $level,"
