@@ -31,13 +31,18 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held back"
 
 # Build the tree with at most eight loads a buffer, the library's fanout limit
-# The builder leaves the data paths out: timed against them it tried skew on purpose
-# and kept none, and its tree took nine levels where eight serve, 0.11 mW more of the
-# mission channel's workload power. Its leaves aim at 100 ps at the registers, the
-# slew that the timed trees reached. At the libraries' own aim of 83.6 ps the speed
-# grade's tree took buf_8 for most leaves, 0.48 mW more than the timed tree.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.12 -no_timing -max_slew 0.1 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# In the mission grade the builder leaves the data paths out: timed against them it
+# tried skew on purpose and kept none, and its tree took nine levels where eight
+# serve, 0.11 mW more of the channel's workload power. Its leaves aim at 100 ps at the
+# registers, the slew that the timed trees reached; at the libraries' own 83.6 ps the
+# untimed tree took sg13g2_buf_8 for most leaves. The speed grade's skew limit of
+# 0.25 ns needs the timed tree: untimed, its registers spread over 0.27 ns instead of
+# 0.16 ns (1% to 99%), and the skew across the domain read 0.311 ns.
+set tree_options {-sink_clustering_size 8 -max_skew 0.12 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}
+if {![info exists ::env(GRADE)] || $::env(GRADE) != 150} {
+  lappend tree_options -no_timing -max_slew 0.1
+}
+clock_tree_synthesis {*}$tree_options
 
 # Move the root buffer to the free site nearest the clk pin
 # The tree builder can leave the root far inside the partition, 720 um from the pin in
