@@ -120,17 +120,20 @@ puts "repair paths: $level, [dict size $snapshots] snapshots read"
 
 # Time the final layout in both modes at both corners on its own extraction
 # The constraints are read as the ECO stage reads them: first for the stage, then for
-# mode func, and those of mode shift once the slow corner has its extraction. The
-# port delays count from the register that the constraints pick near the mean clock
-# arrival when they are read, and another order picks another register (33 ps
-# earlier at the mission top's scan inputs, 7 ps at the speed top's in mode shift).
+# mode func, and those of mode shift once the slow corner holds the extraction that
+# the stage started from. The port delays count from the register that the
+# constraints pick near the mean clock arrival when they are read, and read in
+# another order or on other wires they pick another register (33 ps earlier at the
+# mission top's scan inputs, 1 to 7 ps at the speed top's in mode shift).
 set ::clock_tree_built 1
 source flow/$level/setup.tcl
 read_db $database
 read_constraints $sdc
 source $kit_platform/setRC.tcl
 time_setup_scene
-read_mode_spefs $nominal $work_dir/${level}_final
+set stage_start [file dirname $nominal]/eco_before.spef
+if {![file exists $stage_start]} { stop "missing $stage_start" }
+read_mode_spefs $stage_start $work_dir/${level}_eco_before
 time_modes {slow fast}
 read_mode_spefs $nominal $work_dir/${level}_final
 report_modes "repair paths: $level,"
