@@ -47,8 +47,45 @@ if {![info exists ::test_controls_free] || !$::test_controls_free || [info exist
 
   # Synthesis reads these constraints before the select has cells, so the exception
   # waits for the netlist.
-  if {[llength [get_cells -quiet -of_objects $reset_mux -filter "ref_name =~ sg13g2_*"]]} {
+  if {[llength [get_cells -quiet -of_objects $reset_mux -filter "ref_name =~ sg13g2_*"]] && ![info exists ::test_mode_held]} {
     set_false_path -from [get_ports rst_n] -through $reset_mux
+  }
+
+  # The views' model writer leaves out exceptions with -through, so a view disables
+  # the arcs that cut the same paths instead: from rst_n, past buffers, into each gate
+  # that test_mode does not reach and whose output, past buffers, drives the select's
+  # output gate or is it. That gate forms the consensus term.
+  if {[llength [get_cells -quiet -of_objects $reset_mux -filter "ref_name =~ sg13g2_*"]] && [info exists ::test_mode_held]} {
+    proc reset_source {pin} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {![llength $driver]} { return [get_ports -of_objects [get_nets -of_objects $pin]] }
+      set inputs [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      if {[llength $inputs] == 1} { return [reset_source $inputs] }
+      return $driver
+    }
+    proc reset_loads {net} {
+      set loads {}
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[llength [get_pins -of_objects $cell -filter "direction == input"]] == 1} {
+          lappend loads {*}[reset_loads [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+        } else {
+          lappend loads $pin
+        }
+      }
+      return $loads
+    }
+    set select_cell [get_full_name [get_cells -of_objects $reset_mux]]
+    foreach load [reset_loads [get_nets -of_objects [get_ports rst_n]]] {
+      set cell [get_cells -of_objects $load]
+      set sources [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_full_name [reset_source $pin] }]
+      if {"test_mode" in $sources} continue
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set reached [lmap pin [reset_loads [get_nets -of_objects $output]] { get_full_name [get_cells -of_objects $pin] }]
+      if {[get_full_name $cell] ne $select_cell && $select_cell ni $reached} continue
+      set_disable_timing -from [lindex [split [get_full_name $load] /] end] \
+        -to [lindex [split [get_full_name $output] /] end] $cell
+    }
   }
 }
 
