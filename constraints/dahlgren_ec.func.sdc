@@ -75,17 +75,20 @@ if {![info exists ::test_controls_free] || !$::test_controls_free || [info exist
       }
       return $loads
     }
-    set select_cell [get_full_name [get_cells -of_objects $reset_mux]]
-    foreach load [reset_loads [get_nets -of_objects [get_ports rst_n]]] {
-      set cell [get_cells -of_objects $load]
-      set sources [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_full_name [reset_source $pin] }]
-      if {"test_mode" in $sources} continue
-      set output [get_pins -of_objects $cell -filter "direction == output"]
-      set reached [lmap pin [reset_loads [get_nets -of_objects $output]] { get_full_name [get_cells -of_objects $pin] }]
-      if {[get_full_name $cell] ne $select_cell && $select_cell ni $reached} continue
-      set_disable_timing -from [lindex [split [get_full_name $load] /] end] \
-        -to [lindex [split [get_full_name $output] /] end] $cell
+    proc disable_reset_term {select_output} {
+      set select_cell [get_full_name [get_cells -of_objects $select_output]]
+      foreach load [reset_loads [get_nets -of_objects [get_ports rst_n]]] {
+        set cell [get_cells -of_objects $load]
+        set sources [lmap pin [get_pins -of_objects $cell -filter "direction == input"] { get_full_name [reset_source $pin] }]
+        if {"test_mode" in $sources} continue
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set reached [lmap pin [reset_loads [get_nets -of_objects $output]] { get_full_name [get_cells -of_objects $pin] }]
+        if {[get_full_name $cell] ne $select_cell && $select_cell ni $reached} continue
+        set_disable_timing -from [lindex [split [get_full_name $load] /] end] \
+          -to [lindex [split [get_full_name $output] /] end] $cell
+      }
     }
+    disable_reset_term $reset_mux
   }
 }
 
