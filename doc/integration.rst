@@ -9,7 +9,7 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of release 3.1,
-commit ``ef32336``, built from a clean clone for each grade. Release 3.0 added a speed
+commit ``1be7f1b``, built from a clean clone for each grade. Release 3.0 added a speed
 grade at 150 MHz beside the mission grade at 136 MHz (section Grades). Release 3.1
 repairs both levels in sign-off's two modes against measured margins and clocks the
 partitions' SRAMs from feeds of their own; its RTL and outlines are release 3.0's.
@@ -56,17 +56,17 @@ that grade's own layout.
      - as in Port budgets
      - the same absolute figures
    * - insertion delay, slow / fast
-     - 2.062 / 0.883 ns
-     - 2.218 / 0.942 ns
+     - 2.196 / 0.931 ns
+     - 2.338 / 0.972 ns
    * - skew across both levels, slow / fast
-     - 0.193 / 0.111 ns
-     - 0.221 / 0.115 ns
+     - 0.274 / 0.135 ns
+     - 0.195 / 0.086 ns
    * - workload power over both levels
-     - 104.95 mW
-     - 116.08 mW
+     - 103.96 mW
+     - 116.77 mW
    * - static IR drop over both levels, VDD / VSS
-     - 0.072% / 0.073%
-     - 0.088% / 0.066%
+     - 0.089% / 0.096%
+     - 0.086% / 0.068%
 
 Both grades have the same ports on the same edges and layers, but not all in the
 same places: take the pin positions from each grade's LEF. The speed grade's
@@ -246,8 +246,8 @@ land on these straps.
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 104.95 mW in the
-mission grade and 116.08 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
+Sign-off computes the static drop at the power of its workload run, 103.96 mW in the
+mission grade and 116.77 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
 in mode ``func``, with ideal sources. Its own figure feeds every TopMetal2 strap along
 its whole length. To help you place bumps, the command ``make ir-bumps`` feeds the top
 from a square bump array at 150 um and at 200 um pitch instead. The array is centred
@@ -256,8 +256,8 @@ site. Each bump is moved north or south onto the nearest strap of its net, by at
 30 um. Every site of the array is a supply bump, so sites that you give to signals
 will raise the drop.
 
-The top's drop is added to the partition's own drop (VDD and VSS 0.032% and 0.022% in
-the mission grade, 0.027% and 0.029% in the speed grade, fed on its TopMetal1 straps),
+The top's drop is added to the partition's own drop (VDD and VSS 0.049% and 0.040% in
+the mission grade, 0.045% and 0.029% in the speed grade, fed on its TopMetal1 straps),
 as the project's IR check does. The supply is 1.2 V, and the 3% limit is 36 mV. All
 drops in this table are estimates, because the power comes from the typical corner
 alone, each partition counts as a fixed load from its own run, and no bump or package
@@ -276,46 +276,46 @@ resistance is included.
    * - every strap (sign-off)
      - VDD
      - 0.040%
-     - 0.072%
-     - 0.060%
-     - 0.088%
+     - 0.089%
+     - 0.041%
+     - 0.086%
    * -
      - VSS
-     - 0.051%
-     - 0.073%
-     - 0.037%
-     - 0.066%
+     - 0.056%
+     - 0.096%
+     - 0.039%
+     - 0.068%
    * - 150 um pitch, 154 bumps a net
      - VDD
      - 0.050% (0.60 mV)
-     - 0.082%
-     - 0.068% (0.82 mV)
-     - 0.095%
+     - 0.099%
+     - 0.051% (0.61 mV)
+     - 0.096%
    * -
      - VSS
-     - 0.061% (0.74 mV)
-     - 0.083%
-     - 0.042% (0.51 mV)
-     - 0.072%
+     - 0.066% (0.80 mV)
+     - 0.106%
+     - 0.046% (0.56 mV)
+     - 0.075%
    * - 200 um pitch, 85 bumps a net
      - VDD
-     - 0.056% (0.67 mV)
-     - 0.088%
-     - 0.075% (0.91 mV)
-     - 0.103%
+     - 0.055% (0.67 mV)
+     - 0.104%
+     - 0.060% (0.72 mV)
+     - 0.105%
    * -
      - VSS
-     - 0.067% (0.81 mV)
-     - 0.089%
-     - 0.049% (0.59 mV)
-     - 0.078%
+     - 0.072% (0.86 mV)
+     - 0.112%
+     - 0.053% (0.64 mV)
+     - 0.082%
 
 The bump rows come from ``make ir-bumps`` and ``make GRADE=150 ir-bumps`` on the layouts
-of release 3.1. The target writes one sign-off configuration for each pitch with
+of release 3.1 (commit ``1be7f1b``). The target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 grade's top configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses at most 0.075% of its 1.0%.
+1.0% for the top, and at 200 um the top uses at most 0.072% of its 1.0%.
 
 
 Power on the workload
@@ -339,39 +339,39 @@ for the supply's average current, not for its peaks.
      - All
    * - ``ec_channel``, each, mission grade
      - 7.78 mW
-     - 10.31 mW
-     - 3.83 mW
-     - 21.92 mW
+     - 10.10 mW
+     - 3.84 mW
+     - 21.72 mW
    * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 8.22 mW
-     - 2.65 mW
-     - 17.29 mW
+     - 7.99 mW
+     - 2.67 mW
+     - 17.08 mW
    * - block, mission grade
      - 37.53 mW
-     - 49.46 mW
-     - 17.96 mW
-     - 104.95 mW
+     - 48.41 mW
+     - 18.02 mW
+     - 103.96 mW
    * - ``ec_channel``, each, speed grade
      - 8.57 mW
-     - 11.29 mW
-     - 4.43 mW
-     - 24.29 mW
+     - 11.33 mW
+     - 4.54 mW
+     - 24.44 mW
    * - ``dahlgren_ec``, own logic, speed grade
      - 7.08 mW
-     - 8.80 mW
-     - 3.04 mW
-     - 18.91 mW
+     - 8.87 mW
+     - 3.05 mW
+     - 19.00 mW
    * - block, speed grade
-     - 41.37 mW
-     - 53.94 mW
-     - 20.77 mW
-     - 116.08 mW
+     - 41.36 mW
+     - 54.19 mW
+     - 21.22 mW
+     - 116.77 mW
 
 At 1.2 V the mission grade draws about 87 mA on average and the speed grade about
 97 mA. Leakage is under 0.01 mW at the typical corner. Release 2.1 drew 104.97 mW on
 the same workload and release 3.0 105.23 mW; release 3.1's repairs took the top's cell
-area 3.9% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
+area 5.1% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
 grade's copy give the power of every unit.
 
 Clock
@@ -391,39 +391,39 @@ partition taps, and each partition and the spine build their own trees from ther
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C, mission
-     - 0.626 to 0.633 ns
-     - 1.869 to 2.062 ns
+     - 0.631 to 0.638 ns
+     - 1.922 to 2.196 ns
      - 1.842 ns (estimate)
    * - typical, 1.20 V, 25 °C, mission
      - not measured
      - not measured
      - 1.157 ns (estimate)
    * - fast, 1.32 V, -40 °C, mission
-     - 0.269 to 0.272 ns
-     - 0.772 to 0.883 ns
+     - 0.271 to 0.274 ns
+     - 0.796 to 0.931 ns
      - 0.774 ns (estimate)
    * - slow, speed grade
-     - 0.660 to 0.662 ns
-     - 1.996 to 2.218 ns
+     - 0.645 to 0.650 ns
+     - 2.143 to 2.338 ns
      - 1.984 ns (estimate)
    * - typical, speed grade
      - not measured
      - not measured
      - 1.241 ns (estimate)
    * - fast, speed grade
-     - 0.282 ns
-     - 0.827 to 0.942 ns
+     - 0.276 to 0.278 ns
+     - 0.885 to 0.972 ns
      - 0.830 ns (estimate)
 
-Expect an insertion delay of 2.062 ns at the slow corner and 0.883 ns at the fast
-corner in the mission grade, and 2.218 and 0.942 ns in the speed grade, against the
-block's limit of 5.1 ns. The skew across both levels is 0.193 ns slow and 0.111 ns fast
-in the mission grade, and 0.221 and 0.115 ns in the speed grade, against 0.7 ns (the
+Expect an insertion delay of 2.196 ns at the slow corner and 0.931 ns at the fast
+corner in the mission grade, and 2.338 and 0.972 ns in the speed grade, against the
+block's limit of 5.1 ns. The skew across both levels is 0.274 ns slow and 0.135 ns fast
+in the mission grade, and 0.195 and 0.086 ns in the speed grade, against 0.7 ns (the
 speed grade's own check holds it to 0.25 ns). Each partition clocks its SRAMs from feeds
 of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 6.8 ps of
-each other at slow and 2.5 ps at fast (1.6 and 0.5 ps in the speed grade), against
-60 ps, and the H-tree tap reports of the hand-off give 5.5 ps and 2.4 ps for the late
-arrivals (2.3 and 0.9 ps). The tap and flop figures come from the project's clock
+each other at slow and 3.3 ps at fast (4.8 and 1.9 ps in the speed grade), against
+60 ps, and the H-tree tap reports of the hand-off give 5.2 ps and 2.4 ps for the late
+arrivals (4.2 and 1.7 ps). The tap and flop figures come from the project's clock
 targets check on the flat netlist of both levels with sign-off's parasitics. SRAM clock
 pins are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' timing views,
@@ -519,6 +519,14 @@ empties the sample FIFOs, restarts the block counts, zeroes the error signs, dis
 flight. From the third edge at which ``rst_n`` is sampled low, ``cfg_ready``,
 ``rsp_valid`` and ``cancel0_valid`` to ``cancel3_valid`` are low.
 
+In mode ``func`` the only register that ``rst_n`` reaches is the first stage of the
+top's reset pipe, and its 3.7 ns input delay is timed to that register alone. The
+top's constraints set the port's path through the pipe's test select false in that
+mode, because the select's consensus term gives your timer a path that no value of
+``rst_n`` can use while ``test_mode`` is 0 (*Dahlgren-EC specification*, section Reset
+and SRAM clear). Keep that exception, or an equal one, when you time the block flat
+in your chip.
+
 After reset each partition writes zeros to all four of its SRAMs, which takes 256
 cycles and ends about cycle 260 after the first edge with ``rst_n`` high. The top
 raises ``cfg_ready`` and starts the superframe at T0, 512 cycles after it leaves
@@ -593,7 +601,7 @@ sign-off has no mode for a capture cycle with ``test_mode`` at 1 and ``scan_en``
 The chains hold 14,422 flops in all, the spare flops of both levels among them. The
 lengths and top flops come from the hand-off's scan chain list, traced in the final
 DEF, and the project's scan shift check on the final netlists measured the same
-lengths. In mode ``shift`` the setup slack on the flat design is 7.203 ns at the slow
+lengths. In mode ``shift`` the setup slack on the flat design is 6.533 ns at the slow
 corner. Hold ``rst_n`` high while you shift, because in test it drives the reset pins
 of the spare flops, which are links of the chains.
 
@@ -985,8 +993,7 @@ Known weaknesses
        times it as recovery and removal, with at least 0.453 ns of slack in the
        channel and 0.207 ns at the top in mode ``func``.
    * - Thin margins
-     - The mission grade's top meets hold by 0.016 ns at sign-off, at the fast
-       corner. The speed grade's channel meets setup by 0.062 ns, and its skew
-       is 0.221 ns at slow against its own 0.25 ns. Both grades carry the same
+     - The speed grade's channel meets setup by 0.024 ns and hold by 0.020 ns at
+       sign-off, and its skew is 0.195 ns at slow against its own 0.25 ns. Both grades carry the same
        spare cells for a metal-only change, but a change must be made and signed
        off in each grade's own layout.

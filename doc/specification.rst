@@ -967,6 +967,19 @@ clear is done. The top opens the configuration stream and starts the superframe
 at T0, 512 cycles after it leaves reset, which leaves about 250 cycles of
 margin over the clear.
 
+In mode ``func`` the timing of ``rst_n`` ends at the pipe's first register.
+Synthesis builds the top's select (``test_mode ? rst_n : stage[1]``) with the
+consensus term ``rst_n & stage[1]``, which a timer follows from the port into every
+partition's ``rst_n`` pin and the spine's reset loads, although with ``test_mode``
+at 0 the select's output is ``stage[1]`` whatever ``rst_n`` does. It never moves
+with ``rst_n`` either, since the term's gate meets a 0 from the select's other half
+whenever ``stage[1]`` is 1. The top's constraints therefore set that path false in
+mode ``func``, from the port through the select's output, which they find from a
+partition's ``rst_n`` pin back through buffers. ``make own-reset-mux`` proves on the
+synthesized netlist that the partitions' reset net equals ``stage[1]`` with
+``test_mode`` at 0, and shows the proof failing with ``test_mode`` at 1. In mode
+``shift`` the port path through the select is real and timed.
+
 The minimum reset is 8 cycles. Number the edges from 1 at the first edge at
 which ``rst_n`` is sampled low. A reset of ``L`` cycles holds the top's flops
 in reset from edge 3 to edge ``L + 2`` and the partitions' flops from edge 5 to
@@ -1305,7 +1318,15 @@ their spine sides. Buffers are equal in size and load at each level, so the
 taps arrive within 60 ps of each other at both corners. Each partition builds a
 gated tree from its tap, and its root buffer stands at the partition's ``clk`` pin,
 on the free site nearest it, because a timing view lumps the wire from the pin to
-the root into one pin capacitance. The spine's tree starts at the H centre and is
+the root into one pin capacitance. In the mission grade the partition's tree is
+built for skew alone, without timing the data paths: timed against them, the builder
+tried skew on purpose, kept none, and took nine levels where eight serve, 0.11 mW more
+of the channel's workload power. Its leaves aim at a slew of 100 ps at the registers,
+the slew that the timed trees reached, and well inside sign-off's 150 ps at typical;
+at the libraries' own aim of 83.6 ps the untimed tree took ``sg13g2_buf_8`` for most
+leaves. The speed grade keeps the timed tree, since its skew limit of 0.25 ns is tight:
+untimed, the speed channel's registers spread over 0.27 ns instead of 0.16 ns (1% to
+99% of them), and the skew across the domain read 0.311 ns. The spine's tree starts at the H centre and is
 delayed to the partitions' mean register arrival at both corners.
 
 .. list-table::
@@ -1680,13 +1701,26 @@ to three rounds, changes a few cells at a time where every endpoint is within
 0.1 ns of its margin, and relaxes the endpoints that meet their margins by less
 than 0.5 ns by 0.1 ns while it runs, because the repair aims up to 1.5% of the
 period beyond each margin for the wires to come. A larger relaxation lets a round
-give away slack that the next round must win back. Hold repair works at both corners in
-both modes at the ECO stage alone, against each endpoint's hold margin, and pads
-no endpoint that meets it. The route stage's hold margins are measured but not
-used, since hold repaired on global routes took twice the cells that the ECO
-stage needs. Hold repair keeps each setup endpoint's own margin as a path margin
-while it inserts cells, so that a hold cell never takes a path under its setup
-margin.
+give away slack that the next round must win back. After placement setup repair
+keeps the buffers of earlier repairs, since a buffer that it took out left the design
+buffers below it on another net than the one that they split. The ECO stage routes
+and extracts its setup and design changes before hold repair, and repairs setup once
+more where the routed changes leave an endpoint under its margin.
+
+Hold repair works at both corners in both modes at the ECO stage alone, on the
+extraction, against each endpoint's hold margin, and pads no endpoint that meets it.
+The route stage's hold margins are measured but not used, since hold repaired on
+global routes took twice the cells that the ECO stage needs. Hold repair keeps each
+setup endpoint's own margin as a path margin while it inserts cells, so that a hold
+cell never takes a path under its setup margin. The repair times the wires of its
+own cells on estimates, and before an SRAM data pin, whose hold time falls with a
+slower edge, a routed cell read up to 30 ps more slack than the repair saw. After
+each hold repair the changes are routed and extracted, and a series of hold cells
+(from a head cell to one whose output leaves the chain) is taken out unless a path
+through it, less the series' own delay, misses by more than 2 ps the margin of an
+endpoint that the repair listed under it. The 2 ps cover the difference between this
+extraction and the final one, and such a path keeps all but 2 ps of its margin.
+Up to three rounds repair what is left under a margin and take back again.
 
 Each repair reaches only what caused it. While setup repair runs, every cell that
 lies on no path to an endpoint under its margin, and every net whose driver lies on
@@ -1695,9 +1729,9 @@ with time to spare or rebuild buffer trees that no late endpoint needs. A net
 driven from such a path stays open, so that a buffer can take its other loads off
 it. After placement, design repair works only on the nets that its snapshot lists
 over or near a limit. The nets of the ``scan_en`` and ``test_mode`` buffer trees
-are open to it only where they are over or near a slew, capacitance or fanout
-limit, since both modes hold them constant. Design repair at placement builds
-every buffer tree of the level and is not held. The top's setup repair prices 1%
+are open to it only where they are over a slew, capacitance or fanout limit, since
+both modes hold them constant. Design repair at placement builds every other
+buffer tree of the level and is not held otherwise. The top's setup repair prices 1%
 of the period at 10% of the area, since at the default price it took back every
 step on the speed grade's reset paths into the partitions.
 
@@ -2162,6 +2196,6 @@ cells.
 
 Release 3.1 changes no RTL, testbench, floorplan or outline, and its synthesis gives
 the netlists of release 3.0. Its repairs held to sign-off's modes and to measured
-margins, with the channel's root clock buffer at its pin, bring the power over both
-levels to 104.95 mW in the mission grade and 116.08 mW in the speed grade (run record
-*Release 3.1*).
+margins, with the channel's root clock buffer at its pin and the mission channel's tree
+built without timing, bring the power over both levels to 103.96 mW in the mission
+grade and 116.77 mW in the speed grade (run record *Release 3.1*).

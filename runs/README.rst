@@ -55,6 +55,10 @@ ec_channel   10d21810a056  final     0.126   0.000   0.014   0.0996    0    2801
 dahlgren_ec  10d21810a056  final     0.418   0.000   0.022   0.0994    0    12697        16523         266521         `release-3-1.rst`_
 ec_channel   10d21810a056  final     0.023   0.000   0.017   0.0998    0    28736        33187         487707         `release-3-1.rst`_
 dahlgren_ec  10d21810a056  final     0.162   0.000   0.039   0.0995    0    12819        16694         269083         `release-3-1.rst`_
+ec_channel   10d21810a056  final     0.184   0.000   0.022   0.0996    0    28013        32089         474640         `release-3-1.rst`_
+dahlgren_ec  10d21810a056  final     0.346   0.000   0.053   0.0998    0    12697        16458         265256         `release-3-1.rst`_
+ec_channel   10d21810a056  final     0.024   0.000   0.020   0.0998    0    28736        33254         490641         `release-3-1.rst`_
+dahlgren_ec  10d21810a056  final     0.251   0.000   0.032   0.0998    0    12819        16632         267461         `release-3-1.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -136,15 +140,18 @@ grade's sign-off at 7.35 ns, whose channel is byte-equal to release 2.1's and wh
 was rebuilt with the repair in both modes (`top-repair-modes.rst`_). Release 3.0 is
 commit ``aab8288`` for both grades; the RTL did not change.
 
-The last twelve rows are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
+The last sixteen rows are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
 the mission grade and then in the speed grade, with repairs held to sign-off's modes,
 the slow corner and measured margins by path group, and the channel's SRAMs clocked
 from feeds of their own. The first four are its first build, commit ``211353a``, the
-next four its second, with the channel's root clock buffer at its pin, and the last
-four the recording runs of a third build, commit ``1d7914e``, with every repair held to
-the paths and nets that caused it, which was not released. Release 3.1 is commit
-``ef32336`` for both grades; the RTL did not change. Its power tables are `power-release-3-1.rst`_ and
-`power-release-3-1-150.rst`_, and the estimator tables of releases 3.0 and 3.1 are in
+next four its second, with the channel's root clock buffer at its pin, which was
+released first, the next four the recording runs of a third build, commit ``1d7914e``,
+with every repair held to the paths and nets that caused it, which was not released,
+and the last four its fourth build, the release, commit ``1be7f1b`` for both grades,
+with hold repaired on extracted wires and the ``rst_n`` paths through the reset select
+untimed in mode ``func``. The RTL did not change. Its power tables are
+`power-release-3-1.rst`_ and `power-release-3-1-150.rst`_, and the estimator tables of
+releases 3.0 and 3.1 (second build) are in
 ``estimator-release-3-0/`` and ``estimator-release-3-1/`` (``make estimator-errors``).
 
 .. _top-signoff.rst: top-signoff.rst
