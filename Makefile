@@ -224,7 +224,7 @@ model-test:
 .PHONY: model-test
 
 # Unit testbenches of the transform, the channel, the error unit and the top units
-unit-test: unit-test-error unit-test-multiplier unit-test-engine
+unit-test: unit-test-error unit-test-multiplier unit-test-engine unit-test-channel-offsets
 	bash tests/unit/transform/run.sh
 	bash tests/unit/channel/run_channel.sh
 	BUILD_DIR=$(BUILD)/unit/top bash tests/unit/top/run.sh

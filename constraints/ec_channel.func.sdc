@@ -50,8 +50,9 @@ set_output_delay {*}$outside -max $spine_budget $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # Outer side: sample inputs
-# Allow these to change 0.4 ns before the mean clock, since the top drives them
-# from registers on an earlier tap of the tree.
+# Allow these to change 0.4 ns before the mean clock. The top passes them from
+# its ports with a minimum input delay of 0, so a sample can change up to 0.2 ns
+# before the clock of its capturing flop when that clock is late under OCV.
 set sample_inputs [get_ports {tx_* rx_*}]
 set_input_delay {*}$outside -max 4.4 $sample_inputs
 set_input_delay {*}$outside -min -0.4 $sample_inputs

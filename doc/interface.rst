@@ -290,12 +290,31 @@ top's.
 Samples
 =======
 
-A sample is taken in every cycle in which its ``valid`` is high, and the
-transmit and receive streams of a channel are independent. The channel keeps up
-with 64 samples on each stream every ``BLOCK_CYCLES`` cycles (one every 32
-cycles at N = 2), at any phase against its frames. Each stream has a 4-entry
-FIFO in front of the workspace, which absorbs short bursts. A sample that finds
-its FIFO full is dropped and sets ``overflow``.
+A sample is taken in every cycle in which its ``valid`` is high. Sample ``k``
+of the transmit stream is paired with sample ``k`` of the receive stream,
+counted from reset, whenever each arrives. The channel keeps up with 64 samples
+on each stream every ``BLOCK_CYCLES`` cycles (one every 32 cycles at N = 2), at
+any phase against its frames, and drops no sample while both streams keep to
+the limits below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - Value
+   * - Offset
+     - Transmit sample ``k`` arrives at most 35 sample periods before, and at
+       most 86 sample periods after, receive sample ``k``.
+   * - Burst
+     - At most three samples of a stream in consecutive cycles, and at most
+       ``n + 2`` samples in any ``n`` sample periods.
+
+Each stream has a 4-entry FIFO in front of the workspace. A sample that finds
+its FIFO full is dropped and sets ``overflow``. A frame takes a block once its
+64 transmit samples and at least 32 of its receive samples are in, as
+*Dahlgren-EC specification*, Frame processing, states, so at the nominal rate
+the receive block is complete before the frame's error step reads it.
 
 Samples offered while the partition is in reset or clearing its SRAMs are
 ignored. They are not counted in any block and set no flag.
@@ -461,7 +480,8 @@ a register's fields are 0, and write bits outside them are ignored.
 A ``CONTROL`` write goes to a staging register, which is copied to the active
 ``step_shift`` and ``freeze`` at the channel's next frame start, idle or
 processing. A read of ``CONTROL`` returns the staging value. ``underrun`` is
-set at the start of an idle frame once a block has been processed since reset.
+set at the start of an idle frame once a block has been processed since reset,
+and at the start of an error step whose receive block is incomplete.
 ``overflow`` is set at the start of a processing frame that skips a complete
 block, and in the cycle in which a sample is dropped. ``JOBS`` also counts the
 jobs of a frozen channel.
@@ -668,9 +688,12 @@ The rules for one address are given below.
        word of the slot of block ``m-1``
      - The sample waits in its FIFO until the stage has issued its read of
        that word, and is written in a later cycle.
-   * - A receive sample and the error step
-     - They do not meet. The error step reads slot ``m``, and samples write
-       slots ``m+1`` and ``m+2``.
+   * - A sample and a slot that holds a block still to be read
+     - The sample waits in its FIFO until the block is released (see
+       *Dahlgren-EC specification*, Sample rings).
+   * - A receive sample of block ``m`` and the error step
+     - The sample is written before the step at the nominal rate. If it is
+       not, the step reads the ring as it stands and sets ``underrun``.
    * - An error word ``{e[2i+1], e[2i]}`` at ``224 + i`` and the inverse
        output held at that address
      - The error word is written only after the error step has read the word
@@ -732,10 +755,11 @@ loses nothing.
 Underrun and overflow
 ---------------------
 
-A frame that finds no new complete block is idle. Its outputs stay quiet and it
-sets ``underrun`` once armed. The first frames after reset do not set it. When
-samples arrive faster than one block per frame, the frame processes the newest
-complete block, and the skipped block sets ``overflow``. A sample that finds
+A frame that finds no new ready block (all 64 transmit and at least 32 receive
+samples in) is idle. Its outputs stay quiet and it sets ``underrun`` once
+armed. The first frames after reset do not set it. When samples arrive faster
+than one block per frame, the frame processes the newest ready block, and the
+skipped block sets ``overflow``. A sample that finds
 its FIFO full is dropped and sets ``overflow``. Both flags stay set until
 cleared through ``STATUS``.
 

@@ -60,7 +60,7 @@ samples and transforms the new error to get the signs for the next update.
      - Function
    * - ``ec_sample_in``
      - Captures ``tx_*`` and ``rx_*`` samples into two 4-entry FIFOs and writes
-       them into the sample rings of the workspace.
+       them into the transmit and receive rings of the workspace.
    * - ``ec_transform``
      - 128-point real transforms on the workspace, one butterfly, split or
        merge operation every two cycles.
@@ -632,10 +632,17 @@ held until the next read of that port.
      - 256x48
      - Engine workspace at the top
 
-Each ring has three slots of 32 words. Block ``b`` goes to slot ``b mod 3``.
-Sample ``i`` of a block goes to word ``32 * slot + (i >> 1)`` of its ring, bits
-[15:0] for even ``i`` and [31:16] for odd ``i``, written with the bit mask. The
-transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, then
+The transmit ring has three slots of 32 words, and block ``b`` goes to slot
+``b mod 3``. Transmit sample ``i`` of a block goes to word ``32 * slot + (i >>
+1)``, as ``{x[11], x, 000}`` in bits [15:0] for even ``i`` and [31:16] for odd
+``i``, because the first transform stage reads each word as one complex input.
+The receive ring has four slots of 24 words, and block ``b`` goes to slot ``b
+mod 4``. Receive samples are packed at 12 bits, eight in three words, and
+sample ``i`` of a block takes bits ``12 * (i mod 8)`` to ``12 * (i mod 8) +
+11`` of the 96 bits of words ``96 + 24 * slot + 3 * (i >> 3)`` to ``+ 2``, low
+word first. A sample that crosses a word boundary writes its low bits with its
+own write and its high bits with the next sample's. Every sample write uses the
+bit mask. The transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, then
 the inverse output ``{y[2n+1], y[2n]}`` at ``192 + bitrev6(n)``, and finally
 the error words ``{e[2i+1], e[2i]}`` at ``224 + i``.
 
@@ -648,8 +655,10 @@ Frame processing
 
 The top gives each channel a one-cycle ``frame_start`` every ``BLOCK_CYCLES``
 cycles. Block ``b`` is transmit samples ``64b`` to ``64b+63``, counted from
-reset, and receive samples likewise. At a frame start the channel takes
-``n = min(complete transmit blocks, complete receive blocks)``.
+reset, and receive samples likewise. At a frame start the channel takes ``n =
+min(complete transmit blocks, receive blocks with at least 32 samples in)``.
+The error step reads the receive block some 1,360 cycles later, and at the
+nominal rate its last 32 samples arrive within 1,024 cycles (1,536 at N = 1).
 
 * If ``n`` is 0 or block ``n-1`` has already been processed, the frame is
   idle and nothing runs. The sticky ``underrun`` flag is set if a block has
@@ -671,6 +680,9 @@ A processing frame has the following effects, in order.
 4. Inverse transform, cancelled samples and error words. The 64 cancelled
    samples leave in sample order, one a cycle. The last cycle of the error
    step sets ``overrange`` if the block is out of range (see Overrange flag).
+   If receive block ``m`` is still incomplete when the error step starts,
+   which can only happen below the nominal rate, the step reads the ring as it
+   stands and sets ``underrun``.
 5. Error transform. Its signs are held for the next processing frame.
 
 A constraint job on filter block ``j`` of a channel falls between the MAC of
@@ -824,21 +836,73 @@ waits for the last error word.
 Sample rings
 ------------
 
-The three slots of a ring keep the blocks that a frame reads apart from the one
-that is filling, at any phase of the samples against the frame. A frame that
-processes block ``m`` reads transmit slots ``m-1`` and ``m`` and receive slot
-``m``. Block ``m+1`` fills its slot, and the first samples of block ``m+2`` go
-to the slot of block ``m-1``.
+A frame that processes block ``m`` reads transmit blocks ``m-1`` and ``m`` in
+the first stage of its transmit transform and receive block ``m`` in its error
+step. Every other slot fills with later samples. A block is released as soon
+as no frame still to come can read it. A later frame takes the newest ready
+block, or the block after the last processed one if the newest is already
+processed, so the transmit ring keeps the block before that one and the
+receive ring keeps that one. The running frame also keeps its transmit blocks
+until its transform has read them and its receive block until its error step
+has ended. After reset the transmit ring keeps block -1, the cleared slot that
+the first transform reads as zeros, until a frame takes a block or two blocks
+are ready.
 
-A transmit word of the slot of block ``m-1`` is in use from the frame start
-until the first butterfly stage of the transmit transform has issued its read,
-and is free from the next cycle on. A transmit sample whose word is not yet
-free waits in its FIFO. At the full sample rate the first sample of block
-``m+2`` arrives no earlier than one sample period after the frame start (32
-cycles at N = 2), and the first stage reads a word about every two cycles, so
-the wait is short or absent. Receive samples do not wait for a word, because
-the slot of block ``m`` is next written by block ``m+3``, after the frame has
-ended. A sample is dropped, and ``overflow`` set, only when its FIFO is full.
+A sample waits in its FIFO while its slot still holds a kept block, and is
+dropped, setting ``overflow``, only when its FIFO is full. A word of the
+oldest transmit slot is free as soon as the first transform stage has issued
+its read of that word, so a transmit sample of block ``m+2`` can follow the
+first stage into that slot.
+
+The streams of a converter reach the channel with an offset, because sample
+``k`` of one stream can arrive well before sample ``k`` of the other. Let
+``d`` be the lead of the transmit stream in samples, negative when the receive
+stream leads. The limits come from the worst frame phase at the nominal rate.
+
+* Transmit ahead. The worst frame start falls just before the 32nd receive
+  sample of block ``m+1`` arrives, so the frame takes block ``m``. The transmit
+  ring then holds ``m-1`` and ``m`` for the first stage and ``m+1`` complete,
+  and ``d - 33`` samples of block ``m+2`` wait in the FIFO until the first
+  stage frees their words. The choice is registered a cycle before the frame
+  starts and the first word is free a cycle after, so the 4 FIFO entries hold
+  a lead of 36 samples. A lead of a whole block would need a fourth transmit
+  slot of 32 words, and the workspace has none to spare.
+* Receive ahead. The frame keeps receive block ``m`` until offset 1,431 (1,687
+  at N = 1). The worst frame start falls just before the end of transmit block
+  ``m+1``, and by then the receive ring must also hold ``m+1``, ``m+2`` and
+  part of ``m+3``. Four slots and the FIFO hold a lead of 87 samples (96 at N
+  = 1), because the waiting samples leave the FIFO only in the port B cycles
+  that the error transform leaves free. Packing the receive samples at 12 bits
+  is what gives the receive ring its fourth slot in the same 96 words.
+* A burst moves samples ahead of the nominal schedule and uses FIFO entries
+  in the same way. With at most ``n + 2`` samples in any ``n`` sample periods
+  the limits are 34 and 86 samples, which *Dahlgren-EC interface*, Samples,
+  states.
+
+These limits were found by sweeping the lead and the frame phase cycle by cycle
+in the channel unit testbench at both values of ``COMPLEX_MULTIPLIERS``. A lead
+of 37 transmit samples or 88 receive samples (97 at N = 1) drops a sample at
+some phase. The channel unit test keeps runs at the limits, with and without
+groups of three samples in consecutive cycles, a receive lead of 64 samples,
+and the case of two complete blocks before the first frame.
+
+A sample index is counted from reset, so after a reset both streams must start
+again from the same index. A dropped sample is not counted either, and the two
+streams stay shifted by the samples dropped until the next reset.
+
+Bursts that move the completion of a block across a frame's choice can make
+that frame take the newer block and skip one (``overflow``) and the next frame
+find nothing new (``underrun``). No sample is lost, but the skipped block gets
+no cancelled samples. The frame rule takes the newest ready block, as the
+overflow case of the top-level test cases requires.
+
+At N = 1, with a transmit lead near its limit, the 32nd receive sample of a
+block can arrive two sample periods early within the burst limit while the last
+one arrives on time, and then reaches the ring a few cycles after the error
+step has started. The step reads that word some 60 cycles later and cancels
+correctly, but ``underrun`` is set, because the block is checked as the step
+starts. The channel unit testbench shows this with a lead of 34 samples and
+groups of three samples every 29.
 
 
 Top

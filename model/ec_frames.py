@@ -4,7 +4,7 @@ import math
 from dataclasses import dataclass
 
 import ec_model as model
-from ec_model import BLOCK_SAMPLES, CHANNELS, FILTER_BLOCKS, RING_BLOCKS
+from ec_model import BLOCK_SAMPLES, CHANNELS, FILTER_BLOCKS, RECEIVE_RING_BLOCKS, RING_BLOCKS
 
 TABLE = model.FrameTable.for_multipliers(2)
 SLOT_FRAMES = model.SLOT_CYCLES * CHANNELS // TABLE.block_cycles
@@ -56,7 +56,7 @@ class FrameChannel:
         for block in range(blocks):
             samples = slice(block * BLOCK_SAMPLES, (block + 1) * BLOCK_SAMPLES)
             channel.transmit_ring[block % RING_BLOCKS] = transmit[samples]
-            channel.receive_ring[block % RING_BLOCKS] = receive[samples]
+            channel.receive_ring[block % RECEIVE_RING_BLOCKS] = receive[samples]
             channel.active = model.Control(self.schedule.step_shift(block))
 
             # process the block, then the slot that opens after its MAC

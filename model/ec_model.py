@@ -12,6 +12,7 @@ BINS = 64
 FILTER_BLOCKS = 8
 SPECTRUM_SLOTS = 8
 RING_BLOCKS = 3
+RECEIVE_RING_BLOCKS = 4
 FIFO_DEPTH = 4
 SUPERFRAME_START = 512
 SLOT_CYCLES = 1536
@@ -135,7 +136,7 @@ class Channel:
         self.weights = [[(0, 0)] * BINS for _ in range(FILTER_BLOCKS)]
         self.spectra = [[(0, 0)] * BINS for _ in range(SPECTRUM_SLOTS)]
         self.transmit_ring = [[0] * BLOCK_SAMPLES for _ in range(RING_BLOCKS)]
-        self.receive_ring = [[0] * BLOCK_SAMPLES for _ in range(RING_BLOCKS)]
+        self.receive_ring = [[0] * BLOCK_SAMPLES for _ in range(RECEIVE_RING_BLOCKS)]
         self.signs = [(0, 0)] * BINS
         self.staging = Control()
         self.active = Control()
@@ -206,13 +207,15 @@ class Channel:
         # write the older head, transmit first on a tie
         if min(candidates)[1] == 0:
             self.transmit_written = self.store(cycle, self.transmit_fifo, self.transmit_ring,
-                                               self.transmit_written, self.protected_transmit)
+                                               self.transmit_written, self.protected_transmit,
+                                               RING_BLOCKS)
         else:
             self.receive_written = self.store(cycle, self.receive_fifo, self.receive_ring,
-                                              self.receive_written, self.protected_receive)
+                                              self.receive_written, self.protected_receive,
+                                              RECEIVE_RING_BLOCKS)
 
-    def store(self, cycle, fifo, ring, written, protected):
-        slot = written // BLOCK_SAMPLES % RING_BLOCKS
+    def store(self, cycle, fifo, ring, written, protected, slots):
+        slot = written // BLOCK_SAMPLES % slots
         if slot == protected[0] and cycle < protected[1]:
             raise ScenarioError(f"channel {self.index}: ring slot {slot} overwritten at cycle "
                                 f"{cycle} while a frame still reads it")
@@ -229,8 +232,10 @@ class Channel:
         self.processing = False
         self.busy_slot = None
 
-        # count complete blocks in the rings
-        complete = min(self.transmit_written, self.receive_written) // BLOCK_SAMPLES
+        # count the blocks ready in the rings, a receive block from its half on,
+        # because the error step reads it some 1,300 cycles later
+        complete = min(self.transmit_written // BLOCK_SAMPLES,
+                       (self.receive_written + BLOCK_SAMPLES // 2) // BLOCK_SAMPLES)
         if not self.dropped and complete != self.arrived // BLOCK_SAMPLES:
             raise ScenarioError(f"channel {self.index}: at the frame start at cycle {cycle} "
                                 f"a block has arrived but is still in the FIFO")
@@ -251,7 +256,7 @@ class Channel:
         self.processing = True
         self.busy_slot = (block - 1) % RING_BLOCKS
         self.protected_transmit = (block % RING_BLOCKS, cycle + table.transmit_transform[1])
-        self.protected_receive = (block % RING_BLOCKS, cycle + table.error_transform[0])
+        self.protected_receive = (block % RECEIVE_RING_BLOCKS, cycle + table.error_transform[0])
 
         # update with the signs of the last processed frame
         if not self.active.freeze:
@@ -268,7 +273,7 @@ class Channel:
         # echo estimate and error
         spectra = [self.spectra[(block - j) % SPECTRUM_SLOTS] for j in range(FILTER_BLOCKS)]
         echo = channel_inverse(echo_estimate(self.weights, spectra))
-        receive = list(self.receive_ring[block % RING_BLOCKS])
+        receive = list(self.receive_ring[block % RECEIVE_RING_BLOCKS])
         cancelled, errors = error_block(receive, echo)
         self.signs, shift, _ = error_signs(errors)
 

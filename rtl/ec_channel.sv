@@ -51,7 +51,7 @@ module ec_channel #(
   logic [7:0]   tx_blocks;
   logic [1:0]   tx_slot;
   logic [7:0]   rx_blocks;
-  logic [1:0]   rx_slot;
+  logic         rx_half;
   logic [7:0]   tx_free_block;
   logic         tx_partial_free;
   logic [7:0]   rx_free_block;
@@ -64,6 +64,7 @@ module ec_channel #(
   logic [11:0]  frame_offset;
   logic         frame_valid;
   logic [2:0]   block_position;
+  logic [3:0]   block_parity;
   logic [1:0]   rx_block_slot;
 
   logic         update_start;
@@ -219,7 +220,7 @@ module ec_channel #(
     .tx_blocks       (tx_blocks),
     .tx_slot         (tx_slot),
     .rx_blocks       (rx_blocks),
-    .rx_slot         (rx_slot),
+    .rx_half         (rx_half),
     .overflow_set    (sample_overflow_set)
   );
 
@@ -234,7 +235,7 @@ module ec_channel #(
     .tx_blocks               (tx_blocks),
     .tx_slot                 (tx_slot),
     .rx_blocks               (rx_blocks),
-    .rx_slot                 (rx_slot),
+    .rx_half                 (rx_half),
     .tx_free_block           (tx_free_block),
     .tx_partial_free         (tx_partial_free),
     .rx_free_block           (rx_free_block),
@@ -249,6 +250,7 @@ module ec_channel #(
     .frame_offset            (frame_offset),
     .frame_valid             (frame_valid),
     .block_position          (block_position),
+    .block_parity            (block_parity),
     .rx_block_slot           (rx_block_slot),
     .update_start            (update_start),
     .update_done             (update_done),
@@ -366,6 +368,7 @@ module ec_channel #(
     .scan_en          (scan_en),
     .start            (mac_start),
     .block_position   (block_position),
+    .block_parity     (block_parity),
     .busy             (mac_busy),
     .operand_valid    (mac_operand_valid),
     .done             (mac_done),

@@ -47,6 +47,11 @@ module ec_error (
   logic               pair_issued;
   logic               pair_ready;
   logic [4:0]         compute_pair;
+  logic [2:0]         receive_group;
+  logic [1:0]         receive_word;
+  logic [7:0]         receive_base;
+  logic [15:0]        receive_held;
+  logic [23:0]        receive_pair;
   logic signed [16:0] difference [2];
   logic [13:0]        cancel_value [2];
   logic [15:0]        error_value [2];
@@ -121,11 +126,15 @@ module ec_error (
     end
   end
 
-  // Read the estimate word, then the receive word of each pair
+  // Read the estimate word, then the receive word of each pair. Four receive
+  // pairs take three words, and the fourth pair reads the third word again.
   assign read_pair          = cycle[5:1];
   assign read_pair_reversed = {read_pair[0], read_pair[1], read_pair[2], read_pair[3], read_pair[4]};
+  assign receive_group      = read_pair[4:2];
+  assign receive_word       = (read_pair[1:0] == 2'd3) ? 2'd2 : read_pair[1:0];
+  assign receive_base       = 8'd96 + 8'(rx_block_slot) * 8'd24;
   assign read_enable        = active & ~cycle[6];
-  assign read_address       = cycle[0] ? 8'd96 + {1'b0, rx_block_slot, read_pair}
+  assign read_address       = cycle[0] ? receive_base + 8'(receive_group) * 8'd3 + 8'(receive_word)
                                        : {2'b11, read_pair_reversed, 1'b1};
 
   // Keep the estimate word while the receive word is read
@@ -153,10 +162,21 @@ module ec_error (
   end
 
   // Form d - y for both samples of the pair. The cycle count has moved on by
-  // one pair since the pair's receive word was read.
-  assign compute_pair  = read_pair - 5'd1;
-  assign difference[0] = 17'($signed(read_data[15:0])) - 17'($signed(estimate_word[15:0]));
-  assign difference[1] = 17'($signed(read_data[31:16])) - 17'($signed(estimate_word[31:16]));
+  // one pair since the pair's receive word was read. A pair that straddles two
+  // words takes its low bits from the word read for the pair before.
+  assign compute_pair = read_pair - 5'd1;
+
+  always_comb begin
+    case (compute_pair[1:0])
+      2'd0:    receive_pair = read_data[23:0];
+      2'd1:    receive_pair = {read_data[15:0], receive_held[15:8]};
+      2'd2:    receive_pair = {read_data[7:0], receive_held};
+      default: receive_pair = read_data[31:8];
+    endcase
+  end
+
+  assign difference[0] = $signed({{2{receive_pair[11]}}, receive_pair[11:0], 3'b000}) - 17'($signed(estimate_word[15:0]));
+  assign difference[1] = $signed({{2{receive_pair[23]}}, receive_pair[23:12], 3'b000}) - 17'($signed(estimate_word[31:16]));
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
@@ -176,6 +196,7 @@ module ec_error (
   );
 
   always_ff @(posedge result_clk) begin
+    receive_held <= read_data[31:16];
     cancel_odd <= cancel_value[1];
     error_word <= {error_value[1], error_value[0]};
     error_pair <= compute_pair;

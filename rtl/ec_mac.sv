@@ -10,6 +10,7 @@ module ec_mac #(
 
   input  logic        start,
   input  logic [2:0]  block_position,
+  input  logic [3:0]  block_parity,
   output logic        busy,
   output logic        operand_valid,
   output logic        done,
@@ -155,29 +156,29 @@ module ec_mac #(
       if (operand_odd_side) begin
         mul_a_re[0] = odd_read_data[23:0];
         mul_a_im[0] = odd_read_data[47:24];
-        mul_b_re[0] = block_position[0] ? spectrum_data[15:0] : spectrum_data[47:32];
-        mul_b_im[0] = block_position[0] ? spectrum_data[31:16] : spectrum_data[63:48];
+        mul_b_re[0] = block_parity[0] ? spectrum_data[15:0] : spectrum_data[47:32];
+        mul_b_im[0] = block_parity[1] ? spectrum_data[31:16] : spectrum_data[63:48];
       end else begin
         mul_a_re[0] = even_read_data[23:0];
         mul_a_im[0] = even_read_data[47:24];
-        mul_b_re[0] = block_position[0] ? spectrum_data[47:32] : spectrum_data[15:0];
-        mul_b_im[0] = block_position[0] ? spectrum_data[63:48] : spectrum_data[31:16];
+        mul_b_re[0] = block_parity[0] ? spectrum_data[47:32] : spectrum_data[15:0];
+        mul_b_im[0] = block_parity[1] ? spectrum_data[63:48] : spectrum_data[31:16];
       end
     end
   end else begin : g_two_operands
     assign mul_a_re[0] = even_read_data[23:0];
     assign mul_a_im[0] = even_read_data[47:24];
-    assign mul_b_re[0] = block_position[0] ? spectrum_data[47:32] : spectrum_data[15:0];
-    assign mul_b_im[0] = block_position[0] ? spectrum_data[63:48] : spectrum_data[31:16];
+    assign mul_b_re[0] = block_parity[0] ? spectrum_data[47:32] : spectrum_data[15:0];
+    assign mul_b_im[0] = block_parity[1] ? spectrum_data[63:48] : spectrum_data[31:16];
     // Hold lane 1 at zero outside the operand cycles, since the update and the
     // link reload the capture registers while the MAC idles. The channel
     // selects lane 0 against the transform's operands with operand_valid.
     assign mul_a_re[1] = operand_valid ? odd_read_data[23:0] : 24'd0;
     assign mul_a_im[1] = operand_valid ? odd_read_data[47:24] : 24'd0;
     assign mul_b_re[1] = !operand_valid ? 16'd0
-                       : block_position[0] ? spectrum_data[15:0] : spectrum_data[47:32];
+                       : block_parity[2] ? spectrum_data[15:0] : spectrum_data[47:32];
     assign mul_b_im[1] = !operand_valid ? 16'd0
-                       : block_position[0] ? spectrum_data[31:16] : spectrum_data[63:48];
+                       : block_parity[3] ? spectrum_data[31:16] : spectrum_data[63:48];
   end
 
   // Accumulate each lane exactly

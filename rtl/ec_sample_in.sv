@@ -25,30 +25,36 @@ module ec_sample_in (
   output logic [7:0]  tx_blocks,
   output logic [1:0]  tx_slot,
   output logic [7:0]  rx_blocks,
-  output logic [1:0]  rx_slot,
+  output logic        rx_half,
   output logic        overflow_set
 );
 
   logic        tx_ready;
   logic [7:0]  tx_address;
-  logic [15:0] tx_word;
-  logic        tx_odd;
+  logic [11:0] tx_head;
+  logic [2:0]  tx_position;
+  logic        tx_half;
   logic        tx_taken;
   logic        tx_dropped;
   logic        rx_ready;
   logic [7:0]  rx_address;
-  logic [15:0] rx_word;
-  logic        rx_odd;
+  logic [11:0] rx_head;
+  logic [2:0]  rx_position;
+  logic [1:0]  rx_slot;
   logic        rx_taken;
   logic        rx_dropped;
   logic        prefer_rx;
   logic        select_rx;
-  logic        select_odd;
-  logic [15:0] select_word;
+  logic [11:0] head;
+  logic [2:0]  position;
+  logic [7:0]  carry;
+  logic        carry_clk;
 
-  // Transmit stream
+  // Transmit stream, three slots of sample pairs
   ec_sample_stream #(
-    .RING_BASE (8'd0)
+    .RING_BASE (8'd0),
+    .SLOTS     (3),
+    .PACKED    (1'b0)
   ) u_tx_stream (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -60,18 +66,21 @@ module ec_sample_in (
     .partial_free  (tx_partial_free),
     .words_read    (tx_words_read),
     .write_ready   (tx_ready),
-    .write_address (tx_address),
-    .write_sample  (tx_word),
-    .write_odd     (tx_odd),
-    .write_taken   (tx_taken),
+    .write_address  (tx_address),
+    .write_sample   (tx_head),
+    .write_position (tx_position),
+    .write_taken    (tx_taken),
     .blocks        (tx_blocks),
     .slot          (tx_slot),
+    .half          (tx_half),
     .dropped       (tx_dropped)
   );
 
-  // Receive stream
+  // Receive stream, four slots of packed samples
   ec_sample_stream #(
-    .RING_BASE (8'd96)
+    .RING_BASE (8'd96),
+    .SLOTS     (4),
+    .PACKED    (1'b1)
   ) u_rx_stream (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -83,12 +92,13 @@ module ec_sample_in (
     .partial_free  (1'b0),
     .words_read    (6'd0),
     .write_ready   (rx_ready),
-    .write_address (rx_address),
-    .write_sample  (rx_word),
-    .write_odd     (rx_odd),
-    .write_taken   (rx_taken),
+    .write_address  (rx_address),
+    .write_sample   (rx_head),
+    .write_position (rx_position),
+    .write_taken    (rx_taken),
     .blocks        (rx_blocks),
     .slot          (rx_slot),
+    .half          (rx_half),
     .dropped       (rx_dropped)
   );
 
@@ -106,12 +116,66 @@ module ec_sample_in (
   end
 
   // Form the masked ring write
-  assign select_odd    = select_rx ? rx_odd : tx_odd;
-  assign select_word   = select_rx ? rx_word : tx_word;
+  assign head          = select_rx ? rx_head : tx_head;
+  assign position      = select_rx ? rx_position : tx_position;
   assign write_request = tx_ready | rx_ready;
   assign write_address = select_rx ? rx_address : tx_address;
-  assign write_data    = {select_word, select_word};
-  assign write_mask    = select_odd ? 32'hFFFF_0000 : 32'h0000_FFFF;
+
+  // Keep the high bits of a packed receive sample that straddles two words
+  ec_clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (rx_taken & ((rx_position == 3'd2) | (rx_position == 3'd5))),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk) begin
+    carry <= (rx_position == 3'd2) ? {4'd0, rx_head[11:8]} : rx_head[11:4];
+  end
+
+  always_comb begin
+    write_data = 32'd0;
+    write_mask = 32'd0;
+    if (!select_rx) begin
+      write_data = {2{head[11], head, 3'b000}};
+      write_mask = position[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+    end else begin
+      case (position)
+        3'd0: begin
+          write_data[11:0] = head;
+          write_mask[11:0] = 12'hFFF;
+        end
+        3'd1: begin
+          write_data[23:12] = head;
+          write_mask[23:12] = 12'hFFF;
+        end
+        3'd2: begin
+          write_data[31:24] = head[7:0];
+          write_mask[31:24] = 8'hFF;
+        end
+        3'd3: begin
+          write_data[15:0] = {head, carry[3:0]};
+          write_mask[15:0] = 16'hFFFF;
+        end
+        3'd4: begin
+          write_data[27:16] = head;
+          write_mask[27:16] = 12'hFFF;
+        end
+        3'd5: begin
+          write_data[31:28] = head[3:0];
+          write_mask[31:28] = 4'hF;
+        end
+        3'd6: begin
+          write_data[19:0] = {head, carry};
+          write_mask[19:0] = 20'hFFFFF;
+        end
+        default: begin
+          write_data[31:20] = head;
+          write_mask[31:20] = 12'hFFF;
+        end
+      endcase
+    end
+  end
 
   assign overflow_set = tx_dropped | rx_dropped;
 

@@ -1,7 +1,9 @@
 // Sample FIFO and ring writer of one stream
 
 module ec_sample_stream #(
-  parameter logic [7:0] RING_BASE = 8'd0
+  parameter logic [7:0] RING_BASE = 8'd0,
+  parameter int         SLOTS     = 3,
+  parameter bit         PACKED    = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -17,12 +19,13 @@ module ec_sample_stream #(
 
   output logic        write_ready,
   output logic [7:0]  write_address,
-  output logic [15:0] write_sample,
-  output logic        write_odd,
+  output logic [11:0] write_sample,
+  output logic [2:0]  write_position,
   input  logic        write_taken,
 
   output logic [7:0]  blocks,
   output logic [1:0]  slot,
+  output logic        half,
   output logic        dropped
 );
 
@@ -112,11 +115,13 @@ module ec_sample_stream #(
     end else begin
       index <= index + 6'd1;
       if (index == 6'd63) begin
-        slot   <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+        slot   <= (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
         blocks <= blocks + 8'd1;
       end
     end
   end
+
+  assign half = index[5];
 
   // Delay the transform read count by one cycle so that a freed word is never
   // written in the cycle of its last read.
@@ -132,15 +137,26 @@ module ec_sample_stream #(
     words_read_q <= words_read;
   end
 
-  // Check that the block three back in this slot is no longer needed
-  assign reuse_distance = blocks - 8'd3 - free_block;
+  // Check that the block a ring back in this slot is no longer needed
+  assign reuse_distance = blocks - 8'(SLOTS) - free_block;
   assign slot_free      = reuse_distance[7];
   assign word_free      = (reuse_distance == 8'd0) & partial_free_q & ({1'b0, index[5:1]} < words_read_q);
 
-  assign head          = entry[read_pointer];
-  assign write_ready   = (count != 3'd0) & (slot_free | word_free);
-  assign write_address = RING_BASE + {1'b0, slot, index[5:1]};
-  assign write_sample  = {head[11], head, 3'b000};
-  assign write_odd     = index[0];
+  assign head        = entry[read_pointer];
+  assign write_ready = (count != 3'd0) & (slot_free | word_free);
+
+  // Eight packed 12-bit samples fill three words, two samples of 16 bits fill one
+  if (PACKED) begin : g_packed
+    logic [1:0] word;
+
+    assign word           = (index[2:0] < 3'd3) ? 2'd0 : (index[2:0] < 3'd6) ? 2'd1 : 2'd2;
+    assign write_address  = RING_BASE + 8'(slot) * 8'd24 + 8'(index[5:3]) * 8'd3 + 8'(word);
+    assign write_position = index[2:0];
+  end else begin : g_pairs
+    assign write_address  = RING_BASE + {1'b0, slot, index[5:1]};
+    assign write_position = {2'd0, index[0]};
+  end
+
+  assign write_sample = head;
 
 endmodule

@@ -13,7 +13,7 @@ module ec_sequencer #(
   input  logic [7:0]  tx_blocks,
   input  logic [1:0]  tx_slot,
   input  logic [7:0]  rx_blocks,
-  input  logic [1:0]  rx_slot,
+  input  logic        rx_half,
   output logic [7:0]  tx_free_block,
   output logic        tx_partial_free,
   output logic [7:0]  rx_free_block,
@@ -32,6 +32,7 @@ module ec_sequencer #(
   output logic [11:0] frame_offset,
   output logic        frame_valid,
   output logic [2:0]  block_position,
+  output logic [3:0]  block_parity,
   output logic [1:0]  rx_block_slot,
 
   // Phase control
@@ -157,15 +158,18 @@ module ec_sequencer #(
   logic        clear_clk;
   logic        clearing;
   logic        block_clk;
-  logic        tx_release;
-  logic        tx_release_clk;
-  logic        rx_release;
-  logic        rx_release_clk;
+  logic [7:0]  rx_ready_blocks;
   logic [7:0]  block_difference;
   logic        tx_behind;
-  logic [7:0]  complete_blocks;
-  logic [1:0]  complete_slot;
+  logic        tx_ahead;
   logic [7:0]  block_next;
+  logic [1:0]  slot_next;
+  logic        new_block;
+  logic        tx_reading;
+  logic        rx_reading;
+  logic        tx_release_clk;
+  logic        rx_release_clk;
+  logic        rx_late;
   logic [7:0]  last_processed;
   logic [7:0]  block_advance;
   logic        armed;
@@ -214,16 +218,35 @@ module ec_sequencer #(
     end
   end
 
-  // Take the newest block complete in both rings, counts compared modulo 256
-  assign block_difference = tx_blocks - rx_blocks;
+  // Take the newest block that is complete in the transmit ring and at least
+  // half in the receive ring. The error step reads the receive block some 1,300
+  // cycles later, when its other half has arrived at the nominal rate. Counts
+  // are compared modulo 256, and the choice is registered with the transmit
+  // slot of the block, one or two behind the filling slot.
+  assign rx_ready_blocks  = rx_blocks + {7'd0, rx_half};
+  assign block_difference = tx_blocks - rx_ready_blocks;
   assign tx_behind        = block_difference[7];
-  assign complete_blocks  = tx_behind ? tx_blocks : rx_blocks;
-  assign complete_slot    = tx_behind ? tx_slot : rx_slot;
-  assign block_next       = complete_blocks - 8'd1;
+  assign tx_ahead         = ~tx_behind & (block_difference != 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_next <= 8'hFF;
+      slot_next  <= 2'd2;
+    end else begin
+      block_next <= (tx_behind ? tx_blocks : rx_ready_blocks) - 8'd1;
+      case ({tx_ahead, tx_slot})
+        {1'b0, 2'd0}, {1'b1, 2'd1}: slot_next <= 2'd2;
+        {1'b0, 2'd1}, {1'b1, 2'd2}: slot_next <= 2'd0;
+        default:                    slot_next <= 2'd1;
+      endcase
+    end
+  end
+
   assign block_advance    = block_next - last_processed;
-  assign armed_next       = armed | (complete_blocks != 8'd0);
+  assign armed_next       = armed | (block_next != 8'hFF);
   assign frame_accepted   = frame_start_q & accept & (stage == STAGE_IDLE);
-  assign process_frame    = frame_accepted & armed_next & (block_next != last_processed);
+  assign new_block        = block_next != last_processed;
+  assign process_frame    = frame_accepted & armed_next & new_block;
 
   // Frame position
   always_ff @(posedge clk) begin
@@ -257,7 +280,8 @@ module ec_sequencer #(
       overflow_set    <= 1'b0;
       frame_processed <= 1'b0;
     end else begin
-      underrun_set    <= frame_accepted & armed_next & ~process_frame;
+      underrun_set    <= (frame_accepted & armed_next & ~process_frame)
+                       | (stage == STAGE_ERROR_WAIT && frame_offset >= ERROR_OFFSET && rx_late);
       overflow_set    <= process_frame & (block_advance > 8'd1);
       frame_processed <= process_frame;
       if (frame_accepted) begin
@@ -274,44 +298,42 @@ module ec_sequencer #(
     .gated_clk   (block_clk)
   );
 
+  // block_parity holds four copies of the block's lowest bit, one for each
+  // group of 16 operand selects in the MAC lanes.
   always_ff @(posedge block_clk) begin
     if (!reset_n) begin
       last_processed <= 8'hFF;
+      block_parity   <= 4'hF;
       tx_slot_old    <= 2'd0;
       tx_slot_new    <= 2'd0;
     end else begin
       last_processed <= block_next;
-      case (complete_slot)
-        2'd0: begin
-          tx_slot_new <= 2'd2;
-          tx_slot_old <= 2'd1;
-        end
-        2'd1: begin
-          tx_slot_new <= 2'd0;
-          tx_slot_old <= 2'd2;
-        end
-        default: begin
-          tx_slot_new <= 2'd1;
-          tx_slot_old <= 2'd0;
-        end
-      endcase
+      block_parity   <= {4{block_next[0]}};
+      tx_slot_new    <= slot_next;
+      tx_slot_old    <= (slot_next == 2'd0) ? 2'd2 : slot_next - 2'd1;
     end
   end
 
-  // Take the processed block and its receive slot from the registers above.
+  // Take the processed block from the register above and its receive slot from
+  // the receive release, which holds the block until the error step ends.
   // block_position reads 7 after reset, and no unit acts on it before the
   // first processing frame loads it.
   assign block_position = last_processed[2:0];
-  assign rx_block_slot  = tx_slot_new;
+  assign rx_block_slot  = rx_free_block[1:0];
 
-  // Release ring blocks as the frame consumes them. The transmit release starts
-  // at block -1 so that the first transform reads its old half as zeros.
-  assign tx_release = process_frame | (stage == STAGE_TRANSMIT && transform_done);
-  assign rx_release = process_frame | (stage == STAGE_ERROR && error_done);
+  // Release every ring block that no frame still to come can read. A later
+  // frame takes the newest ready block, or the one after it if that one is
+  // already processed, and reads the transmit block before it. The running
+  // frame keeps its transmit blocks until its transform has read them and its
+  // receive block until its error step ends. The transmit release starts at
+  // block -1 so that the first transform reads its old half as zeros.
+  assign tx_reading = (stage == STAGE_TRANSMIT) & ~transform_done;
+  assign rx_reading = (stage != STAGE_IDLE) & (stage != STAGE_ERROR_TRANSFORM_WAIT)
+                    & (stage != STAGE_ERROR_TRANSFORM) & ~(stage == STAGE_ERROR && error_done);
 
   ec_clock_gate u_tx_release_gate (
     .clk         (clk),
-    .enable      (tx_release | ~reset_n),
+    .enable      (~tx_reading | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (tx_release_clk)
   );
@@ -319,16 +341,14 @@ module ec_sequencer #(
   always_ff @(posedge tx_release_clk) begin
     if (!reset_n) begin
       tx_free_block <= 8'hFF;
-    end else if (process_frame) begin
-      tx_free_block <= block_next - 8'd1;
     end else begin
-      tx_free_block <= last_processed;
+      tx_free_block <= block_next - {7'd0, new_block};
     end
   end
 
   ec_clock_gate u_rx_release_gate (
     .clk         (clk),
-    .enable      (rx_release | ~reset_n),
+    .enable      (~rx_reading | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (rx_release_clk)
   );
@@ -336,12 +356,15 @@ module ec_sequencer #(
   always_ff @(posedge rx_release_clk) begin
     if (!reset_n) begin
       rx_free_block <= 8'd0;
-    end else if (process_frame) begin
-      rx_free_block <= block_next;
     end else begin
-      rx_free_block <= last_processed + 8'd1;
+      rx_free_block <= block_next + {7'd0, ~new_block};
     end
   end
+
+  // Flag a receive block that is still incomplete when the error step reads it.
+  // The frame took it with half its samples in, so its count is then exactly
+  // the processed block, which the receive release holds through the step.
+  assign rx_late = rx_blocks == rx_free_block;
 
   assign tx_partial_free = (stage == STAGE_TRANSMIT) & transform_busy;
 

@@ -2,6 +2,7 @@
 """Channel partition bench: stimulus, expected streams and comparison."""
 
 import argparse
+import bisect
 import os
 import random
 import sys
@@ -19,6 +20,18 @@ STEP_SHIFT = 4
 # an estimate that a reset leaves misplaced shows in the next run.
 RESET_FRAME = 3
 RESET_OFFSET = 700
+
+# Received samples count toward a frame start only when they arrived this many
+# cycles before it, and no count may change within as many cycles after it
+DECISION_MARGIN = 40
+
+# First cycle after the SRAM clear at which the streams may start
+EARLIEST_SAMPLE = 300
+
+# Fast start: samples per stream, cycles between samples, receive delay
+BURST_SAMPLES = 136
+BURST_PERIOD = 12
+BURST_SKEW = 6
 
 # Echo path: gain at each delay in samples, spread over five of the eight filter blocks
 ECHO_TAPS = {3: 0.45, 17: -0.30, 90: 0.20, 200: -0.12, 330: 0.06}
@@ -82,36 +95,76 @@ def build(args, stop_offset=None):
     table = frame_table(args.multipliers)
     block_cycles = table["block_cycles"]
     frames = args.frames
-    sample_blocks = frames - 3
+    first_frame = args.first_frame
+    burst = BURST_SAMPLES if args.burst_start is not None else 0
+    sample_blocks = frames - 3 + burst // 64
     sample_period = block_cycles // 64
-    sample_start = FIRST_FRAME + block_cycles + args.completion_lag - (63 * sample_period + 7)
     tx, rx = make_samples(sample_blocks, args.seed)
     tx_blocks = [tx[64 * b:64 * b + 64] for b in range(sample_blocks)]
     rx_blocks = [rx[64 * b:64 * b + 64] for b in range(sample_blocks)]
-    total_cycles = FIRST_FRAME + block_cycles * frames + 200
+    total_cycles = first_frame + block_cycles * frames + 200
     stop_frame = None
     if stop_offset is not None:
         stop_frame = RESET_FRAME
-        total_cycles = FIRST_FRAME + block_cycles * stop_frame + stop_offset
+        total_cycles = first_frame + block_cycles * stop_frame + stop_offset
 
     inputs = {}
 
     def put(cycle, key, value):
         inputs.setdefault(cycle, {})[key] = value
 
-    # One sample per stream every block_cycles / 64 cycles, each block completes
-    # completion_lag cycles after a frame start
-    sample_done = []
-    for n in range(64 * sample_blocks):
-        cycle = sample_start + sample_period * n
-        put(cycle, "tx", tx[n])
-        put(cycle + 7, "rx", rx[n])
-        if n % 64 == 63:
-            sample_done.append(cycle + 7)
+    # Place the later stream's sample lag_sample of the first block after the
+    # burst completion_lag cycles after frame 1. The other stream is ahead of
+    # it by the offset in samples and 7 cycles, transmit when there is no offset.
+    ahead = abs(args.offset) * sample_period + 7
+    later_start = (first_frame + block_cycles + args.completion_lag
+                   - sample_period * (burst // 64 * 64 + args.lag_sample))
 
-    frame_cycles = [FIRST_FRAME + block_cycles * f for f in range(frames)]
+    # Move the samples a frame later while the earlier stream would start in the SRAM clear
+    if not burst:
+        while later_start - ahead < EARLIEST_SAMPLE:
+            later_start += block_cycles
+
+    tx_times = []
+    rx_times = []
+    for n in range(64 * sample_blocks):
+        later = later_start + sample_period * n
+        if args.offset < 0:
+            tx_times.append(later)
+            rx_times.append(later - ahead)
+        else:
+            tx_times.append(later - ahead)
+            rx_times.append(later)
+
+    # Send samples in groups of three in consecutive cycles, two of them early
+    if args.group:
+        for times in (tx_times, rx_times):
+            for n in range(0, 64 * sample_blocks - 2, args.group):
+                times[n + 1] = times[n] + 1
+                times[n + 2] = times[n] + 2
+
+    # Send the first samples of both streams in a fast burst
+    if burst:
+        assert min(tx_times[burst], rx_times[burst]) > args.burst_start + BURST_PERIOD * burst + BURST_SKEW
+        for n in range(burst):
+            tx_times[n] = args.burst_start + BURST_PERIOD * n
+            rx_times[n] = tx_times[n] + BURST_SKEW
+
+    for n in range(64 * sample_blocks):
+        assert "tx" not in inputs.get(tx_times[n], {}) and "rx" not in inputs.get(rx_times[n], {})
+        put(tx_times[n], "tx", tx[n])
+        put(rx_times[n], "rx", rx[n])
+
+    frame_cycles = [first_frame + block_cycles * f for f in range(frames)]
     for cycle in frame_cycles:
         put(cycle, "frame", 1)
+
+    # Count the blocks ready before a cycle, a receive block being ready from
+    # its half on
+    def ready(cycle, half):
+        transmit = bisect.bisect_left(tx_times, cycle) // 64
+        complete, received = divmod(bisect.bisect_left(rx_times, cycle), 64)
+        return min(transmit, complete + (received >= half))
 
     # Chain traffic in the middle of frames: (frame, offset, kind, address, data)
     chain_events = [(0, 1000, "write", 0, STEP_SHIFT),
@@ -149,9 +202,16 @@ def build(args, stop_offset=None):
             status["overrange"] = 1
             overrange_due = False
 
+        # Check that the ready count is the same 40 cycles before and after the
+        # frame start, whether the receive half ends at sample 31 or 32 of its
+        # block. The RTL counts a sample a few cycles after the port, so a
+        # boundary closer to the frame start could fall on either side.
+        counts = {ready(start + edge, half) for edge in (-DECISION_MARGIN, DECISION_MARGIN) for half in (32, 33)}
+        assert len(counts) == 1, "a stream boundary lies within %d cycles of frame %d" % (DECISION_MARGIN, frame)
+
         # Apply the staged control and decide the frame
         active = dict(staging)
-        complete = sum(1 for done in sample_done if done + 40 < start)
+        complete = counts.pop()
         armed = armed or complete > 0
         if complete > 0 and complete - 1 != last_processed:
             # The reset ends this frame before it returns anything
@@ -159,6 +219,8 @@ def build(args, stop_offset=None):
                 assert stop_offset < min([table["fetch"]] + [event[1] for event in chain_events])
                 break
             block = complete - 1
+            assert rx_times[64 * block + 63] + DECISION_MARGIN < start + table["cancel"], \
+                "receive block %d is not in before the error step of frame %d" % (block, frame)
             if block > last_processed + 1:
                 status["overflow"] = 1
             cancelled = model.process(block, tx_blocks, rx_blocks, active["step_shift"], active["freeze"])
@@ -328,8 +390,17 @@ def main():
     parser.add_argument("--multipliers", type=int, default=2)
     parser.add_argument("--frames", type=int, default=22)
     parser.add_argument("--freeze-from", type=int, default=14)
-    parser.add_argument("--completion-lag", type=int, default=-500)
+    parser.add_argument("--completion-lag", type=int, default=-500,
+                        help="cycles from a frame start to the later stream's sample --lag-sample of a block")
+    parser.add_argument("--lag-sample", type=int, default=63)
+    parser.add_argument("--offset", type=int, default=0,
+                        help="samples by which transmit is ahead of receive, negative when receive is ahead")
+    parser.add_argument("--burst-start", type=int,
+                        help="cycle of the first transmit sample of a fast burst ahead of the first frame")
+    parser.add_argument("--first-frame", type=int, default=FIRST_FRAME)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--group", type=int, default=0,
+                        help="start a group of three samples in consecutive cycles every this many samples")
     parser.add_argument("--resets", type=int, default=0,
                         help="runs cut short by a reset in the echo estimate, one cycle later each, ahead of the full run")
     args = parser.parse_args()

@@ -32,6 +32,12 @@ unit-test-channel:
 
 .PHONY: unit-test-channel
 
+# Channel partition with one stream ahead of the other, at both multiplier counts
+unit-test-channel-offsets:
+	@CHANNEL_VERILATOR="$(SIMULATOR) verilate" BUILD_DIR=$(BUILD)/unit/channel-offsets bash tests/unit/channel/run_offsets.sh
+
+.PHONY: unit-test-channel-offsets
+
 # Power checks on copies with an enable held open or closed, or the isolation
 # removed. Each copy must fail with the message of the check that guards it.
 ENABLE_FAULT := $(BUILD)/unit/channel-enable-fault
