@@ -529,11 +529,11 @@ in your chip.
 
 After reset each partition writes zeros to all four of its SRAMs, which takes 256
 cycles and ends about cycle 260 after the first edge with ``rst_n`` high. The top
-raises ``cfg_ready`` and starts the superframe at T0, 512 cycles after it leaves
-reset. Samples offered during the clear are ignored, and samples offered between the
-end of the clear and T0 count toward block 0, so start your sample streams at or after
-T0. The details are in *Dahlgren-EC specification*, section Reset and SRAM clear, and
-*Dahlgren-EC interface*, section Reset.
+raises ``cfg_ready`` and sends its first constraint fetch at T0, 512 cycles after it
+leaves reset. Samples offered during the clear are ignored, and samples offered
+between the end of the clear and T0 count toward block 0, so start your sample
+streams at or after T0. The details are in *Dahlgren-EC specification*, section
+Reset and SRAM clear, and *Dahlgren-EC interface*, section Reset.
 
 
 Scan
@@ -976,9 +976,13 @@ Known weaknesses
        at the top, and the top carries no metal fill of its own.
    * - Reset port timing
      - ``rst_n`` reaches the partitions and the spare flops' reset pins through
-       the buffer beside its pin. The reset select is synthesized with a
-       consensus term, so ``rst_n`` paths stay timed with ``test_mode`` at 0.
-       Keep the 3.7 ns input budget of ``rst_n``.
+       the buffer beside its pin and the reset select, whose consensus term
+       leaves a path in the netlist that no value of ``rst_n`` can use while
+       ``test_mode`` is 0. The top's constraints set that path false in mode
+       ``func``, where the 3.7 ns input budget of ``rst_n`` is timed to the
+       first stage of the reset pipe alone. In mode ``shift`` the path through
+       the select is timed. Keep the exception when you time the block flat
+       (see Reset).
    * - IR drop with your bumps
      - The drops above assume ideal bumps in a full checkerboard. The drop of your
        real bump map and package is not measured yet.

@@ -325,20 +325,20 @@ Cancelled samples
 
 Every processing frame sends the 64 cancelled samples of its receive block in a
 burst, with ``cancel_valid`` high for 64 consecutive cycles and
-``cancel_sample`` carrying samples 0 to 63 in order. At the partition the burst
-falls in the error phase of the frame, after the fixed latency of the error
-pipeline. At the top, ``cancel0_valid`` to ``cancel3_valid`` and their samples
-follow the partitions' ports by two register stages, one beside the partition
-and one in the output stage. The sample bits are meaningful only while valid is
-high. An idle frame sends nothing.
+``cancel_sample`` carrying samples 0 to 63 in order. At the partition
+``cancel_valid`` is high at frame offsets 1,367 to 1,430 (1,623 to 1,686 at
+N = 1), where offset 0 is the cycle in which ``frame_start`` is high at the
+partition's port. At the top, ``cancel0_valid`` to ``cancel3_valid`` and their
+samples follow the partitions' ports by two register stages, one beside the
+partition and one in the output stage. The sample bits are meaningful only
+while valid is high. An idle frame sends nothing.
 
 At steady state the bursts of a channel start ``BLOCK_CYCLES`` cycles apart.
-The testbench reports this distance as ``FIGURE block_cycles``. In the built
-design the first sample of channel c's burst leaves the top's ports 1,372
-cycles after the channel's nominal frame start, which is cycle 512 + ((1,536 c
-- 896) mod 2,048) + 2,048 i counted from the first rising edge with ``rst_n``
-high. The testbench's frame_edge run measures this latency on all four
-channels.
+The testbench reports this distance as ``FIGURE block_cycles``. The first
+sample of a burst is on the top's ports 1,369 cycles after the channel's
+``frame_start`` was high at its partition (1,625 at N = 1), in the cycle given
+in section Reset. The testbench's frame_edge run measures this latency on all
+four channels.
 
 
 Configuration stream
@@ -347,7 +347,8 @@ Configuration stream
 The host writes and reads registers with two-word packets on the ``cfg_*``
 stream and gets one two-word response for every packet on the ``rsp_*`` stream,
 in packet order. A word moves in a cycle in which its valid and ready are both
-high.
+high. ``cfg_ready`` does not depend on ``cfg_valid``, so you can also lower
+``cfg_valid`` before its word is taken, and the word is then withdrawn.
 
 .. list-table:: Packet, word 0 (header)
    :header-rows: 1
@@ -418,10 +419,22 @@ The decoder handles one packet at a time. ``cfg_ready`` is high while the
 decoder waits for a header or a data word. It is low from the cycle after the
 data word is taken until the second response word has been taken, and low while
 the top is in reset and until T0. ``rsp_valid`` holds each response word until
-``rsp_ready`` takes it, and the decoder may leave idle cycles between the two
-words. The response to a channel access is sent after its chain message has
-come back to the decoder, so a write has reached the channel's register before
-its response appears.
+``rsp_ready`` takes it, and the second word follows in the cycle after the
+first is taken. The response to a channel access is sent after its chain
+message has come back to the decoder, so a write has reached the channel's
+register before its response appears. The first response word arrives as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Packet
+     - ``rsp_valid`` rises, cycles after the data word moves
+   * - Top register access, or a packet that fails a check
+     - 2
+   * - Channel register access
+     - 17
 
 
 Registers
@@ -513,13 +526,13 @@ at the boundaries behave as follows.
      - 16,384 (bit 14 set)
      - yes
 
-The set falls in the last cycle of the error step, the cycle that loads the
-normalization shift. That is cycle 67 of the step, counted from 0 in the cycle
-after the step starts. A ``STATUS`` read that reaches the channel's register
-in the next cycle or later returns 1 in bit 2. Writing 1 to bit 2 clears it
-at once, and a write of 0 to bit 2 leaves it as it is, as for the other two
-flags. A set and a clear in the same cycle leave the flag set (see STATUS set
-and clear).
+The set falls at frame offset 1,430 (1,686 at N = 1), in the cycle that loads
+the normalization shift. That is cycle 67 of the error step, counted from 0 in
+the cycle after the step starts. A ``STATUS`` read that reaches the channel's
+register in the next cycle or later returns 1 in bit 2. Writing 1 to bit 2
+clears it at once, and a write of 0 to bit 2 leaves it as it is, as for the
+other two flags. A set and a clear in the same cycle leave the flag set (see
+STATUS set and clear).
 
 A set tells you that the echo estimate is wrong by more than the receive
 signal itself (Dahlgren-EC specification, section Overrange flag), which you
@@ -554,14 +567,18 @@ valid.
      - write data, or read data on the way back
 
 The decoder sends a message for channel ``t`` with hop ``t`` into
-``u_channel0``. Every node registers each valid message and forwards it one
-cycle later with hop decreased by 1 modulo 4, through a top register to the
-next partition. The message leaves ``u_channel3`` with its original hop and
-returns to the decoder. A node acts on a message whose hop is 0. A write
-updates ``CONTROL`` (the staging register) or clears ``STATUS`` flags, and a
-read replaces the data field with the register's value. The decoder does not
-send a bad address or a write to ``FRAMES``. A node that receives one anyway
-changes nothing and returns 0 for the read.
+``u_channel0``. Every node puts each message on ``chain_out`` two cycles after
+it was at ``chain_in``, with hop decreased by 1 modulo 4, and a top register
+carries it on to the next partition. The message leaves ``u_channel3`` with
+its original hop and returns to the decoder.
+
+A node acts on a message whose hop is 0 in the cycle after the message is at
+its ``chain_in``. In that cycle a read replaces the data field with the
+register's value, and a write updates ``CONTROL`` (the staging register) or
+clears ``STATUS`` flags at the edge that ends the cycle. A channel access acts
+in channel ``c`` 4 + 3c cycles after the cycle in which its data word moves on
+``cfg_*``. The decoder does not send a bad address or a write to ``FRAMES``. A
+node that receives one anyway changes nothing and returns 0 for the read.
 
 
 Constraint link
@@ -606,13 +623,37 @@ third edge ``cfg_ready``, ``rsp_valid`` and ``cancel0_valid`` to
 ``cancel3_valid`` are low, and after the fifth the partitions'
 ``link_up_valid``, ``chain_out_valid`` and ``cancel_valid`` are low.
 
-Counting cycle 0 as the first edge at which ``rst_n`` is sampled high after a
-reset, the top leaves reset at cycle 2 and the partitions at cycle 4. Each
-partition then clears its SRAMs for 256 cycles, until about cycle 260. The top
-starts the superframe and raises ``cfg_ready`` at T0, 512 cycles after it
-leaves reset. The first ``frame_start`` and ``link_fetch`` of each channel
-follow at the times given in Dahlgren-EC specification, section Superframe and
-slots.
+Cycle ``n`` is the clock period that begins at rising edge ``n``, and edge 0
+is the first edge at which ``rst_n`` is sampled high after a reset. A signal
+that is high in cycle ``n`` is therefore sampled by the next register at edge
+``n + 1``. Dahlgren-EC specification counts cycles in the same way. T0 is cycle
+514, 512 cycles after the top leaves reset. The built design reaches the
+following events at these cycles, with ``i >= 0`` counting the frames of
+channel ``c``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Event
+     - Cycle
+   * - The top leaves reset
+     - 2
+   * - The partitions leave reset and start clearing their SRAMs
+     - 4
+   * - The SRAM clear ends
+     - about 260
+   * - ``ec_frame_timer`` starts its superframe
+     - 512
+   * - ``cfg_ready`` rises, and the fetch of slot 0 is at ``u_channel0``
+     - 514 (T0)
+   * - ``frame_start`` of channel ``c`` is high at its partition
+     - T0 + ((1,536 c - F) mod ``BLOCK_CYCLES``) + i ``BLOCK_CYCLES``
+   * - The first cancelled sample of that frame is on the top's ports (N = 2)
+     - 1,883 + ((1,536 c - 896) mod 2,048) + 2,048 i
+
+The frame timer runs two cycles ahead of T0 to cover the registers between it
+and the partitions.
 
 No port takes a transfer while the logic behind it is in reset or clearing its
 SRAMs. An access in the first cycle after reset ends meets the following.
@@ -719,18 +760,23 @@ Configuration writes against frames and slots
 ---------------------------------------------
 
 A ``CONTROL`` write in mid-frame changes the staging register only, and the
-running frame keeps its active values. A write that updates the staging
-register in the same cycle as the copy at a frame start is not seen by that
-copy and takes effect at the following frame start. A ``SCHEDULE`` write in the
-cycle of a slot start takes effect from the next slot, and a job that has
-started runs to its end whatever is written.
+running frame keeps its active values. The copy at a frame start is made in
+the cycle after ``frame_start`` (frame offset 1), from the staging value of
+that cycle. A write that acts in the channel in that same cycle (see Register
+chain) is not seen by the copy and takes effect at the following frame start.
+
+Slot ``s`` reads ``SCHEDULE`` in cycle 512 + 1,536 s. A ``SCHEDULE`` write
+acts 1 cycle after the cycle in which its data word moves, and the register
+holds the new value from the next cycle. A write that acts in the cycle of a
+slot's read takes effect from the next slot, and a job that has started runs to
+its end whatever is written.
 
 STATUS set and clear
 --------------------
 
 If a flag is set and cleared by a ``STATUS`` write in the same cycle, the flag
-stays set. ``overrange`` is set in the last cycle of the error step, and in a
-frame whose block sets it the flag ends as follows.
+stays set. ``overrange`` is set in the cycle given in Registers, and in a frame
+whose block sets it the flag ends as follows.
 
 .. list-table::
    :header-rows: 1

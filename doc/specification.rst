@@ -454,36 +454,74 @@ Here ``r`` is the 12-bit receive sample (echo plus near-end noise) and
 ERLE is the same ratio over blocks 400 to 1,999.
 
 The figures are for the four echo paths of the workload test case, one a
-channel, with white transmit samples, near-end noise of 1 LSB rms (Gaussian,
-rounded to whole LSBs), the nominal sample rate and every constraint slot
-enabled, so that each filter block is constrained once in 24 frames. The last
-column gives the steady-state ERLE of a canceller that subtracts the exact
-echo. It leaves only the near-end noise and the rounding of the echo to whole
-LSBs, 1.17 LSB² in all.
+channel, with the nominal sample rate and every constraint slot enabled, so
+that each filter block is constrained once in 24 frames. The model builds the
+Q15 taps ``h`` of a path, its white transmit samples ``x`` and its receive
+samples ``r`` as follows, for taps ``n`` = 0 to ``L-1``::
+
+    h(n) = round(32,768 (A exp(-n/T) g + (D + Q (-1)^n) exp(-n/(4T))))
+    x(i) = sat12(round(S g))
+    r(i) = sat12(floor((sum of h(n) x(i-n) + 16,384) / 32,768) + round(g))
+
+Here ``A`` is the amplitude, ``T`` the decay in taps, ``D`` and ``Q`` the DC
+and Nyquist tails, ``S`` the transmit level and ``g`` a fresh Gaussian draw of
+unit variance. ``x`` is 0 before the first sample, and ``sat12`` saturates to
+12 bits. The last term of ``r`` is the near-end noise of 1 LSB rms. The taps,
+the transmit samples and the noise each draw ``g`` in order from their own
+generator, Python's ``random.Random`` with the seed given below, as
+``sqrt(-2 ln(1 - u1)) cos(2 pi u2)`` from two successive uniform draws. The
+last column gives the steady-state ERLE of a canceller that subtracts the exact
+echo. It leaves only the near-end noise and
+the rounding of the echo to whole LSBs, 1.17 LSB² in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 24 44
+   :widths: 7 8 8 8 9 9 12 20 19
 
    * - Path
-     - Taps
-     - Transmit (rms)
+     - Taps ``L``
+     - ``A``
+     - ``T``
+     - ``D``
+     - ``Q``
+     - Transmit ``S`` (rms)
+     - Seeds of ``h`` / ``x`` / noise
      - Exact echo removed (dB)
    * - 0
      - 512
+     - 0.08
+     - 40
+     - 0.004
+     - -0.002
      - 400
+     - 1100 / 1200 / 1300
      - 41.9
    * - 1
      - 448
+     - 0.10
+     - 30
+     - -0.003
+     - 0.003
      - 350
+     - 1101 / 1201 / 1301
      - 42.3
    * - 2
      - 512
+     - 0.06
+     - 60
+     - 0.002
+     - 0.001
      - 450
+     - 1102 / 1202 / 1302
      - 41.9
    * - 3
      - 384
+     - 0.09
+     - 25
+     - 0
+     - 0.004
      - 300
+     - 1103 / 1203 / 1303
      - 37.9
 
 The bit-exact model, and so the design, must reach the following ERLE. The
@@ -751,22 +789,25 @@ N is ``COMPLEX_MULTIPLIERS``. The fetch offset ``F`` is 896 at N = 2 and 1,152
 at N = 1. The error transform starts when the last error word has been written,
 because its input shift depends on all 64 errors.
 
-The built channel starts each phase one cycle after its offset, or when the
-phase before it ends if that is later, and stays inside every window. The
-partition's unit testbench measured these spans at N = 2 (cycles after the
-registered ``frame_start``):
+The built channel starts each phase two cycles after its offset, or when the
+phase before it ends if that is later. Every phase but one stays inside its
+window. The error step runs to offset 1,431 (1,687 at N = 1), and its cancelled
+samples leave at offsets 1,367 to 1,430 (1,623 to 1,686), up to eight cycles
+past the end of the error window. The error transform waits for the step and
+still ends well inside its own window. The partition's unit testbench measured
+these spans at N = 2, in frame offsets counted as in the table above:
 
 =============================  ================  ====================================
 Phase                          Measured          Note
 =============================  ================  ====================================
-update                         1 to 518
-transmit transform             1 to 430          two radix-2 stages per pass
-echo estimate                  609 to 873
-constraint fetch               896               link words 900 to 964
-inverse transform              881 to 1,256
-error and cancelled samples    1,361 to 1,430    burst 1,366 to 1,429
-error transform                1,432 to 1,799
-constraint write-back          ends by 1,643     top's engine, 747-cycle round trip
+update                         2 to 519
+transmit transform             2 to 431          two radix-2 stages per pass
+echo estimate                  610 to 874
+constraint fetch               897               port at 896, link words 901 to 964
+inverse transform              882 to 1,257
+error and cancelled samples    1,362 to 1,431    burst 1,367 to 1,430
+error transform                1,433 to 1,800
+constraint write-back          ends by 1,644     top's engine, 747-cycle round trip
 =============================  ================  ====================================
 
 Cycle budget
@@ -911,13 +952,14 @@ Top
 Superframe and slots
 --------------------
 
-``ec_frame_timer`` starts a 6,144-cycle superframe at T0, 512 cycles after the
-top leaves reset. By then every channel has left reset and cleared its SRAMs
-(see Reset and SRAM clear). It holds four engine slots of 1,536 cycles and
-spans three frames at N = 2 or two at N = 1. Slot ``s`` opens at
-``T0 + 1,536 s`` and serves channel ``s mod 4`` and filter block
-``(s div 4) mod 8``. Each channel therefore has one filter block constrained
-every 6,144 cycles, and all eight every 49,152 cycles.
+``ec_frame_timer`` starts a 6,144-cycle superframe in cycle 512, two cycles
+before T0 (Dahlgren-EC interface, section Reset), so that its strobes reach the
+partitions from T0 on. By then every channel has left reset and cleared its
+SRAMs (see Reset and SRAM clear). The superframe holds four engine slots of
+1,536 cycles and spans three frames at N = 2 or two at N = 1. Slot ``s`` opens
+at the channels at ``T0 + 1,536 s`` and serves channel ``s mod 4`` and filter
+block ``(s div 4) mod 8``. Each channel therefore has one filter block
+constrained every 6,144 cycles, and all eight every 49,152 cycles.
 
 Channel ``c`` gets ``frame_start`` at
 ``T0 + ((1,536 c - F) mod BLOCK_CYCLES) + i * BLOCK_CYCLES`` for ``i >= 0``, so
@@ -1023,13 +1065,13 @@ the ``rst_n`` port and never a shifting flop. Because a register behind a clock
 gate is reset only while its gate is open, every gate in front of reset flops
 is enabled while its reset is asserted.
 
-Counting cycle 0 as the first rising edge at which ``rst_n`` is sampled high,
-the top's flops run from cycle 2 and the partitions' from cycle 4. A partition
-then writes zeros to all addresses of its four SRAMs in 256 cycles, until about
-cycle 260, and ignores ``frame_start``, samples and link traffic until the
-clear is done. The top opens the configuration stream and starts the superframe
-at T0, 512 cycles after it leaves reset, which leaves about 250 cycles of
-margin over the clear.
+Counting cycles as in Dahlgren-EC interface, section Reset, the top's flops
+run from cycle 2 and the partitions' from cycle 4. A partition then writes
+zeros to all addresses of its four SRAMs in 256 cycles, until about cycle 260,
+and ignores ``frame_start``, samples and link traffic until the clear is done.
+The top opens the configuration stream and sends its first fetch at T0, 512
+cycles after it leaves reset, which leaves about 250 cycles of margin over the
+clear.
 
 In mode ``func`` the timing of ``rst_n`` ends at the pipe's first register.
 Synthesis builds the top's select (``test_mode ? rst_n : stage[1]``) with the
@@ -1852,7 +1894,7 @@ for setup and 50 ps for hold, and the derates at 5%.
      - the same
    * - Die goal of the top
      - 6,600,000 um²
-     - 6,930,000 um²
+     - 6,675,000 um²
    * - Outline goal of the partition
      - 1,203,500 um²
      - 1,218,000 um²
@@ -1918,7 +1960,7 @@ area, with the same width. The speed grade's channel has 28,740 cells in
 margins the partition measures 1,273.44 x 956.34 um (1.2178 mm²), three rows
 higher than the mission grade's. The die follows with the same 20 um channels
 and the same spine at 3,294.24 x 2,026.08 um (6.674 mm²), 1.1% over the
-mission grade's and within the speed grade's goal of 6,930,000 um².
+mission grade's and within the speed grade's goal of 6,675,000 um².
 
 Power grid
 ==========
