@@ -1231,6 +1231,15 @@ partition is 37.80 um lower and 3.8% smaller. The floorplan script takes the
 height from this formula and the synthesized netlist, and the run record
 *Channel placement* gives the steps.
 
+The outline is frozen at 250 rows (945.00 um) in the mission grade and 253 rows
+(956.34 um) in the speed grade. The core still takes the rows that the formula
+gives, and the rows that it does not need stand as margin on the north and
+south sides, which carry no pins, at least one row on each side. The sample
+rings of release 3.2 bring the synthesized channel to 28,316 cells in 391,199
+um² (245 rows, margins of 2 and 3 rows) in the mission grade and 29,130 cells in
+400,457 um² (249 rows, 2 rows each side) in the speed grade. The floorplan stops
+when the core would need more rows than the outline holds.
+
 Spine and die
 -------------
 
@@ -1958,7 +1967,8 @@ area, with the same width. The speed grade's channel has 28,740 cells in
 395,338 um² (floorplan sum 395,434 um²), so the core is (395,434 / 0.56 +
 461,315) / 1,253.28 = 931.5 um high, 247 rows or 933.66 um. With the pin
 margins the partition measures 1,273.44 x 956.34 um (1.2178 mm²), three rows
-higher than the mission grade's. The die follows with the same 20 um channels
+higher than the mission grade's. That outline is frozen, and the core's rows
+within it follow the synthesized area (see Partition). The die follows with the same 20 um channels
 and the same spine at 3,294.24 x 2,026.08 um (6.674 mm²), 1.1% over the
 mission grade's and within the speed grade's goal of 6,675,000 um².
 

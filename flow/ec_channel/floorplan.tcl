@@ -39,11 +39,26 @@ if {$band_height < 2 * $row_height} {
   error "no room between the SRAM strips"
 }
 
-# Create the die with a margin of about 10 um for the pins, on the row grid
+# Keep the grade's frozen outline, 250 rows high (945.00 um) in the mission grade
+# and 253 (956.34 um) in the speed grade, with a margin of about 10 um for the
+# pins on the spine and outer sides. The north and south sides carry no pins, so
+# the rows that the core does not need stand there as margin, at least one on
+# each side.
+if {[info exists ::env(GRADE)] && $::env(GRADE) == 150} {
+  set die_rows 253
+} else {
+  set die_rows 250
+}
+set core_rows [expr {round($core_height / $row_height)}]
+if {$core_rows > $die_rows - 2} {
+  error "the core needs $core_rows rows and the outline holds [expr {$die_rows - 2}]"
+}
 set margin_x [expr {21 * $site_width}]
-set margin_y [expr {3 * $row_height}]
+set margin_y [expr {(($die_rows - $core_rows) / 2) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$die_rows * $row_height}]
+puts [format "die %.2f x %.2f um, margins %.2f um east and west, %.2f um south" \
+  $die_width $die_height $margin_x $margin_y]
 initialize_floorplan -site CoreSite -die_area "0 0 $die_width $die_height" \
   -core_area "$margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]"
 source flow/lib/tracks.tcl
