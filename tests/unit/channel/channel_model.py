@@ -116,7 +116,7 @@ def build(args, stop_offset=None):
     # Place the later stream's sample lag_sample of the first block after the
     # burst completion_lag cycles after frame 1. The other stream is ahead of
     # it by the offset in samples and 7 cycles, transmit when there is no offset.
-    ahead = abs(args.offset) * sample_period + 7
+    ahead = abs(args.offset) * sample_period + args.lead_cycles
     later_start = (first_frame + block_cycles + args.completion_lag
                    - sample_period * (burst // 64 * 64 + args.lag_sample))
 
@@ -207,6 +207,8 @@ def build(args, stop_offset=None):
         # block. The RTL counts a sample a few cycles after the port, so a
         # boundary closer to the frame start could fall on either side.
         counts = {ready(start + edge, half) for edge in (-DECISION_MARGIN, DECISION_MARGIN) for half in (32, 33)}
+        if args.any_phase:
+            counts = {ready(start, 32)}
         assert len(counts) == 1, "a stream boundary lies within %d cycles of frame %d" % (DECISION_MARGIN, frame)
 
         # Apply the staged control and decide the frame
@@ -219,7 +221,7 @@ def build(args, stop_offset=None):
                 assert stop_offset < min([table["fetch"]] + [event[1] for event in chain_events])
                 break
             block = complete - 1
-            assert rx_times[64 * block + 63] + DECISION_MARGIN < start + table["cancel"], \
+            assert args.any_phase or rx_times[64 * block + 63] + DECISION_MARGIN < start + table["cancel"], \
                 "receive block %d is not in before the error step of frame %d" % (block, frame)
             if block > last_processed + 1:
                 status["overflow"] = 1
@@ -399,6 +401,10 @@ def main():
                         help="cycle of the first transmit sample of a fast burst ahead of the first frame")
     parser.add_argument("--first-frame", type=int, default=FIRST_FRAME)
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--lead-cycles", type=int, default=7,
+                        help="cycles by which the leading stream is ahead beyond its offset in samples")
+    parser.add_argument("--any-phase", action="store_true",
+                        help="allow stream boundaries at any cycle, for sweeps that only count dropped samples")
     parser.add_argument("--group", type=int, default=0,
                         help="start a group of three samples in consecutive cycles every this many samples")
     parser.add_argument("--resets", type=int, default=0,

@@ -26,6 +26,8 @@ runs=(
   "receive87|receive 87 samples ahead, transmit block ends 45 cycles after the frame start|--offset -87 --completion-lag 45"
   "transmit34-groups|transmit 34 samples ahead in groups of three in consecutive cycles|--offset 34 --lag-sample 31 --completion-lag 141 --group 3"
   "receive86-groups|receive 86 samples ahead in groups of three in consecutive cycles|--offset -86 --completion-lag 141 --group 3"
+  "transmit20-wrap|transmit 20 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset 20 --completion-lag 13 --frames 270"
+  "receive40-wrap|receive 40 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset -40 --completion-lag 45 --frames 270"
 )
 
 for multipliers in 1 2; do

@@ -169,6 +169,8 @@ module tb_channel #(
   // Note the phase boundaries
   always @(posedge clk) begin
     if (u_dut.u_sequencer.frame_accepted) note("frame_start");
+    if (u_dut.u_sample_in.overflow_set) note("sample_dropped");
+    if (u_dut.u_sequencer.underrun_set) note("underrun");
     if (u_dut.u_sequencer.update_start) note("update_start");
     if (u_dut.u_sequencer.update_done) note("update_done");
     if (u_dut.u_sequencer.transform_start) begin

@@ -38,6 +38,12 @@ unit-test-channel-offsets:
 
 .PHONY: unit-test-channel-offsets
 
+# Largest stream offsets that drop no sample, swept over frame phases; not in CI
+unit-sweep-channel-offsets:
+	@CHANNEL_VERILATOR="$(SIMULATOR) verilate" BUILD_DIR=$(BUILD)/unit/channel-sweep bash tests/unit/channel/sweep_offsets.sh
+
+.PHONY: unit-sweep-channel-offsets
+
 # Power checks on copies with an enable held open or closed, or the isolation
 # removed. Each copy must fail with the message of the check that guards it.
 ENABLE_FAULT := $(BUILD)/unit/channel-enable-fault

@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Stream offset limits of the channel partition
+set -euo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+rtl="${CHANNEL_RTL_DIR:-$root/rtl}"
+build="${BUILD_DIR:-$root/build/unit/channel-sweep}"
+verilator="${CHANNEL_VERILATOR:-verilator}"
+jobs="${SWEEP_JOBS:-8}"
+
+# Run one point and print its dropped samples: multipliers, side, lead, lead
+# cycles, sample of the later stream's block, its cycle against the frame
+# start, and the group spacing (0 for none)
+if [ "${1:-}" = "point" ]; then
+  shift
+  read -r multipliers side lead cycles sample lag group <<< "$*"
+  offset=$lead
+  if [ "$side" = receive ]; then
+    offset=$((-lead))
+  fi
+  run="$build/points/n$multipliers-$side$lead-c$cycles-s$sample-l$lag-g$group"
+  mkdir -p "$run"
+  python3 "$here/channel_model.py" generate --out "$run" --multipliers "$multipliers" --frames 10 \
+    --freeze-from 0 --any-phase --offset "$offset" --lead-cycles "$cycles" --lag-sample "$sample" \
+    --completion-lag "$lag" --group "$group" > "$run/model.log"
+  "$build/n$multipliers/obj/Vtb_channel" +vectors="$run" > "$run/run.log" 2>&1 || true
+  if ! grep -q '^tb: done' "$run/run.log"; then
+    echo "point n$multipliers $side $lead $cycles $sample $lag $group error"
+    exit 0
+  fi
+  drops=$(grep -c ' sample_dropped$' "$run/observed.txt" || true)
+  echo "point n$multipliers $side $lead $cycles $sample $lag $group $drops"
+  rm -rf "$run"
+  exit 0
+fi
+
+sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+started=$(date +%s)
+
+# Build the bench at both multiplier counts
+for multipliers in 1 2; do
+  bench="$build/n$multipliers/obj"
+  mkdir -p "$bench"
+  echo "== building the testbench ($multipliers complex multipliers)"
+  rtl_files=("$rtl"/ec_*.sv)
+  $verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    +define+FUNCTIONAL --top-module tb_channel -GCOMPLEX_MULTIPLIERS="$multipliers" -Mdir "$bench" \
+    "$here/tb_channel.sv" "$here/channel_power_checks.sv" "${rtl_files[@]}" \
+    "$root/tb/cells/sg13g2_slgcp_1.sv" \
+    "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    > "$bench/build.log" 2>&1 || { tail -30 "$bench/build.log"; exit 1; }
+done
+
+# List the points. The transmit side is worst with the 32nd receive sample of a
+# block just after the frame start, the receive side with the end of a transmit
+# block just after it. Leads run in whole samples plus a part of a period.
+points="$build/points.txt"
+: > "$points"
+for multipliers in 1 2; do
+  period=$((multipliers == 1 ? 48 : 32))
+  for group in 0 3; do
+    first=$((group ? -75 : -14))
+    for lead in 33 34 35 36 37; do
+      for cycles in 0 16 $((period - 1)); do
+        for lag in $(seq "$first" 3 50); do
+          echo "$multipliers transmit $lead $cycles 31 $lag $group" >> "$points"
+        done
+      done
+    done
+    for lead in 85 86 87 88 89 94 95 96 97 98; do
+      for cycles in 0 20 $((period - 1)); do
+        for lag in $(seq "$first" 4 60); do
+          echo "$multipliers receive $lead $cycles 63 $lag $group" >> "$points"
+        done
+      done
+    done
+  done
+done
+echo "== running $(wc -l < "$points") points, $jobs at a time"
+xargs -P "$jobs" -L 1 bash "$0" point < "$points" > "$build/results.txt"
+
+# Report the largest lead without a drop at any point, by side and bursts
+if grep -q ' error$' "$build/results.txt"; then
+  echo "sweep: FAIL, $(grep -c ' error$' "$build/results.txt") points did not run, see $build/results.txt"
+  exit 1
+fi
+python3 - "$build/results.txt" <<'EOF'
+import sys
+from collections import defaultdict
+drops = defaultdict(int)
+for line in open(sys.argv[1]):
+    _, multipliers, side, lead, _, _, _, group, count = line.split()
+    drops[(multipliers, side, group, int(lead))] += int(count) > 0
+for key in sorted({key[:3] for key in drops}):
+    leads = sorted(k[3] for k in drops if k[:3] == key)
+    clean = [lead for lead in leads if drops[key + (lead,)] == 0]
+    failing = [lead for lead in leads if drops[key + (lead,)]]
+    held = max((lead for lead in clean if all(l in clean for l in leads if l <= lead)), default=None)
+    print("sweep: %s, %s ahead, %s: held up to %s samples, first drop at %s" % (
+        key[0], key[1], "groups of three" if key[2] != "0" else "no bursts", held,
+        min(failing) if failing else "none"))
+EOF
+echo "== sweep done after $(( $(date +%s) - started )) s"
