@@ -90,17 +90,17 @@ fi
 python3 - "$build/results.txt" <<'EOF'
 import sys
 from collections import defaultdict
-drops = defaultdict(int)
+leads = defaultdict(list)
 for line in open(sys.argv[1]):
-    _, multipliers, side, lead, _, _, _, group, count = line.split()
-    drops[(multipliers, side, group, int(lead))] += int(count) > 0
-for key in sorted({key[:3] for key in drops}):
-    leads = sorted(k[3] for k in drops if k[:3] == key)
-    clean = [lead for lead in leads if drops[key + (lead,)] == 0]
-    failing = [lead for lead in leads if drops[key + (lead,)]]
-    held = max((lead for lead in clean if all(l in clean for l in leads if l <= lead)), default=None)
-    print("sweep: %s, %s ahead, %s: held up to %s samples, first drop at %s" % (
+    _, multipliers, side, lead, cycles, _, _, group, count = line.split()
+    period = 48 if multipliers == "n1" else 32
+    leads[(multipliers, side, group)].append((int(lead) + int(cycles) / period, int(count) > 0))
+for key in sorted(leads):
+    points = sorted(leads[key])
+    first = min((lead for lead, dropped in points if dropped), default=None)
+    held = max((lead for lead, dropped in points if first is None or lead < first), default=None)
+    print("sweep: %s, %s ahead, %s: no drop up to %.2f sample periods, first drop at %s" % (
         key[0], key[1], "groups of three" if key[2] != "0" else "no bursts", held,
-        min(failing) if failing else "none"))
+        "%.2f" % first if first is not None else "none"))
 EOF
 echo "== sweep done after $(( $(date +%s) - started )) s"
