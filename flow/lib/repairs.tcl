@@ -337,11 +337,11 @@ proc net_span {net} {
 
 # Return the nets that design repair treats as near a limit
 # Besides the limits' violators, the repair splits nets that are one load under the
-# library's fanout limit of 8, buffers nets whose pins span more than 800 um (every
-# net it buffered for length spanned over 860 um), and sharpens the edges of nets
-# that touch a block (an SRAM or a partition) or reach an asynchronous set or reset
-# pin, where a slow edge is open to its neighbours. These are listed, so that each
-# cell keeps its cause.
+# library's fanout limit of 8, buffers nets whose pins span more than 700 um (it
+# buffered a 732 um net from an o21ai_1 at the speed grade channel's placement), and
+# sharpens the edges of nets that touch a block (an SRAM or a partition) or reach an
+# asynchronous set or reset pin, where a slow edge is open to its neighbours. These
+# are listed, so that each cell keeps its cause.
 proc nets_near_limits {scene} {
   set found [dict create]
   set blocks {}
@@ -355,7 +355,7 @@ proc nets_near_limits {scene} {
       dict set found [$net getName] fanout_near
       continue
     }
-    if {[net_span $net] > 800.0} {
+    if {[net_span $net] > 700.0} {
       dict set found [$net getName] length
       continue
     }
