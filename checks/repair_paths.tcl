@@ -435,11 +435,21 @@ proc traced_nets {inst through} {
     dict set seen [$net getName] 1
     lappend found [$net getName]
     set driver [net_driver $net]
-    if {$driver ne "NULL" && [dict exists $through [$driver getName]]} {
+    if {$driver ne "NULL" && ([dict exists $through [$driver getName]] || [port_buffer_input $driver] ne "")} {
       lappend queue {*}[input_nets $driver]
     }
   }
   return $found
+}
+
+# Return the port net of a port buffer, or nothing for any other cell
+# The tree stage puts a port buffer between a test port and the loads that an
+# earlier repair hung on the port's net, so that net's cells trace through it.
+proc port_buffer_input {inst} {
+  if {![string match port_buffer_* [$inst getName]]} { return "" }
+  set nets [input_nets $inst]
+  if {[llength $nets] != 1 || ![llength [[lindex $nets 0] getBTerms]]} { return "" }
+  return [lindex $nets 0]
 }
 
 # Return 1 where both modes hold a net at a constant
