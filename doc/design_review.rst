@@ -828,3 +828,105 @@ come from the review of that plan.
        it, with each path's hold slack before the repair recorded at both
        corners in the repair's snapshot.
      - The repaired-cell check and its hold fault.
+
+
+Release 3.2 sample rings
+========================
+
+Release 3.2 changes the channel's sample rings so that the two sample streams
+may be offset by a converter's latency: a receive ring packed at 12 bits with
+four slots, a frame that takes a block once half of its receive samples are
+in, and a release of every block that no later frame can read. Rows DR49 to
+DR57 come from the review of that plan, which worked cycle timelines of both
+streams against frame starts at the worst phases.
+
+.. list-table:: Review of the release 3.2 plan
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR49
+     - Bursts within the stated limit that move the completion of a block
+       across a frame's choice make that frame take the newer block and skip
+       one, and the next frame find nothing new. A group of three samples
+       every three sample periods does it one block in three.
+     - serious
+     - None in the design. The frame rule takes the newest ready block, which
+       the locked overflow case of the test cases requires, so taking blocks
+       in order is not open. No sample is lost, both frames set their flags,
+       and *Dahlgren-EC specification*, Sample rings, states the limit.
+     - The channel unit testbench with groups of three every 29 samples at
+       N = 1 shows the skip and the idle frame.
+   * - DR50
+     - The plan's transmit lead of 37 samples (35 with bursts) fails by one:
+       when the transmit sample of block ``m+2`` arrives with the receive
+       sample that the choice just misses, five samples wait for four FIFO
+       entries.
+     - serious
+     - The limits come from a sweep of lead and frame phase: leads up to
+       36.5 sample periods hold, and 35.5 with bursts. The interface states
+       34, a period below. A fifth FIFO entry was not taken, because the
+       outline window had no room for it.
+     - ``run_offsets.sh`` runs at 36 and at 34 with groups of three.
+   * - DR51
+     - At the receive limit the samples that wait for the release of block
+       ``m`` leave the FIFO only in the port B cycles that the error
+       transform leaves free, so a lead of 88 drops a sample at some phases.
+     - serious
+     - The sweep holds 88 sample periods (97.4 at N = 1), and 87 with
+       bursts. The interface states 86, a period below.
+     - ``run_offsets.sh`` runs at 87 and at 86 with groups of three.
+   * - DR52
+     - A block counter of 8 bits breaks a slot taken as the block modulo 3
+       at the wrap, and a minimum taken without the wrap stalls.
+     - serious
+     - None needed. The transmit slot has its own counter modulo 3, the
+       receive slot is the block modulo 4, which 256 keeps, and counts are
+       compared by their signed difference.
+     - ``run_offsets.sh`` runs 270 frames past the wrap with each stream
+       ahead, at N = 1 and 2.
+   * - DR53
+     - After a reset in mid-traffic the first sample of each stream is
+       counted as sample 0, so free-running streams with an offset are paired
+       wrongly until the next reset.
+     - serious
+     - *Dahlgren-EC interface*, Samples, states that the sender starts both
+       streams again at the same index after a reset.
+     - The interface's rule. The locked bench's reset runs start both
+       streams together.
+   * - DR54
+     - At N = 1 a burst can bring the 32nd receive sample two periods early
+       while the last sample comes on time and reaches the ring after the
+       error step starts. The step still reads it in time, but ``underrun``
+       is set.
+     - minor
+     - None in release 3.2. The flag should be taken at the step's last read
+       of the block. *Dahlgren-EC specification*, Sample rings, states the
+       case.
+     - The channel unit testbench at a lead of 34 with groups every 29 at
+       N = 1.
+   * - DR55
+     - Block -1 is said to read as zeros, but an SRAM holds unknown data after
+       power-up.
+     - minor
+     - None needed. Every partition clears its four SRAMs after each reset
+       (*Dahlgren-EC specification*, Reset and SRAM clear).
+     - The four-state reset simulation.
+   * - DR56
+     - The plan's own arithmetic gives a receive lead of 97 at N = 1, not 96,
+       and the tests left out the limits plus one.
+     - minor
+     - The stated figures rest on the sweep, which runs leads past the
+       first drop at both values of N.
+     - ``sweep_offsets.sh`` (``make unit-sweep-channel-offsets``) and run
+       record *Release 3.2*.
+   * - DR57
+     - A dropped sample is not counted, so the streams stay shifted by the
+       drops until a reset.
+     - minor
+     - None in the design. *Dahlgren-EC interface*, Samples, states it.
+     - The interface's rule.

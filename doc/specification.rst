@@ -906,26 +906,30 @@ stream leads. The limits come from the worst frame phase at the nominal rate.
   and ``d - 33`` samples of block ``m+2`` wait in the FIFO until the first
   stage frees their words. The choice is registered a cycle before the frame
   starts and the first word is free a cycle after, so the 4 FIFO entries hold
-  a lead of 36 samples. A lead of a whole block would need a fourth transmit
-  slot of 32 words, and the workspace has none to spare.
+  a lead of about 36.5 sample periods. A lead of a whole block would need a
+  fourth transmit slot of 32 words, and the workspace has none to spare.
 * Receive ahead. The frame keeps receive block ``m`` until offset 1,431 (1,687
   at N = 1). The worst frame start falls just before the end of transmit block
   ``m+1``, and by then the receive ring must also hold ``m+1``, ``m+2`` and
-  part of ``m+3``. Four slots and the FIFO hold a lead of 87 samples (96 at N
-  = 1), because the waiting samples leave the FIFO only in the port B cycles
-  that the error transform leaves free. Packing the receive samples at 12 bits
-  is what gives the receive ring its fourth slot in the same 96 words.
+  part of ``m+3``. Four slots and the FIFO hold a lead of 88 sample periods
+  (97 at N = 1), short of the count of free words, because the waiting samples
+  leave the FIFO only in the port B cycles that the error transform leaves
+  free. Packing the receive samples at 12 bits is what gives the receive ring
+  its fourth slot in the same 96 words.
 * A burst moves samples ahead of the nominal schedule and uses FIFO entries
   in the same way. With at most ``n + 2`` samples in any ``n`` sample periods
-  the limits are 34 and 86 samples, which *Dahlgren-EC interface*, Samples,
-  states.
+  the leads held fall by one sample period. *Dahlgren-EC interface*, Samples,
+  states 34 and 86 sample periods, a period below the leads held with
+  bursts.
 
-These limits were found by sweeping the lead and the frame phase cycle by cycle
-in the channel unit testbench at both values of ``COMPLEX_MULTIPLIERS``. A lead
-of 37 transmit samples or 88 receive samples (97 at N = 1) drops a sample at
-some phase. The channel unit test keeps runs at the limits, with and without
-groups of three samples in consecutive cycles, a receive lead of 64 samples,
-and the case of two complete blocks before the first frame.
+These limits come from a sweep of the lead and the frame phase in the channel
+unit testbench at both values of ``COMPLEX_MULTIPLIERS`` (``make
+unit-sweep-channel-offsets``, run record *Release 3.2*). Without bursts the
+first drops come at transmit leads of 36.97 sample periods and receive leads
+of 88.62 (36.98 and 97.98 at N = 1). The channel unit test keeps
+runs at the limits, with and without groups of three samples in consecutive
+cycles, a receive lead of 64 samples, the case of two complete blocks before
+the first frame, and 270 frames past the wrap of the 8-bit block counts.
 
 A sample index is counted from reset, so after a reset both streams must start
 again from the same index. A dropped sample is not counted either, and the two
