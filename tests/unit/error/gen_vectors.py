@@ -94,7 +94,7 @@ def main():
         shift = ec_arith.normalize_shift(errors)
         overrange = ec_arith.error_overrange(errors)
         flagged += overrange
-        lines.append(f"{index % 3:04x}")
+        lines.append(f"{index % 4:04x}")
         lines += [f"{(sample << ec_arith.SAMPLE_ALIGN) & 0xFFFF:04x}" for sample in receive]
         lines += [f"{word & 0xFFFF:04x}" for word in estimate]
         lines += [f"{value & 0x3FFF:04x}" for value in cancelled]

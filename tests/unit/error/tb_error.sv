@@ -109,14 +109,23 @@ module tb_error;
   end
 
   // Load a block into the receive slot and the estimate words
+  // The receive ring packs 12-bit samples, eight in three words, low word first.
   task automatic load_block(int block);
-    logic [1:0] slot;
+    logic [1:0]  slot;
+    logic [95:0] group;
+    logic [15:0] word;
     slot = 2'(vectors[base(block)]);
     for (int a = 0; a < 256; a++) work[a] = {$urandom};
+    for (int g = 0; g < 8; g++) begin
+      for (int k = 0; k < 8; k++) begin
+        word = field(block, 0, 8 * g + k);
+        group[12 * k +: 12] = word[14:3];
+      end
+      for (int w = 0; w < 3; w++) work[96 + 24 * slot + 3 * g + w] = group[32 * w +: 32];
+    end
     for (int p = 0; p < 32; p++) begin
       int n;
       n = 32 + p;
-      work[96 + 32 * slot + p] = {field(block, 0, 2 * p + 1), field(block, 0, 2 * p)};
       work[192 + {n[0], n[1], n[2], n[3], n[4], n[5]}] = {field(block, 1, 2 * p + 1), field(block, 1, 2 * p)};
     end
     rx_block_slot = slot;
