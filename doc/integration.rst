@@ -9,7 +9,10 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of release 3.1,
-commit ``1be7f1b``, built from a clean clone for each grade. Release 3.0 added a speed
+commit ``1be7f1b``, built from a clean clone for each grade. Release 3.2, commit
+``40726b9``, changes the channel's sample rings and keeps both outlines and the top's
+RTL, constraints and floorplan. Its power, IR drop and DRC figures are given below,
+and the other tables stay those of release 3.1 until they are measured again. Release 3.0 added a speed
 grade at 150 MHz beside the mission grade at 136 MHz (section Grades). Release 3.1
 repairs both levels in sign-off's two modes against measured margins and clocks the
 partitions' SRAMs from feeds of their own; its RTL and outlines are release 3.0's.
@@ -275,47 +278,47 @@ resistance is included.
      - Both levels, speed
    * - every strap (sign-off)
      - VDD
-     - 0.040%
-     - 0.089%
-     - 0.041%
-     - 0.086%
+     - 0.052%
+     - 0.095%
+     - 0.046%
+     - 0.079%
    * -
      - VSS
-     - 0.056%
-     - 0.096%
-     - 0.039%
-     - 0.068%
+     - 0.044%
+     - 0.083%
+     - 0.038%
+     - 0.070%
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.050% (0.60 mV)
-     - 0.099%
-     - 0.051% (0.61 mV)
-     - 0.096%
+     - 0.060% (0.72 mV)
+     - 0.104%
+     - 0.056% (0.68 mV)
+     - 0.089%
    * -
      - VSS
-     - 0.066% (0.80 mV)
-     - 0.106%
-     - 0.046% (0.56 mV)
-     - 0.075%
+     - 0.052% (0.63 mV)
+     - 0.091%
+     - 0.048% (0.57 mV)
+     - 0.080%
    * - 200 um pitch, 85 bumps a net
      - VDD
-     - 0.055% (0.67 mV)
-     - 0.104%
-     - 0.060% (0.72 mV)
-     - 0.105%
+     - 0.065% (0.78 mV)
+     - 0.109%
+     - 0.065% (0.78 mV)
+     - 0.098%
    * -
      - VSS
-     - 0.072% (0.86 mV)
-     - 0.112%
-     - 0.053% (0.64 mV)
-     - 0.082%
+     - 0.058% (0.69 mV)
+     - 0.097%
+     - 0.055% (0.66 mV)
+     - 0.087%
 
 The bump rows come from ``make ir-bumps`` and ``make GRADE=150 ir-bumps`` on the layouts
-of release 3.1 (commit ``1be7f1b``). The target writes one sign-off configuration for each pitch with
+of release 3.2 (commit ``40726b9``). The target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 grade's top configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses at most 0.072% of its 1.0%.
+1.0% for the top, and at 200 um the top uses at most 0.065% of its 1.0%.
 
 
 Power on the workload
@@ -339,40 +342,41 @@ for the supply's average current, not for its peaks.
      - All
    * - ``ec_channel``, each, mission grade
      - 7.78 mW
-     - 10.10 mW
-     - 3.84 mW
-     - 21.72 mW
+     - 10.47 mW
+     - 3.82 mW
+     - 22.06 mW
    * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 7.99 mW
-     - 2.67 mW
-     - 17.08 mW
+     - 8.05 mW
+     - 2.69 mW
+     - 17.16 mW
    * - block, mission grade
-     - 37.53 mW
-     - 48.41 mW
-     - 18.02 mW
-     - 103.96 mW
+     - 37.54 mW
+     - 49.92 mW
+     - 17.95 mW
+     - 105.41 mW
    * - ``ec_channel``, each, speed grade
-     - 8.57 mW
-     - 11.33 mW
-     - 4.54 mW
-     - 24.44 mW
+     - 8.58 mW
+     - 11.65 mW
+     - 4.30 mW
+     - 24.53 mW
    * - ``dahlgren_ec``, own logic, speed grade
-     - 7.08 mW
+     - 7.07 mW
      - 8.87 mW
      - 3.05 mW
-     - 19.00 mW
+     - 18.99 mW
    * - block, speed grade
-     - 41.36 mW
-     - 54.19 mW
-     - 21.22 mW
-     - 116.77 mW
+     - 41.38 mW
+     - 55.48 mW
+     - 20.26 mW
+     - 117.12 mW
 
-At 1.2 V the mission grade draws about 87 mA on average and the speed grade about
-97 mA. Leakage is under 0.01 mW at the typical corner. Release 2.1 drew 104.97 mW on
-the same workload and release 3.0 105.23 mW; release 3.1's repairs took the top's cell
-area 5.1% under release 3.0's. The tables *Power by unit, release 3.1* and its speed
-grade's copy give the power of every unit.
+At 1.2 V the mission grade draws about 88 mA on average and the speed grade about
+98 mA. Leakage is under 0.01 mW at the typical corner. The figures are release 3.2's
+(commit ``40726b9``). Release 2.1 drew 104.97 mW on the same workload, release 3.0
+105.23 mW and release 3.1 103.96 mW; release 3.2's sample rings add 0.34 mW a channel.
+The tables *Power by unit, release 3.2* and its speed grade's copy give the power of
+every unit.
 
 Clock
 =====
@@ -970,9 +974,9 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 3.1 ran as a release, which leaves out the
+     - The sign-off of release 3.2 ran as a release, which leaves out the
        kit's extra DRC rules. The whole deck ran in each grade's recording
-       sign-off of commit ``3bbae92``, whose GDS of both levels is byte-equal to
+       sign-off of commit ``11052bc``, whose GDS of both levels is byte-equal to
        the released one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.

@@ -2319,3 +2319,28 @@ the netlists of release 3.0. Its repairs held to sign-off's modes and to measure
 margins, with the channel's root clock buffer at its pin and the mission channel's tree
 built without timing, bring the power over both levels to 103.96 mW in the mission
 grade and 116.77 mW in the speed grade (run record *Release 3.1*).
+
+Release 3.2 changes the channel's sample rings (see Sample rings) and freezes its RTL
+again at RTL hash ``f2f0c0d959b3``, with these figures of synthesis and of sign-off's
+power check on each grade's release layout (run record *Release 3.2*):
+
+.. list-table:: RTL freeze of release 3.2
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Mission grade, 136 MHz
+     - Speed grade, 150 MHz
+     - Change from release 3.1
+   * - ``ec_channel``
+     - 28,312 cells, 391,199 um², 22.06 mW
+     - 29,126 cells, 400,457 um², 24.53 mW
+     - +299 and +390 cells, +0.34 and +0.09 mW
+   * - ``dahlgren_ec``, own logic
+     - 12,697 cells, 17.16 mW
+     - 12,819 cells, 18.99 mW
+     - no RTL change
+   * - Both levels
+     - 105.41 mW
+     - 117.12 mW
+     - +1.45 and +0.35 mW

@@ -59,6 +59,10 @@ ec_channel   10d21810a056  final     0.184   0.000   0.022   0.0996    0    2801
 dahlgren_ec  10d21810a056  final     0.346   0.000   0.053   0.0998    0    12697        16458         265256         `release-3-1.rst`_
 ec_channel   10d21810a056  final     0.024   0.000   0.020   0.0998    0    28736        33254         490641         `release-3-1.rst`_
 dahlgren_ec  10d21810a056  final     0.251   0.000   0.032   0.0998    0    12819        16632         267461         `release-3-1.rst`_
+ec_channel   f2f0c0d959b3  final     0.184   0.000   0.027   0.0992    0    28312        32233         480633         `release-3-2.rst`_
+dahlgren_ec  f2f0c0d959b3  final     0.393   0.000   0.024   0.0998    0    12697        16001         265407         `release-3-2.rst`_
+ec_channel   f2f0c0d959b3  final     0.084   0.000   0.025   0.0989    0    29126        33183         490567         `release-3-2.rst`_
+dahlgren_ec  f2f0c0d959b3  final     0.327   0.000   0.016   0.0989    0    12819        16214         267845         `release-3-2.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -140,7 +144,13 @@ grade's sign-off at 7.35 ns, whose channel is byte-equal to release 2.1's and wh
 was rebuilt with the repair in both modes (`top-repair-modes.rst`_). Release 3.0 is
 commit ``aab8288`` for both grades; the RTL did not change.
 
-The last sixteen rows are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
+The last four rows are release 3.2 (`release-3-2.rst`_), commit ``40726b9`` for both
+grades, mission grade first: the sample rings that hold an offset between the two
+streams, on the RTL ``f2f0c0d959b3``, with the channel's outline frozen and its spare
+rows standing as margin. Its power tables are `power-release-3-2.rst`_ and
+`power-release-3-2-150.rst`_.
+
+The sixteen rows before them are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
 the mission grade and then in the speed grade, with repairs held to sign-off's modes,
 the slow corner and measured margins by path group, and the channel's SRAMs clocked
 from feeds of their own. The first four are its first build, commit ``211353a``, the
@@ -155,6 +165,9 @@ releases 3.0 and 3.1 (second build) are in
 ``estimator-release-3-0/`` and ``estimator-release-3-1/`` (``make estimator-errors``).
 
 .. _top-signoff.rst: top-signoff.rst
+.. _release-3-2.rst: release-3-2.rst
+.. _power-release-3-2.rst: power-release-3-2.rst
+.. _power-release-3-2-150.rst: power-release-3-2-150.rst
 .. _release-3-1.rst: release-3-1.rst
 .. _power-release-3-1.rst: power-release-3-1.rst
 .. _power-release-3-1-150.rst: power-release-3-1-150.rst
