@@ -1239,8 +1239,8 @@ The outline is frozen at 250 rows (945.00 um) in the mission grade and 253 rows
 (956.34 um) in the speed grade. The core still takes the rows that the formula
 gives, and the rows that it does not need stand as margin on the north and
 south sides, which carry no pins, at least one row on each side. The sample
-rings of release 3.2 bring the synthesized channel to 28,316 cells in 391,199
-um² (245 rows, margins of 2 and 3 rows) in the mission grade and 29,130 cells in
+rings of release 3.2 bring the synthesized channel to 28,312 cells in 391,199
+um² (245 rows, margins of 2 and 3 rows) in the mission grade and 29,126 cells in
 400,457 um² (249 rows, 2 rows each side) in the speed grade. The floorplan stops
 when the core would need more rows than the outline holds.
 

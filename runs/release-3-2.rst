@@ -136,8 +136,8 @@ four groups of 16 operand selects.
      - Mission grade
      - Speed grade
    * - synthesized cells
-     - 28,316 (391,199 um²)
-     - 29,130 (400,457 um²)
+     - 28,312 (391,199 um²)
+     - 29,126 (400,457 um²)
    * - core rows (outline rows)
      - 245 (250)
      - 249 (253)
