@@ -250,4 +250,4 @@ Failed or not checked
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed in 23 min 44 s on
 commit ``182b540``, which has the release's code and the fixed error unit test, while
 the hand-off and digest targets of both grades ran beside it. The channel's offset
-runs add about half a minute to ``make unit-test``.
+runs took 52 s of it, builds included.
