@@ -11,7 +11,7 @@ BLOCK_SAMPLES = 64
 BINS = 64
 FILTER_BLOCKS = 8
 SPECTRUM_SLOTS = 8
-RING_BLOCKS = 3
+RING_BLOCKS = 4
 RECEIVE_RING_BLOCKS = 4
 FIFO_DEPTH = 4
 SUPERFRAME_START = 512
@@ -67,6 +67,10 @@ class FrameTable:
     @property
     def transmit_transform(self):
         return (0, 608)
+
+    @property
+    def skip_age(self):
+        return self.block_cycles // 16
 
     @property
     def error_end(self):
@@ -129,10 +133,11 @@ class FrameRecord:
 
 
 class Channel:
-    def __init__(self, index, table, free_offset=first_stage_read):
+    def __init__(self, index, table, free_offset=first_stage_read, margin=MARGIN):
         self.index = index
         self.table = table
         self.free_offset = free_offset
+        self.margin = margin
         self.weights = [[(0, 0)] * BINS for _ in range(FILTER_BLOCKS)]
         self.spectra = [[(0, 0)] * BINS for _ in range(SPECTRUM_SLOTS)]
         self.transmit_ring = [[0] * BLOCK_SAMPLES for _ in range(RING_BLOCKS)]
@@ -151,14 +156,17 @@ class Channel:
         self.transmit_written = 0
         self.receive_written = 0
         self.arrived = 0
+        self.boundaries = []
+        self.transmit_done = []
+        self.receive_done = []
         self.dropped = 0
         self.longest_wait = 0
         self.deepest = 0
         self.frame_start = None
         self.processing = False
         self.busy_slot = None
-        self.protected_transmit = (None, 0)
-        self.protected_receive = (None, 0)
+        self.reading_transmit = (None, 0)
+        self.reading_receive = (None, 0)
         self.cancelled = []
         self.records = []
 
@@ -166,6 +174,8 @@ class Channel:
 
     def arrive(self, cycle, transmit, receive):
         self.arrived += 1
+        if self.arrived % BLOCK_SAMPLES == 0:
+            self.boundaries.append(cycle)
         for fifo, value in ((self.transmit_fifo, transmit), (self.receive_fifo, receive)):
             if len(fifo) == FIFO_DEPTH:
                 self.dropped += 1
@@ -205,24 +215,47 @@ class Channel:
             return
 
         # write the older head, transmit first on a tie
+        oldest = self.oldest_taken(cycle)
         if min(candidates)[1] == 0:
             self.transmit_written = self.store(cycle, self.transmit_fifo, self.transmit_ring,
-                                               self.transmit_written, self.protected_transmit,
-                                               RING_BLOCKS)
+                                               self.transmit_written, self.transmit_done,
+                                               oldest - 1, self.reading_transmit)
         else:
             self.receive_written = self.store(cycle, self.receive_fifo, self.receive_ring,
-                                              self.receive_written, self.protected_receive,
-                                              RECEIVE_RING_BLOCKS)
+                                              self.receive_written, self.receive_done,
+                                              oldest, self.reading_receive)
 
-    def store(self, cycle, fifo, ring, written, protected, slots):
-        slot = written // BLOCK_SAMPLES % slots
-        if slot == protected[0] and cycle < protected[1]:
-            raise ScenarioError(f"channel {self.index}: ring slot {slot} overwritten at cycle "
-                                f"{cycle} while a frame still reads it")
+    def store(self, cycle, fifo, ring, written, done, kept_from, reading):
+        block = written // BLOCK_SAMPLES
+        replaced = block - len(ring)
+        if replaced >= kept_from or replaced == reading[0] and cycle < reading[1]:
+            raise ScenarioError(f"channel {self.index}: a sample of block {block} overwrites "
+                                f"block {replaced} at cycle {cycle} while a frame still reads it")
         _, value, arrival = fifo.popleft()
-        ring[slot][written % BLOCK_SAMPLES] = value
+        ring[block % len(ring)][written % BLOCK_SAMPLES] = value
         self.longest_wait = max(self.longest_wait, cycle - arrival)
+        if written % BLOCK_SAMPLES == BLOCK_SAMPLES - 1:
+            done.append(cycle)
         return written + 1
+
+    # ready blocks
+
+    def ready(self):
+        """Blocks with all 64 transmit and all 64 receive samples in the rings."""
+        return min(len(self.transmit_done), len(self.receive_done))
+
+    def age(self, cycle, block):
+        return cycle - max(self.transmit_done[block], self.receive_done[block])
+
+    def oldest_taken(self, cycle):
+        """Oldest block that a frame still to come can take."""
+        newest = self.ready() - 1
+        behind = newest - self.last_processed
+
+        # a skip that is already certain releases the blocks before the newest
+        if behind >= 3 or behind == 2 and self.age(cycle, newest) >= self.table.skip_age:
+            return newest
+        return self.last_processed + 1
 
     # frame processing
 
@@ -232,31 +265,53 @@ class Channel:
         self.processing = False
         self.busy_slot = None
 
-        # count the blocks ready in the rings, a receive block from its half on,
-        # because the error step reads it some 1,300 cycles later
-        complete = min(self.transmit_written // BLOCK_SAMPLES,
-                       (self.receive_written + BLOCK_SAMPLES // 2) // BLOCK_SAMPLES)
-        if not self.dropped and complete != self.arrived // BLOCK_SAMPLES:
+        # count the ready blocks
+        ready = self.ready()
+        if not self.dropped and ready != self.arrived // BLOCK_SAMPLES:
             raise ScenarioError(f"channel {self.index}: at the frame start at cycle {cycle} "
                                 f"a block has arrived but is still in the FIFO")
+        newest = ready - 1
+        behind = newest - self.last_processed
 
-        # idle, skipping or in step
-        if complete == 0 or complete - 1 <= self.last_processed:
+        # idle, in order or skipping
+        if behind <= 0:
             if self.last_processed >= 0:
                 self.underrun = True
-            self.records.append(FrameRecord(cycle, complete - 1, False))
+            self.records.append(FrameRecord(cycle, newest, False))
             return
-        block = complete - 1
-        if block > self.last_processed + 1:
+        block = self.last_processed + 1
+        if behind >= 3 or behind == 2 and self.aged(cycle, newest):
+            block = newest
             self.overflow = True
         self.process(cycle, block)
+
+    def aged(self, cycle, block):
+        """Whether the newer of two ready blocks is old enough to be taken in a skip."""
+        limit = self.table.skip_age
+        age = self.age(cycle, block)
+
+        # The design can complete a block earlier than the model but not before its last
+        # sample arrives, so both ages must lie on the same side of the limit. After a drop
+        # the arrivals no longer match the stream's blocks, so the check is left out.
+        if self.dropped:
+            return age >= limit
+        arrival_age = cycle - self.boundaries[block]
+        if abs(arrival_age - limit) < self.margin:
+            raise ScenarioError(f"channel {self.index}: block {block} ends {arrival_age} cycles "
+                                f"before the frame start at {cycle}, within {self.margin} "
+                                f"cycles of the skip age of {limit}")
+        if (age < limit) != (arrival_age < limit):
+            raise ScenarioError(f"channel {self.index}: block {block} is ready {age} cycles "
+                                f"before the frame start at {cycle} but arrived {arrival_age} "
+                                f"cycles before it, on the other side of {limit}")
+        return age >= limit
 
     def process(self, cycle, block):
         table = self.table
         self.processing = True
         self.busy_slot = (block - 1) % RING_BLOCKS
-        self.protected_transmit = (block % RING_BLOCKS, cycle + table.transmit_transform[1])
-        self.protected_receive = (block % RECEIVE_RING_BLOCKS, cycle + table.error_transform[0])
+        self.reading_transmit = (block, cycle + table.transmit_transform[1])
+        self.reading_receive = (block, cycle + table.error_transform[0])
 
         # update with the signs of the last processed frame
         if not self.active.freeze:
@@ -344,7 +399,8 @@ class System:
     def __init__(self, multipliers=2, margin=MARGIN, free_offset=first_stage_read):
         self.table = FrameTable.for_multipliers(multipliers)
         self.margin = margin
-        self.channels = [Channel(c, self.table, free_offset) for c in range(CHANNELS)]
+        self.channels = [Channel(c, self.table, free_offset, margin)
+                         for c in range(CHANNELS)]
         self.schedule = RESET_SCHEDULE
         self.jobs = 0
         self.job_log = []

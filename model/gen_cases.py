@@ -313,17 +313,19 @@ def overflow():
     scenario.signals(WORKLOAD_PATHS, WORKLOAD_LEVELS)
     for c in range(CHANNELS):
         scenario.request(520 + 150 * c, write(c, CONTROL), 4)
-    add_flag_reads(scenario)
+
+    # read the flags once channel 3 has skipped block 18 for block 19
+    add_flag_reads(scenario, late_block=19)
     return scenario
 
 
-def add_flag_reads(scenario):
+def add_flag_reads(scenario, late_block=18):
     """Read STATUS early, late, after a clear, and FRAMES at the end."""
     for c in range(CHANNELS):
         scenario.request(scenario.during(c, 1, 300 + 120 * c), read(c, STATUS))
-        scenario.request(scenario.during(c, 18, 300 + 120 * c), read(c, STATUS))
-        scenario.request(scenario.during(c, 18, 800 + 120 * c), write(c, STATUS), 0x3)
-        scenario.request(scenario.during(c, 18, 1300 + 120 * c), read(c, STATUS))
+        scenario.request(scenario.during(c, late_block, 300 + 120 * c), read(c, STATUS))
+        scenario.request(scenario.during(c, late_block, 800 + 120 * c), write(c, STATUS), 0x3)
+        scenario.request(scenario.during(c, late_block, 1300 + 120 * c), read(c, STATUS))
         scenario.request(scenario.during(c, 19, 3 * 2048 + 300 + 120 * c), read(c, FRAMES))
 
 

@@ -49,9 +49,7 @@ module ec_channel #(
 
   logic         accept;
   logic [7:0]   tx_blocks;
-  logic [1:0]   tx_slot;
   logic [7:0]   rx_blocks;
-  logic         rx_half;
   logic [7:0]   tx_free_block;
   logic         tx_partial_free;
   logic [7:0]   rx_free_block;
@@ -218,9 +216,7 @@ module ec_channel #(
     .write_mask      (sample_mask),
     .write_grant     (sample_grant),
     .tx_blocks       (tx_blocks),
-    .tx_slot         (tx_slot),
     .rx_blocks       (rx_blocks),
-    .rx_half         (rx_half),
     .overflow_set    (sample_overflow_set)
   );
 
@@ -233,9 +229,7 @@ module ec_channel #(
     .scan_en                 (scan_en),
     .frame_start             (frame_start),
     .tx_blocks               (tx_blocks),
-    .tx_slot                 (tx_slot),
     .rx_blocks               (rx_blocks),
-    .rx_half                 (rx_half),
     .tx_free_block           (tx_free_block),
     .tx_partial_free         (tx_partial_free),
     .rx_free_block           (rx_free_block),

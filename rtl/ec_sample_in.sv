@@ -23,9 +23,7 @@ module ec_sample_in (
   input  logic        write_grant,
 
   output logic [7:0]  tx_blocks,
-  output logic [1:0]  tx_slot,
   output logic [7:0]  rx_blocks,
-  output logic        rx_half,
   output logic        overflow_set
 );
 
@@ -33,14 +31,12 @@ module ec_sample_in (
   logic [7:0]  tx_address;
   logic [11:0] tx_head;
   logic [2:0]  tx_position;
-  logic        tx_half;
   logic        tx_taken;
   logic        tx_dropped;
   logic        rx_ready;
   logic [7:0]  rx_address;
   logic [11:0] rx_head;
   logic [2:0]  rx_position;
-  logic [1:0]  rx_slot;
   logic        rx_taken;
   logic        rx_dropped;
   logic        prefer_rx;
@@ -49,12 +45,13 @@ module ec_sample_in (
   logic [2:0]  position;
   logic [7:0]  carry;
   logic        carry_clk;
+  logic [3:0]  tx_carry;
+  logic        tx_carry_clk;
 
-  // Transmit stream, three slots of sample pairs
+  // Transmit stream, four slots in the transform's pair order
   ec_sample_stream #(
-    .RING_BASE (8'd0),
-    .SLOTS     (3),
-    .PACKED    (1'b0)
+    .RING_BASE  (8'd0),
+    .PAIR_ORDER (1'b1)
   ) u_tx_stream (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -71,16 +68,13 @@ module ec_sample_in (
     .write_position (tx_position),
     .write_taken    (tx_taken),
     .blocks        (tx_blocks),
-    .slot          (tx_slot),
-    .half          (tx_half),
     .dropped       (tx_dropped)
   );
 
-  // Receive stream, four slots of packed samples
+  // Receive stream, four slots in stream order
   ec_sample_stream #(
-    .RING_BASE (8'd96),
-    .SLOTS     (4),
-    .PACKED    (1'b1)
+    .RING_BASE  (8'd96),
+    .PAIR_ORDER (1'b0)
   ) u_rx_stream (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -97,8 +91,6 @@ module ec_sample_in (
     .write_position (rx_position),
     .write_taken    (rx_taken),
     .blocks        (rx_blocks),
-    .slot          (rx_slot),
-    .half          (rx_half),
     .dropped       (rx_dropped)
   );
 
@@ -133,12 +125,45 @@ module ec_sample_in (
     carry <= (rx_position == 3'd2) ? {4'd0, rx_head[11:8]} : rx_head[11:4];
   end
 
+  // Keep the high bits of the first sample of a high transmit pair, which go
+  // into the next word with its second sample
+  ec_clock_gate u_tx_carry_gate (
+    .clk         (clk),
+    .enable      (tx_taken & (tx_position[2:1] == 2'b10)),
+    .test_enable (scan_en),
+    .gated_clk   (tx_carry_clk)
+  );
+
+  always_ff @(posedge tx_carry_clk) begin
+    tx_carry <= tx_head[11:8];
+  end
+
   always_comb begin
     write_data = 32'd0;
     write_mask = 32'd0;
     if (!select_rx) begin
-      write_data = {2{head[11], head, 3'b000}};
-      write_mask = position[0] ? 32'hFFFF_0000 : 32'h0000_FFFF;
+      case (position)
+        3'b000, 3'b001: begin
+          write_data[11:0] = head;
+          write_mask[11:0] = 12'hFFF;
+        end
+        3'b010, 3'b011: begin
+          write_data[23:12] = head;
+          write_mask[23:12] = 12'hFFF;
+        end
+        3'b100, 3'b101: begin
+          write_data[31:24] = head[7:0];
+          write_mask[31:24] = 8'hFF;
+        end
+        3'b110: begin
+          write_data[15:0] = {head, tx_carry};
+          write_mask[15:0] = 16'hFFFF;
+        end
+        default: begin
+          write_data[31:16] = {head, tx_carry};
+          write_mask[31:16] = 16'hFFFF;
+        end
+      endcase
     end else begin
       case (position)
         3'd0: begin

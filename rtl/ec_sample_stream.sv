@@ -1,9 +1,8 @@
 // Sample FIFO and ring writer of one stream
 
 module ec_sample_stream #(
-  parameter logic [7:0] RING_BASE = 8'd0,
-  parameter int         SLOTS     = 3,
-  parameter bit         PACKED    = 1'b0
+  parameter logic [7:0] RING_BASE  = 8'd0,
+  parameter bit         PAIR_ORDER = 1'b0
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -24,8 +23,6 @@ module ec_sample_stream #(
   input  logic        write_taken,
 
   output logic [7:0]  blocks,
-  output logic [1:0]  slot,
-  output logic        half,
   output logic        dropped
 );
 
@@ -39,6 +36,7 @@ module ec_sample_stream #(
   logic        push;
   logic        pop;
   logic [5:0]  index;
+  logic [1:0]  slot;
   logic        position_clk;
   logic        partial_free_q;
   logic [5:0]  words_read_q;
@@ -110,18 +108,17 @@ module ec_sample_stream #(
   always_ff @(posedge position_clk) begin
     if (!reset_n) begin
       index  <= 6'd0;
-      slot   <= 2'd0;
       blocks <= 8'd0;
     end else begin
       index <= index + 6'd1;
       if (index == 6'd63) begin
-        slot   <= (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
         blocks <= blocks + 8'd1;
       end
     end
   end
 
-  assign half = index[5];
+  // Four slots, so block b fills slot b mod 4
+  assign slot = blocks[1:0];
 
   // Delay the transform read count by one cycle so that a freed word is never
   // written in the cycle of its last read.
@@ -138,23 +135,38 @@ module ec_sample_stream #(
   end
 
   // Check that the block a ring back in this slot is no longer needed
-  assign reuse_distance = blocks - 8'(SLOTS) - free_block;
+  assign reuse_distance = blocks - 8'd4 - free_block;
   assign slot_free      = reuse_distance[7];
   assign word_free      = (reuse_distance == 8'd0) & partial_free_q & ({1'b0, index[5:1]} < words_read_q);
 
   assign head        = entry[read_pointer];
   assign write_ready = (count != 3'd0) & (slot_free | word_free);
 
-  // Eight packed 12-bit samples fill three words, two samples of 16 bits fill one
-  if (PACKED) begin : g_packed
+  // Both rings pack eight 12-bit samples into three words, 24 words a slot.
+  // The receive ring keeps stream order. The transmit ring keeps pairs in the
+  // order of the transform's first stage, which reads pairs u and u + 16
+  // together: of the 4 pairs of unit pair v (2v, 2v + 1 and 16 above each),
+  // words 3v and 3v + 2 hold the low pairs and the low byte of the high pair
+  // above each, and word 3v + 1 holds the other 16 bits of both high pairs.
+  if (PAIR_ORDER) begin : g_pair_order
+    logic [2:0] unit_pair;
+    logic       high_pair;
+    logic       odd_unit;
+    logic [4:0] word;
+
+    assign unit_pair = index[4:2];
+    assign odd_unit  = index[1];
+    assign high_pair = index[5];
+    assign word      = 5'(unit_pair) * 5'd3 + ((high_pair & index[0]) ? 5'd1 : odd_unit ? 5'd2 : 5'd0);
+
+    assign write_address  = RING_BASE + 8'(slot) * 8'd24 + 8'(word);
+    assign write_position = {high_pair, index[0], odd_unit};
+  end else begin : g_stream_order
     logic [1:0] word;
 
     assign word           = (index[2:0] < 3'd3) ? 2'd0 : (index[2:0] < 3'd6) ? 2'd1 : 2'd2;
     assign write_address  = RING_BASE + 8'(slot) * 8'd24 + 8'(index[5:3]) * 8'd3 + 8'(word);
     assign write_position = index[2:0];
-  end else begin : g_pairs
-    assign write_address  = RING_BASE + {1'b0, slot, index[5:1]};
-    assign write_position = {2'd0, index[0]};
   end
 
   assign write_sample = head;

@@ -11,9 +11,7 @@ module ec_sequencer #(
 
   // Sample rings
   input  logic [7:0]  tx_blocks,
-  input  logic [1:0]  tx_slot,
   input  logic [7:0]  rx_blocks,
-  input  logic        rx_half,
   output logic [7:0]  tx_free_block,
   output logic        tx_partial_free,
   output logic [7:0]  rx_free_block,
@@ -134,6 +132,10 @@ module ec_sequencer #(
   localparam int ERROR_OFFSET           = (COMPLEX_MULTIPLIERS == 1) ? 1616 : 1360;
   localparam int ERROR_TRANSFORM_OFFSET = (COMPLEX_MULTIPLIERS == 1) ? 1680 : 1424;
 
+  // Age at which the newer of two waiting blocks shows input faster than one
+  // block a frame: four sample periods
+  localparam int STALE_AGE = (COMPLEX_MULTIPLIERS == 1) ? 192 : 128;
+
   localparam logic [1:0] MODE_TRANSMIT = 2'd0;
   localparam logic [1:0] MODE_INVERSE  = 2'd1;
   localparam logic [1:0] MODE_ERROR    = 2'd2;
@@ -158,18 +160,23 @@ module ec_sequencer #(
   logic        clear_clk;
   logic        clearing;
   logic        block_clk;
-  logic [7:0]  rx_ready_blocks;
   logic [7:0]  block_difference;
   logic        tx_behind;
-  logic        tx_ahead;
+  logic [7:0]  newest_ready;
+  logic [7:0]  backlog;
+  logic        newest_parity;
+  logic        newest_changed;
+  logic [7:0]  newest_age;
+  logic        stale;
+  logic        age_clk;
+  logic        behind;
+  logic        skip;
   logic [7:0]  block_next;
-  logic [1:0]  slot_next;
   logic        new_block;
   logic        tx_reading;
   logic        rx_reading;
   logic        tx_release_clk;
   logic        rx_release_clk;
-  logic        rx_late;
   logic [7:0]  last_processed;
   logic [7:0]  block_advance;
   logic        armed;
@@ -218,32 +225,64 @@ module ec_sequencer #(
     end
   end
 
-  // Take the newest block that is complete in the transmit ring and at least
-  // half in the receive ring. The error step reads the receive block some 1,300
-  // cycles later, when its other half has arrived at the nominal rate. Counts
-  // are compared modulo 256, and the choice is registered with the transmit
-  // slot of the block, one or two behind the filling slot.
-  assign rx_ready_blocks  = rx_blocks + {7'd0, rx_half};
-  assign block_difference = tx_blocks - rx_ready_blocks;
+  // Find the newest block that is complete in both rings. Counts are compared
+  // modulo 256.
+  assign block_difference = tx_blocks - rx_blocks;
   assign tx_behind        = block_difference[7];
-  assign tx_ahead         = ~tx_behind & (block_difference != 8'd0);
+  assign newest_ready     = (tx_behind ? tx_blocks : rx_blocks) - 8'd1;
+  assign backlog          = newest_ready - last_processed;
+
+  // Time the newest block since it became ready. It moves by one block at a
+  // time, so its lowest bit shows every change.
+  assign newest_changed = newest_ready[0] != newest_parity;
+  assign stale          = ~newest_changed & (newest_age == 8'(STALE_AGE));
+
+  ec_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (newest_changed | ~stale | ~reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  always_ff @(posedge age_clk) begin
+    if (!reset_n) begin
+      newest_parity <= 1'b1;
+      newest_age    <= 8'd0;
+    end else begin
+      newest_parity <= newest_ready[0];
+      newest_age    <= newest_changed ? 8'd0 : newest_age + 8'd1;
+    end
+  end
+
+  // Take blocks in order. Skip to the newest when three wait, or two with the
+  // newer one stale, since at the nominal rate the newer of two waiting blocks
+  // is at most two sample periods old. behind keeps a skip decided until a
+  // frame takes it, so that no count can wrap past it.
+  assign skip = behind | (backlog > 8'd2) | ((backlog == 8'd2) & stale);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      block_next <= 8'hFF;
-      slot_next  <= 2'd2;
+      behind <= 1'b0;
     end else begin
-      block_next <= (tx_behind ? tx_blocks : rx_ready_blocks) - 8'd1;
-      case ({tx_ahead, tx_slot})
-        {1'b0, 2'd0}, {1'b1, 2'd1}: slot_next <= 2'd2;
-        {1'b0, 2'd1}, {1'b1, 2'd2}: slot_next <= 2'd0;
-        default:                    slot_next <= 2'd1;
-      endcase
+      behind <= (behind | (backlog > 8'd2)) & ~process_frame;
+    end
+  end
+
+  // Register the choice, or the last block when none waits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      block_next <= 8'hFF;
+    end else if (skip) begin
+      block_next <= newest_ready;
+    end else if (backlog != 8'd0) begin
+      block_next <= last_processed + 8'd1;
+    end else begin
+      block_next <= last_processed;
     end
   end
 
   assign block_advance    = block_next - last_processed;
-  assign armed_next       = armed | (block_next != 8'hFF);
+  assign armed_next       = armed | new_block;
   assign frame_accepted   = frame_start_q & accept & (stage == STAGE_IDLE);
   assign new_block        = block_next != last_processed;
   assign process_frame    = frame_accepted & armed_next & new_block;
@@ -280,8 +319,7 @@ module ec_sequencer #(
       overflow_set    <= 1'b0;
       frame_processed <= 1'b0;
     end else begin
-      underrun_set    <= (frame_accepted & armed_next & ~process_frame)
-                       | (stage == STAGE_ERROR_WAIT && frame_offset >= ERROR_OFFSET && rx_late);
+      underrun_set    <= frame_accepted & armed_next & ~process_frame;
       overflow_set    <= process_frame & (block_advance > 8'd1);
       frame_processed <= process_frame;
       if (frame_accepted) begin
@@ -309,8 +347,8 @@ module ec_sequencer #(
     end else begin
       last_processed <= block_next;
       block_parity   <= {4{block_next[0]}};
-      tx_slot_new    <= slot_next;
-      tx_slot_old    <= (slot_next == 2'd0) ? 2'd2 : slot_next - 2'd1;
+      tx_slot_new    <= block_next[1:0];
+      tx_slot_old    <= block_next[1:0] - 2'd1;
     end
   end
 
@@ -322,8 +360,8 @@ module ec_sequencer #(
   assign rx_block_slot  = rx_free_block[1:0];
 
   // Release every ring block that no frame still to come can read. A later
-  // frame takes the newest ready block, or the one after it if that one is
-  // already processed, and reads the transmit block before it. The running
+  // frame takes block_next, or the one after it if that one is already
+  // processed, and reads the transmit block before it. The running
   // frame keeps its transmit blocks until its transform has read them and its
   // receive block until its error step ends. The transmit release starts at
   // block -1 so that the first transform reads its old half as zeros.
@@ -360,11 +398,6 @@ module ec_sequencer #(
       rx_free_block <= block_next + {7'd0, ~new_block};
     end
   end
-
-  // Flag a receive block that is still incomplete when the error step reads it.
-  // The frame took it with half its samples in, so its count is then exactly
-  // the processed block, which the receive release holds through the step.
-  assign rx_late = rx_blocks == rx_free_block;
 
   assign tx_partial_free = (stage == STAGE_TRANSMIT) & transform_busy;
 

@@ -144,6 +144,14 @@ module ec_transform (
     endcase
   endfunction
 
+  // Transmit ring word of pair q of a slot: low pairs of unit pair v in words
+  // 3v and 3v + 2, both high pairs of v in word 3v + 1
+  function automatic logic [7:0] ring_address(input logic [1:0] slot, input logic [4:0] pair);
+    logic [4:0] word;
+    word = 5'(pair[3:1]) * 5'd3 + (pair[4] ? 5'd1 : pair[0] ? 5'd2 : 5'd0);
+    return 8'(slot) * 8'd24 + 8'(word);
+  endfunction
+
   // Job settings
   logic       job_load;
   logic [1:0] job_mode;
@@ -204,7 +212,6 @@ module ec_transform (
   logic [5:0] issue_bin;
   logic       issue_read;
   logic [7:0] issue_address;
-  logic       issue_old_word;
 
   always_comb begin
     issue_bin = role[0] ? partner_bin(unit) : {1'b0, unit};
@@ -216,18 +223,16 @@ module ec_transform (
       issue_read = issue && !(error_input && !role[0]);
     end
     if (ring_input) begin
-      issue_address = {1'b0, issue_word[5] ? job_slot_new : job_slot_old, issue_word[4:0]};
+      issue_address = ring_address(issue_word[5] ? job_slot_new : job_slot_old, issue_word[4:0]);
     end else begin
       issue_address = {2'b11, issue_word};
     end
-    issue_old_word = ring_input && !issue_word[5];
   end
 
   // Sequencer
   logic [DEPTH-1:0] token_valid;
   logic [4:0]       token_index [DEPTH];
   logic             pipeline_empty;
-  logic             read_old_word;
 
   assign pipeline_empty = token_valid == '0;
 
@@ -291,10 +296,8 @@ module ec_transform (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       work_read_enable <= 1'b0;
-      read_old_word <= 1'b0;
     end else begin
       work_read_enable <= issue_read;
-      read_old_word <= issue_read && issue_old_word;
     end
   end
 
@@ -329,7 +332,10 @@ module ec_transform (
     end
   end
 
-  // Count old ring words read so far, in address order
+  // Count old ring pairs read so far. Unit u reads old pairs u and u + 16, so
+  // after its first read pairs 0 to u are free, and after the first read of
+  // unit 15 all but pair 31. The count moves when the data arrive, two cycles
+  // after the read.
   logic [5:0] words_read;
 
   always_ff @(posedge clk) begin
@@ -337,14 +343,10 @@ module ec_transform (
       words_read <= 6'd32;
     end else if (start && (state == STATE_IDLE)) begin
       words_read <= (mode == MODE_TRANSMIT) ? 6'd0 : 6'd32;
-    end else if (work_read_enable && read_old_word) begin
-      if (work_read_address[4:0] == 5'd15) begin
-        words_read <= 6'd31;
-      end else if (work_read_address[4:0] == 5'd31) begin
-        words_read <= 6'd32;
-      end else if (!work_read_address[4]) begin
-        words_read <= {1'b0, work_read_address[4:0]} + 6'd1;
-      end
+    end else if (ring_input && token_valid[2]) begin
+      words_read <= (token_index[2] == 5'd15) ? 6'd31 : {1'b0, token_index[2]} + 6'd1;
+    end else if (ring_input && token_valid[4] && (token_index[4] == 5'd15)) begin
+      words_read <= 6'd32;
     end
   end
 
@@ -358,9 +360,63 @@ module ec_transform (
   logic signed [15:0] input_im;
   logic               zero_input;
 
-  assign read_re = work_read_data[15:0];
-  assign read_im = work_read_data[31:16];
   assign zero_input = error_input && (token_valid[2] || token_valid[4]);
+
+  // Unpack a transmit pair. The low pair's word carries the low byte of the
+  // high pair that the unit reads two cycles later from the same slot.
+  logic        high_role;
+  logic        odd_unit;
+  logic [7:0]  old_byte;
+  logic [7:0]  new_byte;
+  logic [7:0]  high_byte;
+  logic [23:0] ring_pair;
+
+  assign high_role = token_valid[4] || token_valid[5];
+  assign odd_unit  = token_valid[4] ? token_index[4][0] : token_index[5][0];
+  assign high_byte = token_valid[4] ? old_byte : new_byte;
+
+  ec_transform_bank #(.WIDTH(8)) u_old_byte_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (ring_input && token_valid[2]),
+    .d       (work_read_data[31:24]),
+    .q       (old_byte)
+  );
+
+  ec_transform_bank #(.WIDTH(8)) u_new_byte_bank (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (ring_input && token_valid[3]),
+    .d       (work_read_data[31:24]),
+    .q       (new_byte)
+  );
+
+  always_comb begin
+    if (!high_role) begin
+      ring_pair = work_read_data[23:0];
+    end else if (odd_unit) begin
+      ring_pair = {work_read_data[31:16], high_byte};
+    end else begin
+      ring_pair = {work_read_data[15:0], high_byte};
+    end
+  end
+
+  // Select the unpacked pair from a register of ring_input, which holds for a
+  // whole pass and changes three cycles or more before the pass's first data,
+  // so that the wide select does not follow the pass decode
+  logic ring_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ring_data <= 1'b0;
+    end else begin
+      ring_data <= ring_input;
+    end
+  end
+
+  // Samples enter the transform at eight times their value
+  assign read_re = ring_data ? {ring_pair[11], ring_pair[11:0], 3'b000} : work_read_data[15:0];
+  assign read_im = ring_data ? {ring_pair[23], ring_pair[23:12], 3'b000} : work_read_data[31:16];
 
   always_comb begin
     input_re = read_re;

@@ -8,7 +8,7 @@ import pytest
 import ec_model as model
 import gen_cases
 from ec_arith import (STEP_ALIGN, channel_forward, error_block, error_overrange, error_signs,
-                      normalize_shift, sign, step, update)
+                      normalize_shift, sample_word, sign, step, update)
 from ec_model import CONTROL, OPCODE_READ, OPCODE_WRITE, STATUS, TARGET_TOP, Event, header
 
 TABLE = model.FrameTable.for_multipliers(2)
@@ -140,10 +140,6 @@ def test_unfrozen_job_rewrites_the_block():
 
 # transmit word freeing
 
-def hold_for_whole_transform(word):
-    return TABLE.transmit_transform[1]
-
-
 def align(scenario, reference):
     """Shift whole blocks so that each channel's blocks meet the same frames."""
     shifts = [reference.frame_of_block(c, 0) - scenario.frame_of_block(c, 0) for c in range(4)]
@@ -165,11 +161,25 @@ def test_tight_phase_loses_no_sample():
         assert fast.cancelled == slow.cancelled
 
 
-def test_holding_the_old_slot_drops_samples_at_tight_phase():
-    system = run(small("held", [1, 1, 1, 1], margin=0), free_offset=hold_for_whole_transform)
-    for channel in system.channels:
-        assert channel.dropped > 0
-        assert channel.overflow
+def test_old_transmit_slot_frees_word_by_word():
+    channel = model.Channel(0, TABLE)
+    start = 50000
+    channel.frame_start = start
+    channel.process(start, 5)
+
+    # block 8 shares its slot with block 4, the old half of the running frame
+    for sample in range(64):
+        channel.transmit_written = 8 * 64 + sample
+        free = start + model.first_stage_read(sample // 2)
+        assert not channel.transmit_word_free(free - 1)
+        assert channel.transmit_word_free(free)
+    print(f"block 8 free from offset {model.first_stage_read(0)} to "
+          f"{model.first_stage_read(31)}")
+    assert model.first_stage_read(31) < TABLE.transmit_transform[1]
+
+    # the slot of the running block waits for no word
+    channel.transmit_written = 9 * 64
+    assert channel.transmit_word_free(start + 1)
 
 
 # frame rules
@@ -196,14 +206,160 @@ def test_no_flag_at_the_nominal_rate():
     assert system.responses == [[0x0001, 0]]
 
 
+class FlagRecording(model.Channel):
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.flags = []
+
+    def start_frame(self, cycle):
+        super().start_frame(cycle)
+        if self.records[-1].processed:
+            self.flags.append(self.overflow)
+
+
 def test_fast_samples_skip_a_block_and_set_overflow():
     scenario = small("fast", [32 + 64 * 3] * 4, blocks=8, period=31, margin=32)
-    system = run(scenario)
+    system = model.System(margin=scenario.margin)
+    system.channels = [FlagRecording(c, system.table, model.first_stage_read, scenario.margin)
+                       for c in range(4)]
+    last_sample = scenario.start(3) + scenario.samples * scenario.period
+    system.run(scenario.transmit, scenario.receive, scenario.first, scenario.offsets,
+               scenario.period, [], last_sample + 3 * TABLE.block_cycles)
+
+    # blocks 4 and 5 are ready 32 and 96 cycles before their frame starts, block 6 160
     for channel in system.channels:
         blocks = [record.block for record in channel.records if record.processed]
-        assert channel.overflow
-        assert blocks == [0, 1, 2, 4, 5, 6, 7]
+        print(f"channel {channel.index}: blocks {blocks}")
+        assert blocks == [0, 1, 2, 3, 4, 6, 7]
         assert len(channel.cancelled) == 7 * 64
+        assert channel.dropped == 0
+        assert channel.flags == [False] * 5 + [True] * 2
+
+        # the skipped block is still the old half of the next transform
+        samples = scenario.transmit[channel.index][5 * 64:7 * 64]
+        assert channel.spectra[6] == channel_forward([sample_word(s) for s in samples])
+
+
+def frame_after(multipliers, last, newest, age, margin=16):
+    """Start a frame on a channel that has processed last and has blocks to newest ready."""
+    table = model.FrameTable.for_multipliers(multipliers)
+    channel = model.Channel(0, table, margin=margin)
+    start = 60000
+    channel.last_processed = last
+    channel.transmit_done = [start - 4000] * (newest + 1)
+    channel.receive_done = [start - 4000] * (newest + 1)
+    channel.boundaries = [start - 4003] * (newest + 1)
+    if newest >= 0:
+        channel.transmit_done[newest] = start - age - 1
+        channel.receive_done[newest] = start - age
+        channel.boundaries[newest] = start - age - model.SAMPLE_LATENCY - 1
+    channel.arrived = (newest + 1) * 64
+    channel.start_frame(start)
+    return channel
+
+
+@pytest.mark.parametrize("multipliers, last, newest, age, block, overflow", [
+    (2, -1, -1, 0, None, False),
+    (2, 3, 3, 900, None, False),
+    (2, 3, 4, 900, 4, False),
+    (2, 3, 5, 40, 4, False),
+    (2, 3, 5, 160, 5, True),
+    (1, 3, 5, 160, 4, False),
+    (1, 3, 5, 260, 5, True),
+    (2, 3, 6, 10, 6, True),
+    (1, 3, 7, 10, 7, True),
+    (2, -1, 1, 10, 0, False),
+    (2, -1, 2, 10, 2, True),
+])
+def test_frame_takes_the_next_block_unless_the_newest_has_aged(multipliers, last, newest, age,
+                                                                block, overflow):
+    channel = frame_after(multipliers, last, newest, age)
+    record = channel.records[-1]
+    print(f"N = {multipliers}: last {last}, newest {newest} ready {age} cycles, "
+          f"processed {record.block if record.processed else None}")
+    assert (record.block if record.processed else None) == block
+    assert channel.overflow == overflow
+    assert channel.underrun == (block is None and last >= 0)
+
+
+def test_receive_block_must_be_complete():
+    channel = model.Channel(0, TABLE)
+    channel.transmit_done = [100, 2148]
+    channel.receive_done = [101]
+    assert channel.ready() == 1
+    channel.receive_done.append(2149)
+    assert channel.ready() == 2
+
+
+@pytest.mark.parametrize("multipliers, age", [(2, 100), (2, 140), (1, 170), (1, 210)])
+def test_age_near_the_skip_limit_is_refused(multipliers, age):
+    with pytest.raises(model.ScenarioError):
+        frame_after(multipliers, 3, 5, age, margin=32)
+
+
+def ring_after(last, newest, age, receive, block, cycle=70000):
+    """A channel whose stream holds every block before block, and both streams to newest."""
+    channel = model.Channel(0, TABLE)
+    channel.last_processed = last
+    ready = [cycle - 4000] * newest + [cycle - age]
+    ahead = ready + [cycle - 3000] * (block - newest - 1)
+    channel.transmit_done, channel.receive_done = (ready, ahead) if receive else (ahead, ready)
+    channel.transmit_written = len(channel.transmit_done) * 64
+    channel.receive_written = len(channel.receive_done) * 64
+    return channel
+
+
+def write_first_sample(channel, receive, cycle=70000):
+    fifo = channel.receive_fifo if receive else channel.transmit_fifo
+    fifo.append((cycle, 0, cycle - model.SAMPLE_LATENCY))
+    channel.write_port(cycle)
+    return channel.receive_written if receive else channel.transmit_written
+
+
+@pytest.mark.parametrize("last, newest, age, receive, block, kept", [
+    (5, 6, 900, False, 8, False),
+    (5, 6, 900, False, 9, True),
+    (5, 7, 40, False, 9, True),
+    (5, 7, 900, False, 9, False),
+    (5, 7, 900, False, 10, True),
+    (5, 8, 40, False, 10, False),
+    (5, 8, 40, False, 11, True),
+    (5, 6, 900, True, 9, False),
+    (5, 6, 900, True, 10, True),
+    (5, 8, 40, True, 11, False),
+    (5, 8, 40, True, 12, True),
+    (-1, 1, 40, False, 3, True),
+    (-1, 2, 40, False, 3, False),
+])
+def test_ring_keeps_every_block_a_later_frame_can_read(last, newest, age, receive, block, kept):
+    stream = "receive" if receive else "transmit"
+    print(f"last {last}, newest {newest} ready {age} cycles: {stream} block {block} "
+          f"{'refused' if kept else 'written'}")
+    channel = ring_after(last, newest, age, receive, block)
+    if kept:
+        with pytest.raises(model.ScenarioError):
+            write_first_sample(channel, receive)
+    else:
+        assert write_first_sample(channel, receive) == block * 64 + 1
+
+
+@pytest.mark.parametrize("receive, until", [(False, TABLE.transmit_transform[1]),
+                                            (True, TABLE.error_transform[0])])
+def test_running_frame_keeps_its_block(receive, until):
+    # start the frame on block 5 after the skip to block 8 is certain
+    start = 60000
+    channel = ring_after(4, 8, 300, receive, 9, start)
+    channel.frame_start = start
+    channel.process(start, 5)
+    with pytest.raises(model.ScenarioError):
+        write_first_sample(channel, receive, start + until - 1)
+
+    # write at the first port cycle after the frame has read the block
+    cycle = start + until
+    while not channel.sample_slot(cycle):
+        cycle += 1
+    print(f"block 9 written at offset {cycle - start}")
+    assert write_first_sample(channel, receive, cycle) == 9 * 64 + 1
 
 
 def test_block_boundary_inside_margin_is_refused():

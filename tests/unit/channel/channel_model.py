@@ -21,9 +21,17 @@ STEP_SHIFT = 4
 RESET_FRAME = 3
 RESET_OFFSET = 700
 
-# Received samples count toward a frame start only when they arrived this many
-# cycles before it, and no count may change within as many cycles after it
+# A block counts toward a frame start only when it was ready this many cycles
+# before it, and no block may become ready within as many cycles after it. Two
+# new blocks must also be this far from the skip threshold in age.
 DECISION_MARGIN = 40
+
+# A frame start sees the samples that were at the port at least this many
+# cycles before it, behind the input register, the FIFO and the ring write.
+# Runs at any phase decide with this latency, so their block ends must not fall
+# exactly 3 cycles ahead of a frame start, where a write of the other stream in
+# the same cycle delays the count by one.
+SETTLE_CYCLES = 3
 
 # First cycle after the SRAM clear at which the streams may start
 EARLIEST_SAMPLE = 300
@@ -98,7 +106,8 @@ def build(args, stop_offset=None):
     first_frame = args.first_frame
     burst = BURST_SAMPLES if args.burst_start is not None else 0
     sample_blocks = frames - 3 + burst // 64
-    sample_period = block_cycles // 64
+    sample_period = args.period or block_cycles // 64
+    skip_age = block_cycles // 16
     tx, rx = make_samples(sample_blocks, args.seed)
     tx_blocks = [tx[64 * b:64 * b + 64] for b in range(sample_blocks)]
     rx_blocks = [rx[64 * b:64 * b + 64] for b in range(sample_blocks)]
@@ -143,6 +152,27 @@ def build(args, stop_offset=None):
                 times[n + 1] = times[n] + 1
                 times[n + 2] = times[n] + 2
 
+    # Send the last sample of blocks 2, 5, 8 and so on early
+    if args.early_end:
+        for block in range(2, sample_blocks, 3):
+            tx_times[64 * block + 63] -= args.early_end
+            rx_times[64 * block + 63] -= args.early_end
+
+    # Send three receive samples of every block in consecutive cycles
+    if args.receive_group is not None:
+        for block in range(sample_blocks):
+            first = 64 * block + args.receive_group
+            rx_times[first + 1] = rx_times[first] + 1
+            rx_times[first + 2] = rx_times[first] + 2
+
+    # Hold both streams from the later stream's sample pause_sample on
+    if args.pause:
+        pause_from = (rx_times if args.offset >= 0 else tx_times)[args.pause_sample]
+        for times in (tx_times, rx_times):
+            for n in range(64 * sample_blocks):
+                if times[n] >= pause_from:
+                    times[n] += args.pause
+
     # Send the first samples of both streams in a fast burst
     if burst:
         assert min(tx_times[burst], rx_times[burst]) > args.burst_start + BURST_PERIOD * burst + BURST_SKEW
@@ -150,6 +180,7 @@ def build(args, stop_offset=None):
             tx_times[n] = args.burst_start + BURST_PERIOD * n
             rx_times[n] = tx_times[n] + BURST_SKEW
 
+    assert tx_times == sorted(tx_times) and rx_times == sorted(rx_times)
     for n in range(64 * sample_blocks):
         assert "tx" not in inputs.get(tx_times[n], {}) and "rx" not in inputs.get(rx_times[n], {})
         put(tx_times[n], "tx", tx[n])
@@ -159,12 +190,14 @@ def build(args, stop_offset=None):
     for cycle in frame_cycles:
         put(cycle, "frame", 1)
 
-    # Count the blocks ready before a cycle, a receive block being ready from
-    # its half on
-    def ready(cycle, half):
-        transmit = bisect.bisect_left(tx_times, cycle) // 64
-        complete, received = divmod(bisect.bisect_left(rx_times, cycle), 64)
-        return min(transmit, complete + (received >= half))
+    # Count the blocks with both streams complete in the rings at a cycle
+    def ready(cycle):
+        transmit = bisect.bisect_right(tx_times, cycle - SETTLE_CYCLES) // 64
+        receive = bisect.bisect_right(rx_times, cycle - SETTLE_CYCLES) // 64
+        return min(transmit, receive)
+
+    def ready_cycle(block):
+        return max(tx_times[64 * block + 63], rx_times[64 * block + 63]) + SETTLE_CYCLES
 
     # Chain traffic in the middle of frames: (frame, offset, kind, address, data)
     chain_events = [(0, 1000, "write", 0, STEP_SHIFT),
@@ -196,42 +229,51 @@ def build(args, stop_offset=None):
     up_expect = []
     chain_expect = []
     frame_log = []
+    status_log = []
     for frame, start in enumerate(frame_cycles):
         # Set overrange of the last frame; its error step ended after that frame's accesses
         if overrange_due:
             status["overrange"] = 1
             overrange_due = False
 
-        # Check that the ready count is the same 40 cycles before and after the
-        # frame start, whether the receive half ends at sample 31 or 32 of its
-        # block. The RTL counts a sample a few cycles after the port, so a
-        # boundary closer to the frame start could fall on either side.
-        counts = {ready(start + edge, half) for edge in (-DECISION_MARGIN, DECISION_MARGIN) for half in (32, 33)}
-        if args.any_phase:
-            counts = {ready(start, 32)}
-        assert len(counts) == 1, "a stream boundary lies within %d cycles of frame %d" % (DECISION_MARGIN, frame)
+        # Find the newest ready block. Unless the run is at any phase, check
+        # that the count is the same 40 cycles before and after the frame start,
+        # and that the age of a second new block is as far from the threshold.
+        newest = ready(start) - 1
+        advance = newest - last_processed
+        age = start - ready_cycle(newest) if newest >= 0 else 0
+        if not args.any_phase:
+            assert ready(start - DECISION_MARGIN) == ready(start + DECISION_MARGIN), \
+                "a block becomes ready within %d cycles of frame %d" % (DECISION_MARGIN, frame)
+            assert advance != 2 or abs(age - skip_age) > DECISION_MARGIN, \
+                "block %d is %d cycles old at frame %d, within %d cycles of %d" % (
+                    newest, age, frame, DECISION_MARGIN, skip_age)
 
-        # Apply the staged control and decide the frame
+        # Apply the staged control and decide the frame. Of two new blocks the
+        # older is taken unless the newer has been ready for skip_age cycles.
         active = dict(staging)
-        complete = counts.pop()
-        armed = armed or complete > 0
-        if complete > 0 and complete - 1 != last_processed:
+        armed = armed or newest >= 0
+        if advance > 0:
             # The reset ends this frame before it returns anything
             if frame == stop_frame:
                 assert stop_offset < min([table["fetch"]] + [event[1] for event in chain_events])
                 break
-            block = complete - 1
-            assert args.any_phase or rx_times[64 * block + 63] + DECISION_MARGIN < start + table["cancel"], \
-                "receive block %d is not in before the error step of frame %d" % (block, frame)
+            block = newest
+            note = ""
+            if advance == 1 or (advance == 2 and age < skip_age):
+                block = last_processed + 1
+            if advance == 2 and block != newest:
+                note = "  older of two, the newer ready for %d cycles" % age
             if block > last_processed + 1:
                 status["overflow"] = 1
+                note = "  skips %d" % (block - last_processed - 1)
             cancelled = model.process(block, tx_blocks, rx_blocks, active["step_shift"], active["freeze"])
             cancel_expect.extend(cancelled)
             overrange_due = model.overrange
             last_processed = block
             residual = sum(c * c for c in cancelled) / 64
             echo = sum(r * r for r in rx_blocks[block]) / 64
-            frame_log.append((frame, block, residual, echo, active["freeze"]))
+            frame_log.append((frame, block, residual, echo, active["freeze"], note))
         elif armed:
             status["underrun"] = 1
         assert frame != stop_frame, "frame %d processes no block" % frame
@@ -276,6 +318,7 @@ def build(args, stop_offset=None):
                     value = (staging["freeze"] << 4) | staging["step_shift"]
                 elif address == 1:
                     value = (status["overrange"] << 2) | (status["overflow"] << 1) | status["underrun"]
+                    status_log.append((frame, offset, value))
                 elif address == 2:
                     value = model.frames
                 else:
@@ -296,7 +339,7 @@ def build(args, stop_offset=None):
         ]
         lines.append("%x %x %x %03x %x %03x %x %x %x %012x %x %06x\n" % tuple(fields))
     expected = {"cancel": cancel_expect, "up": up_expect, "chain": chain_expect}
-    return lines, expected, frame_log
+    return lines, expected, frame_log, status_log
 
 
 def generate(args):
@@ -305,13 +348,13 @@ def generate(args):
     expected = {"cancel": [], "up": [], "chain": []}
     for index in range(args.resets):
         offset = RESET_OFFSET + index
-        part, part_expected, part_log = build(args, offset)
+        part, part_expected, part_log, _ = build(args, offset)
         print("model: run %d reset at offset %d of frame %d, after %d processed frames and %d cycles"
               % (index, offset, RESET_FRAME, len(part_log), len(part)))
         lines += part
         for kind in expected:
             expected[kind] += part_expected[kind]
-    part, part_expected, frame_log = build(args)
+    part, part_expected, frame_log, status_log = build(args)
     lines += part
     for kind in expected:
         expected[kind] += part_expected[kind]
@@ -328,9 +371,11 @@ def generate(args):
             handle.write("chain %06x\n" % value)
     print("model: %d frames, %d processed, %d cancelled samples, %d constraint jobs, %d chain messages"
           % (args.frames, len(frame_log), len(expected["cancel"]), len(expected["up"]) // 64, len(expected["chain"])))
-    for frame, block, energy, reference, frozen in frame_log:
-        print("model: frame %2d block %2d  residual %10.1f  echo %10.1f%s"
-              % (frame, block, energy, reference, "  frozen" if frozen else ""))
+    for frame, offset, value in status_log:
+        print("model: STATUS reads %04x in frame %d at offset %d" % (value, frame, offset))
+    for frame, block, energy, reference, frozen, note in frame_log:
+        print("model: frame %2d block %2d  residual %10.1f  echo %10.1f%s%s"
+              % (frame, block, energy, reference, "  frozen" if frozen else "", note))
     first = sum(entry[2] for entry in frame_log[:3]) / sum(entry[3] for entry in frame_log[:3])
     last = sum(entry[2] for entry in frame_log[-3:]) / sum(entry[3] for entry in frame_log[-3:])
     print("model: residual over echo power %.2f in the first three frames, %.2f in the last three" % (first, last))
@@ -374,7 +419,10 @@ def check(args):
             print("check: %s FAIL, %d expected, %d observed, %d mismatches"
                   % (kind, len(want), len(got), len(mismatches)))
             for i in mismatches[:5]:
-                print("check:   %s[%d] expected %x observed %x" % (kind, i, want[i], got[i]))
+                register = ""
+                if kind == "chain" and not want[i] >> 20:
+                    register = ", read of register %d" % ((want[i] >> 16) & 3)
+                print("check:   %s[%d] expected %x observed %x%s" % (kind, i, want[i], got[i], register))
         else:
             print("check: %s ok, %d words bit-exact" % (kind, len(want)))
     if failures:
@@ -404,9 +452,18 @@ def main():
     parser.add_argument("--lead-cycles", type=int, default=7,
                         help="cycles by which the leading stream is ahead beyond its offset in samples")
     parser.add_argument("--any-phase", action="store_true",
-                        help="allow stream boundaries at any cycle, for sweeps that only count dropped samples")
+                        help="allow block ends at any cycle, deciding with the ring latency of the RTL")
     parser.add_argument("--group", type=int, default=0,
                         help="start a group of three samples in consecutive cycles every this many samples")
+    parser.add_argument("--period", type=int, default=0,
+                        help="cycles between samples, BLOCK_CYCLES / 64 when 0")
+    parser.add_argument("--early-end", type=int, default=0,
+                        help="cycles by which the last sample of blocks 2, 5, 8 and so on comes early on both streams")
+    parser.add_argument("--receive-group", type=int,
+                        help="send this receive sample of every block and the next two in consecutive cycles")
+    parser.add_argument("--pause", type=int, default=0,
+                        help="cycles by which both streams stop at the later stream's sample --pause-sample")
+    parser.add_argument("--pause-sample", type=int, default=0)
     parser.add_argument("--resets", type=int, default=0,
                         help="runs cut short by a reset in the echo estimate, one cycle later each, ahead of the full run")
     args = parser.parse_args()

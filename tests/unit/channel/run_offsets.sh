@@ -14,20 +14,37 @@ failed=0
 failed_runs=()
 started=$(date +%s)
 
-# Runs: name, description, model options. The model counts cycles from the
-# first vector, and rst_n rises in cycle 10.
+# Runs: name, multiplier counts, description, model options. The model counts
+# cycles from the first vector, and rst_n rises in cycle 10. Runs that repeat a
+# top-level case keep its frame phase with --first-frame, so that their cycles
+# are those of the top. The jitter runs end blocks inside the model's decision
+# margin, so they use --any-phase, which decides with the ring latency of the RTL.
 runs=(
-  "transmit8|transmit 8 samples ahead, receive block ends 13 cycles after the frame start|--offset 8 --completion-lag 13"
-  "receive32|receive 32 samples ahead, transmit block ends 45 cycles after the frame start|--offset -32 --completion-lag 45"
-  "burst|136 samples on each stream from cycle 300 after reset, first frame at 2072 skips block 0|--burst-start 310 --first-frame 2082 --completion-lag -400"
-  "transmit36-half|transmit 36 samples ahead, receive sample 31 of a block 45 cycles after the frame start|--offset 36 --lag-sample 31 --completion-lag 45"
-  "transmit36-end|transmit 36 samples ahead, receive block ends 13 cycles after the frame start|--offset 36 --completion-lag 13"
-  "receive64|receive 64 samples ahead, transmit block ends 45 cycles after the frame start|--offset -64 --completion-lag 45"
-  "receive87|receive 87 samples ahead, transmit block ends 45 cycles after the frame start|--offset -87 --completion-lag 45"
-  "transmit34-groups|transmit 34 samples ahead in groups of three in consecutive cycles|--offset 34 --lag-sample 31 --completion-lag 141 --group 3"
-  "receive86-groups|receive 86 samples ahead in groups of three in consecutive cycles|--offset -86 --completion-lag 141 --group 3"
-  "transmit20-wrap|transmit 20 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset 20 --completion-lag 13 --frames 270"
-  "receive40-wrap|receive 40 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset -40 --completion-lag 45 --frames 270"
+  "transmit8|1 2|transmit 8 samples ahead, receive block ends 45 cycles after the frame start|--offset 8 --completion-lag 45"
+  "receive32|1 2|receive 32 samples ahead, transmit block ends 45 cycles after the frame start|--offset -32 --completion-lag 45"
+  "burst|1 2|136 samples on each stream from cycle 300 after reset, first frame at 2072 skips block 0|--burst-start 310 --first-frame 2082 --completion-lag -400"
+  "transmit36-end|1 2|transmit 36 samples ahead, receive block ends 45 cycles after the frame start|--offset 36 --completion-lag 45"
+  "transmit64|2|transmit at 2211 + 32k and receive at 4259 + 32k, receive sample 31 of a block one cycle after the frame start|--first-frame 1154 --offset 64 --lead-cycles 0 --lag-sample 31 --completion-lag 1"
+  "transmit64|1|transmit 64 samples ahead, receive sample 31 of a block one cycle after the frame start|--offset 64 --lead-cycles 0 --lag-sample 31 --completion-lag 1"
+  "transmit64-end|1 2|transmit 64 samples ahead, receive block ends 45 cycles after the frame start|--offset 64 --completion-lag 45"
+  "transmit64-groups|1 2|transmit 64 samples ahead in groups of three in consecutive cycles|--offset 64 --completion-lag 141 --group 3"
+  "transmit66-end|1 2|transmit 66 samples ahead, receive block ends 45 cycles after the frame start|--offset 66 --completion-lag 45"
+  "transmit66-groups|1 2|transmit 66 samples ahead in groups of three in consecutive cycles|--offset 66 --completion-lag 141 --group 3"
+  "receive64|1 2|receive 64 samples ahead, transmit block ends 45 cycles after the frame start|--offset -64 --completion-lag 45"
+  "receive64-groups|1 2|receive 64 samples ahead in groups of three in consecutive cycles|--offset -64 --completion-lag 141 --group 3"
+  "receive87|1 2|receive 87 samples ahead, transmit block ends 45 cycles after the frame start|--offset -87 --completion-lag 45"
+  "receive86-groups|1 2|receive 86 samples ahead in groups of three in consecutive cycles|--offset -86 --completion-lag 141 --group 3"
+  "pause|2|transmit at 564 + 32k and receive at 586 + 32k, both pause 8,224 cycles before receive sample 383|--first-frame 642 --lead-cycles 22 --completion-lag -88 --pause-sample 383 --pause 8224"
+  "pause|1|transmit 22 cycles ahead, both pause 12,320 cycles before receive sample 383|--lead-cycles 22 --completion-lag -88 --pause-sample 383 --pause 12320"
+  "slow|1|one sample every 56 cycles, transmit at 3060 + 56k and receive at 4964 + 56k|--first-frame 560 --period 56 --offset 34 --lead-cycles 0 --lag-sample 31 --completion-lag -4"
+  "slow|2|one sample every 45 cycles, transmit 34 samples ahead, receive sample 31 of a block 4 cycles before the frame start|--period 45 --offset 34 --lead-cycles 0 --lag-sample 31 --completion-lag -4"
+  "jitter|2|both streams at 1184 + 32k, blocks end 2 cycles before the frame start and blocks 2, 5, 8 4 cycles before|--first-frame 1154 --lead-cycles 0 --completion-lag -2 --early-end 2 --any-phase"
+  "jitter|1|both streams in the same cycles, blocks end 2 cycles before the frame start and blocks 2, 5, 8 4 cycles before|--lead-cycles 0 --completion-lag -2 --early-end 2 --any-phase"
+  "jitter-groups|1 2|transmit 34 samples ahead in groups of three, receive sample 31 of a block 20 cycles after the frame start or 11 or 42 before|--offset 34 --lag-sample 31 --completion-lag 20 --group 3"
+  "late-end|1|transmit at 602 + 48k, receive at 2234 + 48k with samples 30 and 31 of a block right behind sample 29|--first-frame 560 --offset 34 --lead-cycles 0 --lag-sample 29 --completion-lag -6 --receive-group 29"
+  "late-end|2|transmit 34 samples ahead, receive samples 30 and 31 of a block right behind sample 29, 6 cycles before the frame start|--offset 34 --lead-cycles 0 --lag-sample 29 --completion-lag -6 --receive-group 29"
+  "transmit20-wrap|1 2|transmit 20 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset 20 --completion-lag 45 --frames 270"
+  "receive40-wrap|1 2|receive 40 samples ahead for 270 frames, past the wrap of the 8-bit block counts|--offset -40 --completion-lag 45 --frames 270"
 )
 
 for multipliers in 1 2; do
@@ -48,7 +65,10 @@ for multipliers in 1 2; do
     > "$bench/build.log" 2>&1 || { tail -30 "$bench/build.log"; exit 1; }
 
   for entry in "${runs[@]}"; do
-    IFS="|" read -r name description options <<< "$entry"
+    IFS="|" read -r name counts description options <<< "$entry"
+    if [[ " $counts " != *" $multipliers "* ]]; then
+      continue
+    fi
     run="$build/n$multipliers/offsets/$name"
     label="$name at $multipliers complex multipliers"
     echo "== $label: $description"
@@ -56,9 +76,15 @@ for multipliers in 1 2; do
     # Generate the vectors and the expected streams
     mkdir -p "$run"
     # shellcheck disable=SC2086
-    python3 "$here/channel_model.py" generate --out "$run" --multipliers "$multipliers" \
-      --frames "$frames" --freeze-from 0 $options > "$run/model.log"
-    grep -E '^model: [0-9]+ frames' "$run/model.log"
+    if ! python3 "$here/channel_model.py" generate --out "$run" --multipliers "$multipliers" \
+        --frames "$frames" --freeze-from 0 $options > "$run/model.log" 2>&1; then
+      tail -1 "$run/model.log"
+      echo "$label: FAIL, the model rejected the run"
+      failed=$((failed + 1))
+      failed_runs+=("$label")
+      continue
+    fi
+    grep -E '^model: ([0-9]+ frames|STATUS)' "$run/model.log"
 
     # Play them on the partition
     "$bench/Vtb_channel" +vectors="$run" ${CHANNEL_PLUSARGS:-} > "$run/run.log" 2>&1 || true

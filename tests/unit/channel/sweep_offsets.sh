@@ -54,19 +54,19 @@ for multipliers in 1 2; do
     > "$bench/build.log" 2>&1 || { tail -30 "$bench/build.log"; exit 1; }
 done
 
-# List the points. The transmit side is worst with the 32nd receive sample of a
-# block just after the frame start, the receive side with the end of a transmit
-# block just after it. Leads run in whole samples plus a part of a period.
+# List the points. The transmit side is worst with the end of a receive block
+# just after the frame start, the receive side with the end of a transmit block
+# just after it. Leads run in whole samples plus a part of a period.
 points="$build/points.txt"
 : > "$points"
 for multipliers in 1 2; do
   period=$((multipliers == 1 ? 48 : 32))
   for group in 0 3; do
     first=$((group ? -75 : -14))
-    for lead in 33 34 35 36 37; do
+    for lead in 62 63 64 65 66 67 68 69 70; do
       for cycles in 0 16 $((period - 1)); do
         for lag in $(seq "$first" 3 50); do
-          echo "$multipliers transmit $lead $cycles 31 $lag $group" >> "$points"
+          echo "$multipliers transmit $lead $cycles 63 $lag $group" >> "$points"
         done
       done
     done

@@ -25,11 +25,29 @@ def random_word(rng):
     return rng.getrandbits(32)
 
 
+def pack_block(samples):
+    """Words of one transmit ring slot from 64 ring values, in the first stage's pair order."""
+    values = []
+    for sample in samples:
+        assert sample % 8 == 0 and -16384 <= sample < 16384, "a ring value is a 12-bit sample times 8"
+        values.append((sample >> 3) & 0xfff)
+    pairs = [values[2 * p] | (values[2 * p + 1] << 12) for p in range(32)]
+    words = [0] * 24
+    for v in range(8):
+        low, high = pairs[2 * v], pairs[2 * v + 16]
+        odd_low, odd_high = pairs[2 * v + 1], pairs[2 * v + 17]
+        words[3 * v] = low | ((high & 0xff) << 24)
+        words[3 * v + 1] = (high >> 8) | ((odd_high >> 8) << 16)
+        words[3 * v + 2] = odd_low | ((odd_high & 0xff) << 24)
+    return words
+
+
 def transmit_case(rng, samples, slot_old, slot_new):
     workspace = [random_word(rng) for _ in range(256)]
-    for n in range(32):
-        workspace[32 * slot_old + n] = word(samples[2 * n], samples[2 * n + 1])
-        workspace[32 * slot_new + n] = word(samples[64 + 2 * n], samples[65 + 2 * n])
+    for n, value in enumerate(pack_block(samples[:64])):
+        workspace[24 * slot_old + n] = value
+    for n, value in enumerate(pack_block(samples[64:])):
+        workspace[24 * slot_new + n] = value
     spectrum = ec_arith.channel_forward(samples)
     expected = [word(re, im) for re, im in spectrum]
     return MODE_TRANSMIT, slot_old, slot_new, 0, workspace, expected
@@ -43,7 +61,7 @@ def inverse_case(rng, bins):
     expected = [0] * 64
     for n in range(64):
         expected[ec_arith.bit_reverse6(n)] = word(samples[2 * n], samples[2 * n + 1])
-    slot_old, slot_new = rng.sample(range(3), 2)
+    slot_old, slot_new = rng.sample(range(4), 2)
     return MODE_INVERSE, slot_old, slot_new, 0, workspace, expected
 
 
@@ -53,7 +71,7 @@ def error_case(rng, errors):
         workspace[TRANSFORM_AREA + 32 + i] = word(errors[2 * i], errors[2 * i + 1])
     _, shift, spectrum = ec_arith.error_signs(errors)
     expected = [word(re, im) for re, im in spectrum]
-    slot_old, slot_new = rng.sample(range(3), 2)
+    slot_old, slot_new = rng.sample(range(4), 2)
     return MODE_ERROR, slot_old, slot_new, shift, workspace, expected
 
 
@@ -64,7 +82,7 @@ def tone(bin_index, amplitude, phase=0.0, length=128):
 
 def build_cases(rng):
     cases = []
-    slot_pairs = [(0, 1), (1, 2), (2, 0), (1, 0), (2, 1), (0, 2)]
+    slot_pairs = [(0, 1), (1, 2), (2, 3), (3, 0), (1, 0), (2, 1), (0, 2), (3, 1)]
 
     # Transmit transform
     for slot_old, slot_new in slot_pairs:
@@ -88,17 +106,14 @@ def build_cases(rng):
         samples = [0] * 128
         samples[position] = ec_arith.sample_word(-2048)
         cases.append(transmit_case(rng, samples, 2, 0))
-    for index in range(4):
-        samples = [rng.randint(-32768, 32767) for _ in range(128)]
-        slot_old, slot_new = slot_pairs[index]
-        cases.append(transmit_case(rng, samples, slot_old, slot_new))
-    extremes = [32767 if (n * 7) % 3 else -32768 for n in range(128)]
+    extremes = [ec_arith.sample_word(2047 if (n * 7) % 3 else -2048) for n in range(128)]
     cases.append(transmit_case(rng, extremes, 0, 2))
 
-    # Opposite halves at full 16-bit scale saturate the rotated differences
-    for high, low in ((32767, -32768), (-32768, 32767)):
+    # Opposite halves at full scale
+    for high, low in ((2047, -2048), (-2048, 2047)):
+        high, low = ec_arith.sample_word(high), ec_arith.sample_word(low)
         cases.append(transmit_case(rng, [high] * 64 + [low] * 64, 1, 2))
-        cases.append(transmit_case(rng, [high, low] * 32 + [low, high] * 32, 2, 0))
+        cases.append(transmit_case(rng, [high, low] * 32 + [low, high] * 32, 3, 0))
 
     # Inverse transform
     for _ in range(4):

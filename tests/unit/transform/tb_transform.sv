@@ -93,14 +93,17 @@ module tb_transform;
   logic        bench_b_enable = 1'b0;
   logic [7:0]  bench_b_address = 8'd0;
   logic [31:0] bench_b_data = 32'd0;
+  logic [31:0] bench_b_mask = 32'hffffffff;
   logic        b_enable;
   logic [7:0]  b_address;
   logic [31:0] b_data;
+  logic [31:0] b_mask;
   logic [31:0] b_read_data;
 
   assign b_enable = work_write_enable || bench_b_enable;
   assign b_address = work_write_enable ? work_write_address : bench_b_address;
   assign b_data = work_write_enable ? work_write_data : bench_b_data;
+  assign b_mask = work_write_enable ? 32'hffffffff : bench_b_mask;
 
   ec_sram_work u_work (
     .clk          (clk),
@@ -115,7 +118,7 @@ module tb_transform;
     .b_write      (1'b1),
     .b_address    (b_address),
     .b_write_data (b_data),
-    .b_write_mask (32'hffffffff),
+    .b_write_mask (b_mask),
     .b_read_data  (b_read_data)
   );
 
@@ -157,10 +160,34 @@ module tb_transform;
   endtask
 
   // Run one job and check it cycle by cycle
+  // Old ring pair p of a slot: its words and their bits, low part first. A low
+  // pair sits in one word, a high pair has its low byte in the low pair's word
+  // and the rest in word 3v + 1.
+  function automatic int pair_word(input int p, input bit upper_part);
+    int v;
+    v = (p % 16) / 2;
+    if (p >= 16 && upper_part) begin
+      return 3 * v + 1;
+    end
+    return 3 * v + ((p % 2) ? 2 : 0);
+  endfunction
+
+  function automatic logic [31:0] pair_mask(input int p, input bit upper_part);
+    if (p < 16) begin
+      return 32'h00ffffff;
+    end
+    if (!upper_part) begin
+      return 32'hff000000;
+    end
+    return (p % 2) ? 32'hffff0000 : 32'h0000ffff;
+  endfunction
+
   task automatic run_case(input int case_index);
     logic [11:0] settings;
-    logic        old_word_read [32];
-    logic        old_word_replaced [32];
+    logic        old_pair_read [32];
+    logic        old_pair_replaced [32];
+    int          old_word_reads [24];
+    int          replace_part [32];
     logic        area_written [64];
     logic        bin_seen [64];
     int          cycle;
@@ -178,8 +205,12 @@ module tb_transform;
 
     settings = config_memory[case_index];
     for (int n = 0; n < 32; n++) begin
-      old_word_read[n] = 1'b0;
-      old_word_replaced[n] = 1'b0;
+      old_pair_read[n] = 1'b0;
+      old_pair_replaced[n] = 1'b0;
+      replace_part[n] = 0;
+    end
+    for (int n = 0; n < 24; n++) begin
+      old_word_reads[n] = 0;
     end
     for (int n = 0; n < 64; n++) begin
       area_written[n] = 1'b0;
@@ -210,8 +241,8 @@ module tb_transform;
     tx_slot_old = settings[7:6];
     tx_slot_new = settings[5:4];
     error_shift = settings[3:0];
-    old_base = 8'(32 * int'(tx_slot_old));
-    new_base = 8'(32 * int'(tx_slot_new));
+    old_base = 8'(24 * int'(tx_slot_old));
+    new_base = 8'(24 * int'(tx_slot_new));
     start = 1'b1;
 
     for (cycle = 0; cycle < TIMEOUT && !finished; cycle++) begin
@@ -233,8 +264,8 @@ module tb_transform;
           fail($sformatf("case %0d cycle %0d: tx_words_read %0d", case_index, cycle, tx_words_read));
         end
         for (int n = 0; n < 32; n++) begin
-          if (n < int'(tx_words_read) && !old_word_read[n]) begin
-            fail($sformatf("case %0d cycle %0d: word %0d released before it was read", case_index, cycle, n));
+          if (n < int'(tx_words_read) && !old_pair_read[n]) begin
+            fail($sformatf("case %0d cycle %0d: pair %0d released before it was read", case_index, cycle, n));
           end
         end
         previous_words_read = int'(tx_words_read);
@@ -250,11 +281,15 @@ module tb_transform;
           end
         end else if (mode != 2'd0) begin
           fail($sformatf("case %0d cycle %0d: ring read %0d in mode %0d", case_index, cycle, work_read_address, mode));
-        end else if (work_read_address >= old_base && work_read_address < old_base + 8'd32) begin
-          if (old_word_replaced[work_read_address - old_base]) begin
-            fail($sformatf("case %0d cycle %0d: read of replaced old word %0d", case_index, cycle, work_read_address));
+        end else if (work_read_address >= old_base && work_read_address < old_base + 8'd24) begin
+          for (int n = 0; n < 32; n++) begin
+            if (old_pair_replaced[n] && (pair_word(n, 1'b0) == int'(work_read_address - old_base)
+                                         || pair_word(n, 1'b1) == int'(work_read_address - old_base))) begin
+              fail($sformatf("case %0d cycle %0d: read of word %0d after pair %0d was replaced", case_index, cycle,
+                             work_read_address, n));
+            end
           end
-        end else if (!(work_read_address >= new_base && work_read_address < new_base + 8'd32)) begin
+        end else if (!(work_read_address >= new_base && work_read_address < new_base + 8'd24)) begin
           fail($sformatf("case %0d cycle %0d: read outside the slots %0d", case_index, cycle, work_read_address));
         end
         if (work_write_enable && work_write_address == work_read_address) begin
@@ -305,22 +340,26 @@ module tb_transform;
         results++;
       end
 
-      // Take free port B cycles for sample traffic, overwriting released old words first
+      // Take free port B cycles for sample traffic, overwriting released old pairs first
+      // with masked writes, one part of a pair a cycle
       if (sample_slot && busy) begin
         bench_b_enable = 1'b1;
         bench_b_data = $urandom();
+        bench_b_mask = 32'hffffffff;
         bench_b_address = spare_address;
         replace_index = -1;
         if (mode == 2'd0) begin
           for (int n = 31; n >= 0; n--) begin
-            if (n < int'(tx_words_read) && !old_word_replaced[n]) begin
+            if (n < int'(tx_words_read) && replace_part[n] < ((n >= 16) ? 2 : 1)) begin
               replace_index = n;
             end
           end
         end
         if (replace_index >= 0) begin
-          old_word_replaced[replace_index] = 1'b1;
-          bench_b_address = old_base + 8'(replace_index);
+          old_pair_replaced[replace_index] = 1'b1;
+          bench_b_address = old_base + 8'(pair_word(replace_index, replace_part[replace_index] != 0));
+          bench_b_mask = pair_mask(replace_index, replace_part[replace_index] != 0);
+          replace_part[replace_index]++;
         end else begin
           spare_address = (spare_address == 8'd191) ? 8'd96 : spare_address + 8'd1;
         end
@@ -329,9 +368,16 @@ module tb_transform;
         end
       end
 
-      // Mark reads after the checks of this cycle
-      if (work_read_enable && mode == 2'd0 && work_read_address >= old_base && work_read_address < old_base + 8'd32) begin
-        old_word_read[work_read_address - old_base] = 1'b1;
+      // Mark reads after the checks of this cycle. Word 3v + 1 serves pair 2v + 16
+      // on its first read and pair 2v + 17 on its second.
+      if (work_read_enable && mode == 2'd0 && work_read_address >= old_base && work_read_address < old_base + 8'd24) begin
+        old_word_reads[work_read_address - old_base]++;
+        for (int v = 0; v < 8; v++) begin
+          old_pair_read[2 * v] = old_word_reads[3 * v] > 0;
+          old_pair_read[2 * v + 1] = old_word_reads[3 * v + 2] > 0;
+          old_pair_read[2 * v + 16] = old_word_reads[3 * v] > 0 && old_word_reads[3 * v + 1] > 0;
+          old_pair_read[2 * v + 17] = old_word_reads[3 * v + 2] > 0 && old_word_reads[3 * v + 1] > 1;
+        end
       end
 
       if (done) begin
