@@ -42,7 +42,7 @@ kit_view = $(firstword $(wildcard $(if $(filter RM_IHPSG13_%,$(2)),,$(KIT_PLATFO
 include tools/tools.mk
 
 # Release that the power record and the layout digest name
-RELEASE := 3.2
+RELEASE := 3.3
 
 CHANNEL_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_SRAMS := RM_IHPSG13_1P_256x48_c2_bm_bist
