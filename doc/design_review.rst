@@ -855,23 +855,22 @@ streams against frame starts at the worst phases.
        one, and the next frame find nothing new. A group of three samples
        every three sample periods does it one block in three.
      - serious
-     - None in the design. The frame rule takes the newest ready block, which
-       the locked overflow case of the test cases requires, so taking blocks
-       in order is not open. No sample is lost, both frames set their flags,
-       and *Dahlgren-EC specification*, Sample rings, states the limit.
-     - The channel unit testbench with groups of three every 29 samples at
-       N = 1 shows the skip and the idle frame.
+     - Fixed in release 3.3. Frames take waiting blocks in order and skip
+       only when three wait, or two of which the newer has been ready for
+       four sample periods (*Dahlgren-EC specification*, Frame processing).
+     - ``run_offsets.sh`` runs ``jitter`` and ``jitter-groups`` at N = 1 and
+       2, which skip on release 3.2.
    * - DR50
      - The plan's transmit lead of 37 samples (35 with bursts) fails by one:
        when the transmit sample of block ``m+2`` arrives with the receive
        sample that the choice just misses, five samples wait for four FIFO
        entries.
      - serious
-     - The limits come from a sweep of lead and frame phase: leads up to
-       36.5 sample periods hold, and 35.5 with bursts. The interface states
-       34, a period below. A fifth FIFO entry was not taken, because the
-       outline window had no room for it.
-     - ``run_offsets.sh`` runs at 36 and at 34 with groups of three.
+     - The limits come from a sweep of lead and frame phase. Release 3.3's
+       fourth transmit slot holds 67.5 sample periods with bursts, and the
+       interface states 66.
+     - ``run_offsets.sh`` runs at 64 and 66, with and without groups of
+       three.
    * - DR51
      - At the receive limit the samples that wait for the release of block
        ``m`` leave the FIFO only in the port B cycles that the error
@@ -884,9 +883,9 @@ streams against frame starts at the worst phases.
      - A block counter of 8 bits breaks a slot taken as the block modulo 3
        at the wrap, and a minimum taken without the wrap stalls.
      - serious
-     - None needed. The transmit slot has its own counter modulo 3, the
-       receive slot is the block modulo 4, which 256 keeps, and counts are
-       compared by their signed difference.
+     - None needed. Both rings have four slots since release 3.3, so a slot
+       is the block modulo 4, which 256 keeps, and counts are compared by
+       their difference modulo 256.
      - ``run_offsets.sh`` runs 270 frames past the wrap with each stream
        ahead, at N = 1 and 2.
    * - DR53
@@ -904,11 +903,9 @@ streams against frame starts at the worst phases.
        error step starts. The step still reads it in time, but ``underrun``
        is set.
      - minor
-     - None in release 3.2. The flag should be taken at the step's last read
-       of the block. *Dahlgren-EC specification*, Sample rings, states the
-       case.
-     - The channel unit testbench at a lead of 34 with groups every 29 at
-       N = 1.
+     - Fixed in release 3.3. A frame takes a block only when it is complete,
+       and only idle frames set ``underrun``.
+     - ``run_offsets.sh`` runs ``late-end`` at N = 1 and 2.
    * - DR55
      - Block -1 is said to read as zeros, but an SRAM holds unknown data after
        power-up.

@@ -294,8 +294,8 @@ A sample is taken in every cycle in which its ``valid`` is high. Sample ``k``
 of the transmit stream is paired with sample ``k`` of the receive stream,
 counted from reset, whenever each arrives. The channel keeps up with 64 samples
 on each stream every ``BLOCK_CYCLES`` cycles (one every 32 cycles at N = 2), at
-any phase against its frames, and drops no sample while both streams keep to
-the limits below.
+any phase against its frames. While both streams keep to the limits below, it
+drops no sample and processes every block.
 
 .. list-table::
    :header-rows: 1
@@ -304,17 +304,22 @@ the limits below.
    * - Limit
      - Value
    * - Offset
-     - Transmit sample ``k`` arrives at most 35 sample periods before, and at
-       most 86 sample periods after, receive sample ``k``.
+     - Transmit sample ``k`` arrives at most 66 sample periods before, and at
+       most 85 sample periods after, receive sample ``k``. A sample period is
+       the nominal one, ``BLOCK_CYCLES / 64`` cycles, so at the nominal rate
+       the offset is the lead in samples.
    * - Burst
      - At most three samples of a stream in consecutive cycles, and at most
        ``n + 2`` samples in any ``n`` sample periods.
 
+Both streams may pause together, or run below the nominal rate, for as long as
+needed. Frames then find no new block and set ``underrun``, and the channel goes
+on with the next block when its samples are in.
+
 Each stream has a 4-entry FIFO in front of the workspace. A sample that finds
-its FIFO full is dropped and sets ``overflow``. A frame takes a block once its
-64 transmit samples and at least 32 of its receive samples are in, as
-*Dahlgren-EC specification*, Frame processing, states, so at the nominal rate
-the receive block is complete before the frame's error step reads it.
+its FIFO full is dropped and sets ``overflow``. A frame takes a block only once
+all 64 samples of both streams are in, in the order of
+*Dahlgren-EC specification*, Frame processing.
 
 Samples offered while the partition is in reset or clearing its SRAMs are
 ignored. They are not counted in any block and set no flag.
@@ -725,16 +730,16 @@ The rules for one address are given below.
 
    * - Requests
      - Outcome
-   * - A transmit sample of block ``m+2`` and the first transform stage on a
-       word of the slot of block ``m-1``
-     - The sample waits in its FIFO until the stage has issued its read of
-       that word, and is written in a later cycle.
+   * - A transmit sample of block ``m+3`` and the first transform stage on
+       the same pair of the slot of block ``m-1``
+     - The sample waits in its FIFO until the stage's read data of that pair
+       have arrived, and is written in a later cycle.
    * - A sample and a slot that holds a block still to be read
      - The sample waits in its FIFO until the block is released (see
        *Dahlgren-EC specification*, Sample rings).
-   * - A receive sample of block ``m`` and the error step
-     - The sample is written before the step at the nominal rate. If it is
-       not, the step reads the ring as it stands and sets ``underrun``.
+   * - A receive sample and the error step that reads block ``m``
+     - Never on one word, because the frame took block ``m`` complete and the
+       slot stays kept until the step ends.
    * - An error word ``{e[2i+1], e[2i]}`` at ``224 + i`` and the inverse
        output held at that address
      - The error word is written only after the error step has read the word
@@ -801,13 +806,15 @@ loses nothing.
 Underrun and overflow
 ---------------------
 
-A frame that finds no new ready block (all 64 transmit and at least 32 receive
-samples in) is idle. Its outputs stay quiet and it sets ``underrun`` once
-armed. The first frames after reset do not set it. When samples arrive faster
-than one block per frame, the frame processes the newest ready block, and the
-skipped block sets ``overflow``. A sample that finds
-its FIFO full is dropped and sets ``overflow``. Both flags stay set until
-cleared through ``STATUS``.
+A frame that finds no new ready block (all 64 samples of both streams in) is
+idle. Its outputs stay quiet and it sets ``underrun`` once a block has been
+processed since reset, so the first frames after reset do not set it. Frames
+take ready blocks in order. When samples arrive faster than one block per
+frame, a frame that finds three waiting blocks, or two of which the newer has
+waited four sample periods, processes the newest and sets ``overflow`` for the
+blocks it skips. The rule is given exactly in *Dahlgren-EC specification*,
+Frame processing. A sample that finds its FIFO full is dropped and sets
+``overflow``. Both flags stay set until cleared through ``STATUS``.
 
 Reset in mid-traffic
 --------------------

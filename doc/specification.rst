@@ -670,17 +670,44 @@ held until the next read of that port.
      - 256x48
      - Engine workspace at the top
 
-The transmit ring has three slots of 32 words, and block ``b`` goes to slot
-``b mod 3``. Transmit sample ``i`` of a block goes to word ``32 * slot + (i >>
-1)``, as ``{x[11], x, 000}`` in bits [15:0] for even ``i`` and [31:16] for odd
-``i``, because the first transform stage reads each word as one complex input.
-The receive ring has four slots of 24 words, and block ``b`` goes to slot ``b
-mod 4``. Receive samples are packed at 12 bits, eight in three words, and
-sample ``i`` of a block takes bits ``12 * (i mod 8)`` to ``12 * (i mod 8) +
-11`` of the 96 bits of words ``96 + 24 * slot + 3 * (i >> 3)`` to ``+ 2``, low
-word first. A sample that crosses a word boundary writes its low bits with its
-own write and its high bits with the next sample's. Every sample write uses the
-bit mask. The transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, then
+Both rings have four slots of 24 words, and block ``b`` goes to slot ``b mod
+4``. Samples are packed at 12 bits, eight in three words, and every sample write
+uses the bit mask.
+
+The receive ring keeps stream order. Receive sample ``i`` of a block takes bits
+``12 * (i mod 8)`` to ``12 * (i mod 8) + 11`` of the 96 bits of words ``96 + 24
+* slot + 3 * (i >> 3)`` to ``+ 2``, low word first. A sample that crosses a word
+boundary writes its low bits with its own write and its high bits with the next
+sample's.
+
+The transmit ring keeps the order in which the first transform stage reads it.
+Transmit samples ``2p`` and ``2p+1`` of a block form pair ``p`` (bits [11:0]
+and [23:12]), and the stage reads pairs ``u`` and ``u+16`` of both blocks for
+each of its units ``u``. For ``v`` from 0 to 7, words ``24 * slot + 3v`` to ``+
+2`` hold pairs ``2v``, ``2v+1``, ``2v+16`` and ``2v+17``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Word
+     - Contents
+   * - ``3v``
+     - pair ``2v`` in bits [23:0], bits [7:0] of pair ``2v+16`` in bits [31:24]
+   * - ``3v + 1``
+     - bits [23:8] of pair ``2v+16`` in bits [15:0], bits [23:8] of pair
+       ``2v+17`` in bits [31:16]
+   * - ``3v + 2``
+     - pair ``2v+1`` in bits [23:0], bits [7:0] of pair ``2v+17`` in bits
+       [31:24]
+
+The first sample of a high pair (``2v+16`` or ``2v+17``) writes its low 8 bits
+into word ``3v`` or ``3v+2`` and keeps its high 4 bits for the second sample's
+write into word ``3v+1``. The stage reads the low pair's word, keeps its top
+byte, and reads word ``3v+1`` for the high pair two cycles later. A sample enters
+the transform as ``{x[11], x, 000}``.
+
+The transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, then
 the inverse output ``{y[2n+1], y[2n]}`` at ``192 + bitrev6(n)``, and finally
 the error words ``{e[2i+1], e[2i]}`` at ``224 + i``.
 
@@ -693,17 +720,30 @@ Frame processing
 
 The top gives each channel a one-cycle ``frame_start`` every ``BLOCK_CYCLES``
 cycles. Block ``b`` is transmit samples ``64b`` to ``64b+63``, counted from
-reset, and receive samples likewise. At a frame start the channel takes ``n =
-min(complete transmit blocks, receive blocks with at least 32 samples in)``.
-The error step reads the receive block some 1,360 cycles later, and at the
-nominal rate its last 32 samples arrive within 1,024 cycles (1,536 at N = 1).
+reset, and receive samples likewise. A block is ready when all 64 samples of
+both streams are in the rings, and it counts at a frame start if the ring
+writes of its last samples came before the cycle in which ``frame_start`` is
+high. Let ``L`` be the last processed block (-1 after reset) and ``W`` the
+newest ready block.
 
-* If ``n`` is 0 or block ``n-1`` has already been processed, the frame is
-  idle and nothing runs. The sticky ``underrun`` flag is set if a block has
-  been processed since reset.
-* Otherwise the frame processes ``m = n-1``. If a complete block was skipped
-  (``m`` is more than one above the last processed block), the sticky
-  ``overflow`` flag is set.
+* If no block is ready or ``W = L``, the frame is idle and nothing runs. The
+  sticky ``underrun`` flag is set if a block has been processed since reset.
+* If ``W = L+1``, the frame processes ``m = L+1``.
+* If ``W = L+2``, the frame processes ``m = L+1``, unless ``frame_start`` comes
+  ``BLOCK_CYCLES / 16 + 2`` cycles or more (130 at N = 2, 194 at N = 1) after
+  the last ring write of block ``W``. It then processes ``m = W`` and sets the
+  sticky ``overflow`` flag.
+* If ``W > L+2``, the frame processes ``m = W`` and sets ``overflow``.
+
+At the nominal rate and within the burst limit of *Dahlgren-EC interface*,
+Samples, two blocks wait only when block boundaries fall at the frame starts,
+and the newer one is then at most two sample periods old. That follows because
+the older one was not ready at the previous frame start and no stream runs more
+than two samples ahead of its rate. The frames then take both blocks in order,
+one frame later than in step, and every block is processed. A newer block that
+has waited four sample periods, or a third waiting block, can only come from
+samples that arrive faster than one block a frame, and the frame skips to the
+newest block so that the rings keep room.
 
 A processing frame has the following effects, in order.
 
@@ -712,15 +752,13 @@ A processing frame has the following effects, in order.
    the last processed block. The slot pair that holds slot ``m mod 8`` is
    updated first.
 2. Transmit transform. ``X(m)`` is the channel forward transform of blocks
-   ``m-1`` and ``m`` and is stored in slot ``m mod 8``. For ``m = 0`` block
-   ``m-1`` reads as zeros from the cleared ring.
+   ``m-1`` and ``m`` and is stored in slot ``m mod 8``. Block ``m-1`` is the
+   stream's block before ``m``, processed or skipped. For ``m = 0`` it reads as
+   zeros from the cleared ring.
 3. Echo estimate ``Y`` from ``W(j)`` and slot ``(m-j) mod 8``.
 4. Inverse transform, cancelled samples and error words. The 64 cancelled
    samples leave in sample order, one a cycle. The last cycle of the error
    step sets ``overrange`` if the block is out of range (see Overrange flag).
-   If receive block ``m`` is still incomplete when the error step starts,
-   which can only happen below the nominal rate, the step reads the ring as it
-   stands and sets ``underrun``.
 5. Error transform. Its signs are held for the next processing frame.
 
 A constraint job on filter block ``j`` of a channel falls between the MAC of
@@ -880,75 +918,66 @@ Sample rings
 A frame that processes block ``m`` reads transmit blocks ``m-1`` and ``m`` in
 the first stage of its transmit transform and receive block ``m`` in its error
 step. Every other slot fills with later samples. A block is released as soon
-as no frame still to come can read it. A later frame takes the newest ready
-block, or the block after the last processed one if the newest is already
-processed, so the transmit ring keeps the block before that one and the
-receive ring keeps that one. The running frame also keeps its transmit blocks
-until its transform has read them and its receive block until its error step
-has ended. After reset the transmit ring keeps block -1, the cleared slot that
-the first transform reads as zeros, until a frame takes a block or two blocks
-are ready.
+as no frame still to come can read it. The next frame takes the block after the
+last processed one, or the newest when it will skip (see Frame processing), so
+the transmit ring keeps the block before that one and the receive ring keeps
+that one. The running frame also keeps its transmit blocks until its transform
+has read them and its receive block until its error step has ended. After reset
+the transmit ring keeps block -1, the cleared slot that the first transform
+reads as zeros, until a frame takes a block.
 
 A sample waits in its FIFO while its slot still holds a kept block, and is
-dropped, setting ``overflow``, only when its FIFO is full. A word of the
-oldest transmit slot is free as soon as the first transform stage has issued
-its read of that word, so a transmit sample of block ``m+2`` can follow the
-first stage into that slot.
+dropped, setting ``overflow``, only when its FIFO is full. A pair of the oldest
+transmit slot is free as soon as the first transform stage has read it, so a
+transmit sample of block ``m+3`` can follow the first stage into that slot.
 
 The streams of a converter reach the channel with an offset, because sample
 ``k`` of one stream can arrive well before sample ``k`` of the other. Let
-``d`` be the lead of the transmit stream in samples, negative when the receive
-stream leads. The limits come from the worst frame phase at the nominal rate.
+``d`` be the lead of the transmit stream in nominal sample periods, negative
+when the receive stream leads. The limits come from the worst frame phase at
+the nominal rate.
 
-* Transmit ahead. The worst frame start falls just before the 32nd receive
-  sample of block ``m+1`` arrives, so the frame takes block ``m``. The transmit
-  ring then holds ``m-1`` and ``m`` for the first stage and ``m+1`` complete,
-  and ``d - 33`` samples of block ``m+2`` wait in the FIFO until the first
-  stage frees their words. The choice is registered a cycle before the frame
-  starts and the first word is free a cycle after, so the 4 FIFO entries hold
-  a lead of about 36.5 sample periods. A lead of a whole block would need a
-  fourth transmit slot of 32 words, and the workspace has none to spare.
+* Transmit ahead. The worst frame start falls just before the last receive
+  sample of block ``m+1`` arrives, so the frame takes block ``m``. The
+  transmit ring then holds ``m-1`` and ``m`` for the first stage, ``m+1``
+  complete and up to 64 samples of ``m+2``, and ``d - 64`` samples of block
+  ``m+3`` follow the first stage into the slot of ``m-1`` or wait in the FIFO.
+  A lead of a whole block therefore needs no FIFO entry, and the FIFO and the
+  first stage add about four and a half sample periods to it.
 * Receive ahead. The frame keeps receive block ``m`` until offset 1,431 (1,687
   at N = 1). The worst frame start falls just before the end of transmit block
-  ``m+1``, and by then the receive ring must also hold ``m+1``, ``m+2`` and
-  part of ``m+3``. Four slots and the FIFO hold a lead of 88 sample periods
-  (97 at N = 1), short of the count of free words, because the waiting samples
-  leave the FIFO only in the port B cycles that the error transform leaves
-  free. Packing the receive samples at 12 bits is what gives the receive ring
-  its fourth slot in the same 96 words.
+  ``m+1``, and by the end of the step the receive ring must hold ``m`` to
+  ``m+3`` and the FIFO the rest. The step ends about 45 sample periods into
+  the frame (35 at N = 1), so four slots hold a lead of about 128 - 45 sample
+  periods, plus the FIFO, less the cycles in which the error transform leaves
+  port B to the samples.
 * A burst moves samples ahead of the nominal schedule and uses FIFO entries
   in the same way. With at most ``n + 2`` samples in any ``n`` sample periods
-  the leads held fall by one sample period. *Dahlgren-EC interface*, Samples,
-  states 34 and 86 sample periods, a period below the leads held with
-  bursts.
+  the leads held fall by one sample period.
 
-These limits come from a sweep of the lead and the frame phase in the channel
-unit testbench at both values of ``COMPLEX_MULTIPLIERS`` (``make
-unit-sweep-channel-offsets``, run record *Release 3.2*). Without bursts the
-first drops come at transmit leads of 36.97 sample periods and receive leads
-of 88.62 (36.98 and 97.98 at N = 1). The channel unit test keeps
-runs at the limits, with and without groups of three samples in consecutive
-cycles, a receive lead of 64 samples, the case of two complete blocks before
-the first frame, and 270 frames past the wrap of the 8-bit block counts.
+A sweep of the lead and the frame phase in the channel unit testbench, at both
+values of ``COMPLEX_MULTIPLIERS`` (``make unit-sweep-channel-offsets``, run
+record *Release 3.3*), gives these leads without a dropped sample:
+
+=================  ==============  ==================  ===================
+Lead               N               no bursts           groups of three
+=================  ==============  ==================  ===================
+transmit ahead     2               68.50               67.50
+transmit ahead     1               68.33               67.33
+receive ahead      2               88.00               86.00
+receive ahead      1               97.42               95.42
+=================  ==============  ==================  ===================
+
+*Dahlgren-EC interface*, Samples, states 66 and 85 sample periods, at least one
+period below the leads held with bursts at either N. The channel unit test keeps
+runs at and above those limits, with and without groups of three samples in
+consecutive cycles, runs that pause both streams, run them below the nominal
+rate and move block ends across frame starts, the case of two complete blocks
+before the first frame, and 270 frames past the wrap of the 8-bit block counts.
 
 A sample index is counted from reset, so after a reset both streams must start
 again from the same index. A dropped sample is not counted either, and the two
 streams stay shifted by the samples dropped until the next reset.
-
-Bursts that move the completion of a block across a frame's choice can make
-that frame take the newer block and skip one (``overflow``) and the next frame
-find nothing new (``underrun``). No sample is lost, but the skipped block gets
-no cancelled samples. The frame rule takes the newest ready block, as the
-overflow case of the top-level test cases requires.
-
-At N = 1, with a transmit lead near its limit, the 32nd receive sample of a
-block can arrive two sample periods early within the burst limit while the last
-one arrives on time, and then reaches the ring a few cycles after the error
-step has started. The step reads that word some 60 cycles later and cancels
-correctly, but ``underrun`` is set, because the block is checked as the step
-starts. The channel unit testbench shows this with a lead of 34 samples and
-groups of three samples every 29.
-
 
 Top
 ===
@@ -1620,6 +1649,12 @@ top's ``rst_n`` port path read 0.09 ns worse at sign-off than in the flow, and
 the port budgets are timed against another reference register in sign-off than
 in the flow, which this measurement does not reach.
 
+The channel's SRAM wrappers group keeps 0.059 ns of hold at the ECO stage, from
+a second sample on release 3.3's first mission layout. There the flow's
+extraction read the capture rows up to 0.045 ns optimistic at fast, and one
+scan input of the spectrum capture row ended at -0.0065 ns at sign-off after
+0.031 ns in the flow (run record *Release 3.3*).
+
 .. list-table:: Channel margins by group and stage, ns
    :header-rows: 1
    :widths: 28 12 12 12 12 12 12
@@ -1714,7 +1749,7 @@ in the flow, which this measurement does not reach.
      - 0.602
      - 0.039
      - 0.082
-     - 0.028
+     - 0.059
    * - SRAM writes
      - 0.276
      - 0.276
