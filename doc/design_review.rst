@@ -927,3 +927,100 @@ streams against frame starts at the worst phases.
      - minor
      - None in the design. *Dahlgren-EC interface*, Samples, states it.
      - The interface's rule.
+
+
+Release 3.3 sample rings
+========================
+
+Release 3.3 packs the transmit ring at 12 bits in the first transform stage's
+order to give it four slots, takes a block only when both streams are complete,
+and takes waiting blocks in order, skipping only for input faster than one
+block a frame. Rows DR58 to DR65 come from the review of the built change,
+which ran the channel testbench on cases at the limits, at over-rate input from
+period 31 down to 20 (30 at N = 1), around the age threshold and across block
+ends at frame starts, and found no overwrite of a block still to be read and
+no read of a partly written word.
+
+.. list-table:: Review of the release 3.3 change
+   :header-rows: 1
+   :widths: 6 36 9 27 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR58
+     - The channel testbench's model took the newer of two blocks one cycle
+       earlier than the RTL: with blocks 0 and 1 in a fast burst and the first
+       frame 131 cycles after the last receive sample, the model expected
+       block 1 and the RTL processed block 0.
+     - minor
+     - The model times the age from the cycle in which the block shows, as
+       the RTL does, and skips only after more than ``BLOCK_CYCLES / 16``
+       cycles.
+     - ``run_offsets.sh`` runs ``burst-age131`` and ``burst-age132`` (195 and
+       196 at N = 1).
+   * - DR59
+     - The interface gave no rule at the ports for a block end near a frame
+       start: with the last samples at ``frame_start`` - 3 and - 4 the block
+       counts, with both at - 3 one write waits and it does not.
+     - minor
+     - *Dahlgren-EC interface*, Samples, gives the write latency, the bound
+       of 3 cycles with no write waiting and the age bound of
+       ``BLOCK_CYCLES / 16 + 4`` cycles.
+     - The ``jitter`` and ``burst-age`` runs of ``run_offsets.sh``.
+   * - DR60
+     - The interface's registers text still set ``underrun`` at an error step
+       whose receive block is incomplete, an event that no longer exists.
+     - minor
+     - The clause is gone.
+     - ``late-end`` and ``pause`` runs check the flag.
+   * - DR61
+     - After a skip the skipped block's spectrum slot keeps ``X`` of eight
+       blocks before, and the skipping frame's update pairs the signs with
+       spectra one block out of line. With block 100 skipped at step shift 6
+       the residual rose from 0.09 to 0.29 of the echo for a frame and stayed
+       about 1.3 times higher for some 12 frames.
+     - minor
+     - None in the design. A skip comes only from input faster than one block
+       a frame and sets ``overflow``. *Dahlgren-EC specification*, Frame
+       processing, states the effect.
+     - The model; the top's overflow case is bit-exact through its skips.
+   * - DR62
+     - The documents said that workspace port A only reads. It also takes the
+       echo estimate's ``Y`` writes and the SRAM clear.
+     - minor
+     - The specification's SRAM map and the interface's Workspace list port
+       A's users.
+     - The sequencer's port assertions.
+   * - DR63
+     - The cycle budget spoke of two cycles an operation and one port B cycle
+       in 16 for samples, while the built transform issues a read a cycle in
+       groups of four and leaves 4 cycles in 16 (2 in its merge pass).
+     - minor
+     - The specification's Cycle budget says how the built transform issues,
+       and the interface's spectrum slot rule gives the split at about 300
+       cycles.
+     - The measured phase spans of the channel testbench.
+   * - DR64
+     - The sweep keeps both streams on their nominal schedules. When the later
+       stream gains a period at one block boundary, which the burst limit
+       allows, frames take the older of two blocks at every start, and the
+       first drops come a period lower (transmit 67.97, receive 87.5 at
+       N = 2).
+     - minor
+     - The stated limits of 66 and 85 hold in that state. *Dahlgren-EC
+       specification*, Sample rings, gives the lower figures.
+     - ``run_offsets.sh`` runs ``transmit66-gain`` and ``receive85-gain`` at
+       N = 1 and 2.
+   * - DR65
+     - The specification said a pair of the oldest transmit slot is free as
+       soon as the first stage has read it, and block -1 is kept until a frame
+       takes a block. The RTL frees low pairs two cycles after their data
+       arrive, pairs 16 to 30 after unit 15's first read, and keeps block -1
+       until the first transform has read it.
+     - minor
+     - *Dahlgren-EC specification*, Sample rings, says what the RTL does.
+       The release is later than the text said, so the leads are unchanged.
+     - The transform unit testbench's release check.

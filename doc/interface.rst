@@ -319,7 +319,13 @@ on with the next block when its samples are in.
 Each stream has a 4-entry FIFO in front of the workspace. A sample that finds
 its FIFO full is dropped and sets ``overflow``. A frame takes a block only once
 all 64 samples of both streams are in, in the order of
-*Dahlgren-EC specification*, Frame processing.
+*Dahlgren-EC specification*, Frame processing. A sample is written to its ring
+two cycles after its ``valid`` when no other sample waits for the port, and one
+cycle later for each write that waits ahead of it. With no write waiting, a
+block whose last samples arrive 3 cycles or more before the cycle in which
+``frame_start`` is high counts at that frame start, and the newer of two waiting
+blocks is skipped to when its last sample arrived ``BLOCK_CYCLES / 16 + 4``
+cycles or more before it (132 at N = 2, 196 at N = 1).
 
 Samples offered while the partition is in reset or clearing its SRAMs are
 ignored. They are not counted in any block and set no flag.
@@ -498,8 +504,7 @@ a register's fields are 0, and write bits outside them are ignored.
 A ``CONTROL`` write goes to a staging register, which is copied to the active
 ``step_shift`` and ``freeze`` at the channel's next frame start, idle or
 processing. A read of ``CONTROL`` returns the staging value. ``underrun`` is
-set at the start of an idle frame once a block has been processed since reset,
-and at the start of an error step whose receive block is incomplete.
+set at the start of an idle frame once a block has been processed since reset.
 ``overflow`` is set at the start of a processing frame that skips a complete
 block, and in the cycle in which a sample is dropped. ``JOBS`` also counts the
 jobs of a frozen channel.
@@ -710,18 +715,19 @@ Spectrum slot overwrite
 ``X(m)`` goes to slot ``m mod 8``, which still holds ``X(m-8)``, and the update
 of the same frame reads ``X(m-8)`` for filter block 7. The update reads the
 slot pair that holds slot ``m mod 8`` first, in the first 128 cycles of the
-frame, and the split writes ``X(m)`` after the 384 stage cycles of the transmit
-transform. The update therefore always uses ``X(m-8)`` and the echo estimate
+frame, and the split writes ``X(m)`` after the three stage passes of the
+transmit transform, about 300 cycles into the frame. The update therefore always uses ``X(m-8)`` and the echo estimate
 always uses ``X(m)``. The bit mask leaves the other slot of the word unchanged.
 A frozen frame skips the update, and the order is then free.
 
 Workspace
 ---------
 
-Port A only reads and port B only writes. In every phase at most one unit uses
-port A (the transform, or the error step). Port B is shared by the unit of the
-phase and the samples. The samples get at least one port B cycle in 16 while
-the transform writes, and every cycle in which the phase's unit does not write.
+Port A serves the transform's and the error step's reads, the echo estimate's
+``Y`` writes and the SRAM clear, and in every phase at most one unit uses it.
+Port B only writes, and is shared by the unit of the phase and the samples. The
+samples get 4 port B cycles in 16 while a transform's stage pass writes, 2 in 16
+in its merge pass, and every cycle in which the phase's unit does not write.
 The rules for one address are given below.
 
 .. list-table::

@@ -711,8 +711,9 @@ The transform area holds the transform in place, then ``Y(k)`` at ``192 + k``, t
 the inverse output ``{y[2n+1], y[2n]}`` at ``192 + bitrev6(n)``, and finally
 the error words ``{e[2i+1], e[2i]}`` at ``224 + i``.
 
-The workspace port A only reads and port B only writes. Samples are written
-through port B.
+Workspace port A serves the transform's and the error step's reads, the echo
+estimate's ``Y`` writes and the SRAM clear. Port B only writes, and samples are
+written through it.
 
 
 Frame processing
@@ -744,6 +745,12 @@ one frame later than in step, and every block is processed. A newer block that
 has waited four sample periods, or a third waiting block, can only come from
 samples that arrive faster than one block a frame, and the frame skips to the
 newest block so that the rings keep room.
+
+A skipped block's transform is never computed, so its spectrum slot keeps the
+``X`` of eight blocks before it until block ``m+8`` is stored there, and the
+update of the skipping frame pairs the held signs with spectra one block out of
+line. Cancellation is therefore worse for about eight frames after a skip, which
+only input faster than one block a frame causes.
 
 A processing frame has the following effects, in order.
 
@@ -856,7 +863,10 @@ merge steps) at two cycles each, 448 cycles. Each butterfly and merge step
 writes two workspace words through port B, and one port B cycle in 16 is left
 to the samples while the transform writes. Two samples arrive every 32 cycles
 at N = 2, one transmit and one receive, which matches the sample rate, and the
-4-entry FIFOs absorb the phase between them. The split of the transmit
+4-entry FIFOs absorb the phase between them. The built transform issues one
+read a cycle in groups of four and leaves 4 port B cycles in 16 to the samples
+in its stage passes and 2 in 16 in its merge pass, so it ends well inside the
+budgets below (Frame schedule gives the measured spans). The split of the transmit
 transform runs at half rate, because the spectrum SRAM takes its writes on odd
 cycles only while the update reads it on even cycles.
 
@@ -924,12 +934,14 @@ the transmit ring keeps the block before that one and the receive ring keeps
 that one. The running frame also keeps its transmit blocks until its transform
 has read them and its receive block until its error step has ended. After reset
 the transmit ring keeps block -1, the cleared slot that the first transform
-reads as zeros, until a frame takes a block.
+reads as zeros, until that transform has read it.
 
 A sample waits in its FIFO while its slot still holds a kept block, and is
-dropped, setting ``overflow``, only when its FIFO is full. A pair of the oldest
-transmit slot is free as soon as the first transform stage has read it, so a
-transmit sample of block ``m+3`` can follow the first stage into that slot.
+dropped, setting ``overflow``, only when its FIFO is full. While the first
+transform stage reads the oldest transmit slot, a transmit sample of block
+``m+3`` can follow it into that slot. Low pair ``u`` is free two cycles after
+the stage's read data of unit ``u`` arrive, pairs 16 to 30 after the first read
+of unit 15, and pair 31 after its own read.
 
 The streams of a converter reach the channel with an offset, because sample
 ``k`` of one stream can arrive well before sample ``k`` of the other. Let
@@ -968,10 +980,16 @@ receive ahead      2               88.00               86.00
 receive ahead      1               97.42               95.42
 =================  ==============  ==================  ===================
 
+The sweep keeps both streams in step with their nominal schedules. The burst
+limit also lets the later stream gain a period at one block boundary, after
+which frames take the older of two waiting blocks at every start, and the first
+drops then come about a period lower: transmit leads of 67.97 and receive leads
+of 87.5 sample periods at N = 2, 67.98 and 96.98 at N = 1.
 *Dahlgren-EC interface*, Samples, states 66 and 85 sample periods, at least one
-period below the leads held with bursts at either N. The channel unit test keeps
+period below every lead held. The channel unit test keeps
 runs at and above those limits, with and without groups of three samples in
-consecutive cycles, runs that pause both streams, run them below the nominal
+consecutive cycles and with two blocks waiting at every frame start, runs that
+pause both streams, run them below the nominal
 rate and move block ends across frame starts, the case of two complete blocks
 before the first frame, and 270 frames past the wrap of the 8-bit block counts.
 

@@ -158,6 +158,13 @@ def build(args, stop_offset=None):
             tx_times[64 * block + 63] -= args.early_end
             rx_times[64 * block + 63] -= args.early_end
 
+    # Let the later stream gain one period less a cycle from sample gain_from on,
+    # which puts two waiting blocks at every frame start after it
+    if args.gain_from is not None:
+        later_times = rx_times if args.offset >= 0 else tx_times
+        for n in range(args.gain_from, 64 * sample_blocks):
+            later_times[n] -= sample_period - 1
+
     # Send three receive samples of every block in consecutive cycles
     if args.receive_group is not None:
         for block in range(sample_blocks):
@@ -250,7 +257,9 @@ def build(args, stop_offset=None):
                     newest, age, frame, DECISION_MARGIN, skip_age)
 
         # Apply the staged control and decide the frame. Of two new blocks the
-        # older is taken unless the newer has been ready for skip_age cycles.
+        # older is taken unless the newer has been ready for more than skip_age
+        # cycles. The RTL starts its count in the cycle after the newer block
+        # shows, which is its ready cycle here.
         active = dict(staging)
         armed = armed or newest >= 0
         if advance > 0:
@@ -260,7 +269,7 @@ def build(args, stop_offset=None):
                 break
             block = newest
             note = ""
-            if advance == 1 or (advance == 2 and age < skip_age):
+            if advance == 1 or (advance == 2 and age <= skip_age):
                 block = last_processed + 1
             if advance == 2 and block != newest:
                 note = "  older of two, the newer ready for %d cycles" % age
@@ -464,6 +473,8 @@ def main():
     parser.add_argument("--pause", type=int, default=0,
                         help="cycles by which both streams stop at the later stream's sample --pause-sample")
     parser.add_argument("--pause-sample", type=int, default=0)
+    parser.add_argument("--gain-from", type=int,
+                        help="sample of the later stream from which it comes one period less a cycle early")
     parser.add_argument("--resets", type=int, default=0,
                         help="runs cut short by a reset in the echo estimate, one cycle later each, ahead of the full run")
     args = parser.parse_args()
