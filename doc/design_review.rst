@@ -867,9 +867,9 @@ streams against frame starts at the worst phases.
        entries.
      - serious
      - The limits come from a sweep of lead and frame phase. Release 3.3's
-       fourth transmit slot holds 67.5 sample periods with bursts, and the
-       interface states 66.
-     - ``run_offsets.sh`` runs at 64 and 66, with and without groups of
+       fourth transmit slot holds 66.3 sample periods with bursts, and the
+       interface states 65.
+     - ``run_offsets.sh`` runs at 64, 65 and 66, with and without groups of
        three.
    * - DR51
      - At the receive limit the samples that wait for the release of block
@@ -1007,13 +1007,13 @@ no read of a partly written word.
      - The sweep keeps both streams on their nominal schedules. When the later
        stream gains a period at one block boundary, which the burst limit
        allows, frames take the older of two blocks at every start, and the
-       first drops come a period lower (transmit 67.97, receive 87.5 at
-       N = 2).
+       first drops come a period lower without bursts (transmit 67.97, receive
+       87.5 at N = 2).
      - minor
-     - The stated limits of 66 and 85 hold in that state. *Dahlgren-EC
-       specification*, Sample rings, gives the lower figures.
+     - The stated limits of 65 and 85 hold in that state, with bursts too.
+       *Dahlgren-EC specification*, Sample rings, says so.
      - ``run_offsets.sh`` runs ``transmit66-gain`` and ``receive85-gain`` at
-       N = 1 and 2.
+       N = 1 and 2, and a probe of the state with groups of three.
    * - DR65
      - The specification said a pair of the oldest transmit slot is free as
        soon as the first stage has read it, and block -1 is kept until a frame

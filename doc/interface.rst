@@ -304,7 +304,7 @@ drops no sample and processes every block.
    * - Limit
      - Value
    * - Offset
-     - Transmit sample ``k`` arrives at most 66 sample periods before, and at
+     - Transmit sample ``k`` arrives at most 65 sample periods before, and at
        most 85 sample periods after, receive sample ``k``. A sample period is
        the nominal one, ``BLOCK_CYCLES / 64`` cycles, so at the nominal rate
        the offset is the lead in samples.

@@ -974,18 +974,19 @@ record *Release 3.3*), gives these leads without a dropped sample:
 =================  ==============  ==================  ===================
 Lead               N               no bursts           groups of three
 =================  ==============  ==================  ===================
-transmit ahead     2               68.50               67.50
-transmit ahead     1               68.33               67.33
+transmit ahead     2               68.50               66.50
+transmit ahead     1               68.33               66.33
 receive ahead      2               88.00               86.00
 receive ahead      1               97.42               95.42
 =================  ==============  ==================  ===================
 
 The sweep keeps both streams in step with their nominal schedules. The burst
 limit also lets the later stream gain a period at one block boundary, after
-which frames take the older of two waiting blocks at every start, and the first
-drops then come about a period lower: transmit leads of 67.97 and receive leads
-of 87.5 sample periods at N = 2, 67.98 and 96.98 at N = 1.
-*Dahlgren-EC interface*, Samples, states 66 and 85 sample periods, at least one
+which frames take the older of two waiting blocks at every start. Without
+bursts the first drops then come about a period lower, and with groups of three
+a probe of that state at leads of 64 to 66 and 85 and 86 sample periods, over
+the frame phase, dropped first at about the same leads as the sweep.
+*Dahlgren-EC interface*, Samples, states 65 and 85 sample periods, at least one
 period below every lead held. The channel unit test keeps
 runs at and above those limits, with and without groups of three samples in
 consecutive cycles and with two blocks waiting at every frame start, runs that

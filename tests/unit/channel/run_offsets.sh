@@ -32,6 +32,8 @@ runs=(
   "transmit64|1|transmit 64 samples ahead, receive sample 31 of a block one cycle after the frame start|--offset 64 --lead-cycles 0 --lag-sample 31 --completion-lag 1"
   "transmit64-end|1 2|transmit 64 samples ahead, receive block ends 45 cycles after the frame start|--offset 64 --completion-lag 45"
   "transmit64-groups|1 2|transmit 64 samples ahead in groups of three in consecutive cycles|--offset 64 --completion-lag 141 --group 3"
+  "transmit65-groups|2|transmit 65 samples and 31 cycles ahead in groups of three, receive block ends at the frame start|--offset 65 --lead-cycles 31 --completion-lag 0 --group 3 --any-phase"
+  "transmit65-groups|1|transmit 65 samples and 47 cycles ahead in groups of three, receive block ends at the frame start|--offset 65 --lead-cycles 47 --completion-lag 0 --group 3 --any-phase"
   "transmit66-end|1 2|transmit 66 samples ahead, receive block ends 45 cycles after the frame start|--offset 66 --completion-lag 45"
   "transmit66-groups|1 2|transmit 66 samples ahead in groups of three in consecutive cycles|--offset 66 --completion-lag 141 --group 3"
   "transmit66-gain|1 2|transmit 66 samples ahead, the receive stream a period early from sample 276, two blocks waiting at every frame start|--offset 66 --completion-lag 20 --gain-from 276 --any-phase"
