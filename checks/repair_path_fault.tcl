@@ -96,8 +96,8 @@ proc worst_through {pin delay scene} {
 
 switch $fault {
   setup {
-    # Upsize a logic cell with over 1 ns of late slack in every scene, away from
-    # every endpoint that the snapshot lists under its margin
+    # Upsize a logic cell with over 1 ns of late slack in every scene, whose output,
+    # input nets and driven cells reach no endpoint that the snapshot lists under its margin
     # A level whose setup repair never ran gets a snapshot that lists its worst
     # endpoint at slow under a margin 0.1 ns above its slack.
     set snapshot [pick_snapshot setup]
@@ -125,6 +125,19 @@ switch $fault {
       set slacks [lmap scene [scene_names] { worst_through $pin max $scene }]
       if {"" in $slacks || [tcl::mathfunc::min {*}$slacks] <= 1.0} continue
       if {[llength $targets] && [llength [find_timing_paths -through $pin -to $targets -path_delay max -scenes slow]]} continue
+
+      # Skip a cell that the check could pass for loading a late net or driving a late cell
+      set near {}
+      foreach input [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net ne ""} { lappend near {*}[get_pins -quiet -of_objects $net -filter "direction == output"] }
+      }
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set load_cell [get_cells -quiet -of_objects $load]
+        if {$load_cell ne ""} { lappend near {*}[get_pins -quiet -of_objects $load_cell -filter "direction == output"] }
+      }
+      if {[llength $targets] && [llength $near]
+          && [llength [find_timing_paths -through $near -to $targets -path_delay max -scenes slow]]} continue
       set chosen [list $inst $master ${family}_2 [tcl::mathfunc::min {*}$slacks]]
       break
     }

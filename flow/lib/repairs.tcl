@@ -864,6 +864,33 @@ proc hold_misses {stage} {
   return $count
 }
 
+# Take a buffer out by moving the loads of its output net to its input net
+# A load may be a spare cell, which is dont_touch; it gets back the net that it
+# had before the repair put the buffer in front of it.
+proc bypass_buffer {inst} {
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} { set output $net } elseif {[$iterm isInputSignal]} { set input $net }
+  }
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} { return 0 }
+  set name [$inst getName]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {[$load getName] eq $name} continue
+    set kept [$load isDoNotTouch]
+    $load setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $input
+    $load setDoNotTouch $kept
+  }
+  odb::dbInst_destroy $inst
+  if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+  return 1
+}
+
 # Take out the hold cells of a stage that the routed paths no longer need
 # The hold repair times the wires that it makes on estimates. Routed, a cell before an
 # SRAM data pin read up to 30 ps more slack than the repair saw, since the pin's hold
@@ -991,6 +1018,13 @@ proc take_back_hold {stage} {
     if {![dict exists $needed $cell]} { lappend unneeded $cell }
   }
   if {[llength $unneeded]} { remove_buffers [get_cells $unneeded] }
+
+  # Bypass the cells that remove_buffers keeps, such as one behind a port buffer
+  # (RSZ-0097), by moving their loads to their input nets
+  foreach cell $unneeded {
+    set inst [$block findInst $cell]
+    if {$inst ne "NULL"} { bypass_buffer $inst }
+  }
   set removed 0
   foreach cell $unneeded {
     if {[$block findInst $cell] eq "NULL"} { incr removed }
