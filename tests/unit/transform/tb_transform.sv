@@ -188,6 +188,7 @@ module tb_transform;
     logic        old_pair_replaced [32];
     int          old_word_reads [24];
     int          replace_part [32];
+    int          release_due [33];
     logic        area_written [64];
     logic        bin_seen [64];
     int          cycle;
@@ -211,6 +212,9 @@ module tb_transform;
     end
     for (int n = 0; n < 24; n++) begin
       old_word_reads[n] = 0;
+    end
+    for (int n = 0; n < 33; n++) begin
+      release_due[n] = -1;
     end
     for (int n = 0; n < 64; n++) begin
       area_written[n] = 1'b0;
@@ -269,6 +273,14 @@ module tb_transform;
           end
         end
         previous_words_read = int'(tx_words_read);
+
+        // Released pairs must not lag their reads, or samples wait longer than the
+        // stated leads allow: a count of n is due 4 cycles after the read that frees it
+        for (int n = 1; n <= 32; n++) begin
+          if (release_due[n] == cycle && int'(tx_words_read) < n) begin
+            fail($sformatf("case %0d cycle %0d: tx_words_read %0d, %0d due", case_index, cycle, tx_words_read, n));
+          end
+        end
       end else if (tx_words_read != 6'd32) begin
         fail($sformatf("case %0d cycle %0d: tx_words_read %0d in mode %0d", case_index, cycle, tx_words_read, mode));
       end
@@ -372,6 +384,14 @@ module tb_transform;
       // on its first read and pair 2v + 17 on its second.
       if (work_read_enable && mode == 2'd0 && work_read_address >= old_base && work_read_address < old_base + 8'd24) begin
         old_word_reads[work_read_address - old_base]++;
+        for (int u = 0; u < 16; u++) begin
+          if (int'(work_read_address - old_base) == pair_word(u, 1'b0) && old_word_reads[pair_word(u, 1'b0)] == 1) begin
+            release_due[(u == 15) ? 31 : u + 1] = cycle + 4;
+          end
+        end
+        if (int'(work_read_address - old_base) == pair_word(31, 1'b1) && old_word_reads[pair_word(31, 1'b1)] == 2) begin
+          release_due[32] = cycle + 4;
+        end
         for (int v = 0; v < 8; v++) begin
           old_pair_read[2 * v] = old_word_reads[3 * v] > 0;
           old_pair_read[2 * v + 1] = old_word_reads[3 * v + 2] > 0;
