@@ -9,10 +9,11 @@ one hard block, ``dahlgren_ec``, which holds four copies of the partition
 specification* and its ports and registers in *Dahlgren-EC interface*.
 
 Unless a table names another run, the figures come from the sign-off of release 3.1,
-commit ``1be7f1b``, built from a clean clone for each grade. Release 3.2, commit
-``40726b9``, changes the channel's sample rings and keeps both outlines and the top's
-RTL, constraints and floorplan. Its power, IR drop and DRC figures are given below,
-and the other tables stay those of release 3.1 until they are measured again. Release 3.0 added a speed
+commit ``1be7f1b``, built from a clean clone for each grade. Release 3.3, commit
+``e2211cd``, changes the channel's frame rule and sample rings and keeps both outlines
+and the top's RTL, constraints and floorplan, as release 3.2 (commit ``40726b9``) did.
+Its clock, power, IR drop and DRC figures are given below, and the other tables stay
+those of release 3.1 until they are measured again. Release 3.0 added a speed
 grade at 150 MHz beside the mission grade at 136 MHz (section Grades). Release 3.1
 repairs both levels in sign-off's two modes against measured margins and clocks the
 partitions' SRAMs from feeds of their own; its RTL and outlines are release 3.0's.
@@ -59,17 +60,17 @@ that grade's own layout.
      - as in Port budgets
      - the same absolute figures
    * - insertion delay, slow / fast
-     - 2.196 / 0.931 ns
-     - 2.338 / 0.972 ns
+     - 2.067 / 0.905 ns
+     - 2.164 / 0.928 ns
    * - skew across both levels, slow / fast
-     - 0.274 / 0.135 ns
-     - 0.195 / 0.086 ns
+     - 0.319 / 0.170 ns
+     - 0.165 / 0.104 ns
    * - workload power over both levels
-     - 103.96 mW
-     - 116.77 mW
+     - 105.17 mW
+     - 119.51 mW
    * - static IR drop over both levels, VDD / VSS
-     - 0.089% / 0.096%
-     - 0.086% / 0.068%
+     - 0.101% / 0.085%
+     - 0.090% / 0.083%
 
 Both grades have the same ports on the same edges and layers, but not all in the
 same places: take the pin positions from each grade's LEF. The speed grade's
@@ -249,8 +250,8 @@ land on these straps.
 Static IR drop
 --------------
 
-Sign-off computes the static drop at the power of its workload run, 103.96 mW in the
-mission grade and 116.77 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
+Sign-off computes the static drop at the power of its workload run, 105.17 mW in the
+mission grade and 119.51 mW in the speed grade, at the typical corner (1.20 V, 25 °C)
 in mode ``func``, with ideal sources. Its own figure feeds every TopMetal2 strap along
 its whole length. To help you place bumps, the command ``make ir-bumps`` feeds the top
 from a square bump array at 150 um and at 200 um pitch instead. The array is centred
@@ -259,8 +260,8 @@ site. Each bump is moved north or south onto the nearest strap of its net, by at
 30 um. Every site of the array is a supply bump, so sites that you give to signals
 will raise the drop.
 
-The top's drop is added to the partition's own drop (VDD and VSS 0.049% and 0.040% in
-the mission grade, 0.045% and 0.029% in the speed grade, fed on its TopMetal1 straps),
+The top's drop is added to the partition's own drop (VDD and VSS 0.064% and 0.037% in
+the mission grade, 0.051% and 0.030% in the speed grade, fed on its TopMetal1 straps),
 as the project's IR check does. The supply is 1.2 V, and the 3% limit is 36 mV. All
 drops in this table are estimates, because the power comes from the typical corner
 alone, each partition counts as a fixed load from its own run, and no bump or package
@@ -278,47 +279,47 @@ resistance is included.
      - Both levels, speed
    * - every strap (sign-off)
      - VDD
-     - 0.052%
-     - 0.095%
-     - 0.046%
-     - 0.079%
+     - 0.037%
+     - 0.101%
+     - 0.039%
+     - 0.090%
    * -
      - VSS
-     - 0.044%
+     - 0.048%
+     - 0.085%
+     - 0.052%
      - 0.083%
-     - 0.038%
-     - 0.070%
    * - 150 um pitch, 154 bumps a net
      - VDD
-     - 0.060% (0.72 mV)
-     - 0.104%
-     - 0.056% (0.68 mV)
-     - 0.089%
+     - 0.047% (0.57 mV)
+     - 0.111%
+     - 0.049% (0.59 mV)
+     - 0.100%
    * -
      - VSS
-     - 0.052% (0.63 mV)
-     - 0.091%
-     - 0.048% (0.57 mV)
-     - 0.080%
+     - 0.058% (0.70 mV)
+     - 0.095%
+     - 0.060% (0.72 mV)
+     - 0.090%
    * - 200 um pitch, 85 bumps a net
      - VDD
-     - 0.065% (0.78 mV)
+     - 0.053% (0.64 mV)
+     - 0.117%
+     - 0.058% (0.70 mV)
      - 0.109%
-     - 0.065% (0.78 mV)
-     - 0.098%
    * -
      - VSS
-     - 0.058% (0.69 mV)
+     - 0.064% (0.76 mV)
+     - 0.100%
+     - 0.067% (0.80 mV)
      - 0.097%
-     - 0.055% (0.66 mV)
-     - 0.087%
 
 The bump rows come from ``make ir-bumps`` and ``make GRADE=150 ir-bumps`` on the layouts
-of release 3.2 (commit ``40726b9``). The target writes one sign-off configuration for each pitch with
+of release 3.3 (commit ``e2211cd``). The target writes one sign-off configuration for each pitch with
 ``scripts/bump_sources.py``, which adds the bump points as ``power.sources`` to the
 grade's top configuration, and runs ``signoff run CONFIG --only ir`` on it, about two
 minutes a pitch. Inside the block the limit is split into 2.0% for the partition and
-1.0% for the top, and at 200 um the top uses at most 0.065% of its 1.0%.
+1.0% for the top, and at 200 um the top uses at most 0.067% of its 1.0%.
 
 
 Power on the workload
@@ -342,41 +343,40 @@ for the supply's average current, not for its peaks.
      - All
    * - ``ec_channel``, each, mission grade
      - 7.78 mW
-     - 10.47 mW
-     - 3.82 mW
-     - 22.06 mW
+     - 10.42 mW
+     - 3.80 mW
+     - 22.00 mW
    * - ``dahlgren_ec``, own logic, mission grade
      - 6.42 mW
-     - 8.05 mW
-     - 2.69 mW
-     - 17.16 mW
+     - 8.09 mW
+     - 2.68 mW
+     - 17.18 mW
    * - block, mission grade
      - 37.54 mW
-     - 49.92 mW
-     - 17.95 mW
-     - 105.41 mW
+     - 49.75 mW
+     - 17.87 mW
+     - 105.17 mW
    * - ``ec_channel``, each, speed grade
      - 8.58 mW
-     - 11.65 mW
-     - 4.30 mW
-     - 24.53 mW
+     - 12.06 mW
+     - 4.49 mW
+     - 25.12 mW
    * - ``dahlgren_ec``, own logic, speed grade
-     - 7.07 mW
-     - 8.87 mW
-     - 3.05 mW
-     - 18.99 mW
+     - 7.08 mW
+     - 8.88 mW
+     - 3.06 mW
+     - 19.02 mW
    * - block, speed grade
      - 41.38 mW
-     - 55.48 mW
-     - 20.26 mW
-     - 117.12 mW
+     - 57.10 mW
+     - 21.03 mW
+     - 119.51 mW
 
 At 1.2 V the mission grade draws about 88 mA on average and the speed grade about
-98 mA. Leakage is under 0.01 mW at the typical corner. The figures are release 3.2's
-(commit ``40726b9``). Release 2.1 drew 104.97 mW on the same workload, release 3.0
-105.23 mW and release 3.1 103.96 mW; release 3.2's sample rings add 0.34 mW a channel.
-The tables *Power by unit, release 3.2* and its speed grade's copy give the power of
-every unit.
+100 mA. Leakage is under 0.01 mW at the typical corner. The figures are release 3.3's
+(commit ``e2211cd``). Release 2.1 drew 104.97 mW on the same workload, release 3.0
+105.23 mW, release 3.1 103.96 mW and release 3.2 105.41 mW. The tables *Power by unit,
+release 3.3* and its speed grade's copy give the power of every unit.
 
 Clock
 =====
@@ -395,39 +395,39 @@ partition taps, and each partition and the spine build their own trees from ther
      - Arrival at the flops, earliest to latest
      - Mean at the top's port registers
    * - slow, 1.08 V, 125 °C, mission
-     - 0.631 to 0.638 ns
-     - 1.922 to 2.196 ns
-     - 1.842 ns (estimate)
+     - 0.644 ns
+     - 1.749 to 2.067 ns
+     - 1.761 ns (estimate)
    * - typical, 1.20 V, 25 °C, mission
      - not measured
      - not measured
-     - 1.157 ns (estimate)
+     - 1.106 ns (estimate)
    * - fast, 1.32 V, -40 °C, mission
-     - 0.271 to 0.274 ns
-     - 0.796 to 0.931 ns
-     - 0.774 ns (estimate)
+     - 0.277 ns
+     - 0.735 to 0.905 ns
+     - 0.739 ns (estimate)
    * - slow, speed grade
-     - 0.645 to 0.650 ns
-     - 2.143 to 2.338 ns
-     - 1.984 ns (estimate)
+     - 0.650 to 0.654 ns
+     - 1.998 to 2.164 ns
+     - 1.958 ns (estimate)
    * - typical, speed grade
      - not measured
      - not measured
-     - 1.241 ns (estimate)
+     - 1.226 ns (estimate)
    * - fast, speed grade
-     - 0.276 to 0.278 ns
-     - 0.885 to 0.972 ns
-     - 0.830 ns (estimate)
+     - 0.278 to 0.280 ns
+     - 0.824 to 0.928 ns
+     - 0.817 ns (estimate)
 
-Expect an insertion delay of 2.196 ns at the slow corner and 0.931 ns at the fast
-corner in the mission grade, and 2.338 and 0.972 ns in the speed grade, against the
-block's limit of 5.1 ns. The skew across both levels is 0.274 ns slow and 0.135 ns fast
-in the mission grade, and 0.195 and 0.086 ns in the speed grade, against 0.7 ns (the
+Expect an insertion delay of 2.067 ns at the slow corner and 0.905 ns at the fast
+corner in the mission grade, and 2.164 and 0.928 ns in the speed grade, against the
+block's limit of 5.1 ns. The skew across both levels is 0.319 ns slow and 0.170 ns fast
+in the mission grade, and 0.165 and 0.104 ns in the speed grade, against 0.7 ns (the
 speed grade's own check holds it to 0.25 ns). Each partition clocks its SRAMs from feeds
-of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 6.8 ps of
-each other at slow and 3.3 ps at fast (4.8 and 1.9 ps in the speed grade), against
-60 ps, and the H-tree tap reports of the hand-off give 5.2 ps and 2.4 ps for the late
-arrivals (4.2 and 1.7 ps). The tap and flop figures come from the project's clock
+of their own, 0.3 ns ahead of its registers' mean. The four taps arrive within 0.6 ps of
+each other at slow and 0.2 ps at fast (3.9 and 2.5 ps in the speed grade), against
+60 ps, and the H-tree tap reports of the hand-off give 1.2 ps and 0.4 ps for the late
+arrivals (1.9 and 0.9 ps). The tap and flop figures come from the project's clock
 targets check on the flat netlist of both levels with sign-off's parasitics. SRAM clock
 pins are left out of them, because they are clocked about 0.3 ns early on purpose. The
 means come from sign-off's clocks check on the top with the partitions' timing views,
@@ -975,10 +975,11 @@ Known weaknesses
    * - Item
      - State
    * - DRC of the top
-     - The sign-off of release 3.2 ran as a release, which leaves out the
+     - The sign-off of release 3.3 ran as a release, which leaves out the
        kit's extra DRC rules. The whole deck ran in each grade's recording
-       sign-off of commit ``11052bc``, whose GDS of both levels is byte-equal to
-       the released one, with no marker. The top's sign-off reads each
+       sign-off (commit ``86cd299`` in the mission grade, ``78afa0e`` in the
+       speed grade), whose GDS of both levels is byte-equal to the released
+       one, with no marker. The top's sign-off reads each
        partition as a black box after its own sign-off. Density is not checked
        at the top, and the top carries no metal fill of its own.
    * - Reset port timing
@@ -1004,7 +1005,7 @@ Known weaknesses
        times it as recovery and removal, with at least 0.453 ns of slack in the
        channel and 0.207 ns at the top in mode ``func``.
    * - Thin margins
-     - The speed grade's channel meets setup by 0.024 ns and hold by 0.020 ns at
-       sign-off, and its skew is 0.195 ns at slow against its own 0.25 ns. Both grades carry the same
+     - The speed grade's channel meets setup by 0.012 ns and hold by 0.021 ns at
+       sign-off, and the mission top meets hold by 0.011 ns on a scan input path. Both grades carry the same
        spare cells for a metal-only change, but a change must be made and signed
        off in each grade's own layout.

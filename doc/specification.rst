@@ -2398,3 +2398,30 @@ power check on each grade's release layout (run record *Release 3.2*):
      - 105.41 mW
      - 117.12 mW
      - +1.45 and +0.35 mW
+
+Release 3.3 changes the frame rule and the transmit ring (see Frame processing and
+Sample rings) and freezes the RTL again at RTL hash ``87484188ca53``, with these
+figures of synthesis and of sign-off's power check on each grade's release layout
+(run record *Release 3.3*). The speed channel's rise is mostly repair: its cell area
+after layout grew by 10,213 um², of which 2,993 um² came from synthesis.
+
+.. list-table:: RTL freeze of release 3.3
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Mission grade, 136 MHz
+     - Speed grade, 150 MHz
+     - Change from release 3.2
+   * - ``ec_channel``
+     - 28,553 cells, 394,373 um², 22.00 mW
+     - 29,390 cells, 403,450 um², 25.12 mW
+     - +241 and +264 cells, -0.07 and +0.59 mW
+   * - ``dahlgren_ec``, own logic
+     - 12,697 cells, 17.18 mW
+     - 12,819 cells, 19.02 mW
+     - no RTL change
+   * - Both levels
+     - 105.17 mW
+     - 119.51 mW
+     - -0.24 and +2.39 mW

@@ -63,6 +63,10 @@ ec_channel   f2f0c0d959b3  final     0.184   0.000   0.027   0.0992    0    2831
 dahlgren_ec  f2f0c0d959b3  final     0.393   0.000   0.024   0.0998    0    12697        16001         265407         `release-3-2.rst`_
 ec_channel   f2f0c0d959b3  final     0.084   0.000   0.025   0.0989    0    29126        33183         490567         `release-3-2.rst`_
 dahlgren_ec  f2f0c0d959b3  final     0.327   0.000   0.016   0.0989    0    12819        16214         267845         `release-3-2.rst`_
+ec_channel   87484188ca53  final     0.198   0.000   0.024   0.0999    0    28553        32700         484111         `release-3-3.rst`_
+dahlgren_ec  87484188ca53  final     0.426   0.000   0.011   0.0779    0    12697        16037         265708         `release-3-3.rst`_
+ec_channel   87484188ca53  final     0.012   0.000   0.021   0.0989    0    29390        33680         500780         `release-3-3.rst`_
+dahlgren_ec  87484188ca53  final     0.244   0.000   0.051   0.0995    0    12819        16220         268660         `release-3-3.rst`_
 ===========  ============  ========  ======  ======  ======  ========  ===  ===========  ============  =============  ========================
 
 The RTL is frozen at ``622b80e8b913`` (commit ``e30d145``): coverage passes, and the first
@@ -144,13 +148,20 @@ grade's sign-off at 7.35 ns, whose channel is byte-equal to release 2.1's and wh
 was rebuilt with the repair in both modes (`top-repair-modes.rst`_). Release 3.0 is
 commit ``aab8288`` for both grades; the RTL did not change.
 
-The last four rows are release 3.2 (`release-3-2.rst`_), commit ``40726b9`` for both
+The last four rows are release 3.3 (`release-3-3.rst`_), commit ``e2211cd`` for both
+grades, mission grade first: complete blocks taken in order and a transmit ring of four
+slots packed at 12 bits, on the RTL ``87484188ca53``, with one raised hold margin in the
+channel's ECO stage. Its power tables are `power-release-3-3.rst`_ and
+`power-release-3-3-150.rst`_, and the estimator table of its first mission layout is
+in ``estimator-release-3-3/``.
+
+The four rows before them are release 3.2 (`release-3-2.rst`_), commit ``40726b9`` for both
 grades, mission grade first: the sample rings that hold an offset between the two
 streams, on the RTL ``f2f0c0d959b3``, with the channel's outline frozen and its spare
 rows standing as margin. Its power tables are `power-release-3-2.rst`_ and
 `power-release-3-2-150.rst`_.
 
-The sixteen rows before them are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
+The sixteen rows before those are release 3.1 (`release-3-1.rst`_), the sign-off of both levels in
 the mission grade and then in the speed grade, with repairs held to sign-off's modes,
 the slow corner and measured margins by path group, and the channel's SRAMs clocked
 from feeds of their own. The first four are its first build, commit ``211353a``, the
@@ -166,6 +177,9 @@ releases 3.0 and 3.1 (second build) are in
 
 .. _top-signoff.rst: top-signoff.rst
 .. _release-3-2.rst: release-3-2.rst
+.. _release-3-3.rst: release-3-3.rst
+.. _power-release-3-3.rst: power-release-3-3.rst
+.. _power-release-3-3-150.rst: power-release-3-3-150.rst
 .. _power-release-3-2.rst: power-release-3-2.rst
 .. _power-release-3-2-150.rst: power-release-3-2-150.rst
 .. _release-3-1.rst: release-3-1.rst
