@@ -1893,7 +1893,9 @@ each hold repair the changes are routed and extracted, and a series of hold cell
 through it, less the series' own delay, misses by more than 2 ps the margin of an
 endpoint that the repair listed under it. The 2 ps cover the difference between this
 extraction and the final one, and such a path keeps all but 2 ps of its margin.
-Up to three rounds repair what is left under a margin and take back again.
+A cell that the buffer removal keeps, such as one behind a port buffer, is taken
+out by moving its loads to its input net. Up to three rounds repair what is left
+under a margin and take back again.
 
 Each repair reaches only what caused it. While setup repair runs, every cell that
 lies on no path to an endpoint under its margin, and every net whose driver lies on
