@@ -261,4 +261,6 @@ Failed or not checked
 
 CI (``.ci/run`` on a clean clone with an empty ``HOME``) passed in 23 min 3 s on commit
 ``86cd299``, which has the release's code, while the recording and release runs ran
-beside it. The channel's 50 offset runs took 59 s of it, builds included.
+beside it, and in 19 min 27 s on commit ``c735104``, which adds the transform bench's
+release timing check. The channel's 50 offset runs took 51 to 59 s of it, builds
+included.
