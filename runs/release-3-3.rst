@@ -250,9 +250,13 @@ Failed or not checked
 * The mission channel draws 22.00 mW and both levels 105.17 mW, over release 3.1's
   own targets of 21.96 and 104.97 mW. The speed grade draws 119.51 mW, over release
   3.1's 116.94 mW, within the requirements' 121.5 mW.
-* ``make estimator-errors`` ran on the first mission layout at the channel alone; it
-  was not run on the release layouts, and only the SRAM capture rows' margin was
-  derived again. The gate groups were not measured again.
+* ``make estimator-errors`` ran on the first mission layout at the channel alone, and
+  only the SRAM capture rows' margin was derived again. On the mission grade's release
+  layouts it confirms that no endpoint inside its ECO margin goes under zero at
+  sign-off (four in the channel, worst 0.036 ns, none at the top), but fails its own
+  reproduction of sign-off's timing (channel sample within 0.036 ns against 0.01 ns,
+  four top checks on port paths). It was not run on the speed grade's release. The
+  gate groups were not measured again.
 * The sweep runs the frame phase in steps of 3 to 8 cycles and the leading stream's
   part of a period at three values, so a lead between the points is not run. The
   stated limits keep a period below the leads held for that reason.
