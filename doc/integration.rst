@@ -536,11 +536,11 @@ cycles and ends about cycle 260 after the first edge with ``rst_n`` high. The to
 raises ``cfg_ready`` and sends its first constraint fetch at T0, 512 cycles after it
 leaves reset. Samples offered during the clear are ignored, and samples offered
 between the end of the clear and T0 count toward block 0, so start your sample
-streams at or after T0, both from the same sample index. The transmit stream may
-then lead by up to 65 sample periods and the receive stream by up to 85, as a
-converter's latency gives them, and both may pause (*Dahlgren-EC interface*,
-section Samples). The details are in *Dahlgren-EC specification*, section
-Reset and SRAM clear, and *Dahlgren-EC interface*, section Reset.
+streams at or after T0, both from the same sample index. Either stream may then
+lead the other, as a converter's latency gives them, and both may pause together,
+within the limits of *Dahlgren-EC interface*, section Samples. The details are in
+*Dahlgren-EC specification*, section Reset and SRAM clear, and
+*Dahlgren-EC interface*, section Reset.
 
 
 Scan

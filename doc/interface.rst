@@ -313,7 +313,7 @@ drops no sample and processes every block.
        ``n + 2`` samples in any ``n`` sample periods.
 
 Both streams may pause together, or run below the nominal rate, for as long as
-needed. Frames then find no new block and set ``underrun``, and the channel goes
+needed, and the length of a pause of both does not count toward the offset. Frames then find no new block and set ``underrun``, and the channel goes
 on with the next block when its samples are in.
 
 Each stream has a 4-entry FIFO in front of the workspace. A sample that finds

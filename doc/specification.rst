@@ -980,7 +980,10 @@ receive ahead      2               88.00               86.00
 receive ahead      1               97.42               95.42
 =================  ==============  ==================  ===================
 
-The sweep keeps both streams in step with their nominal schedules. The burst
+The sweep keeps both streams in step with their nominal schedules. A pause of
+both streams in the same cycles only lets frames take the blocks that are
+complete, and the streams resume with the same lead at another frame phase,
+so the length of the pause does not count toward the lead. The burst
 limit also lets the later stream gain a period at one block boundary, after
 which frames take the older of two waiting blocks at every start. Without
 bursts the first drops then come about a period lower, and with groups of three
